@@ -1,0 +1,449 @@
+Chatham-ITC interface
+=====================
+
+Chatham-ITC is the integrity-tree shortcut cache of one DDR5 channel. It sits
+between the protection pipeline (request and response ports, west edge), the
+MAC engine (miss and fill ports, east edge) and the fabric (AHB-Lite, south
+edge). This note gives what can be seen at those ports and in the registers.
+It is the reference for the testbench.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - meaning
+   * - ``mc_clk``
+     - 1.0 GHz. Every port except AHB-Lite is sampled on its rising edge.
+   * - ``fab_clk``
+     - 400 MHz, asynchronous to ``mc_clk``. The AHB-Lite port uses it.
+   * - ``mc_rst_n``
+     - Active low, asynchronous at the pin. Minimum low time 10 ns.
+   * - ``fab_rst_n``
+     - Active low, asserted and released synchronously to ``fab_clk``, as
+       the fabric's AHB reset is. Minimum low time 10 ns (four ``fab_clk``
+       cycles).
+   * - ``scan_en``, ``test_mode``
+     - Held low in functional mode.
+
+The minimum lengths cover the two-flop synchronizers in both domains: a reset
+of 10 ns is seen by at least three edges of either clock, so each side also
+sees the other side's reset and clears its handshake state.
+
+Every ready and valid output is a register that the synchronized reset of its
+own domain clears, on the same edge as the logic behind it. In the two or
+three ``mc_clk`` cycles between the fall of ``mc_rst_n`` and the internal
+reset, the ports behave as before and a transfer taken then is lost with the
+rest of the state. No port accepts a transfer while the logic behind it is in
+reset. ``ahb_hreadyout`` is high during ``fab_rst_n``.
+
+Reset of ``mc_clk`` alone
+  The walk table, the pipeline, the miss queue, the fill register and the
+  event counters are cleared. ``req_ready``, ``rsp_valid``, ``miss_valid`` and
+  ``fill_ready`` are low. After release the block writes every tag entry
+  invalid (64 cycles), then asks the fabric side for the configuration, which
+  answers with one full transfer of the current register values. ``req_ready``
+  can rise only after that transfer, and only if ``CTRL.ENABLE`` is set.
+  The first request can be accepted about 90 ``mc_clk`` cycles after release.
+
+Reset of ``fab_clk`` alone
+  The registers return to their reset values, which disables the block. The
+  values are sent to ``mc_clk`` like any register write. Admission stops at
+  once. Walks already open finish and answer normally, on the old
+  ``TREE_BASE`` and ``DEPTH``, which are replaced only once no walk is open.
+
+Both resets together
+  As for ``mc_clk`` alone, with reset register values.
+
+Request port
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - meaning
+   * - ``req_valid``
+     - 1
+     - in
+     - request present
+   * - ``req_ready``
+     - 1
+     - out
+     - request accepted when both are high at a rising edge
+   * - ``req_addr``
+     - 46
+     - in
+     - byte address of the protected data line
+   * - ``req_write``
+     - 1
+     - in
+     - 1 for a write notification, 0 for a read
+   * - ``req_id``
+     - 6
+     - in
+     - returned with the response
+
+``req_ready`` is high when the block is configured and enabled, no tag sweep
+or trust clear is running, the request register has room, a slot of the
+four-node response queue is free, and a walk entry is free should the request
+miss. It does not depend on ``req_valid``. At most one request is accepted per
+cycle.
+
+Tree geometry
+-------------
+
+With ``D`` the value of the DEPTH register (1 to 8):
+
+- line ``= req_addr[34:6]`` (29 bits). The protected window holds
+  ``32 x 8^D`` lines. A request with any of ``req_addr[45:3D+11]`` set is
+  outside the window.
+- Level ``L`` (0 is the leaf, ``D-1`` the top cached level) has node index
+  ``index(L) = line[3D+4:3L+3]``. The child slot of level ``L`` inside its
+  parent is ``index(L)[2:0]``.
+- The root above level ``D-1`` is held by the MAC engine as 32 counters, one
+  for each top-level node, and is always trusted.
+- Node layout (512 bits): counter ``i`` in bits ``56i+55:56i`` (i = 0 to 7),
+  MAC in bits 511:448.
+- Node byte address: ``TREE_BASE + offset(L) + (index(L) << 6)``, with
+  ``offset(L)`` the sum over ``k < L`` of ``2^(3D+8-3k)``. The sum is taken
+  modulo 2^46.
+- The counter that verifies a node of level ``L < D-1`` is counter
+  ``index(L)[2:0]`` of its parent at level ``L+1``.
+
+Response port
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - meaning
+   * - ``rsp_valid``
+     - 1
+     - out
+     - response present
+   * - ``rsp_ready``
+     - 1
+     - in
+     - response taken when both are high at a rising edge
+   * - ``rsp_id``
+     - 6
+     - out
+     - the request's ``req_id``
+   * - ``rsp_status``
+     - 3
+     - out
+     - see below
+   * - ``rsp_node``
+     - 512
+     - out
+     - the leaf node for ``READ_DONE``, zero otherwise
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - status
+     - meaning
+   * - 0
+     - ``READ_DONE``
+     - the leaf node of the line, verified
+   * - 1
+     - ``WRITE_DONE``
+     - the write's trust clear has finished
+   * - 2
+     - ``INTEGRITY_FAIL``
+     - a node of the line's path failed verification
+   * - 3
+     - ``RETRY``
+     - a node failed verification while its path was being rewritten; send
+       the read again
+   * - 4
+     - ``OUTSIDE``
+     - the address is outside the protected window; no walk was made
+
+Every accepted request gets exactly one response. Responses of different
+requests may leave in any order. Once valid, a response holds its fields until
+it is taken.
+
+Read
+----
+
+A read looks up the line's path from the leaf upwards and stops at the first
+level held as trusted. A hit at level 0 answers with the cached leaf. With no
+other traffic and ``rsp_ready`` high, the response is taken four ``mc_clk``
+edges after the request handshake (request taken at edge 0, response taken at
+edge 4); the specification's limit is six. Back-to-back level-0 hits are
+accepted at one per cycle.
+
+A read that does not find level 0 trusted becomes a walk. If the first trusted
+level is ``S`` (``S = D`` when none is trusted and the root is the parent), the
+walk sends misses for levels ``S-1``, ``S-2`` down to 0, one at a time; each
+miss is sent only after the fill of the one before it has been accepted. The
+level-0 fill is the response's node.
+
+Miss port
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - meaning
+   * - ``miss_valid``
+     - 1
+     - out
+     - miss present; fields stable until taken
+   * - ``miss_ready``
+     - 1
+     - in
+     - miss taken when both are high
+   * - ``miss_addr``
+     - 46
+     - out
+     - byte address of the node
+   * - ``miss_level``
+     - 3
+     - out
+     - level ``L`` of the node
+   * - ``miss_walk``
+     - 5
+     - out
+     - walk entry number, 0 to WALKS-1
+   * - ``miss_counter``
+     - 56
+     - out
+     - parent counter that the node must verify against; zero when
+       ``miss_root`` is set
+   * - ``miss_root``
+     - 1
+     - out
+     - the parent is the root: the MAC engine uses its own root counter for
+       top-level node ``index(D-1)``
+
+Fill port
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - meaning
+   * - ``fill_valid``
+     - 1
+     - in
+     - fill present
+   * - ``fill_ready``
+     - 1
+     - out
+     - fill taken when both are high
+   * - ``fill_node``
+     - 512
+     - in
+     - the node read from memory
+   * - ``fill_addr``
+     - 46
+     - in
+     - the ``miss_addr`` that it answers
+   * - ``fill_verified``
+     - 1
+     - in
+     - the node's MAC verified with ``miss_counter`` (or the root counter)
+   * - ``fill_walk``
+     - 5
+     - in
+     - the ``miss_walk`` that it answers
+   * - ``fill_rewriting``
+     - 1
+     - in
+     - set by the MAC engine on a failed node that lies on a path which it is
+       rewriting, from the first memory update of that path until the write
+       notification's response
+
+Fills may return in any order and with any latency. A fill is matched to the
+walk named by ``fill_walk`` if that walk is waiting for a fill and
+``fill_addr`` equals its outstanding ``miss_addr``. Otherwise it is accepted,
+dropped and counted as a dropped fill.
+
+A matched fill with ``fill_verified`` set is installed in the cache and the
+walk goes on to the next level down, with the counter for its child taken from
+the fill's node. A fill at a level that the walk holds as poisoned (see
+Writes) is installed with its trusted bit clear.
+
+A matched fill with ``fill_verified`` clear ends the walk; nothing is
+installed. The status is ``RETRY`` if ``fill_rewriting`` is set or the walk is
+poisoned at the fill's own level, and ``INTEGRITY_FAIL`` otherwise. A write
+that shares only higher levels with the line does not turn a failure at a
+lower level into a retry.
+
+Writes
+------
+
+A write request tells the block that the MAC engine has already rewritten the
+line's path in memory. The protection pipeline sends the write only after that
+update, and sends no read of the same line between the write request and its
+response. Other lines, also those that share nodes with it, can be read at any
+time.
+
+The write takes the trust clearer. It is accepted only while the clearer is
+free, and no request is accepted while the clear runs. The clear reads the
+tag of every cached level of the line and writes it back with the trusted bit
+clear where it is present; valid and pinned bits are kept. It takes
+``2 x ceil(D/2)`` cycles (eight at ``D = 8``). The response ``WRITE_DONE``
+leaves when the clear is done.
+
+When the write starts, every open walk whose line shares an ancestor with the
+write's line at level ``Lc`` or above is poisoned at levels ``Lc`` to
+``D-1``. Its fills at those levels are installed untrusted, since they may
+carry nodes read before the update. A walk that the write finds is counted
+once as a poisoned walk.
+
+Install and replacement
+-----------------------
+
+Each bank has 64 sets of four ways. The set of a level-``L`` node is
+``index(L)[5:0]``, its tag ``index(L)[25:6]``, and its bank
+``L[0] xor line[3D]``. An install first looks for the node in its set: if it
+is present, that way is updated in place. Otherwise the victim is the lowest
+invalid way, else the pseudo-LRU way among the unpinned ways. A node is
+installed pinned when the lines that it covers (``index(L) << (3L+3)`` to
+``((index(L)+1) << (3L+3)) - 1``) overlap an enabled pinned range; if three
+ways of the set are already pinned, it is installed unpinned. A pinned node is
+never chosen as a victim. Hits and installs update the pseudo-LRU state.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - Two reads of lines under one leaf, both missing
+     - Both walk and both may send misses for the same nodes. Each fill is
+       installed; the second updates the first in place. Both answer
+       ``READ_DONE`` with the leaf. Their response order is free.
+   * - A read of a line whose walk is open, hitting after an install
+     - The read hits once the install's tag write is done; before that it
+       walks. Either way its node is the installed one.
+   * - A write while walks are open
+     - Walks that share a level at or above ``Lc`` are poisoned as above;
+       the others are not touched.
+   * - A fill accepted before a write starts, installed after it
+     - The install sees the poison and writes the node untrusted.
+   * - A write and a fill in the same cycle
+     - The fill is taken (installs have priority over lookups). If its walk
+       is poisoned by the write, the install is untrusted.
+   * - A write while a trust clear runs
+     - Not accepted until the clear is done.
+   * - Two fills for one walk
+     - The first that matches ends the wait; the second no longer matches
+       and is dropped.
+   * - A fill whose walk entry is free or waits at another address
+     - Dropped and counted.
+   * - Reads while an install or clear holds a bank
+     - They wait; installs and clears never wait for reads.
+   * - Configuration change with walks open
+     - ``CTRL.ENABLE`` takes effect at once. ``TREE_BASE`` and ``DEPTH``
+       take effect only when no walk is open and the pipeline is empty.
+   * - Counter read while ``mc_clk`` is in reset
+     - Ends at once with an AHB error.
+
+Registers
+---------
+
+AHB-Lite slave on ``fab_clk``: 32-bit word accesses (``ahb_hsize = 2``,
+``ahb_haddr[1:0] = 0``). Register accesses have no wait states. A counter
+read has wait states until the snapshot from ``mc_clk`` arrives. An access
+that is not a word, an unmapped address, a write to a read-only register and
+the rules below end with a two-cycle ``ERROR`` response; an erroneous write
+changes nothing. ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` are not
+used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - CTRL
+     - RW
+     - 0
+     - [0] ENABLE, [1] INVALIDATE (write 1 to invalidate every tag entry;
+       reads 0)
+   * - 0x004
+     - DEPTH
+     - RW
+     - 8
+     - [3:0] cached levels, 1 to 8; other values are an error
+   * - 0x008
+     - TREE_BASE_LO
+     - RW
+     - 0
+     - [31:6] base address bits 31:6; [5:0] read 0
+   * - 0x00C
+     - TREE_BASE_HI
+     - RW
+     - 0
+     - [13:0] base address bits 45:32
+   * - 0x010
+     - STATUS
+     - RO
+     - 0
+     - [0] MC_READY, [1] MC_IDLE, [2] CONFIG_PENDING
+   * - 0x040 + 16n
+     - PIN_BASE(n), n = 0 to 7
+     - RW
+     - 0
+     - [28:0] first line of the pinned range
+   * - 0x044 + 16n
+     - PIN_LIMIT(n)
+     - RW
+     - 0
+     - [28:0] last line of the pinned range
+   * - 0x048 + 16n
+     - PIN_CTRL(n)
+     - RW
+     - 0
+     - [0] enable
+   * - 0x100 + 4k
+     - EVENT(k), k = 0 to 7
+     - RO
+     - 0
+     - 32-bit counter, wraps
+
+Event counters: 0 hits (reads answered from a level-0 hit), 1 walks started,
+2 misses sent, 3 fills installed, 4 integrity failures, 5 trust clears
+(writes), 6 poisoned walks, 7 dropped fills. They are cleared by ``mc_rst_n``.
+
+STATUS
+  MC_READY is set once ``mc_clk`` logic is out of reset, has swept the tags
+  and has taken the configuration. MC_IDLE is set when no walk is open and the
+  miss queue and fill register are empty. CONFIG_PENDING is set from a
+  register write until ``mc_clk`` has taken it. All three are synchronized
+  into ``fab_clk`` and lag by a few cycles.
+
+Rules
+  - A write to TREE_BASE_LO, TREE_BASE_HI or DEPTH ends with ERROR unless
+    CTRL.ENABLE is clear and STATUS.MC_IDLE is set. The next time ENABLE is
+    set after either has changed, every tag entry is invalidated first.
+  - While MC_READY is clear, a counter read ends at once with ERROR.
+    Register writes are kept on the ``fab_clk`` side and sent when
+    ``mc_clk`` logic asks for the configuration after its reset.
+  - Register writes while a transfer is under way have no wait states. The
+    newest values follow in the next transfer.
+  - The bus never waits on a domain that is in reset.
