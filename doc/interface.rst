@@ -364,8 +364,10 @@ Registers
 ---------
 
 AHB-Lite slave on ``fab_clk``: 32-bit word accesses (``ahb_hsize = 2``,
-``ahb_haddr[1:0] = 0``). Register accesses have no wait states. A counter
-read has wait states until the snapshot from ``mc_clk`` arrives. An access
+``ahb_haddr[1:0] = 0``). Register accesses have no wait states, with two
+exceptions. A write to DEPTH has one wait state, because its value is checked
+in the data phase, where the write data arrives. A counter read has wait
+states until the snapshot from ``mc_clk`` arrives. An access
 that is not a word, an unmapped address, a write to a read-only register and
 the rules below end with a two-cycle ``ERROR`` response; an erroneous write
 changes nothing. ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` are not
