@@ -300,12 +300,17 @@ The write takes the trust clearer. It is accepted only while the clearer is
 free, and no request is accepted while the clear runs. The clear reads the
 tag of every cached level of the line and writes it back with the trusted bit
 clear where it is present; valid and pinned bits are kept. It takes
-``2 x ceil(D/2)`` cycles (eight at ``D = 8``). The response ``WRITE_DONE``
-leaves when the clear is done.
+``2 x ceil(D/2)`` cycles of both banks (eight at ``D = 8``). Installs keep
+their priority, so the clear's first slot waits until the fill register and
+the install stage are empty, and ``fill_ready`` stays low from the cycle after
+the write is taken until the clear ends. The response ``WRITE_DONE`` leaves
+when the clear is done, up to about three cycles later than the slots alone
+would give.
 
 When the write starts, every open walk whose line shares an ancestor with the
 write's line at level ``Lc`` or above is poisoned at levels ``Lc`` to
-``D-1``. Its fills at those levels are installed untrusted, since they may
+``D-1``. A read accepted before the write counts as an open walk, also while
+its lookup is still in the pipeline. Its fills at those levels are installed untrusted, since they may
 carry nodes read before the update. A walk that the write finds is counted
 once as a poisoned walk.
 
@@ -347,9 +352,10 @@ Where requests meet
        is poisoned by the write, the install is untrusted.
    * - A write while a trust clear runs
      - Not accepted until the clear is done.
-   * - Two fills for one walk
-     - The first that matches ends the wait; the second no longer matches
-       and is dropped.
+   * - Two fills for one miss
+     - Not allowed: the MAC engine sends exactly one fill for each miss. A
+       copy could match a later miss of a reused walk entry at the same
+       address and install an old node as trusted.
    * - A fill whose walk entry is free or waits at another address
      - Dropped and counted.
    * - Reads while an install or clear holds a bank
