@@ -1,0 +1,152 @@
+Chatham-ITC design review
+=========================
+
+The plan of Chatham-ITC was reviewed against the requirements before any
+design work. Each review worked concrete cases through the plan and reported
+only faults that it could show. The first review gave DR-01 to DR-12. A second
+review of the plan, once it had been fixed, gave R2-1 to R2-5. The fixes stand
+in Chatham-ITC specification and Chatham-ITC interface.
+
+The last column names the test or run that covers each row. Rows marked
+planned have not been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 8 32 20
+
+   * - ID
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-01
+     - A read admitted after a write, while an older walk held the write's
+       response back, installed the old path as trusted, and a replayed leaf
+       then verified.
+     - high
+     - Notify-after-update write contract. Walks open at the write are
+       poisoned and install untrusted, a poisoned walk that fails answers
+       ``RETRY``, and the write answers when its clear is done.
+     - planned: protocol model run. Planned: bench run test=write_replay
+   * - DR-02
+     - ``TREE_BASE`` changed one fabric cycle after the disable, while a walk
+       waited for a fill, left that walk without an end.
+     - high
+     - ``DEPTH`` has its own register. ``TREE_BASE`` and ``DEPTH`` take an
+       AHB error unless the block is disabled and idle, and the next enable
+       invalidates every tag first.
+     - planned: bench run test=config_geometry
+   * - DR-03
+     - With a toggle handshake, ``mc_rst_n`` alone after an even number of
+       transfers never started the reload.
+     - high
+     - Four-phase level handshake. Each side clears its handshake state on the
+       other side's synchronized reset, and after its reset the mc side asks
+       for one full transfer.
+     - planned: bench run test=reset_in_transfer
+   * - DR-04
+     - A counter read while ``mc_rst_n`` was held waited for a snapshot that
+       never came and stopped the AHB bus.
+     - high
+     - ``MC_READY`` in STATUS, synchronized into ``fab_clk``. While it is
+       clear a counter read ends at once with ERROR, and register writes wait
+       on the fabric side for the reload.
+     - planned: bench run test=counter_read_in_reset
+   * - DR-05
+     - The output budgets used a typical clock to output of 55 ps where the
+       scan flop gives up to 106 ps at SS.
+     - high
+     - Budgets restated with 106 ps and OCV. Miss, ``fill_ready`` and fill
+       input flops sit within about 60 um of the east edge.
+     - planned: placement run record
+   * - DR-06
+     - At ``DEPTH`` 8 an address with a level-7 index of 16 had no root
+       counter, since one root node covers only eight indices.
+     - medium
+     - The MAC engine holds 32 root counters, one for each top-level node,
+       and the window is ``32 x 8^DEPTH`` lines with a check that depends on
+       ``DEPTH``.
+     - planned: bench run test=window_edges
+   * - DR-07
+     - At ``DEPTH`` 7 a clear built for ``DEPTH`` cycles dropped the level-6
+       write or collided with the next probe.
+     - medium
+     - Fixed read and write slots for each level in each bank. The clear
+       always takes ``2 x ceil(DEPTH/2)`` cycles.
+     - planned: bench run test=clear_odd_depth
+   * - DR-08
+     - With the bank taken from the level alone, every leaf fell in bank 0,
+       and bank 1's read bus never reached the response.
+     - medium
+     - Bank is ``L[0] xor line[3*DEPTH]``, so leaves fall in both banks and
+       the levels of a walk still alternate.
+     - planned: bench run test=leaf_banks
+   * - DR-09
+     - For two edges after ``mc_rst_n`` fell, ``req_ready`` and
+       ``fill_ready`` stayed high and a transfer taken then was lost.
+     - medium
+     - First fixed by letting the raw reset pin force the ready and valid
+       outputs low. The R2-4 fix replaces that one: a transfer taken in those
+       edges is lost with the state it would have changed, and no port takes
+       a transfer while the logic behind it is in reset.
+     - planned: bench run test=reset_ports
+   * - DR-10
+     - With every request holding a walk entry, misses outstanding at
+       ``WALKS`` 12 halved the hit rate.
+     - medium
+     - A hit returns its walk credit at the tag compare and holds only a
+       response slot. The rate is one hit a cycle while fewer than
+       ``WALKS - 3`` walks are open.
+     - planned: bench run test=workload
+   * - DR-11
+     - The cell count that sets ``WALKS`` was ambiguous, about 48,400 at
+       synthesis against about 51,700 once placed.
+     - medium
+     - The synthesized netlist's logic cells, buffers and ties aside, set
+       ``WALKS``. The placed count is reported beside it by kind.
+     - planned: synthesis run record. Planned: placement run record
+   * - DR-12
+     - Typical-only SRAM timing gave the tag-to-data path 675 ps where the
+       kit's SS ratio leaves about 555 ps.
+     - medium
+     - Budgets use an SS to TT ratio of 1.4 and OCV, and every SRAM-path
+       figure is marked as an estimate.
+     - planned: placement run record
+   * - R2-1
+     - A read that overlapped a write's memory update failed verification and
+       answered ``INTEGRITY_FAIL`` for a path that was only being rewritten.
+     - high
+     - Input ``fill_rewriting`` from the MAC engine. A failed fill with it
+       set answers ``RETRY``.
+     - planned: bench run test=rewrite_overlap
+   * - R2-2
+     - Writes to lines that only shared high levels poisoned a tampered walk,
+       so real tampering answered ``RETRY`` without end.
+     - high
+     - A failed fill answers ``RETRY`` only when the walk is poisoned at the
+       fill's own level or ``fill_rewriting`` is set.
+     - planned: bench run test=tamper_under_writes
+   * - R2-3
+     - ``fab_rst_n`` alone sent reset values of ``TREE_BASE`` and ``DEPTH``
+       to the mc side while walks were open.
+     - high
+     - The disable acts at once. ``TREE_BASE`` and ``DEPTH`` are loaded only
+       when no walk is open, and the acknowledge waits until then.
+     - planned: bench run test=fab_reset_open_walks
+   * - R2-4
+     - The raw asynchronous reset gating the ready and valid outputs drove
+       them into running neighbours between clock edges.
+     - high
+     - Every ready and valid output is a register cleared by the synchronized
+       reset, and ``ahb_hreadyout`` stays high in reset. This replaces the
+       DR-09 fix.
+     - planned: bench run test=reset_ports
+   * - R2-5
+     - A fill for a miss sent before ``mc_rst_n`` could match a new walk that
+       waits at the same entry and address.
+     - high
+     - Not fixed in the block. Integration rule: the MAC engine's miss and
+       fill channel is reset with ``mc_rst_n`` and drops fills of misses sent
+       before it. Open.
+     - none in the block. Integration rule in Chatham-ITC integration
+       notes, section Resets

@@ -1,0 +1,11 @@
+Chatham-ITC
+===========
+
+Chatham-ITC is the integrity-tree shortcut cache of one DDR5 channel in the
+secure memory controller. It is described in these documents:
+
+- Chatham-ITC specification, the design with its pipeline, clocking,
+  floorplan and budgets
+- Chatham-ITC interface, what is seen at the ports and in the registers
+- Chatham-ITC integration notes, what the neighbours and software must do
+- Chatham-ITC design review, the faults found in the plan and their fixes

@@ -1,0 +1,237 @@
+Chatham-ITC integration notes
+=============================
+
+Chatham-ITC is placed once for each DDR5 channel, twelve times on the die. It
+sits between the protection pipeline on its west edge, the MAC engine on its
+east edge and the fabric on its south edge. Port behaviour is given in
+Chatham-ITC interface. This note gives what the neighbours and software must
+do for it to work. It is a first version, and every figure in it is planned.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - source
+     - rule
+     - minimum low time
+   * - ``mc_clk``
+     - memory controller clock
+     - 1.0 GHz, shared with the protection pipeline and the MAC engine
+     - not applicable
+   * - ``fab_clk``
+     - fabric clock
+     - 400 MHz, asynchronous to ``mc_clk``
+     - not applicable
+   * - ``mc_rst_n``
+     - memory controller reset
+     - active low, asynchronous at the pin
+     - 10 ns
+   * - ``fab_rst_n``
+     - fabric AHB reset
+     - active low, asserted and released synchronously to ``fab_clk``
+     - 10 ns (four ``fab_clk`` cycles)
+
+The minimum lengths hold for each reset alone and for both together, in any
+overlap and any order of release. Their derivation is in Chatham-ITC
+specification, section Resets.
+
+- After ``mc_rst_n`` the block sweeps its tags and takes one configuration
+  transfer before ``req_ready`` can rise, about 90 ``mc_clk`` cycles after
+  release (estimate).
+- ``fab_rst_n`` alone disables the block at once. Open walks finish.
+- In the two or three ``mc_clk`` edges after ``mc_rst_n`` falls, the ports act
+  as before, and a transfer taken then is lost with the rest of the state.
+  The neighbours on ``mc_clk`` must be reset with ``mc_rst_n`` as well.
+
+Protection pipeline
+-------------------
+
+The protection pipeline drives the request port and takes the response port.
+
+- A write request is sent only after the MAC engine has written the new nodes
+  of the line's path to memory (notify after update).
+- No read of the same line is sent between a write request and its
+  ``WRITE_DONE``. Reads of other lines, also lines that share nodes with it,
+  may be sent at any time.
+- A read answered ``RETRY`` is sent again. ``INTEGRITY_FAIL`` is a real
+  verification failure.
+- Responses may come back in any order. ``rsp_id`` carries the request's
+  ``req_id``.
+- Requests accepted before ``mc_rst_n`` get no response. The pipeline's own
+  record of them must be cleared by the same reset.
+
+MAC engine
+----------
+
+The MAC engine takes the miss port and drives the fill port.
+
+- For each miss it reads the node at ``miss_addr``, verifies its MAC with
+  ``miss_counter``, or with its own root counter for the top-level node when
+  ``miss_root`` is set, and returns the node with ``fill_addr`` equal to
+  ``miss_addr`` and ``fill_walk`` equal to ``miss_walk``. Fills may return in
+  any order and with any latency.
+- It keeps 32 root counters, one for each node of the top cached level.
+- It raises ``fill_rewriting`` on a failed fill whose node lies on a path that
+  it is rewriting, from the first memory update of that path until the
+  response of the write request for it. The block then answers ``RETRY`` in
+  place of ``INTEGRITY_FAIL``. The MAC engine therefore needs to know when
+  that response leaves.
+- Its miss and fill channel is reset with ``mc_rst_n``, and it drops the fills
+  of misses sent before that reset. The block cannot tell such a fill from one
+  for a new walk at the same entry and address. This rule is open in Chatham-ITC
+  design review, row R2-5.
+
+Software
+--------
+
+The registers are on the AHB-Lite port and are listed in Chatham-ITC
+interface, section Registers. After both resets the block is disabled, with
+``DEPTH`` 8 and ``TREE_BASE`` 0. Software brings it up as follows:
+
+#. Wait until ``STATUS.MC_READY`` reads 1.
+#. With ``CTRL.ENABLE`` clear, write ``DEPTH``, ``TREE_BASE_LO`` and
+   ``TREE_BASE_HI``.
+#. Write ``PIN_BASE(n)`` and ``PIN_LIMIT(n)`` of each pinned range, then its
+   ``PIN_CTRL(n)``.
+#. Write ``CTRL.ENABLE``. The block sweeps its tags first (64 ``mc_clk``
+   cycles) and then accepts requests.
+
+To change ``DEPTH`` or ``TREE_BASE`` later:
+
+#. Clear ``CTRL.ENABLE``. The block stops accepting requests at once and
+   open walks finish.
+#. Wait until ``STATUS.MC_IDLE`` reads 1 and ``STATUS.CONFIG_PENDING`` reads 0.
+#. Write the new values. An ERROR response means that a walk was still open,
+   so go back to the previous step.
+#. Write both halves of ``TREE_BASE`` before the enable, wait until
+   ``CONFIG_PENDING`` reads 0, then set ``CTRL.ENABLE``.
+
+Notes for software:
+
+- A counter read ends with ERROR while ``MC_READY`` is clear. Otherwise it
+  holds the bus for a few ``fab_clk`` cycles while the counters are copied.
+- Pinned bits are set when a node is installed, so a change of the pinned
+  ranges applies to nodes fetched after it. Writing ``CTRL.INVALIDATE``
+  applies it to the whole cache, at the cost of refetching every node.
+- Register writes made while ``mc_clk`` is in reset are kept and sent when
+  the block asks for its configuration.
+
+Pins and budgets
+----------------
+
+Budgets count from the mean clock arrival at the block's port registers. The
+outside share is what the neighbour may use of the cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - clock
+     - pins
+     - input budget
+     - output budget
+     - load
+   * - request
+     - west
+     - ``mc_clk``
+     - 55
+     - 400 ps
+     - 450 ps
+     - 10 fF
+   * - response
+     - west
+     - ``mc_clk``
+     - 523
+     - 400 ps
+     - 450 ps
+     - 10 fF
+   * - miss
+     - east
+     - ``mc_clk``
+     - 113
+     - 550 ps
+     - 550 ps
+     - 20 fF
+   * - fill (with ``fill_rewriting``)
+     - east
+     - ``mc_clk``
+     - 567
+     - 550 ps
+     - 550 ps
+     - 20 fF
+   * - AHB-Lite
+     - south
+     - ``fab_clk``
+     - 94
+     - 1.25 ns
+     - 1.25 ns
+     - 10 fF
+   * - clocks, resets, test
+     - south
+     - not applicable
+     - 38
+     - 2.5 ns in shift mode
+     - 2.5 ns in shift mode
+     - 10 fF
+
+Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R``. The edges
+carry 578 pins on the west, 680 on the east and 132 on the south. Signals
+stay on M1 to M7. M8 and M9 carry only power.
+
+Power
+-----
+
+The block's grid is fed over its own M9 pins. The macros take about 76 mW
+(16 x 4 mW and 8 x 1.5 mW), plus the logic. The static drop within the block
+must stay within 3% on each rail, the specification's limit for this level.
+The drops of the levels add, so the chip's grid above the block must keep to
+its own share.
+
+Scan and test
+-------------
+
+- There are 16 scan chains, inserted after synthesis. Chains 0 to 14 run on
+  ``mc_clk`` and chain 15 on ``fab_clk``, and no chain mixes clocks.
+- ``scan_in[k]`` and ``scan_out[k]`` belong to chain ``k``. In the RTL the
+  outputs are tied low.
+- In shift mode both clocks run at 10 ns (100 MHz) with ``scan_en`` high,
+  which also opens every clock gate.
+- ``test_mode`` makes the ``mc_clk`` logic take ``mc_rst_n`` directly,
+  without its synchronizer. A reset in test mode must then span one
+  ``mc_clk`` rising edge with setup and hold.
+- ``scan_en`` and ``test_mode`` are held low in functional mode.
+
+Hand-off views
+--------------
+
+The Makefile builds the hand-off views from the routed database. None has been
+built yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - content
+     - status
+   * - GDS
+     - merged layout with the macros
+     - planned
+   * - LEF
+     - abstract with pins, blockages and the M9 supply pins
+     - planned
+   * - Liberty
+     - timing model of the ports at the slow and fast corners
+     - planned
+   * - netlist
+     - routed Verilog netlist with scan
+     - planned
+   * - SPEF
+     - extracted parasitics of the routed block
+     - planned
+   * - SDC
+     - constraints of the ``func`` and ``shift`` modes
+     - planned

@@ -1,0 +1,893 @@
+Chatham-ITC specification
+=========================
+
+Chatham-ITC caches verified nodes of the integrity tree for one DDR5 channel.
+A read walks up from the leaf counter node of its line and stops at the first
+ancestor that the cache holds as trusted, so only the levels below that
+ancestor go to the MAC engine. A write clears trust on every cached ancestor
+of its line. The block also pins hot subtrees in the cache.
+
+The block is one hardened level, ``chatham_itc``, laid out flat on ASAP7 and
+placed twelve times on the die, once per channel. It runs on ``mc_clk``
+(1.0 GHz) with an AHB-Lite register slave on ``fab_clk`` (400 MHz). It holds
+about 49,000 cells and 24 SRAM macros: eight ``fakeram7_64x28`` for the tags
+and sixteen ``fakeram_256x64`` for the node data.
+
+What is seen at the ports and in the registers is given in Chatham-ITC
+interface, which is binding for the testbench. This note gives the structure
+behind it, the timing plan and the sizes. Every figure here is planned or
+estimated. Nothing has been synthesized or placed yet.
+
+Tree geometry
+-------------
+
+The node index, node address, protected window and child slot are defined in
+Chatham-ITC interface, section Tree geometry. With ``D`` the value of DEPTH,
+the cache maps a node of level ``L`` as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - note
+   * - set
+     - ``line[3L+8:3L+3]``
+     - ``index(L)[5:0]``, does not depend on ``D``
+   * - tag
+     - ``line[3D+4:3L+9]``, zero-extended to 20 bits
+     - ``index(L)[25:6]``, 20 bits at ``L = 0``, ``D = 8``
+   * - bank
+     - ``L[0] xor line[3D]``
+     - ``line[3D]`` is bit 0 of the top-level index
+   * - data address
+     - ``{way, set}``
+     - 8 bits into every data macro of the bank
+   * - data slice ``j``
+     - node bits ``64j+63:64j``
+     - one ``fakeram_256x64`` for each ``j`` in each bank
+
+The top cached level has ``index(D-1) = line[3D+4:3D]``, five bits, so it
+always holds 32 nodes. The MAC engine keeps one root counter for each of them.
+That gives a window of ``2^(3D+5) = 32 x 8^D`` lines, 32 GiB at ``D = 8``.
+
+The second term of the bank is common to every level of one walk. Neighbouring
+levels of a walk therefore always sit in different banks, so one probe pass can
+read two levels, and leaves fall in both banks, so both 512-bit read buses
+feed the response.
+
+In the byte address of a node the level offset lies above the index bits
+(the smallest term of ``offset(L)`` is ``2^(3D-3L+11)``, and ``index(L) << 6``
+ends at bit ``3D-3L+7``). The miss address is therefore a concatenation and
+one 46-bit add of ``TREE_BASE``.
+
+The tag entry is 28 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 19:0
+     - tag
+   * - 22:20
+     - level
+   * - 23
+     - valid
+   * - 24
+     - trusted
+   * - 25
+     - pinned
+   * - 27:26
+     - reserved, written as zero
+
+A lookup matches a way when tag, level and valid agree. It stops on the way
+only if trusted is also set.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+     - planned cells
+   * - ``itc_front``
+     - request register, window check, ancestor generator (set, tag and bank
+       of each level, node address on the miss side)
+     - 2,500
+   * - ``itc_lookup``
+     - bank arbiter, tag read, four-way compare and way encode, data read,
+       pin-aware pseudo-LRU (3 bits a set, in flops), victim choice
+     - 6,000
+   * - ``itc_datapath``
+     - bank mux, response register, four-node response skid queue and
+       response arbiter, fill register, install write data
+     - 8,000
+   * - ``itc_walks``
+     - walk table of ``WALKS`` entries, miss queue
+     - 22,000
+   * - ``itc_clear``
+     - trust clearer, one write at a time, and the hazard compare against
+       every open walk
+     - 2,500
+   * - ``itc_regs``
+     - AHB-Lite slave, configuration registers and their transfer to
+       ``mc_clk``, event counters and their snapshot to ``fab_clk``
+     - 6,000
+   * - ``itc_tag_ram``, ``itc_data_ram``, ``itc_clock_gate``, ``itc_sync``
+     - wrappers round the macros, the ICG cells and the synchronizers
+     - 500
+
+The units add up to about 47,500 cells at ``WALKS = 16``. Each bank has four tag
+macros (one for each way) and eight data macros. A walk entry holds its state,
+request ID, line, stop level, eight poison bits, the next parent counter
+(56 bits), the outstanding miss address and a 512-bit node buffer.
+
+Pipeline
+--------
+
+Admission
+~~~~~~~~~
+
+``req_ready`` is a register. It is set for the next edge when the block is
+configured and enabled, no tag sweep or trust clear holds the banks, the
+request register has room, a response slot is free and a walk entry is free
+should the request miss. A write taken at an edge clears it for the next.
+
+Walk entries and response slots are credits. A request takes one of each at
+its handshake. A hit gives the walk entry back at its tag compare and keeps
+only its response slot. A walk gives its response slot back at the compare and
+claims one again when its answer is ready, ahead of the next admission. A
+response slot is returned when its node is loaded into the response register.
+Hits therefore keep their full rate while walks wait on the MAC engine, as
+long as a few entries stay free (see Budgets).
+
+Each bank does one tag operation a cycle. Its data access follows the tag
+access by one cycle. The bank arbiter grants in this order:
+
+#. tag sweep
+#. trust clear
+#. install
+#. re-probe of an open walk
+#. new request
+
+Hit at level 0
+~~~~~~~~~~~~~~
+
+Edges are counted in ``mc_clk`` after the request handshake at edge 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - 0
+     - request taken into the request register
+   * - 1
+     - both tag banks capture the set of levels 0 and 1 (bank chosen by
+       ``line[3D]``)
+   * - 2
+     - compare and way encode done, the data macros of both banks capture
+       ``{way, set}``. The hit returns its walk credit.
+   * - 3
+     - data read and bank mux into the response register, ``rsp_valid`` high
+   * - 4
+     - response taken with ``rsp_ready`` high
+
+The path from the tag macros to the data macros' address pins is the fixed
+one-cycle path of this design. It holds only the compare and the way encode.
+The install's victim choice is kept out of it. When ``rsp_ready`` is low the
+node goes into the skid queue, so the SRAM outputs never need to hold.
+
+A request outside the window takes the same slots and answers ``OUTSIDE`` at
+edge 4 with no tag or data result used.
+
+Walk
+~~~~
+
+A read that does not find level 0 trusted at edge 2 becomes a walk. Probe pass
+``p`` (``p = 1`` to ``ceil(D/2)``) reads levels ``2p-2`` and ``2p-1``, one in
+each bank, with both banks' data in the same pass. Pass 1 is the request's
+own lookup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - ``2p-1``
+     - pass ``p`` tag read (a re-probe for ``p > 1``)
+   * - ``2p``
+     - pass ``p`` compare, data macros capture, stop level known if a level
+       of the pass is trusted. At edge 2 the walk entry is written (ID, line,
+       state), the walk is counted and the response slot is returned.
+   * - ``2p+1``
+     - parent counter (slot ``index(S-1)[2:0]`` of the stopping node) written
+       into the walk entry
+   * - ``2p+2``
+     - miss for level ``S-1`` formed and queued, ``miss_valid`` high
+   * - ``2p+3``
+     - earliest miss handshake
+
+The stop level ``S`` is the lowest trusted level found. When no pass finds one,
+``S = D``, the miss carries ``miss_root`` and a zero counter and needs no data
+read. A walk that stops in pass 1 can send its miss at edge 5 at the earliest.
+These walk figures are the plan for the RTL and are not seen as a bound at the
+ports.
+
+Fill and install
+~~~~~~~~~~~~~~~~
+
+Edges are counted after the fill handshake at edge ``f``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - ``f``
+     - fill taken into the fill register
+   * - ``f+1``
+     - match known (entry ``fill_walk`` waiting and ``fill_addr`` equal to its
+       miss address), pinned check against the eight ranges. An unmatched
+       fill is dropped and counted. A failed fill ends the walk.
+   * - ``f+2``
+     - install tag read in the level's bank. Next parent counter (slot
+       ``index(L-1)[2:0]`` of the fill node) written into the walk entry, or
+       the node buffer loaded for a leaf.
+   * - between ``f+2`` and ``f+3``
+     - hit check, victim choice, trusted bit from the walk's poison bits
+   * - ``f+3``
+     - tag write and eight data writes, pseudo-LRU update, fill counted as
+       installed, next miss queued
+   * - ``f+4``
+     - for a leaf, the node buffer is read into the response register once the
+       walk holds a response slot
+
+The install's tag read waits while a sweep or a trust clear holds the banks.
+Installs take priority over lookups, so the fill port drains whatever the
+response port does. A leaf fill goes to the walk's own node buffer, so it
+never waits for the response port. The walk-table read into the response
+register (``WALKS`` to 1, 512 bits) gets a full cycle with its select
+registered.
+
+Trust clear
+~~~~~~~~~~~
+
+Edges are counted after the write's handshake at edge 0, for ``c =
+ceil(D/2)`` level pairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - 0
+     - write taken, ``req_ready`` low until the clear ends
+   * - 1
+     - write's line copied to the clear register beside the walk table. No
+       new tag operation starts. An install whose tag read was at edge 0
+       writes its tag now.
+   * - 2
+     - hazard compare done, poison bits set in every walk that shares an
+       ancestor. Read slot of levels 0 and 1.
+   * - ``2+2p``
+     - read slot of levels ``2p`` and ``2p+1`` (``p = 0`` to ``c-1``)
+   * - ``3+2p``
+     - write slot of the same levels, trusted cleared where a way matched
+   * - ``2c+1``
+     - last write slot, ``WRITE_DONE`` loaded into the response register
+   * - ``2c+2``
+     - earliest response handshake and earliest next request
+
+At ``D = 8`` the clear holds both banks for the eight edges 2 to 9, the write
+answers at edge 10 at the earliest, and the next request is taken at edge 10
+at the earliest. At ``D = 7`` the last pair has one level, and its slot in the
+other bank stays idle, so the clear still takes eight cycles.
+
+Walks, installs and trust
+-------------------------
+
+Walks
+~~~~~
+
+- A walk has at most one miss outstanding. Each miss is sent after the fill
+  of the level above has been matched.
+- A fill matches only the entry that ``fill_walk`` names, while that entry
+  waits, and only at its outstanding miss address.
+- A matched fill with ``fill_verified`` set is installed. The walk takes the
+  counter for the next level down from the fill's node.
+- The level-0 fill is installed and also kept in the node buffer, which is the
+  response's node. The entry is freed when the response is loaded into the
+  response register.
+- A walk that is poisoned is counted once as a poisoned walk.
+
+Installs and replacement
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The install's tag read checks whether the node is present (tag, level and
+  valid agree). If it is, that way is rewritten in place with the new node and
+  trusted bit, and its pinned bit is kept.
+- Otherwise the victim is the lowest invalid way, else the pseudo-LRU choice
+  among unpinned ways.
+- A new node is pinned when the lines that it covers overlap an enabled pinned
+  range and fewer than three ways of the set are pinned. Pinned bits are set
+  only at install, so a change of the pinned ranges applies to nodes installed
+  after it.
+- The trusted bit of an install is set unless the walk is poisoned at the
+  node's level. It is taken from the poison bits in the cycle between the tag
+  read and the tag write, so an install that waited through a trust clear
+  sees that clear's poison.
+
+The pseudo-LRU state is three bits a set in each bank. Bit 0 points to a pair
+of ways (0 for ways 0 and 1, 1 for ways 2 and 3). Bit 1 points to a way of the
+first pair and bit 2 to a way of the second pair. A hit that stops a lookup
+(level 0 for a hit, level ``S`` for a walk) and every install make the bits
+point away from the way used. The victim search follows the bits, takes the
+other pair when both ways of the chosen pair are pinned, and takes the partner
+when the chosen way is pinned. At most three ways are pinned, so the search
+always ends on an unpinned way.
+
+Trust clears and poison
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A write tells the block that the MAC engine has already rewritten its path in
+memory. Every walk admitted after the write therefore fetches new nodes. The
+danger lies in walks already open and in old trusted nodes already cached.
+
+- The clear reads the tag of every cached level of the write's line in fixed
+  slots and writes it back with trusted clear where a way matched. Valid and
+  pinned bits are kept.
+- The hazard compare sets poison bits ``Lc`` to ``D-1`` in every open walk
+  whose line shares an ancestor with the write's line from level ``Lc`` up.
+  The compare runs at edge 1 to 2, after the last read taken before the write
+  has written its walk entry at its own tag compare, so a read still in the
+  lookup pipeline is covered too.
+- An install whose tag write falls before the clear's read slot leaves a node
+  that the clear then finds. Every later install of a poisoned level is
+  untrusted. No install is ever between its tag read and its tag write across
+  the start of the clear slots.
+- No lookup runs during the clear.
+
+Verification failures
+~~~~~~~~~~~~~~~~~~~~~
+
+A matched fill with ``fill_verified`` clear ends the walk, and nothing is
+installed. The status is ``RETRY`` when ``fill_rewriting`` is set or the walk
+is poisoned at the fill's own level. Otherwise it is ``INTEGRITY_FAIL``.
+
+Poison of higher levels alone does not turn a failure into a retry. A write
+that shares levels ``Lc`` and up with the line changes no node below ``Lc`` on
+the line's path and no counter that verifies one, so a failure below ``Lc`` is
+real.
+
+Tag sweep
+~~~~~~~~~
+
+After ``mc_rst_n``, on ``CTRL.INVALIDATE`` and before the first enable after a
+change of ``TREE_BASE`` or ``DEPTH``, the block writes all 64 sets of all eight
+tag macros to zero, which takes 64 cycles. Admission and ``fill_ready`` are
+held low meanwhile, and the pseudo-LRU flops are cleared.
+
+Order decisions
+~~~~~~~~~~~~~~~
+
+The outcome wherever requests meet on one address or one resource is given in
+Chatham-ITC interface, section Where requests meet. These decisions differ from
+the first plan that the design review examined (Chatham-ITC design review,
+rows R2-1 to R2-5):
+
+- The fill port has a sixth signal, ``fill_rewriting``.
+- Every ready and valid output is a register cleared by the synchronized
+  reset of its own domain. No raw reset gates an output.
+- ``fab_rst_n`` is synchronous to ``fab_clk``.
+- A change of ``TREE_BASE`` or ``DEPTH`` waits in ``mc_clk`` until no walk is
+  open.
+- The block accepts no request while it is disabled.
+
+The protocol model has not been run yet.
+
+Registers
+---------
+
+The register map, fields, errors and wait states are given in Chatham-ITC
+interface, section Registers. The table gives where each register lives and
+when it acts in ``mc_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - held in
+     - acts in ``mc_clk``
+   * - ``CTRL.ENABLE``
+     - ``fab_clk``, sent by transfer
+     - at once when the transfer is taken
+   * - ``CTRL.INVALIDATE``
+     - flag bit of a transfer
+     - starts a tag sweep
+   * - ``DEPTH``, ``TREE_BASE``
+     - ``fab_clk``, sent by transfer
+     - held pending with admission off until no walk is open, then loaded
+       and acknowledged. The next enable sweeps first.
+   * - ``PIN_BASE``, ``PIN_LIMIT``, ``PIN_CTRL``
+     - ``fab_clk``, sent by transfer
+     - at once, for later installs
+   * - ``STATUS``
+     - ``mc_clk`` levels synchronized into ``fab_clk``
+     - read only
+   * - ``EVENT(k)``
+     - ``mc_clk``, cleared by ``mc_rst_n``
+     - copied to the snapshot register on a counter read
+
+Clock domains and crossings
+---------------------------
+
+``mc_clk`` and ``fab_clk`` are asynchronous. Only ``itc_regs`` holds logic of
+both. Every crossing goes through ``itc_sync``, two flops with no reset, or is
+data held stable by a four-phase handshake.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - scheme
+   * - ``mc_rst_n``
+     - pin
+     - ``mc_clk``
+     - two-flop synchronizer, raw pin instead in ``test_mode``
+   * - ``mc_rst_n``
+     - pin
+     - ``fab_clk``
+     - two-flop synchronizer (the fab side's view of the mc reset)
+   * - ``fab_rst_n``
+     - ``fab_clk``
+     - ``mc_clk``
+     - two-flop synchronizer
+   * - configuration request, snapshot request
+     - ``fab_clk``
+     - ``mc_clk``
+     - two-flop synchronizer, four-phase
+   * - configuration acknowledge, snapshot acknowledge, configuration ask
+     - ``mc_clk``
+     - ``fab_clk``
+     - two-flop synchronizer, four-phase
+   * - ``MC_READY``, ``MC_IDLE``
+     - ``mc_clk``
+     - ``fab_clk``
+     - two-flop synchronizer, level
+   * - transfer register (about 520 bits)
+     - ``fab_clk``
+     - ``mc_clk``
+     - held from before the request rises until the acknowledge falls
+   * - snapshot register (256 bits)
+     - ``mc_clk``
+     - ``fab_clk``
+     - held while the acknowledge is high
+
+Configuration transfer
+  The mc side raises its ask for the configuration after its sweep and keeps
+  it high. The fab side sets a dirty flag on every register write and when it
+  sees the mc reset. When the flag is set, the handshake is idle and the ask
+  is high, the fab side loads
+  the transfer register with every configuration register and raises the
+  request. The mc side captures the whole register when it sees the request,
+  applies it and raises the acknowledge. The fab side drops the request when
+  it sees the acknowledge, and the mc side drops the acknowledge when it sees
+  the request fall. A pending ``TREE_BASE`` or ``DEPTH`` change delays the
+  acknowledge until it is loaded. ``CONFIG_PENDING`` reads 1 from a write
+  until the acknowledge of a transfer that carries it.
+
+Counter snapshot
+  A counter read raises the snapshot request and holds the bus with wait
+  states. The mc side copies all eight counters into the snapshot register
+  and raises the acknowledge. The fab side returns the addressed word, ends the
+  bus transfer and drops the request.
+
+Rules for both handshakes:
+
+- A side starts a new phase only when its copy of the other side's line shows
+  the idle level, so a stale copy after a reset can only delay it.
+- The transfer register is loaded only at the start of a transfer, and no
+  reset loads it, so its bits never change while the mc side may capture them.
+- The held data are used at least two edges of the receiving clock after the
+  request or acknowledge that they go with was launched (at least 2 ns into
+  ``mc_clk``, 5 ns into ``fab_clk``). The constraints hold each held-data path
+  to 1.0 ns, the specification's bound for a crossing, which leaves at least
+  1 ns.
+
+Estimated latencies are about 20 ns for a configuration transfer (two
+synchronizer crossings each way) and five or six ``fab_clk`` wait states for
+a counter read.
+
+Resets
+------
+
+Both resets are active low. ASAP7 scan flops have no asynchronous reset, so
+every flop takes a synchronous reset or none. ``mc_rst_n`` is asynchronous at
+the pin and reaches the ``mc_clk`` logic through ``itc_sync``. ``fab_rst_n`` is
+asserted and released synchronously to ``fab_clk``, as the fabric's AHB reset
+is, and the fab side uses it directly. Each side also synchronizes the other
+side's reset and holds its handshake state clear while it sees it.
+
+Every ready and valid output is a register that the synchronized reset of its
+own domain clears, on the same edge as the logic behind it. In the two or
+three ``mc_clk`` edges before that, the ports act as before, and a transfer
+taken then is lost with the rest of the state. ``ahb_hreadyout`` is high and
+``ahb_hresp`` is OKAY during ``fab_rst_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - ``mc_clk`` side
+     - ``fab_clk`` side
+   * - ``mc_rst_n`` alone
+     - walk table, pipeline, miss queue, fill register, pseudo-LRU and event
+       counters cleared, ``req_ready``, ``rsp_valid``, ``miss_valid`` and
+       ``fill_ready`` low. After release a 64-cycle sweep, then the ask for
+       the configuration. ``req_ready`` can rise only after one full transfer,
+       and only with ``CTRL.ENABLE`` set, about 90 cycles after release.
+     - ``MC_READY`` clears, a waiting counter read ends with ERROR, later
+       counter reads end with ERROR at once, register writes are kept and go
+       in the transfer that answers the ask
+   * - ``fab_rst_n`` alone
+     - handshake state cleared. The transfer of reset values disables
+       admission at once. Open walks finish on the old ``TREE_BASE`` and
+       ``DEPTH``, which are replaced when no walk is open. Event counters
+       are kept.
+     - registers to reset values, AHB slave idle, reset values sent as a
+       transfer
+   * - both together
+     - as for ``mc_rst_n`` alone. The transfer waits for the fab side's
+       release, so the order of release is free.
+     - as for ``fab_rst_n`` alone
+
+Minimum length
+~~~~~~~~~~~~~~
+
+A reset must last until each side has cleared its handshake lines and the
+other side's copies of them show the cleared level before that other side
+leaves its own hold. With two-flop synchronizers and one edge lost to
+metastability, a synchronized copy shows a change at most three edges after
+it, and logic acts on it at the fourth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - ``mc_rst_n`` alone
+     - ``fab_rst_n`` alone
+   * - own lines cleared
+     - 4 ns (four ``mc_clk`` edges)
+     - 2.5 ns (first ``fab_clk`` edge in reset)
+   * - other side's copies cleared
+     - 11.5 ns (4 ns plus three ``fab_clk`` edges)
+     - 5.5 ns (2.5 ns plus three ``mc_clk`` edges)
+   * - other side's hold ends at the earliest
+     - ``T`` + 2.5 ns
+     - ``T`` + 1 ns
+   * - least length ``T``
+     - 9 ns
+     - 4.5 ns
+
+The ``mc_clk`` side's copies of the fab lines need no term, because the mc side
+waits for its 64-cycle sweep before it looks at them. A ``fab_clk`` side copy
+of an acknowledge that is still high after a short ``fab_rst_n`` only delays
+the next transfer, by the rule on phases above.
+
+We set the minimum of each reset at 10 ns, four ``fab_clk`` cycles. That leaves
+1 ns over the ``mc_rst_n`` term and 5.5 ns over the ``fab_rst_n`` term, and a
+10 ns reset is seen by at least three clean edges of either clock. The same
+length holds with both resets together, each overlapping the other in any
+way. In ``test_mode`` the ``mc_clk`` logic takes the raw pin, so a reset there
+must span one ``mc_clk`` rising edge with setup and hold.
+
+Scan and clock gating
+---------------------
+
+Every flop is a scan flop (SDFH). Scan is inserted after synthesis. The flops
+become SDFH cells at the floorplan, and the chains are stitched after global
+placement in placement order. There are 16 chains, and no chain mixes clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops (estimate)
+   * - 0 to 14
+     - ``mc_clk``
+     - about 16,000 in all, about 1,070 a chain
+   * - 15
+     - ``fab_clk``
+     - about 1,100
+
+The mc estimate is mostly the walk table (about 660 flops an entry, 10,600 at
+``WALKS = 16``), the response register and skid queue (about 2,600) and the
+fill register (about 570). The fab chain holds the configuration registers,
+the transfer register and the AHB slave. One load takes about 1,100 shifts, or
+11 us at the 100 MHz shift clock.
+
+The scan ports stand in the RTL with ``scan_out`` tied low, and the sign-off
+configuration lists them as inserted. In shift mode both clocks run at 10 ns
+with ``scan_en`` high. ``test_mode`` selects the raw ``mc_rst_n`` for the
+``mc_clk`` logic so that a test controls the reset directly.
+
+Clock gates are ICG cells of drive x2 or larger behind ``itc_clock_gate``,
+with the test enable on ``scan_en`` so that every gate is open during shift.
+They gate the node buffer of each walk entry (512 flops each), the event
+counters, the snapshot register and the configuration registers. A gate of
+512 flops gets its own buffer tree after it.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup uncertainty
+     - hold uncertainty
+     - mode
+   * - ``mc_clk``
+     - 1.0 ns
+     - 30 ps
+     - 10 ps
+     - ``func``
+   * - ``fab_clk``
+     - 2.5 ns
+     - 75 ps
+     - 10 ps
+     - ``func``
+   * - ``mc_clk``, ``fab_clk``
+     - 10 ns
+     - 30 ps, 75 ps
+     - 10 ps
+     - ``shift``
+
+- Both clocks enter on the south edge, and each has its own tree. There is no
+  generated clock and no clock mux. Gated branches come only from the ICG
+  cells.
+- The trees are built for the slow corner with no SLVT cell and no x1 drive
+  on a clock net.
+- The ``mc_clk`` tree reaches about 16,000 flops and the 24 macros. The
+  ``fab_clk`` tree reaches about 1,100 flops.
+- Port budgets count from the mean clock arrival at the registers, so the
+  insertion delay is not charged to them. Skew among the port registers
+  still counts against them.
+- The fakeram pins need about 50 ps of hold at every corner (estimate), so the
+  pin channels leave room for hold buffers on up to about 700 of the 1,472
+  SRAM input nets.
+
+First floorplan
+---------------
+
+Bank 1 sits in the north and bank 0 in the south. Each bank has its data
+macros in two rows of four, as face-to-face pairs that share a pin channel of
+about 10 um. Every signal pin of a ``fakeram_256x64`` lies on one 42 um edge on
+M4, with the address, enable and clock pins at one end. The pairs face each
+other across the channel, and each macro is flipped so that this end faces the
+middle band. The read data pins then sit at the far end, which adds up to
+42 um of wire to the data-to-response path, the path with the most slack.
+Slice ``j`` of both banks lines up in x, so its bank mux and response slice
+sit between them in the middle.
+
+- Each bank's four tag macros, its compare and its way encode sit on the
+  bank's inner edge. No data address pin is then more than about 100 um of
+  wire from the way encoder.
+- The middle band carries the request front end, the lookup pipeline and the
+  response register from west to east, with no macro in the way.
+- The walk table, miss queue and fill register sit in the east third over the
+  full height, next to the miss and fill pins.
+- West-to-east buses cross the macro groups only where they must, on M5 to
+  M7. M1 to M4 are blocked over the macros.
+- Signals use M1 to M7. M8 and M9 carry only the power grid, which is fed over
+  the block's own M9 pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - interfaces
+     - pins
+   * - west
+     - request (55), response (523)
+     - 578
+   * - east
+     - miss (113), fill (567)
+     - 680
+   * - south
+     - AHB-Lite (94), clocks, resets and test (38)
+     - 132
+
+The side edges are about 243 um long, about 5,000 M4 tracks each, so the east
+edge uses one track in seven.
+
+A pin channel serves the four macros of one column of a bank and carries about
+4 x (64 + 64 + 10) = 552 read, write and control wires towards the middle
+band. Its 10 um give about 280 M3 and 200 M5 tracks, so about half of those
+wires must climb to M5 to M7 over the macros, where a pair's 33 um width gives
+about 690 M5 and 520 M7 tracks. This is the congestion that the trial
+placement must show.
+
+The trial placement tests this floorplan. A change is made with a run record
+that shows why.
+
+Budgets
+-------
+
+The SRAM views are typical only. Sign-off adds 10%, but we plan with the kit's
+own SS to TT ratio of about 1.4, which gives 305 ps for the SRAM clock to
+output and 70 ps for its setup at SS. Every figure below that includes an SRAM
+path is an estimate resting on typical-only SRAM views.
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - result
+   * - data macros
+     - 16 x (16.72 x 42.0)
+     - 11,236 um2
+   * - tag macros
+     - 8 x (14.63 x 6.0)
+     - 702 um2
+   * - macros
+     - sum
+     - 11,938 um2
+   * - synthesized cells
+     - estimate at ``WALKS = 16``
+     - about 8,800 um2
+   * - core at 56% utilization
+     - (11,938 + 8,800) / 0.56
+     - about 37,000 um2
+   * - width ``W`` at height 1.6 ``W``
+     - sqrt(37,000 / 1.6)
+     - about 152 um
+   * - height
+     - 1.6 x 152
+     - about 243 um
+
+The outline is fixed at RTL freeze from the synthesized area. The block repeats
+twelve times, so utilization stays at the high end of what routes.
+
+Tag to data address (estimate)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1,000 - 30 (uncertainty) - 305 (tag clock to output) - 70 (data setup) - 40
+(OCV) leaves about 555 ps for the four-way compare, the way encode and the
+drive to eight macros up to about 100 um away. We expect about 320 ps at SS in
+RVT, which leaves about 235 ps.
+
+Data to response register (estimate)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1,000 - 30 - 305 - 40 leaves about 625 ps for the bank mux, about 100 um of
+wire and the response register's setup. We expect about 500 ps of slack, so the
+risk on this path is routing, not delay.
+
+Ports
+~~~~~
+
+Budgets count from the mean clock arrival at the port registers. Outputs use
+106 ps of SS clock to output (SDFHx1 at 3 fF) and about 20 ps of OCV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - outside
+     - derivation
+     - left inside
+     - placement
+   * - request and ``rsp_ready`` in
+     - 400 ps
+     - 1,000 - 400 - 30
+     - 570 ps before setup and OCV
+     - input flops in the west part of the middle band
+   * - response and ``req_ready`` out
+     - 450 ps
+     - 1,000 - 450 - 30 - 106 - 20
+     - about 390 ps of wire
+     - response register in the middle band
+   * - miss and ``fill_ready`` out
+     - 550 ps
+     - 1,000 - 550 - 30 - 106 - 20
+     - about 290 ps of wire
+     - flops within about 60 um of the east edge
+   * - fill and ``miss_ready`` in
+     - 550 ps
+     - 1,000 - 550 - 30
+     - about 420 ps before setup and OCV
+     - flops within about 60 um of the east edge
+   * - AHB-Lite in
+     - 1,250 ps
+     - 2,500 - 1,250 - 75
+     - about 1,175 ps
+     - near the south edge
+   * - AHB-Lite out
+     - 1,250 ps
+     - 2,500 - 1,250 - 75 - 106 - 20
+     - about 1,050 ps
+     - near the south edge
+
+Other paths
+~~~~~~~~~~~
+
+- The hazard compare takes the write's line from the clear register beside
+  the walk table, and the walk-table read into the response register has a
+  full cycle with its select registered.
+- Placed slack at SS, with scan flops, clock gates, 5% OCV and the uncertainty
+  in, must be within 50 ps of the period before the netlist goes further.
+  Long paths are fixed in the RTL.
+
+Walk table size
+~~~~~~~~~~~~~~~
+
+A walk entry costs about 1,300 cells: about 660 flops (node buffer 512, parent
+counter 56, miss address 46, line 29, ID, stop level, poison and state), about
+512 cells for its share of the 512-bit read mux, and about 130 for its hazard
+compare and control.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``WALKS``
+     - cells (estimate)
+   * - 12
+     - about 42,300
+   * - 16
+     - about 47,500
+   * - 17
+     - about 48,800
+   * - 24
+     - about 57,900
+
+The count that sets ``WALKS`` is the synthesized netlist's logic cells,
+buffers and ties aside. The placed count is reported beside it, split into
+logic, clock tree, repair and hold buffers, taps and fill. The first synthesis
+counts the cells, and ``WALKS`` is then set, within 12 to 24, to the value
+that comes nearest to 49,000. Hit throughput does not depend on it. ``miss_walk``
+has five bits, so 32 entries would still fit.
+
+Hit latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The response of a hit at level 0 is taken at edge 4 after its request, against the
+specification's limit of six. The two spare cycles leave one stage each for
+timing fixes on the request side and on the response side.
+
+One request is admitted per cycle while the credits last:
+
+- A walk entry is taken at edge 0 and returned at the compare at edge 2,
+  where the registered ``req_ready`` already counts it for edge 3. Three
+  free entries therefore carry one admission per cycle. We state the rate
+  while fewer than ``WALKS - 3`` walks are open, which keeps one entry spare.
+- A response slot is taken at edge 0 and returned at edge 3 when the node
+  enters the response register, in time for edge 4. Four slots carry one
+  admission per cycle with none spare.
+- An install holds its bank for two cycles (tag read and tag write), and a
+  new request needs both banks, so each install costs two admissions. A
+  re-probe or a walk response costs one, and a trust clear
+  ``2 x ceil(D/2) + 1``.
+
+The specification's goals are at least 1,000 hits per 1,000 cycles in the
+testbench's workload run and a hit latency of at most six cycles. Neither has
+been measured yet.
+
+Power
+~~~~~
+
+The macros take 16 x 4 mW + 8 x 1.5 mW = 76 mW, plus the logic. The static
+drop must stay within 3% on each rail, the specification's limit for this
+level.
