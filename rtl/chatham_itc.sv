@@ -1,6 +1,6 @@
 // Integrity-tree shortcut cache of one DDR5 channel.
 module chatham_itc #(
-  parameter int WALKS = 16
+  parameter int WALKS = 20
 ) (
   // CLOCKS AND RESETS
   input  logic         mc_clk,

@@ -111,9 +111,17 @@ module itc_regs (
     .q   ({config_ack_fab, snapshot_ack_fab, config_wanted_fab, mc_ready_sync_fab, mc_idle_fab})
   );
 
+  // The pin carries the whole AHB input budget, so it is registered in
+  // fab_clk before it crosses, to keep the crossing within its bound.
+  logic fab_rst_held_n;
+
+  always_ff @(posedge fab_clk) begin
+    fab_rst_held_n <= fab_rst_n;
+  end
+
   itc_sync #(.WIDTH(1)) u_fab_reset_to_mc (
     .clk (mc_clk),
-    .d   (fab_rst_n),
+    .d   (fab_rst_held_n),
     .q   (fab_rst_mc_sync_n)
   );
 
