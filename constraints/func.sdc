@@ -1,0 +1,110 @@
+# Times in ps, capacitance in fF
+
+# CLOCKS
+create_clock -name mc_clk -period 1000 [get_ports mc_clk]
+set_clock_uncertainty -setup 30 [get_clocks mc_clk]
+set_clock_uncertainty -hold 10 [get_clocks mc_clk]
+
+create_clock -name fab_clk -period 2500 [get_ports fab_clk]
+set_clock_uncertainty -setup 75 [get_clocks fab_clk]
+set_clock_uncertainty -hold 10 [get_clocks fab_clk]
+
+# MODE
+# Functional mode: the scan chains do not shift.
+set_case_analysis 0 [get_ports scan_en]
+# Functional mode: the resets go through their synchronizers.
+set_case_analysis 0 [get_ports test_mode]
+
+# PORT DRIVE AND LOAD
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+set request_inputs [get_ports {req_valid req_addr[*] req_write req_id[*]}]
+set request_outputs [get_ports req_ready]
+set response_inputs [get_ports rsp_ready]
+set response_outputs [get_ports {rsp_valid rsp_id[*] rsp_status[*] rsp_node[*]}]
+set_load 10 $request_outputs
+set_load 10 $response_outputs
+
+set miss_inputs [get_ports miss_ready]
+set miss_outputs [get_ports {miss_valid miss_addr[*] miss_level[*] miss_walk[*] miss_counter[*] miss_root}]
+set fill_inputs [get_ports {fill_valid fill_node[*] fill_addr[*] fill_verified fill_rewriting fill_walk[*]}]
+set fill_outputs [get_ports fill_ready]
+set_load 20 $miss_outputs
+set_load 20 $fill_outputs
+
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hmastlock ahb_hwdata[*] ahb_hready}]
+set ahb_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+set_load 10 $ahb_outputs
+
+set_load 10 [get_ports {scan_out[*]}]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM macros have a typical view only.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x28]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x28]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+
+# PORT BUDGETS
+# Delays count from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+set mc_edge [at_mean_arrival mc_clk]
+set fab_edge [at_mean_arrival fab_clk]
+
+# Request and response: protection pipeline, adjacent
+set_input_delay {*}$mc_edge -max 400 $request_inputs
+set_input_delay {*}$mc_edge -min 0 $request_inputs
+set_input_delay {*}$mc_edge -max 400 $response_inputs
+set_input_delay {*}$mc_edge -min 0 $response_inputs
+set_output_delay {*}$mc_edge -max 450 $request_outputs
+set_output_delay {*}$mc_edge -min 0 $request_outputs
+set_output_delay {*}$mc_edge -max 450 $response_outputs
+set_output_delay {*}$mc_edge -min 0 $response_outputs
+
+# Miss and fill: MAC engine, across the controller
+set_input_delay {*}$mc_edge -max 550 $miss_inputs
+set_input_delay {*}$mc_edge -min 0 $miss_inputs
+set_input_delay {*}$mc_edge -max 550 $fill_inputs
+set_input_delay {*}$mc_edge -min 0 $fill_inputs
+set_output_delay {*}$mc_edge -max 550 $miss_outputs
+set_output_delay {*}$mc_edge -min 0 $miss_outputs
+set_output_delay {*}$mc_edge -max 550 $fill_outputs
+set_output_delay {*}$mc_edge -min 0 $fill_outputs
+
+# AHB-Lite, with the fabric's reset, whose edges are synchronous to fab_clk
+set_input_delay {*}$fab_edge -max 1250 $ahb_inputs
+set_input_delay {*}$fab_edge -min 0 $ahb_inputs
+set_input_delay {*}$fab_edge -max 1250 [get_ports fab_rst_n]
+set_input_delay {*}$fab_edge -min 0 [get_ports fab_rst_n]
+set_output_delay {*}$fab_edge -max 1250 $ahb_outputs
+set_output_delay {*}$fab_edge -min 0 $ahb_outputs
+
+# CLOCK CROSSINGS
+# mc_clk and fab_clk are asynchronous. Every crossing ends in a synchronizer or
+# on data held until the handshake ends, so only its delay is bounded.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks mc_clk] -to [get_clocks fab_clk]
+# Asynchronous crossing, as above: bounded, never compared edge to edge.
+set_false_path -hold -from [get_clocks mc_clk] -to [get_clocks fab_clk]
+# Asynchronous crossing from the fabric, bounded like the other direction.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks mc_clk]
+# Asynchronous crossing from the fabric: no hold relation between the clocks.
+set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks mc_clk]
+
+# RESET
+# mc_rst_n is asynchronous at the pin and ends in a synchronizer in each clock
+# domain, so its delay is bounded to one mc_clk period.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports mc_rst_n]
+# mc_rst_n has no clock, so it has no hold relation to either domain.
+set_false_path -hold -from [get_ports mc_rst_n]
+
+# SCAN PORTS
+# The tester drives scan_in only in shift mode. The flops take D while scan_en
+# is 0, but the timer still checks their SI pins.
+set_false_path -from [get_ports {scan_in[*]}]
+# The tester reads scan_out only in shift mode; here it carries functional state.
+set_false_path -to [get_ports {scan_out[*]}]

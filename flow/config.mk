@@ -1,0 +1,76 @@
+export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# DESIGN
+export DESIGN_NAME     = chatham_itc
+export DESIGN_NICKNAME = chatham_itc
+export PLATFORM        = asap7
+
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/chatham_itc.v
+export SDC_FILE            ?= $(PROJECT_DIR)/constraints/func.sdc
+
+# LIBRARIES AND CORNERS
+export ASAP7_USE_VT ?= RVT LVT SLVT
+export CORNER       = WC
+
+MACRO_NAMES = fakeram_256x64 fakeram7_64x28
+MACRO_LIBS  = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+export ADDITIONAL_LEFS += $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS += $(MACRO_LIBS)
+
+# The SRAM views are typical only, so both corners read the same file.
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan.tcl
+
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+
+export TAPCELL_TCL = $(FLOW_DIR)/taps.tcl
+export PDN_TCL     = $(FLOW_DIR)/pdn.tcl
+
+# PLACEMENT
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan.tcl
+export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
+export IO_PLACER_H    = M4 M6
+export IO_PLACER_V    = M5
+export PLACE_DENSITY ?= 0.55
+
+# CLOCK TREE
+# The tree is built by the pre-tree hook's arguments, and timing is repaired
+# in the post-tree hook once the SDC has been read again with the tree.
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_TREE_SDC         = $(SDC_FILE)
+
+# MARGINS (ps)
+export CTS_SETUP_MARGIN = 10
+export GRT_SETUP_MARGIN = 5
+export HOLD_MARGIN      = 15
+
+# GLOBAL ROUTING
+# Repair and antenna repair run in the hook, with delay cells for hold.
+export SKIP_INCREMENTAL_REPAIR      = 1
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export POST_GLOBAL_ROUTE_TCL        = $(FLOW_DIR)/global_route.tcl
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# RUN
+export NUM_CORES          ?= 4
+export STAGE_SLACK_FILE   ?= $(WORK_HOME)/stage_slack.txt
+export SKIP_REPORT_METRICS ?= 1

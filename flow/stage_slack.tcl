@@ -1,0 +1,43 @@
+# Worst setup slack at the slow corner and hold slack at both corners, per
+# clock and for the bounded crossings, in STAGE_SLACK_FILE. A stage replaces
+# its own lines, so the file always holds the latest run of every stage.
+proc record_stage_slack {stage} {
+  set stages {place cts_pre cts grt_pre grt route}
+  set groups {mc_clk fab_clk {path delay}}
+  set lines {}
+  foreach group $groups {
+    set figures {}
+    foreach {kind corner} {max slow min fast min slow} {
+      set paths [find_timing_paths -path_group $group -path_delay $kind -corner $corner -group_path_count 1]
+      if {[llength $paths]} {
+        lappend figures [format %.1f [get_property [lindex $paths 0] slack]]
+      } else {
+        lappend figures -
+      }
+    }
+    lappend lines [format "%-8s %-10s %9s %9s %9s" $stage [string map {" " _} $group] {*}$figures]
+  }
+
+  set file $::env(STAGE_SLACK_FILE)
+  set kept {}
+  if {[file exists $file]} {
+    set channel [open $file]
+    foreach line [split [read $channel] "\n"] {
+      if {[regexp {^(\w+) } $line -> other] && $other in $stages && $other ne $stage} {
+        lappend kept $line
+      }
+    }
+    close $channel
+  }
+  set all [lsort -command [list apply {{order a b} {
+    expr {[lsearch $order [lindex $a 0]] - [lsearch $order [lindex $b 0]]}
+  }} $stages] [concat $kept $lines]]
+
+  set channel [open $file w]
+  puts $channel [format "%-8s %-10s %9s %9s %9s" stage group setup_ps hold_ff_ps hold_ss_ps]
+  puts $channel [join $all "\n"]
+  close $channel
+  foreach line $lines {
+    puts "SLACK: $line"
+  }
+}

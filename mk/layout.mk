@@ -1,0 +1,15 @@
+# FLOORPLAN AND SCAN CHECK
+LAYOUT_BASE ?= $(BUILD)/layout/results/asap7/chatham_itc/base
+LAYOUT_LEFS  = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef
+
+.PHONY: check-floorplan
+check-floorplan:
+	$(PYTHON) scripts/check_floorplan.py \
+		--floorplan $(LAYOUT_BASE)/2_floorplan.odb.def \
+		--placed $(LAYOUT_BASE)/3_place.odb.def \
+		--config flow/config.mk \
+		--scan-map flow/setup/scan_map.txt \
+		--lef $(LAYOUT_LEFS)
