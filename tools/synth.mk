@@ -1,0 +1,13 @@
+FLOW_HOME     ?= /opt/orfs/flow
+SYNTH_DIR     := $(BUILD)/synth
+SYNTH_SOURCES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_INPUTS  := $(SYNTH_SOURCES) constraints/func.sdc flow/setup/dont_use.txt flow/setup/dont_use_synthesis.txt tools/synth.tcl
+
+.PHONY: synth
+synth: $(SYNTH_DIR)/chatham_itc.v
+	@cat $(SYNTH_DIR)/cell_count.txt
+
+$(SYNTH_DIR)/chatham_itc.v: $(SYNTH_INPUTS)
+	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/cell_count.txt
+	FLOW_HOME=$(FLOW_HOME) gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SOURCES) >$(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E 'FLOW-04[02]|PROOF-001' $(SYNTH_DIR)/synth.log
