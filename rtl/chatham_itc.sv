@@ -134,6 +134,7 @@ module chatham_itc #(
   logic        outside_free;
   logic        outside_push;
   logic        front_empty;
+  logic        write_waiting_next;
   logic        rsp_release_hit;
   logic        walk_freed;
   logic        clear_start;
@@ -183,7 +184,8 @@ module chatham_itc #(
     .clear_start       (clear_start),
     .outside_free      (outside_free),
     .outside_push      (outside_push),
-    .front_empty       (front_empty)
+    .front_empty       (front_empty),
+    .write_waiting_next (write_waiting_next)
   );
 
   // TRUST CLEAR
@@ -316,7 +318,7 @@ module chatham_itc #(
     .scan_en              (scan_en),
     .cfg_depth            (cfg_depth),
     .cfg_tree_base        (cfg_tree_base),
-    .fill_hold            (sweep_busy || sweep_request),
+    .fill_hold            (sweep_busy || sweep_request || write_waiting_next || clear_busy_next),
     .result_valid         (result_valid),
     .result_new           (result_new),
     .result_walk          (result_walk),

@@ -37,7 +37,8 @@ module itc_front #(
   input  logic        outside_free,
   output logic        outside_push,
 
-  output logic        front_empty
+  output logic        front_empty,
+  output logic        write_waiting_next     // a write is in the front end after this edge
 );
 
   localparam int RSP_SLOTS = 4;
@@ -163,5 +164,6 @@ module itc_front #(
   end
 
   assign front_empty = !head_valid && !skid_valid;
+  assign write_waiting_next = head_write_next || skid_write_next;
 
 endmodule
