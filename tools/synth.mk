@@ -9,5 +9,6 @@ synth: $(SYNTH_DIR)/chatham_itc.v
 
 $(SYNTH_DIR)/chatham_itc.v: $(SYNTH_INPUTS)
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/cell_count.txt
+	mkdir -p $(SYNTH_DIR)
 	FLOW_HOME=$(FLOW_HOME) gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SOURCES) >$(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E 'FLOW-04[02]|PROOF-001' $(SYNTH_DIR)/synth.log
