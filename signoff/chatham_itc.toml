@@ -33,3 +33,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# OWN CHECKS, EACH SHOWN TO FAIL
+
+[[fault]]
+name = "fill_held_no_reset"
+patch = "tests/faults/fill_held_no_reset.patch"
+command = "make xprop"
+says = "XPROP FAIL"
