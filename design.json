@@ -15,24 +15,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "mc_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "fab_clk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "mc_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "fab_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "mc_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "fab_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "mc_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fab_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "tb_chatham_itc",
-    "files": ["tb/tb_chatham_itc.sv"],
-    "inc": ["tb"],
+    "files": [
+      "tb/tb_chatham_itc.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=smoke"]
+    "seconds": 10,
+    "plusargs": [
+      "+test=hits",
+      "+test=writes",
+      "+test=pins",
+      "+test=walks",
+      "+test=registers",
+      "+test=mc_reset",
+      "+test=fab_reset",
+      "+test=both_resets",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/itc_reference_model.sv",
-  "macros": ["fakeram7_64x28", "fakeram_256x64"],
+  "macros": [
+    "fakeram7_64x28",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_hit_walks_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_hit_walks_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
