@@ -1,0 +1,1 @@
+SIM_RUN = poppy sim --threads 4
