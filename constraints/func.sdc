@@ -103,8 +103,16 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports mc_rst_n]
 set_false_path -hold -from [get_ports mc_rst_n]
 
 # SCAN PORTS
-# The tester drives scan_in only in shift mode. The flops take D while scan_en
-# is 0, but the timer still checks their SI pins.
-set_false_path -from [get_ports {scan_in[*]}]
-# The tester reads scan_out only in shift mode; here it carries functional state.
-set_false_path -to [get_ports {scan_out[*]}]
+# The tester holds scan_in steady and leaves scan_out unread in functional mode.
+# Each port still gets a budget against its chain's clock, so that no port is
+# left unconstrained. With scan_en held at 0 no path runs from scan_in.
+set mc_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set mc_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$mc_edge -max 400 $mc_scan_inputs
+set_input_delay {*}$mc_edge -min 0 $mc_scan_inputs
+set_output_delay {*}$mc_edge -max 450 $mc_scan_outputs
+set_output_delay {*}$mc_edge -min 0 $mc_scan_outputs
+set_input_delay {*}$fab_edge -max 1250 [get_ports {scan_in[15]}]
+set_input_delay {*}$fab_edge -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$fab_edge -max 1250 [get_ports {scan_out[15]}]
+set_output_delay {*}$fab_edge -min 0 [get_ports {scan_out[15]}]

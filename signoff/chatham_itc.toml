@@ -26,6 +26,14 @@ model = ["sim/fakeram7_64x28.sv"]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
 
+# PORTS BEYOND THE LOCKED LIST
+
+# The fabric's AHB reset is synchronous to fab_clk, so it takes the AHB budget.
+[[timing.port]]
+name = ["fab_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 1.250]
+
 # SCAN
 
 [[inserted]]
