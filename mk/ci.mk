@@ -3,7 +3,7 @@
 # end counts them. The sign-off function checks run beside the flow.
 SIGNOFF_CONFIG := signoff/chatham_itc.toml
 CI_DIR         := $(BUILD)/ci
-CI_PLACED_DEF  := $(BUILD)/layout/results/asap7/chatham_itc/base/3_3_place_gp.odb.def
+CI_PLACED_DEF  := $(BUILD)/layout/results/asap7/chatham_itc/base/3_place.odb.def
 
 .PHONY: ci ci-function ci-flow ci-early ci-floorplan ci-equivalence
 
@@ -32,7 +32,7 @@ ci-function:
 
 ci-flow:
 	$(MAKE) --no-print-directory synth
-	$(MAKE) --no-print-directory place-ci
+	$(MAKE) --no-print-directory place
 
 ci-floorplan:
 	$(PYTHON) scripts/check_floorplan.py \
@@ -43,8 +43,8 @@ ci-floorplan:
 		--lef $(LAYOUT_LEFS)
 
 ci-equivalence:
-	$(MAKE) --no-print-directory netlist-gp
-	$(MAKE) --no-print-directory eqcheck SCAN=1 NETLIST=$(BUILD)/ci/3_3_place_gp.v
+	$(MAKE) --no-print-directory netlist-placed
+	$(MAKE) --no-print-directory eqcheck SCAN=1 NETLIST=$(BUILD)/ci/3_place.v
 
 ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(CI_PLACED_DEF) --out $(CI_DIR)/signoff_early

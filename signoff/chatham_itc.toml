@@ -34,6 +34,20 @@ name = ["fab_rst_n"]
 modes = ["func"]
 input_ns = [0.0, 1.250]
 
+# In functional mode the tester holds scan_in and leaves scan_out unread; the
+# ports take the budgets of their chain's functional interface.
+[[timing.port]]
+name = ["scan_in[15]", "scan_out[15]"]
+modes = ["func"]
+input_ns = [0.0, 1.250]
+output_ns = [0.0, 1.250]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.450]
+
 # SCAN
 
 [[inserted]]
