@@ -4,11 +4,12 @@ Chatham-ITC design review
 The plan of Chatham-ITC was reviewed against the requirements before any
 design work. Each review worked concrete cases through the plan and reported
 only faults that it could show. The first review gave DR-01 to DR-12. A second
-review of the plan, once it had been fixed, gave R2-1 to R2-5. The fixes stand
-in Chatham-ITC specification and Chatham-ITC interface.
+review of the plan, once it had been fixed, gave R2-1 to R2-5. The protocol
+models then settled three order questions, M-1 to M-3. The fixes stand in
+Chatham-ITC specification and Chatham-ITC interface.
 
-The last column names the test or run that covers each row. Rows marked
-planned have not been run yet.
+The last column names what covers each row: a testbench run (``test=`` names
+the run), the protocol models (``make model``) or a run record.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +28,9 @@ planned have not been run yet.
      - Notify-after-update write contract. Walks open at the write are
        poisoned and install untrusted, a poisoned walk that fails answers
        ``RETRY``, and the write answers when its clear is done.
-     - planned: protocol model run. Planned: bench run test=write_replay
+     - ``test=writes`` (replay with the testbench's MAC engine rewriting
+       the path before the write). Protocol models: message model 502,986 states, pipeline
+       model 43,511 states, no error.
    * - DR-02
      - ``TREE_BASE`` changed one fabric cycle after the disable, while a walk
        waited for a fill, left that walk without an end.
@@ -35,7 +38,7 @@ planned have not been run yet.
      - ``DEPTH`` has its own register. ``TREE_BASE`` and ``DEPTH`` take an
        AHB error unless the block is disabled and idle, and the next enable
        invalidates every tag first.
-     - planned: bench run test=config_geometry
+     - ``test=registers``
    * - DR-03
      - With a toggle handshake, ``mc_rst_n`` alone after an even number of
        transfers never started the reload.
@@ -43,7 +46,9 @@ planned have not been run yet.
      - Four-phase level handshake. Each side clears its handshake state on the
        other side's synchronized reset, and after its reset the mc side asks
        for one full transfer.
-     - planned: bench run test=reset_in_transfer
+     - ``test=mc_reset``, ``test=fab_reset``, ``test=both_resets`` (each
+       reset alone in mid-traffic and in each cycle of a transfer, access in
+       the first cycle after)
    * - DR-04
      - A counter read while ``mc_rst_n`` was held waited for a snapshot that
        never came and stopped the AHB bus.
@@ -51,14 +56,14 @@ planned have not been run yet.
      - ``MC_READY`` in STATUS, synchronized into ``fab_clk``. While it is
        clear a counter read ends at once with ERROR, and register writes wait
        on the fabric side for the reload.
-     - planned: bench run test=counter_read_in_reset
+     - ``test=registers``
    * - DR-05
      - The output budgets used a typical clock to output of 55 ps where the
        scan flop gives up to 106 ps at SS.
      - high
      - Budgets restated with 106 ps and OCV. Miss, ``fill_ready`` and fill
        input flops sit within about 60 um of the east edge.
-     - planned: placement run record
+     - run record, trial placement and first route
    * - DR-06
      - At ``DEPTH`` 8 an address with a level-7 index of 16 had no root
        counter, since one root node covers only eight indices.
@@ -66,21 +71,22 @@ planned have not been run yet.
      - The MAC engine holds 32 root counters, one for each top-level node,
        and the window is ``32 x 8^DEPTH`` lines with a check that depends on
        ``DEPTH``.
-     - planned: bench run test=window_edges
+     - ``test=hits`` (window edges at ``DEPTH`` 1, 4 and 8, root walks at
+       top-level nodes 0 and 31)
    * - DR-07
      - At ``DEPTH`` 7 a clear built for ``DEPTH`` cycles dropped the level-6
        write or collided with the next probe.
      - medium
      - Fixed read and write slots for each level in each bank. The clear
        always takes ``2 x ceil(DEPTH/2)`` cycles.
-     - planned: bench run test=clear_odd_depth
+     - ``test=writes`` (clear length and lookup stall at every ``DEPTH``)
    * - DR-08
      - With the bank taken from the level alone, every leaf fell in bank 0,
        and bank 1's read bus never reached the response.
      - medium
      - Bank is ``L[0] xor line[3*DEPTH]``, so leaves fall in both banks and
        the levels of a walk still alternate.
-     - planned: bench run test=leaf_banks
+     - ``test=hits`` (leaf hits in both banks)
    * - DR-09
      - For two edges after ``mc_rst_n`` fell, ``req_ready`` and
        ``fill_ready`` stayed high and a transfer taken then was lost.
@@ -89,7 +95,7 @@ planned have not been run yet.
        outputs low. The R2-4 fix replaces that one: a transfer taken in those
        edges is lost with the state it would have changed, and no port takes
        a transfer while the logic behind it is in reset.
-     - planned: bench run test=reset_ports
+     - as R2-4
    * - DR-10
      - With every request holding a walk entry, misses outstanding at
        ``WALKS`` 12 halved the hit rate.
@@ -97,42 +103,48 @@ planned have not been run yet.
      - A hit returns its walk credit at the tag compare and holds only a
        response slot. The rate is one hit a cycle while fewer than
        ``WALKS - 3`` walks are open.
-     - planned: bench run test=workload
+     - ``test=workload``: with 15% misses and a 60-cycle MAC engine, 779
+       requests and 670 hits per 1,000 cycles (86% hit rate), at most 15
+       walks open at ``WALKS`` 20
    * - DR-11
      - The cell count that sets ``WALKS`` was ambiguous, about 48,400 at
        synthesis against about 51,700 once placed.
      - medium
      - The synthesized netlist's logic cells, buffers and ties aside, set
        ``WALKS``. The placed count is reported beside it by kind.
-     - planned: synthesis run record. Planned: placement run record
+     - run record, first synthesis (44,360 logic cells at ``WALKS`` 16, so
+       ``WALKS`` 20 giving 49,172)
    * - DR-12
      - Typical-only SRAM timing gave the tag-to-data path 675 ps where the
        kit's SS ratio leaves about 555 ps.
      - medium
      - Budgets use an SS to TT ratio of 1.4 and OCV, and every SRAM-path
        figure is marked as an estimate.
-     - planned: placement run record
+     - run record, trial placement and first route
    * - R2-1
      - A read that overlapped a write's memory update failed verification and
        answered ``INTEGRITY_FAIL`` for a path that was only being rewritten.
      - high
      - Input ``fill_rewriting`` from the MAC engine. A failed fill with it
        set answers ``RETRY``.
-     - planned: bench run test=rewrite_overlap
+     - ``test=writes`` (failed fill with ``fill_rewriting`` answers
+       ``RETRY``)
    * - R2-2
      - Writes to lines that only shared high levels poisoned a tampered walk,
        so real tampering answered ``RETRY`` without end.
      - high
      - A failed fill answers ``RETRY`` only when the walk is poisoned at the
        fill's own level or ``fill_rewriting`` is set.
-     - planned: bench run test=tamper_under_writes
+     - ``test=writes`` (failure under an unrelated write answers
+       ``INTEGRITY_FAIL``)
    * - R2-3
      - ``fab_rst_n`` alone sent reset values of ``TREE_BASE`` and ``DEPTH``
        to the mc side while walks were open.
      - high
      - The disable acts at once. ``TREE_BASE`` and ``DEPTH`` are loaded only
        when no walk is open, and the acknowledge waits until then.
-     - planned: bench run test=fab_reset_open_walks
+     - ``test=fab_reset``, ``test=both_resets``, ``test=mc_reset`` (at
+       ``DEPTH`` 6 with a nonzero base)
    * - R2-4
      - The raw asynchronous reset gating the ready and valid outputs drove
        them into running neighbours between clock edges.
@@ -140,7 +152,9 @@ planned have not been run yet.
      - Every ready and valid output is a register cleared by the synchronized
        reset, and ``ahb_hreadyout`` stays high in reset. This replaces the
        DR-09 fix.
-     - planned: bench run test=reset_ports
+     - ``test=mc_reset``, ``test=fab_reset``, ``test=both_resets`` (each
+       reset in mid-traffic and in each cycle of a transfer, access in the
+       first cycle after)
    * - R2-5
      - A fill for a miss sent before ``mc_rst_n`` could match a new walk that
        waits at the same entry and address.
@@ -148,5 +162,29 @@ planned have not been run yet.
      - Not fixed in the block. Integration rule: the MAC engine's miss and
        fill channel is reset with ``mc_rst_n`` and drops fills of misses sent
        before it. Open.
-     - none in the block. Integration rule in Chatham-ITC integration
-       notes, section Resets
+     - Integration rule in Chatham-ITC integration notes, section MAC
+       engine. ``test=mc_reset`` prints what the block does with a fill held
+       across ``mc_rst_n``.
+   * - M-1
+     - A duplicate fill matched a reused walk entry at the same address and
+       installed an old node as trusted.
+     - medium
+     - Interface rule: the MAC engine sends exactly one fill for each miss.
+     - protocol models. Integration rule in Chatham-ITC integration notes,
+       section MAC engine.
+   * - M-2
+     - An install's tag read and the clear's read slot collided.
+     - medium
+     - An install already issued keeps its slots, and the clear starts after
+       its tag write. ``fill_ready`` stays low from a write's handshake until
+       its clear ends and ``WRITE_DONE`` is loaded, which comes up to about
+       three cycles later than the slots alone give.
+     - ``test=writes``, ``test=random`` (``fill_ready`` checked low during
+       every clear)
+   * - M-3
+     - A read still in the lookup stages when a write arrived escaped the
+       poison.
+     - medium
+     - Such a read counts as an open walk. The clear starts only once it has
+       written its walk entry.
+     - ``test=writes`` (reads still in lookup when a write arrives)

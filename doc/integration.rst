@@ -5,7 +5,7 @@ Chatham-ITC is placed once for each DDR5 channel, twelve times on the die. It
 sits between the protection pipeline on its west edge, the MAC engine on its
 east edge and the fabric on its south edge. Port behaviour is given in
 Chatham-ITC interface. This note gives what the neighbours and software must
-do for it to work. It is a first version, and every figure in it is planned.
+do for it to work. Figures marked as estimates have not been given by a run.
 
 Clocks and resets
 -----------------
@@ -71,8 +71,15 @@ The MAC engine takes the miss port and drives the fill port.
 - For each miss it reads the node at ``miss_addr``, verifies its MAC with
   ``miss_counter``, or with its own root counter for the top-level node when
   ``miss_root`` is set, and returns the node with ``fill_addr`` equal to
-  ``miss_addr`` and ``fill_walk`` equal to ``miss_walk``. Fills may return in
-  any order and with any latency.
+  ``miss_addr`` and ``fill_walk`` equal to ``miss_walk`` (0 to 19). Fills may
+  return in any order and with any latency.
+- It sends exactly one fill for each miss. A second copy could match a later
+  miss of the same walk entry at the same address and install an old node as
+  trusted. The block cannot detect this (Chatham-ITC design review, row M-1).
+- ``fill_ready`` is low from a write request's handshake until its
+  ``WRITE_DONE`` is in the response register, at least
+  ``2 x ceil(D/2) + 1`` cycles (9 at ``DEPTH`` 8), and while the block's fill
+  register is full. Fills wait in the MAC engine meanwhile.
 - It keeps 32 root counters, one for each node of the top cached level.
 - It raises ``fill_rewriting`` on a failed fill whose node lies on a path that
   it is rewriting, from the first memory update of that path until the
@@ -201,7 +208,8 @@ Scan and test
 - In shift mode both clocks run at 10 ns (100 MHz) with ``scan_en`` high,
   which also opens every clock gate.
 - ``test_mode`` makes the ``mc_clk`` logic take ``mc_rst_n`` directly,
-  without its synchronizer. A reset in test mode must then span one
+  without its synchronizer, and each side take the other side's reset pin
+  directly. A reset in test mode must then span one
   ``mc_clk`` rising edge with setup and hold.
 - ``scan_en`` and ``test_mode`` are held low in functional mode.
 

@@ -300,12 +300,13 @@ The write takes the trust clearer. It is accepted only while the clearer is
 free, and no request is accepted while the clear runs. The clear reads the
 tag of every cached level of the line and writes it back with the trusted bit
 clear where it is present; valid and pinned bits are kept. It takes
-``2 x ceil(D/2)`` cycles of both banks (eight at ``D = 8``). Installs keep
-their priority, so the clear's first slot waits until the fill register and
-the install stage are empty, and ``fill_ready`` stays low from the cycle after
-the write is taken until the clear ends. The response ``WRITE_DONE`` leaves
-when the clear is done, up to about three cycles later than the slots alone
-would give.
+``2 x ceil(D/2)`` cycles of both banks (eight at ``D = 8``). The clear's
+first slot waits for an install that is already writing its tag and for reads
+still in the lookup stages. An install not yet started waits for the clear and
+takes the poison that the clear sets. ``fill_ready`` stays low from the cycle
+after the write is taken until ``WRITE_DONE`` is ready to leave. The response
+``WRITE_DONE`` leaves when the clear is done, up to about three cycles later
+than the slots alone would give.
 
 When the write starts, every open walk whose line shares an ancestor with the
 write's line at level ``Lc`` or above is poisoned at levels ``Lc`` to

@@ -15,8 +15,10 @@ and sixteen ``fakeram_256x64`` for the node data.
 
 What is seen at the ports and in the registers is given in Chatham-ITC
 interface, which is binding for the testbench. This note gives the structure
-behind it, the timing plan and the sizes. Every figure here is planned or
-estimated. Nothing has been synthesized or placed yet.
+of the RTL behind it, the timing plan and the sizes. Cell counts come
+from the first synthesis and hit figures from the testbench. Figures marked
+planned or estimated have not been given by a run, and every figure that
+includes an SRAM path is an estimate.
 
 Tree geometry
 -------------
@@ -94,23 +96,26 @@ Units
      - job
      - planned cells
    * - ``itc_front``
-     - request register, window check, ancestor generator (set, tag and bank
-       of each level, node address on the miss side)
+     - request register and its one-entry skid register, window check,
+       bank bit of the top level, admission credits and ``req_ready``
      - 2,500
    * - ``itc_lookup``
-     - bank arbiter, tag read, four-way compare and way encode, data read,
-       pin-aware pseudo-LRU (3 bits a set, in flops), victim choice
+     - bank arbiter, set and tag of each level, tag read, four-way compare
+       and way encode, data read, install register with victim choice and
+       pinned check, pseudo-LRU (3 bits a set, in flops), tag sweep
      - 6,000
    * - ``itc_datapath``
-     - bank mux, response register, four-node response skid queue and
-       response arbiter, fill register, install write data
+     - fill and install node registers, bank mux, four-node response skid
+       queue, ``OUTSIDE`` register, response arbiter and response register
      - 8,000
    * - ``itc_walks``
-     - walk table of ``WALKS`` entries, miss queue
+     - walk table of ``WALKS`` entries with node buffers, hazard compare,
+       miss pick register and miss port, fill register and fill match, node
+       addresses, walk response register
      - 22,000
    * - ``itc_clear``
-     - trust clearer, one write at a time, and the hazard compare against
-       every open walk
+     - trust clearer, one write at a time, its line register and the
+       ``WRITE_DONE`` register
      - 2,500
    * - ``itc_regs``
      - AHB-Lite slave, configuration registers and their transfer to
@@ -120,10 +125,12 @@ Units
      - wrappers round the macros, the ICG cells and the synchronizers
      - 500
 
-The units add up to about 47,500 cells at ``WALKS = 16``. Each bank has four tag
-macros (one for each way) and eight data macros. A walk entry holds its state,
-request ID, line, stop level, eight poison bits, the next parent counter
-(56 bits), the outstanding miss address and a 512-bit node buffer.
+The plan put the units at about 47,500 cells at ``WALKS = 16``. The first
+synthesis counted 44,360 logic cells there, and ``WALKS`` is 20 (see Walk
+table size). Each bank has four tag macros (one for each way) and eight data
+macros. A walk entry holds its state, request ID, line, stop level, eight
+poison bits, the next parent counter (56 bits), the outstanding miss address,
+its answer status and a 512-bit node buffer.
 
 Pipeline
 --------
@@ -131,27 +138,43 @@ Pipeline
 Admission
 ~~~~~~~~~
 
-``req_ready`` is a register. It is set for the next edge when the block is
-configured and enabled, no tag sweep or trust clear holds the banks, the
-request register has room, a response slot is free and a walk entry is free
-should the request miss. A write taken at an edge clears it for the next.
+``req_ready`` is a register. It is set for the next edge when all of these
+hold:
 
-Walk entries and response slots are credits. A request takes one of each at
-its handshake. A hit gives the walk entry back at its tag compare and keeps
-only its response slot. A walk gives its response slot back at the compare and
-claims one again when its answer is ready, ahead of the next admission. A
-response slot is returned when its node is loaded into the response register.
-Hits therefore keep their full rate while walks wait on the MAC engine, as
-long as a few entries stay free (see Budgets).
+- the configuration has been taken and ``CTRL.ENABLE`` is set
+- no tag sweep is pending or running
+- no write is in the request or skid register, no trust clear runs, and no
+  ``WRITE_DONE`` waits for the response register
+- the skid register is empty
+- fewer than four response slots and fewer than ``WALKS`` walk entries are
+  claimed
 
-Each bank does one tag operation a cycle. Its data access follows the tag
-access by one cycle. The bank arbiter grants in this order:
+Admission therefore stays low from a write's handshake until its
+``WRITE_DONE`` is in the response register.
+
+Walk entries and response slots are credits. A read inside the window takes
+one of each at its handshake. Writes and requests outside the window take
+none. A hit gives its walk entry back in the cycle after its tag compare, and
+its response slot when its node enters the response register, at once or
+later from the skid queue. A walk gives its response slot back when its entry
+is written and keeps its walk entry until its answer is loaded into the
+response register. Walk responses wait in their node buffers and hold no
+response slot. Hits therefore keep their full rate while walks wait on the MAC
+engine, as long as a few entries stay free (see Budgets, section Hit latency
+and throughput).
+
+The arbiter grants one tag operation a cycle to both banks together, in this
+order:
 
 #. tag sweep
 #. trust clear
 #. install
 #. re-probe of an open walk
 #. new request
+
+An operation already granted is never cut short. An install's tag write slot
+and an active clear keep the banks from every other operation. A lookup's
+data read follows its tag read by one cycle.
 
 Hit at level 0
 ~~~~~~~~~~~~~~
@@ -169,53 +192,59 @@ Edges are counted in ``mc_clk`` after the request handshake at edge 0.
      - both tag banks capture the set of levels 0 and 1 (bank chosen by
        ``line[3D]``)
    * - 2
-     - compare and way encode done, the data macros of both banks capture
-       ``{way, set}``. The hit returns its walk credit.
+     - compare and way encode done, the data macros of the hit bank capture
+       ``{way, set}``
    * - 3
-     - data read and bank mux into the response register, ``rsp_valid`` high
+     - data read and bank mux into the response register, ``rsp_valid``
+       high. The walk entry and the response slot are returned, in time for
+       admission at edge 4.
    * - 4
      - response taken with ``rsp_ready`` high
 
 The path from the tag macros to the data macros' address pins is the fixed
 one-cycle path of this design. It holds only the compare and the way encode.
-The install's victim choice is kept out of it. When ``rsp_ready`` is low the
-node goes into the skid queue, so the SRAM outputs never need to hold.
+The install's victim choice is kept out of it. When the response register is
+busy the node goes into the skid queue, so the SRAM outputs never need to
+hold.
 
-A request outside the window takes the same slots and answers ``OUTSIDE`` at
-edge 4 with no tag or data result used.
+A request outside the window takes no credit and makes no tag or data access.
+It answers ``OUTSIDE`` from its own one-entry register, loaded at edge 1, and
+the response is taken at edge 3 at the earliest.
 
 Walk
 ~~~~
 
-A read that does not find level 0 trusted at edge 2 becomes a walk. Probe pass
-``p`` (``p = 1`` to ``ceil(D/2)``) reads levels ``2p-2`` and ``2p-1``, one in
-each bank, with both banks' data in the same pass. Pass 1 is the request's
-own lookup.
+A read that does not find level 0 trusted becomes a walk. Probe pass ``p``
+(``p = 1`` to ``ceil(D/2)``) reads levels ``2p-2`` and ``2p-1``, one in each
+bank, with both banks' data in the same pass. Pass 1 is the request's own
+lookup, and each later pass is a re-probe that takes four edges.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
      - event
-   * - ``2p-1``
-     - pass ``p`` tag read (a re-probe for ``p > 1``)
-   * - ``2p``
-     - pass ``p`` compare, data macros capture, stop level known if a level
-       of the pass is trusted. At edge 2 the walk entry is written (ID, line,
-       state), the walk is counted and the response slot is returned.
-   * - ``2p+1``
-     - parent counter (slot ``index(S-1)[2:0]`` of the stopping node) written
-       into the walk entry
-   * - ``2p+2``
-     - miss for level ``S-1`` formed and queued, ``miss_valid`` high
-   * - ``2p+3``
+   * - ``4p-3``
+     - pass ``p`` tag read
+   * - ``4p-2``
+     - pass ``p`` compare done, data macros capture where a level is trusted
+   * - ``4p-1``
+     - stop level and parent counter (slot ``index(S-1)[2:0]`` of the
+       stopping node) written into the walk entry. In pass 1 the entry is
+       taken (ID, line, state), the walk is counted and the response slot is
+       returned. With no trusted level and levels left, the walk waits for a
+       re-probe.
+   * - ``4p``
+     - miss pick register loaded with the lowest walk that is ready
+   * - ``4p+1``
+     - miss port register loaded, ``miss_valid`` high
+   * - ``4p+2``
      - earliest miss handshake
 
 The stop level ``S`` is the lowest trusted level found. When no pass finds one,
 ``S = D``, the miss carries ``miss_root`` and a zero counter and needs no data
-read. A walk that stops in pass 1 can send its miss at edge 5 at the earliest.
-These walk figures are the plan for the RTL and are not seen as a bound at the
-ports.
+read. A walk that stops in pass 1 raises ``miss_valid`` at edge 5 at the
+earliest. These walk figures are not seen as a bound at the ports.
 
 Fill and install
 ~~~~~~~~~~~~~~~~
@@ -230,34 +259,44 @@ Edges are counted after the fill handshake at edge ``f``.
    * - ``f``
      - fill taken into the fill register
    * - ``f+1``
-     - match known (entry ``fill_walk`` waiting and ``fill_addr`` equal to its
-       miss address), pinned check against the eight ranges. An unmatched
-       fill is dropped and counted. A failed fill ends the walk.
+     - match known (entry ``fill_walk`` waiting and ``fill_addr`` equal to
+       its miss address). A matched, verified fill is loaded into the install
+       register. An unmatched fill is dropped and counted. A failed fill ends
+       the walk.
    * - ``f+2``
-     - install tag read in the level's bank. Next parent counter (slot
-       ``index(L-1)[2:0]`` of the fill node) written into the walk entry, or
-       the node buffer loaded for a leaf.
+     - install tag read in the level's bank, pinned check done against the
+       eight ranges. Next parent counter (slot ``index(L-1)[2:0]`` of the
+       fill node) written into the walk entry, or the node buffer loaded for
+       a leaf.
    * - between ``f+2`` and ``f+3``
-     - hit check, victim choice, trusted bit from the walk's poison bits
+     - hit check, victim choice, trusted bit from the install's poison
    * - ``f+3``
-     - tag write and eight data writes, pseudo-LRU update, fill counted as
-       installed, next miss queued
+     - tag write, fill counted as installed, next miss in the pick register
+       (for a leaf, the walk response register)
    * - ``f+4``
-     - for a leaf, the node buffer is read into the response register once the
-       walk holds a response slot
+     - eight data writes and pseudo-LRU update, next ``miss_valid`` high (for
+       a leaf, the answer in the response register when it is free)
 
-The install's tag read waits while a sweep or a trust clear holds the banks.
-Installs take priority over lookups, so the fill port drains whatever the
-response port does. A leaf fill goes to the walk's own node buffer, so it
-never waits for the response port. The walk-table read into the response
-register (``WALKS`` to 1, 512 bits) gets a full cycle with its select
-registered.
+The tag write comes one cycle after the tag read, and the data writes one
+cycle after the tag write, with the way registered between them. The victim
+choice thus stays off the tag-to-data path. The install's tag read waits
+while a sweep or a trust clear holds the banks. The fill register waits while
+the install register is busy, and ``fill_ready`` is low while the fill
+register is full. A leaf fill goes to the walk's own node buffer, so it never
+waits for the response port. Walk answers leave through one walk response
+register that takes the lowest walk with its answer ready. Its node select is
+registered, so the walk-table read into the response register (``WALKS`` to 1,
+512 bits) gets a full cycle. While hits and other answers both wait, the
+response arbiter alternates between them, and among the other answers
+``WRITE_DONE`` goes first, then ``OUTSIDE``, then a walk answer.
 
 Trust clear
 ~~~~~~~~~~~
 
-Edges are counted after the write's handshake at edge 0, for ``c =
-ceil(D/2)`` level pairs.
+A write is taken at edge 0. The clear starts in the first cycle in which the
+banks are free of a sweep and of an install's tag write, and no new request is
+in the two lookup stages (edge ``s``, ``s = 1`` at the earliest). Edges below
+are counted from ``s``, for ``c = ceil(D/2)`` level pairs.
 
 .. list-table::
    :header-rows: 1
@@ -265,27 +304,31 @@ ceil(D/2)`` level pairs.
    * - edge
      - event
    * - 0
-     - write taken, ``req_ready`` low until the clear ends
-   * - 1
-     - write's line copied to the clear register beside the walk table. No
-       new tag operation starts. An install whose tag read was at edge 0
-       writes its tag now.
-   * - 2
-     - hazard compare done, poison bits set in every walk that shares an
-       ancestor. Read slot of levels 0 and 1.
-   * - ``2+2p``
+     - write taken. ``req_ready`` and ``fill_ready`` go low.
+   * - ``s``
+     - write's line and ID copied into the clear register, read slot of
+       levels 0 and 1
+   * - ``s+1``
+     - write slot of levels 0 and 1, hazard compare done and poison bits set
+       in every walk and in a waiting install that share an ancestor
+   * - ``s+2p``
      - read slot of levels ``2p`` and ``2p+1`` (``p = 0`` to ``c-1``)
-   * - ``3+2p``
+   * - ``s+2p+1``
      - write slot of the same levels, trusted cleared where a way matched
-   * - ``2c+1``
-     - last write slot, ``WRITE_DONE`` loaded into the response register
-   * - ``2c+2``
+   * - ``s+2c-1``
+     - last write slot, ``WRITE_DONE`` register set
+   * - ``s+2c``
+     - ``WRITE_DONE`` loaded into the response register when it is free.
+       ``req_ready`` and ``fill_ready`` rise.
+   * - ``s+2c+1``
      - earliest response handshake and earliest next request
 
-At ``D = 8`` the clear holds both banks for the eight edges 2 to 9, the write
-answers at edge 10 at the earliest, and the next request is taken at edge 10
-at the earliest. At ``D = 7`` the last pair has one level, and its slot in the
-other bank stays idle, so the clear still takes eight cycles.
+At ``D = 8`` and ``s = 1`` the clear holds both banks for the eight edges 1
+to 8, the write answers at edge 10 at the earliest, and the next request is
+taken at edge 10 at the earliest. At ``D = 7`` the last pair has one level,
+and its slot in the other bank stays idle, so the clear still takes eight
+cycles. Reads admitted just before the write and an install in its tag write
+slot can delay ``s`` by up to about three cycles.
 
 Walks, installs and trust
 -------------------------
@@ -317,9 +360,8 @@ Installs and replacement
   only at install, so a change of the pinned ranges applies to nodes installed
   after it.
 - The trusted bit of an install is set unless the walk is poisoned at the
-  node's level. It is taken from the poison bits in the cycle between the tag
-  read and the tag write, so an install that waited through a trust clear
-  sees that clear's poison.
+  node's level. The install register holds its own poison bit, which the
+  hazard compare also sets, and the bit is read at the tag write.
 
 The pseudo-LRU state is three bits a set in each bank. Bit 0 points to a pair
 of ways (0 for ways 0 and 1, 1 for ways 2 and 3). Bit 1 points to a way of the
@@ -342,13 +384,17 @@ danger lies in walks already open and in old trusted nodes already cached.
   pinned bits are kept.
 - The hazard compare sets poison bits ``Lc`` to ``D-1`` in every open walk
   whose line shares an ancestor with the write's line from level ``Lc`` up.
-  The compare runs at edge 1 to 2, after the last read taken before the write
-  has written its walk entry at its own tag compare, so a read still in the
-  lookup pipeline is covered too.
-- An install whose tag write falls before the clear's read slot leaves a node
-  that the clear then finds. Every later install of a poisoned level is
-  untrusted. No install is ever between its tag read and its tag write across
-  the start of the clear slots.
+  A read still in the lookup stages when the write arrives counts as an open
+  walk. The clear does not start until such a read has written its walk
+  entry, so the compare at edge ``s+1`` sees it.
+- The trust clear has priority over an install not yet issued. An install
+  that waits at the clear, or is loaded in the compare's cycle, takes the
+  poison and is written untrusted.
+- An install already issued keeps its slots, and the clear starts after its
+  tag write, so the clear then finds the node. No install is ever between
+  its tag read and its tag write across the start of the clear.
+- ``fill_ready`` is low from the write's handshake until ``WRITE_DONE`` is in
+  the response register, so no fill arrives while the clear runs.
 - No lookup runs during the clear.
 
 Verification failures
@@ -357,6 +403,8 @@ Verification failures
 A matched fill with ``fill_verified`` clear ends the walk, and nothing is
 installed. The status is ``RETRY`` when ``fill_rewriting`` is set or the walk
 is poisoned at the fill's own level. Otherwise it is ``INTEGRITY_FAIL``.
+``EVENT(4)`` counts the ``INTEGRITY_FAIL`` answers only, so a failure
+answered ``RETRY`` is not counted.
 
 Poison of higher levels alone does not turn a failure into a retry. A write
 that shares levels ``Lc`` and up with the line changes no node below ``Lc`` on
@@ -368,8 +416,9 @@ Tag sweep
 
 After ``mc_rst_n``, on ``CTRL.INVALIDATE`` and before the first enable after a
 change of ``TREE_BASE`` or ``DEPTH``, the block writes all 64 sets of all eight
-tag macros to zero, which takes 64 cycles. Admission and ``fill_ready`` are
-held low meanwhile, and the pseudo-LRU flops are cleared.
+tag macros to zero, which takes 64 cycles. The sweep waits for an active clear
+and an install's tag write. Admission and ``fill_ready`` are held low
+meanwhile, and the pseudo-LRU flops are cleared.
 
 Order decisions
 ~~~~~~~~~~~~~~~
@@ -377,7 +426,7 @@ Order decisions
 The outcome wherever requests meet on one address or one resource is given in
 Chatham-ITC interface, section Where requests meet. These decisions differ from
 the first plan that the design review examined (Chatham-ITC design review,
-rows R2-1 to R2-5):
+rows R2-1 to R2-5 and M-1 to M-3):
 
 - The fill port has a sixth signal, ``fill_rewriting``.
 - Every ready and valid output is a register cleared by the synchronized
@@ -386,8 +435,15 @@ rows R2-1 to R2-5):
 - A change of ``TREE_BASE`` or ``DEPTH`` waits in ``mc_clk`` until no walk is
   open.
 - The block accepts no request while it is disabled.
+- The MAC engine sends exactly one fill for each miss.
+- ``fill_ready`` is low from a write's handshake until its ``WRITE_DONE`` is
+  in the response register.
+- A read still in the lookup stages when a write arrives counts as an open
+  walk.
 
-The protocol model has not been run yet.
+The protocol models (``make model``) check these decisions. The message model
+explored 502,986 states and the pipeline model 43,511 states, both without
+error.
 
 Registers
 ---------
@@ -395,6 +451,10 @@ Registers
 The register map, fields, errors and wait states are given in Chatham-ITC
 interface, section Registers. The table gives where each register lives and
 when it acts in ``mc_clk``.
+
+A write to ``DEPTH`` has one wait state. Its range is checked on
+``ahb_hwdata``, which arrives only in the data phase, and ``ahb_hresp`` comes
+from a register. Every other register write has none.
 
 .. list-table::
    :header-rows: 1
@@ -445,9 +505,9 @@ data held stable by a four-phase handshake.
      - ``fab_clk``
      - two-flop synchronizer (the fab side's view of the mc reset)
    * - ``fab_rst_n``
-     - ``fab_clk``
+     - pin
      - ``mc_clk``
-     - two-flop synchronizer
+     - ``fab_clk`` register, then two-flop synchronizer
    * - configuration request, snapshot request
      - ``fab_clk``
      - ``mc_clk``
@@ -512,7 +572,10 @@ every flop takes a synchronous reset or none. ``mc_rst_n`` is asynchronous at
 the pin and reaches the ``mc_clk`` logic through ``itc_sync``. ``fab_rst_n`` is
 asserted and released synchronously to ``fab_clk``, as the fabric's AHB reset
 is, and the fab side uses it directly. Each side also synchronizes the other
-side's reset and holds its handshake state clear while it sees it.
+side's reset and holds its handshake state clear while it sees it. The mc side
+takes ``fab_rst_n`` from a ``fab_clk`` register ahead of its synchronizer. The
+pin carries the whole AHB input budget, so the crossing's bound of 1.0 ns
+could not hold from the pin itself.
 
 Every ready and valid output is a register that the synchronized reset of its
 own domain clears, on the same edge as the logic behind it. In the two or
@@ -527,7 +590,7 @@ taken then is lost with the rest of the state. ``ahb_hreadyout`` is high and
      - ``mc_clk`` side
      - ``fab_clk`` side
    * - ``mc_rst_n`` alone
-     - walk table, pipeline, miss queue, fill register, pseudo-LRU and event
+     - walk table, pipeline, miss registers, fill register, pseudo-LRU and event
        counters cleared, ``req_ready``, ``rsp_valid``, ``miss_valid`` and
        ``fill_ready`` low. After release a 64-cycle sweep, then the ask for
        the configuration. ``req_ready`` can rise only after one full transfer,
@@ -570,10 +633,11 @@ it, and logic acts on it at the fourth.
      - 5.5 ns (2.5 ns plus three ``mc_clk`` edges)
    * - other side's hold ends at the earliest
      - ``T`` + 2.5 ns
-     - ``T`` + 1 ns
+     - ``T`` + 3.5 ns (one ``fab_clk`` edge to the register, then one
+       ``mc_clk`` edge)
    * - least length ``T``
      - 9 ns
-     - 4.5 ns
+     - 2 ns
 
 The ``mc_clk`` side's copies of the fab lines need no term, because the mc side
 waits for its 64-cycle sweep before it looks at them. A ``fab_clk`` side copy
@@ -581,10 +645,11 @@ of an acknowledge that is still high after a short ``fab_rst_n`` only delays
 the next transfer, by the rule on phases above.
 
 We set the minimum of each reset at 10 ns, four ``fab_clk`` cycles. That leaves
-1 ns over the ``mc_rst_n`` term and 5.5 ns over the ``fab_rst_n`` term, and a
+1 ns over the ``mc_rst_n`` term and 8 ns over the ``fab_rst_n`` term, and a
 10 ns reset is seen by at least three clean edges of either clock. The same
 length holds with both resets together, each overlapping the other in any
-way. In ``test_mode`` the ``mc_clk`` logic takes the raw pin, so a reset there
+way. In ``test_mode`` the ``mc_clk`` logic takes the raw pin, and each side
+takes the other side's raw pin as its view of that reset, so a reset there
 must span one ``mc_clk`` rising edge with setup and hold.
 
 Scan and clock gating
@@ -599,19 +664,21 @@ placement in placement order. There are 16 chains, and no chain mixes clocks.
 
    * - chains
      - clock
-     - flops (estimate)
+     - flops
    * - 0 to 14
      - ``mc_clk``
-     - about 16,000 in all, about 1,070 a chain
+     - about 19,100 in all, about 1,280 a chain
    * - 15
      - ``fab_clk``
-     - about 1,100
+     - about 1,100 (estimate)
 
-The mc estimate is mostly the walk table (about 660 flops an entry, 10,600 at
-``WALKS = 16``), the response register and skid queue (about 2,600) and the
-fill register (about 570). The fab chain holds the configuration registers,
-the transfer register and the AHB slave. One load takes about 1,100 shifts, or
-11 us at the 100 MHz shift clock.
+The first synthesis counted 20,218 registers at ``WALKS = 20``, and the mc
+figure is that count less the fab estimate. It is mostly the walk table
+(about 670 flops an entry, 13,400 in all), the response register and skid
+queue (about 2,600) and the fill and install registers (about 1,100). The fab
+chain holds the configuration registers, the transfer register and the AHB
+slave. One load takes about 1,280 shifts, or 13 us at the 100 MHz shift
+clock.
 
 The scan ports stand in the RTL with ``scan_out`` tied low, and the sign-off
 configuration lists them as inserted. In shift mode both clocks run at 10 ns
@@ -620,9 +687,10 @@ with ``scan_en`` high. ``test_mode`` selects the raw ``mc_rst_n`` for the
 
 Clock gates are ICG cells of drive x2 or larger behind ``itc_clock_gate``,
 with the test enable on ``scan_en`` so that every gate is open during shift.
-They gate the node buffer of each walk entry (512 flops each), the event
-counters, the snapshot register and the configuration registers. A gate of
-512 flops gets its own buffer tree after it.
+They gate the node buffer of each walk entry (512 flops each), the fill and
+install node registers, the skid queue entries, the event counters, the
+snapshot register, the transfer register and the configuration registers, 58
+gates in all. A gate of 512 flops gets its own buffer tree after it.
 
 Clocking
 --------
@@ -656,7 +724,7 @@ Clocking
   cells.
 - The trees are built for the slow corner with no SLVT cell and no x1 drive
   on a clock net.
-- The ``mc_clk`` tree reaches about 16,000 flops and the 24 macros. The
+- The ``mc_clk`` tree reaches about 19,100 flops and the 24 macros. The
   ``fab_clk`` tree reaches about 1,100 flops.
 - Port budgets count from the mean clock arrival at the registers, so the
   insertion delay is not charged to them. Skew among the port registers
@@ -683,7 +751,7 @@ sit between them in the middle.
   wire from the way encoder.
 - The middle band carries the request front end, the lookup pipeline and the
   response register from west to east, with no macro in the way.
-- The walk table, miss queue and fill register sit in the east third over the
+- The walk table, miss registers and fill register sit in the east third over the
   full height, next to the miss and fill pins.
 - West-to-east buses cross the macro groups only where they must, on M5 to
   M7. M1 to M4 are blocked over the macros.
@@ -714,7 +782,9 @@ A pin channel serves the four macros of one column of a bank and carries about
 band. Its 10 um give about 280 M3 and 200 M5 tracks, so about half of those
 wires must climb to M5 to M7 over the macros, where a pair's 33 um width gives
 about 690 M5 and 520 M7 tracks. This is the congestion that the trial
-placement must show.
+placement must show. Its global route used 30.5% of the resources, with 52
+gcell edges one track over their adjusted capacity (run record, trial
+placement).
 
 The trial placement tests this floorplan. A change is made with a run record
 that shows why.
@@ -759,7 +829,9 @@ Area and outline
      - about 243 um
 
 The outline is fixed at RTL freeze from the synthesized area. The block repeats
-twelve times, so utilization stays at the high end of what routes.
+twelve times, so utilization stays at the high end of what routes. The first
+synthesis gave 7,840 um2 of cells at ``WALKS = 16`` and 8,916 um2 at
+``WALKS = 20`` (run record, first synthesis).
 
 Tag to data address (estimate)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -767,14 +839,17 @@ Tag to data address (estimate)
 1,000 - 30 (uncertainty) - 305 (tag clock to output) - 70 (data setup) - 40
 (OCV) leaves about 555 ps for the four-way compare, the way encode and the
 drive to eight macros up to about 100 um away. We expect about 320 ps at SS in
-RVT, which leaves about 235 ps.
+RVT, which leaves about 235 ps. The trial placement gave +201.6 ps with the
+sign-off's 10% on the SRAM views and about +135 ps with the 1.4 ratio (run
+record, trial placement).
 
 Data to response register (estimate)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 1,000 - 30 - 305 - 40 leaves about 625 ps for the bank mux, about 100 um of
-wire and the response register's setup. We expect about 500 ps of slack, so the
-risk on this path is routing, not delay.
+wire and the response register's setup. The plan expected about 500 ps of
+slack. The trial placement gave +139.8 ps with the sign-off's 10% on the SRAM
+views (run record, trial placement).
 
 Ports
 ~~~~~
@@ -834,56 +909,72 @@ Other paths
 Walk table size
 ~~~~~~~~~~~~~~~
 
-A walk entry costs about 1,300 cells: about 660 flops (node buffer 512, parent
-counter 56, miss address 46, line 29, ID, stop level, poison and state), about
-512 cells for its share of the 512-bit read mux, and about 130 for its hazard
-compare and control.
+The count that sets ``WALKS`` is the synthesized netlist's logic cells,
+buffers, ties and macros aside. The placed count is reported beside it, split
+into logic, clock tree, repair and hold buffers, taps and fill. The first
+synthesis counted the cells at several depths (run record, first synthesis).
 
 .. list-table::
    :header-rows: 1
 
    * - ``WALKS``
-     - cells (estimate)
+     - logic cells
    * - 12
-     - about 42,300
+     - 38,242
    * - 16
-     - about 47,500
-   * - 17
-     - about 48,800
+     - 44,360
+   * - 19
+     - 47,754
+   * - 20
+     - 49,172
    * - 24
-     - about 57,900
+     - 53,602
 
-The count that sets ``WALKS`` is the synthesized netlist's logic cells,
-buffers and ties aside. The placed count is reported beside it, split into
-logic, clock tree, repair and hold buffers, taps and fill. The first synthesis
-counts the cells, and ``WALKS`` is then set, within 12 to 24, to the value
-that comes nearest to 49,000. Hit throughput does not depend on it. ``miss_walk``
-has five bits, so 32 entries would still fit.
+A walk entry costs about 1,200 logic cells, about 670 of them flops (node
+buffer 512, parent counter 56, miss address 46, line 29, ID, stop level,
+poison, status and state). ``WALKS`` is set, within 12 to 24, to the value
+that comes nearest to 49,000. That is 20, which is 172 over, against 1,246
+under at 19. Hit throughput does not depend on it. ``miss_walk`` has five
+bits, so 32 entries would still fit.
 
 Hit latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The response of a hit at level 0 is taken at edge 4 after its request, against the
-specification's limit of six. The two spare cycles leave one stage each for
-timing fixes on the request side and on the response side.
+The response of a hit at level 0 is taken at edge 4 after its request, against
+the specification's limit of six. The two spare cycles leave one stage each
+for timing fixes on the request side and on the response side.
 
 One request is admitted per cycle while the credits last:
 
-- A walk entry is taken at edge 0 and returned at the compare at edge 2,
-  where the registered ``req_ready`` already counts it for edge 3. Three
-  free entries therefore carry one admission per cycle. We state the rate
-  while fewer than ``WALKS - 3`` walks are open, which keeps one entry spare.
+- A walk entry is taken at edge 0 and returned at edge 3, where the
+  registered ``req_ready`` counts it for edge 4. Four free entries
+  therefore carry one admission per cycle, and the rate holds while fewer
+  than ``WALKS - 3`` walks are open.
 - A response slot is taken at edge 0 and returned at edge 3 when the node
   enters the response register, in time for edge 4. Four slots carry one
   admission per cycle with none spare.
-- An install holds its bank for two cycles (tag read and tag write), and a
-  new request needs both banks, so each install costs two admissions. A
-  re-probe or a walk response costs one, and a trust clear
-  ``2 x ceil(D/2) + 1``.
+- An install holds both banks for two cycles (tag read and tag write), so
+  each install costs two admissions. A re-probe costs one, and a trust clear
+  at least ``2 x ceil(D/2) + 1``. A walk answer uses no bank. It takes one
+  cycle of the response register, which the arbiter shares in turns with
+  hits.
 
-The specification's goals are at least 1,000 hits per 1,000 cycles in the
-testbench's workload run and a hit latency of at most six cycles. Neither has
-been measured yet.
+The testbench's workload run (``test=workload``) measures both goals of the
+specification at ``WALKS = 20``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - specification's limit
+   * - back-to-back level-0 hits
+     - 1,000 hits per 1,000 cycles, latency 4 cycles
+     - at least 1,000 hits per 1,000 cycles, at most 6 cycles
+   * - 15% misses, MAC engine latency 60 cycles
+     - 779 requests and 670 hits per 1,000 cycles, 86% hit rate, at most 15
+       walks open
+     - none
 
 Power
 ~~~~~
