@@ -52,11 +52,13 @@ export CLOCK_TREE_SDC         = $(SDC_FILE)
 
 # MARGINS (ps)
 export CTS_SETUP_MARGIN = 10
-export GRT_SETUP_MARGIN = 5
-export HOLD_MARGIN      = 15
+export GRT_SETUP_MARGIN = 10
+export HOLD_MARGIN      = 5
 
 # GLOBAL ROUTING
 # Repair and antenna repair run in the hook, with delay cells for hold.
+export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/route_capacity.tcl
+export GLOBAL_ROUTE_ARGS            = -congestion_iterations 100 -verbose
 export SKIP_INCREMENTAL_REPAIR      = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export POST_GLOBAL_ROUTE_TCL        = $(FLOW_DIR)/global_route.tcl

@@ -75,6 +75,8 @@ foreach inst [$block getInsts] {
 }
 puts "CTS: $count SRAM clock buffers"
 
+source $::env(FLOW_DIR)/scan_order.tcl
+
 # CONSTRAINTS WITH THE TREE
 # Port budgets count from the mean clock arrival, which the SDC finds only
 # once the tree stands.
@@ -85,18 +87,22 @@ estimate_parasitics -placement
 record_stage_slack cts_pre
 
 # SETUP REPAIR
+buffer_bare_inputs
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -verbose
 
 # HOLD REPAIR
 repair_hold $::env(HOLD_MARGIN)
+buffer_bare_inputs
 
 detailed_placement
 check_placement -verbose
 
 # TRUNK RULE
-# Nets above the leaves get twice the width and spacing of their layer. The
-# leaf nets keep the default rule, as 17,500 register pins leave no room.
-create_ndr -name clock_trunk -width *2 -spacing *2
+# Nets above the leaves keep twice the spacing of their layer. Twice the
+# width is not used, because the router tapers a wide wire to the least width
+# wherever the cuts under it cannot be as wide. The leaf nets keep the
+# default rule, as 20,000 register pins leave no room.
+create_ndr -name clock_trunk -spacing *2
 set trunks 0
 foreach port {mc_clk fab_clk} {
   dict for {net info} [clock_network $block $port] {

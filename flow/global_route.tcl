@@ -3,27 +3,56 @@ source $::env(FLOW_DIR)/repair.tcl
 source $::env(FLOW_DIR)/stage_slack.tcl
 set block [ord::get_db_block]
 
+# The SDC is read again so that port budgets follow the mean clock arrival
+# on the routed tree.
+set ::clock_tree_built 1
+source $::env(CLOCK_TREE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 record_stage_slack grt_pre
 
 # SLEW AND LOAD
+# The scan enable tree was kept from repair while cells moved, and the mode's
+# case analysis holds scan_en constant, which repair passes by. Both are
+# lifted for this repair, so the enable meets the slew limits too.
+foreach inst [$block getInsts] {
+  if {[string match scan_en_buffer_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+    [[$inst findITerm Y] getNet] setDoNotTouch 0
+  }
+}
+[[$block findBTerm scan_en] getNet] setDoNotTouch 0
+unset_case_analysis [get_ports scan_en]
 repair_design -verbose
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
 # SETUP REPAIR
 estimate_parasitics -global_routing
+buffer_bare_inputs
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -verbose
 
 # HOLD REPAIR
 repair_hold $::env(HOLD_MARGIN)
+buffer_bare_inputs
 
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+global_route -end_incremental
+
+# FULL ROUTE AFTER REPAIR
+# Incremental updates leave a few tracks of overflow that a full route's
+# extra passes clear. The router writes its congestion report only when
+# some edge overflows, so the step stops if the report appears. Detailed
+# routing then starts only from a route without overflow.
+set congestion $::env(REPORTS_DIR)/congestion_post_repair.rpt
+file delete $congestion
+global_route -congestion_iterations 100 -verbose -congestion_report_file $congestion
+if {[file exists $congestion] && [file size $congestion] > 0} {
+  error "GRT: the routes overflow after repair (see $congestion)"
+}
 
 # ANTENNAS
 # The kit's LEF carries no antenna rules, so this finds nothing today. It

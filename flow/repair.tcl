@@ -11,13 +11,81 @@ proc read_cell_list {path} {
 }
 
 # HOLD REPAIR WITH DELAY CELLS
-# Every other buffer is barred for the step and the delay cells are freed.
-# Afterwards the buffers come back and the delay cells are barred again.
+# Setup repair pads a few hold ends with plain buffers of its own. Those are
+# taken out first. Every other buffer is then barred for the step and the
+# delay cells are freed. Afterwards the buffers come back and the delay cells
+# are barred again.
 proc repair_hold {margin} {
   set hold_cells [read_cell_list [file join $::env(FLOW_DIR) setup hold_cells.txt]]
+  set block [ord::get_db_block]
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]] || [[$inst getMaster] getName] in $hold_cells} {
+      continue
+    }
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    if {[llength [$output_net getBTerms]]} {
+      continue
+    }
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    incr removed
+  }
+  puts "HOLD: $removed hold buffers of setup repair taken out"
   set_dont_use [get_lib_cells */BUF*]
   unset_dont_use [get_lib_cells $hold_cells]
+
+  # The functional mode times no path from scan_in, so its hold into the
+  # first flop of each chain is repaired in the same pass against the shift
+  # budget: no delay after the mean clock arrival. Chain 15 shifts on
+  # fab_clk. Reading the SDC again afterwards restores its own budgets.
+  set scan_inputs [get_ports {scan_in[*]}]
+  unset_path_exceptions -from $scan_inputs
+  set_input_delay {*}[at_mean_arrival mc_clk] -min 0 $scan_inputs
+  set_input_delay {*}[at_mean_arrival fab_clk] -min 0 [get_ports {scan_in[15]}]
   repair_timing -hold -hold_margin $margin -verbose
+  source $::env(CLOCK_TREE_SDC)
+  set_propagated_clock [all_clocks]
+
   unset_dont_use [get_lib_cells */BUF*]
   set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# PORT BUFFERS
+# Rebuilt logic can take an input straight from its port net. Every input
+# that drives more than one pin, or a pin that is not a buffer, gets a
+# buffer of its own after the port. A delay cell from hold repair counts as
+# a buffer. Clock inputs have their tree's root. The port nets are then kept
+# from later repair, so that no logic joins them again.
+proc buffer_bare_inputs {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in {mc_clk fab_clk}} {
+      continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 1} {
+      set master [[[lindex $loads 0] getInst] getMaster]
+      if {[string match BUF* [$master getName]] || [string match HB* [$master getName]]} {
+        continue
+      }
+    }
+    insert_buffer -net [$net getName] -buffer_cell BUFx4f_ASAP7_75t_R -buffer_name port_buffer
+    incr count
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL" && [$bterm getName] ni {mc_clk fab_clk}} {
+      [$bterm getNet] setDoNotTouch 1
+    }
+  }
+  puts "PORTS: $count inputs buffered again"
 }

@@ -8,7 +8,7 @@ proc record_stage_slack {stage} {
   foreach group $groups {
     set figures {}
     foreach {kind corner} {max slow min fast min slow} {
-      set paths [find_timing_paths -path_group $group -path_delay $kind -corner $corner -group_path_count 1]
+      set paths [find_timing_paths -path_group [list $group] -path_delay $kind -corner $corner -group_path_count 1]
       if {[llength $paths]} {
         lappend figures [format %.1f [get_property [lindex $paths 0] slack]]
       } else {

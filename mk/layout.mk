@@ -13,3 +13,8 @@ check-floorplan:
 		--config flow/config.mk \
 		--scan-map flow/setup/scan_map.txt \
 		--lef $(LAYOUT_LEFS)
+
+# CELL CENSUS OF THE FINAL LAYOUT
+.PHONY: check-cells
+check-cells:
+	$(PYTHON) scripts/cell_census.py $(BUILD)/layout/final/chatham_itc.def $(BUILD)/synth/chatham_itc.v
