@@ -54,13 +54,15 @@ LAYOUT_ROUTE_THREADS ?= 8
 LAYOUT_FINAL := $(LAYOUT_WORK)/final
 LAYOUT_SHARED = flow/config.mk flow/clock_nets.tcl flow/repair.tcl flow/stage_slack.tcl
 
-$(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_NETLIST) $(LAYOUT_SDC)
+LAYOUT_FLOORPLAN = flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl flow/pdn.tcl flow/scan.tcl
+
+$(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_FLOORPLAN) flow/config.mk
 	$(MAKE) --no-print-directory place
 
 $(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb flow/cts.tcl flow/cts_repair.tcl $(LAYOUT_SHARED)
 	$(LAYOUT_FLOW) do-cts
 
-$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/4_cts.odb flow/global_route.tcl $(LAYOUT_SHARED)
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/4_cts.odb flow/route_capacity.tcl flow/global_route.tcl $(LAYOUT_SHARED)
 	$(LAYOUT_FLOW) NUM_CORES=$(LAYOUT_ROUTE_THREADS) do-route
 
 $(LAYOUT_FINAL)/chatham_itc.gds: $(LAYOUT_RESULTS)/5_route.odb flow/final.tcl flow/final_timing.tcl flow/picture.tcl $(LAYOUT_SHARED)
