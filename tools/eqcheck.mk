@@ -20,8 +20,8 @@ EQ_REMOVE    :=
 EQ_CONSTANTS :=
 endif
 
-.PHONY: eqcheck
-eqcheck:
+.PHONY: equivalence
+equivalence:
 	@test -f "$(NETLIST)" || { echo "eqcheck: no netlist $(NETLIST)"; exit 1; }
 	@test $(words $(EQ_LIBS)) -eq 17 || { echo "eqcheck: expected 17 Liberty files in $(EQ_LIB_DIR), found $(words $(EQ_LIBS))"; exit 1; }
 	rm -rf $(EQ_DIR)/job
