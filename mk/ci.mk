@@ -44,7 +44,7 @@ ci-floorplan:
 
 ci-equivalence:
 	$(MAKE) --no-print-directory netlist-placed
-	$(MAKE) --no-print-directory eqcheck SCAN=1 NETLIST=$(BUILD)/ci/3_place.v
+	$(MAKE) --no-print-directory equivalence SCAN=1 NETLIST=$(BUILD)/ci/3_place.v
 
 ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(CI_PLACED_DEF) --out $(CI_DIR)/signoff_early
