@@ -15,4 +15,8 @@ set hidden {}
 foreach layer $layers {
   lappend hidden -display_option [list Layers/$layer false]
 }
-save_image -width 1200 {*}$hidden $::env(PICTURE)
+set width 1200
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width {*}$hidden $::env(PICTURE)
