@@ -1,0 +1,26 @@
+# WHOLE SIGN-OFF
+# Rebuilds the block from the RTL to GDS, runs the sign-off command and the own
+# checks of the final layout, and writes their results to runs/own_checks.txt.
+OWN_CHECKS := check-floorplan check-cells check-clock-nets scan-shift xprop
+
+.PHONY: signoff own-checks
+signoff:
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory final
+	signoff run signoff/chatham_itc.toml; echo $$? > $(BUILD)/signoff.status
+	$(MAKE) --no-print-directory -k own-checks
+	@test "$$(cat $(BUILD)/signoff.status)" = 0
+
+own-checks:
+	@mkdir -p $(BUILD)/own_checks
+	@rm -f $(BUILD)/own_checks/*.status
+	@for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check > $(BUILD)/own_checks/$$check.log 2>&1; \
+	  echo $$? > $(BUILD)/own_checks/$$check.status; \
+	done
+	@{ echo "Own checks of the final layout, written by make own-checks."; \
+	  for check in $(OWN_CHECKS); do \
+	    if [ "$$(cat $(BUILD)/own_checks/$$check.status)" = 0 ]; then echo "PASS $$check"; else echo "FAIL $$check"; fi; \
+	  done; } > runs/own_checks.txt
+	@cat runs/own_checks.txt
+	@! grep -q "^FAIL" runs/own_checks.txt
