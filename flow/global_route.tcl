@@ -38,6 +38,13 @@ repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -verbose
 repair_hold $::env(HOLD_MARGIN)
 buffer_bare_inputs
 
+# A weak delay cell can land on a long net and break the slew limit (393 ps
+# against 320 ps at sign-off), so the design rules are repaired once more.
+# The buffers that this adds are faster than the delay cells that they relieve,
+# so hold is repaired again behind them.
+repair_design -verbose
+repair_hold $::env(HOLD_MARGIN)
+
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
