@@ -982,3 +982,40 @@ Power
 The macros take 16 x 4 mW + 8 x 1.5 mW = 76 mW, plus the logic. The static
 drop must stay within 3% on each rail, the specification's limit for this
 level.
+
+RTL freeze
+----------
+
+We froze the RTL at commit 6d6ede7, after the first whole sign-off runs had
+called for their last RTL change (``fill_ready`` held low through a trust
+clear). Later RTL changes need a reason from a report, a review or a failing
+test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - WALKS
+     - 20
+   * - synthesized logic cells (buffers, ties and macros aside)
+     - 49,734
+   * - synthesized cell area
+     - 8,961.2 um2
+   * - macro area
+     - 16 x (16.72 x 42.0) + 8 x (14.63 x 6.0) = 11,938.1 um2
+   * - coverage of all runs
+     - 100% of lines, 98.9% of branches
+
+The outline follows from 56% starting utilization of cells and macros over
+the core, with a height of 1.6 times the width and a 2.16 um margin on every
+side:
+
+- core area = (8,961.2 + 11,938.1) / 0.56 = 37,320 um2
+- die width w from (w - 4.32) (1.6 w - 4.32) = 37,320, so w = 156.24 um
+- on the site and row grid the core is 2,813 sites by 910 rows, 151.902 x
+  245.700 um, and the die is 156.222 x 250.020 um (die_area_um2 39,058.6,
+  height 1.6004 times the width), at 56.0% starting utilization
+
+These figures are frozen in the flow configuration as ``DIE_AREA`` and
+``CORE_AREA``.

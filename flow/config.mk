@@ -25,6 +25,11 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
 # FLOORPLAN
+# Outline frozen at the RTL freeze: (8961.2 um2 of synthesized cells + 11938.1
+# um2 of macros) / 0.56 gives a core of 37320 um2, at a height of 1.6 times
+# the width with a 2.16 um margin on every side.
+export DIE_AREA  = 0 0 156.222 250.020
+export CORE_AREA = 2.160 2.160 154.062 247.860
 export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan.tcl
 
