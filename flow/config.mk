@@ -56,9 +56,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_TREE_SDC         = $(SDC_FILE)
 
 # MARGINS (ps)
+# Sign-off read hold up to 2 ps below the flow's routed figure and missed by
+# 0.6 ps at a 5 ps margin (run 07), so hold repair aims 10 ps above zero.
 export CTS_SETUP_MARGIN = 10
 export GRT_SETUP_MARGIN = 10
-export HOLD_MARGIN      = 5
+export HOLD_MARGIN      = 10
 
 # GLOBAL ROUTING
 # Repair and antenna repair run in the hook, with delay cells for hold.
