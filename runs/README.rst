@@ -45,19 +45,57 @@ the typical-only SRAM views and are estimates.
      - 0
      - 0 router violations, drc pass
      - 11,587 um2 of cells, die 38,976 um2
-   * - 04 release candidate
+   * - 04 first rebuild from the current RTL
      - WALKS 20, current RTL
      - GDS, whole sign-off
-     - +36.5 routed
+     - +36.5 routed, +46.5 extracted
      - 0
-     - +6.3 routed
+     - +6.3 routed, +4.4 extracted
+     - 0
+     - 0 router violations, drc pass
+     - 11,590 um2 of cells, die 39,059 um2
+   * - 05 slew repair after hold repair
+     - as 04
+     - GDS, whole sign-off (stale trial grid)
+     - +25.1 routed
+     - 0
+     - +7.5 routed
      - 0
      - 0 router violations
-     - see run 04
+     - not used
+   * - 06 20% slew margin
+     - as 04
+     - GDS, stopped before sign-off
+     - +35.3 routed
+     - 0
+     - -4.4 routed
+     - 0
+     - 0 router violations
+     - not used
+   * - 07 clean rebuild of 05
+     - as 04
+     - GDS, whole sign-off
+     - +34.2 routed, +45.0 extracted
+     - 0
+     - -2.0 routed, -0.6 extracted
+     - 0
+     - 0 router violations, drc pass
+     - as 08
+   * - 08 hold margin 10 ps (release candidate)
+     - as 04
+     - GDS, whole sign-off
+     - +39.7 routed, +48.8 extracted
+     - 0
+     - +3.3 routed, +1.4 extracted
+     - 0
+     - 0 router violations, drc pass
+     - 11,588 um2 of cells, die 39,059 um2, 63.5% at the end
 
 Records: Run 01 first synthesis and the walk table depth, Run 02 trial
 placement on the designed floorplan, Run 03 first route to GDS and the first
-whole sign-off, Run 04 release candidate.
+whole sign-off, Run 04 release candidate from the current RTL, Runs 05 and 06
+slew after hold repair, Runs 07 and 08 clean rebuilds and the release
+candidate.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run that was
 recorded; the sign-off tool writes it.
