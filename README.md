@@ -16,7 +16,7 @@ The design is **not signed off**. The open items are listed below and in
 
 ## Targets and results
 
-Figures come from run 08 (`runs/07_release.rst`), a whole sign-off of the
+Figures come from run 08 (record "Runs 07 and 08" in `runs/`), a whole sign-off of the
 routed block in both modes, built from the files of commit d890eab (the
 flow configuration of that run lacked only the comment on the hold margin). The own checks of the
 final layout are in `runs/own_checks.txt`. Figures on paths through the SRAMs
