@@ -22,7 +22,9 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: floorplan place place-ci layout-netlist cts route final
 
 # A new netlist or SDC starts the layout afresh.
-$(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST) $(LAYOUT_SDC)
+$(STAMPS)/netlist.sha: $(LAYOUT_NETLIST) $(LAYOUT_SDC)
+
+$(LAYOUT_RESULTS)/1_2_yosys.v: $(STAMPS)/netlist.sha
 	rm -rf $(LAYOUT_WORK)/results $(LAYOUT_WORK)/logs $(LAYOUT_WORK)/reports $(LAYOUT_WORK)/objects
 	mkdir -p $(LAYOUT_RESULTS)
 	cp $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
@@ -49,23 +51,28 @@ place: place-ci
 
 # CLOCK TREE, ROUTING AND FINAL
 # Each stage starts from the saved database of the one before, and only when
-# that database or the stage's own scripts have changed.
+# that database is newer or the content of an input has changed.
 LAYOUT_ROUTE_THREADS ?= 8
 LAYOUT_FINAL := $(LAYOUT_WORK)/final
 LAYOUT_SHARED = flow/config.mk flow/clock_nets.tcl flow/repair.tcl flow/stage_slack.tcl
 
 LAYOUT_FLOORPLAN = flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl flow/pdn.tcl flow/scan.tcl
 
-$(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_FLOORPLAN) flow/config.mk
+$(STAMPS)/place.sha: $(STAMPS)/netlist.sha $(LAYOUT_FLOORPLAN) flow/config.mk flow/report_place.tcl flow/stage_slack.tcl
+$(STAMPS)/cts.sha: $(STAMPS)/place.sha flow/cts.tcl flow/cts_repair.tcl $(LAYOUT_SHARED)
+$(STAMPS)/route.sha: $(STAMPS)/cts.sha flow/route_capacity.tcl flow/global_route.tcl
+$(STAMPS)/final.sha: $(STAMPS)/route.sha flow/final.tcl flow/final_timing.tcl flow/picture.tcl
+
+$(LAYOUT_RESULTS)/3_place.odb: $(STAMPS)/place.sha
 	$(MAKE) --no-print-directory place
 
-$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb flow/cts.tcl flow/cts_repair.tcl $(LAYOUT_SHARED)
+$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb $(STAMPS)/cts.sha
 	$(LAYOUT_FLOW) do-cts
 
-$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/4_cts.odb flow/route_capacity.tcl flow/global_route.tcl $(LAYOUT_SHARED)
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/4_cts.odb $(STAMPS)/route.sha
 	$(LAYOUT_FLOW) NUM_CORES=$(LAYOUT_ROUTE_THREADS) do-route
 
-$(LAYOUT_FINAL)/chatham_itc.gds: $(LAYOUT_RESULTS)/5_route.odb flow/final.tcl flow/final_timing.tcl flow/picture.tcl $(LAYOUT_SHARED)
+$(LAYOUT_FINAL)/chatham_itc.gds: $(LAYOUT_RESULTS)/5_route.odb $(STAMPS)/final.sha
 	$(LAYOUT_FLOW) do-finish
 	$(LAYOUT_FLOW) do-gds
 	mkdir -p $(LAYOUT_FINAL)

@@ -7,7 +7,9 @@ SYNTH_INPUTS  := $(SYNTH_SOURCES) constraints/func.sdc flow/setup/dont_use.txt f
 synth: $(SYNTH_DIR)/chatham_itc.v
 	@cat $(SYNTH_DIR)/cell_count.txt
 
-$(SYNTH_DIR)/chatham_itc.v: $(SYNTH_INPUTS)
+$(STAMPS)/synth.sha: $(SYNTH_INPUTS)
+
+$(SYNTH_DIR)/chatham_itc.v: $(STAMPS)/synth.sha
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/cell_count.txt
 	mkdir -p $(SYNTH_DIR)
 	FLOW_HOME=$(FLOW_HOME) gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SOURCES) >$(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
