@@ -39,3 +39,29 @@ scan-shift: $(SCAN_DIR)/obj/Vtb_scan_shift
 	timeout 600 $< +chains=$(OWNCHECK_CHAINS) > $(SCAN_DIR)/scan_shift.log 2>&1; \
 		status=$$?; grep -v '^- ' $(SCAN_DIR)/scan_shift.log; \
 		[ $$status -eq 0 ] && [ "$$(grep -v '^- ' $(SCAN_DIR)/scan_shift.log | tail -n 1)" = "SCAN PASS" ]
+
+# CLOCK SKEW AND INSERTION DELAY
+# Each mode and corner is timed in a session of its own, on the flow's
+# libraries for that corner and the parasitics that sign-off extracted from
+# the final layout. The flow's Makefile prints the library lists.
+SKEW_DIR          := $(OWNCHECK_DIR)/clock_skew
+SKEW_TIMER        ?= $(LAYOUT_ROUTER) -no_init -no_splash -threads 4 -exit
+SKEW_SLOW_SPEF    ?= $(BUILD)/signoff/chatham_itc/parasitics/SS.spef
+SKEW_FAST_SPEF    ?= $(BUILD)/signoff/chatham_itc/parasitics/FF.spef
+MC_CLK_SKEW       ?= 60
+MC_CLK_INSERTION  ?= 400
+FAB_CLK_SKEW      ?= 100
+FAB_CLK_INSERTION ?= 400
+
+.PHONY: check-clock-skew
+check-clock-skew:
+	mkdir -p $(SKEW_DIR)
+	MAKEFLAGS= $(MAKE) -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(SKEW_DIR)) \
+		print-SLOW_LIB_FILES print-FAST_LIB_FILES > $(SKEW_DIR)/libraries.txt
+	$(PYTHON) scripts/check_clock_skew.py --timer "$(SKEW_TIMER)" --script scripts/clock_skew.tcl \
+		--netlist $(OWNCHECK_NETLIST) --lef $(LAYOUT_LEFS) --libraries $(SKEW_DIR)/libraries.txt \
+		--corner slow $(SKEW_SLOW_SPEF) --corner fast $(SKEW_FAST_SPEF) \
+		--mode func constraints/func.sdc --mode shift constraints/shift.sdc \
+		--bound mc_clk $(MC_CLK_SKEW) $(MC_CLK_INSERTION) --bound fab_clk $(FAB_CLK_SKEW) $(FAB_CLK_INSERTION) \
+		--work $(SKEW_DIR) > $(SKEW_DIR)/clock_skew.log; \
+		status=$$?; cat $(SKEW_DIR)/clock_skew.log; exit $$status
