@@ -1,7 +1,7 @@
 # WHOLE SIGN-OFF
 # Rebuilds the block from the RTL to GDS, runs the sign-off command and the own
 # checks of the final layout, and writes their results to runs/own_checks.txt.
-OWN_CHECKS := check-floorplan check-cells check-clock-nets scan-shift xprop
+OWN_CHECKS := check-floorplan check-cells check-clock-nets check-clock-skew scan-shift xprop
 
 .PHONY: signoff own-checks
 signoff:
