@@ -74,7 +74,8 @@ foreach clock [all_clocks] {
 set clocked [llength [lsort -unique [lmap key [dict keys $sinks] { lindex $key 1 }]]]
 emit unclocked [expr {[llength [all_registers -clock_pins]] - $clocked}]
 
-foreach gate [get_cells -hierarchical -filter "is_clock_gate"] {
+set gates [get_cells -hierarchical -filter "is_clock_gate"]
+foreach gate $gates {
   set pin [get_pins -of_objects $gate -filter "direction == input && is_clock"]
   if {[llength $pin] != 1} {
     error "clock gate [get_full_name $gate] has [llength $pin] clock inputs"
@@ -124,12 +125,10 @@ foreach clock [all_clocks] {
   }
 }
 
-foreach gate_cell [get_lib_cells -filter "is_clock_gate" */*] {
-  set clock_pin [get_name [get_lib_pins -of_objects $gate_cell -filter "direction == input && is_clock"]]
-  foreach pin [get_lib_pins -of_objects $gate_cell -filter "direction == input"] {
-    if {[get_name $pin] ne $clock_pin} {
-      set_disable_timing -from $clock_pin -to [get_name $pin] $gate_cell
-    }
+foreach gate $gates {
+  set clock_pin [get_name [get_pins -of_objects $gate -filter "direction == input && is_clock"]]
+  foreach pin [get_pins -of_objects $gate -filter "direction == input && !is_clock"] {
+    set_disable_timing -from $clock_pin -to [get_name $pin] $gate
   }
 }
 foreach clock [all_clocks] {
