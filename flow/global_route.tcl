@@ -75,6 +75,7 @@ if {[llength $faults]} {
 
 estimate_parasitics -global_routing
 record_stage_slack grt
+write_endpoint_slack mc_clk slow $::env(REPORTS_DIR)/5_grt_endpoint_slack.txt
 
 # The stock step wrote its guides before this hook.
 write_guides $::env(RESULTS_DIR)/route.guide

@@ -41,3 +41,17 @@ proc record_stage_slack {stage} {
     puts "SLACK: $line"
   }
 }
+
+# Setup slack at one corner of every endpoint of a path group, one pin a
+# line, worst first, for comparison with a later stage or with extraction.
+proc write_endpoint_slack {group corner file} {
+  set paths [find_timing_paths -path_group $group -path_delay max -corner $corner \
+    -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack]
+  set channel [open $file w]
+  puts $channel "# endpoint $group setup slack (ps) at the $corner corner"
+  foreach path $paths {
+    puts $channel [format "%s %.2f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  close $channel
+  puts "SLACK: [llength $paths] $group endpoints written to $file"
+}
