@@ -74,6 +74,10 @@ export POST_GLOBAL_ROUTE_TCL        = $(FLOW_DIR)/global_route.tcl
 export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl
 
+# WIRE PARASITICS
+# Fitted so that global-route estimates meet extraction (make layer-rc).
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
