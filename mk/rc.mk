@@ -7,8 +7,10 @@ RC_DEF      ?= $(RC_SIGNOFF)/layout/final.def
 RC_SPEF     ?= $(RC_SIGNOFF)/parasitics/SS.spef
 RC_THREADS  := 4
 RC_PLATFORM  = $(FLOW_HOME)/platforms/asap7
+RC_SLOW_LIBS = $(foreach vt,RVT LVT SLVT,$(wildcard $(RC_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
+	$(RC_PLATFORM)/lib/NLDM/fakeram_256x64.lib $(RC_PLATFORM)/lib/NLDM/fakeram7_64x28.lib
 
-.PHONY: layer-rc
+.PHONY: layer-rc check-layer-rc
 
 layer-rc:
 	rm -rf $(RC_DIR)/probe
@@ -19,3 +21,20 @@ layer-rc:
 	$(PYTHON) scripts/fit_layer_rc.py --probe $(RC_DIR)/probe --spef $(RC_SPEF) --def $(RC_DEF) \
 		--lef $(RC_PLATFORM)/lef/asap7_tech_1x_201209.lef --platform $(RC_PLATFORM)/setRC.tcl \
 		--output flow/layer_rc.tcl | tee $(RC_DIR)/fit.log
+
+# GLOBAL ROUTE AGAINST EXTRACTION
+# The extracted slacks are timed again whenever the layout, its extraction
+# or the constraints change. The global-route slacks come from the same run.
+RC_GRT_SLACK       ?= $(BUILD)/layout/reports/asap7/chatham_itc/base/5_grt_endpoint_slack.txt
+RC_EXTRACTED_SLACK := $(RC_DIR)/extracted_endpoint_slack.txt
+
+$(RC_EXTRACTED_SLACK): $(RC_DEF) $(RC_SPEF) $(LAYOUT_SDC) scripts/extracted_slack.tcl flow/stage_slack.tcl
+	@mkdir -p $(RC_DIR)
+	rm -f $@
+	SLOW_LIBS="$(RC_SLOW_LIBS)" LEFS="$(LAYOUT_LEFS)" LAYOUT_DEF=$(RC_DEF) LAYOUT_SPEF=$(RC_SPEF) \
+		LAYOUT_SDC=$(LAYOUT_SDC) ENDPOINT_FILE=$@ \
+		openroad -exit -no_init -no_splash -threads $(RC_THREADS) scripts/extracted_slack.tcl > $(RC_DIR)/extracted_slack.log 2>&1 \
+		|| { tail -5 $(RC_DIR)/extracted_slack.log; rm -f $@; exit 1; }
+
+check-layer-rc: $(RC_EXTRACTED_SLACK)
+	$(PYTHON) scripts/check_layer_rc.py --global-route $(RC_GRT_SLACK) --extracted $(RC_EXTRACTED_SLACK)
