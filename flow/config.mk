@@ -56,11 +56,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_TREE_SDC         = $(SDC_FILE)
 
 # MARGINS (ps)
+# Largest loss from a stage's worst setup slack to the routed one in runs 04, 07 and 08 (3.0 ps after the
+# tree, none after the others) plus the 5.5 ps by which routed slack moved from run 07 to 08, rounded up to 5.
+export PLACE_SETUP_MARGIN = 10
+export CTS_SETUP_MARGIN   = 10
+export GRT_SETUP_MARGIN   = 10
+
 # Sign-off read hold up to 2 ps below the flow's routed figure and missed by
 # 0.6 ps at a 5 ps margin (run 07), so hold repair aims 10 ps above zero.
-export CTS_SETUP_MARGIN = 10
-export GRT_SETUP_MARGIN = 10
-export HOLD_MARGIN      = 10
+export HOLD_MARGIN = 10
 
 # GLOBAL ROUTING
 # Repair and antenna repair run in the hook, with delay cells for hold.

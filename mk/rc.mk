@@ -10,7 +10,7 @@ RC_PLATFORM  = $(FLOW_HOME)/platforms/asap7
 RC_SLOW_LIBS = $(foreach vt,RVT LVT SLVT,$(wildcard $(RC_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
 	$(RC_PLATFORM)/lib/NLDM/fakeram_256x64.lib $(RC_PLATFORM)/lib/NLDM/fakeram7_64x28.lib
 
-.PHONY: layer-rc check-layer-rc
+.PHONY: layer-rc check-layer-rc check-stage-margins
 
 layer-rc:
 	rm -rf $(RC_DIR)/probe
@@ -38,3 +38,9 @@ $(RC_EXTRACTED_SLACK): $(RC_DEF) $(RC_SPEF) $(LAYOUT_SDC) scripts/extracted_slac
 
 check-layer-rc: $(RC_EXTRACTED_SLACK)
 	$(PYTHON) scripts/check_layer_rc.py --global-route $(RC_GRT_SLACK) --extracted $(RC_EXTRACTED_SLACK)
+
+# STAGE MARGINS
+RC_STAGE_SLACK ?= $(BUILD)/layout/stage_slack.txt
+
+check-stage-margins:
+	$(PYTHON) scripts/check_stage_margins.py --stage-slack $(RC_STAGE_SLACK) --config flow/config.mk
