@@ -52,11 +52,11 @@ place: place-ci
 # that database or the stage's own scripts have changed.
 LAYOUT_ROUTE_THREADS ?= 8
 LAYOUT_FINAL := $(LAYOUT_WORK)/final
-LAYOUT_SHARED = flow/config.mk flow/clock_nets.tcl flow/repair.tcl flow/stage_slack.tcl
+LAYOUT_SHARED = flow/config.mk flow/layer_rc.tcl flow/clock_nets.tcl flow/repair.tcl flow/stage_slack.tcl
 
 LAYOUT_FLOORPLAN = flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl flow/pdn.tcl flow/scan.tcl
 
-$(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_FLOORPLAN) flow/config.mk
+$(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_FLOORPLAN) flow/config.mk flow/layer_rc.tcl
 	$(MAKE) --no-print-directory place
 
 $(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb flow/cts.tcl flow/cts_repair.tcl $(LAYOUT_SHARED)
