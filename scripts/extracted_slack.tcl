@@ -1,5 +1,3 @@
-# Slow-corner setup slack of every mc_clk endpoint of a routed layout, timed
-# on its extracted parasitics with the functional constraints.
 source [file join [file dirname [info script]] .. flow stage_slack.tcl]
 
 define_corners slow
