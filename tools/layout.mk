@@ -54,11 +54,11 @@ place: place-ci
 # that database is newer or the content of an input has changed.
 LAYOUT_ROUTE_THREADS ?= 8
 LAYOUT_FINAL := $(LAYOUT_WORK)/final
-LAYOUT_SHARED = flow/config.mk flow/clock_nets.tcl flow/repair.tcl flow/stage_slack.tcl
+LAYOUT_SHARED = flow/config.mk flow/layer_rc.tcl flow/clock_nets.tcl flow/repair.tcl flow/stage_slack.tcl
 
 LAYOUT_FLOORPLAN = flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl flow/pdn.tcl flow/scan.tcl
 
-$(STAMPS)/place.sha: $(STAMPS)/netlist.sha $(LAYOUT_FLOORPLAN) flow/config.mk flow/report_place.tcl flow/stage_slack.tcl
+$(STAMPS)/place.sha: $(STAMPS)/netlist.sha $(LAYOUT_FLOORPLAN) flow/config.mk flow/layer_rc.tcl flow/report_place.tcl flow/stage_slack.tcl
 $(STAMPS)/cts.sha: $(STAMPS)/place.sha flow/cts.tcl flow/cts_repair.tcl $(LAYOUT_SHARED)
 $(STAMPS)/route.sha: $(STAMPS)/cts.sha flow/route_capacity.tcl flow/global_route.tcl
 $(STAMPS)/final.sha: $(STAMPS)/route.sha flow/final.tcl flow/final_timing.tcl flow/picture.tcl
