@@ -25,6 +25,12 @@ if {![llength $leaf_buffers]} {
 set sram_buffer [$db findMaster BUFx12_ASAP7_75t_R]
 set step [ord::microns_to_dbu 2.2]   ;# past the 1.08 um halo
 set count 0
+
+# A net above the leaves takes at most two SRAM buffers. Run 08 hung nine on
+# one net, whose slew then reached 139 ps and clocked those SRAMs up to 100 ps
+# after the registers.
+set sram_loads {}
+set sram_loads_max 2
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -37,22 +43,23 @@ foreach inst [$block getInsts] {
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 
-  set nearest ""
-  set best 0
-  foreach leaf $leaf_buffers {
+  set leaves [lsort -integer -index 0 [lmap leaf $leaf_buffers {
     lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$nearest eq "" || $distance < $best} {
-      set nearest $leaf
-      set best $distance
-    }
-  }
+    list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $leaf
+  }]]
   set parent ""
-  foreach iterm [$nearest getITerms] {
-    if {[$iterm isInputSignal]} {
-      set parent [$iterm getNet]
+  foreach candidate $leaves {
+    lassign $candidate best nearest
+    foreach iterm [$nearest getITerms] {
+      if {[$iterm isInputSignal]} {
+        set parent [$iterm getNet]
+      }
+    }
+    if {![dict exists $sram_loads $parent] || [dict get $sram_loads $parent] < $sram_loads_max} {
+      break
     }
   }
+  dict incr sram_loads $parent
 
   set net [odb::dbNet_create $block "sram_clock_$count"]
   $net setSigType CLOCK
