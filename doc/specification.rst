@@ -733,6 +733,37 @@ Clocking
   pin channels leave room for hold buffers on up to about 700 of the 1,472
   SRAM input nets.
 
+The tree is bounded as below, at both corners and in both modes, and
+``make check-clock-skew`` measures it on the final layout with sign-off's
+extracted parasitics. Insertion delay is the latest arrival at a register or
+SRAM clock pin, and skew is the latest less the earliest. Clock gates are
+left out of both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - insertion delay
+     - skew
+   * - ``mc_clk``
+     - 450 ps
+     - 100 ps
+   * - ``fab_clk``
+     - 250 ps
+     - 40 ps
+
+- The tree builder aims at 30 ps among the registers. The SRAM clock pins are
+  taken off the tree before it is built and hung on it afterwards, each with
+  its own buffer on the net above a leaf buffer, and at most two such buffers
+  on one net.
+- The SRAM clock pins lie up to 136 um from the nearest leaf buffer, so the
+  SRAMs are clocked up to about 70 ps after the registers round them. The
+  ``mc_clk`` bound allows for that. A late SRAM clock gives the register to
+  SRAM paths more setup time and the SRAM to register paths less, and
+  sign-off times both.
+- The insertion delay bounds keep the latency that the chip's tree must
+  match near the figures of the first routed runs.
+
 First floorplan
 ---------------
 
@@ -788,6 +819,61 @@ placement).
 
 The trial placement tests this floorplan. A change is made with a run record
 that shows why.
+
+Power grid
+~~~~~~~~~~
+
+The grid is fed over the block's M9 straps, which are its supply pins. Every
+strap below carries one VDD and one VSS wire at the pitch given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width
+     - pitch
+     - role
+   * - M1, M2
+     - 0.018 um
+     - row
+     - cell rails
+   * - M5
+     - 0.12 um
+     - 3.6 um
+     - takes the rails up, and the macros' M4 bars through one cut each
+   * - M6
+     - 0.288 um
+     - 5.4 um
+     -
+   * - M7
+     - 0.544 um
+     - 10.8 um
+     - lies under M9
+   * - M8, M9
+     - 1.6 um
+     - 10.8 um
+     - power only, M9 as pins
+
+The tag macros set the grid. Sign-off adds the specification's figure to each
+macro's own Liberty power, which gave 4.3 mW for a tag macro and 7.0 mW for a
+data macro in the workload of run 08 (estimates, from typical-only SRAM
+views). A tag macro takes its supply through eight M4 bars of 14.4 um. With
+M5 at 5.4 um and M7 to M9 at 21.6 um, only two VDD straps crossed such a bar
+and no M7 strap lay over the two inner tag macros, so most of the 33 mV drop
+of run 08 sat in the bars, their single cuts and the M5 runs next to the
+macro, and in the M7 runs to the next M8 strap.
+
+- M5 at 3.6 um puts four VDD straps across each tag macro. The offset keeps
+  every strap clear of the macro edges, where a strap that covers only the end
+  of a bar gets no cut.
+- M7 at 10.8 um halves the M6 runs. M7 lies under M9 at the same pitch, so
+  the two cuts stack at every M8 crossing and no current runs along M8.
+- The straps cover 6.7% of the M5 area and 10% of the M7 area, against
+  usage of 26% and 28% at global route (run 09).
+
+Sign-off's static analysis of run 09 gave 1.69% on VDD and 1.75% on VSS,
+against the limit of 3% (estimates, as the macro power rests on typical-only
+views).
 
 Budgets
 -------

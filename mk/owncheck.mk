@@ -48,10 +48,10 @@ SKEW_DIR          := $(OWNCHECK_DIR)/clock_skew
 SKEW_TIMER        ?= $(LAYOUT_ROUTER) -no_init -no_splash -threads 4 -exit
 SKEW_SLOW_SPEF    ?= $(BUILD)/signoff/chatham_itc/parasitics/SS.spef
 SKEW_FAST_SPEF    ?= $(BUILD)/signoff/chatham_itc/parasitics/FF.spef
-MC_CLK_SKEW       ?= 60
-MC_CLK_INSERTION  ?= 400
-FAB_CLK_SKEW      ?= 100
-FAB_CLK_INSERTION ?= 400
+MC_CLK_SKEW       ?= 100
+MC_CLK_INSERTION  ?= 450
+FAB_CLK_SKEW      ?= 40
+FAB_CLK_INSERTION ?= 250
 
 .PHONY: check-clock-skew
 check-clock-skew:

@@ -263,19 +263,17 @@ def main():
                 if insertion[2] > insertion_bound:
                     failures.append(f"{label}: insertion delay {insertion[2]:.1f} ps over {insertion_bound:g} ps")
                     result = "FAIL"
-                for skew in (setup, hold):
-                    if skew is not None and abs(skew.total) > skew_bound:
-                        failures.append(f"{label}: skew {skew.total:.1f} ps from {skew.source_pin} to "
-                                        f"{skew.target_pin} over {skew_bound:g} ps")
-                        result = "FAIL"
+                spread = insertion[2] - insertion[0]
+                if spread > skew_bound:
+                    failures.append(f"{label}: global skew {spread:.1f} ps over {skew_bound:g} ps")
+                    result = "FAIL"
                 if setup is None or hold is None:
                     result = "FAIL"
 
                 rows.append([mode, corner, clock, len(flops), len(macros), len(gates),
                              *(f"{value:.1f}" for value in insertion), f"{insertion_bound:g}",
-                             f"{insertion[2] - insertion[0]:.1f}",
-                             *(f"{skew.total:.1f}" if skew else "-" for skew in (setup, hold)),
-                             f"{skew_bound:g}", result])
+                             f"{spread:.1f}", f"{skew_bound:g}",
+                             *(f"{skew.total:.1f}" if skew else "-" for skew in (setup, hold)), result])
                 for check, skew in (("setup", setup), ("hold", hold)):
                     if skew:
                         pairs.append(f"{label} {check}: launch {skew.source:.1f} at {skew.source_pin}, capture {-skew.target:.1f} at "
@@ -288,12 +286,12 @@ def main():
 
     # REPORT
     header = ["mode", "corner", "clock", "flops", "macros", "gates", "min", "mean", "max", "bound",
-              "global", "setup", "hold", "bound", "result"]
+              "global", "bound", "setup", "hold", "result"]
     widths = [max(len(str(row[index])) for row in [header] + rows) for index in range(len(header))]
     print("Clock arrival at the sinks in ps: late arrival of the rising edge with the SDC's derates. min, mean and")
-    print("max are the insertion delay over flops and macros, global is max minus min, and setup and hold are")
-    print("report_clock_skew between registers and macros, uncertainty and CRPR included. Clock gates are left")
-    print("out of both and listed below.")
+    print("max are the insertion delay over flops and macros, and global is max minus min; both are bounded.")
+    print("setup and hold are report_clock_skew between registers and macros, uncertainty and CRPR included,")
+    print("for information. Clock gates are left out of all and listed below.")
     for row in [header] + rows:
         print("  ".join(str(value).rjust(width) for value, width in zip(row, widths)))
     print()
