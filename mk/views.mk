@@ -1,0 +1,66 @@
+# HAND-OFF VIEWS
+# Built from the final layout in build/layout. VIEWS_LAYOUT can name the
+# layout folder of another routed run.
+VIEWS_LAYOUT    ?= $(LAYOUT_WORK)
+VIEWS_FINAL      = $(VIEWS_LAYOUT)/final
+VIEWS_RESULTS    = $(VIEWS_LAYOUT)/results/asap7/chatham_itc/base
+VIEWS_DIR       := $(BUILD)/views
+VIEWS_WORK      := $(VIEWS_DIR)/work
+
+# The flow extracts one RC set, so both corners get the same file unless
+# per-corner extractions are named here.
+VIEWS_SLOW_SPEF ?= $(VIEWS_RESULTS)/6_final.spef
+VIEWS_FAST_SPEF ?= $(VIEWS_RESULTS)/6_final.spef
+
+VIEWS_COPIES = chatham_itc.gds chatham_itc.def chatham_itc.v chatham_itc.odb \
+	chatham_itc_slow.spef chatham_itc_fast.spef chatham_itc_func.sdc chatham_itc_shift.sdc
+VIEWS_FILES  = $(addprefix $(VIEWS_DIR)/,$(VIEWS_COPIES) chatham_itc.lef chatham_itc_pg.v \
+	chatham_itc_slow.lib chatham_itc_fast.lib)
+
+.PHONY: views
+views: $(VIEWS_FILES)
+
+# COPIES OF THE FINAL LAYOUT
+$(VIEWS_DIR)/chatham_itc.%: $(VIEWS_FINAL)/chatham_itc.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $(VIEWS_FINAL)/chatham_itc.$* $@
+
+$(VIEWS_DIR)/chatham_itc.odb: $(VIEWS_FINAL)/chatham_itc.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $(VIEWS_RESULTS)/6_final.odb $@
+
+$(VIEWS_DIR)/chatham_itc_slow.spef: $(VIEWS_FINAL)/chatham_itc.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $(VIEWS_SLOW_SPEF) $@
+
+$(VIEWS_DIR)/chatham_itc_fast.spef: $(VIEWS_FINAL)/chatham_itc.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $(VIEWS_FAST_SPEF) $@
+
+# CONSTRAINTS BY MODE
+$(VIEWS_DIR)/chatham_itc_%.sdc: constraints/%.sdc
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# The timing models are written from the functional SDC without its driving
+# cell, because write_timing_model may count the clock port's driver into
+# every arc and so show the top a better hold than the block has.
+$(VIEWS_WORK)/func_undriven.sdc: constraints/func.sdc
+	@mkdir -p $(VIEWS_WORK)
+	sed '/^[[:space:]]*set_driving_cell\b/d' $< > $@
+	@! grep -q set_driving_cell $@
+
+# ABSTRACT AND TIMING MODELS
+# The commands come from tools/views.mk.
+$(VIEWS_DIR)/chatham_itc.lef $(VIEWS_DIR)/chatham_itc_pg.v &: $(VIEWS_FINAL)/chatham_itc.gds flow/views_abstract.tcl
+	@mkdir -p $(VIEWS_WORK)
+	rm -f $(VIEWS_DIR)/chatham_itc.lef $(VIEWS_DIR)/chatham_itc_pg.v
+	$(VIEWS_ABSTRACT)
+	@test -s $(VIEWS_DIR)/chatham_itc.lef && test -s $(VIEWS_DIR)/chatham_itc_pg.v \
+		|| { echo "views: no abstract or netlist written, see $(VIEWS_WORK)/abstract.log"; exit 1; }
+
+$(VIEWS_DIR)/chatham_itc_%.lib: $(VIEWS_FINAL)/chatham_itc.gds $(VIEWS_DIR)/chatham_itc_%.spef \
+		$(VIEWS_WORK)/func_undriven.sdc flow/views_timing.tcl
+	rm -f $@
+	$(VIEWS_TIMING)
+	@test -s $@ || { echo "views: no $* model written, see $(VIEWS_WORK)/timing_$*.log"; exit 1; }
