@@ -17,7 +17,7 @@ VIEWS_COPIES = chatham_itc.gds chatham_itc.def chatham_itc.v chatham_itc.odb \
 VIEWS_FILES  = $(addprefix $(VIEWS_DIR)/,$(VIEWS_COPIES) chatham_itc.lef chatham_itc_pg.v \
 	chatham_itc_slow.lib chatham_itc_fast.lib)
 
-.PHONY: views
+.PHONY: views check-views
 views: $(VIEWS_FILES)
 
 # COPIES OF THE FINAL LAYOUT
@@ -64,3 +64,8 @@ $(VIEWS_DIR)/chatham_itc_%.lib: $(VIEWS_FINAL)/chatham_itc.gds $(VIEWS_DIR)/chat
 	rm -f $@
 	$(VIEWS_TIMING)
 	@test -s $@ || { echo "views: no $* model written, see $(VIEWS_WORK)/timing_$*.log"; exit 1; }
+
+# READ-BACK CHECK
+check-views:
+	$(PYTHON) scripts/check_views.py --dir $(VIEWS_DIR) \
+		--tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
