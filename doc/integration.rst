@@ -216,30 +216,61 @@ Scan and test
 Hand-off views
 --------------
 
-The Makefile builds the hand-off views from the routed database. None has been
-built yet.
+``make views`` builds the hand-off views from the final layout into
+``build/views``, and builds the layout first when it is out of date. On a
+routed layout it takes about 20 seconds.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - file
      - content
-     - status
-   * - GDS
-     - merged layout with the macros
-     - planned
-   * - LEF
-     - abstract with pins, blockages and the M9 supply pins
-     - planned
-   * - Liberty
-     - timing model of the ports at the slow and fast corners
-     - planned
-   * - netlist
-     - routed Verilog netlist with scan
-     - planned
-   * - SPEF
+   * - ``chatham_itc.gds``
+     - merged layout with the cells and macros
+   * - ``chatham_itc.def``
+     - routed layout, for tools other than the router
+   * - ``chatham_itc.odb``
+     - routed database in the router's own format, which only the router reads
+   * - ``chatham_itc.lef``
+     - abstract with every pin, the M9 supply pins and blockages on M1 to M9
+   * - ``chatham_itc.v``
+     - routed netlist with scan, without physical cells
+   * - ``chatham_itc_pg.v``
+     - the same netlist with supply connections and the fill, tap and decap cells
+   * - ``chatham_itc_slow.lib``, ``chatham_itc_fast.lib``
+     - timing models of the ports in the ``func`` mode, one for each corner
+   * - ``chatham_itc_slow.spef``, ``chatham_itc_fast.spef``
      - extracted parasitics of the routed block
-     - planned
-   * - SDC
-     - constraints of the ``func`` and ``shift`` modes
-     - planned
+   * - ``chatham_itc_func.sdc``, ``chatham_itc_shift.sdc``
+     - constraints of the two modes, as in ``constraints/``
+
+The abstract blocks every layer that the layout uses over the whole outline,
+so the pins are its only openings. Signal pins are on M4 to M6 at the edges.
+
+We write each timing model in a session of its own, with only that corner's
+Liberty loaded and the routed clock tree propagated. With both corners in one
+session the fast model can take the slow corner's clock-to-output, which
+hides hold misses at the top. The models read the
+``func`` constraints without the ``set_driving_cell`` line, since the port
+driver must not be counted into the block's arcs. The present models came out
+the same with and without that line. Note the following:
+
+- The setup and hold arcs carry the OCV derates of the SDC. The
+  clock-to-output and clock tree arcs do not.
+- Path exceptions that name a clock with ``-to`` are left out of the models,
+  so arcs across the two clock domains can be tighter than the block needs.
+- Both SPEF files are the flow's single extraction, one RC set for both
+  corners. ``VIEWS_SLOW_SPEF`` and ``VIEWS_FAST_SPEF`` take per-corner
+  extractions in their place.
+- The SDC copies source the sign-off command's ``sdc.tcl`` for the mean clock
+  arrival of their port budgets.
+
+``make check-views`` reads the views back. It loads the abstract with the
+technology LEF and compares its outline and pins with the DEF, and loads each
+model into the timer. It fails when a pin, a clock pin, an obstruction layer
+on M1 to M9 or a figure is missing, and when the fast model's clock-to-output
+of ``rsp_valid`` is not below the slow model's. It prints that figure and the
+setup of ``req_valid`` at each corner.
+
+``VIEWS_LAYOUT`` points ``make views`` at the layout folder of another routed
+run, which is then read and never written.
