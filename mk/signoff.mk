@@ -1,13 +1,15 @@
 # WHOLE SIGN-OFF
 # Rebuilds the block from the RTL to GDS, runs the sign-off command and the own
-# checks of the final layout, and writes their results to runs/own_checks.txt.
-OWN_CHECKS := check-floorplan check-cells check-clock-nets check-clock-skew scan-shift xprop
+# checks of the final layout, and writes their results to runs/signoff.csv and
+# runs/own_checks.txt.
+OWN_CHECKS := check-floorplan check-cells check-clock-nets check-clock-skew check-layer-rc check-stage-margins \
+	scan-shift xprop
 
 .PHONY: signoff own-checks
 signoff:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory final
-	signoff run signoff/chatham_itc.toml; echo $$? > $(BUILD)/signoff.status
+	signoff run signoff/chatham_itc.toml --record; echo $$? > $(BUILD)/signoff.status
 	$(MAKE) --no-print-directory -k own-checks
 	@test "$$(cat $(BUILD)/signoff.status)" = 0
 
