@@ -79,8 +79,11 @@ export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl
 
 # WIRE PARASITICS
-# Fitted so that global-route estimates meet extraction (make layer-rc).
-export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+# The set fitted on this block (flow/layer_rc.tcl, make layer-rc) is not read.
+# With it, repair at global route left the tag write paths 22 to 65 ps short
+# once routed (run 09), so the platform's set stays until a fit weighted to
+# the long nets replaces it.
+export LAYER_PARASITICS_FILE ?=
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER     = M2
