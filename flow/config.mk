@@ -56,8 +56,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_TREE_SDC         = $(SDC_FILE)
 
 # MARGINS (ps)
-# Largest loss from a stage's worst setup slack to the routed one in runs 04, 07 and 08 (3.0 ps after the
-# tree, none after the others) plus the 5.5 ps by which routed slack moved from run 07 to 08, rounded up to 5.
+# The largest loss from a stage's worst setup slack to the routed one in runs
+# 04, 07 and 08 was 3.0 ps (after the tree). With the 5.5 ps by which routed
+# slack moved between runs 07 and 08 that gives 8.5 ps, rounded up to 10.
 export PLACE_SETUP_MARGIN = 10
 export CTS_SETUP_MARGIN   = 10
 export GRT_SETUP_MARGIN   = 10
