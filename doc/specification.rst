@@ -1069,6 +1069,18 @@ The macros take 16 x 4 mW + 8 x 1.5 mW = 76 mW, plus the logic. The static
 drop must stay within 3% on each rail, the specification's limit for this
 level.
 
+Stage margins
+~~~~~~~~~~~~~
+
+Repair after the tree and at global route aims at the stage's margin above
+zero, and the routed worst setup slack must be no worse than any earlier
+stage's less that stage's margin (``make check-stage-margins``). The margins
+come from the drift measured on this block. The largest loss from a stage to
+the routed slack in runs 04, 07 and 08 was 3.0 ps, after the tree, and routed
+slack moved by 5.5 ps between runs 07 and 08, which differed only in the hold
+margin. That gives 8.5 ps, and we use 10 ps for placement, the tree and
+global routing alike.
+
 RTL freeze
 ----------
 
