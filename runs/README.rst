@@ -90,12 +90,85 @@ the typical-only SRAM views and are estimates.
      - 0
      - 0 router violations, drc pass
      - 11,588 um2 of cells, die 39,059 um2, 63.5% at the end
+   * - 09a denser grid
+     - as 04
+     - GDS, sign-off of layout, timing and ir
+     - +12.2 routed, +23.7 extracted
+     - 0
+     - +9.7 routed, +5.4 extracted
+     - 0
+     - 0 router violations, drc pass
+     - 11,646 um2 of cells; drop 1.69% VDD, 1.75% VSS
+   * - 09b two SRAM clock buffers a net
+     - as 04
+     - GDS, extraction only
+     - +24.8 routed
+     - 0
+     - +10.6 routed
+     - 0
+     - 0 router violations
+     - as 10
+   * - 09c fitted wire parasitics
+     - as 04
+     - GDS
+     - -64.7 routed (+9.7 at global route)
+     - n/a
+     - +7.7 routed
+     - 0
+     - n/a
+     - not used
+   * - 09d SRAM buffers two levels up, fitted
+     - as 04
+     - GDS
+     - -88.6 routed
+     - n/a
+     - +11.2 routed
+     - 0
+     - n/a
+     - not used
+   * - 09e SRAM buffers halfway, fitted
+     - as 04
+     - GDS
+     - -22.1 routed (+33.0 at global route)
+     - n/a
+     - +10.9 routed
+     - 0
+     - n/a
+     - not used
+   * - 09f as 09e, global-route margin 40 ps
+     - as 04
+     - GDS
+     - -56.0 routed (+7.3 at global route)
+     - n/a
+     - +10.6 routed
+     - 0
+     - n/a
+     - not used
+   * - 09g SRAM buffers halfway, platform
+     - as 04
+     - GDS
+     - +12.6 routed
+     - n/a
+     - +11.1 routed
+     - 0
+     - n/a
+     - not used
+   * - 10 clean make signoff of 09b
+     - as 04
+     - GDS, whole sign-off, own checks
+     - +24.8 routed, +36.2 extracted
+     - 0
+     - +10.6 routed, +10.3 extracted
+     - 0
+     - 0 router violations, drc pass
+     - 11,588 um2 of cells, die 39,059 um2, 63.5% at the end
 
 Records: Run 01 first synthesis and the walk table depth, Run 02 trial
 placement on the designed floorplan, Run 03 first route to GDS and the first
 whole sign-off, Run 04 release candidate from the current RTL, Runs 05 and 06
 slew after hold repair, Runs 07 and 08 clean rebuilds and the release
-candidate.
+candidate, Run 09 power grid, SRAM clock buffers and the layer RC fit, Run 10
+clean sign-off.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run that was
 recorded; the sign-off tool writes it.

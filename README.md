@@ -11,54 +11,58 @@ slave on a 400 MHz fabric clock.
 
 <img src="doc/images/chatham_itc.png" width="240" alt="Routed layout of chatham_itc">
 
-The design is **not signed off**. The open items are listed below and in
-`signoff/pending`.
+Run 10, a clean `make signoff` of commit 4dc504a, gave `SIGNOFF PASS` with
+every own check passing. One flow deliverable stays open in
+`signoff/pending`: the layer RC set fitted on this block is not the one that
+the flow reads (see below).
 
 ## Targets and results
 
-Figures come from run 08 (record "Runs 07 and 08" in `runs/`), a whole sign-off of the
-routed block in both modes, built from the files of commit d890eab (the
-flow configuration of that run lacked only the comment on the hold margin). The own checks of the
-final layout are in `runs/own_checks.txt`. Figures on paths through the SRAMs
-rest on their typical-only views and are estimates.
+Figures come from run 10, the whole sign-off of the routed block in both modes
+(record "Run 10" in `runs/`, main figures in `runs/signoff.csv`, own checks in
+`runs/own_checks.txt`). Figures on paths through the SRAMs, the macro power
+and the IR drop rest on the SRAMs' typical-only views and are estimates.
 
 | target | specification | result | status |
 |---|---|---|---|
-| mc_clk at SS, 0.63 V, 100 C | 1.0 GHz, setup uncertainty 30 ps, 5% OCV | setup slack +48.8 ps (func, SS) | met |
+| mc_clk at SS, 0.63 V, 100 C | 1.0 GHz, setup uncertainty 30 ps, 5% OCV | setup slack +36.2 ps (func, SS) | met |
 | fab_clk | 400 MHz, setup uncertainty 75 ps | met in the same run | met |
-| hold, every corner and mode | uncertainty 10 ps | +1.4 ps (FF) | met |
-| scan shift | 100 MHz | setup +516.3 ps, hold +1.4 ps | met |
-| port budgets | request 400 ps in, response 450 ps out, miss and fill 550 ps, AHB 1.25 ns | sdc and slack checks pass; port skew 45 ps | met |
+| hold, every corner and mode | uncertainty 10 ps | +10.3 ps (FF) | met |
+| scan shift | 100 MHz | setup +529.1 ps, hold +10.3 ps | met |
+| port budgets | request 400 ps in, response 450 ps out, miss and fill 550 ps, AHB 1.25 ns | sdc and slack checks pass; port skew 14.9 ps | met |
 | slew, capacitance | Liberty and SDC limits | no pin over | met |
+| clock tree | bounds of the specification, section Clocking | mc_clk 76.7 ps skew, 410.0 ps latest arrival; fab_clk 13.6 ps, 174.1 ps (SS, own check) | met |
 | hit throughput | 1,000 request handshakes per 1,000 cycles | 1,000 (bench, test=workload) | met |
 | hit latency | at most 6 cycles | 4 (bench, test=workload) | met |
-| size | about 49,000 cells; WALKS 12 to 24 | 49,734 logic cells at WALKS 20 | met |
-| outline | rectangle, height 1.6 times width, 56% starting utilization | 156.222 x 250.020 um, 56.0% at the floorplan | met |
+| size | about 49,000 cells; WALKS 12 to 24 | 49,734 logic cells at WALKS 20; 62,353 placed | met |
+| outline | rectangle, height 1.6 times width, 56% starting utilization | 156.222 x 250.020 um, 56.0% at the floorplan, 63.5% at the end | met |
 | pins | request and response west, miss and fill east, AHB, clocks and test south | own floorplan check | met |
 | layers | signals on M1 to M7, M8 and M9 power only | routing check, own floorplan check | met |
-| SLVT share | at most 25% of cells | 1.4% (own cell census) | met |
+| SLVT share | at most 25% of cells | 2.0% (own cell census) | met |
 | clock nets | no SLVT or x1 cell | own clock-net check | met |
 | scan | full scan, 16 chains | 20,218 scan flops in 16 chains of 1,053 to 1,278; shift simulation passes | met |
-| static IR drop | 3% per rail | 4.70% VDD, 4.62% VSS, at the tag macros | **open** |
+| static IR drop | 3% per rail | 1.69% VDD, 1.75% VSS (12.2 mV) | met |
 | DRC, LVS, routing | no violation | 0 router violations, drc and lvs pass | met |
 | coverage | 90% of lines and branches | 100% lines, 98.9% branches | met |
 | mutants | 26 of 30, 14 of 20 in control | 100%, 95% | met |
-| power | reported | 160.7 mW on the workload (145.6 mW in the macros, an estimate) | recorded |
-| layer RC fit | global-route slack within 30 ps of extracted at p90 | not fitted yet | **open** |
-| stage margins | a margin per stage, holding on the final run | 10 ps after the tree and at global route held; none derived from drift yet, none for placement | **open** |
+| power | reported | 160.4 mW on the workload (145.7 mW in the macros) | recorded |
+| layer RC fit | fitted on this block, global-route slack within 30 ps of extracted at p90 | the flow's set gives 24.7 ps (median 12.9, worst 57.0) on the 1,000 worst mc_clk endpoints, but it is the platform's; the set fitted on this block left the tag write paths 22 to 65 ps short once routed (run 09) | **open** |
+| stage margins | a setup margin per stage from measured drift, holding on the final run | 10 ps for placement, tree and global route; routed +24.8 ps against floors of -12.5, 9.3 and 4.9 ps | met |
 
-Sign-off verdict of run 08: `SIGNOFF FAIL`, 27 checks passed, `ir` open, and
-`electrical` failed only on a pending row that no longer had a miss under it;
-that row has since been removed, so the same run now reads `SIGNOFF OPEN`.
 chatham_itc is one flat level, so its timing is already flat. The RTL is
 frozen at commit 6d6ede7 (see the specification, section RTL freeze).
 
-Known weaknesses: the layout stages are redone when their inputs' dates
-change, not their content (run 05 kept a stale grid that way); the protocol
-models leave out depths above 2 or 3, pinning and resets; after `mc_rst_n` the
-block cannot tell an old fill from a new one and relies on the MAC engine's
-channel being reset with it (design review R2-5); one mutant of the
-pseudo-LRU reset value survives, which we believe no port can show.
+Known weaknesses: the fitted layer RC set weights every net by its relative
+error, so the short nets set it and the long nets that decide closure are
+underestimated; the SRAMs are clocked up to about 70 ps after the registers
+round them, which costs hold buffers on the paths into them; the detailed
+placement step of the flow reads the platform's wire parasitics whatever the
+configuration names; `make -n` cannot show which stages a content stamp will
+redo; the protocol models leave out depths above 2 or 3, pinning and resets;
+after `mc_rst_n` the block cannot tell an old fill from a new one and relies
+on the MAC engine's channel being reset with it (design review R2-5); one
+mutant of the pseudo-LRU reset value survives, which we believe no port can
+show.
 
 ## Using the repository
 
@@ -68,7 +72,9 @@ pseudo-LRU reset value survives, which we believe no port can show.
 | `make bench` | every testbench run in Verilator |
 | `make model` | the two protocol models (needs the Debian package rumur; outside CI) |
 | `make synth`, `make place`, `make final` | synthesis, placement, and the whole layout to GDS |
-| `make signoff` | rebuilds from the RTL to GDS and runs the whole sign-off and the own checks |
+| `make signoff` | rebuilds from the RTL to GDS, runs the whole sign-off with `--record` and the own checks, and writes `runs/signoff.csv` and `runs/own_checks.txt` |
+| `make views` | the hand-off views of the final layout: GDS, DEF, LEF, slow and fast Liberty, netlists, SPEF and SDC, in `build/views` |
+| `make layer-rc` | fits wire parasitics on a routed run into `flow/layer_rc.tcl` |
 
 Required tools: the installed `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with the ASAP7 platform, Verilator, Python 3 and the
