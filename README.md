@@ -11,10 +11,10 @@ slave on a 400 MHz fabric clock.
 
 <img src="doc/images/chatham_itc.png" width="240" alt="Routed layout of chatham_itc">
 
-Run 10, a clean `make signoff` of commit 4dc504a, gave `SIGNOFF PASS` with
-every own check passing. One flow deliverable stays open in
-`signoff/pending`: the layer RC set fitted on this block is not the one that
-the flow reads (see below).
+Run 10, a clean `make signoff` of commit 4dc504a (later commits change only
+comments and documents), gave `SIGNOFF PASS` with every own check passing.
+One flow deliverable stays open in `signoff/pending`: the layer RC set fitted
+on this block is not the one that the flow reads (see below).
 
 ## Targets and results
 
