@@ -9,7 +9,22 @@ can be pinned. The block is one flat hardened level, `chatham_itc`, on ASAP7
 at 1.0 GHz: about 49,000 cells and 24 SRAM macros, with an AHB-Lite register
 slave on a 400 MHz fabric clock.
 
-<img src="doc/images/chatham_itc.png" width="240" alt="Routed layout of chatham_itc">
+<img src="doc/images/chatham_itc.png" width="240" alt="Placement of chatham_itc with the 24 SRAM macros in two banks on the west side and the standard cells coloured by unit">
+
+Placement of run 10's final layout, generated without the routing by
+`make readme-picture`. The light grey boxes are the data SRAMs
+(fakeram_256x64) and the hatched ones the tag SRAMs (fakeram7_64x28), with
+bank 0 in the south half and bank 1 in the north. Each standard cell is
+coloured by the unit named in its instance path, and logic that synthesis
+left unnamed takes the unit of the registers it feeds. Buffers inserted by the
+flow (clock tree, scan enable, ports, repair and hold) and the few top-level
+cells are dark grey, and taps and fill are left out. The ticks outside the die
+edge are the pins, black for inputs, grey for outputs and red for the two
+clocks.
+
+| front end | lookup | datapath | walk table | trust clearer | registers | other |
+|---|---|---|---|---|---|---|
+| red | sky blue | orange | green | pink | yellow | dark grey |
 
 Run 10, a clean `make signoff` of commit 4dc504a (later commits change only
 comments and documents), gave `SIGNOFF PASS` with every own check passing.
