@@ -19,13 +19,23 @@ check-floorplan:
 check-cells:
 	$(PYTHON) scripts/cell_census.py $(BUILD)/layout/final/chatham_itc.def $(BUILD)/synth/chatham_itc.v
 
-# README PICTURE
-# Drawn from the final DEF without routing, with the standard cells coloured
-# by unit.
+# PICTURES
+# The README picture is drawn from the final DEF without routing and with
+# the standard cells coloured by unit. The routed picture stays with the runs.
 PICTURE_DEF ?= $(BUILD)/layout/final/chatham_itc.def
 
-.PHONY: readme-picture
+.PHONY: readme-picture routed-picture
 readme-picture:
 	mkdir -p doc/images
 	$(PYTHON) flow/unit_picture.py --def $(PICTURE_DEF) --lef $(LAYOUT_LEFS) \
 		--width 480 --output doc/images/chatham_itc.png
+
+routed-picture:
+	mkdir -p runs/images
+	cd $(BUILD)/layout && QT_QPA_PLATFORM=offscreen \
+	  TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  SC_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	  ADDITIONAL_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef" \
+	  PICTURE_DEF=$(abspath $(PICTURE_DEF)) PICTURE=$(CURDIR)/runs/images/chatham_itc_routed.png \
+	  PICTURE_WIDTH=320 PICTURE_HIDDEN="M1 M2 M3 M4 M8 M9 Pad" \
+	  openroad -threads 4 -exit -no_init -no_splash $(CURDIR)/flow/picture.tcl > picture_routed.log 2>&1 || { tail -5 picture_routed.log; exit 1; }
