@@ -57,6 +57,7 @@
       "+test=mc_reset",
       "+test=fab_reset",
       "+test=both_resets",
+      "+test=disabled",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
