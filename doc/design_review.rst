@@ -4,7 +4,7 @@ Chatham-ITC design review
 The plan of Chatham-ITC was reviewed against the requirements before any
 design work. Each review worked concrete cases through the plan and reported
 only faults that it could show. The first review gave DR-01 to DR-12. A second
-review of the plan, once it had been fixed, gave R2-1 to R2-5. The protocol
+review of the plan, once it had been fixed, gave R2-1 to R2-6. The protocol
 models then settled three order questions, M-1 to M-3. The fixes stand in
 Chatham-ITC specification and Chatham-ITC interface.
 
@@ -165,6 +165,22 @@ the run), the protocol models (``make model``) or a run record.
      - Integration rule in Chatham-ITC integration notes, section MAC
        engine. ``test=mc_reset`` prints what the block does with a fill held
        across ``mc_rst_n``.
+   * - R2-6
+     - A write sent while ``CTRL.ENABLE`` was clear, for a path that the MAC
+       engine had already rewritten, had no stated outcome. A re-enable could
+       then leave cached ancestors trusted from before the update, and reads
+       would stop at them.
+     - high
+     - The block accepts no request while it is disabled. ``req_ready`` stays
+       low, so the write waits at the port, is neither taken nor answered,
+       and clears nothing. Cached nodes keep their trust and a plain enable
+       sweeps nothing. The waiting write is the first request taken after the
+       enable, and no read is admitted until its clear is done.
+     - ``test=disabled`` (write held over a disable with its path cached, and
+       with a walk open across the disable that installs an ancestor from
+       memory read before the update. Reads after the enable may stop on the
+       written path only at nodes installed after the write was taken, and
+       every leaf must match memory.)
    * - M-1
      - A duplicate fill matched a reused walk entry at the same address and
        installed an old node as trusted.
