@@ -426,7 +426,7 @@ Order decisions
 The outcome wherever requests meet on one address or one resource is given in
 Chatham-ITC interface, section Where requests meet. These decisions differ from
 the first plan that the design review examined (Chatham-ITC design review,
-rows R2-1 to R2-5 and M-1 to M-3):
+rows R2-1 to R2-6 and M-1 to M-3):
 
 - The fill port has a sixth signal, ``fill_rewriting``.
 - Every ready and valid output is a register cleared by the synchronized
