@@ -4,27 +4,218 @@ Chatham-ITC integration notes
 Chatham-ITC is placed once for each DDR5 channel, twelve times on the die. It
 sits between the protection pipeline on its west edge, the MAC engine on its
 east edge and the fabric on its south edge. Port behaviour is given in
-Chatham-ITC interface. This note gives what the neighbours and software must
-do for it to work. Figures marked as estimates have not been given by a run.
+Chatham-ITC interface. This note gives what the neighbours, the chip's clock
+tree and grid, the tester and software must do for the block to work, and what
+the hand-off views hold.
 
-Clocks and resets
------------------
+Figures in columns headed "run 10" come from run 10, a clean ``make signoff``
+of commit 4dc504a, from the own checks of that run and from the views that
+``make views`` built of its layout (run record, Run 10). Figures that rest on
+the typical-only SRAM views are marked as estimates.
+
+Pins and budgets
+----------------
+
+Budgets hold in the ``func`` mode. The outside share is what the neighbour may
+use of the cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - clock
+     - pins
+     - input budget
+     - output budget
+     - load
+   * - request
+     - west
+     - ``mc_clk``
+     - 55
+     - 400 ps
+     - 450 ps (``req_ready``)
+     - 10 fF
+   * - response
+     - west
+     - ``mc_clk``
+     - 523
+     - 400 ps (``rsp_ready``)
+     - 450 ps
+     - 10 fF
+   * - miss
+     - east
+     - ``mc_clk``
+     - 113
+     - 550 ps (``miss_ready``)
+     - 550 ps
+     - 20 fF
+   * - fill, with ``fill_rewriting``
+     - east
+     - ``mc_clk``
+     - 567
+     - 550 ps
+     - 550 ps (``fill_ready``)
+     - 20 fF
+   * - AHB-Lite and ``fab_rst_n``
+     - south
+     - ``fab_clk``
+     - 95
+     - 1.25 ns
+     - 1.25 ns
+     - 10 fF
+   * - ``mc_rst_n``
+     - south
+     - none
+     - 1
+     - at most 1.0 ns to either synchronizer, no hold relation
+     - 
+     - 
+   * - ``scan_in``, ``scan_out`` of chains 0 to 14
+     - south
+     - ``mc_clk``
+     - 30
+     - 400 ps
+     - 450 ps
+     - 10 fF
+   * - ``scan_in``, ``scan_out`` of chain 15
+     - south
+     - ``fab_clk``
+     - 2
+     - 1.25 ns
+     - 1.25 ns
+     - 10 fF
+
+The clocks, and ``scan_en`` and ``test_mode``, which are held low in this
+mode, are on the south edge too.
+
+Budgets count from the mean clock arrival at the block's registers, given
+under Clocks, so the block's insertion delay is not charged to them. The
+spread of the port registers about that mean is charged to them. Every input,
+the clocks included, is assumed to be driven by a ``BUFx4_ASAP7_75t_R``. In
+the ``shift`` mode both clocks run at 10 ns and every port has 2.5 ns on the
+clock of the logic behind it.
+
+The pins are placed by the flow in every run, within fixed regions, so their
+exact positions come from the release views. The rules are these:
+
+- Request and response pins stay on the west edge between the two banks'
+  macros, so that no port wire crosses a bank.
+- Miss and fill pins may use the whole east edge. AHB-Lite, clock, reset and
+  test pins use the south edge.
+- Each bus lies in bit order along its edge.
+- Pins on the west and east edges are on M4 and M6, pins on the south edge on
+  M5. Signals stay on M1 to M7, and M8 and M9 carry only power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - run 10
+   * - west, from the south edge
+     - 578 pins within 94.32 to 155.69 um, 560 on M4 and 18 on M6
+   * - east, from the south edge
+     - 680 pins from 52.7 to 176.6 um, 624 on M4 and 56 on M6
+   * - south, from the west edge
+     - 132 pins from 0.8 to 154.4 um, all on M5
+   * - ``mc_clk``, ``fab_clk``
+     - 119.916 um, 145.068 um
+   * - ``mc_rst_n``, ``fab_rst_n``
+     - 152.268 um, 135.372 um
+   * - ``scan_en``, ``test_mode``
+     - 134.700 um, 152.364 um
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - setup and hold uncertainty
+   * - ``mc_clk``
+     - memory controller clock, shared with the protection pipeline and the
+       MAC engine
+     - 1.0 ns, 10 ns in shift mode
+     - 30 ps, 10 ps
+   * - ``fab_clk``
+     - fabric clock, asynchronous to ``mc_clk``
+     - 2.5 ns, 10 ns in shift mode
+     - 75 ps, 10 ps
+
+Each clock has its own tree in the block, built for the slow corner, with no
+generated clock and no clock mux. The specification bounds the latest arrival
+at 450 ps for ``mc_clk`` and 250 ps for ``fab_clk``, and the global skew at
+100 ps and 40 ps (Chatham-ITC specification, section Clocking).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run 10 (ps)
+     - mean arrival
+     - earliest and latest arrival
+     - global skew
+     - port register skew
+   * - ``mc_clk``, slow
+     - 319.2
+     - 333.2, 410.0
+     - 76.7
+     - 14.9
+   * - ``mc_clk``, typical
+     - 237.0
+     - not measured
+     - not measured
+     - 11.9
+   * - ``mc_clk``, fast
+     - 191.4
+     - 193.5, 251.4
+     - 57.9
+     - 11.2
+   * - ``fab_clk``, slow
+     - 150.2
+     - 160.5, 174.1
+     - 13.6
+     - 8.9
+   * - ``fab_clk``, typical
+     - 108.2
+     - not measured
+     - not measured
+     - 7.6
+   * - ``fab_clk``, fast
+     - 85.3
+     - 81.7, 100.4
+     - 18.7
+     - 10.1
+
+- The mean arrival and the port register skew are sign-off's. The mean is
+  taken midway between the early and the late arrival over the clock's
+  registers, with the SRAMs and clock gates left out. The port register skew
+  is the largest distance of a port register from that mean, against
+  sign-off's limit of 50 ps for ``mc_clk`` and 125 ps for ``fab_clk``.
+- The mean arrival is the reference of every port budget. An input budget
+  ``B`` allows the input to change until the mean arrival plus ``B`` after
+  the clock edge at the block's pin. The chip's tree should therefore treat
+  each clock pin as a sink with the mean arrival as its latency.
+- The earliest and latest arrivals and the global skew come from the clock
+  skew check (``make check-clock-skew``). They are late arrivals with the
+  SDC's 5% derate over the flops and SRAMs on sign-off's extraction, with the
+  clock gates left out, so they read about 5% above sign-off's midway
+  figures. The latest ``mc_clk`` sinks are SRAM clock pins, which are
+  clocked up to about 70 ps after the registers round them.
+- The shift mode gives the same tree figures.
+
+Resets
+------
 
 .. list-table::
    :header-rows: 1
 
    * - pin
      - source
-     - rule
+     - kind
      - minimum low time
-   * - ``mc_clk``
-     - memory controller clock
-     - 1.0 GHz, shared with the protection pipeline and the MAC engine
-     - not applicable
-   * - ``fab_clk``
-     - fabric clock
-     - 400 MHz, asynchronous to ``mc_clk``
-     - not applicable
    * - ``mc_rst_n``
      - memory controller reset
      - active low, asynchronous at the pin
@@ -38,13 +229,32 @@ The minimum lengths hold for each reset alone and for both together, in any
 overlap and any order of release. Their derivation is in Chatham-ITC
 specification, section Resets.
 
-- After ``mc_rst_n`` the block sweeps its tags and takes one configuration
-  transfer before ``req_ready`` can rise, about 90 ``mc_clk`` cycles after
-  release (estimate).
-- ``fab_rst_n`` alone disables the block at once. Open walks finish.
-- In the two or three ``mc_clk`` edges after ``mc_rst_n`` falls, the ports act
-  as before, and a transfer taken then is lost with the rest of the state.
-  The neighbours on ``mc_clk`` must be reset with ``mc_rst_n`` as well.
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it does
+   * - ``mc_rst_n`` alone
+     - Clears the walk table, the pipeline, the miss and fill registers, the
+       pseudo-LRU state and the event counters. ``req_ready``, ``rsp_valid``,
+       ``miss_valid`` and ``fill_ready`` go low. Requests already accepted get
+       no response. On the fabric side ``MC_READY`` clears, counter reads end
+       with ERROR and register writes are kept. After release the block sweeps
+       its tags and takes one configuration transfer, so ``req_ready`` can
+       rise about 90 ``mc_clk`` cycles after release, and only with
+       ``CTRL.ENABLE`` set (estimate).
+   * - ``fab_rst_n`` alone
+     - Returns the registers to their reset values, which disables the block
+       at once. Open walks finish on the old ``TREE_BASE`` and ``DEPTH``.
+       Event counters are kept. ``ahb_hreadyout`` stays high and
+       ``ahb_hresp`` OKAY during the reset.
+   * - both together
+     - As ``mc_rst_n`` alone, with the reset values of the registers. The
+       order of release is free.
+
+In the two or three ``mc_clk`` edges after ``mc_rst_n`` falls, the ports act as
+before, and a transfer taken then is lost with the rest of the state. The
+neighbours on ``mc_clk`` must therefore be reset with ``mc_rst_n`` as well.
 
 Protection pipeline
 -------------------
@@ -66,16 +276,24 @@ The protection pipeline drives the request port and takes the response port.
 MAC engine
 ----------
 
-The MAC engine takes the miss port and drives the fill port.
+The MAC engine takes the miss port and drives the fill port. The block relies
+on two rules that it cannot check:
+
+- The MAC engine sends exactly one fill for each miss. A second copy could
+  match a later miss of the same walk entry at the same address and install
+  an old node as trusted (Chatham-ITC design review, row M-1).
+- Its miss and fill channel is reset with ``mc_rst_n``, and it drops the fills
+  of misses sent before that reset. The block cannot tell such a fill from one
+  for a new walk at the same entry and address. This rule is open in
+  Chatham-ITC design review, row R2-5.
+
+Otherwise it works as follows:
 
 - For each miss it reads the node at ``miss_addr``, verifies its MAC with
   ``miss_counter``, or with its own root counter for the top-level node when
   ``miss_root`` is set, and returns the node with ``fill_addr`` equal to
   ``miss_addr`` and ``fill_walk`` equal to ``miss_walk`` (0 to 19). Fills may
   return in any order and with any latency.
-- It sends exactly one fill for each miss. A second copy could match a later
-  miss of the same walk entry at the same address and install an old node as
-  trusted. The block cannot detect this (Chatham-ITC design review, row M-1).
 - ``fill_ready`` is low from a write request's handshake until its
   ``WRITE_DONE`` is in the response register, at least
   ``2 x ceil(D/2) + 1`` cycles (9 at ``DEPTH`` 8), and while the block's fill
@@ -86,10 +304,6 @@ The MAC engine takes the miss port and drives the fill port.
   response of the write request for it. The block then answers ``RETRY`` in
   place of ``INTEGRITY_FAIL``. The MAC engine therefore needs to know when
   that response leaves.
-- Its miss and fill channel is reset with ``mc_rst_n``, and it drops the fills
-  of misses sent before that reset. The block cannot tell such a fill from one
-  for a new walk at the same entry and address. This rule is open in Chatham-ITC
-  design review, row R2-5.
 
 Software
 --------
@@ -126,77 +340,61 @@ Notes for software:
 - Register writes made while ``mc_clk`` is in reset are kept and sent when
   the block asks for its configuration.
 
-Pins and budgets
-----------------
+Power
+-----
 
-Budgets count from the mean clock arrival at the block's port registers. The
-outside share is what the neighbour may use of the cycle.
+The block has one supply pair and is fed only over its M9 straps, which are
+its supply pins. They run the full height of the block. The abstract blocks
+M1 to M9 over the whole outline, so the chip's grid must connect to the block
+at these straps.
 
 .. list-table::
    :header-rows: 1
 
-   * - interface
-     - edge
-     - clock
-     - pins
-     - input budget
-     - output budget
-     - load
-   * - request
-     - west
-     - ``mc_clk``
-     - 55
-     - 400 ps
-     - 450 ps
-     - 10 fF
-   * - response
-     - west
-     - ``mc_clk``
-     - 523
-     - 400 ps
-     - 450 ps
-     - 10 fF
-   * - miss
-     - east
-     - ``mc_clk``
-     - 113
-     - 550 ps
-     - 550 ps
-     - 20 fF
-   * - fill (with ``fill_rewriting``)
-     - east
-     - ``mc_clk``
-     - 567
-     - 550 ps
-     - 550 ps
-     - 20 fF
-   * - AHB-Lite
-     - south
-     - ``fab_clk``
-     - 94
-     - 1.25 ns
-     - 1.25 ns
-     - 10 fF
-   * - clocks, resets, test
-     - south
-     - not applicable
-     - 38
-     - 2.5 ns in shift mode
-     - 2.5 ns in shift mode
-     - 10 fF
+   * - pin
+     - layer
+     - straps
+     - width
+     - pitch
+     - first strap centre, run 10
+   * - ``VDD``
+     - M9
+     - 14
+     - 1.6 um
+     - 10.8 um
+     - 7.352 um from the west edge
+   * - ``VSS``
+     - M9
+     - 14
+     - 1.6 um
+     - 10.8 um
+     - 4.152 um from the west edge
 
-Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R``. The edges
-carry 578 pins on the west, 680 on the east and 132 on the south. Signals
-stay on M1 to M7. M8 and M9 carry only power.
+Inside the block the grid runs from the M1 and M2 rails over M5 at 3.6 um, M6
+at 5.4 um, and M7, M8 and M9 at 10.8 um, with M7 under M9 (Chatham-ITC
+specification, section Power grid).
 
-Power
------
+The static drop within the block must stay within 3% on each rail, the
+specification's limit for this level. The drops of the levels add, so the
+chip's grid above the block must keep to its own share. Sign-off charges each
+data macro its own Liberty power plus 4 mW and each tag macro its own plus
+1.5 mW, the specification's figures, and solves the grid with ideal supplies
+at the M9 pins.
 
-The block's grid is fed over its own M9 pins. The macros take about 76 mW
-(16 x 4 mW and 8 x 1.5 mW), plus the logic. The static drop within the block
-must stay within 3% on each rail, the specification's limit for this level.
-The drops of the levels add, so the chip's grid above the block must keep to
-its own share.
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 10 (estimate)
+   * - static drop on ``VDD``
+     - 1.69% (11.8 mV), at tag macro way 1 of bank 0
+   * - static drop on ``VSS``
+     - 1.75% (12.2 mV), at tag macro way 0 of bank 1
+   * - power on the workload at the typical corner
+     - 160.4 mW, of which 145.7 mW in the macros
+
+These figures are estimates because the macro power rests on the typical-only
+SRAM views.
 
 Scan and test
 -------------
@@ -205,20 +403,39 @@ Scan and test
   ``mc_clk`` and chain 15 on ``fab_clk``, and no chain mixes clocks.
 - ``scan_in[k]`` and ``scan_out[k]`` belong to chain ``k``. In the RTL the
   outputs are tied low.
-- In shift mode both clocks run at 10 ns (100 MHz) with ``scan_en`` high,
-  which also opens every clock gate.
+- In shift mode both clocks run at 10 ns (100 MHz) with ``scan_en`` and
+  ``test_mode`` high and both resets held inactive. ``scan_en`` also opens
+  every clock gate.
 - ``test_mode`` makes the ``mc_clk`` logic take ``mc_rst_n`` directly,
   without its synchronizer, and each side take the other side's reset pin
-  directly. A reset in test mode must then span one
-  ``mc_clk`` rising edge with setup and hold.
+  directly. A reset in test mode must then span one ``mc_clk`` rising edge
+  with setup and hold.
 - ``scan_en`` and ``test_mode`` are held low in functional mode.
+- The scan flops have only an inverted output, so every flop inverts the
+  shifted data and a chain of odd length inverts it end to end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - run 10
+   * - 0 to 14
+     - 1,277 or 1,278 flops, chains 0, 3, 6, 9 and 12 inverting
+   * - 15
+     - 1,053 flops, inverting
+   * - shift slack
+     - setup +529.1 ps (slow), hold +10.3 ps (fast)
+
+The chain order is written by the flow to ``scan_chains.txt`` in the layout's
+results folder. It is not among the hand-off views.
 
 Hand-off views
 --------------
 
 ``make views`` builds the hand-off views from the final layout into
-``build/views``, and builds the layout first when it is out of date. On a
-routed layout it takes about 20 seconds.
+``build/views``, and builds the layout first when it is out of date.
+``VIEWS_LAYOUT`` points it at the layout folder of another routed run, which
+is then read and never written.
 
 .. list-table::
    :header-rows: 1
@@ -245,32 +462,89 @@ routed layout it takes about 20 seconds.
      - constraints of the two modes, as in ``constraints/``
 
 The abstract blocks every layer that the layout uses over the whole outline,
-so the pins are its only openings. Signal pins are on M4 to M6 at the edges.
+so the pins are its only openings.
 
-We write each timing model in a session of its own, with only that corner's
+Each timing model is written in a session of its own, with only that corner's
 Liberty loaded and the routed clock tree propagated. With both corners in one
 session the fast model can take the slow corner's clock-to-output, which
-hides hold misses at the top. The models read the
-``func`` constraints without the ``set_driving_cell`` line, since the port
-driver must not be counted into the block's arcs. The present models came out
-the same with and without that line. Note the following:
+hides hold misses at the top. The models read the ``func`` constraints
+without the ``set_driving_cell`` line, since the port driver must not be
+counted into the block's arcs. The present models came out the same with and
+without that line.
 
+- Every arc counts from the edge at the block's clock pin, so the block's
+  insertion delay lies inside each setup, hold and clock-to-output arc. Each
+  clock pin also carries it alone as a min and max clock tree arc.
+- The port budgets of the SDC do not appear in the models. The arcs are the
+  block's own share, and the top times them against its own neighbours.
 - The setup and hold arcs carry the OCV derates of the SDC. The
-  clock-to-output and clock tree arcs do not.
+  clock-to-output and clock tree arcs carry none, so the top must apply its
+  own.
 - Path exceptions that name a clock with ``-to`` are left out of the models,
   so arcs across the two clock domains can be tighter than the block needs.
-- Both SPEF files are the flow's single extraction, one RC set for both
-  corners. ``VIEWS_SLOW_SPEF`` and ``VIEWS_FAST_SPEF`` take per-corner
-  extractions in their place.
+  ``mc_rst_n`` has setup arcs to both clocks and no hold arc. It is
+  asynchronous, and the top should bound it as the block's SDC does.
+- ``scan_en``, ``test_mode`` and the unread inputs (``ahb_hburst``,
+  ``ahb_hprot``, ``ahb_hmastlock``, ``ahb_htrans[0]``, ``req_addr[5:0]``)
+  have no arcs. There is no model of the shift mode.
+- No port arc passes through an SRAM. In run 10's netlist no path runs from
+  an input to an SRAM data pin or from an SRAM to an output. The SRAMs enter
+  the models through the ``mc_clk`` tree arcs, whose latest sinks are SRAM
+  clock pins, and through the minimum period arc of ``mc_clk``. These rest on
+  the typical-only SRAM views and are estimates.
+- Both SPEF files, and the models built on them, are the flow's single
+  extraction, one RC set for both corners. ``VIEWS_SLOW_SPEF`` and
+  ``VIEWS_FAST_SPEF`` take per-corner extractions in their place.
 - The SDC copies source the sign-off command's ``sdc.tcl`` for the mean clock
-  arrival of their port budgets.
+  arrival of their port budgets, so they read only where that command is
+  installed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model figure, run 10 (ps)
+     - slow
+     - fast
+   * - ``mc_clk`` clock tree arcs, min and max, rising, no input slew
+     - 277.8, 376.7
+     - 166.5, 232.5
+   * - ``fab_clk`` clock tree arcs, min and max, rising, no input slew
+     - 116.0, 141.7
+     - 63.4, 86.0
+   * - ``mc_clk`` minimum period (estimate)
+     - 975.2
+     - 689.0
+   * - clock-to-output of ``rsp_valid``, early and late
+     - 588.7, 616.7
+     - 317.7, 332.2
+   * - setup and hold of ``req_valid``
+     - 150.0, 193.7
+     - 60.9, 120.3
+
+The clock tree arcs differ from the clock skew check's figures above, which
+carry the 5% derate and the port driver. We have not reconciled the two arc
+by arc.
 
 ``make check-views`` reads the views back. It loads the abstract with the
 technology LEF and compares its outline and pins with the DEF, and loads each
 model into the timer. It fails when a pin, a clock pin, an obstruction layer
 on M1 to M9 or a figure is missing, and when the fast model's clock-to-output
-of ``rsp_valid`` is not below the slow model's. It prints that figure and the
-setup of ``req_valid`` at each corner.
+of ``rsp_valid`` or its setup of ``req_valid`` is not below the slow model's.
+It passed on run 10's views and printed the last two rows of the table.
 
-``VIEWS_LAYOUT`` points ``make views`` at the layout folder of another routed
-run, which is then read and never written.
+Not checked
+-----------
+
+- Timing through the SRAMs, the macro power and the IR drop rest on the
+  typical-only SRAM views.
+- The drop is static, with ideal supplies at the M9 pins. Dynamic drop and
+  electromigration were not analysed.
+- The models and the SPEF copies rest on one extraction for both corners. No
+  chip-level timing run has used the models.
+- The design-rule deck ran on 84 of the die's 416 windows, with the macros as
+  black boxes. The kit has no LVS deck, so the layout's metal was traced to
+  the cells' pins and no device was extracted. The kit has no antenna rules.
+- The equivalence checks compared the netlists with the RTL only with
+  ``scan_en`` low. The chains were checked by a shift simulation of the
+  routed netlist on regular-VT cell models, without back-annotated delays.
+- Neither the Liberty nor the SDC limits fanout.
