@@ -7,5 +7,8 @@ secure memory controller. It is described in these documents:
 - Chatham-ITC specification, the design with its pipeline, clocking,
   floorplan and budgets
 - Chatham-ITC interface, what is seen at the ports and in the registers
-- Chatham-ITC integration notes, what the neighbours and software must do
+- Chatham-ITC integration notes, what the neighbours, the chip and software
+  must do, and the hand-off views
 - Chatham-ITC design review, the faults found in the plan and their fixes
+- Chatham-ITC flow notes, the parts of the flow that carry over to the next
+  block and how to remake them

@@ -1,0 +1,251 @@
+Chatham-ITC flow notes
+======================
+
+The layout of Chatham-ITC runs the stock ASAP7 flow of OpenROAD-flow-scripts
+on the router, with the block's settings in ``flow/config.mk`` and its hook
+scripts in ``flow/``. Synthesis and every layout step take their cell rules
+from generated lists in ``flow/setup/``. The make includes in ``mk/`` run the
+stages and the own checks, and everything that names a tool stays in
+``tools/``. This note says which parts carry over to the next block on the
+same kit, and how each is remade and checked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - files
+     - remade by
+     - checked by
+     - carries over
+   * - cell lists
+     - ``flow/setup/generate_cells.tcl`` and the six lists it writes
+     - ``make setup``
+     - ``make setup-check``
+     - as they are
+   * - layer RC set
+     - ``flow/layer_rc.tcl``, written by ``flow/layer_rc_probe.tcl`` and
+       ``scripts/fit_layer_rc.py``
+     - ``make layer-rc``
+     - ``make check-layer-rc``
+     - the generator and the check, not the set
+   * - stage margins
+     - the margins in ``flow/config.mk``
+     - by hand, from measured drift
+     - ``make check-stage-margins``
+     - the check, not the values
+
+Technology set-up
+-----------------
+
+``flow/setup/generate_cells.tcl`` reads the kit's slow-corner Liberty of the
+five cell families (AO, INVBUF, OA, SEQ, SIMPLE) at the three thresholds and
+sorts every cell by its pins, function and name. It holds nothing of this
+block. The lists are generated files and are committed with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - list
+     - cells
+     - read by
+   * - ``dont_use.txt``
+     - drives below x1 and between x1 and x2, the delay cells, SLVT flops,
+       latches and clock gates, clock gates below x2, and every storage cell
+       with no scan form (latches, falling-edge flops, flops with set or
+       reset)
+     - synthesis and every layout step
+   * - ``dont_use_synthesis.txt``
+     - scan flops, which come in at the scan swap
+     - synthesis
+   * - ``dont_use_scan.txt``
+     - plain flops, barred once they are swapped
+     - every layout step
+   * - ``hold_cells.txt``
+     - delay cells other than SLVT, freed for hold repair alone
+     - hold repair
+   * - ``clock_buffers.txt``
+     - buffers of x2 and up, no SLVT
+     - the clock tree builder
+   * - ``scan_map.txt``
+     - each plain flop and its scan twin of the same drive and threshold
+     - the scan swap and the floorplan check
+
+``make setup`` rewrites the lists in ``flow/setup/``. ``make setup-check``
+writes them afresh into the build folder and fails when any committed list
+differs from what the installed kit gives, or when the generator writes a list
+that the check does not know. It is the first step of ``make ci``. The
+generator stops with an error when a family file is missing, when a plain flop
+has no scan twin or when a list would be empty.
+
+Layer RC set
+------------
+
+``make layer-rc`` fits the resistance and capacitance of each routing layer
+for the estimates made before detailed routing. It needs a routed run with a
+whole sign-off: the run's global-route database, sign-off's final DEF and
+sign-off's slow-corner extraction of that layout.
+
+- ``flow/layer_rc_probe.tcl`` estimates every net from its global route once
+  for each metal layer and cut, with that layer alone at unit value.
+- ``scripts/fit_layer_rc.py`` fits each layer's resistance and capacitance by
+  least squares against the extraction of the same nets, weighing each net by
+  its relative error. The cuts keep sign-off's values and M1, which global
+  routes never use, keeps the platform's. The wire values for placement are
+  the layer values averaged over the layer shares of signal and clock nets.
+- The fit stops when fewer than 99% of the routed nets have both an estimate
+  and an extracted value, when the fit is rank deficient or when a fitted
+  value is not positive.
+
+``make check-layer-rc`` compares the worst setup slack at each endpoint after
+global routing with the extracted slack of the same run, over the 1,000 worst
+``mc_clk`` endpoints, and fails when the 90th percentile of the difference
+exceeds 30 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - run that the committed set was fitted on
+     - run 08, its global routes and sign-off's extraction (run record, Run 09)
+   * - set that the flow reads
+     - the platform's, since ``LAYER_PARASITICS_FILE`` is left empty
+   * - check on run 10, with the platform's set
+     - 24.7 ps at the 90th percentile, median 12.9 ps, worst 57.0 ps
+
+The fitted set is not read because repair at global route with it left the
+tag write paths 22 to 65 ps short once routed (run record, Run 09). The
+layer RC row of the sign-off pending list stays open until a set fitted on
+the block holds on a final run. ``make layer-rc`` rewrites
+``flow/layer_rc.tcl``, and the layout stages list that file among their
+inputs, so the next ``make final`` redoes the layout from placement even while
+the flow does not read the set.
+
+For the next block the set must be fitted on its own first routed run, read
+by setting ``LAYER_PARASITICS_FILE``, and then judged both by
+``make check-layer-rc`` and by the routed slack of a final run, since run 09
+showed that a set can match the extraction and still leave paths short.
+
+Stage margins
+-------------
+
+Repair after the clock tree and at global route aims at the stage's setup
+margin above zero. ``make check-stage-margins`` reads the stage slack file of
+the run and fails when the routed worst ``mc_clk`` setup slack is below any
+earlier stage's less that stage's margin. No repair reads the placement
+margin, which is only checked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - margin
+     - value
+     - derivation
+   * - setup at placement, after the tree and at global route
+     - 10 ps each
+     - 3.0 ps, the largest loss from a stage to the routed slack in runs 04,
+       07 and 08 (after the tree), plus 5.5 ps, the move of the routed slack
+       between runs 07 and 08, which differed only in the hold margin. That
+       gives 8.5 ps.
+   * - hold, at every repair
+     - 10 ps
+     - sign-off read hold up to 2 ps below the flow's routed figure and missed
+       by 0.6 ps at a margin of 5 ps (run 07)
+
+.. list-table::
+   :header-rows: 1
+
+   * - run 10 (ps)
+     - placement
+     - clock tree
+     - global route
+   * - stage slack
+     - -2.5
+     - 19.3
+     - 14.9
+   * - floor
+     - -12.5
+     - 9.3
+     - 4.9
+
+The routed slack of run 10 was 24.8 ps, so the check passed. The derivation is
+also given in Chatham-ITC specification, section Stage margins. The values are
+this block's. A new block starts from them and derives its own from the stage
+slack files of its first few runs.
+
+Block geometry and generic scripts
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - holds
+     - kind
+     - rebuilt by
+     - checked by
+   * - ``flow/config.mk``
+     - the frozen outline, macro halo, pin layers, placement density,
+       margins, routing layers
+     - this block's
+     - every stage
+     - ``make check-floorplan``
+   * - ``flow/floorplan.tcl``
+     - outline from 56% utilization, a height of 1.6 times the width and a
+       2.16 um margin, used until the outline is frozen
+     - generic, with this block's targets
+     - ``make floorplan``
+     - ``make check-floorplan``
+   * - ``flow/macros.tcl``
+     - two banks of eight data and four tag macros, 10.8 um pin channels,
+       keep-outs
+     - this block's geometry
+     - ``make floorplan``
+     - ``make check-floorplan``
+   * - ``flow/pins.tcl``
+     - pin edges by interface, the west middle band, bus order
+     - this block's geometry
+     - ``make place``
+     - ``make check-floorplan``
+   * - ``flow/pdn.tcl``
+     - grid layers, widths, pitches and offsets, set by the tag macros' supply
+       bars
+     - this block's pitches on a generic grid
+     - ``make floorplan``
+     - ``make layout-checks``, sign-off's ir check
+   * - ``flow/scan.tcl``, ``flow/scan_order.tcl``
+     - scan swap, 16 chains by location (15 on ``mc_clk``, one on
+       ``fab_clk``), reorder by clock leaf
+     - generic, with this block's chains and clocks
+     - ``make place``, ``make cts``
+     - ``make check-floorplan``, ``make scan-shift``
+   * - ``flow/cts.tcl``, ``flow/cts_repair.tcl``
+     - tree arguments, SRAM clock pins hung on the register tree, repair
+       after the tree
+     - generic for fakeram macros, with this block's clocks
+     - ``make cts``
+     - ``make check-clock-skew``, ``make check-clock-nets``
+   * - ``flow/route_capacity.tcl``
+     - global routing counts every track
+     - this block's choice
+     - ``make route``
+     - sign-off's routing check
+   * - ``flow/taps.tcl``, ``flow/global_route.tcl``, ``flow/repair.tcl``,
+       ``flow/stage_slack.tcl``, ``flow/clock_nets.tcl``,
+       ``flow/report_place.tcl``, ``flow/final.tcl``,
+       ``flow/final_timing.tcl``
+     - taps, repair, hold repair with delay cells, stage slacks, clock cell
+       faults, reports, M8 and M9 resistance
+     - generic, with this block's clock and scan port names
+     - ``make place``, ``make route``, ``make final``
+     - ``make check-stage-margins``
+   * - ``flow/views_abstract.tcl``, ``flow/views_timing.tcl``
+     - abstract, supply netlist, timing models
+     - generic
+     - ``make views``
+     - ``make check-views``
+
+The tree stage is redone when one of its own scripts changes, but its content
+stamp does not list ``flow/scan_order.tcl``, which ``flow/cts_repair.tcl``
+sources. After a change to the scan order alone, the tree stage must be
+cleared by hand.
