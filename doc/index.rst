@@ -12,3 +12,4 @@ secure memory controller. It is described in these documents:
 - Chatham-ITC design review, the faults found in the plan and their fixes
 - Chatham-ITC flow notes, the parts of the flow that carry over to the next
   block and how to remake them
+- Chatham-ITC release 1.0, what the release holds and its figures
