@@ -1071,17 +1071,63 @@ own Liberty power (see Power grid), which gave 145.7 mW in the macros on the
 workload of run 10 (estimate). The static drop must stay within 3% on each
 rail, the specification's limit for this level.
 
+Wire parasitics
+~~~~~~~~~~~~~~~
+
+Placement, the tree and global routing estimate wires with a resistance and
+capacitance for each of M1 to M7 and their cuts that were fitted on this
+block (``make layer-rc``). The fit takes each net's global route, layer by
+layer, and sign-off's slow extraction of the same routed layout, and solves
+for the values by least squares on each net's error in fF and ohm. The long
+nets therefore weigh most, and they are the ones whose small drivers repair
+must see. A first fit on each net's relative error came out 12% low on nets
+over 80 um, and repair then left such nets on x1 drivers, 22 to 65 ps short
+once routed (run 09). The specification's bar is met when the global-route
+slack of the 1,000 worst ``mc_clk`` endpoints is within 30 ps of the extracted
+slack at the 90th percentile (``make check-layer-rc``). Short nets are
+estimated up to 15% high, so global route reads slightly worse than the
+extraction.
+
 Stage margins
 ~~~~~~~~~~~~~
 
 Repair after the tree and at global route aims at the stage's margin above
 zero, and the routed worst setup slack must be no worse than any earlier
 stage's less that stage's margin (``make check-stage-margins``). The margins
-come from the drift measured on this block. The largest loss from a stage to
-the routed slack in runs 04, 07 and 08 was 3.0 ps, after the tree, and routed
-slack moved by 5.5 ps between runs 07 and 08, which differed only in the hold
-margin. That gives 8.5 ps, and we use 10 ps for placement, the tree and
-global routing alike.
+come from the drift measured on runs that read the fitted wire parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run 11a (ps)
+     - run 11c (ps)
+     - largest loss to routed (ps)
+     - margin (ps)
+   * - placement
+     - +4.1
+     - +4.1
+     - none (gain)
+     - 10
+   * - clock tree
+     - +33.2
+     - +18.8
+     - 14.3
+     - 20
+   * - global route
+     - +22.7
+     - +29.9
+     - 5.7
+     - 10
+   * - routed
+     - +18.9
+     - +24.2
+     -
+     -
+
+Run 11c differs from 11a only in the tree's margin. A second router seed on
+run 11a moved routed slack by 1.8 ps (run 11b). Each margin is the largest
+loss plus 1.8 ps, rounded up to 5 ps, and at least 10 ps.
 
 RTL freeze
 ----------

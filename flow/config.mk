@@ -56,11 +56,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_TREE_SDC         = $(SDC_FILE)
 
 # MARGINS (ps)
-# The largest loss from a stage's worst setup slack to the routed one in runs
-# 04, 07 and 08 was 3.0 ps (after the tree). With the 5.5 ps by which routed
-# slack moved between runs 07 and 08 that gives 8.5 ps, rounded up to 10.
+# Runs 11a and 11c read the fitted wire parasitics, with a tree margin of 10
+# and 20 ps. The largest loss from a stage's worst setup slack to the routed
+# one was 14.3 ps after the tree and 5.7 ps after global route, and placement
+# gained. Another router seed moved routed slack by 1.8 ps (run 11b). Each
+# margin is the largest loss plus 1.8 ps, rounded up to 5 ps, and at least
+# 10 ps.
 export PLACE_SETUP_MARGIN = 10
-export CTS_SETUP_MARGIN   = 10
+export CTS_SETUP_MARGIN   = 20
 export GRT_SETUP_MARGIN   = 10
 
 # Sign-off read hold up to 2 ps below the flow's routed figure and missed by
@@ -80,11 +83,9 @@ export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl
 
 # WIRE PARASITICS
-# The set fitted on this block (flow/layer_rc.tcl, make layer-rc) is not read.
-# With it, repair at global route left the tag write paths 22 to 65 ps short
-# once routed (run 09), so the platform's set stays until a fit weighted to
-# the long nets replaces it.
-export LAYER_PARASITICS_FILE ?=
+# Fitted on this block so that global-route estimates meet extraction (make
+# layer-rc). Detailed placement still reads the platform's set.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER     = M2
