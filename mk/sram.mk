@@ -1,0 +1,37 @@
+# SRAM VIEW MARGIN
+# The final layout is timed at the slow corner with the SRAM views scaled
+# from typical, beside the views as read. The figures are estimates.
+SRAM_DIR      := $(BUILD)/sram_margin
+SRAM_DEF      ?= $(BUILD)/layout/final/chatham_itc.def
+SRAM_SPEF     ?= $(BUILD)/signoff/chatham_itc/parasitics/SS.spef
+SRAM_SDC      ?= constraints/func.sdc
+SRAM_SCALES   ?= 1.0 1.1 1.4
+SRAM_THREADS  := 4
+SRAM_KIT       = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SRAM_MACROS    = fakeram_256x64 fakeram7_64x28
+SRAM_KIT_LIBS  = $(addprefix $(SRAM_KIT)/,$(addsuffix .lib,$(SRAM_MACROS)))
+SRAM_CELL_LIBS = $(filter-out $(SRAM_KIT_LIBS),$(RC_SLOW_LIBS))
+
+.PHONY: sram-margin
+
+sram-margin:
+	@for file in $(SRAM_DEF) $(SRAM_SPEF) $(SRAM_SDC) $(SRAM_KIT_LIBS); do \
+	  test -r $$file || { echo "sram-margin: cannot read $$file"; exit 1; }; \
+	done
+	@test $(words $(SRAM_CELL_LIBS)) -eq 15 || { echo "sram-margin: $(words $(SRAM_CELL_LIBS)) slow cell libraries, not 15"; exit 1; }
+	rm -rf $(SRAM_DIR)/views $(SRAM_DIR)/paths.txt $(SRAM_DIR)/margin.txt
+	mkdir -p $(SRAM_DIR)/views
+	@for scale in $(SRAM_SCALES); do \
+	  for macro in $(SRAM_MACROS); do \
+	    $(PYTHON) scripts/scale_liberty.py --factor $$scale $(SRAM_KIT)/$$macro.lib $(SRAM_DIR)/views/$${macro}_x$$scale.lib || exit 1; \
+	  done; \
+	done
+
+	@echo "sram-margin: timing $(SRAM_DEF) with $(SRAM_SPEF), log in $(SRAM_DIR)/timing.log"
+	@MARGIN_LIBS="$(SRAM_CELL_LIBS)" MARGIN_LEFS="$(LAYOUT_LEFS)" MARGIN_VIEWS=$(SRAM_DIR)/views MARGIN_SCALES="$(SRAM_SCALES)" \
+		MARGIN_DEF=$(SRAM_DEF) MARGIN_SPEF=$(SRAM_SPEF) MARGIN_SDC=$(SRAM_SDC) MARGIN_RESULTS=$(SRAM_DIR)/paths.txt \
+		openroad -exit -no_init -no_splash -threads $(SRAM_THREADS) scripts/sram_margin.tcl > $(SRAM_DIR)/timing.log 2>&1 \
+		|| { grep -E "^(Error|\[ERROR)" $(SRAM_DIR)/timing.log || tail -5 $(SRAM_DIR)/timing.log; exit 1; }
+	@$(PYTHON) scripts/sram_margin.py --paths $(SRAM_DIR)/paths.txt --scales "$(SRAM_SCALES)" \
+		--layout $(SRAM_DEF) --parasitics $(SRAM_SPEF) --constraints $(SRAM_SDC) > $(SRAM_DIR)/margin.txt; \
+		status=$$?; cat $(SRAM_DIR)/margin.txt; exit $$status
