@@ -3,6 +3,7 @@
 # from typical, beside the views as read. The figures are estimates.
 SRAM_DIR      := $(BUILD)/sram_margin
 SRAM_DEF      ?= $(BUILD)/layout/final/chatham_itc.def
+SRAM_NETLIST  ?= $(BUILD)/layout/final/chatham_itc.v
 SRAM_SPEF     ?= $(BUILD)/signoff/chatham_itc/parasitics/SS.spef
 SRAM_SDC      ?= constraints/func.sdc
 SRAM_SCALES   ?= 1.0 1.1 1.4
@@ -12,7 +13,7 @@ SRAM_MACROS    = fakeram_256x64 fakeram7_64x28
 SRAM_KIT_LIBS  = $(addprefix $(SRAM_KIT)/,$(addsuffix .lib,$(SRAM_MACROS)))
 SRAM_CELL_LIBS = $(filter-out $(SRAM_KIT_LIBS),$(RC_SLOW_LIBS))
 
-.PHONY: sram-margin
+.PHONY: sram-margin hold-cells
 
 sram-margin:
 	@for file in $(SRAM_DEF) $(SRAM_SPEF) $(SRAM_SDC) $(SRAM_KIT_LIBS); do \
@@ -35,3 +36,10 @@ sram-margin:
 	@$(PYTHON) scripts/sram_margin.py --paths $(SRAM_DIR)/paths.txt --scales "$(SRAM_SCALES)" \
 		--layout $(SRAM_DEF) --parasitics $(SRAM_SPEF) --constraints $(SRAM_SDC) > $(SRAM_DIR)/margin.txt; \
 		status=$$?; cat $(SRAM_DIR)/margin.txt; exit $$status
+
+# HOLD CELLS BY END
+hold-cells:
+	@mkdir -p $(SRAM_DIR)
+	@$(PYTHON) scripts/hold_cells.py $(SRAM_NETLIST) --hold-cells flow/setup/hold_cells.txt \
+		--liberty $(SRAM_CELL_LIBS) $(SRAM_KIT_LIBS) > $(SRAM_DIR)/hold_cells.txt; \
+		status=$$?; cat $(SRAM_DIR)/hold_cells.txt; exit $$status
