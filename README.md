@@ -75,6 +75,8 @@ show.
 | `make signoff` | rebuilds from the RTL to GDS, runs the whole sign-off with `--record` and the own checks, and writes `runs/signoff.csv` and `runs/own_checks.txt` |
 | `make views` | the hand-off views of the final layout: GDS, DEF, LEF, slow and fast Liberty, netlists, SPEF and SDC, in `build/views` |
 | `make layer-rc` | fits wire parasitics on a routed run into `flow/layer_rc.tcl` |
+| `make sram-margin` | times the final layout at the slow corner with the SRAM views at 1.0, 1.1 and 1.4 times typical, and lists the worst setup slack of the tag to data, data to response, tag write and data write paths in `build/sram_margin/margin.txt` (an estimate) |
+| `make hold-cells` | counts the hold delay cells of the final netlist by where they end: SRAM inputs by macro and pin, port registers and others, in `build/sram_margin/hold_cells.txt` |
 
 Required tools: the installed `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with the ASAP7 platform, Verilator, Python 3 and the
