@@ -162,13 +162,41 @@ the typical-only SRAM views and are estimates.
      - 0
      - 0 router violations, drc pass
      - 11,588 um2 of cells, die 39,059 um2, 63.5% at the end
+   * - 11a fitted set, absolute error
+     - as 04
+     - GDS, sign-off extraction
+     - +18.9 routed, +33.0 extracted (+22.7 at global route)
+     - 0
+     - +10.2 routed
+     - 0
+     - 0 router violations
+     - not used
+   * - 11b as 11a, router seed 2
+     - as 04
+     - GDS
+     - +20.7 routed
+     - 0
+     - +10.4 routed
+     - 0
+     - 0 router violations
+     - not used
+   * - 11c as 11a, tree margin 20 ps
+     - as 04
+     - GDS, sign-off extraction, slack and electrical checks
+     - +24.2 routed, +42.8 extracted (+29.9 at global route)
+     - 0
+     - +12.3 routed
+     - 0
+     - 0 router violations
+     - not used
 
 Records: Run 01 first synthesis and the walk table depth, Run 02 trial
 placement on the designed floorplan, Run 03 first route to GDS and the first
 whole sign-off, Run 04 release candidate from the current RTL, Runs 05 and 06
 slew after hold repair, Runs 07 and 08 clean rebuilds and the release
 candidate, Run 09 power grid, SRAM clock buffers and the layer RC fit, Run 10
-clean sign-off.
+clean sign-off, Runs 11a to 11c layer RC fitted on absolute error, and the
+stage margins.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run that was
 recorded; the sign-off tool writes it.
