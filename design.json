@@ -57,7 +57,6 @@
       "+test=mc_reset",
       "+test=fab_reset",
       "+test=both_resets",
-      "+test=disabled",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",

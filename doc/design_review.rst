@@ -176,7 +176,7 @@ the run), the protocol models (``make model``) or a run record.
        and clears nothing. Cached nodes keep their trust and a plain enable
        sweeps nothing. The waiting write is the first request taken after the
        enable, and no read is admitted until its clear is done.
-     - ``test=disabled`` (write held over a disable with its path cached, and
+     - ``test=writes``, second part (write held over a disable with its path cached, and
        with a walk open across the disable that installs an ancestor from
        memory read before the update. Reads after the enable may stop on the
        written path only at nodes installed after the write was taken, and
