@@ -1,9 +1,10 @@
 # HAND-OFF VIEWS
 # Built from the final layout in build/layout. VIEWS_LAYOUT can name the
-# layout folder of another routed run.
+# layout folder of another routed run, and VIEWS_SYNTH its synthesized netlist.
 VIEWS_LAYOUT    ?= $(LAYOUT_WORK)
 VIEWS_FINAL      = $(VIEWS_LAYOUT)/final
 VIEWS_RESULTS    = $(VIEWS_LAYOUT)/results/asap7/chatham_itc/base
+VIEWS_SYNTH     ?= $(BUILD)/synth/chatham_itc.v
 VIEWS_DIR       := $(BUILD)/views
 VIEWS_WORK      := $(VIEWS_DIR)/work
 
@@ -12,7 +13,7 @@ VIEWS_WORK      := $(VIEWS_DIR)/work
 VIEWS_SLOW_SPEF ?= $(VIEWS_RESULTS)/6_final.spef
 VIEWS_FAST_SPEF ?= $(VIEWS_RESULTS)/6_final.spef
 
-VIEWS_COPIES = chatham_itc.gds chatham_itc.def chatham_itc.v chatham_itc.odb \
+VIEWS_COPIES = chatham_itc.gds chatham_itc.def chatham_itc.v chatham_itc.odb chatham_itc_synth.v \
 	chatham_itc_slow.spef chatham_itc_fast.spef chatham_itc_func.sdc chatham_itc_shift.sdc
 VIEWS_FILES  = $(addprefix $(VIEWS_DIR)/,$(VIEWS_COPIES) chatham_itc.lef chatham_itc_pg.v \
 	chatham_itc_slow.lib chatham_itc_fast.lib)
@@ -28,6 +29,13 @@ $(VIEWS_DIR)/chatham_itc.%: $(VIEWS_FINAL)/chatham_itc.gds
 $(VIEWS_DIR)/chatham_itc.odb: $(VIEWS_FINAL)/chatham_itc.gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $(VIEWS_RESULTS)/6_final.odb $@
+
+# The synthesized netlist must be the one that the layout was built from.
+$(VIEWS_DIR)/chatham_itc_synth.v: $(VIEWS_SYNTH) $(VIEWS_FINAL)/chatham_itc.gds
+	@mkdir -p $(VIEWS_DIR)
+	@cmp -s $(VIEWS_SYNTH) $(VIEWS_RESULTS)/1_2_yosys.v || { echo "views: $(VIEWS_SYNTH) is not the netlist" \
+		"that the layout in $(VIEWS_LAYOUT) was built from; set VIEWS_SYNTH to that run's synthesized netlist"; exit 1; }
+	cp $(VIEWS_SYNTH) $@
 
 $(VIEWS_DIR)/chatham_itc_slow.spef: $(VIEWS_FINAL)/chatham_itc.gds
 	@mkdir -p $(VIEWS_DIR)
