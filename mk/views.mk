@@ -8,10 +8,10 @@ VIEWS_SYNTH     ?= $(BUILD)/synth/chatham_itc.v
 VIEWS_DIR       := $(BUILD)/views
 VIEWS_WORK      := $(VIEWS_DIR)/work
 
-# The flow extracts one RC set, so both corners get the same file unless
-# per-corner extractions are named here.
-VIEWS_SLOW_SPEF ?= $(VIEWS_RESULTS)/6_final.spef
-VIEWS_FAST_SPEF ?= $(VIEWS_RESULTS)/6_final.spef
+# Sign-off's extractions of the final layout, so that the timing models and
+# the sign-off figures rest on the same parasitics.
+VIEWS_SLOW_SPEF ?= $(BUILD)/signoff/chatham_itc/parasitics/SS.spef
+VIEWS_FAST_SPEF ?= $(BUILD)/signoff/chatham_itc/parasitics/FF.spef
 
 VIEWS_COPIES = chatham_itc.gds chatham_itc.def chatham_itc.v chatham_itc.odb chatham_itc_synth.v \
 	chatham_itc_slow.spef chatham_itc_fast.spef chatham_itc_func.sdc chatham_itc_shift.sdc
@@ -37,11 +37,22 @@ $(VIEWS_DIR)/chatham_itc_synth.v: $(VIEWS_SYNTH) $(VIEWS_FINAL)/chatham_itc.gds
 		"that the layout in $(VIEWS_LAYOUT) was built from; set VIEWS_SYNTH to that run's synthesized netlist"; exit 1; }
 	cp $(VIEWS_SYNTH) $@
 
-$(VIEWS_DIR)/chatham_itc_slow.spef: $(VIEWS_FINAL)/chatham_itc.gds
+# SIGN-OFF PARASITICS
+# The stamps list each extraction's hash, so another file or new content is
+# copied again, and the timing models with it.
+$(sort $(VIEWS_SLOW_SPEF) $(VIEWS_FAST_SPEF)):
+	@echo "views: $@ is missing. It is sign-off's extraction of the final layout, which make signoff" \
+		"writes (or the sign-off command's parasitics check, signoff run signoff/chatham_itc.toml --only parasitics)." \
+		"VIEWS_SLOW_SPEF and VIEWS_FAST_SPEF can name other extractions."; exit 1
+
+$(STAMPS)/views_slow_spef.sha: $(VIEWS_SLOW_SPEF)
+$(STAMPS)/views_fast_spef.sha: $(VIEWS_FAST_SPEF)
+
+$(VIEWS_DIR)/chatham_itc_slow.spef: $(STAMPS)/views_slow_spef.sha $(VIEWS_FINAL)/chatham_itc.gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $(VIEWS_SLOW_SPEF) $@
 
-$(VIEWS_DIR)/chatham_itc_fast.spef: $(VIEWS_FINAL)/chatham_itc.gds
+$(VIEWS_DIR)/chatham_itc_fast.spef: $(STAMPS)/views_fast_spef.sha $(VIEWS_FINAL)/chatham_itc.gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $(VIEWS_FAST_SPEF) $@
 
