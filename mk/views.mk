@@ -13,10 +13,11 @@ VIEWS_WORK      := $(VIEWS_DIR)/work
 VIEWS_SLOW_SPEF ?= $(BUILD)/signoff/chatham_itc/parasitics/SS.spef
 VIEWS_FAST_SPEF ?= $(BUILD)/signoff/chatham_itc/parasitics/FF.spef
 
+VIEWS_MODES  = func shift
 VIEWS_COPIES = chatham_itc.gds chatham_itc.def chatham_itc.v chatham_itc.odb chatham_itc_synth.v \
-	chatham_itc_slow.spef chatham_itc_fast.spef chatham_itc_func.sdc chatham_itc_shift.sdc
+	chatham_itc_slow.spef chatham_itc_fast.spef $(VIEWS_MODES:%=chatham_itc_%.sdc)
 VIEWS_FILES  = $(addprefix $(VIEWS_DIR)/,$(VIEWS_COPIES) chatham_itc.lef chatham_itc_pg.v \
-	chatham_itc_slow.lib chatham_itc_fast.lib)
+	chatham_itc_slow.lib chatham_itc_fast.lib $(VIEWS_MODES:%=chatham_itc_%_resolved.sdc))
 
 .PHONY: views check-views
 views: $(VIEWS_FILES)
@@ -57,9 +58,29 @@ $(VIEWS_DIR)/chatham_itc_fast.spef: $(STAMPS)/views_fast_spef.sha $(VIEWS_FINAL)
 	cp $(VIEWS_FAST_SPEF) $@
 
 # CONSTRAINTS BY MODE
-$(VIEWS_DIR)/chatham_itc_%.sdc: constraints/%.sdc
+$(VIEWS_MODES:%=$(VIEWS_DIR)/chatham_itc_%.sdc): $(VIEWS_DIR)/chatham_itc_%.sdc: constraints/%.sdc
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
+
+# Each mode is read in a session of its own on the routed tree, with both
+# corners and their parasitics, and written out with its port budgets
+# resolved to a reference pin. The commands come from tools/views.mk.
+$(VIEWS_WORK)/%_written.sdc: constraints/%.sdc $(VIEWS_FINAL)/chatham_itc.gds \
+		$(VIEWS_DIR)/chatham_itc_slow.spef $(VIEWS_DIR)/chatham_itc_fast.spef flow/views_constraints.tcl
+	@mkdir -p $(VIEWS_WORK)
+	rm -f $@
+	$(VIEWS_CONSTRAINTS)
+	@test -s $@ || { echo "views: no $* constraints written, see $(VIEWS_WORK)/constraints_$*.log"; exit 1; }
+
+.SECONDARY: $(VIEWS_MODES:%=$(VIEWS_WORK)/%_written.sdc)
+
+# write_sdc names the library of each driving cell, which is a slow one, and
+# a session at the fast corner alone then fails to read the file. The name is
+# dropped, so that the cell is found in whichever library is loaded.
+$(VIEWS_DIR)/chatham_itc_%_resolved.sdc: $(VIEWS_WORK)/%_written.sdc
+	sed -E '/^set_driving_cell /s/ -library [^ ]+//' $< > $@.new
+	@if grep -qE '^[[:space:]]*source([[:space:]]|$$)' $@.new; then echo "views: $@ still sources a file"; rm $@.new; exit 1; fi
+	mv $@.new $@
 
 # The timing models are written from the functional SDC without its driving
 # cell, because write_timing_model may count the clock port's driver into
