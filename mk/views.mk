@@ -106,6 +106,12 @@ $(VIEWS_DIR)/chatham_itc_%.lib: $(VIEWS_FINAL)/chatham_itc.gds $(VIEWS_DIR)/chat
 	@test -s $@ || { echo "views: no $* model written, see $(VIEWS_WORK)/timing_$*.log"; exit 1; }
 
 # READ-BACK CHECK
+# The netlists, SPEF and SDC are read on the flow's libraries of each corner,
+# which its Makefile prints. The routed database is read by the router.
 check-views:
+	@mkdir -p $(VIEWS_WORK)
+	MAKEFLAGS= $(MAKE) -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(VIEWS_WORK)) \
+		print-SLOW_LIB_FILES print-FAST_LIB_FILES > $(VIEWS_WORK)/libraries.txt
 	$(PYTHON) scripts/check_views.py --dir $(VIEWS_DIR) \
-		--tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+		--tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+		--lef $(LAYOUT_LEFS) --libraries $(VIEWS_WORK)/libraries.txt --router "$(VIEWS_READER)"
