@@ -239,8 +239,9 @@ Block geometry and generic scripts
      - generic, with this block's clock and scan port names
      - ``make place``, ``make route``, ``make final``
      - ``make check-stage-margins``
-   * - ``flow/views_abstract.tcl``, ``flow/views_timing.tcl``
-     - abstract, supply netlist, timing models
+   * - ``flow/views_abstract.tcl``, ``flow/views_timing.tcl``,
+       ``flow/views_constraints.tcl``
+     - abstract, supply netlist, timing models, resolved SDC of each mode
      - generic
      - ``make views``
      - ``make check-views``

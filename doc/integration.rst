@@ -435,31 +435,72 @@ Hand-off views
 ``make views`` builds the hand-off views from the final layout into
 ``build/views``, and builds the layout first when it is out of date.
 ``VIEWS_LAYOUT`` points it at the layout folder of another routed run, which
-is then read and never written.
+is then read and never written, and ``VIEWS_SYNTH`` at that run's synthesized
+netlist. ``make views`` stops when the synthesized netlist is not the one that
+the layout was built from.
+
+The SPEF views are sign-off's slow and fast extractions of the final layout,
+``SS.spef`` and ``FF.spef`` in ``build/signoff/chatham_itc/parasitics``, which
+``make signoff`` or the sign-off command's parasitics check leaves there. The
+timing models and the sign-off figures therefore rest on the same parasitics.
+Without these files ``make views`` stops and names the missing one.
+``VIEWS_SLOW_SPEF`` and ``VIEWS_FAST_SPEF`` can name other extractions. On
+ASAP7 both extractions use one RC rule set, with the via resistances that
+sign-off sets, so the two files are the same.
 
 .. list-table::
    :header-rows: 1
 
    * - file
      - content
+     - read back by ``make check-views``
    * - ``chatham_itc.gds``
-     - merged layout with the cells and macros
+     - merged layout of the standard cells, with the SRAM macros as empty
+       cells because the kit has no layout of them
+     - KLayout: one top cell ``chatham_itc`` with the DEF's die as its
+       outline, and no empty cell besides the two SRAMs
    * - ``chatham_itc.def``
      - routed layout, for tools other than the router
+     - parsed: design, die, pins and their use, components and nets
    * - ``chatham_itc.odb``
-     - routed database in the router's own format, which only the router reads
+     - routed database in the router's own format, which only the router
+       reads, copied from the layout and never committed
+     - the router: block ``chatham_itc`` with the DEF's die and its counts of
+       instances, nets and ports, and routed nets
    * - ``chatham_itc.lef``
      - abstract with every pin, the M9 supply pins and blockages on M1 to M9
+     - OpenROAD with the technology LEF: the DEF's outline and pins, ``VDD``
+       and ``VSS`` as power and ground pins on M9, obstructions on M1 to M9
+   * - ``chatham_itc_synth.v``
+     - synthesized netlist that the layout starts from, before the scan flops
+       come in
+     - OpenROAD with the platform's LEFs, linked as ``chatham_itc``: ports
+       equal to the DEF's signal pins
    * - ``chatham_itc.v``
      - routed netlist with scan, without physical cells
+     - as above, and no physical cell
    * - ``chatham_itc_pg.v``
-     - the same netlist with supply connections and the fill, tap and decap cells
+     - the same netlist with supply connections and the fill, tap and decap
+       cells
+     - as above, with the ports ``VDD`` and ``VSS`` and more instances than
+       ``chatham_itc.v``
    * - ``chatham_itc_slow.lib``, ``chatham_itc_fast.lib``
      - timing models of the ports in the ``func`` mode, one for each corner
+     - OpenSTA: the cell, its clock pins, the LEF's signal pins and the arcs
+       of ``rsp_valid`` and ``req_valid`` at ``mc_clk``
    * - ``chatham_itc_slow.spef``, ``chatham_itc_fast.spef``
-     - extracted parasitics of the routed block
+     - sign-off's extraction of the routed block at each corner
+     - OpenSTA on ``chatham_itc.v`` with that corner's libraries: every net
+       with a driver and a load annotated, and no warning
    * - ``chatham_itc_func.sdc``, ``chatham_itc_shift.sdc``
      - constraints of the two modes, as in ``constraints/``
+     - OpenSTA on ``chatham_itc.v`` at the slow corner: the clocks
+       ``mc_clk`` and ``fab_clk`` with the mode's periods
+   * - ``chatham_itc_func_resolved.sdc``, ``chatham_itc_shift_resolved.sdc``
+     - the same constraints as the timer writes them out on the routed tree,
+       with each port budget tied to a reference pin
+     - as above at both corners, with no ``source`` line and the port delays
+       on a reference pin
 
 The abstract blocks every layer that the layout uses over the whole outline,
 so the pins are its only openings.
@@ -469,8 +510,8 @@ Liberty loaded and the routed clock tree propagated. With both corners in one
 session the fast model can take the slow corner's clock-to-output, which
 hides hold misses at the top. The models read the ``func`` constraints
 without the ``set_driving_cell`` line, since the port driver must not be
-counted into the block's arcs. The present models came out the same with and
-without that line.
+counted into the block's arcs. The models of run 10 on the flow's own
+extraction came out the same with and without that line.
 
 - Every arc counts from the edge at the block's clock pin, so the block's
   insertion delay lies inside each setup, hold and clock-to-output arc. Each
@@ -492,12 +533,40 @@ without that line.
   the models through the ``mc_clk`` tree arcs, whose latest sinks are SRAM
   clock pins, and through the minimum period arc of ``mc_clk``. These rest on
   the typical-only SRAM views and are estimates.
-- Both SPEF files, and the models built on them, are the flow's single
-  extraction, one RC set for both corners. ``VIEWS_SLOW_SPEF`` and
-  ``VIEWS_FAST_SPEF`` take per-corner extractions in their place.
-- The SDC copies source the sign-off command's ``sdc.tcl`` for the mean clock
-  arrival of their port budgets, so they read only where that command is
-  installed.
+
+The SDC copies source the sign-off command's ``sdc.tcl`` for the mean clock
+arrival of their port budgets, so they read only where that command is
+installed. The resolved SDC of each mode is written in a session of its own,
+which reads the routed database, the libraries and SPEF of both corners, and
+the mode's SDC with the clocks propagated. Each budget then counts from the
+register clock pin whose arrival lies nearest the mean at both corners, and
+the file needs nothing but the final netlist and the kit's Liberty. The timer
+names the slow library of the driving cell in each ``set_driving_cell``. That
+name is taken out, so that the file also loads at the fast corner alone.
+Times are in ps and capacitances in fF, the units of the kit's Liberty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reference pin, run 10
+     - ports
+   * - ``u_walks.g_node_buffer[18].node[185]$_DFF_P_/CLK``
+     - every port on ``mc_clk``
+   * - ``u_regs.g_pin[3].limit_value[24]$_SDFF_PP0_/CLK``
+     - AHB-Lite, ``fab_rst_n`` (``func`` only), ``scan_in[15]`` and
+       ``scan_out[15]``
+
+We timed run 10's layout once in OpenSTA at the slow corner on sign-off's
+extraction, with each ``func`` file in turn. The worst setup slack was +36.3
+ps with both. The worst hold slack was +29.2 ps with the resolved file and
++31.3 ps with the source file, whose budgets a session at one corner ties to
+other reference pins (``u_regs.transfer_pin_base[225]$_DFF_P_/CLK`` for
+``fab_clk``).
+
+The models below were built by ``make views`` on sign-off's extraction of run
+10's layout. Against the earlier models on the flow's own extraction they
+moved by up to 14 ps, the most in the slow minimum period of ``mc_clk``
+(975.2 ps before).
 
 .. list-table::
    :header-rows: 1
@@ -506,31 +575,34 @@ without that line.
      - slow
      - fast
    * - ``mc_clk`` clock tree arcs, min and max, rising, no input slew
-     - 277.8, 376.7
-     - 166.5, 232.5
+     - 281.4, 376.9
+     - 169.9, 233.4
    * - ``fab_clk`` clock tree arcs, min and max, rising, no input slew
-     - 116.0, 141.7
-     - 63.4, 86.0
+     - 115.6, 141.4
+     - 63.0, 85.9
    * - ``mc_clk`` minimum period (estimate)
-     - 975.2
-     - 689.0
+     - 961.3
+     - 676.1
    * - clock-to-output of ``rsp_valid``, early and late
-     - 588.7, 616.7
-     - 317.7, 332.2
+     - 578.0, 606.4
+     - 314.8, 329.3
    * - setup and hold of ``req_valid``
-     - 150.0, 193.7
-     - 60.9, 120.3
+     - 142.6, 200.8
+     - 56.7, 124.8
 
 The clock tree arcs differ from the clock skew check's figures above, which
 carry the 5% derate and the port driver. We have not reconciled the two arc
 by arc.
 
-``make check-views`` reads the views back. It loads the abstract with the
-technology LEF and compares its outline and pins with the DEF, and loads each
-model into the timer. It fails when a pin, a clock pin, an obstruction layer
-on M1 to M9 or a figure is missing, and when the fast model's clock-to-output
-of ``rsp_valid`` or its setup of ``req_valid`` is not below the slow model's.
-It passed on run 10's views and printed the last two rows of the table.
+``make check-views`` reads every view back as the table gives and prints one
+line for each with its key figures. A missing or empty view, a view that its
+tool cannot read, a missing tool, a session that runs past 300 s and output
+that the check cannot parse all fail it. It also fails when the fast model's
+clock-to-output of ``rsp_valid`` or its setup of ``req_valid`` is not below
+the slow model's. It passed on run 10's views and printed the last two rows
+of the table. At either corner 18 drivers have no parasitics in the SPEF, and
+none of them drives a load. They are the buffers of the 15 unread inputs, two
+unconnected carry outputs and a tie cell.
 
 Not checked
 -----------
@@ -539,8 +611,12 @@ Not checked
   typical-only SRAM views.
 - The drop is static, with ideal supplies at the M9 pins. Dynamic drop and
   electromigration were not analysed.
-- The models and the SPEF copies rest on one extraction for both corners. No
-  chip-level timing run has used the models.
+- Sign-off extracts both corners with one RC rule set, so the slow and fast
+  SPEF are the same file and only the cells differ between the corners.
+- ``make check-views`` loads the resolved SDC but does not compare its timing
+  with that of the SDC it was written from. That comparison was made once, at
+  the slow corner in the ``func`` mode. No chip-level timing run has used the
+  models or the resolved SDC.
 - The design-rule deck ran on 84 of the die's 416 windows, with the macros as
   black boxes. The kit has no LVS deck, so the layout's metal was traced to
   the cells' pins and no device was extracted. The kit has no antenna rules.

@@ -45,18 +45,19 @@ Contents
      - four-state reset bench, scan shift bench and a planted fault
    * - views
      - ``build/views``, from ``make views``
-     - GDS, DEF, the router's database, abstract LEF, netlists with and
-       without supplies, slow and fast timing models, SPEF and the SDC of
-       both modes
+     - GDS, DEF, the router's database, abstract LEF, the synthesized
+       netlist, final netlists with and without supplies, slow and fast
+       timing models, sign-off's SPEF, and the SDC of both modes as written
+       and resolved
    * - documents
      - ``doc/``, ``runs/``
      - Chatham-ITC specification, interface, integration notes, design
        review and flow notes, this note, the table of runs and the run
        records
 
-The views are built from the release run's layout. Run 10's views were built
-by ``make views`` after the run and passed the read-back check of
-``make check-views``. How they are made and what they leave out is given in
+The views are built from the release run's layout and sign-off's extraction
+of it. Run 10's views were built by ``make views`` after the run, and
+``make check-views`` read every one of them back without a fault. How they are made and what they leave out is given in
 Chatham-ITC integration notes, section Hand-off views.
 
 Figures

@@ -88,7 +88,7 @@ show.
 | `make model` | the two protocol models (needs the Debian package rumur; outside CI) |
 | `make synth`, `make place`, `make final` | synthesis, placement, and the whole layout to GDS |
 | `make signoff` | rebuilds from the RTL to GDS, runs the whole sign-off with `--record` and the own checks, and writes `runs/signoff.csv` and `runs/own_checks.txt` |
-| `make views` | the hand-off views of the final layout: GDS, DEF, LEF, slow and fast Liberty, netlists, SPEF and SDC, in `build/views` |
+| `make views` | the hand-off views of the final layout: GDS, DEF, LEF, slow and fast Liberty, synthesized and final netlists, sign-off's SPEF and the SDC of each mode as written and resolved, in `build/views`; `make check-views` reads each back |
 | `make layer-rc` | fits wire parasitics on a routed run into `flow/layer_rc.tcl` |
 
 Required tools: the installed `signoff` command (the project's sign-off),
