@@ -1,21 +1,23 @@
 # HAND-OFF VIEWS
 # Built from the final layout in build/layout. VIEWS_LAYOUT can name the
-# layout folder of another routed run.
+# layout folder of another routed run, and VIEWS_SYNTH its synthesized netlist.
 VIEWS_LAYOUT    ?= $(LAYOUT_WORK)
 VIEWS_FINAL      = $(VIEWS_LAYOUT)/final
 VIEWS_RESULTS    = $(VIEWS_LAYOUT)/results/asap7/chatham_itc/base
+VIEWS_SYNTH     ?= $(BUILD)/synth/chatham_itc.v
 VIEWS_DIR       := $(BUILD)/views
 VIEWS_WORK      := $(VIEWS_DIR)/work
 
-# The flow extracts one RC set, so both corners get the same file unless
-# per-corner extractions are named here.
-VIEWS_SLOW_SPEF ?= $(VIEWS_RESULTS)/6_final.spef
-VIEWS_FAST_SPEF ?= $(VIEWS_RESULTS)/6_final.spef
+# Sign-off's extractions of the final layout, so that the timing models and
+# the sign-off figures rest on the same parasitics.
+VIEWS_SLOW_SPEF ?= $(BUILD)/signoff/chatham_itc/parasitics/SS.spef
+VIEWS_FAST_SPEF ?= $(BUILD)/signoff/chatham_itc/parasitics/FF.spef
 
-VIEWS_COPIES = chatham_itc.gds chatham_itc.def chatham_itc.v chatham_itc.odb \
-	chatham_itc_slow.spef chatham_itc_fast.spef chatham_itc_func.sdc chatham_itc_shift.sdc
+VIEWS_MODES  = func shift
+VIEWS_COPIES = chatham_itc.gds chatham_itc.def chatham_itc.v chatham_itc.odb chatham_itc_synth.v \
+	chatham_itc_slow.spef chatham_itc_fast.spef $(VIEWS_MODES:%=chatham_itc_%.sdc)
 VIEWS_FILES  = $(addprefix $(VIEWS_DIR)/,$(VIEWS_COPIES) chatham_itc.lef chatham_itc_pg.v \
-	chatham_itc_slow.lib chatham_itc_fast.lib)
+	chatham_itc_slow.lib chatham_itc_fast.lib $(VIEWS_MODES:%=chatham_itc_%_resolved.sdc))
 
 .PHONY: views check-views
 views: $(VIEWS_FILES)
@@ -29,18 +31,56 @@ $(VIEWS_DIR)/chatham_itc.odb: $(VIEWS_FINAL)/chatham_itc.gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $(VIEWS_RESULTS)/6_final.odb $@
 
-$(VIEWS_DIR)/chatham_itc_slow.spef: $(VIEWS_FINAL)/chatham_itc.gds
+# The synthesized netlist must be the one that the layout was built from.
+$(VIEWS_DIR)/chatham_itc_synth.v: $(VIEWS_SYNTH) $(VIEWS_FINAL)/chatham_itc.gds
+	@mkdir -p $(VIEWS_DIR)
+	@cmp -s $(VIEWS_SYNTH) $(VIEWS_RESULTS)/1_2_yosys.v || { echo "views: $(VIEWS_SYNTH) is not the netlist" \
+		"that the layout in $(VIEWS_LAYOUT) was built from; set VIEWS_SYNTH to that run's synthesized netlist"; exit 1; }
+	cp $(VIEWS_SYNTH) $@
+
+# SIGN-OFF PARASITICS
+# The stamps list each extraction's hash, so another file or new content is
+# copied again, and the timing models with it.
+$(sort $(VIEWS_SLOW_SPEF) $(VIEWS_FAST_SPEF)):
+	@echo "views: $@ is missing. It is sign-off's extraction of the final layout, which make signoff" \
+		"writes (or the sign-off command's parasitics check, signoff run signoff/chatham_itc.toml --only parasitics)." \
+		"VIEWS_SLOW_SPEF and VIEWS_FAST_SPEF can name other extractions."; exit 1
+
+$(STAMPS)/views_slow_spef.sha: $(VIEWS_SLOW_SPEF)
+$(STAMPS)/views_fast_spef.sha: $(VIEWS_FAST_SPEF)
+
+$(VIEWS_DIR)/chatham_itc_slow.spef: $(STAMPS)/views_slow_spef.sha $(VIEWS_FINAL)/chatham_itc.gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $(VIEWS_SLOW_SPEF) $@
 
-$(VIEWS_DIR)/chatham_itc_fast.spef: $(VIEWS_FINAL)/chatham_itc.gds
+$(VIEWS_DIR)/chatham_itc_fast.spef: $(STAMPS)/views_fast_spef.sha $(VIEWS_FINAL)/chatham_itc.gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $(VIEWS_FAST_SPEF) $@
 
 # CONSTRAINTS BY MODE
-$(VIEWS_DIR)/chatham_itc_%.sdc: constraints/%.sdc
+$(VIEWS_MODES:%=$(VIEWS_DIR)/chatham_itc_%.sdc): $(VIEWS_DIR)/chatham_itc_%.sdc: constraints/%.sdc
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
+
+# Each mode is read in a session of its own on the routed tree, with both
+# corners and their parasitics, and written out with its port budgets
+# resolved to a reference pin. The commands come from tools/views.mk.
+$(VIEWS_WORK)/%_written.sdc: constraints/%.sdc $(VIEWS_FINAL)/chatham_itc.gds \
+		$(VIEWS_DIR)/chatham_itc_slow.spef $(VIEWS_DIR)/chatham_itc_fast.spef flow/views_constraints.tcl
+	@mkdir -p $(VIEWS_WORK)
+	rm -f $@
+	$(VIEWS_CONSTRAINTS)
+	@test -s $@ || { echo "views: no $* constraints written, see $(VIEWS_WORK)/constraints_$*.log"; exit 1; }
+
+.SECONDARY: $(VIEWS_MODES:%=$(VIEWS_WORK)/%_written.sdc)
+
+# write_sdc names the library of each driving cell, which is a slow one, and
+# a session at the fast corner alone then fails to read the file. The name is
+# dropped, so that the cell is found in whichever library is loaded.
+$(VIEWS_DIR)/chatham_itc_%_resolved.sdc: $(VIEWS_WORK)/%_written.sdc
+	sed -E '/^set_driving_cell /s/ -library [^ ]+//' $< > $@.new
+	@if grep -qE '^[[:space:]]*source([[:space:]]|$$)' $@.new; then echo "views: $@ still sources a file"; rm $@.new; exit 1; fi
+	mv $@.new $@
 
 # The timing models are written from the functional SDC without its driving
 # cell, because write_timing_model may count the clock port's driver into
@@ -66,6 +106,12 @@ $(VIEWS_DIR)/chatham_itc_%.lib: $(VIEWS_FINAL)/chatham_itc.gds $(VIEWS_DIR)/chat
 	@test -s $@ || { echo "views: no $* model written, see $(VIEWS_WORK)/timing_$*.log"; exit 1; }
 
 # READ-BACK CHECK
+# The netlists, SPEF and SDC are read on the flow's libraries of each corner,
+# which its Makefile prints. The routed database is read by the router.
 check-views:
+	@mkdir -p $(VIEWS_WORK)
+	MAKEFLAGS= $(MAKE) -s -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(VIEWS_WORK)) \
+		print-SLOW_LIB_FILES print-FAST_LIB_FILES > $(VIEWS_WORK)/libraries.txt
 	$(PYTHON) scripts/check_views.py --dir $(VIEWS_DIR) \
-		--tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+		--tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+		--lef $(LAYOUT_LEFS) --libraries $(VIEWS_WORK)/libraries.txt --router "$(VIEWS_READER)"
