@@ -8,10 +8,11 @@ Chatham-ITC interface. This note gives what the neighbours, the chip's clock
 tree and grid, the tester and software must do for the block to work, and what
 the hand-off views hold.
 
-Figures in columns headed "run 10" come from run 10, a clean ``make signoff``
-of commit 4dc504a, from the own checks of that run and from the views that
-``make views`` built of its layout (run record, Run 10). Figures that rest on
-the typical-only SRAM views are marked as estimates.
+Figures in columns headed "run 13" come from run 13, the release run, a clean
+``make signoff`` of commit be0d5b7, from the own checks of that run and from
+the views that ``make views`` built of its layout (run record, Runs 12 and
+13). Figures that rest on the typical-only SRAM views are marked as
+estimates.
 
 Pins and budgets
 ----------------
@@ -111,7 +112,7 @@ exact positions come from the release views. The rules are these:
    :header-rows: 1
 
    * - pins
-     - run 10
+     - run 13
    * - west, from the south edge
      - 578 pins within 94.32 to 155.69 um, 560 on M4 and 18 on M6
    * - east, from the south edge
@@ -153,41 +154,41 @@ at 450 ps for ``mc_clk`` and 250 ps for ``fab_clk``, and the global skew at
 .. list-table::
    :header-rows: 1
 
-   * - run 10 (ps)
+   * - run 13 (ps)
      - mean arrival
      - earliest and latest arrival
      - global skew
      - port register skew
    * - ``mc_clk``, slow
-     - 319.2
-     - 333.2, 410.0
-     - 76.7
-     - 14.9
+     - 318.2
+     - 332.0, 418.5
+     - 86.5
+     - 45.3
    * - ``mc_clk``, typical
-     - 237.0
+     - 236.5
      - not measured
      - not measured
-     - 11.9
+     - 23.6
    * - ``mc_clk``, fast
-     - 191.4
-     - 193.5, 251.4
-     - 57.9
-     - 11.2
+     - 191.1
+     - 188.8, 234.9
+     - 46.2
+     - 15.1
    * - ``fab_clk``, slow
-     - 150.2
-     - 160.5, 174.1
-     - 13.6
-     - 8.9
+     - 166.2
+     - 179.0, 184.7
+     - 5.7
+     - 3.6
    * - ``fab_clk``, typical
-     - 108.2
+     - 119.4
      - not measured
      - not measured
-     - 7.6
+     - 2.9
    * - ``fab_clk``, fast
-     - 85.3
-     - 81.7, 100.4
-     - 18.7
-     - 10.1
+     - 93.5
+     - 97.8, 104.1
+     - 6.2
+     - 3.2
 
 - The mean arrival and the port register skew are sign-off's. The mean is
   taken midway between the early and the late arrival over the clock's
@@ -201,9 +202,10 @@ at 450 ps for ``mc_clk`` and 250 ps for ``fab_clk``, and the global skew at
 - The earliest and latest arrivals and the global skew come from the clock
   skew check (``make check-clock-skew``). They are late arrivals with the
   SDC's 5% derate over the flops and SRAMs on sign-off's extraction, with the
-  clock gates left out, so they read about 5% above sign-off's midway
-  figures. The latest ``mc_clk`` sinks are SRAM clock pins, which are
-  clocked up to about 70 ps after the registers round them.
+  clock gates left out, so they read above sign-off's midway figures. In
+  run 13 the check's mean arrival lies 7.6% to 8.6% above sign-off's. The
+  latest ``mc_clk`` sinks are SRAM clock pins, which are clocked up to about
+  70 ps after the registers round them.
 - The shift mode gives the same tree figures.
 
 Resets
@@ -356,7 +358,7 @@ at these straps.
      - straps
      - width
      - pitch
-     - first strap centre, run 10
+     - first strap centre, run 13
    * - ``VDD``
      - M9
      - 14
@@ -385,13 +387,13 @@ at the M9 pins.
    :header-rows: 1
 
    * - figure
-     - run 10 (estimate)
+     - run 13 (estimate)
    * - static drop on ``VDD``
-     - 1.69% (11.8 mV), at tag macro way 1 of bank 0
+     - 1.69% (11.9 mV), at tag macro way 1 of bank 0
    * - static drop on ``VSS``
-     - 1.75% (12.2 mV), at tag macro way 0 of bank 1
+     - 1.75% (12.2 mV), at tag macro way 0 of bank 0
    * - power on the workload at the typical corner
-     - 160.4 mW, of which 145.7 mW in the macros
+     - 160.6 mW, of which 145.6 mW in the macros
 
 These figures are estimates because the macro power rests on the typical-only
 SRAM views.
@@ -418,13 +420,13 @@ Scan and test
    :header-rows: 1
 
    * - chains
-     - run 10
+     - run 13
    * - 0 to 14
      - 1,277 or 1,278 flops, chains 0, 3, 6, 9 and 12 inverting
    * - 15
      - 1,053 flops, inverting
    * - shift slack
-     - setup +529.1 ps (slow), hold +10.3 ps (fast)
+     - setup +562.9 ps (slow), hold +11.5 ps (fast)
 
 The chain order is written by the flow to ``scan_chains.txt`` in the layout's
 results folder. It is not among the hand-off views.
@@ -528,7 +530,7 @@ extraction came out the same with and without that line.
 - ``scan_en``, ``test_mode`` and the unread inputs (``ahb_hburst``,
   ``ahb_hprot``, ``ahb_hmastlock``, ``ahb_htrans[0]``, ``req_addr[5:0]``)
   have no arcs. There is no model of the shift mode.
-- No port arc passes through an SRAM. In run 10's netlist no path runs from
+- No port arc passes through an SRAM. In run 13's netlist no path runs from
   an input to an SRAM data pin or from an SRAM to an output. The SRAMs enter
   the models through the ``mc_clk`` tree arcs, whose latest sinks are SRAM
   clock pins, and through the minimum period arc of ``mc_clk``. These rest on
@@ -548,47 +550,45 @@ Times are in ps and capacitances in fF, the units of the kit's Liberty.
 .. list-table::
    :header-rows: 1
 
-   * - reference pin, run 10
+   * - reference pin, run 13
      - ports
-   * - ``u_walks.g_node_buffer[18].node[185]$_DFF_P_/CLK``
+   * - ``u_walks.g_node_buffer[2].node[67]$_DFF_P_/CLK``
      - every port on ``mc_clk``
-   * - ``u_regs.g_pin[3].limit_value[24]$_SDFF_PP0_/CLK``
+   * - ``u_regs.g_pin[5].limit_value[27]$_SDFF_PP0_/CLK``
      - AHB-Lite, ``fab_rst_n`` (``func`` only), ``scan_in[15]`` and
        ``scan_out[15]``
 
-We timed run 10's layout once in OpenSTA at the slow corner on sign-off's
-extraction, with each ``func`` file in turn. The worst setup slack was +36.3
-ps with both. The worst hold slack was +29.2 ps with the resolved file and
-+31.3 ps with the source file, whose budgets a session at one corner ties to
-other reference pins (``u_regs.transfer_pin_base[225]$_DFF_P_/CLK`` for
-``fab_clk``).
+We timed run 13's layout once in OpenSTA at the slow corner on sign-off's
+extraction, with each ``func`` file in turn. The worst setup slack was +42.8
+ps and the worst hold slack +25.9 ps with both, as in sign-off. A session at
+one corner ties the budgets of the source file to other reference pins
+(``u_datapath.fill_held_node[274]$_DFF_P_/CLK`` for ``mc_clk`` and
+``u_regs.transfer_pin_limit[132]$_DFF_P_/CLK`` for ``fab_clk``).
 
 The models below were built by ``make views`` on sign-off's extraction of run
-10's layout. Against the earlier models on the flow's own extraction they
-moved by up to 14 ps, the most in the slow minimum period of ``mc_clk``
-(975.2 ps before).
+13's layout.
 
 .. list-table::
    :header-rows: 1
 
-   * - model figure, run 10 (ps)
+   * - model figure, run 13 (ps)
      - slow
      - fast
    * - ``mc_clk`` clock tree arcs, min and max, rising, no input slew
-     - 281.4, 376.9
-     - 169.9, 233.4
+     - 278.5, 384.0
+     - 165.2, 217.3
    * - ``fab_clk`` clock tree arcs, min and max, rising, no input slew
-     - 115.6, 141.4
-     - 63.0, 85.9
+     - 130.8, 148.6
+     - 77.4, 88.7
    * - ``mc_clk`` minimum period (estimate)
-     - 961.3
-     - 676.1
+     - 957.5
+     - 652.8
    * - clock-to-output of ``rsp_valid``, early and late
-     - 578.0, 606.4
-     - 314.8, 329.3
+     - 543.0, 565.7
+     - 284.4, 295.3
    * - setup and hold of ``req_valid``
-     - 142.6, 200.8
-     - 56.7, 124.8
+     - 88.9, 191.1
+     - 35.5, 110.2
 
 The clock tree arcs differ from the clock skew check's figures above, which
 carry the 5% derate and the port driver. We have not reconciled the two arc
@@ -599,10 +599,11 @@ line for each with its key figures. A missing or empty view, a view that its
 tool cannot read, a missing tool, a session that runs past 300 s and output
 that the check cannot parse all fail it. It also fails when the fast model's
 clock-to-output of ``rsp_valid`` or its setup of ``req_valid`` is not below
-the slow model's. It passed on run 10's views and printed the last two rows
-of the table. At either corner 18 drivers have no parasitics in the SPEF, and
-none of them drives a load. They are the buffers of the 15 unread inputs, two
-unconnected carry outputs and a tie cell.
+the slow model's. It passed on run 13's views (15 views, no fault) and
+printed the last two rows of the table. At either corner 19 drivers have no
+parasitics in the SPEF, and none of them drives a load. They are the buffers
+of the 15 unread inputs, two unconnected carry outputs and one unconnected sum
+output of full adders, and a tie cell.
 
 Not checked
 -----------
@@ -614,9 +615,9 @@ Not checked
 - Sign-off extracts both corners with one RC rule set, so the slow and fast
   SPEF are the same file and only the cells differ between the corners.
 - ``make check-views`` loads the resolved SDC but does not compare its timing
-  with that of the SDC it was written from. That comparison was made once, at
-  the slow corner in the ``func`` mode. No chip-level timing run has used the
-  models or the resolved SDC.
+  with that of the SDC it was written from. That comparison was made once, on
+  run 13's layout at the slow corner in the ``func`` mode. No chip-level
+  timing run has used the models or the resolved SDC.
 - The design-rule deck ran on 84 of the die's 416 windows, with the macros as
   black boxes. The kit has no LVS deck, so the layout's metal was traced to
   the cells' pins and no device was extracted. The kit has no antenna rules.

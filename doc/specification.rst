@@ -1067,8 +1067,8 @@ Power
 
 We plan 4 mW for a data macro and 1.5 mW for a tag macro, 16 x 4 mW + 8 x
 1.5 mW = 76 mW, plus the logic. Sign-off adds these figures to each macro's
-own Liberty power (see Power grid), which gave 145.7 mW in the macros on the
-workload of run 10 (estimate). The static drop must stay within 3% on each
+own Liberty power (see Power grid), which gave 145.6 mW in the macros on the
+workload of run 13 (estimate). The static drop must stay within 3% on each
 rail, the specification's limit for this level.
 
 Wire parasitics
