@@ -80,26 +80,31 @@ has no scan twin or when a list would be empty.
 Layer RC set
 ------------
 
-``make layer-rc`` fits the resistance and capacitance of each routing layer
-for the estimates made before detailed routing. It needs a routed run with a
-whole sign-off: the run's global-route database, sign-off's final DEF and
-sign-off's slow-corner extraction of that layout.
+The flow reads a resistance and capacitance for each routing layer that was
+fitted on this block (``LAYER_PARASITICS_FILE``, ``flow/layer_rc.tcl``) for
+the estimates made before detailed routing. Detailed placement still reads
+the platform's set whatever the configuration names.
+
+``make layer-rc RC_RUN="run N"`` remakes the set from run N, a routed run
+with sign-off's slow-corner extraction of its layout. It reads the run's
+global-route database, sign-off's final DEF and that extraction.
 
 - ``flow/layer_rc_probe.tcl`` estimates every net from its global route once
   for each metal layer and cut, with that layer alone at unit value.
 - ``scripts/fit_layer_rc.py`` fits each layer's resistance and capacitance by
-  least squares against the extraction of the same nets, weighing each net by
-  its relative error. The cuts keep sign-off's values and M1, which global
-  routes never use, keeps the platform's. The wire values for placement are
-  the layer values averaged over the layer shares of signal and clock nets.
+  least squares against the extraction of the same nets, on each net's error
+  in fF and ohm, so that the long nets, which decide closure, weigh most. The
+  cuts keep sign-off's values and M1, which global routes never use, keeps
+  the platform's. The wire values for placement are the layer values
+  averaged over the layer shares of signal and clock nets.
 - The fit stops when fewer than 99% of the routed nets have both an estimate
   and an extracted value, when the fit is rank deficient or when a fitted
   value is not positive.
 
-``make check-layer-rc`` compares the worst setup slack at each endpoint after
-global routing with the extracted slack of the same run, over the 1,000 worst
-``mc_clk`` endpoints, and fails when the 90th percentile of the difference
-exceeds 30 ps.
+``make check-layer-rc`` judges the set on a routed run. It compares the worst
+setup slack at each endpoint after global routing with the extracted slack of
+the same run, over the 1,000 worst ``mc_clk`` endpoints, and fails when the
+90th percentile of the difference exceeds 30 ps.
 
 .. list-table::
    :header-rows: 1
@@ -107,24 +112,26 @@ exceeds 30 ps.
    * - figure
      - value
    * - run that the committed set was fitted on
-     - run 08, its global routes and sign-off's extraction (run record, Run 09)
-   * - set that the flow reads
-     - the platform's, since ``LAYER_PARASITICS_FILE`` is left empty
-   * - check on run 10, with the platform's set
-     - 24.7 ps at the 90th percentile, median 12.9 ps, worst 57.0 ps
+     - run 10, its global routes and sign-off's extraction (run record, Runs
+       11a to 11c)
+   * - check on run 11a, the first route that read the set
+     - 25.3 ps at the 90th percentile, median 14.0 ps, worst 58.2 ps
+   * - check on run 13, the release run
+     - 21.0 ps at the 90th percentile, median 10.3 ps, worst 45.4 ps, with
+       global route reading 8.8 ps worse than the extraction on average
 
-The fitted set is not read because repair at global route with it left the
-tag write paths 22 to 65 ps short once routed (run record, Run 09). The
-layer RC row of the sign-off pending list stays open until a set fitted on
-the block holds on a final run. ``make layer-rc`` rewrites
-``flow/layer_rc.tcl``, and the layout stages list that file among their
-inputs, so the next ``make final`` redoes the layout from placement even while
-the flow does not read the set.
+The first fit (run 09) weighed every net by its relative error. It met the
+bar, but the many short nets set it, and repair with it left the tag write
+paths 22 to 65 ps short once routed. The committed set was fitted on each
+net's absolute error and met the bar on the runs that read it (11a, 11c and
+13). ``make layer-rc`` rewrites ``flow/layer_rc.tcl``, and the layout stages
+list that file among their inputs, so the next ``make final`` redoes the
+layout from placement.
 
-For the next block the set must be fitted on its own first routed run, read
-by setting ``LAYER_PARASITICS_FILE``, and then judged both by
-``make check-layer-rc`` and by the routed slack of a final run, since run 09
-showed that a set can match the extraction and still leave paths short.
+For the next block the set must be fitted on its own first routed run and
+then judged both by ``make check-layer-rc`` and by the routed slack of a final
+run, since run 09 showed that a set can match the extraction and still leave
+paths short.
 
 Stage margins
 -------------
@@ -142,11 +149,11 @@ margin, which is only checked.
      - value
      - derivation
    * - setup at placement, after the tree and at global route
-     - 10 ps each
-     - 3.0 ps, the largest loss from a stage to the routed slack in runs 04,
-       07 and 08 (after the tree), plus 5.5 ps, the move of the routed slack
-       between runs 07 and 08, which differed only in the hold margin. That
-       gives 8.5 ps.
+     - 10, 20 and 10 ps
+     - the largest loss from the stage to the routed slack in runs 11a and
+       11c (none at placement, 14.3 ps after the tree, 5.7 ps after global
+       route), plus 1.8 ps, the move of the routed slack with another router
+       seed (run 11b), rounded up to 5 ps and at least 10 ps
    * - hold, at every repair
      - 10 ps
      - sign-off read hold up to 2 ps below the flow's routed figure and missed
@@ -155,23 +162,24 @@ margin, which is only checked.
 .. list-table::
    :header-rows: 1
 
-   * - run 10 (ps)
+   * - run 13 (ps)
      - placement
      - clock tree
      - global route
    * - stage slack
-     - -2.5
-     - 19.3
-     - 14.9
+     - +4.1
+     - +18.8
+     - +29.9
    * - floor
-     - -12.5
-     - 9.3
-     - 4.9
+     - -5.9
+     - -1.2
+     - +19.9
 
-The routed slack of run 10 was 24.8 ps, so the check passed. The derivation is
-also given in Chatham-ITC specification, section Stage margins. The values are
-this block's. A new block starts from them and derives its own from the stage
-slack files of its first few runs.
+The routed slack of run 13 was +24.2 ps, so the check passed. The derivation
+is also given in Chatham-ITC specification, section Stage margins. The values
+are this block's, measured with the fitted layer RC set. A new block starts
+from them and derives its own from the stage slack files of its first few
+runs.
 
 Block geometry and generic scripts
 ----------------------------------
