@@ -11,9 +11,9 @@ The commits after be0d5b7 add the scripts of the hand-off views and renew
 documents, run records and the pending list. None of them changes the RTL,
 the constraints or the flow that builds the layout.
 
-The verdict of the sign-off command's release check (``signoff run
---release``) on the release commit is recorded in the run record, Runs 12 and
-13.
+The sign-off command's release check (``signoff run --release``) passed on
+run 13's layout, with the recorded figures and an empty pending list (30
+checks passed, run record, Runs 12 and 13).
 
 Contents
 --------
