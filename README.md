@@ -22,7 +22,7 @@ pins (red for the clocks).
 |---|---|---|---|---|---|---|
 | red | sky blue | orange | green | pink | yellow | dark grey |
 
-Release 1.0 is commit RELEASE_COMMIT. Run 13, a clean `make signoff` of commit
+Release 1.0 is the commit on main titled "Release 1.0 of Chatham-ITC". Run 13, a clean `make signoff` of commit
 be0d5b7 (later commits change only documents, the hand-off views and the
 reports that read the layout), gave `SIGNOFF PASS` with every own check
 passing. The flow reads a layer RC set fitted on this block, which met the
@@ -73,8 +73,9 @@ Known weaknesses:
 - With the SRAM views at 1.4 times typical, as the specification plans them,
   the install path from a tag macro's read data to the enable and write data
   of the tag macros of the same bank misses by up to 20.9 ps (`make
-  sram-margin` on run 13's layout, an estimate). Sign-off, which adds 10%, passes it at +82.0 ps. The
-  tag to data path keeps +30.3 ps and data to response +16.5 ps at 1.4.
+  sram-margin` on run 13's layout, an estimate). Sign-off, which adds 10%,
+  passes it at +82.0 ps. The tag to data path keeps +30.3 ps and data to
+  response +16.5 ps at 1.4.
 - Port skew is 45.3 ps against sign-off's 50 ps, the closest margin of run 13.
 - Only 209 of the 4,468 hold delay cells of run 13 end at SRAM inputs, and
   2,439 end at scan inputs of the chains (`make hold-cells`), so a tree that
