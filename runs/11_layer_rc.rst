@@ -48,8 +48,10 @@ granularity), so per-layer values that suit the 37,000 nets under 5 um are
 low for the long ones. The relative-error fit followed the short nets and
 read every net over 80 um 12% low. Repair at global route saw those nets
 lighter than they were, so neither the slew and capacitance repair nor the
-setup repair touched their x1 drivers. No slew or capacitance limit was at
-fault, and layer assignment was the same with both sets.
+setup repair touched their x1 drivers. The limits were not at fault: the
+INVx1 of run 09c drove 10.4 fF at 166 ps of slew, inside the Liberty's
+320 ps, so only a true estimate of the load could call for a larger driver.
+We did not compare the layer assignment of the two sets.
 
 Fix
 ---
