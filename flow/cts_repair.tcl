@@ -4,33 +4,20 @@ source $::env(FLOW_DIR)/stage_slack.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# SRAM CLOCKS ON THE REGISTER TREE
-# Each SRAM gets its own buffer beside its clock pin, fed from the net above
-# the nearest ungated leaf buffer of mc_clk. The SRAM is then clocked at the
-# level of the registers round it. Leaves driven by inverters are passed by,
-# since the net above them carries the inverted clock.
-set network [clock_network $block mc_clk]
-set leaf_buffers {}
-dict for {net info} $network {
-  set driver [dict get $info driver]
-  if {[dict get $info kind] eq "leaf" && ![dict get $info gated] && $driver ne "NULL"
-      && [string match BUF* [[$driver getMaster] getName]]} {
-    lappend leaf_buffers $driver
-  }
-}
-if {![llength $leaf_buffers]} {
-  error "CTS: mc_clk has no ungated leaf buffer"
-}
-
+# SRAM CLOCKS
+# Each SRAM gets its own buffer beside its clock pin, and the buffers of one
+# bank (four tag macros or eight data macros) share a driver. The macros of a
+# bank are then clocked together, which the tag to tag install path and the
+# tag to data path need. Run 13 hung the buffers on nets above the leaves,
+# up to 73 um from their drivers, so a BUFx2 sized for two leaf buffers
+# drove 16 fF and the registers behind it were clocked 45 ps after the mean.
+# The bank driver now sits beside the driver of the tree net that it taps,
+# and adds one input pin to that net.
 set sram_buffer [$db findMaster BUFx12_ASAP7_75t_R]
+set bank_buffer [$db findMaster BUFx24_ASAP7_75t_R]
 set step [ord::microns_to_dbu 2.2]   ;# past the 1.08 um halo
+set banks {}
 set count 0
-
-# A net above the leaves takes at most two SRAM buffers. Run 08 hung nine on
-# one net, whose slew then reached 139 ps and clocked those SRAMs up to 100 ps
-# after the registers.
-set sram_loads {}
-set sram_loads_max 2
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -39,32 +26,16 @@ foreach inst [$block getInsts] {
   if {[$pin getNet] ne "NULL"} {
     continue
   }
+  if {![regexp {g_(tag|data)_bank\\?\[(\d+)\\?\]} [$inst getName] -> kind index]} {
+    error "CTS: [$inst getName] belongs to no SRAM bank"
+  }
   set pin_box [$pin getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 
-  set leaves [lsort -integer -index 0 [lmap leaf $leaf_buffers {
-    lassign [$leaf getLocation] x y
-    list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $leaf
-  }]]
-  set parent ""
-  foreach candidate $leaves {
-    lassign $candidate best nearest
-    foreach iterm [$nearest getITerms] {
-      if {[$iterm isInputSignal]} {
-        set parent [$iterm getNet]
-      }
-    }
-    if {![dict exists $sram_loads $parent] || [dict get $sram_loads $parent] < $sram_loads_max} {
-      break
-    }
-  }
-  dict incr sram_loads $parent
-
   set net [odb::dbNet_create $block "sram_clock_$count"]
   $net setSigType CLOCK
   set buffer [odb::dbInst_create $block $sram_buffer "sram_clock_buffer_$count"]
-  [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
   $pin connect $net
 
@@ -76,11 +47,126 @@ foreach inst [$block getInsts] {
   }
   $buffer setLocation $x $pin_y
   $buffer setPlacementStatus PLACED
-  puts [format "CTS: %s on %s beside %s (%.1f um)" [$inst getName] [$parent getName] \
-    [$nearest getName] [ord::dbu_to_microns $best]]
+  dict lappend banks ${kind}_bank_$index [list $buffer $x $pin_y [$net getName]]
   incr count
 }
-puts "CTS: $count SRAM clock buffers"
+puts "CTS: $count SRAM clock buffers in [dict size $banks] banks"
+
+# Taps are ungated buffered nets above the leaves, read before the bank nets
+# join the tree.
+set taps {}
+dict for {net info} [clock_network $block mc_clk] {
+  set driver [dict get $info driver]
+  if {[dict get $info kind] eq "trunk" && ![dict get $info gated] && $driver ne "NULL"
+      && [string match BUF* [[$driver getMaster] getName]]} {
+    lappend taps $net
+  }
+}
+if {![llength $taps]} {
+  error "CTS: mc_clk has no net to tap"
+}
+
+set ::clock_tree_built 1
+source $::env(CLOCK_TREE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc late_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+set register_clocks {}
+foreach pin [all_registers -clock mc_clk -clock_pins] {
+  if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend register_clocks $pin
+  }
+}
+set target [late_arrival $register_clocks]
+puts [format "CTS: SRAM clocks aimed at the mean register arrival, %.1f ps" $target]
+
+dict for {bank members} $banks {
+  set net [odb::dbNet_create $block "sram_clock_$bank"]
+  $net setSigType CLOCK
+  set driver [odb::dbInst_create $block $bank_buffer "sram_clock_driver_$bank"]
+  [$driver findITerm Y] connect $net
+  set sum_x 0
+  set sum_y 0
+  set macro_nets {}
+  foreach member $members {
+    lassign $member buffer x y macro_net
+    lappend macro_nets $macro_net
+    [$buffer findITerm A] connect $net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  dict set bank_info $bank [list driver $driver \
+    x [expr {$sum_x / [llength $members]}] y [expr {$sum_y / [llength $members]}] \
+    pins [get_pins -of_objects [get_nets $macro_nets] -filter "direction == input"] \
+    delay 120.0 error {}]
+}
+
+# TAP CHOICE
+# A bank takes the tap whose arrival plus the delay of its two buffers comes
+# nearest the target, with 0.1 ps for each um between the tap and the bank.
+# The delay starts at an estimate and is then measured, and a bank moves to
+# another tap while it is more than 10 ps off, four times at most.
+proc tap_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise] [$iterm getInst]]
+    }
+  }
+}
+for {set round 1} {$round <= 4} {incr round} {
+  set moved 0
+  dict for {bank info} $bank_info {
+    set error [dict get $info error]
+    if {$error ne "" && abs($error) <= 10} {
+      continue
+    }
+    set best ""
+    foreach net $taps {
+      lassign [tap_arrival $net] arrival tap_driver
+      lassign [$tap_driver getLocation] x y
+      set distance [ord::dbu_to_microns [expr {abs($x - [dict get $info x]) + abs($y - [dict get $info y])}]]
+      set cost [expr {abs($arrival + [dict get $info delay] - $target) + 0.1 * $distance}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $net $arrival $tap_driver $x $y]
+      }
+    }
+    lassign $best cost net arrival tap_driver x y
+    set driver [dict get $info driver]
+    set input [$driver findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect $net
+    $driver setLocation [expr {$x + [[$tap_driver getMaster] getWidth]}] $y
+    $driver setPlacementStatus PLACED
+    dict set bank_info $bank tap $net
+    incr moved
+  }
+  if {!$moved} {
+    break
+  }
+  estimate_parasitics -placement
+  dict for {bank info} $bank_info {
+    set arrival [late_arrival [dict get $info pins]]
+    set tap_time [lindex [tap_arrival [dict get $info tap]] 0]
+    dict set bank_info $bank delay [expr {$arrival - $tap_time}]
+    dict set bank_info $bank error [expr {$arrival - $target}]
+    puts [format "CTS: round %d %s on %s at %.1f ps, %.1f ps from the tap, %+.1f ps off" $round $bank \
+      [[dict get $info tap] getName] $arrival [expr {$arrival - $tap_time}] [expr {$arrival - $target}]]
+  }
+}
+dict for {bank info} $bank_info {
+  foreach pin [dict get $info pins] {
+    puts [format "CTS: %s %s at %.1f ps" $bank [get_full_name $pin] [get_property $pin arrival_max_rise]]
+  }
+}
 
 source $::env(FLOW_DIR)/scan_order.tcl
 
