@@ -5,22 +5,26 @@ SRAM_DIR      := $(BUILD)/sram_margin
 SRAM_DEF      ?= $(BUILD)/layout/final/chatham_itc.def
 SRAM_NETLIST  ?= $(BUILD)/layout/final/chatham_itc.v
 SRAM_SPEF     ?= $(BUILD)/signoff/chatham_itc/parasitics/SS.spef
+SRAM_FAST_SPEF ?= $(BUILD)/signoff/chatham_itc/parasitics/FF.spef
 SRAM_SDC      ?= constraints/func.sdc
 SRAM_SCALES   ?= 1.0 1.1 1.4
+SRAM_HOLD_SCALES ?= 1.0 1.4
 SRAM_THREADS  := 4
 SRAM_KIT       = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SRAM_MACROS    = fakeram_256x64 fakeram7_64x28
 SRAM_KIT_LIBS  = $(addprefix $(SRAM_KIT)/,$(addsuffix .lib,$(SRAM_MACROS)))
 SRAM_CELL_LIBS = $(filter-out $(SRAM_KIT_LIBS),$(RC_SLOW_LIBS))
+SRAM_FAST_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach family,AO_$(vt)_FF_nldm_211120.lib.gz INVBUF_$(vt)_FF_nldm_220122.lib.gz OA_$(vt)_FF_nldm_211120.lib.gz SIMPLE_$(vt)_FF_nldm_211120.lib.gz SEQ_$(vt)_FF_nldm_220123.lib,$(SRAM_KIT)/asap7sc7p5t_$(family)))
 
 .PHONY: sram-margin hold-cells
 
 sram-margin:
-	@for file in $(SRAM_DEF) $(SRAM_SPEF) $(SRAM_SDC) $(SRAM_KIT_LIBS); do \
+	@for file in $(SRAM_DEF) $(SRAM_SPEF) $(SRAM_FAST_SPEF) $(SRAM_SDC) $(SRAM_KIT_LIBS); do \
 	  test -r $$file || { echo "sram-margin: cannot read $$file"; exit 1; }; \
 	done
 	@test $(words $(SRAM_CELL_LIBS)) -eq 15 || { echo "sram-margin: $(words $(SRAM_CELL_LIBS)) slow cell libraries, not 15"; exit 1; }
-	rm -rf $(SRAM_DIR)/views $(SRAM_DIR)/paths.txt $(SRAM_DIR)/margin.txt
+	@test $(words $(SRAM_FAST_LIBS)) -eq 15 || { echo "sram-margin: $(words $(SRAM_FAST_LIBS)) fast cell libraries, not 15"; exit 1; }
+	rm -rf $(SRAM_DIR)/views $(SRAM_DIR)/paths.txt $(SRAM_DIR)/hold_paths.txt $(SRAM_DIR)/margin.txt
 	mkdir -p $(SRAM_DIR)/views
 	@for scale in $(SRAM_SCALES); do \
 	  for macro in $(SRAM_MACROS); do \
@@ -33,7 +37,13 @@ sram-margin:
 		MARGIN_DEF=$(SRAM_DEF) MARGIN_SPEF=$(SRAM_SPEF) MARGIN_SDC=$(SRAM_SDC) MARGIN_RESULTS=$(SRAM_DIR)/paths.txt \
 		openroad -exit -no_init -no_splash -threads $(SRAM_THREADS) scripts/sram_margin.tcl > $(SRAM_DIR)/timing.log 2>&1 \
 		|| { grep -E "^(Error|\[ERROR)" $(SRAM_DIR)/timing.log || tail -5 $(SRAM_DIR)/timing.log; exit 1; }
+	@echo "sram-margin: hold at the fast corner with $(SRAM_FAST_SPEF), log in $(SRAM_DIR)/hold.log"
+	@MARGIN_LIBS="$(SRAM_FAST_LIBS) $(SRAM_KIT_LIBS)" MARGIN_LEFS="$(LAYOUT_LEFS)" MARGIN_SCALES="$(SRAM_HOLD_SCALES)" \
+		MARGIN_DEF=$(SRAM_DEF) MARGIN_SPEF=$(SRAM_FAST_SPEF) MARGIN_SDC=$(SRAM_SDC) MARGIN_RESULTS=$(SRAM_DIR)/hold_paths.txt \
+		openroad -exit -no_init -no_splash -threads $(SRAM_THREADS) scripts/sram_hold.tcl > $(SRAM_DIR)/hold.log 2>&1 \
+		|| { grep -E "^(Error|\[ERROR)" $(SRAM_DIR)/hold.log || tail -5 $(SRAM_DIR)/hold.log; exit 1; }
 	@$(PYTHON) scripts/sram_margin.py --paths $(SRAM_DIR)/paths.txt --scales "$(SRAM_SCALES)" \
+		--hold-paths $(SRAM_DIR)/hold_paths.txt --hold-scales "$(SRAM_HOLD_SCALES)" --fast-parasitics $(SRAM_FAST_SPEF) \
 		--layout $(SRAM_DEF) --parasitics $(SRAM_SPEF) --constraints $(SRAM_SDC) > $(SRAM_DIR)/margin.txt; \
 		status=$$?; cat $(SRAM_DIR)/margin.txt; exit $$status
 

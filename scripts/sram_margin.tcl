@@ -112,17 +112,19 @@ proc record {class label corner selection} {
 }
 
 # SIGN-OFF'S VIEW
-# Typical views with the constraints' own 10% on the SRAM clock to output.
+# Typical views with the constraints' own derates on the SRAM clock to output
+# and setup.
 foreach class [dict keys $classes] {
   record $class signoff x1.0 [dict get $classes $class]
 }
 
 # SCALED VIEWS
 # The scaled views carry the SRAM margin, so the macros get the 5% of every
-# other cell in place of the constraints' 10%.
+# other cell in place of the constraints' derates, and no derate on setup.
 set macros [get_lib_cells {*/fakeram_256x64 */fakeram7_64x28}]
 set_timing_derate -early 0.95 -cell_delay $macros
 set_timing_derate -late 1.05 -cell_delay $macros
+set_timing_derate -late 1.0 -cell_check $macros
 foreach scale $scales {
   foreach class [dict keys $classes] {
     record $class $scale x$scale [dict get $classes $class]
