@@ -46,13 +46,14 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM macros have a typical view only. Late arcs and setup checks take
-# the kit's slow to typical ratio of 1.4, and the arcs also the 5% of every
-# other cell, so 1.47. The output transition stays typical.
+# The SRAM macros have a typical view only. Late arcs and the setup and hold
+# checks take the kit's slow to typical ratio of 1.4, and the late arcs also
+# the 5% of every other cell, so 1.47. The output transition stays typical.
 set sram_cells [get_lib_cells {*/fakeram7_64x28 */fakeram_256x64}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.47 -cell_delay $sram_cells
 set_timing_derate -late 1.40 -cell_check $sram_cells
+set_timing_derate -early 1.40 -cell_check $sram_cells
 
 # PORT BUDGETS
 # Delays count from the mean clock arrival at the registers. The tester
