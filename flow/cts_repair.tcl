@@ -111,14 +111,46 @@ dict for {bank members} $banks {
 # TAP CHOICE
 # A bank takes the tap whose arrival plus the delay of its two buffers comes
 # nearest the target, with 0.1 ps for each um between the tap and the bank.
-# The delay starts at an estimate and is then measured, and a bank moves to
-# another tap while it is more than 10 ps off, four times at most.
+# The delay starts at an estimate and is then measured. A bank more than
+# 10 ps off tries a tap that it has not had, four rounds at most, and ends on
+# the best that it had, since the delay moves with the length of the bank net.
 proc tap_arrival {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       return [list [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise] [$iterm getInst]]
     }
   }
+}
+proc hang_bank {driver net} {
+  set tap_driver [lindex [tap_arrival $net] 1]
+  lassign [$tap_driver getLocation] x y
+  set input [$driver findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect $net
+  $driver setLocation [expr {$x + [[$tap_driver getMaster] getWidth]}] $y
+  $driver setPlacementStatus PLACED
+}
+proc measure_banks {banks target label} {
+  estimate_parasitics -placement
+  dict for {bank info} $banks {
+    set arrival [late_arrival [dict get $info pins]]
+    set tap_time [lindex [tap_arrival [dict get $info tap]] 0]
+    set error [expr {$arrival - $target}]
+    dict set banks $bank delay [expr {$arrival - $tap_time}]
+    dict set banks $bank error $error
+    if {[dict get $info best] eq "" || abs($error) < abs([lindex [dict get $info best] 1])} {
+      dict set banks $bank best [list [dict get $info tap] $error]
+    }
+    puts [format "CTS: %s %s on %s at %.1f ps, %.1f ps from the tap, %+.1f ps off" $label $bank \
+      [[dict get $info tap] getName] $arrival [expr {$arrival - $tap_time}] $error]
+  }
+  return $banks
+}
+dict for {bank info} $bank_info {
+  dict set bank_info $bank tried {}
+  dict set bank_info $bank best {}
 }
 for {set round 1} {$round <= 4} {incr round} {
   set moved 0
@@ -129,38 +161,40 @@ for {set round 1} {$round <= 4} {incr round} {
     }
     set best ""
     foreach net $taps {
+      if {$net in [dict get $info tried]} {
+        continue
+      }
       lassign [tap_arrival $net] arrival tap_driver
       lassign [$tap_driver getLocation] x y
       set distance [ord::dbu_to_microns [expr {abs($x - [dict get $info x]) + abs($y - [dict get $info y])}]]
       set cost [expr {abs($arrival + [dict get $info delay] - $target) + 0.1 * $distance}]
       if {$best eq "" || $cost < [lindex $best 0]} {
-        set best [list $cost $net $arrival $tap_driver $x $y]
+        set best [list $cost $net]
       }
     }
-    lassign $best cost net arrival tap_driver x y
-    set driver [dict get $info driver]
-    set input [$driver findITerm A]
-    if {[$input getNet] ne "NULL"} {
-      $input disconnect
-    }
-    $input connect $net
-    $driver setLocation [expr {$x + [[$tap_driver getMaster] getWidth]}] $y
-    $driver setPlacementStatus PLACED
+    set net [lindex $best 1]
+    hang_bank [dict get $info driver] $net
     dict set bank_info $bank tap $net
+    dict lappend bank_info $bank tried $net
     incr moved
   }
   if {!$moved} {
     break
   }
-  estimate_parasitics -placement
-  dict for {bank info} $bank_info {
-    set arrival [late_arrival [dict get $info pins]]
-    set tap_time [lindex [tap_arrival [dict get $info tap]] 0]
-    dict set bank_info $bank delay [expr {$arrival - $tap_time}]
-    dict set bank_info $bank error [expr {$arrival - $target}]
-    puts [format "CTS: round %d %s on %s at %.1f ps, %.1f ps from the tap, %+.1f ps off" $round $bank \
-      [[dict get $info tap] getName] $arrival [expr {$arrival - $tap_time}] [expr {$arrival - $target}]]
+  set bank_info [measure_banks $bank_info $target "round $round"]
+}
+
+set moved 0
+dict for {bank info} $bank_info {
+  lassign [dict get $info best] net error
+  if {$net ne [dict get $info tap]} {
+    hang_bank [dict get $info driver] $net
+    dict set bank_info $bank tap $net
+    incr moved
   }
+}
+if {$moved} {
+  set bank_info [measure_banks $bank_info $target final]
 }
 dict for {bank info} $bank_info {
   foreach pin [dict get $info pins] {
