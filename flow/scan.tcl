@@ -285,10 +285,24 @@ puts "SCAN: [dict size $first_stages] synchronizer first stages, none at a chain
 
 # SCAN ENABLE TREE
 # Leaves of 24 enables in chain order, then levels of 12, up to the port.
-# The tree is kept from repair, which would otherwise take it apart.
+# The clock gates' test enables get leaves of 8 of their own, in a snake of
+# four columns. Left on the port, they were buffered by repair, which hung
+# 35 of them on one inverter in run 15. The tree is kept from repair, which
+# would otherwise take it apart.
 set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
+set gates {}
+foreach iterm [[port_net $block scan_en] getITerms] {
+  set inst [$iterm getInst]
+  if {[[$iterm getMTerm] getName] eq "SE" && [[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+    lassign [$inst getLocation] x y
+    lappend gates [list $iterm $x $y]
+  }
+}
+set gate_sinks [buffer_level $block $buffer_master [snake $gates 4] 8 gate]
+puts "SCAN: [llength $gates] clock gate test enables on [llength $gate_sinks] leaves"
+
 set level 0
-set sinks [buffer_level $block $buffer_master $scan_en_sinks 24 $level]
+set sinks [concat [buffer_level $block $buffer_master $scan_en_sinks 24 $level] $gate_sinks]
 while {[llength $sinks] > 12} {
   incr level
   set sinks [buffer_level $block $buffer_master $sinks 12 $level]
