@@ -112,7 +112,7 @@ dict for {bank members} $banks {
 # A bank takes the tap whose arrival plus the delay of its two buffers comes
 # nearest the target, with 0.1 ps for each um between the tap and the bank.
 # The delay starts at an estimate and is then measured. A bank more than
-# 10 ps off tries a tap that it has not had, four rounds at most, and ends on
+# 10 ps off tries a tap that it has not had, six rounds at most, and ends on
 # the best that it had, since the delay moves with the length of the bank net.
 proc tap_arrival {net} {
   foreach iterm [$net getITerms] {
@@ -152,7 +152,7 @@ dict for {bank info} $bank_info {
   dict set bank_info $bank tried {}
   dict set bank_info $bank best {}
 }
-for {set round 1} {$round <= 4} {incr round} {
+for {set round 1} {$round <= 6} {incr round} {
   set moved 0
   dict for {bank info} $bank_info {
     set error [dict get $info error]
@@ -175,7 +175,7 @@ for {set round 1} {$round <= 4} {incr round} {
     set net [lindex $best 1]
     hang_bank [dict get $info driver] $net
     dict set bank_info $bank tap $net
-    dict lappend bank_info $bank tried $net
+    dict set bank_info $bank tried [concat [dict get $bank_info $bank tried] [list $net]]
     incr moved
   }
   if {!$moved} {
