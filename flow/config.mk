@@ -59,10 +59,12 @@ export CLOCK_TREE_SDC         = $(SDC_FILE)
 # Runs 11a and 11c read the fitted wire parasitics, with a tree margin of 10
 # and 20 ps. The largest loss from a stage's worst setup slack to the routed
 # one was 14.3 ps after the tree and 5.7 ps after global route, and placement
-# gained. Another router seed moved routed slack by 1.8 ps (run 11b). Each
-# margin is the largest loss plus 1.8 ps, rounded up to 5 ps, and at least
-# 10 ps.
-export PLACE_SETUP_MARGIN = 10
+# gained. Runs 14a to 14e time the SRAMs at 1.4 and clock them from bank
+# drivers. Placement then lost up to 21.2 ps (run 14e), the tree 9.2 ps and
+# global route 5.8 ps (run 14d). Another router seed moved routed slack by
+# 1.8 ps (run 11b). Each margin is the largest loss plus 1.8 ps, rounded up
+# to 5 ps, and at least 10 ps.
+export PLACE_SETUP_MARGIN = 25
 export CTS_SETUP_MARGIN   = 20
 export GRT_SETUP_MARGIN   = 10
 
