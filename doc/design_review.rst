@@ -118,9 +118,13 @@ the run), the protocol models (``make model``) or a run record.
      - Typical-only SRAM timing gave the tag-to-data path 675 ps where the
        kit's SS ratio leaves about 555 ps.
      - medium
-     - Budgets use an SS to TT ratio of 1.4 and OCV, and every SRAM-path
-       figure is marked as an estimate.
-     - run record, trial placement and first route
+     - Budgets use an SS to TT ratio of 1.4 and OCV. Since release 1.1 the
+       constraints of both modes time the SRAMs at that ratio (1.47 on the
+       late arcs, 1.40 on the setup and hold checks), so repair and sign-off
+       read it. Every SRAM-path figure is marked as an estimate.
+     - run records, trial placement, first route, and Runs 14a to 14d;
+       sign-off of release 1.1 (run 16), with ``make sram-margin`` as the
+       cross-check
    * - R2-1
      - A read that overlapped a write's memory update failed verification and
        answered ``INTEGRITY_FAIL`` for a path that was only being rewritten.

@@ -753,14 +753,19 @@ left out of both.
      - 40 ps
 
 - The tree builder aims at 30 ps among the registers. The SRAM clock pins are
-  taken off the tree before it is built and hung on it afterwards, each with
-  its own buffer on the net above a leaf buffer, and at most two such buffers
-  on one net.
-- The SRAM clock pins lie up to 136 um from the nearest leaf buffer, so the
-  SRAMs are clocked up to about 70 ps after the registers round them. The
-  ``mc_clk`` bound allows for that. A late SRAM clock gives the register to
-  SRAM paths more setup time and the SRAM to register paths less, and
-  sign-off times both.
+  taken off the tree before it is built. Each then gets its own buffer beside
+  its pin, and the buffers of one bank (four tag macros or eight data macros)
+  hang on one bank driver, so that the macros of a bank are clocked together.
+- Each bank driver taps the tree net whose arrival, with the two buffers
+  below it, brings the bank nearest the mean register arrival, and sits
+  beside that net's driver. The tap adds one pin to a net that the builder
+  sized for its own loads. Release 1.0 hung the SRAM buffers on nets above
+  the leaves, up to 73 um from their drivers, which slowed the registers
+  behind those drivers by up to 45 ps and clocked the SRAMs up to about 70 ps
+  after the registers round them.
+- SRAMs clocked at the register level keep the tag to tag install path and
+  the tag to data path free of skew between macros, and need few hold cells
+  at their inputs for the 50 ps hold of their views.
 - The insertion delay bounds keep the latency that the chip's tree must
   match near the figures of the first routed runs.
 
@@ -878,10 +883,42 @@ views).
 Budgets
 -------
 
-The SRAM views are typical only. Sign-off adds 10%, but we plan with the kit's
-own SS to TT ratio of about 1.4, which gives 305 ps for the SRAM clock to
-output and 70 ps for its setup at SS. Every figure below that includes an SRAM
-path is an estimate resting on typical-only SRAM views.
+The SRAM views are typical only, so the constraints of both modes time the
+macros at the kit's own SS to TT ratio of about 1.4, and the flow's repair
+reads the same constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM timing
+     - derate
+     - typical
+     - as timed
+   * - clock to output, late
+     - 1.47 (1.4 and the 5% OCV of the other cells)
+     - 218 ps
+     - 320 ps
+   * - clock to output, early
+     - 0.90
+     - 218 ps
+     - 196 ps
+   * - setup check
+     - 1.40
+     - 50 ps
+     - 70 ps
+   * - hold check, every corner
+     - 1.40
+     - 50 ps
+     - 70 ps
+
+The derates leave the output transition of the views typical, which the
+first gate after a macro sees. ``make sram-margin`` scales the whole view
+instead, transition included, and gives the difference for each SRAM path
+class. The hold check at 1.4 is pessimistic at the fast corner, where the
+macros would be faster than typical, and covers a fast view whose hold is no
+longer than 1.4 times the typical one. Release 1.0 added only 10% to the
+clock to output. Every figure below that includes an SRAM path is an estimate
+resting on typical-only SRAM views.
 
 Area and outline
 ~~~~~~~~~~~~~~~~
