@@ -6,16 +6,16 @@ chatham_itc,bench_dr10_requests_per_kcycle,779
 chatham_itc,bench_dr10_walks_open_max,15
 chatham_itc,bench_hit_latency_cycles,4
 chatham_itc,bench_hit_walks_per_kcycle,1000
-chatham_itc,cell_area_um2,11588.3
+chatham_itc,cell_area_um2,11572.3
 chatham_itc,core_area_um2,37322.3
 chatham_itc,die_area_um2,39058.6
 chatham_itc,excepted_endpoints,2046
 chatham_itc,exceptions,16
-chatham_itc,hold_slack_ns,0.01153
+chatham_itc,hold_slack_ns,0.010294
 chatham_itc,max_delays_ns,1
 chatham_itc,period_ns,1
-chatham_itc,power_mw,160.587
-chatham_itc,setup_slack_ns,0.042806
-chatham_itc,synth_cells,49832
+chatham_itc,power_mw,160.276
+chatham_itc,setup_slack_ns,0.034029
+chatham_itc,synth_cells,49283
 chatham_itc,timed_endpoints,85302
-chatham_itc,wire_length_um,955817
+chatham_itc,wire_length_um,1.00416e+06
