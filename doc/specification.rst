@@ -959,20 +959,23 @@ synthesis gave 7,840 um2 of cells at ``WALKS = 16`` and 8,916 um2 at
 Tag to data address (estimate)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-1,000 - 30 (uncertainty) - 305 (tag clock to output) - 70 (data setup) - 40
-(OCV) leaves about 555 ps for the four-way compare, the way encode and the
-drive to eight macros up to about 100 um away. We expect about 320 ps at SS in
-RVT, which leaves about 235 ps. The trial placement gave +201.6 ps with the
-sign-off's 10% on the SRAM views and about +135 ps with the 1.4 ratio (run
-record, trial placement).
+1,000 - 30 (uncertainty) - 320 (tag clock to output at 1.47) - 70 (data
+setup at 1.4) leaves about 580 ps, less 5% OCV on the logic, for the four-way
+compare, the way encode and the drive to eight macros up to about 100 um
+away. We expect about 320 ps at SS in RVT. The trial placement gave +201.6 ps
+with 10% on the SRAM views and about +135 ps with the 1.4 ratio (run record,
+trial placement). Release 1.1, whose constraints carry the 1.4 ratio, signs
+it off at +56.4 ps (run 17).
 
 Data to response register (estimate)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-1,000 - 30 - 305 - 40 leaves about 625 ps for the bank mux, about 100 um of
-wire and the response register's setup. The plan expected about 500 ps of
-slack. The trial placement gave +139.8 ps with the sign-off's 10% on the SRAM
-views (run record, trial placement).
+1,000 - 30 - 320 leaves about 650 ps, less OCV, for the bank mux, about
+100 um of wire and the response register's setup. The plan expected about
+500 ps of slack. The trial placement gave +139.8 ps with 10% on the SRAM
+views (run record, trial placement). Release 1.1 signs the data to response
+paths off at +134.7 ps to any end and +196.4 ps to the response register
+(run 17).
 
 Ports
 ~~~~~
@@ -1137,34 +1140,28 @@ come from the drift measured on runs that read the fitted wire parasitics:
    :header-rows: 1
 
    * - stage
-     - run 11a (ps)
-     - run 11c (ps)
-     - largest loss to routed (ps)
+     - largest loss to routed, runs 11a and 11c (ps)
+     - largest loss to routed, runs 14a to 14e (ps)
      - margin (ps)
    * - placement
-     - +4.1
-     - +4.1
      - none (gain)
-     - 10
+     - 21.2 (14e)
+     - 25
    * - clock tree
-     - +33.2
-     - +18.8
-     - 14.3
+     - 14.3 (11a)
+     - 9.2 (14d)
      - 20
    * - global route
-     - +22.7
-     - +29.9
-     - 5.7
+     - 5.7 (11c)
+     - 5.8 (14d)
      - 10
-   * - routed
-     - +18.9
-     - +24.2
-     -
-     -
 
-Run 11c differs from 11a only in the tree's margin. A second router seed on
-run 11a moved routed slack by 1.8 ps (run 11b). Each margin is the largest
-loss plus 1.8 ps, rounded up to 5 ps, and at least 10 ps.
+A second router seed on run 11a moved routed slack by 1.8 ps (run 11b). Each
+margin is the largest loss plus 1.8 ps, rounded up to 5 ps, and at least
+10 ps. Runs 14a to 14e time the SRAMs at 1.4 and clock them from bank
+drivers (run record, Runs 14a to 14e). Placement times the clocks as ideal,
+so its figure moves most with the tree, and run 16 failed the check at the
+former 10 ps placement margin. Placement reads its margin only in the check.
 
 RTL freeze
 ----------
