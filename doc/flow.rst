@@ -116,17 +116,19 @@ the same run, over the 1,000 worst ``mc_clk`` endpoints, and fails when the
        11a to 11c)
    * - check on run 11a, the first route that read the set
      - 25.3 ps at the 90th percentile, median 14.0 ps, worst 58.2 ps
-   * - check on run 13, the release run
-     - 21.0 ps at the 90th percentile, median 10.3 ps, worst 45.4 ps, with
-       global route reading 8.8 ps worse than the extraction on average
+   * - check on run 17, the release run of 1.1
+     - 25.5 ps at the 90th percentile, median 13.6 ps, worst 69.6 ps, with
+       global route reading 14.6 ps worse than the extraction on average
 
 The first fit (run 09) weighed every net by its relative error. It met the
 bar, but the many short nets set it, and repair with it left the tag write
 paths 22 to 65 ps short once routed. The committed set was fitted on each
-net's absolute error and met the bar on the runs that read it (11a, 11c and
-13). ``make layer-rc`` rewrites ``flow/layer_rc.tcl``, and the layout stages
-list that file among their inputs, so the next ``make final`` redoes the
-layout from placement.
+net's absolute error and met the bar on every run that was checked with it
+(11a, 11c, 13 and 15 to 17). With the constraints of release 1.1 the spread
+grew from run 13's (21.0 ps at the 90th percentile, worst 45.4 ps), and the
+set was not fitted again. ``make layer-rc`` rewrites ``flow/layer_rc.tcl``,
+and the layout stages list that file among their inputs, so the next
+``make final`` redoes the layout from placement.
 
 For the next block the set must be fitted on its own first routed run and
 then judged both by ``make check-layer-rc`` and by the routed slack of a final
@@ -140,7 +142,7 @@ Repair after the clock tree and at global route aims at the stage's setup
 margin above zero. ``make check-stage-margins`` reads the stage slack file of
 the run and fails when the routed worst ``mc_clk`` setup slack is below any
 earlier stage's less that stage's margin. No repair reads the placement
-margin, which is only checked.
+margin, which is only checked, so a change to it leaves the layout as it is.
 
 .. list-table::
    :header-rows: 1
@@ -149,11 +151,12 @@ margin, which is only checked.
      - value
      - derivation
    * - setup at placement, after the tree and at global route
-     - 10, 20 and 10 ps
-     - the largest loss from the stage to the routed slack in runs 11a and
-       11c (none at placement, 14.3 ps after the tree, 5.7 ps after global
-       route), plus 1.8 ps, the move of the routed slack with another router
-       seed (run 11b), rounded up to 5 ps and at least 10 ps
+     - 25, 20 and 10 ps
+     - the largest loss from the stage to the routed slack in runs 11a, 11c
+       and 14a to 14e (21.2 ps after placement in run 14e, 14.3 ps after the
+       tree in run 11a, 5.8 ps after global route in run 14d), plus 1.8 ps,
+       the move of the routed slack with another router seed (run 11b),
+       rounded up to 5 ps and at least 10 ps
    * - hold, at every repair
      - 10 ps
      - sign-off read hold up to 2 ps below the flow's routed figure and missed
@@ -162,24 +165,27 @@ margin, which is only checked.
 .. list-table::
    :header-rows: 1
 
-   * - run 13 (ps)
+   * - run 17 (ps)
      - placement
      - clock tree
      - global route
    * - stage slack
-     - +4.1
-     - +18.8
-     - +29.9
+     - +44.1
+     - -0.9
+     - +23.3
    * - floor
-     - -5.9
-     - -1.2
-     - +19.9
+     - +19.1
+     - -20.9
+     - +13.3
 
-The routed slack of run 13 was +24.2 ps, so the check passed. The derivation
-is also given in Chatham-ITC specification, section Stage margins. The values
-are this block's, measured with the fitted layer RC set. A new block starts
-from them and derives its own from the stage slack files of its first few
-runs.
+The routed slack of run 17 was +22.9 ps, so the check passed. Run 16 built
+the same layout and failed the check at the former placement margin of
+10 ps (floor +34.1 ps), and the margin was then derived again as above. The
+worst routed paths of both runs end at the response register, whose clock
+arrival placement takes as ideal. The derivation is also given in
+Chatham-ITC specification, section Stage margins. The values are this
+block's, measured with the fitted layer RC set. A new block starts from them
+and derives its own from the stage slack files of its first few runs.
 
 Block geometry and generic scripts
 ----------------------------------
@@ -223,14 +229,14 @@ Block geometry and generic scripts
      - ``make layout-checks``, sign-off's ir check
    * - ``flow/scan.tcl``, ``flow/scan_order.tcl``
      - scan swap, 16 chains by location (15 on ``mc_clk``, one on
-       ``fab_clk``), reorder by clock leaf
+       ``fab_clk``), scan enable tree, reorder by clock leaf
      - generic, with this block's chains and clocks
      - ``make place``, ``make cts``
      - ``make check-floorplan``, ``make scan-shift``
    * - ``flow/cts.tcl``, ``flow/cts_repair.tcl``
-     - tree arguments, SRAM clock pins hung on the register tree, repair
-       after the tree
-     - generic for fakeram macros, with this block's clocks
+     - tree arguments, a driver for each SRAM bank tapped near the mean
+       register arrival, repair after the tree
+     - generic for fakeram macros, with this block's clocks and bank names
      - ``make cts``
      - ``make check-clock-skew``, ``make check-clock-nets``
    * - ``flow/route_capacity.tcl``
@@ -253,6 +259,39 @@ Block geometry and generic scripts
      - generic
      - ``make views``
      - ``make check-views``
+
+The SRAM clock pins are taken off the tree before it is built. Afterwards
+``flow/cts_repair.tcl`` places a BUFx12 beside each SRAM clock pin and gives
+each bank (four tag macros or eight data macros, found by their ``g_tag_bank``
+and ``g_data_bank`` instance names) one BUFx24 that drives those buffers. The
+bank driver is placed beside the driver of the ungated tree net that it taps,
+and adds one pin to that net. The tap is the net whose arrival plus the bank's
+delay comes nearest the mean late arrival at the registers on placement
+parasitics, with 0.1 ps added for each um between the tap and the bank. The
+delay is measured after each move. A bank more than 10 ps off tries a tap that
+it has not had, six rounds at most, and then goes back to the best tap that it
+had, because its delay moves with the length of its net to the tap. The tree
+stage log gives the target and each bank's final error:
+
+.. code-block:: text
+
+   CTS: SRAM clocks aimed at the mean register arrival, 356.5 ps
+   CTS: final data_bank_0 on clknet_leaf_17_mc_clk at 357.6 ps, 139.9 ps from the tap, +1.1 ps off
+   CTS: final data_bank_1 on clknet_leaf_3_mc_clk at 355.7 ps, 174.9 ps from the tap, -0.7 ps off
+   CTS: final tag_bank_0 on clknet_leaf_17_mc_clk at 324.4 ps, 106.8 ps from the tap, -32.1 ps off
+   CTS: final tag_bank_1 on clknet_leaf_17_mc_clk at 345.1 ps, 127.5 ps from the tap, -11.3 ps off
+
+These are run 17's figures. Both tag banks stayed more than 10 ps off after
+six rounds. Release 1.0 hung each SRAM buffer on a tree net above the leaves,
+up to 73 um from its driver, which slowed the registers behind that driver
+(port register skew 45.3 ps in run 13).
+
+``flow/scan.tcl`` builds the scan enable tree from leaves of 24 scan enables
+in chain order and levels of 12 above them, in BUFx4 cells that repair may
+not touch. The 58 clock gates' test enables get leaves of 8 of their own.
+Left on the port net, they were buffered by repair, which hung 35 of them on
+one inverter in run 15, over the floorplan check's limit of 32 loads. In
+run 17 the widest buffered enable net has 25 loads.
 
 The tree stage is redone when one of its own scripts changes, but its content
 stamp does not list ``flow/scan_order.tcl``, which ``flow/cts_repair.tcl``

@@ -8,11 +8,12 @@ Chatham-ITC interface. This note gives what the neighbours, the chip's clock
 tree and grid, the tester and software must do for the block to work, and what
 the hand-off views hold.
 
-Figures in columns headed "run 13" come from run 13, the release run, a clean
-``make signoff`` of commit be0d5b7, from the own checks of that run and from
-the views that ``make views`` built of its layout (run record, Runs 12 and
-13). Figures that rest on the typical-only SRAM views are marked as
-estimates.
+Figures in columns headed "run 17" come from run 17, the release run of 1.1,
+a clean ``make signoff`` of commit b1981a5, and from the own checks of that
+run (run record, Runs 15 to 17). Run 17's DEF and netlists equal run 16's
+byte for byte. The view figures and the timing of the resolved SDC were read
+from the views that ``make views`` built of run 16's layout. Figures that
+rest on the typical-only SRAM views are marked as estimates.
 
 Pins and budgets
 ----------------
@@ -112,19 +113,19 @@ exact positions come from the release views. The rules are these:
    :header-rows: 1
 
    * - pins
-     - run 13
+     - run 17
    * - west, from the south edge
-     - 578 pins within 94.32 to 155.69 um, 560 on M4 and 18 on M6
+     - 578 pins within 94.32 to 155.69 um, 558 on M4 and 20 on M6
    * - east, from the south edge
-     - 680 pins from 52.7 to 176.6 um, 624 on M4 and 56 on M6
+     - 680 pins from 94.1 to 234.3 um, 614 on M4 and 66 on M6
    * - south, from the west edge
-     - 132 pins from 0.8 to 154.4 um, all on M5
+     - 132 pins from 0.8 to 155.4 um, all on M5
    * - ``mc_clk``, ``fab_clk``
-     - 119.916 um, 145.068 um
+     - 120.300 um, 149.292 um
    * - ``mc_rst_n``, ``fab_rst_n``
-     - 152.268 um, 135.372 um
+     - 150.252 um, 148.812 um
    * - ``scan_en``, ``test_mode``
-     - 134.700 um, 152.364 um
+     - 99.948 um, 150.348 um
 
 Clocks
 ------
@@ -154,41 +155,41 @@ at 450 ps for ``mc_clk`` and 250 ps for ``fab_clk``, and the global skew at
 .. list-table::
    :header-rows: 1
 
-   * - run 13 (ps)
+   * - run 17 (ps)
      - mean arrival
      - earliest and latest arrival
      - global skew
      - port register skew
    * - ``mc_clk``, slow
-     - 318.2
-     - 332.0, 418.5
-     - 86.5
-     - 45.3
+     - 321.0
+     - 311.8, 372.2
+     - 60.5
+     - 20.8
    * - ``mc_clk``, typical
-     - 236.5
+     - 237.5
      - not measured
      - not measured
-     - 23.6
+     - 15.8
    * - ``mc_clk``, fast
-     - 191.1
-     - 188.8, 234.9
-     - 46.2
-     - 15.1
+     - 190.6
+     - 181.2, 218.5
+     - 37.3
+     - 12.4
    * - ``fab_clk``, slow
-     - 166.2
-     - 179.0, 184.7
+     - 152.5
+     - 162.8, 172.0
+     - 9.2
      - 5.7
-     - 3.6
    * - ``fab_clk``, typical
-     - 119.4
+     - 110.0
      - not measured
      - not measured
-     - 2.9
+     - 4.5
    * - ``fab_clk``, fast
-     - 93.5
-     - 97.8, 104.1
-     - 6.2
-     - 3.2
+     - 86.7
+     - 89.4, 98.6
+     - 9.1
+     - 4.2
 
 - The mean arrival and the port register skew are sign-off's. The mean is
   taken midway between the early and the late arrival over the clock's
@@ -203,10 +204,43 @@ at 450 ps for ``mc_clk`` and 250 ps for ``fab_clk``, and the global skew at
   skew check (``make check-clock-skew``). They are late arrivals with the
   SDC's 5% derate over the flops and SRAMs on sign-off's extraction, with the
   clock gates left out, so they read above sign-off's midway figures. In
-  run 13 the check's mean arrival lies 7.6% to 8.6% above sign-off's. The
-  latest ``mc_clk`` sinks are SRAM clock pins, which are clocked up to about
-  70 ps after the registers round them.
+  run 17 the check's mean arrival lies 7.3% to 8.6% above sign-off's.
 - The shift mode gives the same tree figures.
+- The SRAMs of each bank are clocked from one bank driver, which taps the
+  ``mc_clk`` tree where the bank comes nearest the mean register arrival
+  (Chatham-ITC specification, section Clocking). The earliest ``mc_clk``
+  sinks are now SRAM clock pins, and the latest are registers. The table
+  below gives the SRAM arrivals in the clock skew check's measure, against
+  the registers' mean of 345.7 ps at the slow corner and 204.5 ps at the
+  fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM clock pins, run 17 (ps)
+     - slow
+     - fast
+   * - tag macros, bank 0
+     - 311.8 to 318.0
+     - 181.2 to 187.0
+   * - tag macros, bank 1
+     - 327.6 to 333.7
+     - 194.7 to 199.9
+   * - data macros, bank 0
+     - 333.0 to 350.1
+     - 197.6 to 212.3
+   * - data macros, bank 1
+     - 320.8 to 335.7
+     - 198.2 to 210.8
+
+Release 1.0 hung each SRAM on a tree net above the leaves. In run 13 this
+clocked the SRAMs 35 to 84 ps after the register mean at the slow corner, and
+the tree buffers that they loaded clocked the response register late, which
+set the port register skew at 45.3 ps. With the bank drivers no SRAM is
+clocked more than 5 ps after the register mean at the slow corner, or 8 ps
+at the fast corner. The tag macros of bank 0 are 28 to 34 ps early at the
+slow corner, since none of the six taps that the flow tried for them came
+closer.
 
 Resets
 ------
@@ -358,7 +392,7 @@ at these straps.
      - straps
      - width
      - pitch
-     - first strap centre, run 13
+     - first strap centre, run 17
    * - ``VDD``
      - M9
      - 14
@@ -387,13 +421,13 @@ at the M9 pins.
    :header-rows: 1
 
    * - figure
-     - run 13 (estimate)
+     - run 17 (estimate)
    * - static drop on ``VDD``
      - 1.69% (11.9 mV), at tag macro way 1 of bank 0
    * - static drop on ``VSS``
-     - 1.75% (12.2 mV), at tag macro way 0 of bank 0
+     - 1.75% (12.2 mV), at tag macro way 0 of bank 1
    * - power on the workload at the typical corner
-     - 160.6 mW, of which 145.6 mW in the macros
+     - 160.3 mW, of which 145.6 mW in the macros
 
 These figures are estimates because the macro power rests on the typical-only
 SRAM views.
@@ -420,13 +454,13 @@ Scan and test
    :header-rows: 1
 
    * - chains
-     - run 13
+     - run 17
    * - 0 to 14
      - 1,277 or 1,278 flops, chains 0, 3, 6, 9 and 12 inverting
    * - 15
      - 1,053 flops, inverting
    * - shift slack
-     - setup +562.9 ps (slow), hold +11.5 ps (fast)
+     - setup +483.6 ps (slow), hold +10.3 ps (fast)
 
 The chain order is written by the flow to ``scan_chains.txt`` in the layout's
 results folder. It is not among the hand-off views.
@@ -530,11 +564,13 @@ extraction came out the same with and without that line.
 - ``scan_en``, ``test_mode`` and the unread inputs (``ahb_hburst``,
   ``ahb_hprot``, ``ahb_hmastlock``, ``ahb_htrans[0]``, ``req_addr[5:0]``)
   have no arcs. There is no model of the shift mode.
-- No port arc passes through an SRAM. In run 13's netlist no path runs from
-  an input to an SRAM data pin or from an SRAM to an output. The SRAMs enter
-  the models through the ``mc_clk`` tree arcs, whose latest sinks are SRAM
-  clock pins, and through the minimum period arc of ``mc_clk``. These rest on
-  the typical-only SRAM views and are estimates.
+- No port arc passes through an SRAM. In run 17's netlist no path runs from
+  an input to an SRAM input pin or from an SRAM to an output, so the SDC's
+  SRAM derates (1.47 on late arcs, 0.90 on early arcs and 1.40 on the setup
+  and hold checks, Chatham-ITC specification, section Budgets) reach no port
+  arc. The SRAMs enter the models through the ``mc_clk`` tree arcs, whose
+  earliest sinks are SRAM clock pins, and through the minimum period arc of
+  ``mc_clk``. These rest on the typical-only SRAM views and are estimates.
 
 The SDC copies source the sign-off command's ``sdc.tcl`` for the mean clock
 arrival of their port budgets, so they read only where that command is
@@ -550,45 +586,48 @@ Times are in ps and capacitances in fF, the units of the kit's Liberty.
 .. list-table::
    :header-rows: 1
 
-   * - reference pin, run 13
+   * - reference pin, run 17
      - ports
-   * - ``u_walks.g_node_buffer[2].node[67]$_DFF_P_/CLK``
+   * - ``u_datapath.install_node[471]$_DFF_P_/CLK``
      - every port on ``mc_clk``
-   * - ``u_regs.g_pin[5].limit_value[27]$_SDFF_PP0_/CLK``
+   * - ``u_regs.g_pin[0].limit_value[17]$_SDFF_PP0_/CLK``
      - AHB-Lite, ``fab_rst_n`` (``func`` only), ``scan_in[15]`` and
        ``scan_out[15]``
 
-We timed run 13's layout once in OpenSTA at the slow corner on sign-off's
-extraction, with each ``func`` file in turn. The worst setup slack was +42.8
-ps and the worst hold slack +25.9 ps with both, as in sign-off. A session at
-one corner ties the budgets of the source file to other reference pins
-(``u_datapath.fill_held_node[274]$_DFF_P_/CLK`` for ``mc_clk`` and
-``u_regs.transfer_pin_limit[132]$_DFF_P_/CLK`` for ``fab_clk``).
+We timed the layout once in OpenSTA, within OpenROAD, at the slow corner on
+sign-off's extraction, with each ``func`` file in turn. The worst setup slack
+was +34.0 ps with the source file, as in sign-off, and +33.5 ps with the
+resolved file, both on the path from ``rsp_ready`` to
+``u_datapath.rsp_node[426]``. The worst hold slack was +31.7 ps with both, as
+in sign-off. A session at one corner ties the budgets of the source file to
+other reference pins (``u_walks.g_node_buffer[15].node[162]$_DFF_P_/CLK`` for
+``mc_clk`` and ``u_regs.g_pin[0].limit_value[8]$_SDFF_PP0_/CLK`` for
+``fab_clk``).
 
-The models below were built by ``make views`` on sign-off's extraction of run
-13's layout.
+The models below were built by ``make views`` on sign-off's extraction of the
+layout.
 
 .. list-table::
    :header-rows: 1
 
-   * - model figure, run 13 (ps)
+   * - model figure, run 17 (ps)
      - slow
      - fast
    * - ``mc_clk`` clock tree arcs, min and max, rising, no input slew
-     - 278.5, 384.0
-     - 165.2, 217.3
+     - 270.7, 342.9
+     - 160.1, 202.8
    * - ``fab_clk`` clock tree arcs, min and max, rising, no input slew
-     - 130.8, 148.6
-     - 77.4, 88.7
+     - 123.1, 141.9
+     - 72.1, 85.0
    * - ``mc_clk`` minimum period (estimate)
-     - 957.5
-     - 652.8
+     - 948.9
+     - 694.9
    * - clock-to-output of ``rsp_valid``, early and late
-     - 543.0, 565.7
-     - 284.4, 295.3
+     - 541.6, 559.1
+     - 305.0, 314.7
    * - setup and hold of ``req_valid``
-     - 88.9, 191.1
-     - 35.5, 110.2
+     - 121.7, 167.8
+     - 54.3, 105.5
 
 The clock tree arcs differ from the clock skew check's figures above, which
 carry the 5% derate and the port driver. We have not reconciled the two arc
@@ -599,25 +638,26 @@ line for each with its key figures. A missing or empty view, a view that its
 tool cannot read, a missing tool, a session that runs past 300 s and output
 that the check cannot parse all fail it. It also fails when the fast model's
 clock-to-output of ``rsp_valid`` or its setup of ``req_valid`` is not below
-the slow model's. It passed on run 13's views (15 views, no fault) and
-printed the last two rows of the table. At either corner 19 drivers have no
+the slow model's. It passed on these views (15 views, no fault) and printed
+the last two rows of the table. At either corner 18 drivers have no
 parasitics in the SPEF, and none of them drives a load. They are the buffers
-of the 15 unread inputs, two unconnected carry outputs and one unconnected sum
+of the 15 unread inputs, one unconnected carry output and one unconnected sum
 output of full adders, and a tie cell.
 
 Not checked
 -----------
 
 - Timing through the SRAMs, the macro power and the IR drop rest on the
-  typical-only SRAM views.
+  typical-only SRAM views. The constraints time the SRAMs at 1.4 times
+  those views and leave their output transition typical.
 - The drop is static, with ideal supplies at the M9 pins. Dynamic drop and
   electromigration were not analysed.
 - Sign-off extracts both corners with one RC rule set, so the slow and fast
   SPEF are the same file and only the cells differ between the corners.
 - ``make check-views`` loads the resolved SDC but does not compare its timing
   with that of the SDC it was written from. That comparison was made once, on
-  run 13's layout at the slow corner in the ``func`` mode. No chip-level
-  timing run has used the models or the resolved SDC.
+  the layout of runs 16 and 17 at the slow corner in the ``func`` mode. No
+  chip-level timing run has used the models or the resolved SDC.
 - The design-rule deck ran on 84 of the die's 416 windows, with the macros as
   black boxes. The kit has no LVS deck, so the layout's metal was traced to
   the cells' pins and no device was extracted. The kit has no antenna rules.
