@@ -12,8 +12,9 @@ Figures in columns headed "run 17" come from run 17, the release run of 1.1,
 a clean ``make signoff`` of commit b1981a5, and from the own checks of that
 run (run record, Runs 15 to 17). Run 17's DEF and netlists equal run 16's
 byte for byte. The view figures and the timing of the resolved SDC were read
-from the views that ``make views`` built of run 16's layout. Figures that
-rest on the typical-only SRAM views are marked as estimates.
+from the views that ``make views`` built of run 16's layout, which equal
+those built of run 17's layout file for file. Figures that rest on the
+typical-only SRAM views are marked as estimates.
 
 Pins and budgets
 ----------------
@@ -234,7 +235,7 @@ at 450 ps for ``mc_clk`` and 250 ps for ``fab_clk``, and the global skew at
      - 198.2 to 210.8
 
 Release 1.0 hung each SRAM on a tree net above the leaves. In run 13 this
-clocked the SRAMs 35 to 84 ps after the register mean at the slow corner, and
+clocked the SRAMs 26 to 75 ps after the register mean at the slow corner, and
 the tree buffers that they loaded clocked the response register late, which
 set the port register skew at 45.3 ps. With the bank drivers no SRAM is
 clocked more than 5 ps after the register mean at the slow corner, or 8 ps

@@ -11,7 +11,7 @@ slave on a 400 MHz fabric clock.
 
 <img src="doc/images/chatham_itc.png" width="240" alt="Placement of chatham_itc: the 24 SRAM macros in a north and a south bank, and the standard cells coloured by unit">
 
-Run 13's placement, drawn without routing by `make readme-picture`. Grey
+Run 17's placement, drawn without routing by `make readme-picture`. Grey
 boxes are the data SRAMs and hatched boxes the tag SRAMs, with bank 0 in the
 south and bank 1 in the north. Cells take the colour of their unit, and logic
 that synthesis left unnamed takes the unit of the registers that it feeds.
@@ -22,64 +22,92 @@ pins (red for the clocks).
 |---|---|---|---|---|---|---|
 | red | sky blue | orange | green | pink | yellow | dark grey |
 
-Release 1.0 is the commit on main titled "Release 1.0 of Chatham-ITC". Run 13, a clean `make signoff` of commit
-be0d5b7 (later commits change only documents, the hand-off views and the
-reports that read the layout), gave `SIGNOFF PASS` with every own check
-passing. The flow reads a layer RC set fitted on this block, which met the
-specification's 30 ps at the 90th percentile on that run, and the stage
-margins hold on the same run. The sign-off command's release check
-(`signoff run --release`) also passed on that layout, and `signoff/pending` is
-empty.
+Release 1.1 is the commit on main titled "Release 1.1 of Chatham-ITC". Run 17,
+a clean `make signoff` of commit b1981a5 (later commits change only
+documents, run records and the recorded sign-off figures), gave `SIGNOFF PASS`
+with every own check passing. Release 1.1 times the SRAM macros at the kit's
+SS to TT ratio of 1.4 in both modes, where release 1.0 added 10%, and clocks
+each SRAM bank from one driver at the register level. The flow reads the
+layer RC set fitted on this block, which met the specification's 30 ps at the
+90th percentile on run 17, and the stage margins hold on the same run. The
+sign-off command's release check (`signoff run --release`) passed on run 17's
+layout, and `signoff/pending` is empty.
+
+Release 1.0 is the commit on main titled "Release 1.0 of Chatham-ITC", signed
+off by run 13, a clean `make signoff` of commit be0d5b7. It stays buildable
+from its own commit.
 
 ## Targets and results
 
-Figures come from run 13, the whole sign-off of the routed block in both modes
-(record "Runs 12 and 13" in `runs/`, main figures in `runs/signoff.csv`, own
-checks in `runs/own_checks.txt`). Figures on paths through the SRAMs, the
+Release 1.1's figures come from run 17, the whole sign-off of the routed block
+in both modes (record "Runs 15 to 17" in `runs/`, main figures in
+`runs/signoff.csv`, own checks in `runs/own_checks.txt`). Release 1.0's come
+from run 13 (record "Runs 12 and 13"). Figures on paths through the SRAMs, the
 macro power and the IR drop rest on the SRAMs' typical-only views and are
 estimates.
 
-| target | specification | result | status |
-|---|---|---|---|
-| mc_clk at SS, 0.63 V, 100 C | 1.0 GHz, setup uncertainty 30 ps, 5% OCV | setup slack +42.8 ps (func, SS) | met |
-| fab_clk | 400 MHz, setup uncertainty 75 ps | met in the same run | met |
-| hold, every corner and mode | uncertainty 10 ps | +11.5 ps (FF) | met |
-| scan shift | 100 MHz | setup +562.9 ps, hold +11.5 ps | met |
-| port budgets | request 400 ps in, response 450 ps out, miss and fill 550 ps, AHB 1.25 ns | sdc and slack checks pass; port skew 45.3 ps against sign-off's 50 ps | met |
-| slew, capacitance | Liberty and SDC limits | no pin over | met |
-| clock tree | bounds of the specification, section Clocking | mc_clk 86.5 ps skew, 418.5 ps latest arrival; fab_clk 5.7 ps, 184.7 ps (SS, own check) | met |
-| hit throughput | 1,000 request handshakes per 1,000 cycles | 1,000 (bench, test=workload) | met |
-| hit latency | at most 6 cycles | 4 (bench, test=workload) | met |
-| size | about 49,000 cells; WALKS 12 to 24 | 49,734 logic cells at WALKS 20; 61,592 placed | met |
-| outline | rectangle, height 1.6 times width, 56% starting utilization | 156.222 x 250.020 um (39,058.6 um2, limit 39,059), 56.1% at the floorplan, 63.5% at the end | met |
-| pins | request and response west, miss and fill east, AHB, clocks and test south | own floorplan check | met |
-| layers | signals on M1 to M7, M8 and M9 power only | routing check, own floorplan check | met |
-| SLVT share | at most 25% of cells | 1.4% (own cell census) | met |
-| clock nets | no SLVT or x1 cell | own clock-net check | met |
-| scan | full scan, 16 chains | 20,218 scan flops in 16 chains of 1,053 to 1,278; shift simulation passes | met |
-| static IR drop | 3% per rail | 1.75% on VSS (12.2 mV), the worse rail | met |
-| DRC, LVS, routing | no violation | 0 router violations, drc and lvs pass | met |
-| coverage | 90% of lines and branches | 100% lines, 98.9% branches | met |
-| mutants | 26 of 30, 14 of 20 in control | 100%, 95% | met |
-| power | reported | 160.6 mW on the workload (145.6 mW in the macros) | recorded |
-| layer RC fit | fitted on this block, global-route slack within 30 ps of extracted at p90 | fitted on run 10's routes; on run 13 p90 21.0 ps, median 10.3, worst 45.4 over the 1,000 worst mc_clk endpoints | met |
-| stage margins | a setup margin per stage from measured drift, holding on the final run | 10, 20 and 10 ps for placement, tree and global route; routed +24.2 ps against floors of -5.9, -1.2 and 19.9 ps | met |
+| target | specification | release 1.0 (run 13) | release 1.1 (run 17) | status |
+|---|---|---|---|---|
+| mc_clk at SS, 0.63 V, 100 C | 1.0 GHz, setup uncertainty 30 ps, 5% OCV | setup +42.8 ps, SRAMs at 1.1 times typical | setup +34.0 ps, SRAMs at 1.4 times typical (func, SS) | met |
+| fab_clk | 400 MHz, setup uncertainty 75 ps | met | met in the same run | met |
+| hold, every corner and mode | uncertainty 10 ps | +11.5 ps (FF) | +10.3 ps (FF), SRAM hold checks at 1.4 | met |
+| scan shift | 100 MHz | setup +562.9 ps | setup +483.6 ps, hold +10.3 ps | met |
+| port budgets | request 400 ps in, response 450 ps out, miss and fill 550 ps, AHB 1.25 ns | port skew 45.3 ps | sdc and slack checks pass; port skew 20.8 ps against sign-off's 50 ps | met |
+| slew, capacitance | Liberty and SDC limits | no pin over | no pin over | met |
+| clock tree | bounds of the specification, section Clocking | mc_clk 86.5 ps skew, 418.5 ps latest | mc_clk 60.5 ps skew, 372.2 ps latest; fab_clk 9.2 ps, 172.0 ps (SS, own check) | met |
+| hit throughput | 1,000 request handshakes per 1,000 cycles | 1,000 | 1,000 (bench, test=workload) | met |
+| hit latency | at most 6 cycles | 4 | 4 (bench, test=workload) | met |
+| size | about 49,000 cells; WALKS 12 to 24 | 49,734 logic cells, 61,592 placed | 49,266 logic cells at WALKS 20, 61,218 placed | met |
+| outline | rectangle, height 1.6 times width, 56% starting utilization | 39,058.6 um2, 63.5% at the end | 156.222 x 250.020 um (39,058.6 um2, limit 39,059), 63.5% at the end | met |
+| pins | request and response west, miss and fill east, AHB, clocks and test south | own floorplan check | own floorplan check | met |
+| layers | signals on M1 to M7, M8 and M9 power only | routing check | routing check, own floorplan check | met |
+| SLVT share | at most 25% of cells | 1.4% | 2.1% (own cell census) | met |
+| clock nets | no SLVT or x1 cell | own check | own clock-net check | met |
+| scan | full scan, 16 chains | 16 chains of 1,053 to 1,278 | 20,218 scan flops in 16 chains of 1,053 to 1,278; shift simulation passes | met |
+| static IR drop | 3% per rail | 1.75% on VSS | 1.75% on VSS (12.2 mV), the worse rail | met |
+| DRC, LVS, routing | no violation | 0 router violations | 0 router violations, drc and lvs pass | met |
+| coverage | 90% of lines and branches | 100%, 98.9% | 100% lines, 98.9% branches | met |
+| mutants | 26 of 30, 14 of 20 in control | 100%, 95% | 100%, 95% | met |
+| power | reported | 160.6 mW (145.6 mW macros) | 160.3 mW on the workload (145.6 mW in the macros) | recorded |
+| layer RC fit | fitted on this block, global-route slack within 30 ps of extracted at p90 | p90 21.0 ps | fitted on run 10's routes; on run 17 p90 25.5 ps, median 13.6, worst 69.6 over the 1,000 worst mc_clk endpoints | met |
+| stage margins | a setup margin per stage from measured drift, holding on the final run | 10, 20, 10 ps; routed +24.2 ps | 25, 20 and 10 ps for placement, tree and global route; routed +22.9 ps against floors of 19.1, -20.9 and 13.3 ps | met |
+
+What release 1.1 changed and cost, from run 13 to run 17 (SRAM slack at SS in
+sign-off, with the SRAMs at 1.4 times typical for both runs; `make
+sram-margin`, estimates):
+
+| figure | release 1.0 (run 13) | release 1.1 (run 17) |
+|---|---|---|
+| tag to data address and enable | +32.1 ps | +56.4 ps |
+| data to response, any end | +19.5 ps | +134.7 ps |
+| data to response register | +54.8 ps | +196.4 ps |
+| tag write, not from tags | +29.1 ps | +76.8 ps |
+| data write | +236.9 ps | +218.0 ps |
+| tag to tag (install path) | -18.6 ps | +59.2 ps |
+| hold into tag and data macros, FF, checks at 1.4 | +8.0, +2.6 ps | +30.6, +24.6 ps |
+| placed cells | 61,592 | 61,218 |
+| cell area | 11,588.3 um2 | 11,572.3 um2 |
+| hold delay cells, of which at SRAM inputs | 4,468, 209 | 4,957, 176 |
+| power on the workload | 160.6 mW | 160.3 mW |
 
 chatham_itc is one flat level, so its timing is already flat. The RTL is
-frozen at commit 6d6ede7 (see the specification, section RTL freeze).
+frozen at commit 6d6ede7 and release 1.1 changed none of it (see the
+specification, section RTL freeze).
 
 Known weaknesses:
 
-- With the SRAM views at 1.4 times typical, as the specification plans them,
-  the install path from a tag macro's read data to the enable and write data
-  of the tag macros of the same bank misses by up to 20.9 ps (`make
-  sram-margin` on run 13's layout, an estimate). Sign-off, which adds 10%,
-  passes it at +82.0 ps. The tag to data path keeps +30.3 ps and data to
-  response +16.5 ps at 1.4.
-- Port skew is 45.3 ps against sign-off's 50 ps, the closest margin of run 13.
-- Only 209 of the 4,468 hold delay cells of run 13 end at SRAM inputs, and
-  2,439 end at scan inputs of the chains (`make hold-cells`), so a tree that
-  clocks the SRAM pins nearer their registers would save few of them.
+- The SRAM timing rests on typical-only views scaled by the kit's ratio of
+  1.4. The constraints leave the SRAM output transition typical; `make
+  sram-margin`, which scales it too, reads each SRAM path class up to 4.0 ps
+  below sign-off (run 17). The hold checks at 1.4 are pessimistic at the fast
+  corner.
+- An SRAM bank driver can only tap existing tree nets, whose arrivals come in
+  steps. In run 17 tag bank 0 is clocked 28 to 34 ps before the register mean
+  because the nearest taps gave -32 or +46 ps on the placement estimate.
+- Release 1.1 has 489 more hold delay cells than release 1.0 (4,957), 400 of
+  them at port registers. Synthesis reads the constraints, so the netlist and
+  the placement differ from run 13's from the start. The cause was not traced
+  further.
 - The flow's detailed placement step reads the platform's wire parasitics
   whatever the configuration names.
 - `make -n` cannot show which stages a content stamp will redo.
@@ -102,7 +130,7 @@ Known weaknesses:
 | `make signoff` | rebuilds from the RTL to GDS, runs the whole sign-off with `--record` and the own checks, and writes `runs/signoff.csv` and `runs/own_checks.txt` |
 | `make views` | the hand-off views of the final layout: GDS, DEF, LEF, slow and fast Liberty, synthesized and final netlists, sign-off's SPEF and the SDC of each mode as written and resolved, in `build/views`; `make check-views` reads each back |
 | `make layer-rc` | fits wire parasitics on a routed run into `flow/layer_rc.tcl` |
-| `make sram-margin` | times the final layout at the slow corner with the SRAM views at 1.0, 1.1 and 1.4 times typical, and lists the worst setup slack of the tag to data, data to response, tag write and data write paths in `build/sram_margin/margin.txt` (an estimate) |
+| `make sram-margin` | times the final layout at the slow corner with the SRAM views at 1.0, 1.1 and 1.4 times typical beside sign-off's view, and at the fast corner with the SRAM hold checks at 1.0 and 1.4, and lists the worst slack of each SRAM path class in `build/sram_margin/margin.txt` (an estimate) |
 | `make hold-cells` | counts the hold delay cells of the final netlist by where they end: SRAM inputs by macro and pin, port registers and others, in `build/sram_margin/hold_cells.txt` |
 
 Required tools: the installed `signoff` command (the project's sign-off),
