@@ -1,7 +1,17 @@
 # Times in ps, capacitance in fF
 
+# SPEED GRADE
+# The 1.1 GHz grade sets these figures before it reads this file. The mc_clk
+# port budgets keep their share of the period in every grade.
+if {![info exists mc_clk_period]} {
+  set mc_clk_period 1000
+  set pipeline_input_budget 400
+  set pipeline_output_budget 450
+  set mac_engine_budget 550
+}
+
 # CLOCKS
-create_clock -name mc_clk -period 1000 [get_ports mc_clk]
+create_clock -name mc_clk -period $mc_clk_period [get_ports mc_clk]
 set_clock_uncertainty -setup 30 [get_clocks mc_clk]
 set_clock_uncertainty -hold 10 [get_clocks mc_clk]
 
@@ -60,23 +70,23 @@ set mc_edge [at_mean_arrival mc_clk]
 set fab_edge [at_mean_arrival fab_clk]
 
 # Request and response: protection pipeline, adjacent
-set_input_delay {*}$mc_edge -max 400 $request_inputs
+set_input_delay {*}$mc_edge -max $pipeline_input_budget $request_inputs
 set_input_delay {*}$mc_edge -min 0 $request_inputs
-set_input_delay {*}$mc_edge -max 400 $response_inputs
+set_input_delay {*}$mc_edge -max $pipeline_input_budget $response_inputs
 set_input_delay {*}$mc_edge -min 0 $response_inputs
-set_output_delay {*}$mc_edge -max 450 $request_outputs
+set_output_delay {*}$mc_edge -max $pipeline_output_budget $request_outputs
 set_output_delay {*}$mc_edge -min 0 $request_outputs
-set_output_delay {*}$mc_edge -max 450 $response_outputs
+set_output_delay {*}$mc_edge -max $pipeline_output_budget $response_outputs
 set_output_delay {*}$mc_edge -min 0 $response_outputs
 
 # Miss and fill: MAC engine, across the controller
-set_input_delay {*}$mc_edge -max 550 $miss_inputs
+set_input_delay {*}$mc_edge -max $mac_engine_budget $miss_inputs
 set_input_delay {*}$mc_edge -min 0 $miss_inputs
-set_input_delay {*}$mc_edge -max 550 $fill_inputs
+set_input_delay {*}$mc_edge -max $mac_engine_budget $fill_inputs
 set_input_delay {*}$mc_edge -min 0 $fill_inputs
-set_output_delay {*}$mc_edge -max 550 $miss_outputs
+set_output_delay {*}$mc_edge -max $mac_engine_budget $miss_outputs
 set_output_delay {*}$mc_edge -min 0 $miss_outputs
-set_output_delay {*}$mc_edge -max 550 $fill_outputs
+set_output_delay {*}$mc_edge -max $mac_engine_budget $fill_outputs
 set_output_delay {*}$mc_edge -min 0 $fill_outputs
 
 # AHB-Lite, with the fabric's reset, whose edges are synchronous to fab_clk
@@ -101,7 +111,7 @@ set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks mc_clk]
 # RESET
 # mc_rst_n is asynchronous at the pin and ends in a synchronizer in each clock
 # domain, so its delay is bounded to one mc_clk period.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports mc_rst_n]
+set_max_delay $mc_clk_period -ignore_clock_latency -from [get_ports mc_rst_n]
 # mc_rst_n has no clock, so it has no hold relation to either domain.
 set_false_path -hold -from [get_ports mc_rst_n]
 
@@ -111,9 +121,9 @@ set_false_path -hold -from [get_ports mc_rst_n]
 # left unconstrained. With scan_en held at 0 no path runs from scan_in.
 set mc_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set mc_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay {*}$mc_edge -max 400 $mc_scan_inputs
+set_input_delay {*}$mc_edge -max $pipeline_input_budget $mc_scan_inputs
 set_input_delay {*}$mc_edge -min 0 $mc_scan_inputs
-set_output_delay {*}$mc_edge -max 450 $mc_scan_outputs
+set_output_delay {*}$mc_edge -max $pipeline_output_budget $mc_scan_outputs
 set_output_delay {*}$mc_edge -min 0 $mc_scan_outputs
 set_input_delay {*}$fab_edge -max 1250 [get_ports {scan_in[15]}]
 set_input_delay {*}$fab_edge -min 0 [get_ports {scan_in[15]}]

@@ -46,5 +46,9 @@ ci-equivalence:
 	$(MAKE) --no-print-directory netlist-placed
 	$(MAKE) --no-print-directory equivalence SCAN=1 NETLIST=$(BUILD)/ci/3_place.v
 
+# The layout closes against the 1.1 GHz grade, and the 1.0 GHz product is
+# held to its own limits on the same placement.
 ci-early:
-	signoff run $(SIGNOFF_CONFIG) --early $(CI_PLACED_DEF) --out $(CI_DIR)/signoff_early
+	signoff run $(SIGNOFF_CONFIG) --early $(CI_PLACED_DEF) --out $(CI_DIR)/signoff_early; status=$$?; \
+	signoff run signoff/chatham_itc_1100.toml --early $(CI_PLACED_DEF) --out $(CI_DIR)/signoff_early_1100 || status=1; \
+	exit $$status

@@ -61,7 +61,7 @@ check-clock-skew:
 	$(PYTHON) scripts/check_clock_skew.py --timer "$(SKEW_TIMER)" --script scripts/clock_skew.tcl \
 		--netlist $(OWNCHECK_NETLIST) --lef $(LAYOUT_LEFS) --libraries $(SKEW_DIR)/libraries.txt \
 		--corner slow $(SKEW_SLOW_SPEF) --corner fast $(SKEW_FAST_SPEF) \
-		--mode func constraints/func.sdc --mode shift constraints/shift.sdc \
+		--mode func constraints/func.sdc --mode func_1100 constraints/func_1100.sdc --mode shift constraints/shift.sdc \
 		--bound mc_clk $(MC_CLK_SKEW) $(MC_CLK_INSERTION) --bound fab_clk $(FAB_CLK_SKEW) $(FAB_CLK_INSERTION) \
 		--work $(SKEW_DIR) > $(SKEW_DIR)/clock_skew.log; \
 		status=$$?; cat $(SKEW_DIR)/clock_skew.log; exit $$status

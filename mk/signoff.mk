@@ -1,7 +1,8 @@
 # WHOLE SIGN-OFF
-# Rebuilds the block from the RTL to GDS, runs the sign-off command and the own
-# checks of the final layout, and writes their results to runs/signoff.csv and
-# runs/own_checks.txt.
+# Rebuilds the block from the RTL to GDS, signs the one layout off at each
+# speed grade, runs the own checks of the final layout, and writes their
+# results to runs/signoff.csv and runs/own_checks.txt.
+SIGNOFF_GRADES := chatham_itc chatham_itc_1100
 OWN_CHECKS := check-floorplan check-cells check-clock-nets check-clock-skew check-layer-rc check-stage-margins \
 	scan-shift xprop
 
@@ -9,9 +10,15 @@ OWN_CHECKS := check-floorplan check-cells check-clock-nets check-clock-skew chec
 signoff:
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory final
-	signoff run signoff/chatham_itc.toml --record; echo $$? > $(BUILD)/signoff.status
+	@rm -f $(BUILD)/signoff_*.status
+	for grade in $(SIGNOFF_GRADES); do \
+	  signoff run signoff/$$grade.toml --record; echo $$? > $(BUILD)/signoff_$$grade.status; \
+	done
 	$(MAKE) --no-print-directory -k own-checks
-	@test "$$(cat $(BUILD)/signoff.status)" = 0
+	@for grade in $(SIGNOFF_GRADES); do \
+	  echo "signoff: $$grade exit $$(cat $(BUILD)/signoff_$$grade.status)"; \
+	done
+	@for grade in $(SIGNOFF_GRADES); do test "$$(cat $(BUILD)/signoff_$$grade.status)" = 0 || exit 1; done
 
 own-checks:
 	@mkdir -p $(BUILD)/own_checks

@@ -1,12 +1,12 @@
 # SRAM VIEW MARGIN
 # The final layout is timed at the slow corner with the SRAM views scaled
 # from typical, beside the views as read. The figures are estimates.
-SRAM_DIR      := $(BUILD)/sram_margin
+SRAM_DIR      ?= $(BUILD)/sram_margin
 SRAM_DEF      ?= $(BUILD)/layout/final/chatham_itc.def
 SRAM_NETLIST  ?= $(BUILD)/layout/final/chatham_itc.v
 SRAM_SPEF     ?= $(BUILD)/signoff/chatham_itc/parasitics/SS.spef
 SRAM_FAST_SPEF ?= $(BUILD)/signoff/chatham_itc/parasitics/FF.spef
-SRAM_SDC      ?= constraints/func.sdc
+SRAM_SDC      ?= $(LAYOUT_SDC)
 SRAM_SCALES   ?= 1.0 1.1 1.4
 SRAM_HOLD_SCALES ?= 1.0 1.4
 SRAM_THREADS  := 4
