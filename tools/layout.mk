@@ -4,7 +4,7 @@
 LAYOUT_ROUTER  ?= /usr/local/bin/laypnr
 LAYOUT_VIEWER  ?= openroad
 LAYOUT_NETLIST ?= $(BUILD)/synth/chatham_itc.v
-LAYOUT_SDC     ?= constraints/func.sdc
+LAYOUT_SDC     ?= constraints/func_1100.sdc
 LAYOUT_WORK    := $(abspath $(BUILD)/layout)
 LAYOUT_RESULTS := $(LAYOUT_WORK)/results/asap7/chatham_itc/base
 LAYOUT_DONT_USE = $(shell grep -hv '^\#' flow/setup/dont_use.txt flow/setup/dont_use_scan.txt)
@@ -22,13 +22,14 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 .PHONY: floorplan place place-ci layout-netlist cts route final
 
 # A new netlist or SDC starts the layout afresh.
-$(STAMPS)/netlist.sha: $(LAYOUT_NETLIST) $(LAYOUT_SDC)
+$(STAMPS)/netlist.sha: $(LAYOUT_NETLIST) $(LAYOUT_SDC) constraints/func.sdc
 
 $(LAYOUT_RESULTS)/1_2_yosys.v: $(STAMPS)/netlist.sha
 	rm -rf $(LAYOUT_WORK)/results $(LAYOUT_WORK)/logs $(LAYOUT_WORK)/reports $(LAYOUT_WORK)/objects
 	mkdir -p $(LAYOUT_RESULTS)
 	cp $(LAYOUT_NETLIST) $(LAYOUT_RESULTS)/1_2_yosys.v
 	cp $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
+	cp constraints/func.sdc $(LAYOUT_RESULTS)/
 
 layout-netlist: $(LAYOUT_RESULTS)/1_2_yosys.v
 	$(LAYOUT_FLOW) $(LAYOUT_RESULTS)/1_synth.odb

@@ -1,6 +1,7 @@
-# gatesyn tools/synth.tcl OUT_DIR SOURCES..
+# gatesyn tools/synth.tcl OUT_DIR SDC SOURCES..
 set out_dir [lindex $argv 0]
-set sources [lrange $argv 1 end]
+set sdc [lindex $argv 1]
+set sources [lrange $argv 2 end]
 set lib_dir $env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set top chatham_itc
 file mkdir $out_dir
@@ -38,7 +39,7 @@ set_keep_registers
 
 # DESIGN
 read_rtl -top $top {*}$sources
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir /opt/signoff $sdc
 
 # Every clock gate stays, also one whose enable is constant.
 set clock_gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
