@@ -53,3 +53,22 @@ hold-cells:
 	@$(PYTHON) scripts/hold_cells.py $(SRAM_NETLIST) --hold-cells flow/setup/hold_cells.txt \
 		--liberty $(SRAM_CELL_LIBS) $(SRAM_KIT_LIBS) > $(SRAM_DIR)/hold_cells.txt; \
 		status=$$?; cat $(SRAM_DIR)/hold_cells.txt; exit $$status
+
+# PATH CLASSES
+# Setup slack of the final layout by the kind of start and end of each path,
+# for the grade that CLASS_SDC names. Endpoints below CLASS_SLACK_MAX ps count.
+CLASS_DIR       ?= $(BUILD)/path_classes
+CLASS_SDC       ?= $(LAYOUT_SDC)
+CLASS_SLACK_MAX ?= 100
+
+.PHONY: path-classes
+path-classes:
+	@mkdir -p $(CLASS_DIR)
+	rm -f $(CLASS_DIR)/$(basename $(notdir $(CLASS_SDC))).txt
+	CLASS_LIBS="$(RC_SLOW_LIBS)" CLASS_LEFS="$(LAYOUT_LEFS)" CLASS_DEF=$(SRAM_DEF) CLASS_SPEF=$(SRAM_SPEF) \
+		CLASS_SDC=$(CLASS_SDC) CLASS_SLACK_MAX=$(CLASS_SLACK_MAX) CLASS_RESULTS=$(CLASS_DIR)/$(basename $(notdir $(CLASS_SDC))).txt \
+		openroad -exit -no_init -no_splash -threads $(SRAM_THREADS) scripts/path_classes.tcl > $(CLASS_DIR)/timing.log 2>&1 \
+		|| { grep -E "^(Error|\[ERROR)" $(CLASS_DIR)/timing.log || tail -5 $(CLASS_DIR)/timing.log; exit 1; }
+	@$(PYTHON) scripts/path_classes.py $(CLASS_DIR)/$(basename $(notdir $(CLASS_SDC))).txt --window $(CLASS_SLACK_MAX) \
+		--layout $(SRAM_DEF) --parasitics $(SRAM_SPEF) --constraints $(CLASS_SDC) > $(CLASS_DIR)/$(basename $(notdir $(CLASS_SDC))).table; \
+		status=$$?; cat $(CLASS_DIR)/$(basename $(notdir $(CLASS_SDC))).table; exit $$status
