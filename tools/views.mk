@@ -15,13 +15,13 @@ endef
 
 define VIEWS_TIMING
 VIEWS_CORNER=$* VIEWS_ODB=$(VIEWS_RESULTS)/6_final.odb VIEWS_SPEF=$(abspath $(VIEWS_DIR)/chatham_itc_$*.spef) \
-VIEWS_SDC=$(abspath $(VIEWS_WORK)/func_undriven.sdc) VIEWS_LIB=$(abspath $@) \
-	$(VIEWS_RUN) RUN_SCRIPT=$(abspath flow/views_timing.tcl) RUN_LOG_NAME_STEM=views_timing_$* \
-	> $(VIEWS_WORK)/timing_$*.log 2>&1 || { tail -20 $(VIEWS_WORK)/timing_$*.log; exit 1; }
+VIEWS_SDC=$(abspath $(filter %_undriven.sdc,$^)) VIEWS_LIB=$(abspath $@) \
+	$(VIEWS_RUN) RUN_SCRIPT=$(abspath flow/views_timing.tcl) RUN_LOG_NAME_STEM=views_timing_$(VIEWS_MODEL) \
+	> $(VIEWS_WORK)/timing_$(VIEWS_MODEL).log 2>&1 || { tail -20 $(VIEWS_WORK)/timing_$(VIEWS_MODEL).log; exit 1; }
 endef
 
 define VIEWS_CONSTRAINTS
-VIEWS_ODB=$(VIEWS_RESULTS)/6_final.odb VIEWS_SDC=$(abspath constraints/$*.sdc) VIEWS_RESOLVED_SDC=$(abspath $@) \
+VIEWS_ODB=$(VIEWS_RESULTS)/6_final.odb VIEWS_SDC=$(abspath $(VIEWS_DIR)/chatham_itc_$*.sdc) VIEWS_RESOLVED_SDC=$(abspath $@) \
 VIEWS_SLOW_PARASITICS=$(abspath $(VIEWS_DIR)/chatham_itc_slow.spef) \
 VIEWS_FAST_PARASITICS=$(abspath $(VIEWS_DIR)/chatham_itc_fast.spef) \
 	$(VIEWS_RUN) RUN_SCRIPT=$(abspath flow/views_constraints.tcl) RUN_LOG_NAME_STEM=views_constraints_$* \
