@@ -13,4 +13,4 @@ set_propagated_clock [all_clocks]
 read_spef $::env(VIEWS_SPEF)
 
 # TIMING MODEL
-write_timing_model -library_name chatham_itc_$corner $::env(VIEWS_LIB)
+write_timing_model -library_name [file rootname [file tail $::env(VIEWS_LIB)]] $::env(VIEWS_LIB)

@@ -13,11 +13,15 @@ VIEWS_WORK      := $(VIEWS_DIR)/work
 VIEWS_SLOW_SPEF ?= $(BUILD)/signoff/chatham_itc/parasitics/SS.spef
 VIEWS_FAST_SPEF ?= $(BUILD)/signoff/chatham_itc/parasitics/FF.spef
 
-VIEWS_MODES  = func shift
-VIEWS_COPIES = chatham_itc.gds chatham_itc.def chatham_itc.v chatham_itc.odb chatham_itc_synth.v \
-	chatham_itc_slow.spef chatham_itc_fast.spef $(VIEWS_MODES:%=chatham_itc_%.sdc)
-VIEWS_FILES  = $(addprefix $(VIEWS_DIR)/,$(VIEWS_COPIES) chatham_itc.lef chatham_itc_pg.v \
-	chatham_itc_slow.lib chatham_itc_fast.lib $(VIEWS_MODES:%=chatham_itc_%_resolved.sdc))
+# Timing models are written at each corner for each speed grade. The 1.0 GHz
+# models keep the names chatham_itc_slow.lib and chatham_itc_fast.lib.
+VIEWS_MODES   = func func_1100 shift
+VIEWS_CORNERS = slow fast
+VIEWS_MODELS  = $(VIEWS_CORNERS) $(VIEWS_CORNERS:%=1100_%)
+VIEWS_COPIES  = chatham_itc.gds chatham_itc.def chatham_itc.v chatham_itc.odb chatham_itc_synth.v \
+	chatham_itc_slow.spef chatham_itc_fast.spef
+VIEWS_FILES   = $(addprefix $(VIEWS_DIR)/,$(VIEWS_COPIES) chatham_itc.lef chatham_itc_pg.v \
+	$(VIEWS_MODELS:%=chatham_itc_%.lib) $(VIEWS_MODES:%=chatham_itc_%.sdc) $(VIEWS_MODES:%=chatham_itc_%_resolved.sdc))
 
 .PHONY: views check-views
 views: $(VIEWS_FILES)
@@ -58,14 +62,35 @@ $(VIEWS_DIR)/chatham_itc_fast.spef: $(STAMPS)/views_fast_spef.sha $(VIEWS_FINAL)
 	cp $(VIEWS_FAST_SPEF) $@
 
 # CONSTRAINTS BY MODE
-$(VIEWS_MODES:%=$(VIEWS_DIR)/chatham_itc_%.sdc): $(VIEWS_DIR)/chatham_itc_%.sdc: constraints/%.sdc
-	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
+# A copy must read alone in the hand-off folder, so it may source the sign-off
+# command's sdc.tcl and nothing else.
+define VIEWS_SDC_SOURCES
+@if grep -v '^[[:space:]]*#' $@.new | grep -w source | grep -qvxE '[[:space:]]*source /opt/signoff/sdc\.tcl[[:space:]]*'; then \
+	echo "views: $@ sources a file other than /opt/signoff/sdc.tcl"; rm $@.new; exit 1; fi
+endef
 
-# Each mode is read in a session of its own on the routed tree, with both
-# corners and their parasitics, and written out with its port budgets
-# resolved to a reference pin. The commands come from tools/views.mk.
-$(VIEWS_WORK)/%_written.sdc: constraints/%.sdc $(VIEWS_FINAL)/chatham_itc.gds \
+$(VIEWS_DIR)/chatham_itc_func.sdc $(VIEWS_DIR)/chatham_itc_shift.sdc: $(VIEWS_DIR)/chatham_itc_%.sdc: constraints/%.sdc
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@.new
+	$(VIEWS_SDC_SOURCES)
+	mv $@.new $@
+
+# The 1.1 GHz file sources func.sdc from its own folder. Its copy takes the
+# text of func.sdc in place of that line, after the grade's figures.
+VIEWS_FUNC_SOURCE = ^source \[file join \[file dirname \[info script]] func\.sdc]$$
+
+$(VIEWS_DIR)/chatham_itc_func_1100.sdc: constraints/func_1100.sdc constraints/func.sdc
+	@mkdir -p $(VIEWS_DIR)
+	@test "$$(grep -c '$(VIEWS_FUNC_SOURCE)' $<)" = 1 \
+		|| { echo "views: $< does not source func.sdc from its own folder exactly once"; exit 1; }
+	sed -e '/$(VIEWS_FUNC_SOURCE)/{r constraints/func.sdc' -e 'd;}' $< > $@.new
+	$(VIEWS_SDC_SOURCES)
+	mv $@.new $@
+
+# Each mode is read from its copy in a session of its own on the routed tree,
+# with both corners and their parasitics, and written out with its port
+# budgets resolved to a reference pin. The commands come from tools/views.mk.
+$(VIEWS_WORK)/%_written.sdc: $(VIEWS_DIR)/chatham_itc_%.sdc $(VIEWS_FINAL)/chatham_itc.gds \
 		$(VIEWS_DIR)/chatham_itc_slow.spef $(VIEWS_DIR)/chatham_itc_fast.spef flow/views_constraints.tcl
 	@mkdir -p $(VIEWS_WORK)
 	rm -f $@
@@ -82,10 +107,10 @@ $(VIEWS_DIR)/chatham_itc_%_resolved.sdc: $(VIEWS_WORK)/%_written.sdc
 	@if grep -qE '^[[:space:]]*source([[:space:]]|$$)' $@.new; then echo "views: $@ still sources a file"; rm $@.new; exit 1; fi
 	mv $@.new $@
 
-# The timing models are written from the functional SDC without its driving
-# cell, because write_timing_model may count the clock port's driver into
-# every arc and so show the top a better hold than the block has.
-$(VIEWS_WORK)/func_undriven.sdc: constraints/func.sdc
+# The timing models are written from the functional SDC of their grade without
+# its driving cell, because write_timing_model may count the clock port's
+# driver into every arc and so show the top a better hold than the block has.
+$(VIEWS_WORK)/%_undriven.sdc: $(VIEWS_DIR)/chatham_itc_%.sdc
 	@mkdir -p $(VIEWS_WORK)
 	sed '/^[[:space:]]*set_driving_cell\b/d' $< > $@
 	@! grep -q set_driving_cell $@
@@ -99,11 +124,22 @@ $(VIEWS_DIR)/chatham_itc.lef $(VIEWS_DIR)/chatham_itc_pg.v &: $(VIEWS_FINAL)/cha
 	@test -s $(VIEWS_DIR)/chatham_itc.lef && test -s $(VIEWS_DIR)/chatham_itc_pg.v \
 		|| { echo "views: no abstract or netlist written, see $(VIEWS_WORK)/abstract.log"; exit 1; }
 
-$(VIEWS_DIR)/chatham_itc_%.lib: $(VIEWS_FINAL)/chatham_itc.gds $(VIEWS_DIR)/chatham_itc_%.spef \
-		$(VIEWS_WORK)/func_undriven.sdc flow/views_timing.tcl
-	rm -f $@
-	$(VIEWS_TIMING)
-	@test -s $@ || { echo "views: no $* model written, see $(VIEWS_WORK)/timing_$*.log"; exit 1; }
+# Model names run slow, fast, 1100_slow and 1100_fast, and $* is the corner.
+VIEWS_MODEL = $(patsubst chatham_itc_%.lib,%,$(@F))
+
+define VIEWS_MODEL_RECIPE
+rm -f $@
+$(VIEWS_TIMING)
+@test -s $@ || { echo "views: no $(VIEWS_MODEL) model written, see $(VIEWS_WORK)/timing_$(VIEWS_MODEL).log"; exit 1; }
+endef
+
+$(VIEWS_CORNERS:%=$(VIEWS_DIR)/chatham_itc_%.lib): $(VIEWS_DIR)/chatham_itc_%.lib: $(VIEWS_WORK)/func_undriven.sdc \
+		$(VIEWS_FINAL)/chatham_itc.gds $(VIEWS_DIR)/chatham_itc_%.spef flow/views_timing.tcl
+	$(VIEWS_MODEL_RECIPE)
+
+$(VIEWS_CORNERS:%=$(VIEWS_DIR)/chatham_itc_1100_%.lib): $(VIEWS_DIR)/chatham_itc_1100_%.lib: $(VIEWS_WORK)/func_1100_undriven.sdc \
+		$(VIEWS_FINAL)/chatham_itc.gds $(VIEWS_DIR)/chatham_itc_%.spef flow/views_timing.tcl
+	$(VIEWS_MODEL_RECIPE)
 
 # READ-BACK CHECK
 # The netlists, SPEF and SDC are read on the flow's libraries of each corner,

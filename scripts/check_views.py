@@ -12,11 +12,16 @@ CLOCKS = {"mc_clk", "fab_clk"}
 SUPPLIES = {"VDD", "VSS"}
 METALS = [f"M{index}" for index in range(1, 10)]
 
-# Clock periods in ns, from constraints/func.sdc and constraints/shift.sdc
+# Clock periods in ns, from constraints/func.sdc, func_1100.sdc and shift.sdc
 PERIODS = {
     "func": {"mc_clk": 1.0, "fab_clk": 2.5},
+    "func_1100": {"mc_clk": 0.909, "fab_clk": 2.5},
     "shift": {"mc_clk": 10.0, "fab_clk": 10.0},
 }
+
+# Timing models by speed grade, named by the prefix before the corner
+GRADES = {"": "func", "1100_": "func_1100"}
+MODELS = [f"chatham_itc_{prefix}{corner}" for prefix in GRADES for corner in CORNERS]
 
 # The kit has no layout of the SRAM macros, so their cells in the GDS are empty.
 EMPTY_CELLS = {"fakeram_256x64", "fakeram7_64x28"}
@@ -28,7 +33,7 @@ NETLISTS = {
 }
 
 VIEWS = ["chatham_itc.def", "chatham_itc.gds", "chatham_itc.odb", "chatham_itc.lef", *NETLISTS] \
-    + [f"chatham_itc_{corner}.lib" for corner in CORNERS] \
+    + [f"{model}.lib" for model in MODELS] \
     + [f"chatham_itc_{corner}.spef" for corner in CORNERS] \
     + [f"chatham_itc_{mode}{kind}.sdc" for mode in PERIODS for kind in ("", "_resolved")]
 
@@ -414,17 +419,25 @@ def check_spef(arguments, path, context, faults):
 
 
 def check_sdc(arguments, path, context, faults):
-    mode = path.stem.split("_")[2]
     resolved = path.stem.endswith("_resolved")
+    mode = path.stem.removeprefix("chatham_itc_").removesuffix("_resolved")
     text = path.read_text()
     facts = []
+    sourced = [line.strip() for line in text.splitlines()
+               if re.search(r"\bsource\b", line) and not line.lstrip().startswith("#")]
     if resolved:
-        if re.search(r"^\s*source\b", text, re.MULTILINE):
+        if sourced:
             faults.append("sources a file")
         referenced = len(re.findall(r"-reference_pin\b", text))
         if not referenced:
             faults.append("no port delay from a reference pin")
         facts.append(f"{referenced} port delays from a reference pin")
+    else:
+        # The copy is read from the hand-off folder, where only sdc.tcl can be found.
+        others = [line for line in sourced if line != "source /opt/signoff/sdc.tcl"]
+        if others:
+            faults.append(f"sources more than /opt/signoff/sdc.tcl: {others[0]}")
+        facts.append("no source but sdc.tcl")
     corners = CORNERS if resolved else CORNERS[:1]
     for corner in corners:
         script = SDC_SCRIPT.format(libraries=" ".join(read_libraries(arguments.libraries, corner)),
@@ -470,6 +483,9 @@ def pin_timing(text, pin):
     for _, body in liberty_groups(groups[0][1], r"\btiming\s*\(\s*\)\s*\{"):
         related = re.search(r'related_pin\s*:\s*"([^"]+)"', body)
         kind = re.search(r"timing_type\s*:\s*(\w+)", body)
+        # Clock tree arcs have no related pin.
+        if kind and not related and kind.group(1) in ("min_clock_tree_path", "max_clock_tree_path"):
+            continue
         if not related or not kind:
             raise Unparsed(f"timing group of {pin} without related_pin or timing_type")
         timings.append((related.group(1), kind.group(1), "sdf_cond" in body, body))
@@ -478,7 +494,8 @@ def pin_timing(text, pin):
 
 def check_lib(arguments, path, context, faults):
     corner = path.stem.split("_")[-1]
-    library = f"chatham_itc_{corner}"
+    library = path.stem
+    mode = GRADES[library.removeprefix("chatham_itc_").removesuffix(corner)]
     text = path.read_text()
     rows = run_tool(arguments.sta, LIB_SCRIPT.format(lib=path, library=library), f"{corner} Liberty read-back",
                     arguments.timeout)
@@ -509,16 +526,25 @@ def check_lib(arguments, path, context, faults):
             if related == "mc_clk" and kind in ("setup_rising", "hold_rising"):
                 check = kind.split("_")[0]
                 figures[check] = max(first_value(body, "rise_constraint"), first_value(body, "fall_constraint"))
+        for related, kind, _, body in pin_timing(text, "mc_clk"):
+            if related == "mc_clk" and kind == "minimum_period":
+                figures["minimum_period"] = max(first_value(body, "rise_constraint"), first_value(body, "fall_constraint"))
     except Unparsed as error:
         faults.append(str(error))
     for name in ("clock_to_output_early", "clock_to_output_late", "setup", "hold"):
         if name not in figures:
             faults.append(f"no {name.replace('_', ' ')} figure for rsp_valid or req_valid at mc_clk")
-    context.setdefault("figures", {})[corner] = figures
+    if "minimum_period" not in figures:
+        faults.append("no minimum period of mc_clk")
+    context.setdefault("figures", {})[library] = figures
 
+    # The minimum period is shown beside the grade's period and not compared,
+    # because timing is sign-off's to judge and the figure rests on the
+    # typical-only SRAM views.
+    period = PERIODS[mode]["mc_clk"] * 1000
     arcs = ", ".join(f"{count} {role}" for role, count in sorted(roles.items()))
     shown = "; ".join(f"{name.replace('_', ' ')} {value:.1f} ps" for name, value in sorted(figures.items()))
-    return f"{library}, clock pins {' '.join(sorted(clocks))}, arcs: {arcs}; at mc_clk: {shown}"
+    return f"{library} for the {mode} mode ({period:g} ps), clock pins {' '.join(sorted(clocks))}, arcs: {arcs}; at mc_clk: {shown}"
 
 
 CHECKS = {
@@ -527,7 +553,7 @@ CHECKS = {
     "chatham_itc.odb": check_odb,
     "chatham_itc.lef": check_lef,
     **{name: check_netlist for name in NETLISTS},
-    **{f"chatham_itc_{corner}.lib": check_lib for corner in CORNERS},
+    **{f"{model}.lib": check_lib for model in MODELS},
     **{f"chatham_itc_{corner}.spef": check_spef for corner in CORNERS},
     **{f"chatham_itc_{mode}{kind}.sdc": check_sdc for mode in PERIODS for kind in ("", "_resolved")},
 }
@@ -567,13 +593,15 @@ def main():
     # hold misses at the top, so its latest output must come before the slow
     # model's earliest.
     figures = context.get("figures", {})
-    slow, fast = figures.get("slow", {}), figures.get("fast", {})
-    if "clock_to_output_late" in fast and "clock_to_output_early" in slow:
-        if fast["clock_to_output_late"] >= slow["clock_to_output_early"]:
-            faults.append(f"fast clock-to-output of rsp_valid ({fast['clock_to_output_late']:.1f} ps) is not below "
-                          f"the slow one ({slow['clock_to_output_early']:.1f} ps)")
-    if "setup" in fast and "setup" in slow and fast["setup"] >= slow["setup"]:
-        faults.append(f"fast setup of req_valid ({fast['setup']:.1f} ps) is not below the slow one ({slow['setup']:.1f} ps)")
+    for prefix in GRADES:
+        slow, fast = figures.get(f"chatham_itc_{prefix}slow", {}), figures.get(f"chatham_itc_{prefix}fast", {})
+        if "clock_to_output_late" in fast and "clock_to_output_early" in slow:
+            if fast["clock_to_output_late"] >= slow["clock_to_output_early"]:
+                faults.append(f"chatham_itc_{prefix}fast.lib: clock-to-output of rsp_valid ({fast['clock_to_output_late']:.1f} ps) "
+                              f"is not below the slow one ({slow['clock_to_output_early']:.1f} ps)")
+        if "setup" in fast and "setup" in slow and fast["setup"] >= slow["setup"]:
+            faults.append(f"chatham_itc_{prefix}fast.lib: setup of req_valid ({fast['setup']:.1f} ps) "
+                          f"is not below the slow one ({slow['setup']:.1f} ps)")
 
     for fault in faults:
         print(f"check-views: {fault}")
