@@ -476,6 +476,13 @@ is then read and never written, and ``VIEWS_SYNTH`` at that run's synthesized
 netlist. ``make views`` stops when the synthesized netlist is not the one that
 the layout was built from.
 
+The one layout serves two speed grades, 1.0 GHz in the ``func`` mode and
+1.1 GHz in the ``func_1100`` mode. The 1.1 GHz constraints,
+``constraints/func_1100.sdc``, set ``mc_clk`` to 909 ps and the ``mc_clk``
+port budgets to the same shares of the period (364, 409 and 500 ps), and then
+read ``func.sdc``. The views cover both grades where they differ, which is in
+the SDC and the timing models.
+
 The SPEF views are sign-off's slow and fast extractions of the final layout,
 ``SS.spef`` and ``FF.spef`` in ``build/signoff/chatham_itc/parasitics``, which
 ``make signoff`` or the sign-off command's parasitics check leaves there. The
@@ -522,18 +529,29 @@ sign-off sets, so the two files are the same.
      - as above, with the ports ``VDD`` and ``VSS`` and more instances than
        ``chatham_itc.v``
    * - ``chatham_itc_slow.lib``, ``chatham_itc_fast.lib``
-     - timing models of the ports in the ``func`` mode, one for each corner
-     - OpenSTA: the cell, its clock pins, the LEF's signal pins and the arcs
-       of ``rsp_valid`` and ``req_valid`` at ``mc_clk``
+     - timing models of the ports in the ``func`` mode (1.0 GHz), one for
+       each corner
+     - OpenSTA: the cell, its clock pins, the LEF's signal pins, the arcs of
+       ``rsp_valid`` and ``req_valid`` at ``mc_clk`` and the minimum period
+       of ``mc_clk``
+   * - ``chatham_itc_1100_slow.lib``, ``chatham_itc_1100_fast.lib``
+     - the same in the ``func_1100`` mode (1.1 GHz)
+     - as above
    * - ``chatham_itc_slow.spef``, ``chatham_itc_fast.spef``
      - sign-off's extraction of the routed block at each corner
      - OpenSTA on ``chatham_itc.v`` with that corner's libraries: every net
        with a driver and a load annotated, and no warning
-   * - ``chatham_itc_func.sdc``, ``chatham_itc_shift.sdc``
-     - constraints of the two modes, as in ``constraints/``
-     - OpenSTA on ``chatham_itc.v`` at the slow corner: the clocks
-       ``mc_clk`` and ``fab_clk`` with the mode's periods
-   * - ``chatham_itc_func_resolved.sdc``, ``chatham_itc_shift_resolved.sdc``
+   * - ``chatham_itc_func.sdc``, ``chatham_itc_func_1100.sdc``,
+       ``chatham_itc_shift.sdc``
+     - constraints of the three modes, as in ``constraints/``, with the text
+       of ``func.sdc`` in place of the line of ``func_1100.sdc`` that sources
+       it
+     - OpenSTA on ``chatham_itc.v`` at the slow corner, read from the
+       hand-off folder: the clocks ``mc_clk`` and ``fab_clk`` with the mode's
+       periods, and no file sourced but the sign-off command's ``sdc.tcl``
+   * - ``chatham_itc_func_resolved.sdc``,
+       ``chatham_itc_func_1100_resolved.sdc``,
+       ``chatham_itc_shift_resolved.sdc``
      - the same constraints as the timer writes them out on the routed tree,
        with each port budget tied to a reference pin
      - as above at both corners, with no ``source`` line and the port delays
@@ -545,7 +563,7 @@ so the pins are its only openings.
 Each timing model is written in a session of its own, with only that corner's
 Liberty loaded and the routed clock tree propagated. With both corners in one
 session the fast model can take the slow corner's clock-to-output, which
-hides hold misses at the top. The models read the ``func`` constraints
+hides hold misses at the top. The models read the constraints of their grade
 without the ``set_driving_cell`` line, since the port driver must not be
 counted into the block's arcs. The models of run 10 on the flow's own
 extraction came out the same with and without that line.
@@ -575,13 +593,17 @@ extraction came out the same with and without that line.
 
 The SDC copies source the sign-off command's ``sdc.tcl`` for the mean clock
 arrival of their port budgets, so they read only where that command is
-installed. The resolved SDC of each mode is written in a session of its own,
-which reads the routed database, the libraries and SPEF of both corners, and
-the mode's SDC with the clocks propagated. Each budget then counts from the
-register clock pin whose arrival lies nearest the mean at both corners, and
-the file needs nothing but the final netlist and the kit's Liberty. The timer
-names the slow library of the driving cell in each ``set_driving_cell``. That
-name is taken out, so that the file also loads at the fast corner alone.
+installed. ``func_1100.sdc`` sources ``func.sdc`` from its own folder, which
+the hand-off folder does not have. Its copy is therefore built with the text
+of ``func.sdc`` in place of that line, after the grade's figures, and
+``make views`` stops when a copy sources any other file. The resolved SDC of
+each mode is written from that copy in a session of its own, which reads the
+routed database, the libraries and SPEF of both corners, and the mode's SDC
+with the clocks propagated. Each budget then counts from the register clock
+pin whose arrival lies nearest the mean at both corners, and the file needs
+nothing but the final netlist and the kit's Liberty. The timer names the
+slow library of the driving cell in each ``set_driving_cell``. That name is
+taken out, so that the file also loads at the fast corner alone.
 Times are in ps and capacitances in fF, the units of the kit's Liberty.
 
 .. list-table::
@@ -634,13 +656,29 @@ The clock tree arcs differ from the clock skew check's figures above, which
 carry the 5% derate and the port driver. We have not reconciled the two arc
 by arc.
 
+The models of the two grades carry the same figures. ``make views`` on run
+17's layout, in the build folder ``/var/cache/chatham_itc/wt_views_build``,
+wrote 1.1 GHz models that differ from the 1.0 GHz ones only in the library
+name and in the last digits of the fast ``mc_clk`` minimum period (694.86456
+against 694.86462 ps). The arcs are delays from the block's clock pins and
+carry neither the period nor the port budgets. The ``mc_rst_n`` arcs came out
+the same as well, although its ``set_max_delay`` follows the period. Both
+sets are handed off so that each grade has models named for it. Run 17's
+layout was closed at 1.0 GHz, so its slow ``mc_clk`` minimum period of
+948.9 ps (estimate) lies above the 909 ps of the 1.1 GHz grade.
+``make check-views`` prints this figure beside the grade's period and leaves
+its judgement to sign-off.
+
 ``make check-views`` reads every view back as the table gives and prints one
 line for each with its key figures. A missing or empty view, a view that its
 tool cannot read, a missing tool, a session that runs past 300 s and output
 that the check cannot parse all fail it. It also fails when the fast model's
 clock-to-output of ``rsp_valid`` or its setup of ``req_valid`` is not below
-the slow model's. It passed on these views (15 views, no fault) and printed
-the last two rows of the table. At either corner 18 drivers have no
+the slow model's at the same grade. It passed on run 16's views (15 views, no
+fault) and printed the last two rows of the table. With both grades it passed
+on the 19 views built of run 17's layout in the build folder above. Its
+figures for the 1.0 GHz models equal the table's, and those for the 1.1 GHz
+models are the same. At either corner 18 drivers have no
 parasitics in the SPEF, and none of them drives a load. They are the buffers
 of the 15 unread inputs, one unconnected carry output and one unconnected sum
 output of full adders, and a tie cell.
@@ -657,8 +695,9 @@ Not checked
   SPEF are the same file and only the cells differ between the corners.
 - ``make check-views`` loads the resolved SDC but does not compare its timing
   with that of the SDC it was written from. That comparison was made once, on
-  the layout of runs 16 and 17 at the slow corner in the ``func`` mode. No
-  chip-level timing run has used the models or the resolved SDC.
+  the layout of runs 16 and 17 at the slow corner in the ``func`` mode, and
+  not in the ``func_1100`` mode. No chip-level timing run has used the models
+  or the resolved SDC.
 - The design-rule deck ran on 84 of the die's 416 windows, with the macros as
   black boxes. The kit has no LVS deck, so the layout's metal was traced to
   the cells' pins and no device was extracted. The kit has no antenna rules.
