@@ -21,10 +21,14 @@ check-cells:
 
 # PICTURES
 # The README picture is drawn from the final DEF without routing and with
-# the standard cells coloured by unit. The routed picture stays with the runs.
-PICTURE_DEF ?= $(BUILD)/layout/final/chatham_itc.def
+# the standard cells coloured by unit. The routed picture stays with the runs,
+# and so does the clock tree picture. All read the layout folder in
+# PICTURE_LAYOUT, which may be another build's.
+PICTURE_LAYOUT ?= $(BUILD)/layout
+PICTURE_DEF    ?= $(PICTURE_LAYOUT)/final/chatham_itc.def
+PICTURE_NAME    = $(or $(realpath $(1)),$(1))
 
-.PHONY: readme-picture routed-picture
+.PHONY: readme-picture routed-picture clock-tree-picture
 readme-picture:
 	mkdir -p doc/images
 	$(PYTHON) flow/unit_picture.py --def $(PICTURE_DEF) --lef $(LAYOUT_LEFS) \
@@ -39,3 +43,8 @@ routed-picture:
 	  PICTURE_DEF=$(abspath $(PICTURE_DEF)) PICTURE=$(CURDIR)/runs/images/chatham_itc_routed.png \
 	  PICTURE_WIDTH=320 PICTURE_HIDDEN="M1 M2 M3 M4 M8 M9 Pad" \
 	  openroad -threads 4 -exit -no_init -no_splash $(CURDIR)/flow/picture.tcl > picture_routed.log 2>&1 || { tail -5 picture_routed.log; exit 1; }
+
+clock-tree-picture:
+	mkdir -p runs/images
+	$(PYTHON) flow/clock_tree_picture.py --def $(PICTURE_DEF) --lef $(LAYOUT_LEFS) \
+		--label $(call PICTURE_NAME,$(PICTURE_DEF)) --output runs/images/chatham_itc_clock_tree.png
