@@ -22,13 +22,16 @@ check-cells:
 # PICTURES
 # The README picture is drawn from the final DEF without routing and with
 # the standard cells coloured by unit. The routed picture stays with the runs,
-# and so does the clock tree picture. All read the layout folder in
-# PICTURE_LAYOUT, which may be another build's.
+# and so do the pictures of the clock tree and of the global route's
+# congestion. All read the layout folder in PICTURE_LAYOUT, which may be
+# another build's.
 PICTURE_LAYOUT ?= $(BUILD)/layout
 PICTURE_DEF    ?= $(PICTURE_LAYOUT)/final/chatham_itc.def
+PICTURE_GRT    ?= $(PICTURE_LAYOUT)/results/asap7/chatham_itc/base/5_1_grt.odb
+PICTURE_WORK   ?= $(BUILD)/pictures
 PICTURE_NAME    = $(or $(realpath $(1)),$(1))
 
-.PHONY: readme-picture routed-picture clock-tree-picture
+.PHONY: readme-picture routed-picture clock-tree-picture congestion-picture
 readme-picture:
 	mkdir -p doc/images
 	$(PYTHON) flow/unit_picture.py --def $(PICTURE_DEF) --lef $(LAYOUT_LEFS) \
@@ -48,3 +51,16 @@ clock-tree-picture:
 	mkdir -p runs/images
 	$(PYTHON) flow/clock_tree_picture.py --def $(PICTURE_DEF) --lef $(LAYOUT_LEFS) \
 		--label $(call PICTURE_NAME,$(PICTURE_DEF)) --output runs/images/chatham_itc_clock_tree.png
+
+# The grid is read from the router's own database after global route.
+congestion-picture:
+	mkdir -p runs/images $(PICTURE_WORK)
+	@test -f $(PICTURE_GRT) || { echo "congestion-picture: no global route database $(PICTURE_GRT)"; exit 1; }
+	rm -f $(PICTURE_WORK)/route_grid.txt
+	GRID_DB=$(abspath $(PICTURE_GRT)) GRID_FILE=$(abspath $(PICTURE_WORK))/route_grid.txt \
+	  GRID_CAPACITY_TCL=$(abspath flow/route_capacity.tcl) \
+	  $(LAYOUT_ROUTER) -threads 4 -exit -no_init -no_splash $(CURDIR)/flow/route_grid.tcl \
+	  > $(PICTURE_WORK)/route_grid.log 2>&1 || { tail -5 $(PICTURE_WORK)/route_grid.log; exit 1; }
+	grep "^GRID:" $(PICTURE_WORK)/route_grid.log
+	$(PYTHON) flow/congestion_picture.py --grid $(PICTURE_WORK)/route_grid.txt \
+		--label $(call PICTURE_NAME,$(PICTURE_GRT)) --output runs/images/chatham_itc_congestion.png
