@@ -21,31 +21,22 @@ check-cells:
 
 # PICTURES
 # The README picture is drawn from the final DEF without routing and with
-# the standard cells coloured by unit. The routed picture stays with the runs,
-# and so do the pictures of the clock tree and of the global route's
-# congestion. All read the layout folder in PICTURE_LAYOUT, which may be
-# another build's.
+# the standard cells coloured by unit. The run pictures show the routed
+# clock tree and the global route's congestion. All three read the layout
+# folder in PICTURE_LAYOUT, which may be another build's.
 PICTURE_LAYOUT ?= $(BUILD)/layout
 PICTURE_DEF    ?= $(PICTURE_LAYOUT)/final/chatham_itc.def
 PICTURE_GRT    ?= $(PICTURE_LAYOUT)/results/asap7/chatham_itc/base/5_1_grt.odb
 PICTURE_WORK   ?= $(BUILD)/pictures
 PICTURE_NAME    = $(or $(realpath $(1)),$(1))
 
-.PHONY: readme-picture routed-picture clock-tree-picture congestion-picture
+.PHONY: readme-picture run-pictures clock-tree-picture congestion-picture
 readme-picture:
 	mkdir -p doc/images
 	$(PYTHON) flow/unit_picture.py --def $(PICTURE_DEF) --lef $(LAYOUT_LEFS) \
 		--width 480 --output doc/images/chatham_itc.png
 
-routed-picture:
-	mkdir -p runs/images
-	cd $(BUILD)/layout && QT_QPA_PLATFORM=offscreen \
-	  TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-	  SC_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-	  ADDITIONAL_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef" \
-	  PICTURE_DEF=$(abspath $(PICTURE_DEF)) PICTURE=$(CURDIR)/runs/images/chatham_itc_routed.png \
-	  PICTURE_WIDTH=320 PICTURE_HIDDEN="M1 M2 M3 M4 M8 M9 Pad" \
-	  openroad -threads 4 -exit -no_init -no_splash $(CURDIR)/flow/picture.tcl > picture_routed.log 2>&1 || { tail -5 picture_routed.log; exit 1; }
+run-pictures: clock-tree-picture congestion-picture
 
 clock-tree-picture:
 	mkdir -p runs/images
