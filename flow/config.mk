@@ -55,6 +55,13 @@ export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_TREE_SDC         = $(SDC_FILE)
 
+# SRAM BANK ARRIVALS (ps after the mean mc_clk register arrival)
+# At 909 ps with every bank at the mean (run 19a), tag to data had +57 ps and
+# data to response over +100 ps, so the data banks are clocked 20 ps later.
+# The tag banks stay at the mean, since register to tag address had +34 ps
+# against +57 ps from the tags.
+export SRAM_BANK_OFFSETS = tag_bank_0 0 tag_bank_1 0 data_bank_0 20 data_bank_1 20
+
 # MARGINS (ps)
 # Runs 11a and 11c read the fitted wire parasitics, with a tree margin of 10
 # and 20 ps. The largest loss from a stage's worst setup slack to the routed

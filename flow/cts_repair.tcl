@@ -84,8 +84,8 @@ foreach pin [all_registers -clock mc_clk -clock_pins] {
     lappend register_clocks $pin
   }
 }
-set target [late_arrival $register_clocks]
-puts [format "CTS: SRAM clocks aimed at the mean register arrival, %.1f ps" $target]
+set mean [late_arrival $register_clocks]
+puts [format "CTS: mean mc_clk register arrival %.1f ps" $mean]
 
 dict for {bank members} $banks {
   set net [odb::dbNet_create $block "sram_clock_$bank"]
@@ -95,25 +95,47 @@ dict for {bank members} $banks {
   set sum_x 0
   set sum_y 0
   set macro_nets {}
+  set leaf_buffers {}
   foreach member $members {
     lassign $member buffer x y macro_net
     lappend macro_nets $macro_net
+    lappend leaf_buffers $buffer
     [$buffer findITerm A] connect $net
     incr sum_x $x
     incr sum_y $y
   }
-  dict set bank_info $bank [list driver $driver \
+  if {![dict exists $::env(SRAM_BANK_OFFSETS) $bank]} {
+    error "CTS: SRAM_BANK_OFFSETS plans no arrival for $bank"
+  }
+  set planned [expr {$mean + [dict get $::env(SRAM_BANK_OFFSETS) $bank]}]
+  dict set bank_info $bank [list driver $driver leaf_buffers $leaf_buffers planned $planned \
     x [expr {$sum_x / [llength $members]}] y [expr {$sum_y / [llength $members]}] \
     pins [get_pins -of_objects [get_nets $macro_nets] -filter "direction == input"] \
     delay 120.0 error {}]
+  puts [format "CTS: %s planned at %.1f ps, %+.1f ps from the mean" $bank $planned [dict get $::env(SRAM_BANK_OFFSETS) $bank]]
 }
 
 # TAP CHOICE
-# A bank takes the tap whose arrival plus the delay of its two buffers comes
-# nearest the target, with 0.1 ps for each um between the tap and the bank.
-# The delay starts at an estimate and is then measured. A bank more than
-# 10 ps off tries a tap that it has not had, six rounds at most, and ends on
-# the best that it had, since the delay moves with the length of the bank net.
+# Taps arrive in steps of 30 to 70 ps, so the tap only brings a bank close,
+# and the sizes of its buffers then set the arrival. From the BUFx24 driver
+# and BUFx12 leaf buffers that the tap is judged with, other sizes make a
+# bank up to 2.5 ps earlier and at least 27 ps later, so a tap that leaves
+# the bank between 27 ps early and 2.5 ps late can be trimmed to the plan.
+# A bank takes the tap whose arrival plus the delay of its buffers comes
+# nearest 12 ps before the plan, with 0.1 ps for each um between the tap
+# and the bank. The delay starts at an estimate and is then measured. A bank
+# outside the reach tries a tap that it has not had, twelve rounds at most,
+# and ends on the best that it had, since the delay moves with the length of
+# the bank net.
+set ::tap_aim -12.0
+proc tap_shortfall {error} {
+  if {$error > 2.5} {
+    return [expr {$error - 2.5}]
+  } elseif {$error < -27.0} {
+    return [expr {-27.0 - $error}]
+  }
+  return 0.0
+}
 proc tap_arrival {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -132,18 +154,20 @@ proc hang_bank {driver net} {
   $driver setLocation [expr {$x + [[$tap_driver getMaster] getWidth]}] $y
   $driver setPlacementStatus PLACED
 }
-proc measure_banks {banks target label} {
+proc measure_banks {banks label} {
   estimate_parasitics -placement
   dict for {bank info} $banks {
     set arrival [late_arrival [dict get $info pins]]
     set tap_time [lindex [tap_arrival [dict get $info tap]] 0]
-    set error [expr {$arrival - $target}]
+    set error [expr {$arrival - [dict get $info planned]}]
     dict set banks $bank delay [expr {$arrival - $tap_time}]
     dict set banks $bank error $error
-    if {[dict get $info best] eq "" || abs($error) < abs([lindex [dict get $info best] 1])} {
-      dict set banks $bank best [list [dict get $info tap] $error]
+    set rank [list [tap_shortfall $error] [expr {abs($error - $::tap_aim)}]]
+    if {[dict get $info best] eq "" || [lindex $rank 0] < [lindex [dict get $info best] 1]
+        || ([lindex $rank 0] == [lindex [dict get $info best] 1] && [lindex $rank 1] < [lindex [dict get $info best] 2])} {
+      dict set banks $bank best [list [dict get $info tap] {*}$rank]
     }
-    puts [format "CTS: %s %s on %s at %.1f ps, %.1f ps from the tap, %+.1f ps off" $label $bank \
+    puts [format "CTS: %s %s on %s at %.1f ps, %.1f ps from the tap, %+.1f ps off the plan" $label $bank \
       [[dict get $info tap] getName] $arrival [expr {$arrival - $tap_time}] $error]
   }
   return $banks
@@ -152,11 +176,11 @@ dict for {bank info} $bank_info {
   dict set bank_info $bank tried {}
   dict set bank_info $bank best {}
 }
-for {set round 1} {$round <= 6} {incr round} {
+for {set round 1} {$round <= 12} {incr round} {
   set moved 0
   dict for {bank info} $bank_info {
     set error [dict get $info error]
-    if {$error ne "" && abs($error) <= 10} {
+    if {$error ne "" && [tap_shortfall $error] == 0.0} {
       continue
     }
     set best ""
@@ -167,7 +191,7 @@ for {set round 1} {$round <= 6} {incr round} {
       lassign [tap_arrival $net] arrival tap_driver
       lassign [$tap_driver getLocation] x y
       set distance [ord::dbu_to_microns [expr {abs($x - [dict get $info x]) + abs($y - [dict get $info y])}]]
-      set cost [expr {abs($arrival + [dict get $info delay] - $target) + 0.1 * $distance}]
+      set cost [expr {abs($arrival + [dict get $info delay] - [dict get $info planned] - $::tap_aim) + 0.1 * $distance}]
       if {$best eq "" || $cost < [lindex $best 0]} {
         set best [list $cost $net]
       }
@@ -181,12 +205,12 @@ for {set round 1} {$round <= 6} {incr round} {
   if {!$moved} {
     break
   }
-  set bank_info [measure_banks $bank_info $target "round $round"]
+  set bank_info [measure_banks $bank_info "round $round"]
 }
 
 set moved 0
 dict for {bank info} $bank_info {
-  lassign [dict get $info best] net error
+  set net [lindex [dict get $info best] 0]
   if {$net ne [dict get $info tap]} {
     hang_bank [dict get $info driver] $net
     dict set bank_info $bank tap $net
@@ -194,9 +218,68 @@ dict for {bank info} $bank_info {
   }
 }
 if {$moved} {
-  set bank_info [measure_banks $bank_info $target final]
+  set bank_info [measure_banks $bank_info "taps"]
+}
+
+# DRIVER AND LEAF SIZES
+# Each size is tried on all banks at once, and each bank keeps the size that
+# lands nearest its plan. The bank driver goes down to sizes whose slew
+# stays under 110 ps, and the leaf buffers then trim the last steps. Two
+# such rounds are made. The sizes are RVT buffers, so the clock cell rules
+# hold.
+proc size_banks {banks role masters} {
+  set db [ord::get_db]
+  set landed {}
+  foreach name $masters {
+    set master [$db findMaster $name]
+    if {$master eq "NULL"} {
+      error "CTS: no cell $name"
+    }
+    dict for {bank info} $banks {
+      foreach inst [dict get $info $role] {
+        $inst swapMaster $master
+      }
+    }
+    estimate_parasitics -placement
+    dict for {bank info} $banks {
+      set slew [get_property [get_pins [[lindex [dict get $info driver] 0] getName]/Y] slew_max]
+      if {$slew > 110} {
+        continue
+      }
+      set error [expr {[late_arrival [dict get $info pins]] - [dict get $info planned]}]
+      if {![dict exists $landed $bank] || abs($error) < abs([lindex [dict get $landed $bank] 1])} {
+        dict set landed $bank [list $master $error]
+      }
+    }
+  }
+  dict for {bank info} $banks {
+    if {![dict exists $landed $bank]} {
+      error "CTS: no $role size keeps the slew of $bank under 110 ps"
+    }
+    set master [lindex [dict get $landed $bank] 0]
+    foreach inst [dict get $info $role] {
+      $inst swapMaster $master
+    }
+    puts [format "CTS: %s %s %s, %+.1f ps off the plan" $bank $role [$master getName] [lindex [dict get $landed $bank] 1]]
+  }
 }
 dict for {bank info} $bank_info {
+  dict set bank_info $bank drivers [list [dict get $info driver]]
+}
+set driver_sizes {BUFx24_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx10_ASAP7_75t_R
+  BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R}
+set leaf_sizes {BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx8_ASAP7_75t_R
+  BUFx6f_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx4f_ASAP7_75t_R}
+foreach round {1 2} {
+  size_banks $bank_info drivers $driver_sizes
+  size_banks $bank_info leaf_buffers $leaf_sizes
+}
+
+estimate_parasitics -placement
+dict for {bank info} $bank_info {
+  set arrival [late_arrival [dict get $info pins]]
+  puts [format "CTS: %s planned %.1f ps, reached %.1f ps, %+.1f ps" $bank [dict get $info planned] $arrival \
+    [expr {$arrival - [dict get $info planned]}]]
   foreach pin [dict get $info pins] {
     puts [format "CTS: %s %s at %.1f ps" $bank [get_full_name $pin] [get_property $pin arrival_max_rise]]
   }
@@ -216,13 +299,18 @@ record_stage_slack cts_pre
 # SETUP REPAIR
 buffer_bare_inputs
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -verbose
+print_setup_slack "setup repair"
 
 # HOLD REPAIR
-repair_hold $::env(HOLD_MARGIN)
+# Hold repair keeps the setup margin that setup repair reached. Without it
+# the delay cells took the tree stage's slack from +40.8 to about 0 (run 17).
+repair_hold $::env(HOLD_MARGIN) $::env(CTS_SETUP_MARGIN)
 buffer_bare_inputs
+print_setup_slack "hold repair"
 
 detailed_placement
 check_placement -verbose
+print_setup_slack "legalization"
 
 # TRUNK RULE
 # Nets above the leaves keep twice the spacing of their layer. Twice the

@@ -33,21 +33,25 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 buffer_bare_inputs
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -verbose
+print_setup_slack "setup repair"
 
 # HOLD REPAIR
-repair_hold $::env(HOLD_MARGIN)
+repair_hold $::env(HOLD_MARGIN) $::env(GRT_SETUP_MARGIN)
 buffer_bare_inputs
+print_setup_slack "hold repair"
 
 # A weak delay cell can land on a long net and break the slew limit (393 ps
 # against 320 ps at sign-off), so the design rules are repaired once more.
 # The buffers that this adds are faster than the delay cells that they relieve,
 # so hold is repaired again behind them.
 repair_design -verbose
-repair_hold $::env(HOLD_MARGIN)
+repair_hold $::env(HOLD_MARGIN) $::env(GRT_SETUP_MARGIN)
+print_setup_slack "design rules and hold repair"
 
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
+print_setup_slack "legalization"
 
 # FULL ROUTE AFTER REPAIR
 # Incremental updates leave a few tracks of overflow that a full route's

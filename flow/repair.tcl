@@ -15,7 +15,7 @@ proc read_cell_list {path} {
 # taken out first. Every other buffer is then barred for the step and the
 # delay cells are freed. Afterwards the buffers come back and the delay cells
 # are barred again.
-proc repair_hold {margin} {
+proc repair_hold {margin setup_margin} {
   set hold_cells [read_cell_list [file join $::env(FLOW_DIR) setup hold_cells.txt]]
   set block [ord::get_db_block]
   set removed 0
@@ -50,7 +50,7 @@ proc repair_hold {margin} {
   unset_path_exceptions -from $scan_inputs
   set_input_delay {*}[at_mean_arrival mc_clk] -min 0 $scan_inputs
   set_input_delay {*}[at_mean_arrival fab_clk] -min 0 [get_ports {scan_in[15]}]
-  repair_timing -hold -hold_margin $margin -verbose
+  repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -verbose
   source $::env(CLOCK_TREE_SDC)
   set_propagated_clock [all_clocks]
 

@@ -55,3 +55,9 @@ proc write_endpoint_slack {group corner file} {
   close $channel
   puts "SLACK: [llength $paths] $group endpoints written to $file"
 }
+
+# Worst mc_clk setup slack between the steps of a stage, for the log only.
+proc print_setup_slack {step} {
+  set paths [find_timing_paths -path_group mc_clk -path_delay max -corner slow -group_path_count 1]
+  puts [format "SLACK: mc_clk setup %.1f ps after %s" [get_property [lindex $paths 0] slack] $step]
+}
