@@ -1,9 +1,13 @@
 #!/usr/bin/env python3
 import argparse
+import math
+import os
 import re
 import sys
 import time
 from collections import Counter
+
+import numpy
 
 from picture_canvas import Canvas, Frame, PictureError
 from unit_picture import PHYSICAL_ONLY, read_def, read_lefs, unescape
@@ -36,7 +40,8 @@ BANK_COLOURS = {
     ("data", 1): "#00A0A8",
 }
 
-BANK_NAME = re.compile(r"(tag|data)_bank[\W_]*(\d+)")
+DRIVER_NAME = re.compile(r"sram_clock_driver_(tag|data)_bank_(\d+)")
+MACRO_BANK = re.compile(r"(tag|data)_bank\W*(\d+)")
 
 
 # ROUTED WIRES
@@ -163,33 +168,58 @@ def clock_network(design, masters, port):
 
 
 # SRAM BANK DRIVERS
-# A bank driver is a BUFx24 named after its bank that drives the macro
-# buffers of the bank, each of which drives one macro clock pin.
+# A bank driver is found by its instance name, whatever buffer the flow
+# sized it to. It must drive a net of the tree whose leaf buffers each
+# drive the clock pin of a macro in its own bank.
 def bank_drivers(design, masters, tree):
     master_of = {name: master for name, master, *_ in design["components"]}
     driven = {record["driver"]: net for net, record in tree.items() if record["driver"]}
     banks = {}
     for name, master, *_ in design["components"]:
-        match = BANK_NAME.search(unescape(name))
-        if not (match and master.startswith("BUFx24")):
+        match = DRIVER_NAME.fullmatch(unescape(name))
+        if not match:
             continue
         bank = (match.group(1), int(match.group(2)))
         if bank in banks:
-            raise PictureError(f"two drivers for {bank[0]} bank {bank[1]}")
+            raise PictureError(f"two drivers for {bank[0]} bank {bank[1]}: "
+                               f"{unescape(banks[bank]['driver'])} and {unescape(name)}")
         net = driven.get(name)
         if net is None:
             raise PictureError(f"bank driver {unescape(name)} drives no net of the tree")
-        buffers = [instance for instance, pin in design["nets"][net]["pins"]
-                   if instance != "PIN" and instance != name]
-        macro_nets = [driven[buffer] for buffer in buffers if buffer in driven]
-        macros = [instance for macro_net in macro_nets for instance, pin in design["nets"][macro_net]["pins"]
-                  if instance != "PIN" and masters[master_of[instance]]["class"] == "BLOCK"]
+
+        buffers, macro_nets, macros = [], [], []
+        for instance, pin in design["nets"][net]["pins"]:
+            if instance in ("PIN", name) or instance not in driven:
+                continue
+            reached = [other for other, _ in design["nets"][driven[instance]]["pins"]
+                       if other != "PIN" and masters[master_of[other]]["class"] == "BLOCK"]
+            if reached:
+                buffers.append(instance)
+                macro_nets.append(driven[instance])
+                macros += reached
         if not macros:
             raise PictureError(f"bank driver {unescape(name)} reaches no macro")
-        banks[bank] = {"driver": name, "net": net, "buffers": buffers, "macro_nets": macro_nets, "macros": macros}
+        for macro in macros:
+            owner = MACRO_BANK.search(unescape(macro))
+            if not owner or (owner.group(1), int(owner.group(2))) != bank:
+                raise PictureError(f"bank driver {unescape(name)} reaches {unescape(macro)}, "
+                                   f"which is not in {bank[0]} bank {bank[1]}")
+        banks[bank] = {"driver": name, "net": net, "buffers": buffers, "macro_nets": macro_nets, "macros": macros,
+                       "size": cell_size(master),
+                       "buffer_sizes": Counter(cell_size(master_of[buffer]) for buffer in buffers)}
     if not banks:
-        raise PictureError("no SRAM bank driver (BUFx24 named after a tag or data bank) in the DEF")
+        raise PictureError("no SRAM bank driver (sram_clock_driver_<tag|data>_bank_<n>) in the DEF")
     return banks
+
+
+# BUFx16f_ASAP7_75t_R is drawn as BUFx16f
+def cell_size(master):
+    return master.split("_")[0]
+
+
+def buffer_mix(sizes):
+    order = sorted(sizes, key=lambda size: (int(re.sub(r"\D", "", size) or 0), size))
+    return ", ".join(f"{sizes[size]} {size}" for size in order)
 
 
 # DRAWING
@@ -347,6 +377,122 @@ def legend_key(canvas, x, y, kind, colour, text):
     canvas.text(x + 30, y, text, 8, TEXT)
 
 
+# CALLOUTS
+# A callout is a framed label of one line per bank, with a leader to the
+# cells it names. Each is placed greedily where it and its leader cover the
+# least ink, off the other callouts, their leaders and the cells named.
+# On the main picture the leaders run diagonally so that they cannot be
+# taken for routed wires.
+LINE_PITCH = 11
+
+
+def callout_size(canvas, lines):
+    width = max(canvas.text_width(text, 7) for _, text in lines) + 18
+    return width, LINE_PITCH * len(lines) + 3
+
+
+def overlaps(first, second, pad=2):
+    return (first[0] < second[2] + pad and second[0] < first[2] + pad
+            and first[1] < second[3] + pad and second[1] < first[3] + pad)
+
+
+def leader(anchor, box):
+    centre_x, centre_y = (anchor[0] + anchor[2]) / 2, (anchor[1] + anchor[3]) / 2
+    end_x = min(max(centre_x, box[0]), box[2])
+    end_y = min(max(centre_y, box[1]), box[3])
+    start_x = min(max(end_x, anchor[0]), anchor[2])
+    start_y = min(max(end_y, anchor[1]), anchor[3])
+    return (start_x, start_y), (end_x, end_y)
+
+
+def crosses(first, second):
+    def side(a, b, c):
+        return (b[0] - a[0]) * (c[1] - a[1]) - (b[1] - a[1]) * (c[0] - a[0])
+    return (side(*first, second[0]) * side(*first, second[1]) < 0
+            and side(*second, first[0]) * side(*second, first[1]) < 0)
+
+
+def candidate_boxes(anchor, width, height, bounds, distances, slide):
+    for distance in distances:
+        reach = distance * 0.7
+        for step_x in (1, -1):
+            for step_y in (-1, 1):
+                left = anchor[2] + reach if step_x > 0 else anchor[0] - reach - width
+                top = anchor[3] + reach if step_y > 0 else anchor[1] - reach - height
+                yield left, top
+        if not slide:
+            continue
+        for top in (anchor[1] - distance - height, anchor[3] + distance):
+            for left in numpy.arange(bounds[0], bounds[2] - width, 6.0):
+                yield left, top
+        for left in (anchor[0] - distance - width, anchor[2] + distance):
+            for top in numpy.arange(bounds[1], bounds[3] - height, 6.0):
+                yield left, top
+
+
+def place_callouts(canvas, callouts, bounds, distances, slide=False):
+    shape = (canvas.height, canvas.scale, canvas.width, canvas.scale)
+    darkness = (255.0 - canvas.pixels.mean(axis=2)).reshape(shape).mean(axis=(1, 3)) / 255.0
+    table = numpy.pad(darkness.cumsum(axis=0).cumsum(axis=1), ((1, 0), (1, 0)))
+
+    def ink(box):
+        left, right = (min(max(int(round(value)), 0), canvas.width) for value in (box[0], box[2]))
+        top, bottom = (min(max(int(round(value)), 0), canvas.height) for value in (box[1], box[3]))
+        return table[bottom, right] - table[top, right] - table[bottom, left] + table[top, left]
+
+    obstacles = [callout["anchor"] for callout in callouts]
+    placed = []
+    leaders = []
+    for callout in callouts:
+        width, height = callout_size(canvas, callout["lines"])
+        anchor = callout["anchor"]
+        best = None
+        for left, top in candidate_boxes(anchor, width, height, bounds, distances, slide):
+            box = (left, top, left + width, top + height)
+            start, end = leader(anchor, box)
+            length = math.dist(start, end)
+            points = [(start[0] + (end[0] - start[0]) * share, start[1] + (end[1] - start[1]) * share)
+                      for share in numpy.linspace(0, 1, int(length / 2) + 2)]
+            cost = ink(box) + 4.0 * length + sum(ink((x - 1.5, y - 1.5, x + 1.5, y + 1.5)) for x, y in points)
+            if box[0] < bounds[0] or box[1] < bounds[1] or box[2] > bounds[2] or box[3] > bounds[3]:
+                cost += 1.0e6
+            if any(overlaps(box, other) for other in obstacles + placed):
+                cost += 1.0e6
+            if any(crosses((start, end), other) for other in leaders):
+                cost += 1.0e5
+            for other in [item for item in obstacles if item != anchor] + placed:
+                if any(other[0] <= x <= other[2] and other[1] <= y <= other[3] for x, y in points):
+                    cost += 1.0e5
+            for other_start, other_end in leaders:
+                if any(box[0] - 1 <= x <= box[2] + 1 and box[1] - 1 <= y <= box[3] + 1
+                       for x, y in (other_start, other_end, ((other_start[0] + other_end[0]) / 2,
+                                                               (other_start[1] + other_end[1]) / 2))):
+                    cost += 1.0e5
+            if best is None or cost < best[0]:
+                best = (cost, box, (start, end))
+        callout["box"] = best[1]
+        placed.append(best[1])
+        leaders.append(best[2])
+
+
+def draw_callout(canvas, callout):
+    left, top, right, bottom = callout["box"]
+    start, end = leader(callout["anchor"], callout["box"])
+    canvas.line(*start, *end, BACKGROUND, 2.8)
+    canvas.line(*start, *end, TEXT, 1.0)
+    canvas.box(left, top, right, bottom, BACKGROUND, 0.9)
+    canvas.frame(left, top, right, bottom, MACRO_EDGE, 0.8)
+    for index, (colour, text) in enumerate(callout["lines"]):
+        baseline = top + 2 + LINE_PITCH * index + 9
+        canvas.box(left + 3, baseline - 7, left + 10, baseline, TEXT)
+        canvas.box(left + 4, baseline - 6, left + 9, baseline - 1, colour)
+        canvas.text(left + 14, baseline, text, 7, TEXT)
+
+
+def driver_label(bank, record):
+    return f"{bank[0]} bank {bank[1]}, {record['size']}"
+
+
 def draw(design, masters, main, fabric, banks, routes, options):
     die = design["die"]
     margin = 14
@@ -367,6 +513,21 @@ def draw(design, masters, main, fabric, banks, routes, options):
     scene = (design, masters, banks, routes, styles, cells)
     draw_layout(canvas, frame, scene)
 
+    # Driver spread and inset window
+    components = {component[0]: component for component in design["components"]}
+    order = sorted(banks, key=lambda bank: (bank[0] != "tag", bank[1]))
+    boxes = [cell_box(components[banks[bank]["driver"]], masters) for bank in order]
+    centres = [((box[0] + box[2]) / 2, (box[1] + box[3]) / 2) for box in boxes]
+    spread = max(math.dist(first, second) for first in centres for second in centres) / MICRON
+    centre_x = (min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2
+    centre_y = (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2
+    inset_width, inset_height = column_width - 10, 250
+    per_unit = 36 / MICRON
+    window = (centre_x - inset_width / per_unit / 2, centre_y - inset_height / per_unit / 2,
+              centre_x + inset_width / per_unit / 2, centre_y + inset_height / per_unit / 2)
+    inset_fits = all(box[0] > window[0] and box[2] < window[2] and box[1] > window[1] and box[3] < window[3]
+                     for box in boxes)
+
     # Legend
     column = frame.left + frame.width + 20
     y = title_height + 14
@@ -379,70 +540,109 @@ def draw(design, masters, main, fabric, banks, routes, options):
     if fabric is not None:
         keys += [("line", FABRIC_TRUNK, "fab_clk, buffered nets"), ("thin", FABRIC_LEAF, "fab_clk, leaf nets")]
     keys += [("data", None, f"data SRAM, {DATA_MACRO}"), ("tag", None, f"tag SRAM, {TAG_MACRO}")]
-    order = sorted(banks, key=lambda bank: (bank[0] != "tag", bank[1]))
-    for bank in order:
-        keys.append(("marker", BANK_COLOURS.get(bank, "#000000"),
-                     f"{bank[0]} bank {bank[1]}, {len(banks[bank]['macros'])} SRAMs"))
     for kind, colour, text in keys:
         legend_key(canvas, column, y, kind, colour, text)
         y += 19
-    canvas.text(column, y + 4, "Squares: tree buffers, each in the colour", 7, "#444444")
-    canvas.text(column, y + 16, "of the net that it drives. Boxed: SRAM", 7, "#444444")
-    canvas.text(column, y + 28, "buffers and bank drivers (x12 and x24).", 7, "#444444")
-
-    # Inset around the bank drivers
-    components = {component[0]: component for component in design["components"]}
-    boxes = [cell_box(components[record["driver"]], masters) for record in banks.values()]
-    centre_x = (min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2
-    centre_y = (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2
-    inset_width, inset_height = column_width - 10, 250
-    per_unit = 36 / MICRON
-    window = (centre_x - inset_width / per_unit / 2, centre_y - inset_height / per_unit / 2,
-              centre_x + inset_width / per_unit / 2, centre_y + inset_height / per_unit / 2)
-    if not all(box[0] > window[0] and box[2] < window[2] and box[1] > window[1] and box[3] < window[3]
-               for box in boxes):
-        raise PictureError("the bank drivers lie too far apart for the inset")
-    inset = Canvas(int(inset_width), int(inset_height), BACKGROUND)
-    draw_layout(inset, Frame(window, 0, 0, per_unit), scene, zoom=True)
-    inset_left = column
-    inset_top = min(max(frame.y(centre_y) - inset_height / 2, y + 46), caption_top - inset_height - 6)
-    canvas.paste(inset, inset_left, inset_top)
-    canvas.frame(inset_left - 1, inset_top - 1, inset_left + inset_width + 1, inset_top + inset_height + 1, TEXT)
-    mark = frame.box(*window)
-    canvas.frame(mark[0] - 1, mark[1] - 1, mark[2] + 1, mark[3] + 1, TEXT)
-    canvas.line(mark[2] + 1, mark[1] - 1, inset_left - 1, inset_top - 1, TEXT, 0.6)
-    canvas.line(mark[2] + 1, mark[3] + 1, inset_left - 1, inset_top + inset_height + 1, TEXT, 0.6)
-    canvas.text(inset_left, inset_top - 5, f"SRAM bank drivers, {(window[2] - window[0]) / MICRON:.0f} x "
-                f"{(window[3] - window[1]) / MICRON:.1f} um", 8, TEXT)
-
-    # Driver labels beside the inset cells
-    inset_frame = Frame(window, inset_left, inset_top, per_unit)
     for bank in order:
-        left, top, right, bottom = inset_frame.box(*cell_box(components[banks[bank]["driver"]], masters))
-        label = f"{bank[0]} bank {bank[1]}"
-        label_x = right + 4 if right + 4 + canvas.text_width(label, 7) < inset_left + inset_width - 2 \
-            else left - 4 - canvas.text_width(label, 7)
-        canvas.box(label_x - 1, (top + bottom) / 2 - 5, label_x + canvas.text_width(label, 7) + 1,
-                   (top + bottom) / 2 + 5, BACKGROUND, 0.8)
-        canvas.text(label_x, (top + bottom) / 2 + 3.5, label, 7, TEXT)
+        record = banks[bank]
+        legend_key(canvas, column, y, "marker", BANK_COLOURS.get(bank, "#000000"),
+                   f"{bank[0]} bank {bank[1]}, {len(record['macros'])} SRAMs, {record['size']} driver")
+        canvas.text(column + 30, y + 11, f"SRAM buffers {buffer_mix(record['buffer_sizes'])}", 7, "#444444")
+        y += 30
+    notes = ["Squares: tree buffers, each in the colour", "of the net that it drives. Boxed: SRAM",
+             "buffers and bank drivers."]
+    if not inset_fits:
+        notes += [f"The bank drivers lie up to {spread:.0f} um apart", "and are labelled where they are placed."]
+    for index, note in enumerate(notes):
+        canvas.text(column, y + 4 + 12 * index, note, 7, "#444444")
+    y += 12 * len(notes)
 
-    # Clock ports
-    for port, colour in (("mc_clk", MAIN_TOP), ("fab_clk", FABRIC_TRUNK if fabric else None)):
-        for pin in design["pins"]:
-            if pin["name"] != port or colour is None:
-                continue
-            pin_x, pin_y = frame.x(pin["x"]), frame.y(pin["y"])
-            inward_x = 1 if pin["x"] - die[0] < die[2] - pin["x"] else -1
-            inward_y = -1 if pin["y"] - die[1] < die[3] - pin["y"] else 1
-            marker(canvas, pin_x, pin_y, 6, colour)
-            label_x = pin_x + 6 * inward_x - (canvas.text_width(port, 7) if inward_x < 0 else 0)
-            label_y = pin_y + (14 if inward_y > 0 else -6)
-            canvas.box(label_x - 2, label_y - 9, label_x + canvas.text_width(port, 7) + 2, label_y + 2, BACKGROUND, 0.85)
-            canvas.text(label_x, label_y, port, 7, colour)
+    # Clock ports, each label turned outward if it would cover the other port
+    ports = [(pin, colour) for port, colour in (("mc_clk", MAIN_TOP), ("fab_clk", FABRIC_TRUNK if fabric else None))
+             for pin in design["pins"] if pin["name"] == port and colour is not None]
+    taken = [(frame.x(pin["x"]) - 4, frame.y(pin["y"]) - 4, frame.x(pin["x"]) + 4, frame.y(pin["y"]) + 4)
+             for pin, _ in ports]
+    for pin, colour in ports:
+        port = pin["name"]
+        pin_x, pin_y = frame.x(pin["x"]), frame.y(pin["y"])
+        inward_x = 1 if pin["x"] - die[0] < die[2] - pin["x"] else -1
+        inward_y = -1 if pin["y"] - die[1] < die[3] - pin["y"] else 1
+        marker(canvas, pin_x, pin_y, 6, colour)
+        label_width = canvas.text_width(port, 7)
+        label_y = pin_y + (14 if inward_y > 0 else -6)
+        for side in (inward_x, -inward_x):
+            label_x = pin_x + 6 * side - (label_width if side < 0 else 0)
+            label = (label_x - 2, label_y - 9, label_x + label_width + 2, label_y + 2)
+            if not any(overlaps(label, other, 0) for other in taken):
+                break
+        taken.append(label)
+        canvas.box(*label, BACKGROUND, 0.85)
+        canvas.text(label_x, label_y, port, 7, colour)
+
+    if inset_fits:
+        # Inset around the bank drivers
+        inset = Canvas(int(inset_width), int(inset_height), BACKGROUND)
+        draw_layout(inset, Frame(window, 0, 0, per_unit), scene, zoom=True)
+        inset_left = column
+        inset_top = min(max(frame.y(centre_y) - inset_height / 2, y + 30), caption_top - inset_height - 6)
+        canvas.paste(inset, inset_left, inset_top)
+        canvas.frame(inset_left - 1, inset_top - 1, inset_left + inset_width + 1, inset_top + inset_height + 1, TEXT)
+        mark = frame.box(*window)
+        canvas.frame(mark[0] - 1, mark[1] - 1, mark[2] + 1, mark[3] + 1, TEXT)
+        canvas.line(mark[2] + 1, mark[1] - 1, inset_left - 1, inset_top - 1, TEXT, 0.6)
+        canvas.line(mark[2] + 1, mark[3] + 1, inset_left - 1, inset_top + inset_height + 1, TEXT, 0.6)
+        canvas.text(inset_left, inset_top - 5, f"SRAM bank drivers, {(window[2] - window[0]) / MICRON:.0f} x "
+                    f"{(window[3] - window[1]) / MICRON:.1f} um", 8, TEXT)
+        inset_frame = Frame(window, inset_left, inset_top, per_unit)
+        callouts = [{"anchor": inset_frame.box(*box), "lines": [(BANK_COLOURS.get(bank, "#000000"),
+                                                                  driver_label(bank, banks[bank]))]}
+                    for bank, box in zip(order, boxes)]
+        place_callouts(canvas, callouts, (inset_left + 2, inset_top + 2, inset_left + inset_width - 2,
+                                          inset_top + inset_height - 2), (8, 16, 28, 44), slide=True)
+    else:
+        # Drivers marked in place; drivers closer than a marker share one
+        groups = []
+        for bank, (point_x, point_y) in zip(order, centres):
+            point = (frame.x(point_x), frame.y(point_y))
+            for group in groups:
+                if math.dist(group["points"][0], point) < 14:
+                    group["banks"].append(bank)
+                    group["points"].append(point)
+                    break
+            else:
+                groups.append({"banks": [bank], "points": [point]})
+        callouts = []
+        for group in groups:
+            group_x = sum(point[0] for point in group["points"]) / len(group["points"])
+            group_y = sum(point[1] for point in group["points"]) / len(group["points"])
+            callouts.append({"anchor": (group_x - 7, group_y - 7, group_x + 7, group_y + 7),
+                             "lines": [(BANK_COLOURS.get(bank, "#000000"), driver_label(bank, banks[bank]))
+                                       for bank in group["banks"]]})
+        place_callouts(canvas, callouts, (4, title_height - 4, column - 8, caption_top - 2), (14, 26, 40, 60, 84))
+        for callout in callouts:
+            left, top, right, bottom = callout["anchor"]
+            canvas.box(left, top, right, bottom, BACKGROUND)
+            canvas.box(left + 1, top + 1, right - 1, bottom - 1, TEXT)
+            stripe = (right - left - 4) / len(callout["lines"])
+            for index, (colour, _) in enumerate(callout["lines"]):
+                canvas.box(left + 2 + index * stripe, top + 2, left + 2 + (index + 1) * stripe, bottom - 2, colour)
+    for callout in callouts:
+        draw_callout(canvas, callout)
 
     canvas.text(margin, caption_top + 12, f"Routed wires from {options.label}", 7, "#444444")
     canvas.text(margin, caption_top + 25, "Standard cells faint grey. Drawn by make clock-tree-picture.", 7, "#444444")
     return canvas
+
+
+# A DEF inside the layout folder is named from the folder's last two parts
+# (g3build/layout/final/chatham_itc.def), any other by its whole path.
+def run_name(source, layout):
+    if layout is None:
+        return source
+    folder = os.path.realpath(layout)
+    if os.path.commonpath([folder, source]) != folder:
+        return source
+    return os.path.join(*folder.split(os.sep)[-2:], os.path.relpath(source, folder))
 
 
 def main():
@@ -451,10 +651,12 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--scale", type=float, default=3.0, help="pixels per um")
     parser.add_argument("--no-fabric", action="store_true", help="leave the fab_clk tree out")
-    parser.add_argument("--label", help="run named in the caption; the DEF path by default")
+    parser.add_argument("--layout", help="layout folder of the run, named in the caption by its last two parts")
+    parser.add_argument("--label", help="run named in the caption instead")
     parser.add_argument("--output", required=True)
     options = parser.parse_args()
-    options.label = options.label or options.def_file
+    options.source = os.path.realpath(options.def_file)
+    options.label = options.label or run_name(options.source, options.layout)
 
     start = time.time()
     try:
@@ -473,7 +675,7 @@ def main():
         canvas = draw(design, masters, main_tree, fabric_tree, banks, routes, options)
         canvas.save(options.output, {
             "Title": "chatham_itc mc_clk clock tree",
-            "Comment": f"Generated by make clock-tree-picture (flow/clock_tree_picture.py) from {options.label}",
+            "Comment": f"Generated by make clock-tree-picture (flow/clock_tree_picture.py) from {options.source}",
         })
     except (OSError, ValueError, KeyError, PictureError, unit_picture.PictureError) as error:
         print(f"clock_tree_picture: {error}", file=sys.stderr)
@@ -486,8 +688,8 @@ def main():
         print(f"{label}: {len(tree[0])} nets ({kinds['trunk']} trunk, {kinds['leaf']} leaf), "
               f"{len(tree[1])} buffers, {len(tree[2])} clock gates")
     for bank, record in sorted(banks.items()):
-        print(f"{bank[0]} bank {bank[1]}: driver {unescape(record['driver'])}, "
-              f"{len(record['buffers'])} buffers, {len(record['macros'])} macros")
+        print(f"{bank[0]} bank {bank[1]}: driver {unescape(record['driver'])} ({record['size']}), "
+              f"buffers {buffer_mix(record['buffer_sizes'])}, {len(record['macros'])} macros")
     print(f"wrote {options.output}, {canvas.width} x {canvas.height} px, in {time.time() - start:.1f} s")
     return 0
 

@@ -23,7 +23,8 @@ check-cells:
 # The README picture is drawn from the final DEF without routing and with
 # the standard cells coloured by unit. The run pictures show the routed
 # clock tree and the global route's congestion. All three read the layout
-# folder in PICTURE_LAYOUT, which may be another build's.
+# folder in PICTURE_LAYOUT, which may be another build's. CLOCK_TREE_PICTURE
+# sends the clock tree picture elsewhere, for a layout that is not recorded.
 PICTURE_LAYOUT ?= $(BUILD)/layout
 PICTURE_DEF    ?= $(PICTURE_LAYOUT)/final/chatham_itc.def
 PICTURE_GRT    ?= $(PICTURE_LAYOUT)/results/asap7/chatham_itc/base/5_1_grt.odb
@@ -38,10 +39,11 @@ readme-picture:
 
 run-pictures: clock-tree-picture congestion-picture
 
+CLOCK_TREE_PICTURE ?= runs/images/chatham_itc_clock_tree.png
 clock-tree-picture:
-	mkdir -p runs/images
+	mkdir -p $(dir $(CLOCK_TREE_PICTURE))
 	$(PYTHON) flow/clock_tree_picture.py --def $(PICTURE_DEF) --lef $(LAYOUT_LEFS) \
-		--label $(call PICTURE_NAME,$(PICTURE_DEF)) --output runs/images/chatham_itc_clock_tree.png
+		--layout $(PICTURE_LAYOUT) --output $(CLOCK_TREE_PICTURE)
 
 # The grid is read from the router's own database after global route.
 congestion-picture:
