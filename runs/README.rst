@@ -299,10 +299,11 @@ name the DEF and the database that they read.
 
 - ``chatham_itc_clock_tree.png`` shows the routed mc_clk tree, shaded by depth
   from the port, with the fab_clk tree in green. The four SRAM bank drivers
-  and the nets from each to its SRAM buffers have a colour per bank, and the
-  legend gives the size of each driver and of its SRAM buffers. Drivers that
-  lie close together are labelled in an inset, and drivers far apart are
-  labelled where they are placed.
+  and the nets from each to its SRAM buffers have a colour per bank, and an
+  inset labels the drivers. The picture in ``images/`` predates sized bank
+  drivers. Redrawn by the current script, the legend also gives the size of
+  each driver and of its SRAM buffers, and drivers that lie too far apart for
+  one inset are labelled where they are placed.
 - ``chatham_itc_congestion.png`` shows the global route as the share of the
   free tracks that nets use in each gcell, for the horizontal and the
   vertical layers. Tracks that the SRAMs and the power grid take count on
