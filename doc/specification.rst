@@ -719,6 +719,8 @@ Clocking
      - 10 ps
      - ``shift``
 
+- The 1.1 GHz speed grade times ``mc_clk`` at 909 ps in ``func`` (see Speed
+  grades).
 - Both clocks enter on the south edge, and each has its own tree. There is no
   generated clock and no clock mux. Gated branches come only from the ICG
   cells.
@@ -756,16 +758,23 @@ left out of both.
   taken off the tree before it is built. Each then gets its own buffer beside
   its pin, and the buffers of one bank (four tag macros or eight data macros)
   hang on one bank driver, so that the macros of a bank are clocked together.
-- Each bank driver taps the tree net whose arrival, with the two buffers
-  below it, brings the bank nearest the mean register arrival, and sits
-  beside that net's driver. The tap adds one pin to a net that the builder
-  sized for its own loads. Release 1.0 hung the SRAM buffers on nets above
-  the leaves, up to 73 um from their drivers, which slowed the registers
-  behind those drivers by up to 45 ps and clocked the SRAMs up to about 70 ps
-  after the registers round them.
-- SRAMs clocked at the register level keep the tag to tag install path and
-  the tag to data path free of skew between macros, and need few hold cells
-  at their inputs for the 50 ps hold of their views.
+- Each bank has a planned arrival, set against the mean register arrival:
+  the tag banks at the mean and the data banks 20 ps after it, which moves
+  slack from data to response onto tag to data (see Speed grades). The bank
+  driver taps a tree net whose arrival brings the bank within reach of the
+  plan, and sits beside that net's driver, so the tap adds one pin to a net
+  that the builder sized for its own loads. The sizes of the bank driver and
+  of the bank's leaf buffers, all RVT buffers, then trim the arrival to
+  within a few ps of the plan. Tree nets arrive in steps of 30 to 70 ps, so
+  the tap alone left a bank up to 34 ps off in release 1.1.
+- Release 1.0 hung the SRAM buffers on nets above the leaves, up to 73 um
+  from their drivers, which slowed the registers behind those drivers by up
+  to 45 ps and clocked the SRAMs up to about 70 ps after the registers round
+  them.
+- SRAMs clocked together per bank keep the tag to tag install path and the
+  tag to data path free of skew between macros. Clocking the data banks
+  later costs hold delay cells at their inputs for the 50 ps hold of their
+  views (about 190 more in run 19e).
 - The insertion delay bounds keep the latency that the chip's tree must
   match near the figures of the first routed runs.
 
@@ -1162,6 +1171,57 @@ margin is the largest loss plus 1.8 ps, rounded up to 5 ps, and at least
 drivers (run record, Runs 14a to 14e). Placement times the clocks as ideal,
 so its figure moves most with the tree, and run 16 failed the check at the
 former 10 ps placement margin. Placement reads its margin only in the check.
+
+Speed grades
+------------
+
+The same layout is sold in two speed grades. The 1.0 GHz grade is the
+product that the specification's limits describe. The 1.1 GHz grade runs
+``mc_clk`` at 909 ps, so that the same silicon can be binned faster. The
+layout is closed against the 1.1 GHz constraints and signed off at both
+grades, each with its own configuration (``signoff/chatham_itc.toml`` and
+``signoff/chatham_itc_1100.toml``) and the same routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.0 GHz
+     - 1.1 GHz
+   * - ``mc_clk`` in ``func``
+     - 1,000 ps
+     - 909 ps
+   * - request inputs and ``rsp_ready``
+     - 400 ps (40%)
+     - 364 ps
+   * - ``req_ready`` and response outputs
+     - 450 ps (45%)
+     - 409 ps
+   * - miss and fill, both directions
+     - 550 ps (55%)
+     - 500 ps
+   * - ``mc_rst_n`` to its synchronizers
+     - 1,000 ps
+     - 909 ps
+   * - macro power for the IR drop check
+     - 4.0 mW (256x64), 1.5 mW (64x28)
+     - 4.4 mW, 1.65 mW
+
+The ``mc_clk`` port budgets keep their share of the period, because the
+protection pipeline and the MAC engine run on the same clock. The minimum
+delays stay 0. Power scales with the clock. Everything else is the same at
+both grades: the uncertainties and the 5% OCV, the SRAM derates, ``fab_clk``,
+scan shift, the outline and pins, the layers, at most 25% SLVT cells, the
+technology set-up's rules, 16 scan chains, the cell ceiling, the IR drop
+limit of 3% per rail, the crossing bounds of 1,000 ps, hit throughput and
+hit latency in cycles. A hit at its first probed level answers in four
+cycles at either grade.
+
+``constraints/func_1100.sdc`` sets the period and the three budgets and then
+reads the functional constraints, which take them as variables. Synthesis
+and every repair step read the 1.1 GHz file. Sign-off reads each grade's
+file, and ``make signoff`` runs both configurations on the one layout. The
+hand-off views carry the constraints and timing models of both grades.
 
 RTL freeze
 ----------
