@@ -53,3 +53,39 @@ hold-cells:
 	@$(PYTHON) scripts/hold_cells.py $(SRAM_NETLIST) --hold-cells flow/setup/hold_cells.txt \
 		--liberty $(SRAM_CELL_LIBS) $(SRAM_KIT_LIBS) > $(SRAM_DIR)/hold_cells.txt; \
 		status=$$?; cat $(SRAM_DIR)/hold_cells.txt; exit $$status
+
+# HOLD CELLS BY PATH
+# The final layout is timed at the fast corner on the extraction, and each
+# hold cell is put on the worst path through it. The ends of input ports get
+# their clock arrivals against the mean, and a table in port_registers.txt.
+# A layout of an earlier release is timed with that release's constraints
+# (HOLD_SDC from git show COMMIT:constraints/func.sdc).
+HOLD_LAYOUT ?= $(BUILD)
+HOLD_DEF    ?= $(HOLD_LAYOUT)/layout/final/chatham_itc.def
+HOLD_SPEF   ?= $(HOLD_LAYOUT)/signoff/chatham_itc/parasitics/FF.spef
+HOLD_SDC    ?= constraints/func.sdc
+HOLD_DIR    ?= $(BUILD)/hold_trace
+HOLD_GROUPS ?= request response miss fill ahb mc_scan
+HOLD_THREADS := 4
+HOLD_REPAIR_MARGIN := $(shell sed -n 's/^export HOLD_MARGIN *= *//p' flow/config.mk)
+
+.PHONY: hold-trace
+
+hold-trace:
+	@for file in $(HOLD_DEF) $(HOLD_SPEF) $(HOLD_SDC) $(SRAM_KIT_LIBS); do \
+	  test -r $$file || { echo "hold-trace: cannot read $$file"; exit 1; }; \
+	done
+	@test $(words $(SRAM_FAST_LIBS)) -eq 15 || { echo "hold-trace: $(words $(SRAM_FAST_LIBS)) fast cell libraries, not 15"; exit 1; }
+	@echo "$(HOLD_REPAIR_MARGIN)" | grep -Eq '^[0-9]+$$' || { echo "hold-trace: no HOLD_MARGIN in flow/config.mk"; exit 1; }
+	mkdir -p $(HOLD_DIR)
+	rm -f $(HOLD_DIR)/records.txt $(HOLD_DIR)/hold_trace.txt $(HOLD_DIR)/port_registers.txt
+	@echo "hold-trace: timing $(HOLD_DEF) with $(HOLD_SPEF), log in $(HOLD_DIR)/timing.log"
+	@TRACE_LIBS="$(SRAM_FAST_LIBS) $(SRAM_KIT_LIBS)" TRACE_LEFS="$(LAYOUT_LEFS)" TRACE_DEF=$(HOLD_DEF) \
+		TRACE_SPEF=$(HOLD_SPEF) TRACE_SDC=$(HOLD_SDC) TRACE_HOLD_CELLS=flow/setup/hold_cells.txt \
+		TRACE_GROUPS="$(HOLD_GROUPS)" TRACE_RESULTS=$(HOLD_DIR)/records.txt \
+		openroad -exit -no_init -no_splash -threads $(HOLD_THREADS) scripts/hold_trace.tcl > $(HOLD_DIR)/timing.log 2>&1 \
+		|| { grep -E "^(Error|\[ERROR)" $(HOLD_DIR)/timing.log || tail -5 $(HOLD_DIR)/timing.log; exit 1; }
+	@$(PYTHON) scripts/hold_trace.py --results $(HOLD_DIR)/records.txt --margin $(HOLD_REPAIR_MARGIN) \
+		--layout $(HOLD_DEF) --parasitics $(HOLD_SPEF) --constraints $(HOLD_SDC) \
+		--table $(HOLD_DIR)/port_registers.txt > $(HOLD_DIR)/hold_trace.txt; \
+		status=$$?; cat $(HOLD_DIR)/hold_trace.txt; exit $$status
