@@ -288,7 +288,7 @@ candidate, Run 09 power grid, SRAM clock buffers and the layer RC fit, Run 10
 clean sign-off, Runs 11a to 11c layer RC fitted on absolute error, and the
 stage margins, Runs 12 and 13 release sign-off with the fitted wire
 parasitics, Runs 14a to 14e the SRAMs at 1.4 times typical, Runs 15 to 17
-release 1.1 sign-off.
+release 1.1 sign-off, Runs 13 and 17 hold cells traced to their paths.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run that was
 recorded; the sign-off tool writes it.

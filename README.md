@@ -104,10 +104,13 @@ Known weaknesses:
 - An SRAM bank driver can only tap existing tree nets, whose arrivals come in
   steps. In run 17 tag bank 0 is clocked 28 to 34 ps before the register mean
   because the nearest taps gave -32 or +46 ps on the placement estimate.
-- Release 1.1 has 489 more hold delay cells than release 1.0 (4,957), 400 of
-  them at port registers. Synthesis reads the constraints, so the netlist and
-  the placement differ from run 13's from the start. The cause was not traced
-  further.
+- Release 1.1 has 489 more hold delay cells than release 1.0 (4,957). By the
+  path that each holds, 432 more sit on input paths, 384 of them on the fill
+  inputs, where hold repair at global route resized 538 port buffers into
+  delay cells (224 in run 13). The port registers' clock arrivals did not
+  move, and the fill ends need less on sign-off's extraction than in run 13,
+  so the extra cells there are more than sign-off needs. Why repair resized
+  the buffers was not traced (`runs/17_hold_trace.rst`).
 - The flow's detailed placement step reads the platform's wire parasitics
   whatever the configuration names.
 - `make -n` cannot show which stages a content stamp will redo.
@@ -132,6 +135,7 @@ Known weaknesses:
 | `make layer-rc` | fits wire parasitics on a routed run into `flow/layer_rc.tcl` |
 | `make sram-margin` | times the final layout at the slow corner with the SRAM views at 1.0, 1.1 and 1.4 times typical beside sign-off's view, and at the fast corner with the SRAM hold checks at 1.0 and 1.4, and lists the worst slack of each SRAM path class in `build/sram_margin/margin.txt` (an estimate) |
 | `make hold-cells` | counts the hold delay cells of the final netlist by where they end: SRAM inputs by macro and pin, port registers and others, in `build/sram_margin/hold_cells.txt` |
+| `make hold-trace` | times the final layout at the fast corner on sign-off's extraction, puts each hold delay cell on the worst path through it and splits the need of every input port end into clock lateness, early and late spread, check and path, in `build/hold_trace/hold_trace.txt` and `port_registers.txt`; `HOLD_LAYOUT`, `HOLD_SPEF` and `HOLD_SDC` name another layout |
 
 Required tools: the installed `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with the ASAP7 platform, Verilator, Python 3 and the
