@@ -24,3 +24,8 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.364]
 output_ns = [0.0, 0.409]
+
+# POWER
+# The workload runs at this grade's period.
+[power]
+workload = "test=workload +period_ns=0.909"
