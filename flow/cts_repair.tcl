@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/clock_nets.tcl
+source $::env(FLOW_DIR)/sram_banks.tcl
 source $::env(FLOW_DIR)/repair.tcl
 source $::env(FLOW_DIR)/stage_slack.tcl
 set block [ord::get_db_block]
@@ -71,20 +72,7 @@ source $::env(CLOCK_TREE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-proc late_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-set register_clocks {}
-foreach pin [all_registers -clock mc_clk -clock_pins] {
-  if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    lappend register_clocks $pin
-  }
-}
-set mean [late_arrival $register_clocks]
+set mean [late_arrival [register_clock_pins]]
 puts [format "CTS: mean mc_clk register arrival %.1f ps" $mean]
 
 dict for {bank members} $banks {
@@ -104,15 +92,12 @@ dict for {bank members} $banks {
     incr sum_x $x
     incr sum_y $y
   }
-  if {![dict exists $::env(SRAM_BANK_OFFSETS) $bank]} {
-    error "CTS: SRAM_BANK_OFFSETS plans no arrival for $bank"
-  }
-  set planned [expr {$mean + [dict get $::env(SRAM_BANK_OFFSETS) $bank]}]
+  set planned [expr {$mean + [bank_offset $bank]}]
   dict set bank_info $bank [list driver $driver leaf_buffers $leaf_buffers planned $planned \
     x [expr {$sum_x / [llength $members]}] y [expr {$sum_y / [llength $members]}] \
     pins [get_pins -of_objects [get_nets $macro_nets] -filter "direction == input"] \
     delay 120.0 error {}]
-  puts [format "CTS: %s planned at %.1f ps, %+.1f ps from the mean" $bank $planned [dict get $::env(SRAM_BANK_OFFSETS) $bank]]
+  puts [format "CTS: %s planned at %.1f ps, %+.1f ps from the mean" $bank $planned [bank_offset $bank]]
 }
 
 # TAP CHOICE
@@ -222,68 +207,10 @@ if {$moved} {
 }
 
 # DRIVER AND LEAF SIZES
-# Each size is tried on all banks at once, and each bank keeps the size that
-# lands nearest its plan. The bank driver goes down to sizes whose slew
-# stays under 110 ps, and the leaf buffers then trim the last steps. Two
-# such rounds are made. The sizes are RVT buffers, so the clock cell rules
-# hold.
-proc size_banks {banks role masters} {
-  set db [ord::get_db]
-  set landed {}
-  foreach name $masters {
-    set master [$db findMaster $name]
-    if {$master eq "NULL"} {
-      error "CTS: no cell $name"
-    }
-    dict for {bank info} $banks {
-      foreach inst [dict get $info $role] {
-        $inst swapMaster $master
-      }
-    }
-    estimate_parasitics -placement
-    dict for {bank info} $banks {
-      set slew [get_property [get_pins [[lindex [dict get $info driver] 0] getName]/Y] slew_max]
-      if {$slew > 110} {
-        continue
-      }
-      set error [expr {[late_arrival [dict get $info pins]] - [dict get $info planned]}]
-      if {![dict exists $landed $bank] || abs($error) < abs([lindex [dict get $landed $bank] 1])} {
-        dict set landed $bank [list $master $error]
-      }
-    }
-  }
-  dict for {bank info} $banks {
-    if {![dict exists $landed $bank]} {
-      error "CTS: no $role size keeps the slew of $bank under 110 ps"
-    }
-    set master [lindex [dict get $landed $bank] 0]
-    foreach inst [dict get $info $role] {
-      $inst swapMaster $master
-    }
-    puts [format "CTS: %s %s %s, %+.1f ps off the plan" $bank $role [$master getName] [lindex [dict get $landed $bank] 1]]
-  }
-}
 dict for {bank info} $bank_info {
   dict set bank_info $bank drivers [list [dict get $info driver]]
 }
-set driver_sizes {BUFx24_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx10_ASAP7_75t_R
-  BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_R}
-set leaf_sizes {BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx8_ASAP7_75t_R
-  BUFx6f_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx4f_ASAP7_75t_R}
-foreach round {1 2} {
-  size_banks $bank_info drivers $driver_sizes
-  size_banks $bank_info leaf_buffers $leaf_sizes
-}
-
-estimate_parasitics -placement
-dict for {bank info} $bank_info {
-  set arrival [late_arrival [dict get $info pins]]
-  puts [format "CTS: %s planned %.1f ps, reached %.1f ps, %+.1f ps" $bank [dict get $info planned] $arrival \
-    [expr {$arrival - [dict get $info planned]}]]
-  foreach pin [dict get $info pins] {
-    puts [format "CTS: %s %s at %.1f ps" $bank [get_full_name $pin] [get_property $pin arrival_max_rise]]
-  }
-}
+trim_banks $bank_info placement CTS
 
 source $::env(FLOW_DIR)/scan_order.tcl
 

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/clock_nets.tcl
+source $::env(FLOW_DIR)/sram_banks.tcl
 source $::env(FLOW_DIR)/repair.tcl
 source $::env(FLOW_DIR)/stage_slack.tcl
 set block [ord::get_db_block]
@@ -10,6 +11,16 @@ source $::env(CLOCK_TREE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 record_stage_slack grt_pre
+
+# SRAM BANK ARRIVALS
+# The tree stage trims each bank on placement parasitics, which put the long
+# bank nets up to 21 ps late against sign-off's extraction (run 20). The
+# sizes are trimmed again on the global routes, and the full route below
+# routes the resized cells.
+lassign [find_banks $block] mean banks
+puts [format "GRT: mean mc_clk register arrival %.1f ps" $mean]
+report_banks $banks "GRT before trim"
+trim_banks $banks global_routing GRT
 
 # SLEW AND LOAD
 # The scan enable tree was kept from repair while cells moved, and the mode's
