@@ -55,7 +55,7 @@ place: place-ci
 # that database is newer or the content of an input has changed.
 LAYOUT_ROUTE_THREADS ?= 8
 LAYOUT_FINAL := $(LAYOUT_WORK)/final
-LAYOUT_SHARED = flow/config.mk flow/layer_rc.tcl flow/clock_nets.tcl flow/repair.tcl flow/stage_slack.tcl
+LAYOUT_SHARED = flow/config.mk flow/layer_rc.tcl flow/clock_nets.tcl flow/sram_banks.tcl flow/repair.tcl flow/stage_slack.tcl
 
 LAYOUT_FLOORPLAN = flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl flow/pdn.tcl flow/scan.tcl
 
