@@ -765,8 +765,9 @@ left out of both.
   plan, and sits beside that net's driver, so the tap adds one pin to a net
   that the builder sized for its own loads. The sizes of the bank driver and
   of the bank's leaf buffers, all RVT buffers, then trim the arrival to
-  within a few ps of the plan. Tree nets arrive in steps of 30 to 70 ps, so
-  the tap alone left a bank up to 34 ps off in release 1.1.
+  the plan, once on the placement estimate and again on the global routes.
+  Tree nets arrive in steps of 30 to 70 ps, so the tap alone left a bank up
+  to 34 ps off in release 1.1.
 - Release 1.0 hung the SRAM buffers on nets above the leaves, up to 73 um
   from their drivers, which slowed the registers behind those drivers by up
   to 45 ps and clocked the SRAMs up to about 70 ps after the registers round
@@ -1151,18 +1152,22 @@ come from the drift measured on runs that read the fitted wire parasitics:
    * - stage
      - largest loss to routed, runs 11a and 11c (ps)
      - largest loss to routed, runs 14a to 14e (ps)
+     - largest loss to routed at 1.1 GHz, runs 19a to 19f (ps)
      - margin (ps)
    * - placement
      - none (gain)
      - 21.2 (14e)
+     - none (gain)
      - 25
    * - clock tree
      - 14.3 (11a)
      - 9.2 (14d)
+     - 9.5 (19c)
      - 20
    * - global route
      - 5.7 (11c)
      - 5.8 (14d)
+     - none (gain)
      - 10
 
 A second router seed on run 11a moved routed slack by 1.8 ps (run 11b). Each
@@ -1171,6 +1176,9 @@ margin is the largest loss plus 1.8 ps, rounded up to 5 ps, and at least
 drivers (run record, Runs 14a to 14e). Placement times the clocks as ideal,
 so its figure moves most with the tree, and run 16 failed the check at the
 former 10 ps placement margin. Placement reads its margin only in the check.
+The layout now closes against the 1.1 GHz grade, and the runs that closed it
+lost less than the margins allow, so the margins stand (run record, Runs 18
+and 19a to 19f).
 
 Speed grades
 ------------

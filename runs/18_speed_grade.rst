@@ -1,10 +1,10 @@
-Runs 18 and 19a to 19e: the 1.1 GHz speed grade
+Runs 18 and 19a to 19f: the 1.1 GHz speed grade
 ================================================
 
 Release 1.2 adds a 1.1 GHz grade of the same layout: ``mc_clk`` at 909 ps,
 the ``mc_clk`` port budgets at the same shares of the period (364, 409 and
 500 ps), everything else as at 1.0 GHz (specification, section Speed
-grades). Run 18 times release 1.1's layout at 909 ps. Runs 19a to 19e close
+grades). Run 18 times release 1.1's layout at 909 ps. Runs 19a to 19f close
 the layout against the 1.1 GHz constraints, each from synthesis to GDS.
 Figures come from ``make path-classes`` and ``make sram-margin`` on
 sign-off's extraction where the run had one, and otherwise on the flow's own
@@ -124,7 +124,7 @@ Hold still closed at the stage: hold repair's final row read +10.1 ps with
 slack rose from +22.3 ps to +37.3 ps on the flow's extraction. Global route
 repair gets the same setting.
 
-Planned SRAM bank arrivals (runs 19c to 19e)
+Planned SRAM bank arrivals (runs 19c to 19f)
 --------------------------------------------
 
 Release 1.1 tapped each bank driver onto the tree net whose arrival came
@@ -158,10 +158,43 @@ SLVT or x1 cell is on a clock net.
    CTS: tag_bank_0 planned 366.5 ps, reached 366.4 ps, -0.1 ps
    CTS: tag_bank_1 planned 366.5 ps, reached 365.5 ps, -1.0 ps
 
-Run 20 is a clean rebuild of run 19e and gives the banks' extracted arrivals
-(run record, Run 20). Clocking the data banks 20 ps later raised the hold
-cells at SRAM inputs from 252 (run 19a) to 441 (run 19e), as the data
-macros' inputs now need more delay from their registers.
+Clocking the data banks 20 ps later raised the hold cells at SRAM inputs
+from 252 (run 19a) to 441 (run 19e), as the data macros' inputs now need
+more delay from their registers.
+
+Run 20, a clean ``make signoff`` of run 19e's flow, showed that the tree
+stage's estimate does not hold once routed. On sign-off's extraction the
+banks sit against the register mean of 340.5 ps as below (late arrivals at
+SS, from the clock pins of the macros of each bank):
+
+.. code-block:: text
+
+   bank         plan    run 20 (19e flow)   run 19f, flow's extraction
+   tag bank 0     0        +0.1                 +0.3
+   tag bank 1     0        -1.4                 +2.3
+   data bank 0  +20        -0.9                 +7.5
+   data bank 1  +20       +11.0                +12.2
+
+The data banks' nets run up to 110 um from a tap in the middle band to the
+macros, on the trunk rule's double spacing, and the placement estimate read
+them 9 to 21 ps slower than the extraction. Run 19f trims the driver and
+leaf sizes again after global route, on the routes' parasitics
+(``flow/sram_banks.tcl``, shared by both stages). On that estimate every
+bank ends within 2.0 ps of its plan:
+
+.. code-block:: text
+
+   GRT before trim: data_bank_0 planned 406.1 ps, reached 397.3 ps, -8.9 ps
+   GRT: data_bank_0 planned 406.1 ps, reached 406.4 ps, +0.3 ps
+   GRT: data_bank_1 planned 406.1 ps, reached 405.1 ps, -1.0 ps
+   GRT: tag_bank_0 planned 386.1 ps, reached 387.4 ps, +1.3 ps
+   GRT: tag_bank_1 planned 386.1 ps, reached 388.1 ps, +2.0 ps
+
+The global-route estimate still reads the data bank nets slower than the
+extraction, so on the flow's extraction of run 19f the data banks end 12.5
+and 7.8 ps before their plan, and the tag banks within 2.3 ps. We did not
+trim on the extraction itself, which would need an engineering change on
+the routed database.
 
 Stage slacks
 ------------
@@ -208,20 +241,28 @@ slack file (ps):
      - +21.6
      - +35.7
      - +10.6
+   * - 19f
+     - +1.5
+     - +32.6
+     - +13.7
+     - +29.0
+     - +10.6
 
 Run 19c's global route lost 47 ps before its repair, at the response
 register (``rsp_node[443]``), and its repair reached only +13.7 ps.
 Run 19e's taps put the banks on other tree nets and its global route lost
-33 ps. The largest loss to the routed slack in these runs is 9.5 ps after
-the tree (19c), so the margins of 25, 20 and 10 ps stand.
+33 ps. Run 19f's trim after global route costs 8 ps at the global route
+stage and 6.7 ps routed against run 19e, on the flow's extraction. The
+largest loss to the routed slack in these runs is 9.5 ps after the tree
+(19c), so the margins of 25, 20 and 10 ps stand.
 
 Not done
 --------
 
-- Runs 19b to 19e had no sign-off timing run of their own. Run 20 signs off
-  run 19e's flow.
+- Runs 19b to 19f had no sign-off run of their own. Run 20 signed off run
+  19e's flow and run 21 signs off run 19f's (run record, Runs 20 and 21).
 - The placement stage reads +1.5 ps in every run against its 25 ps margin.
   Placement times ideal clocks, and the stage margin check only compares it
   with the routed slack.
 - The fill register's hold cells, the worst class at 909 ps, are traced in
-  the run 20 record.
+  the run records Hold cells of runs 13 and 17, and Runs 20 and 21.
