@@ -68,6 +68,32 @@ foreach clock {mc_clk fab_clk} {
   }
   puts "CLASSES: $clock, [llength $paths] endpoints, [expr {[clock seconds] - $start}] s"
 }
+# PORTS
+# The worst path from each input and to each output, by port name without
+# its index, whichever class its endpoint falls in.
+set bases {}
+foreach port [concat [all_inputs] [all_outputs]] {
+  set name [get_full_name $port]
+  if {$name in {mc_clk fab_clk}} {
+    continue
+  }
+  set direction [expr {[get_property $port direction] eq "input" ? "in" : "out"}]
+  dict lappend bases "$direction [regsub {\[\d+\]$} $name {}]" $port
+}
+foreach key [lsort [dict keys $bases]] {
+  lassign $key direction base
+  set side [expr {$direction eq "in" ? "-from" : "-to"}]
+  set paths [find_timing_paths $side [dict get $bases $key] -path_delay max -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $paths]} {
+    set path [lindex $paths 0]
+    puts $results [format "port %s %s %.2f %s %s" $direction $base [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  } else {
+    puts $results "port $direction $base none"
+  }
+}
+puts "CLASSES: ports, [expr {[clock seconds] - $start}] s"
+
 puts $results done
 close $results
 
