@@ -293,25 +293,26 @@ release 1.1 sign-off, Runs 13 and 17 hold cells traced to their paths.
 ``signoff.csv`` holds the main figures of the last whole sign-off run that was
 recorded; the sign-off tool writes it.
 
-The two pictures in ``images/`` are drawn from run 17's layout by
+The two pictures in ``images/`` are drawn from run 21's layout by
 ``make run-pictures PICTURE_LAYOUT=<build>/layout``, and their file comments
 name the DEF and the database that they read.
 
 - ``chatham_itc_clock_tree.png`` shows the routed mc_clk tree, shaded by depth
   from the port, with the fab_clk tree in green. The four SRAM bank drivers
-  and the nets from each to its SRAM buffers have a colour per bank, and an
-  inset labels the drivers. The picture in ``images/`` predates sized bank
-  drivers. Redrawn by the current script, the legend also gives the size of
-  each driver and of its SRAM buffers, and drivers that lie too far apart for
-  one inset are labelled where they are placed.
+  and the nets from each to its SRAM buffers have a colour per bank, and the
+  legend gives the size of each driver and of its SRAM buffers. The drivers
+  sit beside the tree nets that they tap, up to 51 um apart, and are labelled
+  where they are placed. Data bank 0's driver taps a net in the middle band,
+  about 110 um from its farthest macro.
 - ``chatham_itc_congestion.png`` shows the global route as the share of the
   free tracks that nets use in each gcell, for the horizontal and the
   vertical layers. Tracks that the SRAMs and the power grid take count on
   neither side.
 
-Run 17's global route used 29.2% of the free horizontal tracks (M2, M4, M6)
-and 30.2% of the vertical ones (M3, M5, M7). The fullest gcell was at 100%
-horizontally and at 94% vertically, 390 and 58 gcells were above 90%, and
+Run 21's global route used 27.9% of the free horizontal tracks (M2, M4, M6)
+and 28.9% of the vertical ones (M3, M5, M7). The fullest gcell was at 100%
+horizontally and at 94% vertically, 176 and 23 gcells were above 90%, and
 none was over capacity. The horizontal layers are fullest in the band of
-logic between the two SRAM banks, and the vertical ones in the channels
-between the SRAM columns.
+logic between the two SRAM banks and over the pin ends of the data macros,
+and the vertical ones in the channels between the SRAM columns. Run 17's
+route used 29.2% and 30.2%, with 390 and 58 gcells above 90%.
