@@ -175,9 +175,11 @@ SS, from the clock pins of the macros of each bank):
    data bank 0  +20        -0.9                 +7.5
    data bank 1  +20       +11.0                +12.2
 
-The data banks' nets run up to 110 um from a tap in the middle band to the
-macros, on the trunk rule's double spacing, and the placement estimate read
-them 9 to 21 ps slower than the extraction. Run 19f trims the driver and
+The data banks' nets are long: data bank 0's driver sits beside its tap on
+the north side of the middle band, 66 to 166 um (Manhattan) from its SRAM
+buffers in the south, and the bank nets keep the trunk rule's double
+spacing. The placement estimate read the data banks 9 to 21 ps slower than
+the extraction. Run 19f trims the driver and
 leaf sizes again after global route, on the routes' parasitics
 (``flow/sram_banks.tcl``, shared by both stages). On that estimate every
 bank ends within 2.0 ps of its plan:

@@ -302,8 +302,9 @@ name the DEF and the database that they read.
   and the nets from each to its SRAM buffers have a colour per bank, and the
   legend gives the size of each driver and of its SRAM buffers. The drivers
   sit beside the tree nets that they tap, up to 51 um apart, and are labelled
-  where they are placed. Data bank 0's driver taps a net in the middle band,
-  about 110 um from its farthest macro.
+  where they are placed. Data bank 0's driver taps a net on the north side
+  of the middle band, 66 to 166 um (Manhattan) from its SRAM buffers in the
+  south.
 - ``chatham_itc_congestion.png`` shows the global route as the share of the
   free tracks that nets use in each gcell, for the horizontal and the
   vertical layers. Tracks that the SRAMs and the power grid take count on
