@@ -9,7 +9,8 @@ of its line. The block also pins hot subtrees in the cache.
 
 The block is one hardened level, ``chatham_itc``, laid out flat on ASAP7 and
 placed twelve times on the die, once per channel. It runs on ``mc_clk``
-(1.0 GHz) with an AHB-Lite register slave on ``fab_clk`` (400 MHz). It holds
+(1.0 GHz, and 1.1 GHz in a faster speed grade of the same layout) with an
+AHB-Lite register slave on ``fab_clk`` (400 MHz). It holds
 about 49,000 cells and 24 SRAM macros: eight ``fakeram7_64x28`` for the tags
 and sixteen ``fakeram_256x64`` for the node data.
 
@@ -975,7 +976,8 @@ compare, the way encode and the drive to eight macros up to about 100 um
 away. We expect about 320 ps at SS in RVT. The trial placement gave +201.6 ps
 with 10% on the SRAM views and about +135 ps with the 1.4 ratio (run record,
 trial placement). Release 1.1, whose constraints carry the 1.4 ratio, signs
-it off at +56.4 ps (run 17).
+it off at +56.4 ps (run 17). At 909 ps the same budget leaves about 490 ps,
+and release 1.2 signs it off at +43.6 ps, +134.6 ps at 1.0 GHz (run 21).
 
 Data to response register (estimate)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -985,7 +987,8 @@ Data to response register (estimate)
 500 ps of slack. The trial placement gave +139.8 ps with 10% on the SRAM
 views (run record, trial placement). Release 1.1 signs the data to response
 paths off at +134.7 ps to any end and +196.4 ps to the response register
-(run 17).
+(run 17). Release 1.2 clocks the data banks after the registers and signs
+them off at +118.7 ps and +147.9 ps at 1.1 GHz (run 21).
 
 Ports
 ~~~~~
@@ -1118,7 +1121,9 @@ Power
 We plan 4 mW for a data macro and 1.5 mW for a tag macro, 16 x 4 mW + 8 x
 1.5 mW = 76 mW, plus the logic. Sign-off adds these figures to each macro's
 own Liberty power (see Power grid), which gave 145.6 mW in the macros on the
-workload of run 13 (estimate). The static drop must stay within 3% on each
+workload of run 13 (estimate). The 1.1 GHz grade takes 4.4 mW and 1.65 mW,
+and gave 176.5 mW on the workload at 909 ps, 159.9 mW of it in the macros,
+and 1.92% of static drop on the worse rail (run 21, estimates). The static drop must stay within 3% on each
 rail, the specification's limit for this level.
 
 Wire parasitics
@@ -1231,13 +1236,48 @@ and every repair step read the 1.1 GHz file. Sign-off reads each grade's
 file, and ``make signoff`` runs both configurations on the one layout. The
 hand-off views carry the constraints and timing models of both grades.
 
+Release 1.1's layout missed 909 ps at 101 endpoints, worst -37.8 ps, in
+every class to which it had left less than the 91 ps between the periods.
+Synthesis and repair against the 1.1 GHz constraints closed it without an
+RTL change, with the planned SRAM bank arrivals of section Clocking. The
+release run signs the layout off at both grades (run 21):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0 GHz
+     - 1.1 GHz
+   * - setup slack at SS
+     - +76.6 ps
+     - +35.6 ps, the fill input
+   * - hold slack at FF
+     - +10.5 ps
+     - +10.5 ps
+   * - tag to data, data to response (estimates)
+     - +134.6 ps, +209.7 ps
+     - +43.6 ps, +118.7 ps
+   * - worst port path, request and response interface
+     - +110.9 ps (``rsp_ready``)
+     - +55.9 ps (``rsp_ready``)
+   * - power on the workload (estimate)
+     - 160.8 mW
+     - 176.5 mW
+   * - static drop, worse rail (estimate)
+     - 1.75%
+     - 1.92%
+
+Repair spent SLVT cells on the paths that it closed at 909 ps: 8.4% of the
+placed cells against 2.1% in release 1.1, within the specification's 25%.
+
 RTL freeze
 ----------
 
 We froze the RTL at commit 6d6ede7, after the first whole sign-off runs had
 called for their last RTL change (``fill_ready`` held low through a trust
 clear). Later RTL changes need a reason from a report, a review or a failing
-test.
+test. The 1.1 GHz grade closed without one, so the RTL is unchanged in
+release 1.2.
 
 .. list-table::
    :header-rows: 1

@@ -3,8 +3,10 @@ Runs
 
 One line for each run that decided something. Slack is the worst at the slow
 corner for mc_clk (setup) and at the fast corner (hold), in ps, from the
-stage named; TNS is the total negative setup slack. SRAM-path figures rest on
-the typical-only SRAM views and are estimates.
+stage named; TNS is the total negative setup slack. From run 18 on, the
+flow closes against the 1.1 GHz grade, and slacks are at 1.1 GHz unless a
+grade is named. SRAM-path figures rest on the typical-only SRAM views and are
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -279,6 +281,87 @@ the typical-only SRAM views and are estimates.
      - 0
      - 0 router violations, drc pass
      - 11,572 um2 of cells, die 39,059 um2, 63.5% at the end
+   * - 18 release 1.1's layout at 909 ps
+     - as 17
+     - run 17's layout and extraction, timed at 1.1 GHz
+     - -37.8 extracted
+     - -1,172.8
+     - not measured
+     - n/a
+     - n/a
+     - as 17
+   * - 19a closed against 909 ps
+     - synthesized at 909 ps
+     - GDS, sign-off timing at 1.1 GHz
+     - +22.3 routed, +28.9 extracted
+     - 0
+     - +11.1 routed, +10.4 extracted
+     - 0
+     - 0 router violations
+     - not measured
+   * - 19b hold repair keeps the setup margin
+     - as 19a
+     - GDS
+     - +37.3 routed
+     - 0
+     - +10.7 routed
+     - 0
+     - 0 router violations
+     - not measured
+   * - 19c planned SRAM bank arrivals
+     - as 19a
+     - GDS
+     - +10.9 routed
+     - 0
+     - +11.0 routed
+     - 0
+     - 0 router violations
+     - not measured
+   * - 19d second sizing round
+     - as 19a
+     - GDS
+     - +10.9 routed
+     - 0
+     - +11.0 routed
+     - 0
+     - 0 router violations
+     - as 19c
+   * - 19e taps judged by the sizes' reach
+     - as 19a
+     - GDS
+     - +35.7 routed
+     - 0
+     - +10.6 routed
+     - 0
+     - 0 router violations
+     - as 20
+   * - 19f bank trim after global route
+     - as 19a
+     - GDS
+     - +29.0 routed
+     - 0
+     - +10.6 routed
+     - 0
+     - 0 router violations
+     - as 21
+   * - 20 clean make signoff of 19e
+     - as 19a
+     - GDS, whole sign-off at both grades, own checks
+     - +35.7 routed at 1.1 GHz; +79.8 (1.0 GHz), +38.8 (1.1 GHz) extracted
+     - 0
+     - +10.6 routed, +10.3 extracted
+     - 0
+     - 0 router violations, drc pass
+     - failed power and IR drop at 1.1 GHz (workload at 1 ns)
+   * - 21 clean make signoff, release 1.2
+     - as 19a
+     - GDS, whole sign-off at both grades, own checks
+     - +29.0 routed at 1.1 GHz; +76.6 (1.0 GHz), +35.6 (1.1 GHz) extracted
+     - 0
+     - +10.6 routed, +10.5 extracted
+     - 0
+     - 0 router violations, drc pass
+     - 11,651 um2 of cells, die 39,059 um2, 63.7% at the end
 
 Records: Run 01 first synthesis and the walk table depth, Run 02 trial
 placement on the designed floorplan, Run 03 first route to GDS and the first
@@ -288,7 +371,9 @@ candidate, Run 09 power grid, SRAM clock buffers and the layer RC fit, Run 10
 clean sign-off, Runs 11a to 11c layer RC fitted on absolute error, and the
 stage margins, Runs 12 and 13 release sign-off with the fitted wire
 parasitics, Runs 14a to 14e the SRAMs at 1.4 times typical, Runs 15 to 17
-release 1.1 sign-off, Runs 13 and 17 hold cells traced to their paths.
+release 1.1 sign-off, Runs 13 and 17 hold cells traced to their paths,
+Runs 18 and 19a to 19f the 1.1 GHz speed grade, Runs 20 and 21 release 1.2
+sign-off.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run that was
 recorded; the sign-off tool writes it.

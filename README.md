@@ -5,112 +5,135 @@ memory controller, one per DDR5 channel. It keeps verified 512-bit counter
 nodes of the 8-ary integrity tree in two banks of SRAM, so that a read walks
 up only to the first trusted ancestor and sends just the levels below it to
 the MAC engine. Writes clear trust on every cached ancestor, and hot subtrees
-can be pinned. The block is one flat hardened level, `chatham_itc`, on ASAP7
-at 1.0 GHz: about 49,000 cells and 24 SRAM macros, with an AHB-Lite register
-slave on a 400 MHz fabric clock.
+can be pinned. The block is one flat hardened level, `chatham_itc`, on ASAP7:
+about 49,000 cells and 24 SRAM macros, with an AHB-Lite register slave on a
+400 MHz fabric clock. One layout is signed off at two speed grades, the
+1.0 GHz product and a 1.1 GHz grade.
 
 <img src="doc/images/chatham_itc.png" width="240" alt="Placement of chatham_itc: the 24 SRAM macros in a north and a south bank, and the standard cells coloured by unit">
 
-Run 17's placement, drawn without routing by `make readme-picture`. Grey
+Run 21's placement, drawn without routing by `make readme-picture`. Grey
 boxes are the data SRAMs and hatched boxes the tag SRAMs, with bank 0 in the
 south and bank 1 in the north. Cells take the colour of their unit, and logic
 that synthesis left unnamed takes the unit of the registers that it feeds.
 Cells inserted by the flow are dark grey. The ticks outside the edge are the
-pins (red for the clocks).
+pins (red for the clocks). The routed clock tree and the global route's
+congestion are pictured in `runs/images`.
 
 | front end | lookup | datapath | walk table | trust clearer | registers | other |
 |---|---|---|---|---|---|---|
 | red | sky blue | orange | green | pink | yellow | dark grey |
 
-Release 1.1 is the commit on main titled "Release 1.1 of Chatham-ITC". Run 17,
-a clean `make signoff` of commit b1981a5 (later commits change only
-documents, run records and the recorded sign-off figures), gave `SIGNOFF PASS`
-with every own check passing. Release 1.1 times the SRAM macros at the kit's
-SS to TT ratio of 1.4 in both modes, where release 1.0 added 10%, and clocks
-each SRAM bank from one driver at the register level. The flow reads the
-layer RC set fitted on this block, which met the specification's 30 ps at the
-90th percentile on run 17, and the stage margins hold on the same run. The
-sign-off command's release check (`signoff run --release`) passed on run 17's
-layout, and `signoff/pending` is empty.
+## Releases
 
-Release 1.0 is the commit on main titled "Release 1.0 of Chatham-ITC", signed
-off by run 13, a clean `make signoff` of commit be0d5b7. It stays buildable
-from its own commit.
+| release | commit | run | signed off |
+|---|---|---|---|
+| 1.2 | the commit titled "Release 1.2 of Chatham-ITC" | run 21, a clean `make signoff` of commit d7ba65d | 1.0 GHz and 1.1 GHz on one layout |
+| 1.1 | the commit titled "Release 1.1 of Chatham-ITC" (e8701e6) | run 17, a clean `make signoff` of commit b1981a5 | 1.0 GHz |
+| 1.0 | the commit titled "Release 1.0 of Chatham-ITC" (7e042d7) | run 13, a clean `make signoff` of commit be0d5b7 | 1.0 GHz |
+
+Run 21 gave `SIGNOFF PASS` for both configurations, `signoff/chatham_itc.toml`
+(1.0 GHz, the locked limits) and `signoff/chatham_itc_1100.toml` (1.1 GHz, its
+own limits), and every own check passed. The later commits change documents,
+run records, recorded figures and report scripts, and none of the inputs of
+`make signoff`. The layout closes against the 1.1 GHz constraints. The layer
+RC set fitted on this block met the specification's 30 ps at the 90th
+percentile on run 21, and the stage margins hold on the same run. The
+sign-off command's release check (`signoff run --release`) passed for both
+configurations on run 21's layout, and `signoff/pending` is empty. Each
+release stays buildable from its own commit.
 
 ## Targets and results
 
-Release 1.1's figures come from run 17, the whole sign-off of the routed block
-in both modes (record "Runs 15 to 17" in `runs/`, main figures in
-`runs/signoff.csv`, own checks in `runs/own_checks.txt`). Release 1.0's come
-from run 13 (record "Runs 12 and 13"). Figures on paths through the SRAMs, the
+Figures come from run 21, the whole sign-off of the routed block at both
+grades (record "Runs 20 and 21" in `runs/`, main figures in
+`runs/signoff.csv`, own checks in `runs/own_checks.txt`), and from run 17 for
+release 1.1 (record "Runs 15 to 17"). Figures on paths through the SRAMs, the
 macro power and the IR drop rest on the SRAMs' typical-only views and are
 estimates.
 
-| target | specification | release 1.0 (run 13) | release 1.1 (run 17) | status |
-|---|---|---|---|---|
-| mc_clk at SS, 0.63 V, 100 C | 1.0 GHz, setup uncertainty 30 ps, 5% OCV | setup +42.8 ps, SRAMs at 1.1 times typical | setup +34.0 ps, SRAMs at 1.4 times typical (func, SS) | met |
-| fab_clk | 400 MHz, setup uncertainty 75 ps | met | met in the same run | met |
-| hold, every corner and mode | uncertainty 10 ps | +11.5 ps (FF) | +10.3 ps (FF), SRAM hold checks at 1.4 | met |
-| scan shift | 100 MHz | setup +562.9 ps | setup +483.6 ps, hold +10.3 ps | met |
-| port budgets | request 400 ps in, response 450 ps out, miss and fill 550 ps, AHB 1.25 ns | port skew 45.3 ps | sdc and slack checks pass; port skew 20.8 ps against sign-off's 50 ps | met |
-| slew, capacitance | Liberty and SDC limits | no pin over | no pin over | met |
-| clock tree | bounds of the specification, section Clocking | mc_clk 86.5 ps skew, 418.5 ps latest | mc_clk 60.5 ps skew, 372.2 ps latest; fab_clk 9.2 ps, 172.0 ps (SS, own check) | met |
-| hit throughput | 1,000 request handshakes per 1,000 cycles | 1,000 | 1,000 (bench, test=workload) | met |
-| hit latency | at most 6 cycles | 4 | 4 (bench, test=workload) | met |
-| size | about 49,000 cells; WALKS 12 to 24 | 49,734 logic cells, 61,592 placed | 49,266 logic cells at WALKS 20, 61,218 placed | met |
-| outline | rectangle, height 1.6 times width, 56% starting utilization | 39,058.6 um2, 63.5% at the end | 156.222 x 250.020 um (39,058.6 um2, limit 39,059), 63.5% at the end | met |
-| pins | request and response west, miss and fill east, AHB, clocks and test south | own floorplan check | own floorplan check | met |
-| layers | signals on M1 to M7, M8 and M9 power only | routing check | routing check, own floorplan check | met |
-| SLVT share | at most 25% of cells | 1.4% | 2.1% (own cell census) | met |
-| clock nets | no SLVT or x1 cell | own check | own clock-net check | met |
-| scan | full scan, 16 chains | 16 chains of 1,053 to 1,278 | 20,218 scan flops in 16 chains of 1,053 to 1,278; shift simulation passes | met |
-| static IR drop | 3% per rail | 1.75% on VSS | 1.75% on VSS (12.2 mV), the worse rail | met |
-| DRC, LVS, routing | no violation | 0 router violations | 0 router violations, drc and lvs pass | met |
-| coverage | 90% of lines and branches | 100%, 98.9% | 100% lines, 98.9% branches | met |
-| mutants | 26 of 30, 14 of 20 in control | 100%, 95% | 100%, 95% | met |
-| power | reported | 160.6 mW (145.6 mW macros) | 160.3 mW on the workload (145.6 mW in the macros) | recorded |
-| layer RC fit | fitted on this block, global-route slack within 30 ps of extracted at p90 | p90 21.0 ps | fitted on run 10's routes; on run 17 p90 25.5 ps, median 13.6, worst 69.6 over the 1,000 worst mc_clk endpoints | met |
-| stage margins | a setup margin per stage from measured drift, holding on the final run | 10, 20, 10 ps; routed +24.2 ps | 25, 20 and 10 ps for placement, tree and global route; routed +22.9 ps against floors of 19.1, -20.9 and 13.3 ps | met |
+| target | specification | release 1.1 at 1.0 GHz (run 17) | release 1.2 at 1.0 GHz (run 21) | release 1.2 at 1.1 GHz (run 21) | status |
+|---|---|---|---|---|---|
+| mc_clk at SS, 0.63 V, 100 C | 1.0 GHz; the 1.1 GHz grade at 909 ps; setup uncertainty 30 ps, 5% OCV, SRAMs at 1.4 times typical | setup +34.0 ps | setup +76.6 ps | setup +35.6 ps | met |
+| fab_clk | 400 MHz, setup uncertainty 75 ps | met | met | met | met |
+| hold, every corner and mode | uncertainty 10 ps | +10.3 ps (FF) | +10.5 ps (FF) | +10.5 ps (FF) | met |
+| scan shift | 100 MHz | setup +483.6 ps | setup +541.5 ps | the same mode | met |
+| port budgets | 1.0 GHz: request 400 ps in, response 450 ps out, miss and fill 550 ps; 1.1 GHz: 364, 409 and 500 ps; AHB 1.25 ns | port skew 20.8 ps | port skew 12.1 ps against sign-off's 50 ps | port skew 12.1 ps | met |
+| slew, capacitance | Liberty and SDC limits | no pin over | no pin over | no pin over | met |
+| clock tree | bounds of the specification, section Clocking | mc_clk 60.5 ps skew, 372.2 ps latest | mc_clk 27.2 ps skew, 359.1 ps latest; fab_clk 6.9 ps, 175.4 ps (SS, own check) | the same tree | met |
+| hit throughput | 1,000 request handshakes per 1,000 cycles | 1,000 | 1,000 (bench, test=workload) | cycles are the same | met |
+| hit latency | at most 6 cycles | 4 | 4 (bench, test=workload) | 4 | met |
+| size | about 49,000 cells; WALKS 12 to 24 | 49,266 logic cells, 61,218 placed | 49,526 logic cells at WALKS 20, 62,220 placed | the same layout | met |
+| outline | rectangle, height 1.6 times width, 56% starting utilization | 39,058.6 um2 | 156.222 x 250.020 um (39,058.6 um2, limit 39,059), 63.7% at the end | the same | met |
+| pins, layers | pins by edge; signals on M1 to M7, M8 and M9 power only | own floorplan check, routing check | own floorplan check, routing check | the same | met |
+| SLVT share | at most 25% of cells | 2.1% | 8.4% (own cell census) | the same | met |
+| clock nets | no SLVT or x1 cell | own check | own clock-net check | the same | met |
+| scan | full scan, 16 chains | 16 chains of 1,053 to 1,278 | 20,218 scan flops in 16 chains of 1,053 to 1,278; shift simulation passes | the same | met |
+| static IR drop | 3% per rail; 4.0 and 1.5 mW per macro, 4.4 and 1.65 mW at 1.1 GHz | 1.75% on VSS | 1.75% on VSS (12.2 mV), the worse rail | 1.92% (13.4 mV) | met |
+| DRC, LVS, routing | no violation | 0 router violations | 0 router violations, drc and lvs pass | the same layout | met |
+| coverage | 90% of lines and branches | 100%, 98.9% | 100% lines, 98.9% branches | the same | met |
+| mutants | 26 of 30, 14 of 20 in control | 100%, 95% | 100%, 95% | the same | met |
+| power | reported | 160.3 mW (145.6 mW macros) | 160.8 mW on the workload (145.7 mW in the macros) | 176.5 mW (159.9 mW in the macros) | recorded |
+| layer RC fit | global-route slack within 30 ps of extracted at p90 | p90 25.5 ps | fitted on run 10's routes; at 1.1 GHz on run 21 p90 19.7 ps, median 10.8, worst 41.7 over the 1,000 worst mc_clk endpoints | (the flow's grade) | met |
+| stage margins | a setup margin per stage from measured drift, holding on the final run | routed +22.9 ps | 25, 20 and 10 ps for placement, tree and global route; at 1.1 GHz routed +29.0 ps against floors of -23.5, 12.6 and 3.7 ps | (the flow's grade) | met |
 
-What release 1.1 changed and cost, from run 13 to run 17 (SRAM slack at SS in
-sign-off, with the SRAMs at 1.4 times typical for both runs; `make
-sram-margin`, estimates):
+SRAM and port path classes, worst setup slack at SS in sign-off's view
+(`make sram-margin` and `make path-classes` on each run's sign-off
+extraction; SRAM figures are estimates):
 
-| figure | release 1.0 (run 13) | release 1.1 (run 17) |
+| class | release 1.1 at 1.0 GHz (run 17) | release 1.2 at 1.0 GHz (run 21) | release 1.2 at 1.1 GHz (run 21) |
+|---|---|---|---|
+| tag to data address and enable | +56.4 ps | +134.6 ps | +43.6 ps |
+| data to response, any end | +134.7 ps | +209.7 ps | +118.7 ps |
+| data to response register | +196.4 ps | +238.9 ps | +147.9 ps |
+| tag write, not from tags | +76.8 ps | +150.0 ps | +59.0 ps |
+| data write | +218.0 ps | +290.0 ps | +199.0 ps |
+| tag to tag (install path) | +59.2 ps | +157.6 ps | +66.6 ps |
+| request inputs to registers | +64.3 ps | +113.2 ps | +58.2 ps |
+| `rsp_ready` to registers | +34.0 ps | +110.9 ps | +55.9 ps |
+| `req_ready` out | +209.6 ps | +263.3 ps | +213.3 ps |
+| response outputs | +92.8 ps | +149.3 ps | +99.3 ps |
+| miss outputs | +105.1 ps | +166.1 ps | +125.1 ps |
+| `miss_ready` to registers | +70.3 ps | +137.1 ps | +96.1 ps |
+| fill inputs to registers | +47.5 ps | +76.6 ps | +35.6 ps |
+| `fill_ready` out | +153.7 ps | +220.2 ps | +179.2 ps |
+| AHB inputs, outputs (fab_clk) | +478.8, +936.7 ps | +408.6, +946.3 ps | the same clock |
+| hold into tag and data macros, FF, checks at 1.4 | +30.6, +24.6 ps | +22.3, +20.7 ps | the same |
+
+What release 1.2 cost against release 1.1:
+
+| figure | release 1.1 (run 17) | release 1.2 (run 21) |
 |---|---|---|
-| tag to data address and enable | +32.1 ps | +56.4 ps |
-| data to response, any end | +19.5 ps | +134.7 ps |
-| data to response register | +54.8 ps | +196.4 ps |
-| tag write, not from tags | +29.1 ps | +76.8 ps |
-| data write | +236.9 ps | +218.0 ps |
-| tag to tag (install path) | -18.6 ps | +59.2 ps |
-| hold into tag and data macros, FF, checks at 1.4 | +8.0, +2.6 ps | +30.6, +24.6 ps |
-| placed cells | 61,592 | 61,218 |
-| cell area | 11,588.3 um2 | 11,572.3 um2 |
-| hold delay cells, of which at SRAM inputs | 4,468, 209 | 4,957, 176 |
-| power on the workload | 160.6 mW | 160.3 mW |
+| placed cells | 61,218 | 62,220 |
+| cell area | 11,572.3 um2 | 11,651.5 um2 |
+| SLVT share | 2.1% | 8.4% |
+| hold delay cells, at SRAM inputs, at port registers (`make hold-cells`) | 4,957, 176, 1,332 | 5,101, 464, 1,342 |
+| power on the workload, 1.0 GHz | 160.3 mW | 160.8 mW |
+| power on the workload, 1.1 GHz | not signed off | 176.5 mW |
+| static IR drop, worse rail | 1.75% | 1.75% at 1.0 GHz, 1.92% at 1.1 GHz |
 
 chatham_itc is one flat level, so its timing is already flat. The RTL is
-frozen at commit 6d6ede7 and release 1.1 changed none of it (see the
+frozen at commit 6d6ede7, and neither release 1.1 nor 1.2 changed it (see the
 specification, section RTL freeze).
 
 Known weaknesses:
 
 - The SRAM timing rests on typical-only views scaled by the kit's ratio of
   1.4. The constraints leave the SRAM output transition typical; `make
-  sram-margin`, which scales it too, reads each SRAM path class up to 4.0 ps
-  below sign-off (run 17). The hold checks at 1.4 are pessimistic at the fast
+  sram-margin`, which scales it too, reads each SRAM path class up to 2.2 ps
+  below sign-off (run 21). The hold checks at 1.4 are pessimistic at the fast
   corner.
-- An SRAM bank driver can only tap existing tree nets, whose arrivals come in
-  steps. In run 17 tag bank 0 is clocked 28 to 34 ps before the register mean
-  because the nearest taps gave -32 or +46 ps on the placement estimate.
-- Release 1.1 has 489 more hold delay cells than release 1.0 (4,957). By the
-  path that each holds, 432 more sit on input paths, 384 of them on the fill
-  inputs, where hold repair at global route resized 538 port buffers into
-  delay cells (224 in run 13). The port registers' clock arrivals did not
-  move, and the fill ends need less on sign-off's extraction than in run 13,
-  so the extra cells there are more than sign-off needs. Why repair resized
-  the buffers was not traced (`runs/17_hold_trace.rst`).
+- Each SRAM bank has a planned clock arrival, and the flow reaches it within
+  2 ps on its global-route estimate. On sign-off's extraction of run 21 the
+  tag banks land within 0.9 ps of their plan but the data banks 9.3 and
+  10.3 ps before their planned +20 ps, because the estimate reads their long
+  bank nets slower than the extraction. No trim is made on the extraction.
+- Hold cells at input ports come from the zero minimum input delay counted
+  from the reference register's early clock arrival, with no common-path
+  credit, which leaves about 27 ps of early and late spread on every port
+  end (records "Hold cells of runs 13 and 17" and "Runs 20 and 21" in
+  `runs/`). Clocking the fill registers earlier could save about 130 to 190
+  cells on run 17's estimate; it was not tried.
 - The flow's detailed placement step reads the platform's wire parasitics
   whatever the configuration names.
 - `make -n` cannot show which stages a content stamp will redo.
@@ -130,10 +153,12 @@ Known weaknesses:
 | `make bench` | every testbench run in Verilator |
 | `make model` | the two protocol models (needs the Debian package rumur; outside CI) |
 | `make synth`, `make place`, `make final` | synthesis, placement, and the whole layout to GDS |
-| `make signoff` | rebuilds from the RTL to GDS, runs the whole sign-off with `--record` and the own checks, and writes `runs/signoff.csv` and `runs/own_checks.txt` |
+| `make signoff` | rebuilds from the RTL to GDS, runs the whole sign-off of both speed grades with `--record` and the own checks, and writes `runs/signoff.csv` and `runs/own_checks.txt` |
 | `make views` | the hand-off views of the final layout: GDS, DEF, LEF, slow and fast Liberty at each speed grade, synthesized and final netlists, sign-off's SPEF and the SDC of each mode as written and resolved, in `build/views`; `make check-views` reads each back |
 | `make layer-rc` | fits wire parasitics on a routed run into `flow/layer_rc.tcl` |
-| `make sram-margin` | times the final layout at the slow corner with the SRAM views at 1.0, 1.1 and 1.4 times typical beside sign-off's view, and at the fast corner with the SRAM hold checks at 1.0 and 1.4, and lists the worst slack of each SRAM path class in `build/sram_margin/margin.txt` (an estimate) |
+| `make run-pictures` | the routed clock tree with the SRAM bank drivers and the global route's congestion map of a layout folder (`PICTURE_LAYOUT`), into `runs/images` |
+| `make sram-margin` | times the final layout at the slow corner with the SRAM views at 1.0, 1.1 and 1.4 times typical beside sign-off's view, and at the fast corner with the SRAM hold checks at 1.0 and 1.4, and lists the worst slack of each SRAM path class in `build/sram_margin/margin.txt` (an estimate); `SRAM_SDC=constraints/func.sdc` times the 1.0 GHz grade |
+| `make path-classes` | the worst setup slack of the final layout by the kind of start and end of each path, and the worst path from each input and to each output, in `build/path_classes`; `CLASS_SDC` names the grade |
 | `make hold-cells` | counts the hold delay cells of the final netlist by where they end: SRAM inputs by macro and pin, port registers and others, in `build/sram_margin/hold_cells.txt` |
 | `make hold-trace` | times the final layout at the fast corner on sign-off's extraction, puts each hold delay cell on the worst path through it and splits the need of every input port end into clock lateness, early and late spread, check and path, in `build/hold_trace/hold_trace.txt` and `port_registers.txt`; `HOLD_LAYOUT`, `HOLD_SPEF` and `HOLD_SDC` name another layout |
 
@@ -151,11 +176,11 @@ else needs to be installed for CI; `make model` needs rumur.
 | `sim/` | behavioural models of the two SRAM macros and the clock-gate cell, for simulation |
 | `tb/` | the self-checking testbench and its reference model |
 | `model/` | the Murphi models of the message protocol and the lookup pipeline |
-| `constraints/` | SDC for the modes `func` and `shift` |
+| `constraints/` | SDC for the modes `func` and `shift`, and the 1.1 GHz grade's `func_1100` |
 | `flow/` | flow configuration and hook scripts: floorplan, macros, pins, grid, scan, clock tree, repair, routing; `flow/setup/` holds the generated cell lists |
 | `scripts/` | own checks of the layout |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/` | sign-off configurations of both grades, the locked limits, the 1.1 GHz grade's limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review, flow notes for the next block and the release note |
-| `runs/` | the table of runs, a record of each run that decided something, and a routed picture |
+| `runs/` | the table of runs, a record of each run that decided something, and pictures of the routed clock tree and the congestion |
 | `tools/` | everything that names the team's tools |
 | `tests/` | test inputs, the four-state reset bench and planted faults |
