@@ -16,7 +16,9 @@ Clocks and resets
    * - signal
      - meaning
    * - ``mc_clk``
-     - 1.0 GHz. Every port except AHB-Lite is sampled on its rising edge.
+     - 1.0 GHz, or 1.1 GHz in the faster speed grade. Every port except
+       AHB-Lite is sampled on its rising edge. Behaviour in cycles is the same
+       at both grades.
    * - ``fab_clk``
      - 400 MHz, asynchronous to ``mc_clk``. The AHB-Lite port uses it.
    * - ``mc_rst_n``
