@@ -61,7 +61,7 @@ estimates.
 | port budgets | 1.0 GHz: request 400 ps in, response 450 ps out, miss and fill 550 ps; 1.1 GHz: 364, 409 and 500 ps; AHB 1.25 ns | port skew 20.8 ps | port skew 12.1 ps against sign-off's 50 ps | port skew 12.1 ps | met |
 | slew, capacitance | Liberty and SDC limits | no pin over | no pin over | no pin over | met |
 | clock tree | bounds of the specification, section Clocking | mc_clk 60.5 ps skew, 372.2 ps latest | mc_clk 27.2 ps skew, 359.1 ps latest; fab_clk 6.9 ps, 175.4 ps (SS, own check) | the same tree | met |
-| hit throughput | 1,000 request handshakes per 1,000 cycles | 1,000 | 1,000 (bench, test=workload) | cycles are the same | met |
+| hit throughput | 1,000 request handshakes per 1,000 cycles | 1,000 | 1,000 (bench, test=workload) | the same in cycles | met |
 | hit latency | at most 6 cycles | 4 | 4 (bench, test=workload) | 4 | met |
 | size | about 49,000 cells; WALKS 12 to 24 | 49,266 logic cells, 61,218 placed | 49,526 logic cells at WALKS 20, 62,220 placed | the same layout | met |
 | outline | rectangle, height 1.6 times width, 56% starting utilization | 39,058.6 um2 | 156.222 x 250.020 um (39,058.6 um2, limit 39,059), 63.7% at the end | the same | met |
@@ -69,13 +69,13 @@ estimates.
 | SLVT share | at most 25% of cells | 2.1% | 8.4% (own cell census) | the same | met |
 | clock nets | no SLVT or x1 cell | own check | own clock-net check | the same | met |
 | scan | full scan, 16 chains | 16 chains of 1,053 to 1,278 | 20,218 scan flops in 16 chains of 1,053 to 1,278; shift simulation passes | the same | met |
-| static IR drop | 3% per rail; 4.0 and 1.5 mW per macro, 4.4 and 1.65 mW at 1.1 GHz | 1.75% on VSS | 1.75% on VSS (12.2 mV), the worse rail | 1.92% (13.4 mV) | met |
+| static IR drop | 3% per rail; 4.0 and 1.5 mW per macro, 4.4 and 1.65 mW at 1.1 GHz | 1.75% on VSS | 1.75% on VSS (12.2 mV), the worse rail | 1.92% on VSS (13.4 mV), 1.86% on VDD | met |
 | DRC, LVS, routing | no violation | 0 router violations | 0 router violations, drc and lvs pass | the same layout | met |
 | coverage | 90% of lines and branches | 100%, 98.9% | 100% lines, 98.9% branches | the same | met |
 | mutants | 26 of 30, 14 of 20 in control | 100%, 95% | 100%, 95% | the same | met |
 | power | reported | 160.3 mW (145.6 mW macros) | 160.8 mW on the workload (145.7 mW in the macros) | 176.5 mW (159.9 mW in the macros) | recorded |
-| layer RC fit | global-route slack within 30 ps of extracted at p90 | p90 25.5 ps | fitted on run 10's routes; at 1.1 GHz on run 21 p90 19.7 ps, median 10.8, worst 41.7 over the 1,000 worst mc_clk endpoints | (the flow's grade) | met |
-| stage margins | a setup margin per stage from measured drift, holding on the final run | routed +22.9 ps | 25, 20 and 10 ps for placement, tree and global route; at 1.1 GHz routed +29.0 ps against floors of -23.5, 12.6 and 3.7 ps | (the flow's grade) | met |
+| layer RC fit | global-route slack within 30 ps of extracted at p90 | p90 25.5 ps | checked at the grade that the flow closes | set fitted on run 10's routes; p90 19.7 ps, median 10.8, worst 41.7 over the 1,000 worst mc_clk endpoints | met |
+| stage margins | a setup margin per stage from measured drift, holding on the final run | routed +22.9 ps | checked at the grade that the flow closes | 25, 20 and 10 ps for placement, tree and global route; routed +29.0 ps against floors of -23.5, 12.6 and 3.7 ps | met |
 
 SRAM and port path classes, worst setup slack at SS in sign-off's view
 (`make sram-margin` and `make path-classes` on each run's sign-off
