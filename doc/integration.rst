@@ -8,19 +8,25 @@ Chatham-ITC interface. This note gives what the neighbours, the chip's clock
 tree and grid, the tester and software must do for the block to work, and what
 the hand-off views hold.
 
-Figures in columns headed "run 17" come from run 17, the release run of 1.1,
-a clean ``make signoff`` of commit b1981a5, and from the own checks of that
-run (run record, Runs 15 to 17). Run 17's DEF and netlists equal run 16's
-byte for byte. The view figures and the timing of the resolved SDC were read
-from the views that ``make views`` built of run 16's layout, which equal
-those built of run 17's layout file for file. Figures that rest on the
-typical-only SRAM views are marked as estimates.
+Figures in columns headed "run 21" come from run 21, the release run of 1.2,
+a clean ``make signoff`` of commit d7ba65d in the build folder
+``/var/cache/chatham_itc/rel12bbuild``, and from the own checks of that run
+(run record, Runs 20 and 21). Run 21 closed the layout against the 1.1 GHz
+constraints and signed it off at both speed grades. Where a figure depends on
+the period, the column names the grade. The port slack comes from
+``make path-classes`` on sign-off's extraction of run 21, in the build folder
+``/var/cache/chatham_itc/an21``. The view figures and the timing of the
+resolved SDC were read from the views that ``make views`` built of run 21's
+layout in the build folder ``/var/cache/chatham_itc/wt_docs_build``. Figures
+that rest on the typical-only SRAM views are marked as estimates.
 
 Pins and budgets
 ----------------
 
-Budgets hold in the ``func`` mode. The outside share is what the neighbour may
-use of the cycle.
+Budgets hold in the ``func`` mode at 1.0 GHz and in the ``func_1100`` mode
+at 1.1 GHz. The ``mc_clk`` budgets keep their share of the period at both
+grades (Chatham-ITC specification, section Speed grades). The outside share
+is what the neighbour may use of the cycle.
 
 .. list-table::
    :header-rows: 1
@@ -29,68 +35,69 @@ use of the cycle.
      - edge
      - clock
      - pins
-     - input budget
-     - output budget
+     - input budget, 1.0 and 1.1 GHz
+     - output budget, 1.0 and 1.1 GHz
      - load
    * - request
      - west
      - ``mc_clk``
      - 55
-     - 400 ps
-     - 450 ps (``req_ready``)
+     - 400 ps, 364 ps
+     - 450 ps, 409 ps (``req_ready``)
      - 10 fF
    * - response
      - west
      - ``mc_clk``
      - 523
-     - 400 ps (``rsp_ready``)
-     - 450 ps
+     - 400 ps, 364 ps (``rsp_ready``)
+     - 450 ps, 409 ps
      - 10 fF
    * - miss
      - east
      - ``mc_clk``
      - 113
-     - 550 ps (``miss_ready``)
-     - 550 ps
+     - 550 ps, 500 ps (``miss_ready``)
+     - 550 ps, 500 ps
      - 20 fF
    * - fill, with ``fill_rewriting``
      - east
      - ``mc_clk``
      - 567
-     - 550 ps
-     - 550 ps (``fill_ready``)
+     - 550 ps, 500 ps
+     - 550 ps, 500 ps (``fill_ready``)
      - 20 fF
    * - AHB-Lite and ``fab_rst_n``
      - south
      - ``fab_clk``
      - 95
-     - 1.25 ns
-     - 1.25 ns
+     - 1.25 ns at both
+     - 1.25 ns at both
      - 10 fF
    * - ``mc_rst_n``
      - south
      - none
      - 1
-     - at most 1.0 ns to either synchronizer, no hold relation
+     - at most one ``mc_clk`` period (1,000 ps, 909 ps) to either
+       synchronizer, no hold relation
      - 
      - 
    * - ``scan_in``, ``scan_out`` of chains 0 to 14
      - south
      - ``mc_clk``
      - 30
-     - 400 ps
-     - 450 ps
+     - 400 ps, 364 ps
+     - 450 ps, 409 ps
      - 10 fF
    * - ``scan_in``, ``scan_out`` of chain 15
      - south
      - ``fab_clk``
      - 2
-     - 1.25 ns
-     - 1.25 ns
+     - 1.25 ns at both
+     - 1.25 ns at both
      - 10 fF
 
-The clocks, and ``scan_en`` and ``test_mode``, which are held low in this
-mode, are on the south edge too.
+The clocks, and ``scan_en`` and ``test_mode``, which are held low in these
+modes, are on the south edge too.
 
 Budgets count from the mean clock arrival at the block's registers, given
 under Clocks, so the block's insertion delay is not charged to them. The
@@ -98,6 +105,67 @@ spread of the port registers about that mean is charged to them. Every input,
 the clocks included, is assumed to be driven by a ``BUFx4_ASAP7_75t_R``. In
 the ``shift`` mode both clocks run at 10 ns and every port has 2.5 ns on the
 clock of the logic behind it.
+
+The block's own share of each budget leaves the setup slack below at the slow
+corner on sign-off's extraction. Each figure is the worst path from any input
+or to any output of the interface, with the port that sets it. The slack is
+the block's margin and does not add to the neighbour's budget. ``mc_rst_n``
+is timed against its maximum delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setup slack, run 21 (ps)
+     - inputs, 1.0 GHz
+     - inputs, 1.1 GHz
+     - outputs, 1.0 GHz
+     - outputs, 1.1 GHz
+   * - request
+     - +113.2 (``req_addr``)
+     - +58.2
+     - +263.3 (``req_ready``)
+     - +213.3
+   * - response
+     - +110.9 (``rsp_ready``)
+     - +55.9
+     - +149.3 (``rsp_node``)
+     - +99.3
+   * - miss
+     - +137.1 (``miss_ready``)
+     - +96.1
+     - +166.1 (``miss_addr``)
+     - +125.1
+   * - fill, with ``fill_rewriting``
+     - +76.6 (``fill_node``)
+     - +35.6
+     - +220.2 (``fill_ready``)
+     - +179.2
+   * - AHB-Lite and ``fab_rst_n``
+     - +408.6 (``ahb_haddr``)
+     - +408.6
+     - +946.3 (``ahb_hrdata``)
+     - +946.3
+   * - ``mc_rst_n``
+     - +880.7
+     - +789.7
+     -
+     -
+   * - scan chains 0 to 14
+     - +271.9 (``scan_in[12]``)
+     - +216.9
+     - +254.4 (``scan_out[3]``)
+     - +204.4
+   * - scan chain 15
+     - +1,008.4
+     - +1,008.4
+     - +1,001.5
+     - +1,001.5
+
+The worst path of the block at both grades runs from ``fill_node[89]`` to its
+fill register, at +76.6 ps at 1.0 GHz, as in sign-off, and +35.6 ps at
+1.1 GHz. At 1.1 GHz each ``mc_clk`` port loses the 91 ps that the period
+shrinks, less what its budget gives up, so 41 to 55 ps. The ``fab_clk`` ports
+are the same at both grades.
 
 The pins are placed by the flow in every run, within fixed regions, so their
 exact positions come from the release views. The rules are these:
@@ -114,19 +182,19 @@ exact positions come from the release views. The rules are these:
    :header-rows: 1
 
    * - pins
-     - run 17
+     - run 21
    * - west, from the south edge
      - 578 pins within 94.32 to 155.69 um, 558 on M4 and 20 on M6
    * - east, from the south edge
-     - 680 pins from 94.1 to 234.3 um, 614 on M4 and 66 on M6
+     - 680 pins from 48.0 to 173.3 um, 619 on M4 and 61 on M6
    * - south, from the west edge
-     - 132 pins from 0.8 to 155.4 um, all on M5
+     - 132 pins from 0.8 to 154.4 um, all on M5
    * - ``mc_clk``, ``fab_clk``
-     - 120.300 um, 149.292 um
+     - 125.100 um, 132.492 um
    * - ``mc_rst_n``, ``fab_rst_n``
-     - 150.252 um, 148.812 um
+     - 151.500 um, 128.076 um
    * - ``scan_en``, ``test_mode``
-     - 99.948 um, 150.348 um
+     - 99.948 um, 152.364 um
 
 Clocks
 ------
@@ -141,7 +209,7 @@ Clocks
    * - ``mc_clk``
      - memory controller clock, shared with the protection pipeline and the
        MAC engine
-     - 1.0 ns, 10 ns in shift mode
+     - 1.0 ns, 909 ps at 1.1 GHz, 10 ns in shift mode
      - 30 ps, 10 ps
    * - ``fab_clk``
      - fabric clock, asynchronous to ``mc_clk``
@@ -156,47 +224,48 @@ at 450 ps for ``mc_clk`` and 250 ps for ``fab_clk``, and the global skew at
 .. list-table::
    :header-rows: 1
 
-   * - run 17 (ps)
+   * - run 21 (ps)
      - mean arrival
      - earliest and latest arrival
      - global skew
      - port register skew
    * - ``mc_clk``, slow
-     - 321.0
-     - 311.8, 372.2
-     - 60.5
-     - 20.8
+     - 317.6
+     - 331.9, 359.1
+     - 27.2
+     - 8.2
    * - ``mc_clk``, typical
-     - 237.5
+     - 237.3
      - not measured
      - not measured
-     - 15.8
+     - 9.6
    * - ``mc_clk``, fast
-     - 190.6
-     - 181.2, 218.5
-     - 37.3
-     - 12.4
+     - 192.3
+     - 192.8, 226.4
+     - 33.6
+     - 12.1
    * - ``fab_clk``, slow
-     - 152.5
-     - 162.8, 172.0
-     - 9.2
-     - 5.7
+     - 158.8
+     - 168.5, 175.4
+     - 6.9
+     - 3.3
    * - ``fab_clk``, typical
-     - 110.0
+     - 114.4
      - not measured
      - not measured
-     - 4.5
+     - 3.6
    * - ``fab_clk``, fast
-     - 86.7
-     - 89.4, 98.6
-     - 9.1
-     - 4.2
+     - 89.9
+     - 91.6, 100.8
+     - 9.2
+     - 4.9
 
 - The mean arrival and the port register skew are sign-off's. The mean is
   taken midway between the early and the late arrival over the clock's
   registers, with the SRAMs and clock gates left out. The port register skew
   is the largest distance of a port register from that mean, against
-  sign-off's limit of 50 ps for ``mc_clk`` and 125 ps for ``fab_clk``.
+  sign-off's limit of 5% of the period: 50 ps for ``mc_clk``, 45.5 ps at
+  1.1 GHz, and 125 ps for ``fab_clk``.
 - The mean arrival is the reference of every port budget. An input budget
   ``B`` allows the input to change until the mean arrival plus ``B`` after
   the clock edge at the block's pin. The chip's tree should therefore treat
@@ -205,43 +274,45 @@ at 450 ps for ``mc_clk`` and 250 ps for ``fab_clk``, and the global skew at
   skew check (``make check-clock-skew``). They are late arrivals with the
   SDC's 5% derate over the flops and SRAMs on sign-off's extraction, with the
   clock gates left out, so they read above sign-off's midway figures. In
-  run 17 the check's mean arrival lies 7.3% to 8.6% above sign-off's.
-- The shift mode gives the same tree figures.
-- The SRAMs of each bank are clocked from one bank driver, which taps the
-  ``mc_clk`` tree where the bank comes nearest the mean register arrival
-  (Chatham-ITC specification, section Clocking). The earliest ``mc_clk``
-  sinks are now SRAM clock pins, and the latest are registers. The table
-  below gives the SRAM arrivals in the clock skew check's measure, against
-  the registers' mean of 345.7 ps at the slow corner and 204.5 ps at the
-  fast corner.
+  run 21 the check's mean arrival lies 7.4% to 8.7% above sign-off's.
+- The 1.1 GHz grade and the shift mode give the same tree figures.
+- The SRAMs of each bank are clocked from one bank driver, which the flow
+  trims to the bank's planned arrival: the tag banks at the mean register
+  arrival and the data banks 20 ps after it (Chatham-ITC specification,
+  section Clocking). The earliest ``mc_clk`` sinks are registers, and the
+  latest are data macros. The table below gives the SRAM arrivals in the
+  clock skew check's measure, against the registers' mean of 342.4 ps at the
+  slow corner and 206.6 ps at the fast corner.
 
 .. list-table::
    :header-rows: 1
 
-   * - SRAM clock pins, run 17 (ps)
+   * - SRAM clock pins, run 21 (ps)
      - slow
      - fast
    * - tag macros, bank 0
-     - 311.8 to 318.0
-     - 181.2 to 187.0
+     - 338.6 to 345.0
+     - 194.8 to 201.8
    * - tag macros, bank 1
-     - 327.6 to 333.7
-     - 194.7 to 199.9
+     - 340.7 to 345.6
+     - 200.3 to 205.4
    * - data macros, bank 0
-     - 333.0 to 350.1
-     - 197.6 to 212.3
+     - 344.1 to 359.1
+     - 213.8 to 226.4
    * - data macros, bank 1
-     - 320.8 to 335.7
-     - 198.2 to 210.8
+     - 347.1 to 358.5
+     - 205.9 to 217.1
 
-Release 1.0 hung each SRAM on a tree net above the leaves. In run 13 this
-clocked the SRAMs 26 to 75 ps after the register mean at the slow corner, and
-the tree buffers that they loaded clocked the response register late, which
-set the port register skew at 45.3 ps. With the bank drivers no SRAM is
-clocked more than 5 ps after the register mean at the slow corner, or 8 ps
-at the fast corner. The tag macros of bank 0 are 28 to 34 ps early at the
-slow corner, since none of the six taps that the flow tried for them came
-closer.
+At the slow corner the tag banks sit within 1 ps of the register mean on
+average, and the data banks about 10 ps after it, half their plan. The flow
+trims the banks on the global-route estimate, which reads the long data bank
+nets about 10 ps slower than the extraction (Chatham-ITC flow notes). Release
+1.1 tapped each bank onto the tree with no trim, which left the tag macros of
+bank 0 28 to 34 ps early (run 17). Release 1.0 hung each SRAM on a tree net
+above the leaves. In run 13 this clocked the SRAMs 26 to 75 ps after the
+register mean at the slow corner, and the tree buffers that they loaded
+clocked the response register late, which set the port register skew at
+45.3 ps.
 
 Resets
 ------
@@ -393,7 +464,7 @@ at these straps.
      - straps
      - width
      - pitch
-     - first strap centre, run 17
+     - first strap centre, run 21
    * - ``VDD``
      - M9
      - 14
@@ -415,20 +486,25 @@ The static drop within the block must stay within 3% on each rail, the
 specification's limit for this level. The drops of the levels add, so the
 chip's grid above the block must keep to its own share. Sign-off charges each
 data macro its own Liberty power plus 4 mW and each tag macro its own plus
-1.5 mW, the specification's figures, and solves the grid with ideal supplies
-at the M9 pins.
+1.5 mW, the specification's figures, which scale with the clock to 4.4 mW and
+1.65 mW at 1.1 GHz. It runs the workload at the grade's period and solves the
+grid with ideal supplies at the M9 pins.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - run 17 (estimate)
-   * - static drop on ``VDD``
-     - 1.69% (11.9 mV), at tag macro way 1 of bank 0
-   * - static drop on ``VSS``
-     - 1.75% (12.2 mV), at tag macro way 0 of bank 1
+     - run 21, 1.0 GHz (estimate)
+     - run 21, 1.1 GHz (estimate)
+   * - static drop on ``VDD``, at tag macro way 1 of bank 0
+     - 1.69% (11.9 mV)
+     - 1.86% (13.0 mV)
+   * - static drop on ``VSS``, at tag macro way 0 of bank 0
+     - 1.75% (12.2 mV)
+     - 1.92% (13.4 mV)
    * - power on the workload at the typical corner
-     - 160.3 mW, of which 145.6 mW in the macros
+     - 160.8 mW, of which 145.7 mW in the macros
+     - 176.5 mW, of which 159.9 mW in the macros
 
 These figures are estimates because the macro power rests on the typical-only
 SRAM views.
@@ -455,13 +531,13 @@ Scan and test
    :header-rows: 1
 
    * - chains
-     - run 17
+     - run 21
    * - 0 to 14
      - 1,277 or 1,278 flops, chains 0, 3, 6, 9 and 12 inverting
    * - 15
      - 1,053 flops, inverting
    * - shift slack
-     - setup +483.6 ps (slow), hold +10.3 ps (fast)
+     - setup +541.5 ps (slow), hold +10.5 ps (fast)
 
 The chain order is written by the flow to ``scan_chains.txt`` in the layout's
 results folder. It is not among the hand-off views.
@@ -583,8 +659,9 @@ extraction came out the same with and without that line.
 - ``scan_en``, ``test_mode`` and the unread inputs (``ahb_hburst``,
   ``ahb_hprot``, ``ahb_hmastlock``, ``ahb_htrans[0]``, ``req_addr[5:0]``)
   have no arcs. There is no model of the shift mode.
-- No port arc passes through an SRAM. In run 17's netlist no path runs from
-  an input to an SRAM input pin or from an SRAM to an output, so the SDC's
+- No port arc passes through an SRAM. In run 21's netlist no path runs from
+  an input to an SRAM input pin or from an SRAM to an output
+  (``make path-classes``), so the SDC's
   SRAM derates (1.47 on late arcs, 0.90 on early arcs and 1.40 on the setup
   and hold checks, Chatham-ITC specification, section Budgets) reach no port
   arc. The SRAMs enter the models through the ``mc_clk`` tree arcs, whose
@@ -609,79 +686,95 @@ Times are in ps and capacitances in fF, the units of the kit's Liberty.
 .. list-table::
    :header-rows: 1
 
-   * - reference pin, run 17
+   * - reference pin, run 21, both grades
      - ports
-   * - ``u_datapath.install_node[471]$_DFF_P_/CLK``
+   * - ``u_datapath.fill_held_node[180]$_DFF_P_/CLK``
      - every port on ``mc_clk``
-   * - ``u_regs.g_pin[0].limit_value[17]$_SDFF_PP0_/CLK``
+   * - ``u_regs.g_pin[5].base_value[9]$_SDFF_PP0_/CLK``
      - AHB-Lite, ``fab_rst_n`` (``func`` only), ``scan_in[15]`` and
        ``scan_out[15]``
 
-We timed the layout once in OpenSTA, within OpenROAD, at the slow corner on
-sign-off's extraction, with each ``func`` file in turn. The worst setup slack
-was +34.0 ps with the source file, as in sign-off, and +33.5 ps with the
-resolved file, both on the path from ``rsp_ready`` to
-``u_datapath.rsp_node[426]``. The worst hold slack was +31.7 ps with both, as
-in sign-off. A session at one corner ties the budgets of the source file to
-other reference pins (``u_walks.g_node_buffer[15].node[162]$_DFF_P_/CLK`` for
-``mc_clk`` and ``u_regs.g_pin[0].limit_value[8]$_SDFF_PP0_/CLK`` for
-``fab_clk``).
-
-The models below were built by ``make views`` on sign-off's extraction of the
-layout.
+We timed run 21's layout in the router's timer at the slow corner on
+sign-off's extraction, with each file of both grades in turn, each in a
+session of its own. The worst setup path is the same with every file, from
+``fill_node[89]`` to ``u_datapath.fill_held_node[89]``. The worst hold slack
+is +31.4 ps with every file, as in sign-off at the slow corner.
 
 .. list-table::
    :header-rows: 1
 
-   * - model figure, run 17 (ps)
+   * - worst setup slack, run 21 (ps)
+     - 1.0 GHz
+     - 1.1 GHz
+   * - source file
+     - +76.8
+     - +35.8
+   * - resolved file
+     - +77.4
+     - +36.4
+   * - sign-off and ``make path-classes``
+     - +76.6
+     - +35.6
+
+A session at one corner ties the budgets of the source file to other
+reference pins (``u_walks.g_node_buffer[19].node[183]$_DFF_P_/CLK`` for
+``mc_clk`` and ``u_regs.g_pin[6].limit_value[2]$_SDFF_PP0_/CLK`` for
+``fab_clk``), which moves the figures by a fraction of a picosecond. The
+resolved file reads 0.6 ps above the source file at both grades.
+
+The models below were built by ``make views`` on sign-off's extraction of the
+layout. The models of the two grades carry the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model figure, run 21, 1.0 and 1.1 GHz (ps)
      - slow
      - fast
    * - ``mc_clk`` clock tree arcs, min and max, rising, no input slew
-     - 270.7, 342.9
-     - 160.1, 202.8
+     - 283.6, 328.4
+     - 168.6, 209.6
    * - ``fab_clk`` clock tree arcs, min and max, rising, no input slew
-     - 123.1, 141.9
-     - 72.1, 85.0
+     - 127.6, 143.6
+     - 73.6, 86.5
    * - ``mc_clk`` minimum period (estimate)
-     - 948.9
-     - 694.9
+     - 865.5
+     - 667.4
    * - clock-to-output of ``rsp_valid``, early and late
-     - 541.6, 559.1
-     - 305.0, 314.7
+     - 516.9, 535.5
+     - 292.3, 301.7
    * - setup and hold of ``req_valid``
-     - 121.7, 167.8
-     - 54.3, 105.5
+     - 38.0, 211.1
+     - 8.8, 130.9
 
 The clock tree arcs differ from the clock skew check's figures above, which
 carry the 5% derate and the port driver. We have not reconciled the two arc
 by arc.
 
-The models of the two grades carry the same figures. ``make views`` on run
-17's layout, in the build folder ``/var/cache/chatham_itc/wt_views_build``,
-wrote 1.1 GHz models that differ from the 1.0 GHz ones only in the library
-name and in the last digits of the fast ``mc_clk`` minimum period (694.86456
-against 694.86462 ps). The arcs are delays from the block's clock pins and
-carry neither the period nor the port budgets. The ``mc_rst_n`` arcs came out
-the same as well, although its ``set_max_delay`` follows the period. Both
-sets are handed off so that each grade has models named for it. Run 17's
-layout was closed at 1.0 GHz, so its slow ``mc_clk`` minimum period of
-948.9 ps (estimate) lies above the 909 ps of the 1.1 GHz grade.
-``make check-views`` prints this figure beside the grade's period and leaves
-its judgement to sign-off.
+``make views`` on run 21's layout wrote 1.1 GHz models that differ from the
+1.0 GHz ones only in the library name and in the last digits of the fast
+``mc_clk`` minimum period (667.40063 against 667.40070 ps). The arcs are
+delays from the block's clock pins and carry neither the period nor the port
+budgets. The ``mc_rst_n`` arcs came out the same as well, although its
+``set_max_delay`` follows the period. Both sets are handed off so that each
+grade has models named for it. Run 21's layout was closed at 1.1 GHz, and its
+slow ``mc_clk`` minimum period of 865.5 ps (estimate) lies below the 909 ps
+of that grade. ``make check-views`` prints this figure beside the grade's
+period and leaves its judgement to sign-off.
 
 ``make check-views`` reads every view back as the table gives and prints one
 line for each with its key figures. A missing or empty view, a view that its
 tool cannot read, a missing tool, a session that runs past 300 s and output
 that the check cannot parse all fail it. It also fails when the fast model's
 clock-to-output of ``rsp_valid`` or its setup of ``req_valid`` is not below
-the slow model's at the same grade. It passed on run 16's views (15 views, no
-fault) and printed the last two rows of the table. With both grades it passed
-on the 19 views built of run 17's layout in the build folder above. Its
-figures for the 1.0 GHz models equal the table's, and those for the 1.1 GHz
-models are the same. At either corner 18 drivers have no
-parasitics in the SPEF, and none of them drives a load. They are the buffers
-of the 15 unread inputs, one unconnected carry output and one unconnected sum
-output of full adders, and a tie cell.
+the slow model's at the same grade. On run 21's views it passed with 19 views
+and no fault, and printed the last three rows of the model table for both
+grades. ``make views`` took 70 s and ``make check-views`` 145 s in the build
+folder ``/var/cache/chatham_itc/wt_docs_build``, with the sign-off runs of
+run 21 sharing the machine. At
+either corner 19 drivers have no parasitics in the SPEF, and none of them
+drives a load. They are the buffers of the 15 unread inputs, the carry
+outputs of three full adders and a tie cell.
 
 Not checked
 -----------
@@ -694,10 +787,10 @@ Not checked
 - Sign-off extracts both corners with one RC rule set, so the slow and fast
   SPEF are the same file and only the cells differ between the corners.
 - ``make check-views`` loads the resolved SDC but does not compare its timing
-  with that of the SDC it was written from. That comparison was made once, on
-  the layout of runs 16 and 17 at the slow corner in the ``func`` mode, and
-  not in the ``func_1100`` mode. No chip-level timing run has used the models
-  or the resolved SDC.
+  with that of the SDC it was written from. That comparison was made by hand
+  on run 21's layout at the slow corner in both functional modes, and not at
+  the fast corner. No chip-level timing run has used the models or the
+  resolved SDC.
 - The design-rule deck ran on 84 of the die's 416 windows, with the macros as
   black boxes. The kit has no LVS deck, so the layout's metal was traced to
   the cells' pins and no device was extracted. The kit has no antenna rules.
