@@ -7,7 +7,9 @@ scripts in ``flow/``. Synthesis and every layout step take their cell rules
 from generated lists in ``flow/setup/``. The make includes in ``mk/`` run the
 stages and the own checks, and everything that names a tool stays in
 ``tools/``. This note says which parts carry over to the next block on the
-same kit, and how each is remade and checked.
+same kit, and how each is remade and checked. Figures of run 21, the release
+run of 1.2, come from its build folder ``/var/cache/chatham_itc/rel12bbuild``
+and from the analyses of its layout in ``/var/cache/chatham_itc/an21``.
 
 .. list-table::
    :header-rows: 1
@@ -33,6 +35,11 @@ same kit, and how each is remade and checked.
      - by hand, from measured drift
      - ``make check-stage-margins``
      - the check, not the values
+   * - SRAM bank arrivals
+     - ``SRAM_BANK_OFFSETS`` in ``flow/config.mk``, ``flow/sram_banks.tcl``
+     - by hand, from the SRAM path classes
+     - no check, the stage logs give each bank against its plan
+     - the trim, not the offsets
 
 Technology set-up
 -----------------
@@ -116,17 +123,17 @@ the same run, over the 1,000 worst ``mc_clk`` endpoints, and fails when the
        11a to 11c)
    * - check on run 11a, the first route that read the set
      - 25.3 ps at the 90th percentile, median 14.0 ps, worst 58.2 ps
-   * - check on run 17, the release run of 1.1
-     - 25.5 ps at the 90th percentile, median 13.6 ps, worst 69.6 ps, with
-       global route reading 14.6 ps worse than the extraction on average
+   * - check on run 21, the release run of 1.2, at 1.1 GHz
+     - 19.7 ps at the 90th percentile, median 10.8 ps, worst 41.7 ps, with
+       global route reading 10.6 ps worse than the extraction on average
 
 The first fit (run 09) weighed every net by its relative error. It met the
 bar, but the many short nets set it, and repair with it left the tag write
 paths 22 to 65 ps short once routed. The committed set was fitted on each
 net's absolute error and met the bar on every run that was checked with it
-(11a, 11c, 13 and 15 to 17). With the constraints of release 1.1 the spread
-grew from run 13's (21.0 ps at the 90th percentile, worst 45.4 ps), and the
-set was not fitted again. ``make layer-rc`` rewrites ``flow/layer_rc.tcl``,
+(11a, 11c, 13, 15 to 17 and 21). With the constraints of release 1.1 the
+spread grew from run 13's 21.0 ps at the 90th percentile to 25.5 ps (run 17),
+and at 1.1 GHz it came back to 19.7 ps, so the set was not fitted again. ``make layer-rc`` rewrites ``flow/layer_rc.tcl``,
 and the layout stages list that file among their inputs, so the next
 ``make final`` redoes the layout from placement.
 
@@ -153,10 +160,11 @@ margin, which is only checked, so a change to it leaves the layout as it is.
    * - setup at placement, after the tree and at global route
      - 25, 20 and 10 ps
      - the largest loss from the stage to the routed slack in runs 11a, 11c
-       and 14a to 14e (21.2 ps after placement in run 14e, 14.3 ps after the
-       tree in run 11a, 5.8 ps after global route in run 14d), plus 1.8 ps,
-       the move of the routed slack with another router seed (run 11b),
-       rounded up to 5 ps and at least 10 ps
+       and 14a to 14e, and at 1.1 GHz in runs 19a to 19f (21.2 ps after
+       placement in run 14e, 14.3 ps after the tree in run 11a, 5.8 ps after
+       global route in run 14d), plus 1.8 ps, the move of the routed slack
+       with another router seed (run 11b), rounded up to 5 ps and at least
+       10 ps
    * - hold, at every repair
      - 10 ps
      - sign-off read hold up to 2 ps below the flow's routed figure and missed
@@ -165,27 +173,80 @@ margin, which is only checked, so a change to it leaves the layout as it is.
 .. list-table::
    :header-rows: 1
 
-   * - run 17 (ps)
+   * - run 21, 1.1 GHz (ps)
      - placement
      - clock tree
      - global route
    * - stage slack
-     - +44.1
-     - -0.9
-     - +23.3
+     - +1.5
+     - +32.6
+     - +13.7
    * - floor
-     - +19.1
-     - -20.9
-     - +13.3
+     - -23.5
+     - +12.6
+     - +3.7
 
-The routed slack of run 17 was +22.9 ps, so the check passed. Run 16 built
-the same layout and failed the check at the former placement margin of
-10 ps (floor +34.1 ps), and the margin was then derived again as above. The
-worst routed paths of both runs end at the response register, whose clock
-arrival placement takes as ideal. The derivation is also given in
+The flow times the layout against the 1.1 GHz constraints, so these are that
+grade's figures. The routed slack of run 21 was +29.0 ps on the flow's
+extraction, so the check passed. Its worst routed paths end at the fill
+registers, whose inputs enter at the port budget and carry hold delay cells.
+Placement times the clocks as ideal and read +1.5 ps in every run from 19a
+on. Run 16 failed the check at the former placement margin of 10 ps, and the
+margin was then derived again as above. The derivation is also given in
 Chatham-ITC specification, section Stage margins. The values are this
 block's, measured with the fitted layer RC set. A new block starts from them
 and derives its own from the stage slack files of its first few runs.
+
+Hold repair keeps the stage's setup margin (``flow/repair.tcl``). With its
+setup margin at the default of zero it spent what setup repair had left
+wherever a delay cell shared a path with a late end. In run 17 setup repair
+brought the tree stage to +40.8 ps, and the 1,932 delay cells of hold repair
+took it to -0.9 ps. The tree stage log now gives the slack after each step,
+here from run 21:
+
+.. code-block:: text
+
+   SLACK: mc_clk setup 34.9 ps after setup repair
+   SLACK: mc_clk setup 32.6 ps after hold repair
+   SLACK: mc_clk setup 32.6 ps after legalization
+
+Run 21's final netlist holds 5,101 hold cells, 4,564 of them inserted by hold
+repair and the rest buffers that it resized (``make hold-cells``).
+``make hold-trace`` puts each on the worst path through it at the fast
+corner: 1,425 on paths from input ports, 1,342 of them from the fill port,
+578 at SRAM inputs and 3,097 between registers, 2,647 of those at scan
+inputs. Of the hold need at the input ports, 3% is clock lateness, and the
+rest comes from the zero minimum input delay against the mean arrival.
+
+Speed grades
+------------
+
+The one layout is sold at 1.0 and 1.1 GHz (Chatham-ITC specification,
+section Speed grades), and the flow closes it against the faster grade.
+Synthesis and every repair step read ``constraints/func_1100.sdc``
+(``LAYOUT_SDC``), which sets the period and the ``mc_clk`` budgets and then
+reads ``constraints/func.sdc``. Each grade is signed off on its own
+configuration, ``signoff/chatham_itc.toml`` and
+``signoff/chatham_itc_1100.toml``, on the same routed database, and
+``make signoff`` runs both.
+
+Run 18 timed release 1.1's layout, which the flow had closed at 1.0 GHz, at
+909 ps: 101 endpoints failed, worst -37.8 ps. Synthesis had built the event
+counters for 1,000 ps, and repair had stopped at the slower grade's slack on
+the tag and response paths. Reading the faster grade's constraints from
+synthesis on closed the layout with no change to the RTL or the floorplan
+(run record, Runs 18 and 19a to 19f). Run 21 signs off at +76.6 ps at
+1.0 GHz and +35.6 ps at 1.1 GHz, on the same path from ``fill_node[89]``.
+
+``make path-classes`` times the final layout on sign-off's extraction with the
+constraints that ``CLASS_SDC`` names, ``LAYOUT_SDC`` by default. It sorts the
+setup endpoints by the kind of start and end (port by name, register by
+module, tag or data SRAM by pin) and gives each class's count, failing ends
+and worst path, and then the worst path from each input and to each output. A
+whole grade is one command, so a new period can be judged against a finished
+layout before any change, as run 18 was. ``CLASS_SLACK_MAX`` bounds the ends
+that count (100 ps by default). Run 21's tables at both grades give the port
+slack in Chatham-ITC integration notes, section Pins and budgets.
 
 Block geometry and generic scripts
 ----------------------------------
@@ -233,11 +294,12 @@ Block geometry and generic scripts
      - generic, with this block's chains and clocks
      - ``make place``, ``make cts``
      - ``make check-floorplan``, ``make scan-shift``
-   * - ``flow/cts.tcl``, ``flow/cts_repair.tcl``
-     - tree arguments, a driver for each SRAM bank tapped near the mean
-       register arrival, repair after the tree
+   * - ``flow/cts.tcl``, ``flow/cts_repair.tcl``, ``flow/sram_banks.tcl``
+     - tree arguments, a driver for each SRAM bank, trimmed to the bank's
+       planned arrival after the tree and at global route, repair after the
+       tree
      - generic for fakeram macros, with this block's clocks and bank names
-     - ``make cts``
+     - ``make cts``, ``make route``
      - ``make check-clock-skew``, ``make check-clock-nets``
    * - ``flow/route_capacity.tcl``
      - global routing counts every track
@@ -263,37 +325,84 @@ Block geometry and generic scripts
 The SRAM clock pins are taken off the tree before it is built. Afterwards
 ``flow/cts_repair.tcl`` places a BUFx12 beside each SRAM clock pin and gives
 each bank (four tag macros or eight data macros, found by their ``g_tag_bank``
-and ``g_data_bank`` instance names) one BUFx24 that drives those buffers. The
-bank driver is placed beside the driver of the ungated tree net that it taps,
-and adds one pin to that net. The tap is the net whose arrival plus the bank's
-delay comes nearest the mean late arrival at the registers on placement
-parasitics, with 0.1 ps added for each um between the tap and the bank. The
-delay is measured after each move. A bank more than 10 ps off tries a tap that
-it has not had, six rounds at most, and then goes back to the best tap that it
-had, because its delay moves with the length of its net to the tap. The tree
-stage log gives the target and each bank's final error:
+and ``g_data_bank`` instance names) one bank driver that drives those
+buffers. Each bank has a planned arrival against the mean late arrival at the
+registers, set by ``SRAM_BANK_OFFSETS`` in ``flow/config.mk``: the tag banks
+at the mean and the data banks 20 ps after it, which moves slack from the
+data to response paths onto tag to data (Chatham-ITC specification, section
+Clocking).
+
+The bank driver is placed beside the driver of the ungated tree net that it
+taps, and adds one pin to that net. Tree nets arrive in steps of 30 to 70 ps,
+so the tap only brings the bank within reach of its plan. A bank tries up to
+twelve taps for one that leaves it between 27 ps early and 2.5 ps late. The
+sizes of the bank driver (BUFx24 down to BUFx3, slew at most 110 ps) and of
+the bank's leaf buffers, all RVT buffers, then trim the arrival to the plan.
+The trim runs on the placement estimate in the tree stage and again on the
+routes' parasitics in the global route stage (``flow/sram_banks.tcl``, shared
+by both stages), since the placement estimate read the long data bank nets 9
+to 21 ps slower than the extraction (run 20). The stage logs give each bank
+against its plan:
 
 .. code-block:: text
 
-   CTS: SRAM clocks aimed at the mean register arrival, 356.5 ps
-   CTS: final data_bank_0 on clknet_leaf_17_mc_clk at 357.6 ps, 139.9 ps from the tap, +1.1 ps off
-   CTS: final data_bank_1 on clknet_leaf_3_mc_clk at 355.7 ps, 174.9 ps from the tap, -0.7 ps off
-   CTS: final tag_bank_0 on clknet_leaf_17_mc_clk at 324.4 ps, 106.8 ps from the tap, -32.1 ps off
-   CTS: final tag_bank_1 on clknet_leaf_17_mc_clk at 345.1 ps, 127.5 ps from the tap, -11.3 ps off
+   CTS: mean mc_clk register arrival 366.5 ps
+   CTS: data_bank_0 planned 386.5 ps, reached 386.0 ps, -0.5 ps
+   CTS: data_bank_1 planned 386.5 ps, reached 386.1 ps, -0.4 ps
+   CTS: tag_bank_0 planned 366.5 ps, reached 366.4 ps, -0.1 ps
+   CTS: tag_bank_1 planned 366.5 ps, reached 365.5 ps, -1.0 ps
+   GRT: mean mc_clk register arrival 386.1 ps
+   GRT before trim: data_bank_0 planned 406.1 ps, reached 397.3 ps, -8.9 ps
+   GRT: data_bank_0 planned 406.1 ps, reached 406.4 ps, +0.3 ps
+   GRT: data_bank_1 planned 406.1 ps, reached 405.1 ps, -1.0 ps
+   GRT: tag_bank_0 planned 386.1 ps, reached 387.4 ps, +1.3 ps
+   GRT: tag_bank_1 planned 386.1 ps, reached 388.1 ps, +2.0 ps
 
-These are run 17's figures. Both tag banks stayed more than 10 ps off after
-six rounds. Release 1.0 hung each SRAM buffer on a tree net above the leaves,
-up to 73 um from its driver, which slowed the registers behind that driver
-(port register skew 45.3 ps in run 13).
+These are run 21's figures. On sign-off's extraction of run 21 the banks sit
+as below against the register mean of 342.3 ps (late arrivals at the slow
+corner, from the clock pins of each bank's macros).
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank, run 21 (ps)
+     - plan
+     - sign-off's extraction
+   * - tag bank 0
+     - 0
+     - -0.5
+   * - tag bank 1
+     - 0
+     - +0.9
+   * - data bank 0
+     - +20
+     - +9.7
+   * - data bank 1
+     - +20
+     - +10.7
+
+The global-route estimate still reads the long data bank nets, which run up to
+110 um from a tap in the middle band on the trunk rule's double spacing, about
+10 ps slower than the extraction, so both data banks end about 10 ps before
+their plan. Trimming on the extraction itself would need an engineering change
+on the routed database, which we did not make. At 1.1 GHz run 21 signs the tag
+to data paths off at +43.6 ps and the data to response paths at +118.7 ps
+(``make sram-margin``, estimates), so the shortfall does not set the worst
+slack. Release 1.1 tapped each bank onto the tree net nearest the mean
+register arrival with no trim, which left tag bank 0 28 to 34 ps early (run
+17). Release 1.0 hung each SRAM buffer on a tree net above the leaves, up to
+73 um from its driver, which slowed the registers behind that driver (port
+register skew 45.3 ps in run 13).
 
 ``flow/scan.tcl`` builds the scan enable tree from leaves of 24 scan enables
 in chain order and levels of 12 above them, in BUFx4 cells that repair may
 not touch. The 58 clock gates' test enables get leaves of 8 of their own.
 Left on the port net, they were buffered by repair, which hung 35 of them on
 one inverter in run 15, over the floorplan check's limit of 32 loads. In
-run 17 the widest buffered enable net has 25 loads.
+run 21 the widest buffered enable net has 25 loads.
 
-The tree stage is redone when one of its own scripts changes, but its content
-stamp does not list ``flow/scan_order.tcl``, which ``flow/cts_repair.tcl``
-sources. After a change to the scan order alone, the tree stage must be
-cleared by hand.
+The tree stage is redone when the content of one of its own scripts
+changes, ``flow/scan_order.tcl`` included, or of a script that the layout
+stages share (``flow/config.mk``, ``flow/layer_rc.tcl``,
+``flow/clock_nets.tcl``, ``flow/sram_banks.tcl``, ``flow/repair.tcl`` and
+``flow/stage_slack.tcl``).
