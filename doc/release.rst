@@ -94,7 +94,7 @@ Contents
 
 The views are built from run 21's layout and sign-off's extraction of it.
 ``make views`` built them in another build folder after the run, and
-``make check-views`` read all {VIEWS} back without a fault. How they are
+``make check-views`` read all 19 back without a fault. How they are
 made and what they leave out is given in Chatham-ITC integration notes,
 section Hand-off views.
 
@@ -134,11 +134,11 @@ Release 1.1's column is run 17 at 1.0 GHz.
      - +483.6 ps, +10.3 ps
      - +541.5 ps, +10.5 ps
      - the same mode
-   * - port register skew, ``mc_clk``, slow corner
-     - 50 ps, sign-off's
+   * - port register skew, ``mc_clk``, worst corner
+     - 5% of the period, sign-off's: 50 ps, 45.5 ps
      - 20.8 ps
-     - 12.1 ps
-     - 12.1 ps
+     - 12.1 ps (FF)
+     - 12.1 ps (FF)
    * - ``mc_clk`` latest arrival and global skew, slow corner
      - 450 ps, 100 ps
      - 372.2 ps, 60.5 ps

@@ -58,7 +58,7 @@ estimates.
 | fab_clk | 400 MHz, setup uncertainty 75 ps | met | met | met | met |
 | hold, every corner and mode | uncertainty 10 ps | +10.3 ps (FF) | +10.5 ps (FF) | +10.5 ps (FF) | met |
 | scan shift | 100 MHz | setup +483.6 ps | setup +541.5 ps | the same mode | met |
-| port budgets | 1.0 GHz: request 400 ps in, response 450 ps out, miss and fill 550 ps; 1.1 GHz: 364, 409 and 500 ps; AHB 1.25 ns | port skew 20.8 ps | port skew 12.1 ps against sign-off's 50 ps | port skew 12.1 ps | met |
+| port budgets | 1.0 GHz: request 400 ps in, response 450 ps out, miss and fill 550 ps; 1.1 GHz: 364, 409 and 500 ps; AHB 1.25 ns | port skew 20.8 ps | port skew 12.1 ps (FF) against sign-off's 50 ps | port skew 12.1 ps against 45.5 ps | met |
 | slew, capacitance | Liberty and SDC limits | no pin over | no pin over | no pin over | met |
 | clock tree | bounds of the specification, section Clocking | mc_clk 60.5 ps skew, 372.2 ps latest | mc_clk 27.2 ps skew, 359.1 ps latest; fab_clk 6.9 ps, 175.4 ps (SS, own check) | the same tree | met |
 | hit throughput | 1,000 request handshakes per 1,000 cycles | 1,000 | 1,000 (bench, test=workload) | the same in cycles | met |
