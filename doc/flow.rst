@@ -8,8 +8,9 @@ from generated lists in ``flow/setup/``. The make includes in ``mk/`` run the
 stages and the own checks, and everything that names a tool stays in
 ``tools/``. This note says which parts carry over to the next block on the
 same kit, and how each is remade and checked. Figures of run 21, the release
-run of 1.2, come from its build folder ``/var/cache/chatham_itc/rel12bbuild``
-and from the analyses of its layout in ``/var/cache/chatham_itc/an21``.
+run of 1.2, come from its own results and from the analyses of its layout
+(``make path-classes``, ``make sram-margin``, ``make hold-cells`` and
+``make hold-trace``).
 
 .. list-table::
    :header-rows: 1

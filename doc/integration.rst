@@ -9,16 +9,14 @@ tree and grid, the tester and software must do for the block to work, and what
 the hand-off views hold.
 
 Figures in columns headed "run 21" come from run 21, the release run of 1.2,
-a clean ``make signoff`` of commit d7ba65d in the build folder
-``/var/cache/chatham_itc/rel12bbuild``, and from the own checks of that run
-(run record, Runs 20 and 21). Run 21 closed the layout against the 1.1 GHz
-constraints and signed it off at both speed grades. Where a figure depends on
-the period, the column names the grade. The port slack comes from
-``make path-classes`` on sign-off's extraction of run 21, in the build folder
-``/var/cache/chatham_itc/an21``. The view figures and the timing of the
-resolved SDC were read from the views that ``make views`` built of run 21's
-layout in the build folder ``/var/cache/chatham_itc/wt_docs_build``. Figures
-that rest on the typical-only SRAM views are marked as estimates.
+a clean ``make signoff`` of commit d7ba65d, and from the own checks of that
+run (run record, Runs 20 and 21). Run 21 closed the layout against the
+1.1 GHz constraints and signed it off at both speed grades. Where a figure
+depends on the period, the column names the grade. The port slack comes from
+``make path-classes`` on sign-off's extraction of run 21. The view figures
+and the timing of the resolved SDC were read from the views that
+``make views`` built of run 21's layout in a build folder of their own.
+Figures that rest on the typical-only SRAM views are marked as estimates.
 
 Pins and budgets
 ----------------
@@ -769,9 +767,8 @@ that the check cannot parse all fail it. It also fails when the fast model's
 clock-to-output of ``rsp_valid`` or its setup of ``req_valid`` is not below
 the slow model's at the same grade. On run 21's views it passed with 19 views
 and no fault, and printed the last three rows of the model table for both
-grades. ``make views`` took 70 s and ``make check-views`` 145 s in the build
-folder ``/var/cache/chatham_itc/wt_docs_build``, with the sign-off runs of
-run 21 sharing the machine. At
+grades. ``make views`` took 70 s and ``make check-views`` 145 s, with the
+sign-off runs of run 21 sharing the machine. At
 either corner 19 drivers have no parasitics in the SPEF, and none of them
 drives a load. They are the buffers of the 15 unread inputs, the carry
 outputs of three full adders and a tie cell.
