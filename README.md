@@ -41,7 +41,9 @@ RC set fitted on this block met the specification's 30 ps at the 90th
 percentile on run 21, and the stage margins hold on the same run. The
 sign-off command's release check (`signoff run --release`) passed for both
 configurations on run 21's layout, and `signoff/pending` is empty. Each
-release stays buildable from its own commit.
+release builds from its own commit: `make synth final` on fresh checkouts of
+the 1.1 and 1.0 release commits gave the DEF and netlists of runs 17 and 13
+byte for byte.
 
 ## Targets and results
 
