@@ -215,8 +215,8 @@ Earlier releases rebuilt
 ``make synth final`` on fresh checkouts of the release commits of 1.1
 (e8701e6) and 1.0 (7e042d7), each with an empty build folder, rebuilt their
 layouts: the final DEF and netlist equal those of runs 17 and 13 byte for
-byte. The GDS files differ, as the GDS writer stamps the date. Sign-off was
-not run again on them.
+byte. The GDS files differ only in the date stamps of their library and cell
+headers (BGNLIB and BGNSTR records). Sign-off was not run again on them.
 
 Not run
 -------
