@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
 import argparse
 import re
-import struct
 import sys
-import zlib
 from collections import Counter, defaultdict
 
 import numpy
+
+from picture_canvas import write_png
 
 # UNITS
 # Instance prefix, legend name and colour
@@ -261,25 +261,6 @@ def cell_box(master, orient, masters, micron):
     if orient in ("E", "W", "FE", "FW"):
         width, height = height, width
     return width * micron, height * micron
-
-
-def write_png(path, image, notes):
-    height, width, _ = image.shape
-    # No row filter: on this picture it packs better than any of the others
-    rows = numpy.zeros((height, width * 3 + 1), dtype=numpy.uint8)
-    rows[:, 1:] = image.reshape(height, width * 3)
-
-    def chunk(kind, data):
-        body = kind + data
-        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
-
-    content = [b"\x89PNG\r\n\x1a\n", chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0))]
-    for key, value in notes.items():
-        content.append(chunk(b"tEXt", key.encode("latin-1") + b"\x00" + value.encode("latin-1")))
-    content.append(chunk(b"IDAT", zlib.compress(rows.tobytes(), 9)))
-    content.append(chunk(b"IEND", b""))
-    with open(path, "wb") as picture:
-        picture.write(b"".join(content))
 
 
 def draw(design, masters, kinds, units, width):
