@@ -134,9 +134,10 @@ paths 22 to 65 ps short once routed. The committed set was fitted on each
 net's absolute error and met the bar on every run that was checked with it
 (11a, 11c, 13, 15 to 17 and 21). With the constraints of release 1.1 the
 spread grew from run 13's 21.0 ps at the 90th percentile to 25.5 ps (run 17),
-and at 1.1 GHz it came back to 19.7 ps, so the set was not fitted again. ``make layer-rc`` rewrites ``flow/layer_rc.tcl``,
-and the layout stages list that file among their inputs, so the next
-``make final`` redoes the layout from placement.
+and at 1.1 GHz it came back to 19.7 ps, so the set was not fitted again.
+``make layer-rc`` rewrites ``flow/layer_rc.tcl``, and the layout stages list
+that file among their inputs, so the next ``make final`` redoes the layout
+from placement.
 
 For the next block the set must be fitted on its own first routed run and
 then judged both by ``make check-layer-rc`` and by the routed slack of a final
@@ -217,7 +218,8 @@ repair and the rest buffers that it resized (``make hold-cells``).
 corner: 1,425 on paths from input ports, 1,342 of them from the fill port,
 578 at SRAM inputs and 3,097 between registers, 2,647 of those at scan
 inputs. Of the hold need at the input ports, 3% is clock lateness, and the
-rest comes from the zero minimum input delay against the mean arrival.
+rest comes from the zero minimum input delay, counted from a reference
+register's early arrival without common-path credit.
 
 Speed grades
 ------------
