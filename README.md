@@ -136,6 +136,12 @@ Known weaknesses:
   end (records "Hold cells of runs 13 and 17" and "Runs 20 and 21" in
   `runs/`). Clocking the fill registers earlier could save about 130 to 190
   cells on run 17's estimate; it was not tried.
+- The SLVT share rose from 2.1% to 8.4% at the 1.1 GHz grade. Synthesis,
+  placement and repair all changed with the grade, so run 21 cannot split
+  the hold cost of the SLVT cells from the rest (144 more hold cells in all).
+- Placement reads +1.5 ps at 909 ps, far below its 25 ps margin, because it
+  times ideal clocks. The stage margin check passes, as it compares only the
+  routed slack with each stage less its margin.
 - The flow's detailed placement step reads the platform's wire parasitics
   whatever the configuration names.
 - `make -n` cannot show which stages a content stamp will redo.
