@@ -206,8 +206,12 @@ build folder:
 
 .. code-block:: text
 
-   {RELEASE10}
-   {RELEASE11}
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS chatham_itc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS chatham_itc_1100: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Each took about 25 minutes, one after the other.
 
 Earlier releases rebuilt
 ------------------------
