@@ -47,6 +47,13 @@ export IO_PLACER_H    = M4 M6
 export IO_PLACER_V    = M5
 export PLACE_DENSITY ?= 0.55
 
+# SPARE CELLS
+# About one percent of the logic cells in groups, so that every register and
+# every SRAM input driver has a spare gate and a spare flop within 25 um.
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
+export SPARE_SHARE          = 0.01
+export SPARE_REACH          = 25
+
 # CLOCK TREE
 # The tree is built by the pre-tree hook's arguments, and timing is repaired
 # in the post-tree hook once the SDC has been read again with the tree.
