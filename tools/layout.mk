@@ -57,7 +57,7 @@ LAYOUT_ROUTE_THREADS ?= 8
 LAYOUT_FINAL := $(LAYOUT_WORK)/final
 LAYOUT_SHARED = flow/config.mk flow/layer_rc.tcl flow/clock_nets.tcl flow/sram_banks.tcl flow/repair.tcl flow/stage_slack.tcl
 
-LAYOUT_FLOORPLAN = flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl flow/pdn.tcl flow/scan.tcl
+LAYOUT_FLOORPLAN = flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl flow/pdn.tcl flow/scan.tcl flow/spares.tcl
 
 $(STAMPS)/place.sha: $(STAMPS)/netlist.sha $(LAYOUT_FLOORPLAN) flow/config.mk flow/layer_rc.tcl flow/report_place.tcl flow/stage_slack.tcl
 $(STAMPS)/cts.sha: $(STAMPS)/place.sha flow/cts.tcl flow/cts_repair.tcl flow/scan_order.tcl $(LAYOUT_SHARED)
