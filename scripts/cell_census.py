@@ -4,7 +4,7 @@ import re
 import sys
 
 KINDS = ["logic", "clock tree", "scan enable tree", "repair buffers", "hold delay cells",
-         "hold buffers", "taps", "fill", "macros"]
+         "hold buffers", "spare cells", "taps", "fill", "macros"]
 
 
 def read_components(path):
@@ -40,6 +40,8 @@ def kind_of(name, master, synthesized):
         return "macros"
     if master.startswith("TAPCELL"):
         return "taps"
+    if name.startswith("spare_"):
+        return "spare cells"
     if master.startswith(("FILLER", "DECAP")):
         return "fill"
     if name.startswith(("clkbuf", "clkinv", "clkload", "sram_clock_buffer")):
@@ -87,7 +89,7 @@ def main():
     print(f"{'all':18s} {len(components):7d}")
     share = 100.0 * slvt / cells if cells else 100.0
     print(f"SLVT share of {cells} cells: {share:.1f} %")
-    for kind in ("clock tree", "hold delay cells", "hold buffers"):
+    for kind in ("clock tree", "hold delay cells", "hold buffers", "spare cells"):
         listed = ", ".join(f"{m} {n}" for m, n in sorted(masters.get(kind, {}).items()))
         print(f"{kind} by master: {listed or 'none'}")
 
