@@ -86,12 +86,34 @@ foreach row [$block getRows] {
 }
 
 # TARGETS
-# Every register, and every cell that drives an SRAM input pin.
+# Every register, and the input logic of every SRAM pin.
 proc inst_bin {inst x0 y0 step} {
   set box [$inst getBBox]
   set column [expr {int(([$box xMin] + [$box getDX] / 2 - $x0) / $step)}]
   set line [expr {int(([$box yMin] + [$box getDY] / 2 - $y0) / $step)}]
   return "$column $line"
+}
+
+# The input logic of an SRAM is the first cell behind its pin that is
+# neither a buffer nor a delay cell.
+proc input_logic {inst} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} {
+      return $inst
+    }
+    set inst $next
+  }
+  return $inst
 }
 
 set step [expr {$bin_um * $dbu}]
@@ -108,7 +130,7 @@ foreach inst [$block getInsts] {
       }
       foreach driver [$net getITerms] {
         if {[$driver isOutputSignal]} {
-          dict incr targets [inst_bin [$driver getInst] $x0 $y0 $step]
+          dict incr targets [inst_bin [input_logic [$driver getInst]] $x0 $y0 $step]
           incr target_count
         }
       }
@@ -119,7 +141,7 @@ foreach inst [$block getInsts] {
     incr target_count
   }
 }
-puts "SPARES: $target_count registers and SRAM input drivers to cover"
+puts "SPARES: $target_count registers and SRAM input logic cells to cover"
 
 # GREEDY COVER
 # The free bin that reaches the most uncovered targets takes the next group,
