@@ -29,7 +29,8 @@ PICTURE_LAYOUT ?= $(BUILD)/layout
 PICTURE_DEF    ?= $(PICTURE_LAYOUT)/final/chatham_itc.def
 PICTURE_GRT    ?= $(PICTURE_LAYOUT)/results/asap7/chatham_itc/base/5_1_grt.odb
 PICTURE_WORK   ?= $(BUILD)/pictures
-PICTURE_NAME    = $(or $(realpath $(1)),$(1))
+# PICTURE_RUN names the run in the captions, never a folder of this machine.
+PICTURE_RUN    ?= this build
 
 .PHONY: readme-picture run-pictures clock-tree-picture congestion-picture
 readme-picture:
@@ -43,7 +44,7 @@ CLOCK_TREE_PICTURE ?= runs/images/chatham_itc_clock_tree.png
 clock-tree-picture:
 	mkdir -p $(dir $(CLOCK_TREE_PICTURE))
 	$(PYTHON) flow/clock_tree_picture.py --def $(PICTURE_DEF) --lef $(LAYOUT_LEFS) \
-		--layout $(PICTURE_LAYOUT) --output $(CLOCK_TREE_PICTURE)
+		--label "$(PICTURE_RUN), final layout" --output $(CLOCK_TREE_PICTURE)
 
 # The grid is read from the router's own database after global route.
 congestion-picture:
@@ -56,4 +57,4 @@ congestion-picture:
 	  > $(PICTURE_WORK)/route_grid.log 2>&1 || { tail -5 $(PICTURE_WORK)/route_grid.log; exit 1; }
 	grep "^GRID:" $(PICTURE_WORK)/route_grid.log
 	$(PYTHON) flow/congestion_picture.py --grid $(PICTURE_WORK)/route_grid.txt \
-		--label $(call PICTURE_NAME,$(PICTURE_GRT)) --output runs/images/chatham_itc_congestion.png
+		--label "$(PICTURE_RUN), global route" --output runs/images/chatham_itc_congestion.png

@@ -7,15 +7,16 @@ end of an input port to its clock arrivals. ``make hold-trace`` times a final
 layout at the fast corner on sign-off's extraction (``FF.spef``, which is the
 same file as ``SS.spef``) with the constraints, the way ``make sram-margin``
 does. Each delay cell goes to the worst hold path through it. Run 17 is the
-layout in ``/var/cache/chatham_itc/rel17build`` with the constraints of
-commit e8701e6, and run 13 the layout in ``/var/cache/chatham_itc/rel13build``
-with release 1.0's constraints (commit 7e042d7):
+final layout of release 1.1's sign-off run with the constraints of commit
+e8701e6, and run 13 the final layout of release 1.0's sign-off run with its
+constraints (commit 7e042d7). ``RUN17`` and ``RUN13`` below stand for the
+build folders of those two runs:
 
 .. code-block:: text
 
-   make hold-trace HOLD_LAYOUT=/var/cache/chatham_itc/rel17build HOLD_DIR=build/hold_trace/run17
+   make hold-trace HOLD_LAYOUT=$RUN17 HOLD_DIR=build/hold_trace/run17
    git show 7e042d7:constraints/func.sdc > build/hold_trace/run13/func.sdc
-   make hold-trace HOLD_LAYOUT=/var/cache/chatham_itc/rel13build HOLD_DIR=build/hold_trace/run13 \
+   make hold-trace HOLD_LAYOUT=$RUN13 HOLD_DIR=build/hold_trace/run13 \
        HOLD_SDC=build/hold_trace/run13/func.sdc
 
 Each run took 2.0 to 2.5 minutes at 4 threads on a shared machine (150 s
@@ -353,9 +354,9 @@ Each failed once on a bad input:
 
 .. code-block:: text
 
-   $ make hold-trace HOLD_LAYOUT=/var/cache/chatham_itc/rel17build HOLD_SPEF=build/hold_trace/missing/FF.spef ...
+   $ make hold-trace HOLD_LAYOUT=$RUN17 HOLD_SPEF=build/hold_trace/missing/FF.spef ...
    hold-trace: cannot read build/hold_trace/missing/FF.spef
-   $ make hold-trace HOLD_LAYOUT=/var/cache/chatham_itc/rel17build HOLD_GROUPS="request nosuch" ...
+   $ make hold-trace HOLD_LAYOUT=$RUN17 HOLD_GROUPS="request nosuch" ...
    Error: the constraints have neither nosuch_inputs nor nosuch_outputs
    $ python3 scripts/hold_trace.py --results tests/cases/hold_trace/unparsed_records.txt ...
    hold-trace: tests/cases/hold_trace/unparsed_records.txt: line 8 unparsed: end u_walks.fill_held_addr[3]$_DFFE_PP_/D ...
