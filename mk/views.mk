@@ -21,7 +21,8 @@ VIEWS_MODELS  = $(VIEWS_CORNERS) $(VIEWS_CORNERS:%=1100_%)
 VIEWS_COPIES  = chatham_itc.gds chatham_itc.def chatham_itc.v chatham_itc.odb chatham_itc_synth.v \
 	chatham_itc_slow.spef chatham_itc_fast.spef
 VIEWS_FILES   = $(addprefix $(VIEWS_DIR)/,$(VIEWS_COPIES) chatham_itc.lef chatham_itc_pg.v \
-	$(VIEWS_MODELS:%=chatham_itc_%.lib) $(VIEWS_MODES:%=chatham_itc_%.sdc) $(VIEWS_MODES:%=chatham_itc_%_resolved.sdc))
+	$(VIEWS_MODELS:%=chatham_itc_%.lib) $(VIEWS_MODES:%=chatham_itc_%.sdc) $(VIEWS_MODES:%=chatham_itc_%_resolved.sdc) \
+	spare_map.txt spare_map.png)
 
 .PHONY: views check-views
 views: $(VIEWS_FILES)
@@ -140,6 +141,17 @@ $(VIEWS_CORNERS:%=$(VIEWS_DIR)/chatham_itc_%.lib): $(VIEWS_DIR)/chatham_itc_%.li
 $(VIEWS_CORNERS:%=$(VIEWS_DIR)/chatham_itc_1100_%.lib): $(VIEWS_DIR)/chatham_itc_1100_%.lib: $(VIEWS_WORK)/func_1100_undriven.sdc \
 		$(VIEWS_FINAL)/chatham_itc.gds $(VIEWS_DIR)/chatham_itc_%.spef flow/views_timing.tcl
 	$(VIEWS_MODEL_RECIPE)
+
+# SPARE MAP
+# The groups' cell types, unit regions and clock domains, the farthest
+# register from a free spare, and a picture of the groups.
+$(VIEWS_DIR)/spare_map.txt $(VIEWS_DIR)/spare_map.png &: $(VIEWS_FINAL)/chatham_itc.gds flow/spare_map.py
+	@mkdir -p $(VIEWS_DIR)
+	$(PYTHON) flow/spare_map.py --def $(VIEWS_FINAL)/chatham_itc.def --lef $(LAYOUT_LEFS) \
+		--output $(VIEWS_DIR)/spare_map.png > $(VIEWS_DIR)/spare_map.txt.new; \
+		status=$$?; cat $(VIEWS_DIR)/spare_map.txt.new; \
+		if [ $$status -ne 0 ]; then rm -f $(VIEWS_DIR)/spare_map.png; exit 1; fi
+	mv $(VIEWS_DIR)/spare_map.txt.new $(VIEWS_DIR)/spare_map.txt
 
 # READ-BACK CHECK
 # The netlists, SPEF and SDC are read on the flow's libraries of each corner,

@@ -35,7 +35,8 @@ NETLISTS = {
 VIEWS = ["chatham_itc.def", "chatham_itc.gds", "chatham_itc.odb", "chatham_itc.lef", *NETLISTS] \
     + [f"{model}.lib" for model in MODELS] \
     + [f"chatham_itc_{corner}.spef" for corner in CORNERS] \
-    + [f"chatham_itc_{mode}{kind}.sdc" for mode in PERIODS for kind in ("", "_resolved")]
+    + [f"chatham_itc_{mode}{kind}.sdc" for mode in PERIODS for kind in ("", "_resolved")] \
+    + ["spare_map.txt", "spare_map.png"]
 
 LEF_SCRIPT = """
 read_lef {tech}
@@ -547,6 +548,32 @@ def check_lib(arguments, path, context, faults):
     return f"{library} for the {mode} mode ({period:g} ps), clock pins {' '.join(sorted(clocks))}, arcs: {arcs}; at mc_clk: {shown}"
 
 
+# The spare map's report names every distance it measured and its verdict,
+# and the picture is a PNG.
+SPARE_DISTANCES = ("registers to the nearest spare flop", "registers to the nearest spare gate",
+                   "SRAM input logic to the nearest spare gate")
+
+
+def check_spare_map(arguments, path, context, faults):
+    if path.suffix == ".png":
+        if not path.read_bytes().startswith(b"\x89PNG\r\n\x1a\n"):
+            raise Unparsed("not a PNG picture")
+        return "PNG picture"
+    text = path.read_text()
+    found = []
+    for what in SPARE_DISTANCES:
+        match = re.search(rf"^(PASS|FAIL) {what}: ([0-9.]+) um", text, re.M)
+        if not match:
+            raise Unparsed(f"no line for {what}")
+        if match.group(1) != "PASS":
+            faults.append(f"{what} {match.group(2)} um")
+        found.append(f"{what.split(' to ')[0]} {match.group(2)} um")
+    total = re.search(r"^all but ties\s+(\d+)\s+(\d+)\s+(\d+)", text, re.M)
+    if not total:
+        raise Unparsed("no count of the spare cells")
+    return f"{total.group(1)} spares, {total.group(3)} free; " + ", ".join(found)
+
+
 CHECKS = {
     "chatham_itc.def": check_def,
     "chatham_itc.gds": check_gds,
@@ -556,6 +583,8 @@ CHECKS = {
     **{f"{model}.lib": check_lib for model in MODELS},
     **{f"chatham_itc_{corner}.spef": check_spef for corner in CORNERS},
     **{f"chatham_itc_{mode}{kind}.sdc": check_sdc for mode in PERIODS for kind in ("", "_resolved")},
+    "spare_map.txt": check_spare_map,
+    "spare_map.png": check_spare_map,
 }
 
 
