@@ -1,12 +1,5 @@
 kind = "block"
 
-design = "design.json"
-
-[files]
-synth = "build/synth/chatham_itc.v"
-def = "build/layout/final/chatham_itc.def"
-gds = "build/layout/final/chatham_itc.gds"
-
 # MACROS
 
 [[macro]]
