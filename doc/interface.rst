@@ -55,6 +55,9 @@ Reset of ``fab_clk`` alone
   values are sent to ``mc_clk`` like any register write. Admission stops at
   once. Walks already open finish and answer normally, on the old
   ``TREE_BASE`` and ``DEPTH``, which are replaced only once no walk is open.
+  From release 1.3.1 the ``mc_clk`` side also keeps its last copy of
+  ``CTRL.FLUSH_ON_FAIL`` until it takes the reset values (see section Flush
+  on integrity failure).
 
 Both resets together
   As for ``mc_clk`` alone, with reset register values.
@@ -395,7 +398,7 @@ used.
      - RW
      - 0
      - [0] ENABLE, [1] INVALIDATE (write 1 to invalidate every tag entry;
-       reads 0)
+       reads 0), [2] FLUSH_ON_FAIL (release 1.3.1 on)
    * - 0x004
      - DEPTH
      - RW
@@ -437,6 +440,13 @@ used.
      - 0
      - 32-bit counter, wraps
 
+Bits of CTRL that are not listed read 0, and writing them has no effect. In
+releases 1.2 and 1.3 this holds for bit [2] as well. From release 1.3.1 bit
+[2] is FLUSH_ON_FAIL, a read-write bit with reset value 0 (see section Flush
+on integrity failure). Every CTRL write sets ENABLE and FLUSH_ON_FAIL
+together, so software that wants both writes 0x5. A CTRL read returns both
+bits, also when it directly follows the write.
+
 Event counters: 0 hits (reads answered from a level-0 hit), 1 walks started,
 2 misses sent, 3 fills installed, 4 integrity failures, 5 trust clears
 (writes), 6 poisoned walks, 7 dropped fills. They are cleared by ``mc_rst_n``.
@@ -458,3 +468,159 @@ Rules
   - Register writes while a transfer is under way have no wait states. The
     newest values follow in the next transfer.
   - The bus never waits on a domain that is in reset.
+
+Flush on integrity failure (release 1.3.1)
+------------------------------------------
+
+This field is new in release 1.3.1. Releases 1.2 and 1.3 do not have it.
+
+While ``CTRL.FLUSH_ON_FAIL`` is set, every ``INTEGRITY_FAIL`` answer also
+invalidates every tag entry, as a write of ``CTRL.INVALIDATE`` does: a tag
+sweep of 64 cycles, with ``req_ready`` and ``fill_ready`` low meanwhile. An
+integrity failure may mean that memory was tampered with, and a platform's
+security policy may then refuse to trust any node cached before it. A
+``RETRY`` answer and a dropped fill never flush. ``EVENT(4)`` still counts the
+``INTEGRITY_FAIL`` answers, so while the bit is set it counts flush
+requests, not sweeps.
+
+With the bit clear the block behaves exactly as release 1.2. With the bit set
+and no failure nothing changes either: a level-0 hit is still taken four
+edges after its request, requests are still accepted at one per cycle, and a
+trust clear still takes ``2 x ceil(D/2)`` cycles.
+
+Taking effect
+~~~~~~~~~~~~~
+
+The bit reaches ``mc_clk`` in the configuration transfer, on exactly the path
+of ``ENABLE``. It is loaded on the ``fab_clk`` edge that ends the write's data
+phase. With the handshake idle, the transfer is loaded and requested on the
+next ``fab_clk`` edge, and ``mc_clk`` captures it on the third edge after the
+request (the fourth if a synchronizer flop goes metastable). That is 4.5 to
+6.5 ns after the data phase at 1.0 GHz. A transfer already under way delays
+it until that transfer is acknowledged, which a waiting ``TREE_BASE`` or
+``DEPTH`` change holds off until no walk is open.
+``STATUS.CONFIG_PENDING`` reads 0 only after the capture, so software can
+poll it to know that the new value acts.
+
+The bit acts from the capture edge itself, one edge before ``ENABLE`` does. A
+failure follows the new value when its fill is taken on the edge before the
+capture or later, and the old value when its fill is taken earlier.
+
+Timing
+~~~~~~
+
+Edges are counted in ``mc_clk`` from the handshake of the failing fill at
+edge ``f``. The fill is matched, ``fill_verified`` and ``fill_rewriting`` are
+clear, and the walk is not poisoned at the fill's level. No trust clear runs
+and no install is in its tag write slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - ``f``
+     - fill taken. ``fill_ready`` is low for one cycle, since the fill
+       register is full.
+   * - ``f+1``
+     - failure decided, walk answer set to ``INTEGRITY_FAIL``, ``fill_ready``
+       high again
+   * - ``f+2``
+     - sweep requested, ``EVENT(4)`` counted, answer in the walk response
+       register
+   * - ``f+3``
+     - sweep pending, ``req_ready`` and ``fill_ready`` low.
+       ``INTEGRITY_FAIL`` in the response register if it is free.
+   * - ``f+4``
+     - first sweep write (set 0), pseudo-LRU state cleared, earliest
+       handshake of the ``INTEGRITY_FAIL`` response
+   * - ``f+67``
+     - last sweep write (set 63)
+   * - ``f+68``
+     - ``req_ready`` and ``fill_ready`` rise
+   * - ``f+69``
+     - earliest request and fill handshake
+
+``req_ready`` and ``fill_ready`` are low for 65 cycles. The ``INTEGRITY_FAIL``
+response does not wait for the sweep and normally leaves before it is done.
+Reads taken up to edge ``f+2`` can still read the tags before the first sweep
+write, and one that hits answers ``READ_DONE`` with a node cached before the
+failure, after the ``INTEGRITY_FAIL`` answer. A read taken at edge ``f+3``
+waits in the request register and looks up after the sweep. A fill can still
+be taken at edge ``f+2`` or ``f+3``.
+
+The sweep ends no walk. A walk open at the failure keeps its parent counter,
+which may come from a node cached before the failure. Its later fills are
+verified against that counter and are installed trusted after the sweep. A
+fill taken at ``f+2`` or ``f+3`` and an install waiting for the banks are
+also written after the sweep.
+
+Where a flush meets other events
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every sweep request, from a flush, from ``CTRL.INVALIDATE``, from the first
+enable after a ``TREE_BASE`` or ``DEPTH`` change or from ``mc_rst_n``, is
+followed by a complete sweep. A request in a cycle before the one that ends
+with a sweep's first write shares that sweep. A request in that cycle or
+later, up to the last write, gives one more full sweep, which starts right
+after the last write with no gap in ``req_ready`` or ``fill_ready``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - Two failures close together
+     - The fill register takes a fill at most every second edge, so two
+       failures are decided at least two cycles apart. A second failing fill
+       taken at ``f+2`` or ``f+3`` requests after the first sweep has started
+       and gives a second sweep: 128 sweep writes, ``req_ready`` and
+       ``fill_ready`` low from ``f+3`` to ``f+132``. No fill is taken while
+       a sweep is pending or running, so one burst of failures gives at most
+       two sweeps.
+   * - A failure while a sweep is pending
+     - One sweep for both. The sweep can be pending for more than one cycle
+       only while a trust clear or an install's tag write holds it back.
+   * - A failure while a sweep runs
+     - ``fill_ready`` falls on the edge after a sweep is requested, so the
+       last fill that can fail is taken on that edge. Its flush request comes
+       after the sweep's first write and gives one more full sweep.
+   * - A write taken at ``f`` to ``f+2``
+     - Its trust clear can start before the sweep is pending, and the sweep
+       waits for its last write slot. With a write taken at ``f`` and
+       ``D = 8`` the clear has slots ``f+1`` to ``f+8``, the sweep writes at
+       ``f+9`` to ``f+72`` and ``req_ready`` and ``fill_ready`` rise at
+       ``f+73``. ``WRITE_DONE`` leaves while the sweep runs. The failure is
+       decided before the clear's hazard compare and stays
+       ``INTEGRITY_FAIL``.
+   * - A write taken at ``f+3``
+     - It waits in the request register. Its clear runs after the sweep and
+       still poisons the open walks that share its path.
+   * - An install whose tag write falls at ``f+4``
+     - The sweep waits for it and writes first at ``f+5``. The install's
+       tag is written and then swept.
+   * - ``CTRL.INVALIDATE`` or the sweep after a geometry change
+     - Shared or added as above. No failure can meet the loading of
+       ``TREE_BASE`` or ``DEPTH``, which waits until no walk is open and the
+       fill register is empty.
+   * - ``CTRL.ENABLE`` clear
+     - Admission is off, but open walks go on and their fills are taken, so
+       a failure still flushes. A CTRL write of 0x4 stops admission and keeps
+       the flush. A write of 0x0 clears both, the flush bit at the capture
+       and ``ENABLE`` one edge later.
+   * - Bit cleared while a flush is requested or running
+     - The sweep is completed.
+   * - ``mc_rst_n`` alone
+     - A flush request is lost with the rest of the state. The ``mc_clk`` copy of
+       the bit has no reset and keeps its value, but it is not used: the
+       walk table is empty, and no walk opens before the transfer that
+       answers the configuration ask, which carries the register's current
+       value. Fills before it match no walk and are dropped. The reset's own
+       sweep invalidates every entry.
+   * - ``fab_rst_n`` alone
+     - The register reads 0 at once. The ``mc_clk`` side keeps its last
+       copy until it captures the transfer of reset values after the
+       release, while open walks go on. A failure in that time still
+       flushes if the bit was set. ``ENABLE``, by contrast, is off at once.
+   * - Both resets together
+     - As for ``mc_rst_n`` alone, with the bit clear.

@@ -405,7 +405,9 @@ A matched fill with ``fill_verified`` clear ends the walk, and nothing is
 installed. The status is ``RETRY`` when ``fill_rewriting`` is set or the walk
 is poisoned at the fill's own level. Otherwise it is ``INTEGRITY_FAIL``.
 ``EVENT(4)`` counts the ``INTEGRITY_FAIL`` answers only, so a failure
-answered ``RETRY`` is not counted.
+answered ``RETRY`` is not counted. From release 1.3.1 the registered event of
+an ``INTEGRITY_FAIL`` answer also requests a tag sweep while
+``CTRL.FLUSH_ON_FAIL`` is set (see Tag sweep).
 
 Poison of higher levels alone does not turn a failure into a retry. A write
 that shares levels ``Lc`` and up with the line changes no node below ``Lc`` on
@@ -420,6 +422,28 @@ change of ``TREE_BASE`` or ``DEPTH``, the block writes all 64 sets of all eight
 tag macros to zero, which takes 64 cycles. The sweep waits for an active clear
 and an install's tag write. Admission and ``fill_ready`` are held low
 meanwhile, and the pseudo-LRU flops are cleared.
+
+A sweep is requested by a one-cycle register in ``itc_regs``. The request
+sets a pending flag in the lookup unit, and both hold admission and
+``fill_ready`` low. The sweep starts in the first cycle in which the flag is
+set, no sweep runs, no trust clear is active and
+no install or clear is in its tag write slot. Its start clears the flag
+unless a request arrives in the same cycle. A request that comes while the
+flag is still set therefore shares the sweep, and one that comes in the start
+cycle or while the sweep runs leaves the flag set, so a second full sweep
+follows at once. Every request is thus followed by a complete sweep.
+
+New in release 1.3.1: the request is also raised one edge after the
+registered ``INTEGRITY_FAIL`` event (``EVENT(4)``) while the captured
+``CTRL.FLUSH_ON_FAIL`` is set. The flush adds nothing to the sweep itself or
+to the hit, walk and clear paths, and with the bit clear the block behaves
+as release 1.2. From the failing fill's handshake at edge ``f``, the request
+is high in the cycle after edge ``f+2``, the first sweep write is at
+``f+4`` and the last at ``f+67``. A second failing fill, taken at ``f+2``
+or ``f+3`` before ``fill_ready`` falls, requests after the first write and
+gives a second sweep. The sweep leaves the walk table alone, so open walks go
+on after it with the parent counters that they hold. The timing and every
+case are given in Chatham-ITC interface, section Flush on integrity failure.
 
 Order decisions
 ~~~~~~~~~~~~~~~
@@ -469,6 +493,10 @@ from a register. Every other register write has none.
    * - ``CTRL.INVALIDATE``
      - flag bit of a transfer
      - starts a tag sweep
+   * - ``CTRL.FLUSH_ON_FAIL`` (release 1.3.1)
+     - ``fab_clk``, sent by transfer
+     - from the capture edge, without waiting for the apply step. Each
+       ``INTEGRITY_FAIL`` then requests a tag sweep.
    * - ``DEPTH``, ``TREE_BASE``
      - ``fab_clk``, sent by transfer
      - held pending with admission off until no walk is open, then loaded
@@ -542,6 +570,17 @@ Configuration transfer
   the request fall. A pending ``TREE_BASE`` or ``DEPTH`` change delays the
   acknowledge until it is loaded. ``CONFIG_PENDING`` reads 1 from a write
   until the acknowledge of a transfer that carries it.
+
+Flush bit in the transfer (release 1.3.1)
+  ``CTRL.FLUSH_ON_FAIL`` is a ``fab_clk`` register cleared by ``fab_rst_n``
+  and loaded by the CTRL write that loads ``ENABLE``. It goes into the
+  transfer register beside ``ENABLE`` and is captured with it. The transfer
+  and captured copies have no reset, like the other bits there. The
+  captured copy drives the sweep request directly, so the bit acts from the
+  capture edge, one edge before ``ENABLE``. It keeps its value through
+  ``mc_rst_n``, where no walk is open until the next capture replaces it.
+  Through ``fab_rst_n`` it also keeps its value, and open walks that fail
+  before the transfer of reset values is captured still flush.
 
 Counter snapshot
   A counter read raises the snapshot request and holds the bus with wait
