@@ -6,7 +6,9 @@ design work. Each review worked concrete cases through the plan and reported
 only faults that it could show. The first review gave DR-01 to DR-12. A second
 review of the plan, once it had been fixed, gave R2-1 to R2-6. The protocol
 models then settled three order questions, M-1 to M-3. The fixes stand in
-Chatham-ITC specification and Chatham-ITC interface.
+Chatham-ITC specification and Chatham-ITC interface. The change of release
+1.3.1 (``CTRL.FLUSH_ON_FAIL``) was reviewed in the same way, at its mode
+changes and limits, before its RTL was written, and gave E-1 to E-6.
 
 The last column names what covers each row: a testbench run (``test=`` names
 the run), the protocol models (``make model``) or a run record.
@@ -208,3 +210,85 @@ the run), the protocol models (``make model``) or a run record.
      - Such a read counts as an open walk. The clear starts only once it has
        written its walk entry.
      - ``test=writes`` (reads still in lookup when a write arrives)
+   * - E-1
+     - A walk open at an integrity failure keeps the parent counter of a node
+       cached before it. Its fill comes after the sweep and is installed
+       trusted, so a later read can stop at a node that was verified against
+       a counter from before the failure.
+     - medium
+     - None in release 1.3.1. The field does what a write of
+       ``CTRL.INVALIDATE`` does, as asked. Closing the gap needs every open
+       walk poisoned at the failure (16 entries of 8 levels), which is wide
+       new logic and no metal-only change. The interface states the
+       behaviour.
+     - ``test=flush``, part ``walks`` (walks open across a flush finish and
+       install trusted)
+   * - E-2
+     - With the bit set, ``fab_rst_n`` alone clears ``CTRL`` at once, but
+       the ``mc_clk`` copy keeps the old value until the reset values are
+       captured, so a failing fill in that window still flushes.
+     - low
+     - None. The extra sweep errs on the safe side, and the interface states
+       it.
+     - ``test=flush``, part ``fab_reset``
+   * - E-3
+     - The interface said that a sweep is pending for more than one cycle
+       only behind a trust clear or a tag write. Behind a running sweep it is
+       pending for up to 64 cycles.
+     - low
+     - The interface now names the running sweep too.
+     - ``test=flush``, part ``close`` (second failing fill, ports low from
+       ``f+4`` to ``f+132``)
+   * - E-4
+     - The interface said that a transfer under way delays the bit until it
+       is acknowledged. The next transfer starts only once the handshake is
+       idle again.
+     - low
+     - The interface now says so.
+     - ``test=flush``, part ``capture`` (bit changed at 14 offsets around
+       the capture)
+   * - E-5
+     - No document said which layout and netlist the change is made on.
+     - low
+     - Release 1.3 is release 1.2's RTL on a layout with spare cells, and the
+       change is made on release 1.3's routed layout (Chatham-ITC
+       specification, section Spare cells).
+     - Sign-off's frozen, equiv and rtl checks of the ECO layout
+   * - E-6
+     - The three new flops are spare flops with scan enable and scan input
+       tied low, so they stand outside the scan chains and the new logic is
+       not reached by scan test. Each flop's clock must be named.
+     - low
+     - None for scan: restitching a chain would change the base's scan
+       order and its chain check. Each flop takes the clock net of the
+       register beside it (``ctrl_enable``'s ``fab_clk`` leaf and the outputs
+       of the transfer and capture clock gates), named in the ECO's edit list.
+     - Sign-off timing of the ECO layout at both grades (setup and hold on
+       the changed clock nets)
+
+Checks of the testbench that FLUSH_ON_FAIL changed
+--------------------------------------------------
+
+The release 1.3.1 testbench adds the field's checks and changes only these
+existing ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - check
+     - change and reason
+   * - ``CTRL`` read-back of random writes (``test=registers``)
+     - Bit 2 reads the last value written, not 0, since it is now a
+       read-write field.
+   * - ``req_ready`` low with the block enabled and idle (``quiesce``)
+     - Skipped for 240 cycles after a failure that may have flushed, since a
+       flush holds admission low for up to 129 cycles. It matters only with
+       the bit set.
+   * - ``CTRL`` writes of ``enable_block`` and ``invalidate_all``
+     - They carry the bit as the run configures it. With the bit clear they
+       still write 1 and 3.
+   * - ``enable_block`` and random traffic in ``+flush=1`` runs
+     - ``enable_block`` also waits for ``STATUS.CONFIG_PENDING`` to clear, and
+       random traffic tampers with at least 1% of the nodes so that failures
+       happen.

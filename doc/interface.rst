@@ -473,6 +473,8 @@ Flush on integrity failure (release 1.3.1)
 ------------------------------------------
 
 This field is new in release 1.3.1. Releases 1.2 and 1.3 do not have it.
+Release 1.3 is release 1.2's RTL on a layout with spare cells, and release
+1.3.1 adds this field to release 1.3's layout in the metal layers alone.
 
 While ``CTRL.FLUSH_ON_FAIL`` is set, every ``INTEGRITY_FAIL`` answer also
 invalidates every tag entry, as a write of ``CTRL.INVALIDATE`` does: a tag
@@ -497,8 +499,9 @@ phase. With the handshake idle, the transfer is loaded and requested on the
 next ``fab_clk`` edge, and ``mc_clk`` captures it on the third edge after the
 request (the fourth if a synchronizer flop goes metastable). That is 4.5 to
 6.5 ns after the data phase at 1.0 GHz. A transfer already under way delays
-it until that transfer is acknowledged, which a waiting ``TREE_BASE`` or
-``DEPTH`` change holds off until no walk is open.
+it until that transfer's handshake is idle again (request and acknowledge
+both low on the ``fab_clk`` side), which a waiting ``TREE_BASE`` or ``DEPTH``
+change holds off until no walk is open.
 ``STATUS.CONFIG_PENDING`` reads 0 only after the capture, so software can
 poll it to know that the new value acts.
 
@@ -580,7 +583,8 @@ after the last write with no gap in ``req_ready`` or ``fill_ready``.
        two sweeps.
    * - A failure while a sweep is pending
      - One sweep for both. The sweep can be pending for more than one cycle
-       only while a trust clear or an install's tag write holds it back.
+       only while a trust clear, an install's tag write or a running sweep
+       holds it back.
    * - A failure while a sweep runs
      - ``fill_ready`` falls on the edge after a sweep is requested, so the
        last fill that can fail is taken on that edge. Its flush request comes
