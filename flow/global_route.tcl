@@ -33,8 +33,10 @@ foreach inst [$block getInsts] {
   }
 }
 [[$block findBTerm scan_en] getNet] setDoNotTouch 0
+# Repair aims 5% under the slew limit. The estimate read a fill input net
+# below 320 ps where sign-off's extraction read 320.7 ps (run 22).
 unset_case_analysis [get_ports scan_en]
-repair_design -verbose
+repair_design -slew_margin 5 -verbose
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
@@ -55,7 +57,7 @@ print_setup_slack "hold repair"
 # against 320 ps at sign-off), so the design rules are repaired once more.
 # The buffers that this adds are faster than the delay cells that they relieve,
 # so hold is repaired again behind them.
-repair_design -verbose
+repair_design -slew_margin 5 -verbose
 repair_hold $::env(HOLD_MARGIN) $::env(GRT_SETUP_MARGIN)
 print_setup_slack "design rules and hold repair"
 
