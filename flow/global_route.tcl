@@ -17,10 +17,19 @@ record_stage_slack grt_pre
 # bank nets up to 21 ps late against sign-off's extraction (run 20). The
 # sizes are trimmed again on the global routes, and the full route below
 # routes the resized cells.
+# The layer values fitted on signal nets read the clock nets 22% high in
+# capacitance, and the trunks also 22% high in resistance, so the tree came
+# out 42 ps late and the data banks 9 and 3 ps late against the register
+# mean (run 21). The trim reads clock arrivals alone, so it runs on the
+# values fitted on the clock nets.
+source $::env(FLOW_DIR)/clock_layer_rc.tcl
+estimate_parasitics -global_routing
 lassign [find_banks $block] mean banks
 puts [format "GRT: mean mc_clk register arrival %.1f ps" $mean]
 report_banks $banks "GRT before trim"
 trim_banks $banks global_routing GRT
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -global_routing
 
 # SLEW AND LOAD
 # The scan enable tree was kept from repair while cells moved, and the mode's
@@ -89,6 +98,15 @@ set faults [clock_cell_faults $block {mc_clk fab_clk}]
 if {[llength $faults]} {
   error "GRT: clock nets driven by SLVT or x1 cells: $faults"
 }
+
+# The full route moves the bank nets, so the banks are reported again on
+# the clock values.
+source $::env(FLOW_DIR)/clock_layer_rc.tcl
+estimate_parasitics -global_routing
+lassign [find_banks $block] mean banks
+puts [format "GRT routed: mean mc_clk register arrival %.1f ps" $mean]
+report_banks $banks "GRT routed"
+source $::env(LAYER_PARASITICS_FILE)
 
 estimate_parasitics -global_routing
 record_stage_slack grt

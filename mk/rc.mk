@@ -21,7 +21,7 @@ layer-rc:
 		|| { tail -5 $(RC_DIR)/probe.log; exit 1; }
 	$(PYTHON) scripts/fit_layer_rc.py --probe $(RC_DIR)/probe --spef $(RC_SPEF) --def $(RC_DEF) \
 		--lef $(RC_PLATFORM)/lef/asap7_tech_1x_201209.lef --platform $(RC_PLATFORM)/setRC.tcl \
-		--run "$(RC_RUN)" --output flow/layer_rc.tcl | tee $(RC_DIR)/fit.log
+		--run "$(RC_RUN)" --output flow/layer_rc.tcl --clock-output flow/clock_layer_rc.tcl | tee $(RC_DIR)/fit.log
 
 # GLOBAL ROUTE AGAINST EXTRACTION
 # The extracted slacks are timed again whenever the layout, its extraction
