@@ -9,6 +9,10 @@ LAYOUT_WORK    := $(abspath $(BUILD)/layout)
 LAYOUT_RESULTS := $(LAYOUT_WORK)/results/asap7/chatham_itc/base
 LAYOUT_DONT_USE = $(shell grep -hv '^\#' flow/setup/dont_use.txt flow/setup/dont_use_scan.txt)
 
+# The router's hold repair pads ends that already meet the margin. The port
+# pass of flow/repair.tcl takes only the ends below its margin.
+LAYOUT_PORT_HOLD_OPTIONS = -hold_missed_only
+
 # The platform sets DONT_USE_CELLS itself, so it is given on the command line.
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
@@ -17,6 +21,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) \
 	SDC_FILE=$(abspath $(LAYOUT_SDC)) \
 	DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+	PORT_HOLD_OPTIONS="$(LAYOUT_PORT_HOLD_OPTIONS)" \
 	-o $(LAYOUT_RESULTS)/1_2_yosys.v -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
 .PHONY: floorplan place place-ci layout-netlist cts route final
