@@ -86,6 +86,12 @@ export GRT_SETUP_MARGIN   = 10
 # 0.6 ps at a 5 ps margin (run 07), so hold repair aims 10 ps above zero.
 export HOLD_MARGIN = 10
 
+# Fill ends lost up to 9.1 ps from the flow's hold slack at the global route
+# repair to sign-off's extraction at the fast corner (run 21). The port pass
+# of that repair takes the ends below 15 ps, which kept every fill end at
+# 11.9 ps or more on the same extraction.
+export PORT_HOLD_MARGIN = 15
+
 # GLOBAL ROUTING
 # Repair and antenna repair run in the hook, with delay cells for hold.
 export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/route_capacity.tcl

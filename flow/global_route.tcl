@@ -58,7 +58,13 @@ repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -verbose
 print_setup_slack "setup repair"
 
 # HOLD REPAIR
-repair_hold $::env(HOLD_MARGIN) $::env(GRT_SETUP_MARGIN)
+# The ends of input ports are repaired in a pass of their own, which leaves
+# alone every end at PORT_HOLD_MARGIN or more. A single pass also padded
+# ends that met the margin, and it took the cheapest cells for that, so 308
+# fill port buffers at ends with 10 to 30 ps became delay cells in run 21.
+# With those undone, sign-off's extraction still read 7.8 ps or more at
+# every fill end.
+repair_hold $::env(HOLD_MARGIN) $::env(GRT_SETUP_MARGIN) $::env(PORT_HOLD_MARGIN) $::env(PORT_HOLD_OPTIONS)
 buffer_bare_inputs
 print_setup_slack "hold repair"
 
@@ -67,7 +73,7 @@ print_setup_slack "hold repair"
 # The buffers that this adds are faster than the delay cells that they relieve,
 # so hold is repaired again behind them.
 repair_design -slew_margin 5 -verbose
-repair_hold $::env(HOLD_MARGIN) $::env(GRT_SETUP_MARGIN)
+repair_hold $::env(HOLD_MARGIN) $::env(GRT_SETUP_MARGIN) $::env(PORT_HOLD_MARGIN) $::env(PORT_HOLD_OPTIONS)
 print_setup_slack "design rules and hold repair"
 
 global_route -start_incremental

@@ -14,8 +14,9 @@ proc read_cell_list {path} {
 # Setup repair pads a few hold ends with plain buffers of its own. Those are
 # taken out first. Every other buffer is then barred for the step and the
 # delay cells are freed. Afterwards the buffers come back and the delay cells
-# are barred again.
-proc repair_hold {margin setup_margin} {
+# are barred again. Given a port margin, the ends of input ports are
+# repaired in a pass of their own, to that margin and with the port options.
+proc repair_hold {margin setup_margin {port_margin {}} {port_options {}}} {
   set hold_cells [read_cell_list [file join $::env(FLOW_DIR) setup hold_cells.txt]]
   set block [ord::get_db_block]
   set removed 0
@@ -50,7 +51,23 @@ proc repair_hold {margin setup_margin} {
   unset_path_exceptions -from $scan_inputs
   set_input_delay {*}[at_mean_arrival mc_clk] -min 0 $scan_inputs
   set_input_delay {*}[at_mean_arrival fab_clk] -min 0 [get_ports {scan_in[15]}]
-  repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -verbose
+  if {$port_margin eq ""} {
+    repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -verbose
+  } else {
+    set port_inputs {}
+    foreach port [all_inputs] {
+      if {[get_name $port] ni {mc_clk fab_clk}} {
+        lappend port_inputs $port
+      }
+    }
+    set_false_path -hold -from $port_inputs
+    repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -verbose
+    unset_path_exceptions -hold -from $port_inputs
+    set registers [all_registers]
+    set_false_path -hold -from $registers
+    repair_timing -hold -hold_margin $port_margin -setup_margin $setup_margin -verbose {*}$port_options
+    unset_path_exceptions -hold -from $registers
+  }
   source $::env(CLOCK_TREE_SDC)
   set_propagated_clock [all_clocks]
 
