@@ -93,6 +93,27 @@ if {[file exists $congestion] && [file size $congestion] > 0} {
   error "GRT: the routes overflow after repair (see $congestion)"
 }
 
+# SRAM BANK ARRIVALS ON THE FULL ROUTE
+# When run 21's global route stage was run again with these scripts, the
+# full route left data bank 1 at 5.9 ps early, from 2.4 ps late at the
+# trim. The banks are trimmed once more on the final routes, which changes
+# only the bank buffers and their nets.
+source $::env(FLOW_DIR)/clock_layer_rc.tcl
+global_route -start_incremental
+estimate_parasitics -global_routing
+lassign [find_banks $block] mean banks
+puts [format "GRT routed: mean mc_clk register arrival %.1f ps" $mean]
+report_banks $banks "GRT routed before trim"
+trim_banks $banks global_routing "GRT routed"
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+if {[file exists $congestion] && [file size $congestion] > 0} {
+  error "GRT: the routes overflow after the bank trim (see $congestion)"
+}
+estimate_parasitics -global_routing
+report_banks $banks "GRT routed after trim"
+source $::env(LAYER_PARASITICS_FILE)
+
 # ANTENNAS
 # The kit's LEF carries no antenna rules, so this finds nothing today. It
 # stays for a rule deck that has them.
@@ -104,15 +125,6 @@ set faults [clock_cell_faults $block {mc_clk fab_clk}]
 if {[llength $faults]} {
   error "GRT: clock nets driven by SLVT or x1 cells: $faults"
 }
-
-# The full route moves the bank nets, so the banks are reported again on
-# the clock values.
-source $::env(FLOW_DIR)/clock_layer_rc.tcl
-estimate_parasitics -global_routing
-lassign [find_banks $block] mean banks
-puts [format "GRT routed: mean mc_clk register arrival %.1f ps" $mean]
-report_banks $banks "GRT routed"
-source $::env(LAYER_PARASITICS_FILE)
 
 estimate_parasitics -global_routing
 record_stage_slack grt
