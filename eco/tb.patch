@@ -980,7 +980,7 @@ index fe99f5b..e86e685 100644
  
      // outputs held low in reset
 diff --git a/tb/itc_bench_tests.sv b/tb/itc_bench_tests.sv
-index 8cff087..caae3fd 100644
+index 8cff087..98fff0d 100644
 --- a/tb/itc_bench_tests.sv
 +++ b/tb/itc_bench_tests.sv
 @@ -1,3 +1,5 @@
@@ -1097,17 +1097,87 @@ index 8cff087..caae3fd 100644
      end
      calm_knobs();
      check_counters();
-@@ -2357,6 +2372,9 @@ class bench_steps;
+@@ -2356,7 +2371,78 @@ class bench_steps;
+ 
    // RUN SELECTION
  
-   static task automatic run_test(string name);
-+    int flush_arg;
-+    if ($value$plusargs("flush=%d", flush_arg)) flush_policy = (flush_arg != 0);
+-  static task automatic run_test(string name);
++  static int unsigned run_seed;
++
++  // start of a pass, which keeps the cycle count and the errors
++  static function automatic void fresh_state(int unsigned seed);
++    longint cycles_so_far;
++    int errors_so_far;
++    string failure_so_far;
++    cycles_so_far = cycle;
++    errors_so_far = errors;
++    failure_so_far = last_failure;
++    run_seed = seed;
++    prng_state = mix64(64'(seed) ^ 64'h1234_5678_9abc_def0);
++    send_queue.delete();
++    results.delete();
++    by_serial.delete();
++    ended_walks.delete();
++    used_walks.delete();
++    mac_queue.delete();
++    writes_seen.delete();
++    rewrite_line.delete();
++    rewrite_begin.delete();
++    rewrite_accept.delete();
++    rewrite_done.delete();
++    scoreboard_init();
++    cycle = cycles_so_far;
++    errors = errors_so_far;
++    last_failure = failure_so_far;
++    reg_flush = 0;
++    registers_reset();
++    geometry_changed = 0;
++    enabled_since = 0;
++    ahb_master::ahb_busy = 0;
++    sweep_low_min = -1;
++    open_writes.delete();
++    fabric_reader_on = 0;
++    feeder_on = 0;
++    hot_lines.delete();
++    cold_lines.delete();
++    other_active_pin = 0;
++    other_ready_pin = 1;
++    mc_rst_pin = 0;
++    fab_rst_pin = 0;
++    ahb_hsel_pin = 0;
++    ahb_haddr_pin = '0;
++    ahb_htrans_pin = 2'b00;
++    ahb_hwrite_pin = 0;
++    ahb_hsize_pin = 3'd2;
++    ahb_hburst_pin = 3'd0;
++    ahb_hprot_pin = 4'b0011;
++    ahb_hwdata_pin = '0;
++  endfunction
++
++  // Both resets are held until the last fabric reader has stopped. The bench
++  // then starts over 0.01 ns past a multiple of 5 ns, where at the 1 ns mc_clk
++  // period both clocks repeat their phase of time 0, so a pass draws the same
++  // stimulus as a run of its own.
++  static task automatic next_pass();
++    real restart_at;
++    while (ahb_master::ahb_busy) @(negedge fab_clk);
++    mc_rst_pin = 0;
++    fab_rst_pin = 0;
++    -> pins_changed;
++    repeat (24) @(posedge fab_clk);
++    restart_at = 5.0 * $ceil($realtime / 5.0) + 0.01;
++    #(restart_at - $realtime);
++    fresh_state(run_seed);
++    -> pins_changed;
++  endtask
++
++  static task automatic run_pass(string name, bit flush);
++    flush_policy = flush;
 +    if (flush_policy) note("CTRL.FLUSH_ON_FAIL is set with every enable");
      case (name)
        "hits": test_hits();
        "writes": begin
-@@ -2371,6 +2389,7 @@ class bench_steps;
+@@ -2371,8 +2457,34 @@ class bench_steps;
        "both_resets": test_both_resets();
        "random": test_random();
        "workload": test_workload();
@@ -1115,6 +1185,33 @@ index 8cff087..caae3fd 100644
        default: fail($sformatf("no test named %s", name));
      endcase
    endtask
+ 
++  // +flush=both runs the test with FLUSH_ON_FAIL clear and then set, and
++  // +also=NAME runs a second test after the first.
++  static task automatic run_test(string name);
++    string flush_arg;
++    string also;
++    if (!$value$plusargs("flush=%s", flush_arg)) flush_arg = "0";
++    case (flush_arg)
++      "0": run_pass(name, 0);
++      "1": run_pass(name, 1);
++      "both": begin
++        run_pass(name, 0);
++        note($sformatf("%s with CTRL.FLUSH_ON_FAIL clear ended with %0d errors", name, errors));
++        next_pass();
++        run_pass(name, 1);
++      end
++      default: fail($sformatf("+flush=%s is neither 0, 1 nor both", flush_arg));
++    endcase
++    if ($value$plusargs("also=%s", also)) begin
++      note($sformatf("%s ended with %0d errors", name, errors));
++      next_pass();
++      note($sformatf("test %s seed %0d", also, run_seed));
++      run_pass(also, 0);
++    end
++  endtask
++
+ endclass
 diff --git a/tb/itc_reference_model.sv b/tb/itc_reference_model.sv
 index 39cb1d3..146b09e 100644
 --- a/tb/itc_reference_model.sv
@@ -1165,7 +1262,7 @@ index 39cb1d3..146b09e 100644
  endfunction
  
 diff --git a/tb/tb_chatham_itc.sv b/tb/tb_chatham_itc.sv
-index 96af1aa..9f2d2c0 100644
+index 96af1aa..130d2dc 100644
 --- a/tb/tb_chatham_itc.sv
 +++ b/tb/tb_chatham_itc.sv
 @@ -135,6 +135,7 @@ module tb_chatham_itc;
@@ -1176,3 +1273,31 @@ index 96af1aa..9f2d2c0 100644
  
    always @(pins_changed) begin
      mc_rst_n = mc_rst_pin;
+@@ -177,26 +178,9 @@ module tb_chatham_itc;
+   initial begin
+     if (!$value$plusargs("test=%s", test_name)) test_name = "hits";
+     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+-    prng_state = mix64(64'(seed) ^ 64'h1234_5678_9abc_def0);
+-    scoreboard_init();
+-    registers_reset();
+-    geometry_changed = 0;
+-    enabled_since = 0;
+-    ahb_master::ahb_busy = 0;
++    bench_steps::fresh_state(seed);
+     ahb_trace = $test$plusargs("trace");
+     port_trace = $test$plusargs("ports");
+-    other_active_pin = 0;
+-    other_ready_pin = 1;
+-    mc_rst_pin = 0;
+-    fab_rst_pin = 0;
+-    ahb_hsel_pin = 0;
+-    ahb_haddr_pin = '0;
+-    ahb_htrans_pin = 2'b00;
+-    ahb_hwrite_pin = 0;
+-    ahb_hsize_pin = 3'd2;
+-    ahb_hburst_pin = 3'd0;
+-    ahb_hprot_pin = 4'b0011;
+-    ahb_hwdata_pin = '0;
+     other_slave_active = 0;
+     other_slave_ready = 1;
+     mc_rst_n = 0;
