@@ -16,8 +16,9 @@ check-floorplan:
 
 # CELL CENSUS OF THE FINAL LAYOUT
 .PHONY: check-cells
+CENSUS_DEF ?= $(BUILD)/layout/final/chatham_itc.def
 check-cells:
-	$(PYTHON) scripts/cell_census.py $(BUILD)/layout/final/chatham_itc.def $(BUILD)/synth/chatham_itc.v
+	$(PYTHON) scripts/cell_census.py $(CENSUS_DEF) $(BUILD)/synth/chatham_itc.v
 
 # PICTURES
 # The README picture is drawn from the final DEF without routing and with
