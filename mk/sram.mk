@@ -108,3 +108,18 @@ hold-trace:
 		--layout $(HOLD_DEF) --parasitics $(HOLD_SPEF) --constraints $(HOLD_SDC) \
 		--table $(HOLD_DIR)/port_registers.txt > $(HOLD_DIR)/hold_trace.txt; \
 		status=$$?; cat $(HOLD_DIR)/hold_trace.txt; exit $$status
+
+# SRAM BANK ARRIVALS ON THE EXTRACTION
+# Each bank's clock arrival against its plan, measured as the flow's trim
+# measures it but on sign-off's extraction of the final layout.
+BANK_DIR := $(BUILD)/bank_arrivals
+
+.PHONY: bank-arrivals
+bank-arrivals:
+	@mkdir -p $(BANK_DIR)
+	BANK_LIBS="$(RC_SLOW_LIBS)" BANK_LEFS="$(LAYOUT_LEFS)" BANK_DEF=$(SRAM_DEF) BANK_SPEF=$(SRAM_SPEF) \
+		BANK_SDC=$(SRAM_SDC) BANK_FLOW_DIR=$(abspath flow) SRAM_BANK_OFFSETS="$$(sed -n 's/^export SRAM_BANK_OFFSETS *= *//p' flow/config.mk)" \
+		openroad -exit -no_init -no_splash -threads $(SRAM_THREADS) scripts/bank_arrivals.tcl > $(BANK_DIR)/timing.log 2>&1; \
+		status=$$?; grep -E "^(BANKS|Error)" $(BANK_DIR)/timing.log; \
+		[ $$status -eq 0 ] && [ $$(grep -c "off the plan" $(BANK_DIR)/timing.log) -eq 4 ]
+
