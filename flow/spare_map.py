@@ -12,7 +12,7 @@ from collections import Counter, defaultdict
 import numpy
 
 from picture_canvas import write_png
-from unit_picture import (MARGIN, UNITS, PictureError, classify, draw, infer_units, read_def,
+from unit_picture import (INSERTED, MARGIN, UNITS, PictureError, classify, draw, infer_units, read_def,
                           read_lefs, unescape, unit_by_name)
 
 SPARE = re.compile(r"^spare_(\w+?)_(flop|inv1|inv2|nand2|nor2|aoi21|oai21|aoi22|oai22|xor2|buf2|buf4|tiehi|tielo|tie_in)(?:_\d+)?$")
@@ -78,10 +78,11 @@ def main():
         return None
 
     # The input logic of an SRAM is the first cell behind its pin that is
-    # neither a buffer nor a delay cell.
+    # neither a buffer, a delay cell nor an inverter that repair inserted.
     def input_logic(instance):
         for _ in range(64):
-            if not master_of[instance].startswith(("BUF", "HB")):
+            inserted = INSERTED.match(unescape(instance)) and master_of[instance].startswith("INV")
+            if not master_of[instance].startswith(("BUF", "HB")) and not inserted:
                 return instance
             net = pins_of[instance].get("A")
             if net not in driver_of:

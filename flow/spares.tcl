@@ -95,10 +95,12 @@ proc inst_bin {inst x0 y0 step} {
 }
 
 # The input logic of an SRAM is the first cell behind its pin that is
-# neither a buffer nor a delay cell.
+# neither a buffer, a delay cell nor an inverter that repair inserted.
 proc input_logic {inst} {
   for {set depth 0} {$depth < 64} {incr depth} {
-    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    set master [[$inst getMaster] getName]
+    set inserted [expr {[regexp {^(rebuffer|split|wire|load_slew)\d} [$inst getName]] && [string match INV* $master]}]
+    if {![regexp {^(BUF|HB)} $master] && !$inserted} {
       return $inst
     }
     set net [[$inst findITerm A] getNet]
