@@ -38,9 +38,10 @@ set flop_group_cells {
 set tie_master TIELOx1_ASAP7_75t_R
 
 # A target lies within this distance of a group's point, measured between
-# bin centres. Legalized cells stood up to 2.6 um from their point, and the
-# farthest register 22.7 um from its nearest spare (run 21's placement).
-set cover_um [expr {$::env(SPARE_REACH) - 4.0}]
+# bin centres. Legalized cells stood up to 2.6 um from their point. At 4 um
+# under the reach, repair later moved an inverter before an SRAM input to
+# 25.4 um from its nearest spare (run 23), so the cover keeps 6 um in hand.
+set cover_um [expr {$::env(SPARE_REACH) - 6.0}]
 set bin_um 4.0
 
 # SPARE COUNT
