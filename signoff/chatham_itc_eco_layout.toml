@@ -17,5 +17,5 @@ keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
 # CROSSINGS OF THE CHANGE
 [[crossing]]
 scheme = "qualified"
-from = ["spare_ahb_flop_2"]
+from = ["spare_g16_flop_0"]
 reason = "transfer_flush on a spare flop: the FLUSH_ON_FAIL bit of the transfer register, loaded and held as the other transfer bits"
