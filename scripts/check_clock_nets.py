@@ -152,9 +152,16 @@ def main():
                     failures.append(f"FAIL {cell} ({master}) is {placed.get(cell, 'missing')} in the DEF")
 
     # EVERY FLOP AND MACRO CLOCKED
+    # Spare flops wait with their clock on a tie cell until an ECO uses them.
+    spares = 0
+    tie_nets = {pins_of[cell].get("L") for cell, master in masters.items() if master.startswith("TIELO")}
     for cell, master in sorted(masters.items()):
         if cell not in clocked and any(role(master, pin) in ("flop", "memory", "gate") for pin in pins_of[cell]):
+            if cell.startswith("spare_") and pins_of[cell].get("CLK") in tie_nets:
+                spares += 1
+                continue
             failures.append(f"FAIL {cell} ({master}) is reached by neither clock")
+    print(f"spare flops with their clock tied low: {spares}")
 
     # REPORT
     print(f"{'clock':8} {'master':24} {'cells':>6}")

@@ -127,6 +127,8 @@ def read_results(path):
         elif key == "unclocked" and len(fields) == 2 and fields[1].isdigit():
             if int(fields[1]):
                 results["faults"].append(f"{fields[1]} registers that no clock reaches")
+        elif key == "spare_flops" and len(fields) == 2 and fields[1].isdigit():
+            results["spare_flops"] = int(fields[1])
         elif key == "unannotated" and len(fields) == 3 and fields[1].isdigit() and fields[2].isdigit():
             results["unannotated"] = int(fields[1])
             if int(fields[2]):

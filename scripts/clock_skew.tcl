@@ -71,8 +71,23 @@ foreach clock [all_clocks] {
     dict set sinks [list $name [get_full_name $pin]] $kind
   }
 }
-set clocked [llength [lsort -unique [lmap key [dict keys $sinks] { lindex $key 1 }]]]
-emit unclocked [expr {[llength [all_registers -clock_pins]] - $clocked}]
+# Spare flops wait with their clock tied low until an ECO uses them.
+set clocked [lsort -unique [lmap key [dict keys $sinks] { lindex $key 1 }]]
+set unclocked 0
+set spares 0
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  if {[lsearch -exact -sorted $clocked $name] >= 0} {
+    continue
+  }
+  if {[string match spare_* $name]} {
+    incr spares
+  } else {
+    incr unclocked
+  }
+}
+emit unclocked $unclocked
+emit spare_flops $spares
 
 set gates [get_cells -hierarchical -filter "is_clock_gate"]
 foreach gate $gates {
