@@ -156,7 +156,7 @@ def main():
     print()
 
     print("GROUPS BY UNIT REGION AND CLOCK DOMAIN")
-    print(f"{'group':8} {'x um':>7} {'y um':>7} {'cells':>6} {'flops':>6} {'in use':>7} {'unit region':14} {'clock':8}")
+    print(f"{'group':8} {'x um':>7} {'y um':>7} {'cells':>6} {'flops':>6} {'in use':>7} {'unit region':26} {'clock':8}")
     region_count = Counter()
     for group in sorted(groups):
         members = groups[group]
@@ -170,16 +170,19 @@ def main():
             unit = unit_by_name(unescape(component[0]))
             unit_votes["top level" if unit is None else UNITS[unit][1]] += 1
             clock_votes[clock_of(component[0]) or "none"] += 1
-        region = unit_votes.most_common(1)[0][0] if unit_votes else "none"
+        # The region names every unit with a quarter or more of the
+        # registers within reach, the largest first.
+        total = sum(unit_votes.values())
+        region = "+".join(unit for unit, count in unit_votes.most_common() if count >= total / 4) or "none"
         clock = clock_votes.most_common(1)[0][0] if clock_votes else "none"
         region_count[(region, clock)] += 1
         flops = sum(1 for m in members if spares[m[0]][0] == "flop")
         in_use = sum(1 for m in members if m[0] in used)
-        print(f"{group:8} {x:7.1f} {y:7.1f} {len(members):6} {flops:6} {in_use:7} {region:14} {clock:8}")
+        print(f"{group:8} {x:7.1f} {y:7.1f} {len(members):6} {flops:6} {in_use:7} {region:26} {clock:8}")
     print()
-    print(f"{'unit region':14} {'clock':8} {'groups':>6}")
+    print(f"{'unit region':26} {'clock':8} {'groups':>6}")
     for (region, clock), count in sorted(region_count.items()):
-        print(f"{region:14} {clock:8} {count:6}")
+        print(f"{region:26} {clock:8} {count:6}")
     print()
 
     print("DISTANCE TO THE NEAREST FREE SPARE")
