@@ -732,6 +732,97 @@ install node registers, the skid queue entries, the event counters, the
 snapshot register, the transfer register and the configuration registers, 58
 gates in all. A gate of 512 flops gets its own buffer tree after it.
 
+Spare cells
+-----------
+
+The layout carries spare cells so that a function change found after the
+base layers are made can go into the metal masks alone. They are placed by
+the flow (``flow/spares.tcl``, a hook before detailed placement), so the RTL,
+the synthesized netlist and the logic cell count do not include them.
+
+Each group holds one cell of each kind below, all regular-VT, and its own
+tie-low cell. Every input of the group, the flop's clock, scan enable and
+scan input included, is tied to that cell, and every output is left open.
+The group also holds one tie-high and one tie-low cell of its own, so that a
+change can take a constant at any group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - in each group
+     - use
+   * - ``SDFHx1``
+     - 1
+     - the design's scan flop, for a new register
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - two-input logic
+   * - ``INVx1``, ``INVx2``
+     - 1 each
+     - inversion, the flop's ``QN`` included
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - gates of three inputs
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - two-input muxes and gates of four inputs
+   * - ``XOR2x1``
+     - 1
+     - compare and parity
+   * - ``BUFx2``, ``BUFx4``
+     - 1 each
+     - drive and delay
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - constants
+
+The set keeps to the technology set-up's rules: drives below x1 and between
+x1 and x2 are never used, and the delay cells stay with hold repair. The
+ASAP7 library has no mux cell, so ``AOI22`` serves as one and ``XOR2`` takes
+the mux's place in the group. Four more groups of four flops, two inverters, a
+NAND2 and a NOR2 stand at the median register of the AHB registers
+(``fab_clk``), the walk table, the lookup and the trust clearer (``mc_clk``).
+
+Groups go where they are needed. The stage bins the standard-cell rows at
+4 um and places groups greedily, each on the free bin that reaches the most
+registers and SRAM input logic cells not yet reached, until every one of
+them lies within 19 um of a group's point. The input logic of an SRAM pin is
+the first cell behind it that is neither a buffer, a delay cell nor an
+inverter that repair inserted. Legalized cells stand up to 2.6 um from their
+point and repair moves cells later, so the 6 um in hand keeps every register
+within 25 um of a spare. Groups beyond the cover would go to the free bins
+farthest from any group, up to about 1% of the logic cells; run 24 needed no
+such group.
+
+Spare cells are do-not-touch, so no repair step sizes, moves into a buffer
+tree or removes them, and they count neither in the logic cells nor in the
+hold or repair cells. The spare flops stay off the scan chains: with their
+clock tied they could not shift, and a chain through them would change the
+chain lengths and the scan order of the base. A flop taken by a change is
+therefore not scanned, and its logic is left to the functional test.
+
+Run 24 placed 43 groups and the four flop groups, 634 spare cells and 133
+tie cells (1.3% of the 49,542 synthesized logic cells). ``make views`` writes
+the spare map (``spare_map.txt`` and its picture) with the counts by type,
+each group's unit region and clock domain, and the distances:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to the nearest free
+     - largest distance, run 24
+   * - every register
+     - spare flop
+     - 20.0 um
+   * - every register
+     - spare gate
+     - 19.2 um
+   * - the input logic of every SRAM pin
+     - spare gate
+     - 18.5 um
+
 Clocking
 --------
 
@@ -1316,7 +1407,18 @@ We froze the RTL at commit 6d6ede7, after the first whole sign-off runs had
 called for their last RTL change (``fill_ready`` held low through a trust
 clear). Later RTL changes need a reason from a report, a review or a failing
 test. The 1.1 GHz grade closed without one, so the RTL is unchanged in
-release 1.2.
+release 1.2, and release 1.3 adds only spare cells to the layout.
+
+Release 1.3.1 changes the RTL once, for ``CTRL.FLUSH_ON_FAIL`` (Chatham-ITC
+interface, section Flush on integrity failure). The platform's security
+policy asked for it: after an integrity failure it may refuse to trust any
+node cached before it. The change is made as a metal-only ECO on release
+1.3's base layers, so ``rtl/`` stays as frozen and rebuilds the base, and the
+change stands as a patch in ``eco/`` that ``make eco-sources`` applies to a
+copy. The patch adds three registers (``ctrl_flush``, ``transfer_flush`` and
+``incoming_flush``), a term of the sweep request and bit 2 of the ``CTRL``
+read-back, and was shaped so that it maps onto spare gates without new
+logic elsewhere.
 
 .. list-table::
    :header-rows: 1
