@@ -251,6 +251,59 @@ layout before any change, as run 18 was. ``CLASS_SLACK_MAX`` bounds the ends
 that count (100 ps by default). Run 21's tables at both grades give the port
 slack in Chatham-ITC integration notes, section Pins and budgets.
 
+Spare cells and metal-only ECOs
+-------------------------------
+
+``flow/spares.tcl`` runs as the hook before detailed placement and places
+the spare groups that Chatham-ITC specification, section Spare cells,
+describes. ``SPARE_SHARE`` (0.01) and ``SPARE_REACH`` (25 um) in
+``flow/config.mk`` set the count and the cover. ``make check-floorplan``
+holds the spare flops off the chains with every input tied low, and
+``make views`` writes the spare map.
+
+A metal-only change is made in four steps, all from make:
+
+#. The change is written as patches in ``eco/`` against the frozen sources:
+   ``rtl.patch``, ``tb.patch`` and ``design.patch``. ``make eco-sources``
+   applies them to a copy in ``build/eco/src``, and ``make eco-synth``
+   synthesizes the copy for sign-off's equivalence check. The patch should
+   keep the new logic small and its next-state functions in terms of
+   signals that the base already has.
+#. ``scripts/eco_map.py`` (``make eco-map``) reads the base's final netlist
+   and DEF and the slow Liberty. It finds every base signal that the change
+   needs by its function: a net in the fan-in of a named register whose
+   value equals the reference for every value of its sources, so the list
+   follows whatever names repair gave the buffers. Its ``GATES`` table is
+   the change in spare cells (kind, pins, output, function), and each gate
+   takes the free spare of its kind nearest to the pins it joins. It writes
+   ``build/eco/edits.tcl``, one line a spare with its function and the nets
+   on its pins, and the register inputs that move. The release run's list is
+   kept in ``eco/edits.tcl``.
+#. ``flow/eco.tcl`` (``make eco-layout``) loads the routed base
+   (``5_route.odb``), starts an incremental global route, applies the list,
+   removes the old wires of every net whose pins changed, ends the global
+   route and runs detailed routing. It stops if the cell count changes or a
+   net is left open. The stock finishing steps and the GDS merge then run as
+   the flow variant ``eco``, and the results go to ``build/eco/final``.
+#. ``signoff/chatham_itc_eco.toml`` and ``chatham_itc_eco_1100.toml`` sign
+   the ECO layout off at both grades, with ``[frozen]`` against the base
+   (base layers, ports, pins, pin order, outline), ``equiv`` against the
+   synthesized copy and ``rtl`` against the patched RTL. A new register on a
+   spare flop that crosses clocks needs its own ``[[crossing]]`` entry.
+   ``make signoff SIGNOFF_LAYOUT=eco`` rebuilds the base, makes the ECO and
+   runs both, and ``scripts/mask_diff.py`` lists the masks that changed.
+
+The router's incremental routing served as it is. On the bases of runs 22 and
+24 it routed the 39 to 41 touched nets with no violation left after the
+second pass, in under a minute. Two things did not work. Spare cells are
+do-not-touch, and the router refuses to disconnect their pins, so the
+ECO lifts the flag on each spare that it uses and keeps it on the tie nets
+of the rest. Restricting the new routes to M5 and below with
+``set_routing_layers`` before the incremental global route did not keep
+them off M6 and M7, and detailed routing takes its own layer range from
+the same setting, so a narrower range there made it redraw every wire above
+it. The ECO therefore routes on M2 to M7 like the base.
+
 Block geometry and generic scripts
 ----------------------------------
 
