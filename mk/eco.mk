@@ -120,3 +120,9 @@ eco-mutants: $(ECO_DIR)/design.json
 	done; \
 	printf "eco-mutants: %d of %d killed in %d s\n" $$killed $$total $$(( $$(date +%s) - start )); \
 	exit $$status
+
+# MASKS THAT THE ECO CHANGED
+.PHONY: eco-masks
+eco-masks: $(ECO_FINAL)/chatham_itc.gds
+	$(PYTHON) scripts/mask_diff.py $(LAYOUT_FINAL)/chatham_itc.gds $(ECO_FINAL)/chatham_itc.gds \
+		--layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp | tee $(ECO_DIR)/masks.txt
