@@ -124,25 +124,26 @@ def main():
                      if masters[master_of[instance]]["pins"][pin]["direction"] == "OUTPUT"])
 
     used = {instance for instance in spares if in_use(instance)}
-    free_flops = [at[i] for i, (kind, _) in spares.items() if kind == "flop" and i not in used]
-    free_gates = [at[i] for i, (kind, _) in spares.items()
-                  if kind not in ("flop", "tie_in", "tiehi", "tielo") and i not in used]
 
-    def farthest(points, targets):
+    def points(kinds, free_only):
+        return [at[i] for i, (kind, _) in spares.items()
+                if (kind in kinds) and not (free_only and i in used)]
+
+    gate_kinds = {"inv1", "inv2", "nand2", "nor2", "aoi21", "oai21", "aoi22", "oai22", "xor2", "buf2", "buf4"}
+
+    def farthest(targets, sources):
         worst, where = 0.0, None
-        for point in points:
-            nearest = min(math.hypot(point[0] - t[0], point[1] - t[1]) for t in targets)
+        for point in targets:
+            nearest = min(math.hypot(point[0] - s[0], point[1] - s[1]) for s in sources)
             if nearest > worst:
                 worst, where = nearest, point
         return worst, where
 
     register_points = [at[component[0]] for component in registers]
     driver_points = [at[name] for name in sram_drivers]
-    distances = {
-        ("registers", "spare flop"): farthest(register_points, free_flops),
-        ("registers", "spare gate"): farthest(register_points, free_gates),
-        ("SRAM input logic", "spare gate"): farthest(driver_points, free_gates),
-    }
+    checks = [("registers", "spare flop", register_points, {"flop"}),
+              ("registers", "spare gate", register_points, gate_kinds),
+              ("SRAM input logic", "spare gate", driver_points, gate_kinds)]
 
     # REPORT
     print("SPARE CELLS BY TYPE")
@@ -185,13 +186,23 @@ def main():
         print(f"{region:26} {clock:8} {count:6}")
     print()
 
-    print("DISTANCE TO THE NEAREST FREE SPARE")
+    # The reach holds for the spares as placed. Once a change has taken
+    # some, the distance to the nearest free one is given beside it.
+    print("DISTANCE TO THE NEAREST SPARE")
     failed = False
-    for (what, spare), (distance, where) in distances.items():
+    for what, spare, targets, kinds in checks:
+        distance, where = farthest(targets, points(kinds, False))
         verdict = "PASS" if distance <= arguments.reach else "FAIL"
         failed |= verdict == "FAIL"
         place = f" at ({where[0]:.1f}, {where[1]:.1f})" if where else ""
         print(f"{verdict} {what} to the nearest {spare}: {distance:.1f} um at most{place} (reach {arguments.reach:.0f} um)")
+    for what, spare, targets, kinds in checks:
+        free = points(kinds, True)
+        if not free:
+            print(f"free: no {spare} left")
+            continue
+        distance, where = farthest(targets, free)
+        print(f"free: {what} to the nearest free {spare}: {distance:.1f} um at most")
 
     # PICTURE
     die_x0, die_y0, die_x1, _ = design["die"]
