@@ -1,45 +1,43 @@
-Chatham-ITC release 1.2
+Chatham-ITC release 1.3
 =======================
 
-Release 1.2 hands Chatham-ITC, the integrity-tree shortcut cache of one DDR5
+Release 1.3 hands Chatham-ITC, the integrity-tree shortcut cache of one DDR5
 channel, to chip integration as one flat hardened level, ``chatham_itc``, on
-ASAP7, with one layout signed off at two speed grades: the 1.0 GHz product
-under the specification's limits and a 1.1 GHz grade (``mc_clk`` at 909 ps)
-under limits of its own (Chatham-ITC specification, section Speed grades).
+ASAP7, with one layout signed off at two speed grades, the 1.0 GHz product
+under the specification's limits and the 1.1 GHz grade under limits of its
+own, as release 1.2 was. Its base layers now carry spare cells, so that a
+function change found after they are made goes into the metal masks alone
+(Chatham-ITC specification, section Spare cells). The RTL and the testbench
+are release 1.2's.
+
 The release is the release commit named in the README. It was built and
-signed off by run 21, a clean ``make signoff`` of commit d7ba65d on a fresh
+signed off by run 24, a clean ``make signoff`` of commit fc0c30e on a fresh
 clone with an empty build folder, which gave ``SIGNOFF PASS`` for both
-configurations with every own check passing (run record, Runs 20 and 21).
-The commits after d7ba65d add documents, run records, the recorded sign-off
-figures and report scripts. None of them changes the RTL, the constraints,
-the sign-off configurations or the flow that builds the layout.
+configurations (run record, Runs 22 to 25). Its own checks of the clock nets
+and the clock skew failed on the spare flops, whose clocks are tied low;
+with both checks fixed to leave those aside, all eight own checks passed on
+run 24's build. The commits after fc0c30e add documents, run records, the
+recorded figures, report scripts and the ECO stage of release 1.3.1. None of
+them changes the RTL, the constraints or the flow that builds the base
+layout.
 
-Release 1.1's layout missed 909 ps at 101 endpoints, worst -37.8 ps, in
-every class that it had left less than the 91 ps between the two periods:
-the event counters, tag to data, tag to tag, the tag writes and the response
-register (run record, Runs 18 and 19a to 19f). The RTL is unchanged. The
-changes are in the flow:
+What changed in the flow:
 
-- Synthesis and every repair step read the 1.1 GHz constraints. This alone
-  closed the layout at 909 ps with +28.9 ps (run 19a). Repair spent SLVT on
-  the paths that it closed, and the share rose from 2.1% to 8.4%.
-- Hold repair keeps the stage's setup margin. Without it the delay cells had
-  taken the tree stage from +40.8 ps after setup repair to -0.9 ps in run 17,
-  which is why the tree stage had ended far below its 20 ps target.
-- Each SRAM bank is clocked at a planned arrival against the mean register
-  arrival, the tag banks at the mean and the data banks 20 ps later, which
-  moves slack from data to response onto tag to data. The tap brings a bank
-  within reach, and the sizes of its driver and leaf buffers trim it, on the
-  placement estimate and again on the global routes.
-- Sign-off runs each grade's configuration on the same routed database, and
-  ``make signoff`` runs both. The 1.1 GHz grade's workload for power runs at
-  909 ps.
-
-The sign-off command's release check (``signoff run --release``) passed for
-both configurations on run 21's layout with an empty pending list (run
-record, Runs 20 and 21). Releases 1.1 and 1.0 stay buildable from their own
-commits, titled "Release 1.1 of Chatham-ITC" and "Release 1.0 of
-Chatham-ITC".
+- A hook before detailed placement places 43 groups of 14 spare cells and
+  four flop groups, 634 spare cells and 133 tie cells, so that every register
+  and the input logic of every SRAM pin has a spare gate and a spare flop
+  within 25 um. Every repair step leaves them alone. The spare map is a
+  hand-off view.
+- The global route stage trims the SRAM banks on layer values fitted on the
+  clock nets, and once more on the final global routes, so the data banks
+  reach their planned arrival on sign-off's extraction (RF-13).
+- Hold repair at global route takes the input port ends in a pass of its
+  own, only those below 15 ps, which cut the hold cells at port registers
+  from 1,342 to 727 (RF-14).
+- Repair at global route aims 5% under the slew limit, after run 22 missed
+  it by 0.7 ps on a fill input.
+- The pictures and records name runs, not folders of the build machine
+  (RF-12).
 
 Contents
 --------
@@ -54,6 +52,10 @@ Contents
      - ``rtl/``
      - eleven modules, one a file, ``WALKS`` 20, unchanged since the RTL
        freeze at commit 6d6ede7
+   * - the change of release 1.3.1
+     - ``eco/``
+     - ``CTRL.FLUSH_ON_FAIL`` as patches of the RTL, the testbench and its
+       run list, and the edit list of the metal-only ECO
    * - testbench
      - ``tb/``, ``sim/``
      - self-checking testbench with its reference model and the twelve runs
@@ -84,8 +86,9 @@ Contents
      - ``build/views``, from ``make views``
      - GDS, DEF, the router's database, abstract LEF, the synthesized
        netlist, final netlists with and without supplies, slow and fast
-       timing models at each grade, sign-off's SPEF, and the SDC of the
-       ``func``, ``func_1100`` and ``shift`` modes as written and resolved
+       timing models at each grade, sign-off's SPEF, the SDC of the
+       ``func``, ``func_1100`` and ``shift`` modes as written and resolved,
+       and the spare map with its picture
    * - documents
      - ``doc/``, ``runs/``
      - Chatham-ITC specification, interface, integration notes, design
@@ -101,210 +104,46 @@ section Hand-off views.
 Figures
 -------
 
-Limits are the specification's unless marked as sign-off's, and the 1.1 GHz
-grade's limits differ only as the specification's section Speed grades
-gives. Figures that rest on the typical-only SRAM views are estimates.
-Release 1.1's column is run 17 at 1.0 GHz.
+The README's tables give every target against release 1.2's run 21 and
+release 1.3's run 24 at both grades, with the SRAM and port path classes.
+The main figures of run 24, from sign-off's reports and the own checks:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - limit
-     - release 1.1, run 17, 1.0 GHz
-     - release 1.2, run 21, 1.0 GHz
-     - release 1.2, run 21, 1.1 GHz
-   * - setup slack, ``func``, slow corner, extracted
-     - at least 0
-     - +34.0 ps
-     - +76.6 ps
-     - +35.6 ps (``fill_node`` to its fill register)
-   * - setup slack, ``func``, typical and fast corners
-     - at least 0
-     - +165.3 ps, +225.5 ps
-     - +179.5 ps, +226.7 ps
-     - +138.5 ps, +185.7 ps
-   * - hold slack, ``func``, fast corner
-     - at least 0
-     - +10.3 ps
-     - +10.5 ps
-     - +10.5 ps
-   * - setup and hold slack, ``shift``
-     - at least 0
-     - +483.6 ps, +10.3 ps
-     - +541.5 ps, +10.5 ps
-     - the same mode
-   * - port register skew, ``mc_clk``, worst corner
-     - 5% of the period, sign-off's: 50 ps, 45.5 ps
-     - 20.8 ps
-     - 12.1 ps (FF)
-     - 12.1 ps (FF)
-   * - ``mc_clk`` latest arrival and global skew, slow corner
-     - 450 ps, 100 ps
-     - 372.2 ps, 60.5 ps
-     - 359.1 ps, 27.2 ps
+     - 1.0 GHz
+     - 1.1 GHz
+   * - setup (SS)
+     - +83.8 ps, ``fill_valid`` to the fill clock gate
+     - +17.4 ps, a tag write enable
+   * - hold (FF)
+     - +2.7 ps
+     - +2.7 ps
+   * - port skew
+     - 12.5 ps (limit 50)
+     - 12.5 ps (limit 45.5)
+   * - power on the workload (macros)
+     - 160.6 mW (145.6 mW)
+     - 176.3 mW (159.8 mW)
+   * - static IR drop, VSS
+     - 1.75%
+     - 1.92%
+   * - cells
+     - 49,526 logic, 62,335 placed, of which 634 spare and 133 tie cells
+     - the same layout
+   * - cell area, utilization
+     - 11,668.1 um2, 63.7%
+     - the same layout
+   * - SLVT share, hold delay cells
+     - 7.7%, 4,885
+     - the same layout
+   * - mc_clk tree (own check, SS)
+     - 40.6 ps global skew, 360.5 ps latest
      - the same tree
-   * - ``fab_clk`` latest arrival and global skew, slow corner
-     - 250 ps, 40 ps
-     - 172.0 ps, 9.2 ps
-     - 175.4 ps, 6.9 ps
-     - the same tree
-   * - slew and capacitance
-     - Liberty and SDC limits
-     - no pin over
-     - no pin over
-     - no pin over
-   * - static drop, worse rail
-     - 3%
-     - 1.75% (estimate)
-     - 1.75%, 12.2 mV (estimate)
-     - 1.92%, 13.4 mV, at 4.4 and 1.65 mW per macro (estimate)
-   * - power on the workload, typical corner
-     - none
-     - 160.3 mW, 145.6 mW in the macros (estimate)
-     - 160.8 mW, 145.7 mW in the macros (estimate)
-     - 176.5 mW, 159.9 mW in the macros (estimate)
-   * - die
-     - at most 39,059 um2
-     - 156.222 x 250.020 um, 39,058.6 um2
-     - the same
-     - the same
-   * - utilization at the end
-     - 56% at the start
-     - 63.5%
-     - 63.7%
-     - the same layout
-   * - synthesized logic cells, buffers, ties and macros aside
-     - about 49,000, ``WALKS`` 12 to 24
-     - 49,266 at ``WALKS`` 20
-     - 49,526 at ``WALKS`` 20, synthesized against 909 ps
-     - the same netlist
-   * - placed cells, cell area
-     - none
-     - 61,218, 11,572.3 um2
-     - 62,220, 11,651.5 um2
-     - the same layout
-   * - hold delay cells, at SRAM inputs, at port registers
-     - none
-     - 4,957, 176, 1,332
-     - 5,101, 464, 1,342
-     - the same layout
-   * - SLVT share of the placed cells
-     - at most 25%
-     - 2.1%
-     - 8.4%
-     - the same layout
-   * - scan
-     - full scan, 16 chains
-     - 16 chains of 1,053 to 1,278 flops, shift simulation passes
-     - the same
-     - the same
-   * - routing
-     - no violation, signals on M1 to M7
-     - 0 violations, 1,004.2 mm of wire
-     - 0 violations, 956.6 mm of wire, none above M7
-     - the same layout
-   * - DRC and LVS
-     - no violation
-     - pass
-     - pass
-     - pass
-   * - equivalence with the RTL and with the synthesized netlist
-     - equal
-     - proved, with ``scan_en`` low
-     - proved, with ``scan_en`` low
-     - proved again in the grade's run
-   * - line and branch coverage
-     - 90% each
-     - 100%, 98.9%
-     - 100%, 98.9%
-     - the same
-   * - mutants caught, all and control
-     - 85% and 70%, sign-off's
-     - 100%, 95%
-     - 100% (30 of 30), 95% (19 of 20)
-     - the same
-   * - level-0 hits per 1,000 cycles, hit latency
-     - at least 1,000, at most 6 cycles
-     - 1,000, 4 cycles
-     - 1,000, 4 cycles
-     - the same in cycles
-   * - global-route slack against extracted slack, 90th percentile
-     - 30 ps, with a set fitted on this block
-     - 25.5 ps
-     - the flow's grade
-     - 19.7 ps with the set fitted on run 10's routes
-   * - routed slack against the stage margins
-     - no stage floor broken
-     - +22.9 ps, floors +19.1, -20.9 and +13.3 ps
-     - the flow's grade
-     - +29.0 ps, floors -23.5, +12.6 and +3.7 ps (margins 25, 20, 10)
-   * - own checks
-     - all pass
-     - 8 of 8 pass
-     - 8 of 8 pass, clock skew at both grades
-     - the same run
-
-The SRAM and port path classes at the slow corner, worst setup slack in
-sign-off's view (``make sram-margin`` and ``make path-classes`` on each run's
-sign-off extraction, SRAM figures estimates):
-
-.. list-table::
-   :header-rows: 1
-
-   * - class
-     - release 1.1, run 17, 1.0 GHz (ps)
-     - release 1.2, run 21, 1.0 GHz (ps)
-     - release 1.2, run 21, 1.1 GHz (ps)
-   * - tag to data address and enable
-     - +56.4
-     - +134.6
-     - +43.6
-   * - data to response, any end
-     - +134.7
-     - +209.7
-     - +118.7
-   * - data to response register
-     - +196.4
-     - +238.9
-     - +147.9
-   * - tag write, not from tags
-     - +76.8
-     - +150.0
-     - +59.0
-   * - data write data and enable
-     - +218.0
-     - +290.0
-     - +199.0
-   * - tag to any tag input (install path)
-     - +59.2
-     - +157.6
-     - +66.6
-   * - request inputs, ``rsp_ready``
-     - +64.3, +34.0
-     - +113.2, +110.9
-     - +58.2, +55.9
-   * - response outputs, ``req_ready``
-     - +92.8, +209.6
-     - +149.3, +263.3
-     - +99.3, +213.3
-   * - miss outputs, ``miss_ready``
-     - +105.1, +70.3
-     - +166.1, +137.1
-     - +125.1, +96.1
-   * - fill inputs, ``fill_ready``
-     - +47.5, +153.7
-     - +76.6, +220.2
-     - +35.6, +179.2
-   * - hold into tag and data macros, fast corner, checks at 1.4
-     - +30.6, +24.6
-     - +22.3, +20.7
-     - the same
-
-The latest arrivals and global skews come from the clock skew check, the cell
-share and hold cells from the own cell census and ``make hold-cells``, the
-last three rows of the first table from the own checks, and the rest from
-sign-off's reports of runs 17 and 21.
+   * - layer RC p90, stage margins
+     - 18.5 ps; routed +4.6 ps against floors of -24.0, 0.2 and 2.7 ps
+     - at the grade that the flow closes
 
 Pending
 -------
@@ -314,40 +153,17 @@ The sign-off pending list holds no row, and neither does the testbench's.
 Known weaknesses
 ----------------
 
-- The SRAM timing rests on typical-only views scaled by the kit's ratio of
-  1.4. The constraints leave the SRAM output transition typical, and
-  ``make sram-margin``, which scales it as well, reads each SRAM class up to
-  2.2 ps below sign-off (run 21, estimate). The hold checks at 1.4 are
-  pessimistic at the fast corner.
-- The flow reaches each SRAM bank's planned arrival within 2 ps on its
-  global-route estimate, but on sign-off's extraction of run 21 the data
-  banks land 10.3 and 9.3 ps before their plan of +20 ps. The estimate reads
-  their long bank nets slower than the extraction, and no trim is made on
-  the extraction.
-- The hold cells at input ports come from the zero minimum input delay
-  counted from the reference register's early clock arrival, without
-  common-path credit. Clocking the fill registers earlier could save about
-  130 to 190 cells on run 17's estimate. It was not tried.
-- The hold cost of the SLVT share (8.4% against 2.1%) cannot be split from
-  the other changes of the grade.
-- One mutant survives in sign-off's control draw, bit 0 of the pseudo-LRU
-  reset value. The run record, Runs 12 and 13, argues that no port can show
-  it.
-- After ``mc_rst_n`` the block cannot tell an old fill from a new one and
-  relies on the MAC engine's channel being reset with it. Row R2-5 of
-  Chatham-ITC design review stays open as an integration rule that the block
-  cannot check (Chatham-ITC integration notes, section MAC engine).
-- Detailed placement reads the platform's wire parasitics whatever the
-  configuration names.
-- ``make -n`` cannot show which stages a content stamp will redo.
-- The protocol models leave out depths above 2 or 3, pinning and resets.
+The README lists them. Against release 1.2, the data banks now reach their
+planned clock arrival on the extraction, tag bank 0 lands 7.2 ps early and
+sets the 1.1 GHz slack, and the hold slack fell to +2.7 ps, into a data SRAM
+now clocked later. The spare flops stay off the scan chains.
 
 Not run
 -------
 
 - ``make signoff`` does not run ``make ci`` or the protocol models
-  (``make model``), so run 21 includes neither. The model figures in
-  Chatham-ITC specification, section Order decisions, are not run 21's.
+  (``make model``), so run 24 includes neither. The model figures in
+  Chatham-ITC specification, section Order decisions, are not run 24's.
 - The SRAM views are typical only. The slow and fast corners of the SRAMs,
   dynamic drop and electromigration were not analysed. The SRAM figures at
   1.1 and 1.4 times typical come from scaled typical views.

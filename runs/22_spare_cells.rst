@@ -1,0 +1,222 @@
+Runs 22 to 25: spare cells and a metal-only ECO
+===============================================
+
+Release 1.3 puts spare cells into the base layers, and release 1.3.1 adds
+``CTRL.FLUSH_ON_FAIL`` to release 1.3's routed layout through the metal
+layers alone. Run 24 is release 1.3 and run 25 release 1.3.1. The RTL of the
+base and its testbench are release 1.2's.
+
+Run 22: the first base with spare cells
+---------------------------------------
+
+Run 22 is ``make signoff`` of commit 294b14f, the first layout with the spare
+cell stage (39 groups and four flop groups, 699 cells with their ties). Its
+1.0 GHz sign-off failed one check, and the 1.1 GHz run was stopped once the
+fix was known:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 2 pins over; worst u_datapath.fill_held_node[335]$_DFF_P_/D 0.3207 ns (at most 0.32), input900/Y 0.3201 ns (at most 0.32)
+
+The fill input buffer drove its register 0.7 ps over the slew limit on the
+extraction, where the flow's global-route estimate had read it under.
+Repair at global route now aims 5% under the limit (``repair_design
+-slew_margin 5``), and no pin was over in runs 23 and 24.
+
+Structure, equivalence and the rtl check passed with the spare cells and no
+exception: unread spare outputs and tied inputs are not faults to the
+structure check. Run 22's base carried the ECO's development (below).
+
+Run 23: the review findings at their cause
+------------------------------------------
+
+Run 23 (commit b63e558) adds the fixes of RF-13 and RF-14 and the slew
+margin. Both grades gave ``SIGNOFF PASS`` (29 passed each). Two own checks
+failed on the spare flops, whose clocks are tied low:
+
+.. code-block:: text
+
+   FAIL spare_g36_flop_0 (SDFHx1_ASAP7_75t_R) is reached by neither clock
+   FAIL clock nets: 53 faults
+   FAIL func slow: 53 registers that no clock reaches
+
+Both checks now leave aside a ``spare_`` flop whose clock pin sits on a tie
+cell's net, and still fail on a spare flop whose clock goes anywhere else
+(shown on a copy of run 23's netlist with ``spare_g00_flop_0/CLK`` on an
+unknown net: ``FAIL spare_g00_flop_0 (SDFHx1_ASAP7_75t_R) is reached by
+neither clock``). The spare map then read one SRAM input inverter 25.4 um
+from its nearest spare, over the 25 um reach: repair had moved it after the
+spare stage. The cover now keeps 6 um in hand instead of 4, which took the
+groups from 37 to 43.
+
+Run 24: release 1.3
+-------------------
+
+Run 24 is a clean ``make signoff`` of commit fc0c30e from a fresh clone with
+an empty build folder.
+
+.. code-block:: text
+
+   SIGNOFF PASS chatham_itc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS chatham_itc_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Its own checks ran with the scripts of run 24 and failed the clock net and
+clock skew checks on the spare flops, as run 23 had. Run again with the fixed
+scripts on the same build (commit 11cee73, whose flow inputs equal
+fc0c30e's), all eight passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (run 21)
+     - release 1.3 (run 24)
+   * - setup at 1.0 / 1.1 GHz (SS)
+     - +76.6 / +35.6 ps
+     - +83.8 / +17.4 ps
+   * - hold (FF)
+     - +10.5 ps
+     - +2.7 ps
+   * - placed cells, cell area
+     - 62,220, 11,651.5 um2
+     - 62,335 with 767 spare and tie cells, 11,668.1 um2
+   * - SLVT share
+     - 8.4%
+     - 7.7%
+   * - hold delay cells (``make hold-cells``)
+     - 5,101
+     - 4,885
+   * - power at 1.0 / 1.1 GHz
+     - 160.8 / 176.5 mW
+     - 160.6 / 176.3 mW
+   * - IR drop at 1.0 / 1.1 GHz (VSS)
+     - 1.75 / 1.92%
+     - 1.75 / 1.92%
+   * - layer RC p90, stage margins
+     - 19.7 ps, routed +29.0 ps
+     - 18.5 ps, routed +4.6 ps against floors -24.0, 0.2, 2.7 ps
+
+At 1.1 GHz the worst path is the tag write enable of tag bank 0, from
+``u_lookup.s1_set[0][0]`` (+17.4 ps, an estimate on the SRAM views). Tag
+bank 0 lands 7.2 ps before its plan on the extraction (below), and a tag
+write is captured at the macro's clock, so it lost that much.
+
+Spare cells
+~~~~~~~~~~~
+
+Run 24 placed 43 groups by the cover and the four flop groups: 634 spare
+cells (59 flops) and 133 tie cells. ``flow/spare_map.py`` on run 24's final
+DEF:
+
+.. code-block:: text
+
+   all but ties                 634       0     634
+   PASS registers to the nearest spare flop: 20.0 um at most at (117.2, 182.9) (reach 25 um)
+   PASS registers to the nearest spare gate: 19.2 um at most at (127.6, 106.2) (reach 25 um)
+   PASS SRAM input logic to the nearest spare gate: 18.5 um at most at (58.0, 126.0) (reach 25 um)
+
+By region, 27 groups sit among walk table registers alone, 13 among the walk
+table and the datapath, and 5 among the AHB registers (3 on ``fab_clk``).
+
+RF-12: machine paths
+~~~~~~~~~~~~~~~~~~~~
+
+The clock tree and congestion pictures named the build folder in their
+captions, and the hold record of runs 13 and 17 gave the build folders of
+those runs. The picture scripts now take the run and stage from
+``PICTURE_RUN`` (``make run-pictures PICTURE_RUN="run 24"``), and the record
+names the release runs instead of folders. Both pictures in ``images/`` are
+redrawn from run 24.
+
+RF-13: SRAM bank arrivals on the extraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 21's global-route estimate, compared with sign-off's extraction net by
+net, read the clock nets' capacitance 22% high (0.143 to 0.155 fF/um
+extracted on the double-spaced trunks and the leaves, against 0.167 to
+0.174 fF/um in the set fitted on signal nets) and the trunks' resistance 22%
+high (global routes put them on M4 where detailed routing used M6). The tree
+therefore read 42.5 ps late on the estimate, and the data banks 9.2 and 3.3 ps
+later than the register mean. A second cause: the trim ran on global routes
+that the full route after repair replaced.
+
+``make layer-rc`` now also fits the clock nets (``flow/clock_layer_rc.tcl``,
+from run 21's routes), the global route stage trims the banks on those
+values and puts the signal values back for repair, and the banks are trimmed
+once more on the final global routes. ``make bank-arrivals`` measures each
+bank as the trim does, on sign-off's extraction (ps from the mean register
+arrival, slow corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - plan
+     - run 21
+     - run 23
+     - run 24
+   * - data bank 0
+     - +20
+     - +9.7
+     - +9.9
+     - +20.3
+   * - data bank 1
+     - +20
+     - +10.7
+     - +20.6
+     - +23.8
+   * - tag bank 0
+     - 0
+     - -0.5
+     - -6.1
+     - -7.2
+   * - tag bank 1
+     - 0
+     - +0.9
+     - -3.7
+     - -0.5
+
+The data banks now reach their plan within 3.8 ps on run 24. Tag bank 0
+reads 2 to 4 ps late on the clock values and lands 6 to 7 ps early; no trim
+is made on the extraction itself, and this is listed in the README.
+
+RF-14: hold repair on the fill inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The repair at global route answered the slow and fast corners of
+``func_1100.sdc`` on the global-route estimate with a 10 ps hold margin. Of
+the 568 fill ends, 533 already met 10 ps at both corners before it, and 308
+of its 334 resized port buffers sat at ends with 10 to 30 ps: the router's
+hold repair pads ends that already meet the margin. Undoing all 308 on run
+21's layout left every fill end met on sign-off's extraction (7.8 ps at the
+least), and undoing the 265 at ends with 15 ps or more left 11.9 ps. Port
+ends are now repaired in a pass of their own that takes only the ends below
+``PORT_HOLD_MARGIN`` (15 ps), after the register ends.
+
+Hold cells by the worst path through each (``make hold-trace`` on the
+extraction of each run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - run 21
+     - run 24
+   * - input ports (of which fill)
+     - 1,425
+     - 765 (688)
+   * - SRAM inputs
+     - 578
+     - 628
+   * - register to register
+     - 3,097
+     - 3,489
+   * - total
+     - 5,101
+     - 4,885
+
+The input port cells fell by 660. Register-to-register cells rose by 392 and
+SRAM input cells by 50, with the data banks clocked 10 ps later than in run
+21, and the worst hold slack fell from +10.5 to +2.7 ps, at the fast corner
+from ``u_lookup.s2_way[1][1]`` to a data bank 1 address pin.

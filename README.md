@@ -8,17 +8,19 @@ the MAC engine. Writes clear trust on every cached ancestor, and hot subtrees
 can be pinned. The block is one flat hardened level, `chatham_itc`, on ASAP7:
 about 49,000 cells and 24 SRAM macros, with an AHB-Lite register slave on a
 400 MHz fabric clock. One layout is signed off at two speed grades, the
-1.0 GHz product and a 1.1 GHz grade.
+1.0 GHz product and a 1.1 GHz grade, and carries spare cells so that a
+function change can be made in the metal layers alone.
 
 <img src="doc/images/chatham_itc.png" width="240" alt="Placement of chatham_itc: the 24 SRAM macros in a north and a south bank, and the standard cells coloured by unit">
 
-Run 21's placement, drawn without routing by `make readme-picture`. Grey
+Run 24's placement (release 1.3), drawn without routing by `make readme-picture`. Grey
 boxes are the data SRAMs and hatched boxes the tag SRAMs, with bank 0 in the
 south and bank 1 in the north. Cells take the colour of their unit, and logic
 that synthesis left unnamed takes the unit of the registers that it feeds.
-Cells inserted by the flow are dark grey. The ticks outside the edge are the
-pins (red for the clocks). The routed clock tree and the global route's
-congestion are pictured in `runs/images`.
+Cells inserted by the flow, the spare cells among them, are dark grey. The
+ticks outside the edge are the pins (red for the clocks). The routed clock
+tree, the global route's congestion and the spare cell groups are pictured in
+`runs/images`.
 
 | front end | lookup | datapath | walk table | trust clearer | registers | other |
 |---|---|---|---|---|---|---|
@@ -28,56 +30,58 @@ congestion are pictured in `runs/images`.
 
 | release | commit | run | signed off |
 |---|---|---|---|
+| 1.3 | the commit titled "Release 1.3 of Chatham-ITC" | run 24, a clean `make signoff` of commit fc0c30e | 1.0 GHz and 1.1 GHz on one layout with spare cells |
 | 1.2 | the commit titled "Release 1.2 of Chatham-ITC" | run 21, a clean `make signoff` of commit d7ba65d | 1.0 GHz and 1.1 GHz on one layout |
 | 1.1 | the commit titled "Release 1.1 of Chatham-ITC" (e8701e6) | run 17, a clean `make signoff` of commit b1981a5 | 1.0 GHz |
 | 1.0 | the commit titled "Release 1.0 of Chatham-ITC" (7e042d7) | run 13, a clean `make signoff` of commit be0d5b7 | 1.0 GHz |
 
-Run 21 gave `SIGNOFF PASS` for both configurations, `signoff/chatham_itc.toml`
+Run 24 gave `SIGNOFF PASS` for both configurations, `signoff/chatham_itc.toml`
 (1.0 GHz, the locked limits) and `signoff/chatham_itc_1100.toml` (1.1 GHz, its
-own limits), and every own check passed. The later commits change documents,
-run records, recorded figures and report scripts, and none of the inputs of
-`make signoff`. The layout closes against the 1.1 GHz constraints. The layer
-RC set fitted on this block met the specification's 30 ps at the 90th
-percentile on run 21, and the stage margins hold on the same run. The
-sign-off command's release check (`signoff run --release`) passed for both
-configurations on run 21's layout, and `signoff/pending` is empty. Each
-release builds from its own commit: `make synth final` on fresh checkouts of
-the 1.1 and 1.0 release commits gave the DEF and netlists of runs 17 and 13
-byte for byte.
+own limits), with 29 checks passed each. Every own check passed on run 24's
+layout; two of them, the clock net and clock skew checks, passed once they
+left the unused spare flops aside (record "Runs 22 to 25" in `runs/`). The
+later commits change documents, run records, recorded figures and report
+scripts, and none of the inputs of the base layout. The layout closes
+against the 1.1 GHz constraints. The layer RC set fitted on this block met
+the specification's 30 ps at the 90th percentile on run 24, and the stage
+margins hold on the same run. `signoff/pending` is empty. Release 1.3 keeps
+release 1.2's RTL and testbench. Each release builds from its own commit:
+`make synth final` on fresh checkouts of the 1.1 and 1.0 release commits gave
+the DEF and netlists of runs 17 and 13 byte for byte.
 
 ## Targets and results
 
-Figures come from run 21, the whole sign-off of the routed block at both
-grades (record "Runs 20 and 21" in `runs/`, main figures in
-`runs/signoff.csv`, own checks in `runs/own_checks.txt`), and from run 17 for
-release 1.1 (record "Runs 15 to 17"). Figures on paths through the SRAMs, the
-macro power and the IR drop rest on the SRAMs' typical-only views and are
-estimates.
+Figures come from run 24, the whole sign-off of release 1.3 at both grades
+(record "Runs 22 to 25" in `runs/`, main figures in `runs/signoff.csv`, own
+checks in `runs/own_checks.txt`), and from run 21 for release 1.2 (record
+"Runs 20 and 21"). Figures on paths through the SRAMs, the macro power and
+the IR drop rest on the SRAMs' typical-only views and are estimates.
 
-| target | specification | release 1.1 at 1.0 GHz (run 17) | release 1.2 at 1.0 GHz (run 21) | release 1.2 at 1.1 GHz (run 21) | status |
+| target | specification | release 1.2 at 1.0 GHz (run 21) | release 1.3 at 1.0 GHz (run 24) | release 1.3 at 1.1 GHz (run 24) | status |
 |---|---|---|---|---|---|
-| mc_clk at SS, 0.63 V, 100 C | 1.0 GHz; the 1.1 GHz grade at 909 ps; setup uncertainty 30 ps, 5% OCV, SRAMs at 1.4 times typical | setup +34.0 ps | setup +76.6 ps | setup +35.6 ps | met |
+| mc_clk at SS, 0.63 V, 100 C | 1.0 GHz; the 1.1 GHz grade at 909 ps; setup uncertainty 30 ps, 5% OCV, SRAMs at 1.4 times typical | setup +76.6 ps | setup +83.8 ps | setup +17.4 ps (a tag write enable) | met |
 | fab_clk | 400 MHz, setup uncertainty 75 ps | met | met | met | met |
-| hold, every corner and mode | uncertainty 10 ps | +10.3 ps (FF) | +10.5 ps (FF) | +10.5 ps (FF) | met |
-| scan shift | 100 MHz | setup +483.6 ps | setup +541.5 ps | the same mode | met |
-| port budgets | 1.0 GHz: request 400 ps in, response 450 ps out, miss and fill 550 ps; 1.1 GHz: 364, 409 and 500 ps; AHB 1.25 ns | port skew 20.8 ps | port skew 12.1 ps (FF) against sign-off's 50 ps | port skew 12.1 ps against 45.5 ps | met |
+| hold, every corner and mode | uncertainty 10 ps | +10.5 ps (FF) | +2.7 ps (FF) | +2.7 ps (FF) | met |
+| scan shift | 100 MHz | setup +541.5 ps | setup +514.6 ps | the same mode | met |
+| port budgets | 1.0 GHz: request 400 ps in, response 450 ps out, miss and fill 550 ps; 1.1 GHz: 364, 409 and 500 ps; AHB 1.25 ns | port skew 12.1 ps against sign-off's 50 ps | port skew 12.5 ps against 50 ps | port skew 12.5 ps against 45.5 ps | met |
 | slew, capacitance | Liberty and SDC limits | no pin over | no pin over | no pin over | met |
-| clock tree | bounds of the specification, section Clocking | mc_clk 60.5 ps skew, 372.2 ps latest | mc_clk 27.2 ps skew, 359.1 ps latest; fab_clk 6.9 ps, 175.4 ps (SS, own check) | the same tree | met |
+| clock tree | bounds of the specification, section Clocking | mc_clk 27.2 ps skew, 359.1 ps latest | mc_clk 40.6 ps skew, 360.5 ps latest; fab_clk 7.4 ps, 162.1 ps (SS, own check) | the same tree | met |
 | hit throughput | 1,000 request handshakes per 1,000 cycles | 1,000 | 1,000 (bench, test=workload) | the same in cycles | met |
 | hit latency | at most 6 cycles | 4 | 4 (bench, test=workload) | 4 | met |
-| size | about 49,000 cells; WALKS 12 to 24 | 49,266 logic cells, 61,218 placed | 49,526 logic cells at WALKS 20, 62,220 placed | the same layout | met |
+| size | about 49,000 cells; WALKS 12 to 24 | 49,526 logic cells, 62,220 placed | 49,526 logic cells at WALKS 20, 62,335 placed with 767 spare and tie cells | the same layout | met |
+| spare cells | about 1% of the logic cells, a spare gate and flop within 25 um of every register and SRAM input logic cell | none | 634 spare cells and 133 ties in 47 groups (1.3%); 20.0 um to the farthest register's spare flop, 19.2 um to its spare gate, 18.5 um from SRAM input logic (spare map) | the same layout | met |
 | outline | rectangle, height 1.6 times width, 56% starting utilization | 39,058.6 um2 | 156.222 x 250.020 um (39,058.6 um2, limit 39,059), 63.7% at the end | the same | met |
 | pins, layers | pins by edge; signals on M1 to M7, M8 and M9 power only | own floorplan check, routing check | own floorplan check, routing check | the same | met |
-| SLVT share | at most 25% of cells | 2.1% | 8.4% (own cell census) | the same | met |
+| SLVT share | at most 25% of cells | 8.4% | 7.7% (own cell census) | the same | met |
 | clock nets | no SLVT or x1 cell | own check | own clock-net check | the same | met |
-| scan | full scan, 16 chains | 16 chains of 1,053 to 1,278 | 20,218 scan flops in 16 chains of 1,053 to 1,278; shift simulation passes | the same | met |
-| static IR drop | 3% per rail; 4.0 and 1.5 mW per macro, 4.4 and 1.65 mW at 1.1 GHz | 1.75% on VSS | 1.75% on VSS (12.2 mV), the worse rail | 1.92% on VSS (13.4 mV), 1.86% on VDD | met |
-| DRC, LVS, routing | no violation | 0 router violations | 0 router violations, drc and lvs pass | the same layout | met |
-| coverage | 90% of lines and branches | 100%, 98.9% | 100% lines, 98.9% branches | the same | met |
+| scan | full scan, 16 chains | 20,218 scan flops in 16 chains | 20,218 scan flops in 16 chains of 1,053 to 1,278, spare flops off the chains; shift simulation passes | the same | met |
+| static IR drop | 3% per rail; 4.0 and 1.5 mW per macro, 4.4 and 1.65 mW at 1.1 GHz | 1.75% on VSS (12.2 mV) | 1.75% on VSS (12.2 mV), the worse rail | 1.92% on VSS (13.4 mV) | met |
+| DRC, LVS, routing | no violation | 0 router violations, drc and lvs pass | 0 router violations, drc and lvs pass | the same layout | met |
+| coverage | 90% of lines and branches | 100% lines, 98.9% branches | 100% lines, 98.9% branches | the same | met |
 | mutants | 26 of 30, 14 of 20 in control | 100%, 95% | 100%, 95% | the same | met |
-| power | reported | 160.3 mW (145.6 mW macros) | 160.8 mW on the workload (145.7 mW in the macros) | 176.5 mW (159.9 mW in the macros) | recorded |
-| layer RC fit | global-route slack within 30 ps of extracted at p90 | p90 25.5 ps | checked at the grade that the flow closes | set fitted on run 10's routes; p90 19.7 ps, median 10.8, worst 41.7 over the 1,000 worst mc_clk endpoints | met |
-| stage margins | a setup margin per stage from measured drift, holding on the final run | routed +22.9 ps | checked at the grade that the flow closes | 25, 20 and 10 ps for placement, tree and global route; routed +29.0 ps against floors of -23.5, 12.6 and 3.7 ps | met |
+| power | reported | 160.8 mW (145.7 mW macros) | 160.6 mW on the workload (145.6 mW in the macros) | 176.3 mW (159.8 mW in the macros) | recorded |
+| layer RC fit | global-route slack within 30 ps of extracted at p90 | p90 19.7 ps | checked at the grade that the flow closes | set fitted on run 10's routes; p90 18.5 ps, median 8.8, worst 65.4 over the 1,000 worst mc_clk endpoints | met |
+| stage margins | a setup margin per stage from measured drift, holding on the final run | routed +29.0 ps | checked at the grade that the flow closes | 25, 20 and 10 ps for placement, tree and global route; routed +4.6 ps against floors of -24.0, 0.2 and 2.7 ps | met |
 
 SRAM and port path classes, worst setup slack at SS in sign-off's view
 (`make sram-margin` and `make path-classes` on each run's sign-off
@@ -125,23 +129,23 @@ Known weaknesses:
   sram-margin`, which scales it too, reads each SRAM path class up to 2.2 ps
   below sign-off (run 21). The hold checks at 1.4 are pessimistic at the fast
   corner.
-- Each SRAM bank has a planned clock arrival, and the flow reaches it within
-  2 ps on its global-route estimate. On sign-off's extraction of run 21 the
-  tag banks land within 0.9 ps of their plan but the data banks 9.3 and
-  10.3 ps before their planned +20 ps, because the estimate reads their long
-  bank nets slower than the extraction. No trim is made on the extraction.
+- Each SRAM bank has a planned clock arrival. With the tree's clock nets
+  estimated on layer values fitted on clock nets, the data banks reach their
+  planned +20 ps on sign-off's extraction (+20.3 and +23.8 ps in run 24,
+  against +9.7 and +10.7 ps in run 21), but tag bank 0 lands 7.2 ps early,
+  so the tag write enable from the lookup sets the 1.1 GHz slack (+17.4 ps).
+  The hold slack fell from +10.5 to +2.7 ps, into the data SRAMs now clocked
+  later (`make bank-arrivals`).
 - Hold cells at input ports come from the zero minimum input delay counted
   from the reference register's early clock arrival, with no common-path
-  credit, which leaves about 27 ps of early and late spread on every port
-  end (records "Hold cells of runs 13 and 17" and "Runs 20 and 21" in
-  `runs/`). Clocking the fill registers earlier could save about 130 to 190
-  cells on run 17's estimate; it was not tried.
-- The SLVT share rose from 2.1% to 8.4% at the 1.1 GHz grade. Synthesis,
-  placement and repair all changed with the grade, so run 21 cannot split
-  the hold cost of the SLVT cells from the rest (144 more hold cells in all).
-- Placement reads +1.5 ps at 909 ps, far below its 25 ps margin, because it
-  times ideal clocks. The stage margin check passes, as it compares only the
-  routed slack with each stage less its margin.
+  credit. Port hold repair now takes only the ends below a 15 ps margin,
+  which cut the hold cells at port registers from 1,342 to 727 (run 24); the
+  tree stage still pads some that meet it.
+- Placement reads about +1 ps at 909 ps, far below its 25 ps margin, because
+  it times ideal clocks. The stage margin check passes, as it compares only
+  the routed slack with each stage less its margin.
+- The spare flops stay off the scan chains, so a flop that a change takes is
+  not scanned.
 - The flow's detailed placement step reads the platform's wire parasitics
   whatever the configuration names.
 - `make -n` cannot show which stages a content stamp will redo.
@@ -162,8 +166,9 @@ Known weaknesses:
 | `make model` | the two protocol models (needs the Debian package rumur; outside CI) |
 | `make synth`, `make place`, `make final` | synthesis, placement, and the whole layout to GDS |
 | `make signoff` | rebuilds from the RTL to GDS, runs the whole sign-off of both speed grades with `--record` and the own checks, and writes `runs/signoff.csv` and `runs/own_checks.txt` |
-| `make views` | the hand-off views of the final layout: GDS, DEF, LEF, slow and fast Liberty at each speed grade, synthesized and final netlists, sign-off's SPEF and the SDC of each mode as written and resolved, in `build/views`; `make check-views` reads each back |
-| `make layer-rc` | fits wire parasitics on a routed run into `flow/layer_rc.tcl` |
+| `make views` | the hand-off views of the final layout: GDS, DEF, LEF, slow and fast Liberty at each speed grade, synthesized and final netlists, sign-off's SPEF, the SDC of each mode as written and resolved, and the spare map with its picture, in `build/views`; `make check-views` reads each back |
+| `make layer-rc` | fits wire parasitics on a routed run into `flow/layer_rc.tcl`, and those of the clock nets into `flow/clock_layer_rc.tcl` |
+| `make bank-arrivals` | each SRAM bank's clock arrival against its plan on sign-off's extraction of the final layout |
 | `make run-pictures` | the routed clock tree with the SRAM bank drivers and the global route's congestion map of a layout folder (`PICTURE_LAYOUT`), into `runs/images` |
 | `make sram-margin` | times the final layout at the slow corner with the SRAM views at 1.0, 1.1 and 1.4 times typical beside sign-off's view, and at the fast corner with the SRAM hold checks at 1.0 and 1.4, and lists the worst slack of each SRAM path class in `build/sram_margin/margin.txt` (an estimate); `SRAM_SDC=constraints/func.sdc` times the 1.0 GHz grade |
 | `make path-classes` | the worst setup slack of the final layout by the kind of start and end of each path, and the worst path from each input and to each output, in `build/path_classes`; `CLASS_SDC` names the grade |
