@@ -126,3 +126,15 @@ eco-mutants: $(ECO_DIR)/design.json
 eco-masks: $(ECO_FINAL)/chatham_itc.gds
 	$(PYTHON) scripts/mask_diff.py $(LAYOUT_FINAL)/chatham_itc.gds $(ECO_FINAL)/chatham_itc.gds \
 		--layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp | tee $(ECO_DIR)/masks.txt
+
+# VIEWS OF THE ECO LAYOUT
+# The hand-off views of the ECO layout, built as those of the base are, on
+# the ECO's sign-off extraction. The synthesized netlist is the base's, from
+# which the layout was built.
+.PHONY: eco-views
+eco-views: $(ECO_FINAL)/chatham_itc.gds
+	$(MAKE) --no-print-directory views check-views VIEWS_DIR=$(abspath $(ECO_DIR))/views \
+		VIEWS_FINAL=$(ECO_FINAL) VIEWS_RESULTS=$(ECO_RESULTS) VIEWS_SYNTH_OF=$(LAYOUT_RESULTS)/1_2_yosys.v \
+		VIEWS_SLOW_SPEF=$(BUILD)/signoff/chatham_itc_eco/parasitics/SS.spef \
+		VIEWS_FAST_SPEF=$(BUILD)/signoff/chatham_itc_eco/parasitics/FF.spef
+

@@ -2,9 +2,10 @@
 # Built from the final layout in build/layout. VIEWS_LAYOUT can name the
 # layout folder of another routed run, and VIEWS_SYNTH its synthesized netlist.
 VIEWS_LAYOUT    ?= $(LAYOUT_WORK)
-VIEWS_FINAL      = $(VIEWS_LAYOUT)/final
-VIEWS_RESULTS    = $(VIEWS_LAYOUT)/results/asap7/chatham_itc/base
+VIEWS_FINAL     ?= $(VIEWS_LAYOUT)/final
+VIEWS_RESULTS   ?= $(VIEWS_LAYOUT)/results/asap7/chatham_itc/base
 VIEWS_SYNTH     ?= $(BUILD)/synth/chatham_itc.v
+VIEWS_SYNTH_OF  ?= $(VIEWS_RESULTS)/1_2_yosys.v
 VIEWS_DIR       := $(BUILD)/views
 VIEWS_WORK      := $(VIEWS_DIR)/work
 
@@ -39,7 +40,7 @@ $(VIEWS_DIR)/chatham_itc.odb: $(VIEWS_FINAL)/chatham_itc.gds
 # The synthesized netlist must be the one that the layout was built from.
 $(VIEWS_DIR)/chatham_itc_synth.v: $(VIEWS_SYNTH) $(VIEWS_FINAL)/chatham_itc.gds
 	@mkdir -p $(VIEWS_DIR)
-	@cmp -s $(VIEWS_SYNTH) $(VIEWS_RESULTS)/1_2_yosys.v || { echo "views: $(VIEWS_SYNTH) is not the netlist" \
+	@cmp -s $(VIEWS_SYNTH) $(VIEWS_SYNTH_OF) || { echo "views: $(VIEWS_SYNTH) is not the netlist" \
 		"that the layout in $(VIEWS_LAYOUT) was built from; set VIEWS_SYNTH to that run's synthesized netlist"; exit 1; }
 	cp $(VIEWS_SYNTH) $@
 
