@@ -540,6 +540,21 @@ Scan and test
 The chain order is written by the flow to ``scan_chains.txt`` in the layout's
 results folder. It is not among the hand-off views.
 
+Spare cells
+-----------
+
+From release 1.3 the block carries 634 spare cells and 133 tie cells in 47
+groups (Chatham-ITC specification, section Spare cells). They are placed,
+routed to their own tie cells and powered like the logic, and they are in
+the GDS, the DEF, the final netlists and the SPEF, but not in the
+synthesized netlist or the timing models' paths: every input is tied low
+and every output is open. ``make views`` writes ``spare_map.txt`` and
+``spare_map.png``: the count by cell type, each group with its place, unit
+region and clock domain, and the distance from every register and SRAM
+input logic cell to the nearest spare. A chip team that needs a change in
+the block after tape-out of the base layers follows Chatham-ITC flow notes,
+section Spare cells and metal-only ECOs.
+
 Hand-off views
 --------------
 
