@@ -220,3 +220,78 @@ The input port cells fell by 660. Register-to-register cells rose by 392 and
 SRAM input cells by 50, with the data banks clocked 10 ps later than in run
 21, and the worst hold slack fell from +10.5 to +2.7 ps, at the fast corner
 from ``u_lookup.s2_way[1][1]`` to a data bank 1 address pin.
+
+The ECO of release 1.3.1
+------------------------
+
+The change (``CTRL.FLUSH_ON_FAIL``, Chatham-ITC interface, section Flush on
+integrity failure) was specified first, and one review of it at mode changes
+and limits gave E-1 to E-6 of Chatham-ITC design review before the RTL was
+written. The RTL patch adds three registers, a term of the sweep request and
+bit 2 of the ``CTRL`` read-back, each written so that its next state is a
+function of signals that the base already has. The testbench patch adds the
+field's checks within release 1.2's twelve runs: the first version ran 19,
+and sign-off refused it (``fail bench/runs: 19 runs (at most 12)``), so the
+flush run and the runs with the bit set now run as second passes of the
+existing ones.
+
+The first mapping, on run 22's base, found all thirteen base signals by
+function, used 19 spares (3 flops, 6 inverters, 5 NOR2, 2 NAND2, 2 AOI21 and
+an AOI22) and routed 41 nets again with no violation after the second
+detailed routing pass. Its first try stopped at once:
+
+.. code-block:: text
+
+   [ERROR ODB-0370] Attempt to disconnect term CLK of dont_touch instance spare_ahb_flop_3
+
+since every spare is do-not-touch. The ECO now lifts the flag on each spare
+that it uses and keeps it on the tie nets of the rest. Sign-off's logic
+checks of that ECO layout passed (``signoff run --only logic``): equiv,
+rtl, structure, crossings with the new spare flop named, and frozen. The
+equivalence tool, run beside it on the same netlist and RTL, ended without
+an answer (exit 2: registers without a partner in the new logic), which
+decides nothing; sign-off's equiv is the check that counts.
+
+Keeping the new routes on M5 and below was tried with
+``set_routing_layers`` before the incremental global route. The new wires
+still reached M6 and M7, and when the same narrower range was left in place
+for detailed routing it redrew every wire above it (over 150,000 markers),
+so the ECO routes on M2 to M7 like the base.
+
+``make eco-mutants`` plants twelve one-line mutants in the new logic, each of
+which must fail a bench run. All twelve were killed (10 minutes), and a
+mutant that changes only a comment was reported as a survivor and failed the
+target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - killed by
+   * - ``ctrl_flush`` held on a CTRL write
+     - ``test=writes +flush=both``
+   * - ``ctrl_flush`` from ``hwdata[1]``
+     - ``test=writes +flush=both``
+   * - ``ctrl_flush`` reset to 1
+     - ``test=registers +also=flush``
+   * - ``ctrl_flush`` out of the reset
+     - ``test=registers +also=flush``
+   * - ``transfer_flush`` from ``ctrl_enable``
+     - ``test=writes +flush=both``
+   * - ``incoming_flush`` stuck at 1
+     - ``test=writes +flush=both``
+   * - sweep request without ``incoming_flush``
+     - ``test=writes +flush=both``
+   * - sweep request on ``event_pulse[6]``
+     - ``test=writes +flush=both``
+   * - read-back of ``ctrl_flush`` instead of the next value
+     - ``test=registers +also=flush``
+   * - read-back on the ``STATUS`` address
+     - ``test=hits +flush=both``
+   * - read-back in bit 3
+     - ``test=registers +also=flush``
+   * - read-back dropped after a CTRL write
+     - ``test=registers +also=flush``
+
+The term of the sweep request outside the reset has no mutant of its own,
+since it would change lines that the patch does not touch.
