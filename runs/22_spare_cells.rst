@@ -295,3 +295,26 @@ target.
 
 The term of the sweep request outside the reset has no mutant of its own,
 since it would change lines that the patch does not touch.
+
+Run 25: the ECO of release 1.3.1, first release run
+---------------------------------------------------
+
+Run 25 is a clean ``make signoff`` of commit 8544a5f, which signs off the ECO
+layout. It rebuilt the base byte for byte equal to run 24's final DEF and
+netlist, generated the same edit list as ``eco/edits.tcl``, and routed the
+41 touched nets with no violation left after the second pass. The 1.0 GHz
+configuration gave ``SIGNOFF PASS`` with 30 checks, frozen included. The
+1.1 GHz configuration failed two checks on its configuration:
+
+.. code-block:: text
+
+   ERROR power        0 of 1 items passed
+           error run: power.workload is plusargs, or one of the bench's runs: test=hits,flush=both, ...
+   SIGNOFF FAIL chatham_itc_eco_1100 (not signed off): 28 passed; failed: power, ir
+
+The grade's workload was named as the bench run ``test=workload`` with the
+period added, and the ECO's bench runs the workload as
+``test=workload,flush=both``, so the name matched no run. The workload is
+now given as plusargs (``+test=workload +period_ns=0.909``), which both
+benches take. Every other check of the grade passed: setup +17.4 ps (the tag
+write enable, as in the base) and hold +2.7 ps.
