@@ -362,6 +362,42 @@ estimates.
      - 0
      - 0 router violations, drc pass
      - 11,651 um2 of cells, die 39,059 um2, 63.7% at the end
+   * - 22 make signoff, first spare cells
+     - as 19a, 699 spare and tie cells
+     - GDS, sign-off at 1.0 GHz, the ECO's development
+     - +22.2 routed; +64.0 (1.0 GHz) extracted
+     - 0
+     - +10.3 routed, +10.2 extracted
+     - 0
+     - 0 router violations; slew 0.7 ps over on a fill input
+     - 11,628 um2 of cells
+   * - 23 make signoff, RF-13 and RF-14 fixes
+     - as 19a, 665 spare and tie cells
+     - GDS, whole sign-off at both grades, own checks
+     - +34.7 routed
+     - 0
+     - +2.2 routed
+     - 0
+     - 0 router violations, drc pass; clock net and skew checks failed on spare flops, an SRAM input 25.4 um from a spare
+     - as 24
+   * - 24 clean make signoff, release 1.3
+     - as 19a, 767 spare and tie cells
+     - GDS, whole sign-off at both grades, own checks
+     - +4.6 routed at 1.1 GHz; +83.8 (1.0 GHz), +17.4 (1.1 GHz) extracted
+     - 0
+     - +4.6 routed, +2.7 extracted
+     - 0
+     - 0 router violations, drc pass
+     - 11,668 um2 of cells, die 39,059 um2, 63.7% at the end
+   * - 25 clean make signoff, ECO of release 1.3.1
+     - run 24's base, byte for byte, and 19 spares in use
+     - ECO layout, sign-off at both grades, own checks
+     - +83.9 (1.0 GHz), +17.4 (1.1 GHz) extracted
+     - 0
+     - +2.7 extracted
+     - 0
+     - 0 router violations, drc pass; failed power and IR drop at 1.1 GHz (workload name)
+     - as 24, 41 nets routed again
 
 Records: Run 01 first synthesis and the walk table depth, Run 02 trial
 placement on the designed floorplan, Run 03 first route to GDS and the first
@@ -373,14 +409,17 @@ stage margins, Runs 12 and 13 release sign-off with the fitted wire
 parasitics, Runs 14a to 14e the SRAMs at 1.4 times typical, Runs 15 to 17
 release 1.1 sign-off, Runs 13 and 17 hold cells traced to their paths,
 Runs 18 and 19a to 19f the 1.1 GHz speed grade, Runs 20 and 21 release 1.2
-sign-off.
+sign-off, Runs 22 to 25 spare cells, release 1.3 and the metal-only ECO of
+release 1.3.1.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run that was
 recorded; the sign-off tool writes it.
 
-The two pictures in ``images/`` are drawn from run 21's layout by
-``make run-pictures PICTURE_LAYOUT=<build>/layout``, and their file comments
-name the DEF and the database that they read.
+The pictures in ``images/`` are drawn from run 24's layout by
+``make run-pictures PICTURE_LAYOUT=<build>/layout PICTURE_RUN="run 24"``, and
+their file comments name the run and stage that they read. The spare map is
+drawn from run 25's ECO layout by ``flow/spare_map.py``, with the spares in
+use in white.
 
 - ``chatham_itc_clock_tree.png`` shows the routed mc_clk tree, shaded by depth
   from the port, with the fab_clk tree in green. The four SRAM bank drivers
@@ -390,15 +429,19 @@ name the DEF and the database that they read.
   where they are placed. Data bank 0's driver taps a net on the north side
   of the middle band, 66 to 166 um (Manhattan) from its SRAM buffers in the
   south.
+- ``chatham_itc_spare_map.png`` shows the placement coloured by unit with
+  each spare cell as a dot: black for gates, red for flops, white for the 19
+  that release 1.3.1 uses.
 - ``chatham_itc_congestion.png`` shows the global route as the share of the
   free tracks that nets use in each gcell, for the horizontal and the
   vertical layers. Tracks that the SRAMs and the power grid take count on
   neither side.
 
-Run 21's global route used 27.9% of the free horizontal tracks (M2, M4, M6)
-and 28.9% of the vertical ones (M3, M5, M7). The fullest gcell was at 100%
-horizontally and at 94% vertically, 176 and 23 gcells were above 90%, and
-none was over capacity. The horizontal layers are fullest in the band of
-logic between the two SRAM banks and over the pin ends of the data macros,
-and the vertical ones in the channels between the SRAM columns. Run 17's
+Run 24's global route used 27.9% of the free horizontal tracks (M2, M4, M6)
+and 28.6% of the vertical ones (M3, M5, M7). The fullest gcell was at 100% on
+both, 162 and 26 gcells were above 90%, and none was over capacity. Run 21's
+used 27.9% and 28.9%, with 176 and 23 gcells above 90%. The horizontal layers
+are fullest in the band of logic between the two SRAM banks and over the pin
+ends of the data macros, and the vertical ones in the channels between the
+SRAM columns. Run 17's
 route used 29.2% and 30.2%, with 390 and 58 gcells above 90%.
