@@ -10,7 +10,7 @@ function change found after they are made goes into the metal masks alone
 (Chatham-ITC specification, section Spare cells). The RTL and the testbench
 are release 1.2's.
 
-The release is the release commit named in the README. It was built and
+Release 1.3 is its release commit named in the README. It was built and
 signed off by run 24, a clean ``make signoff`` of commit fc0c30e on a fresh
 clone with an empty build folder, which gave ``SIGNOFF PASS`` for both
 configurations (run record, Runs 22 to 25). Its own checks of the clock nets
@@ -52,10 +52,10 @@ Contents
      - ``rtl/``
      - eleven modules, one a file, ``WALKS`` 20, unchanged since the RTL
        freeze at commit 6d6ede7
-   * - the change of release 1.3.1
+   * - the change planned for release 1.3.1
      - ``eco/``
      - ``CTRL.FLUSH_ON_FAIL`` as patches of the RTL, the testbench and its
-       run list, and the edit list of the metal-only ECO
+       run list
    * - testbench
      - ``tb/``, ``sim/``
      - self-checking testbench with its reference model and the twelve runs
@@ -95,9 +95,9 @@ Contents
        review and flow notes, this note, the table of runs and the run
        records
 
-The views are built from run 21's layout and sign-off's extraction of it.
-``make views`` built them in another build folder after the run, and
-``make check-views`` read all 19 back without a fault. How they are
+The views are built from run 24's layout and sign-off's extraction of it.
+``make views`` built them in run 24's build folder after the run, and
+``make check-views`` read all 21 back without a fault. How they are
 made and what they leave out is given in Chatham-ITC integration notes,
 section Hand-off views.
 

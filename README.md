@@ -44,8 +44,10 @@ later commits change documents, run records, recorded figures and report
 scripts, and none of the inputs of the base layout. The layout closes
 against the 1.1 GHz constraints. The layer RC set fitted on this block met
 the specification's 30 ps at the 90th percentile on run 24, and the stage
-margins hold on the same run. `signoff/pending` is empty. Release 1.3 keeps
-release 1.2's RTL and testbench. Each release builds from its own commit:
+margins hold on the same run. `make views` and `make check-views` on run
+24's layout read 21 views back, the spare map included, with no fault.
+`signoff/pending` is empty. Release 1.3 keeps release 1.2's RTL and
+testbench. Each release builds from its own commit:
 `make synth final` on fresh checkouts of the 1.1 and 1.0 release commits gave
 the DEF and netlists of runs 17 and 13 byte for byte.
 
@@ -87,39 +89,27 @@ SRAM and port path classes, worst setup slack at SS in sign-off's view
 (`make sram-margin` and `make path-classes` on each run's sign-off
 extraction; SRAM figures are estimates):
 
-| class | release 1.1 at 1.0 GHz (run 17) | release 1.2 at 1.0 GHz (run 21) | release 1.2 at 1.1 GHz (run 21) |
-|---|---|---|---|
-| tag to data address and enable | +56.4 ps | +134.6 ps | +43.6 ps |
-| data to response, any end | +134.7 ps | +209.7 ps | +118.7 ps |
-| data to response register | +196.4 ps | +238.9 ps | +147.9 ps |
-| tag write, not from tags | +76.8 ps | +150.0 ps | +59.0 ps |
-| data write | +218.0 ps | +290.0 ps | +199.0 ps |
-| tag to tag (install path) | +59.2 ps | +157.6 ps | +66.6 ps |
-| request inputs to registers | +64.3 ps | +113.2 ps | +58.2 ps |
-| `rsp_ready` to registers | +34.0 ps | +110.9 ps | +55.9 ps |
-| `req_ready` out | +209.6 ps | +263.3 ps | +213.3 ps |
-| response outputs | +92.8 ps | +149.3 ps | +99.3 ps |
-| miss outputs | +105.1 ps | +166.1 ps | +125.1 ps |
-| `miss_ready` to registers | +70.3 ps | +137.1 ps | +96.1 ps |
-| fill inputs to registers | +47.5 ps | +76.6 ps | +35.6 ps |
-| `fill_ready` out | +153.7 ps | +220.2 ps | +179.2 ps |
-| AHB inputs, outputs (fab_clk) | +478.8, +936.7 ps | +408.6, +946.3 ps | the same clock |
-| hold into tag and data macros, FF, checks at 1.4 | +30.6, +24.6 ps | +22.3, +20.7 ps | the same |
-
-What release 1.2 cost against release 1.1:
-
-| figure | release 1.1 (run 17) | release 1.2 (run 21) |
-|---|---|---|
-| placed cells | 61,218 | 62,220 |
-| cell area | 11,572.3 um2 | 11,651.5 um2 |
-| SLVT share | 2.1% | 8.4% |
-| hold delay cells, at SRAM inputs, at port registers (`make hold-cells`) | 4,957, 176, 1,332 | 5,101, 464, 1,342 |
-| power on the workload, 1.0 GHz | 160.3 mW | 160.8 mW |
-| power on the workload, 1.1 GHz | not signed off | 176.5 mW |
-| static IR drop, worse rail | 1.75% | 1.75% at 1.0 GHz, 1.92% at 1.1 GHz |
+| class | release 1.2 at 1.0 GHz (run 21) | release 1.2 at 1.1 GHz (run 21) | release 1.3 at 1.0 GHz (run 24) | release 1.3 at 1.1 GHz (run 24) |
+|---|---|---|---|---|
+| tag to data address and enable | +134.6 ps | +43.6 ps | +163.3 ps | +72.3 ps |
+| data to response, any end | +209.7 ps | +118.7 ps | +170.6 ps | +79.6 ps |
+| data to response register | +238.9 ps | +147.9 ps | +210.2 ps | +119.2 ps |
+| tag write, not from tags | +150.0 ps | +59.0 ps | +108.4 ps | +17.4 ps |
+| data write | +290.0 ps | +199.0 ps | +289.3 ps | +198.3 ps |
+| tag to tag (install path) | +157.6 ps | +66.6 ps | +128.5 ps | +37.5 ps |
+| request inputs to registers | +113.2 ps | +58.2 ps | +113.5 ps | +58.5 ps |
+| `rsp_ready` to registers | +110.9 ps | +55.9 ps | +108.0 ps | +53.0 ps |
+| `req_ready` out | +263.3 ps | +213.3 ps | +246.9 ps | +196.9 ps |
+| response outputs | +149.3 ps | +99.3 ps | +158.2 ps | +108.2 ps |
+| miss outputs | +166.1 ps | +125.1 ps | +147.7 ps | +106.7 ps |
+| `miss_ready` to registers | +137.1 ps | +96.1 ps | +108.9 ps | +67.9 ps |
+| fill inputs to registers | +76.6 ps | +35.6 ps | +83.8 ps | +42.8 ps |
+| `fill_ready` out | +220.2 ps | +179.2 ps | +214.5 ps | +173.5 ps |
+| AHB inputs, outputs (fab_clk) | +408.6, +946.3 ps | the same clock | +475.1, +944.1 ps | the same clock |
+| hold into tag and data macros, FF, checks at 1.4 | +22.3, +20.7 ps | the same | +34.5, +2.7 ps | the same |
 
 chatham_itc is one flat level, so its timing is already flat. The RTL is
-frozen at commit 6d6ede7, and neither release 1.1 nor 1.2 changed it (see the
+frozen at commit 6d6ede7, and releases 1.1 to 1.3 did not change it (see the
 specification, section RTL freeze).
 
 Known weaknesses:
@@ -161,17 +151,18 @@ Known weaknesses:
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing check that CI runs (`.ci/run`): sign-off of lock, design, bench, coverage and mutants; synthesis and placement; placement and grid checks; floorplan and scan check; equivalence of the placed netlist with the RTL; early sign-off of the placed design; four-state reset check |
+| `make ci` | the landing check that CI runs (`.ci/run`): sign-off of lock, design, bench, coverage and mutants, of the base and of the ECO's patched sources; synthesis and placement; placement and grid checks; floorplan and scan check; equivalence of the placed netlist with the RTL; early sign-off of the placed design; four-state reset check |
 | `make bench` | every testbench run in Verilator |
 | `make model` | the two protocol models (needs the Debian package rumur; outside CI) |
 | `make synth`, `make place`, `make final` | synthesis, placement, and the whole layout to GDS |
-| `make signoff` | rebuilds from the RTL to GDS, runs the whole sign-off of both speed grades with `--record` and the own checks, and writes `runs/signoff.csv` and `runs/own_checks.txt` |
+| `make signoff` | rebuilds from the RTL to GDS, runs the whole sign-off of both speed grades with `--record` and the own checks, and writes `runs/signoff.csv` and `runs/own_checks.txt`; `SIGNOFF_LAYOUT=eco` signs off the ECO layout of the change in `eco/` instead |
 | `make views` | the hand-off views of the final layout: GDS, DEF, LEF, slow and fast Liberty at each speed grade, synthesized and final netlists, sign-off's SPEF, the SDC of each mode as written and resolved, and the spare map with its picture, in `build/views`; `make check-views` reads each back |
 | `make layer-rc` | fits wire parasitics on a routed run into `flow/layer_rc.tcl`, and those of the clock nets into `flow/clock_layer_rc.tcl` |
 | `make bank-arrivals` | each SRAM bank's clock arrival against its plan on sign-off's extraction of the final layout |
 | `make run-pictures` | the routed clock tree with the SRAM bank drivers and the global route's congestion map of a layout folder (`PICTURE_LAYOUT`), into `runs/images` |
 | `make sram-margin` | times the final layout at the slow corner with the SRAM views at 1.0, 1.1 and 1.4 times typical beside sign-off's view, and at the fast corner with the SRAM hold checks at 1.0 and 1.4, and lists the worst slack of each SRAM path class in `build/sram_margin/margin.txt` (an estimate); `SRAM_SDC=constraints/func.sdc` times the 1.0 GHz grade |
 | `make path-classes` | the worst setup slack of the final layout by the kind of start and end of each path, and the worst path from each input and to each output, in `build/path_classes`; `CLASS_SDC` names the grade |
+| `make eco` | the change in `eco/`: the patched sources (`make eco-sources`), their synthesis (`make eco-synth`), the edit list found by function on the base (`make eco-map`) and the ECO layout (`make eco-layout`) in `build/eco`; `make eco-views`, `make eco-masks` and `make eco-mutants` give its views, the masks that it changed and the mutants of its logic |
 | `make hold-cells` | counts the hold delay cells of the final netlist by where they end: SRAM inputs by macro and pin, port registers and others, in `build/sram_margin/hold_cells.txt` |
 | `make hold-trace` | times the final layout at the fast corner on sign-off's extraction, puts each hold delay cell on the worst path through it and splits the need of every input port end into clock lateness, early and late spread, check and path, in `build/hold_trace/hold_trace.txt` and `port_registers.txt`; `HOLD_LAYOUT`, `HOLD_SPEF` and `HOLD_SDC` name another layout |
 
@@ -185,7 +176,8 @@ else needs to be installed for CI; `make model` needs rumur.
 
 | folder | contents |
 |---|---|
-| `rtl/` | the RTL, one module per file |
+| `rtl/` | the RTL, one module per file, frozen |
+| `eco/` | the change planned for release 1.3.1, as patches of the RTL, the testbench and its run list |
 | `sim/` | behavioural models of the two SRAM macros and the clock-gate cell, for simulation |
 | `tb/` | the self-checking testbench and its reference model |
 | `model/` | the Murphi models of the message protocol and the lookup pipeline |
