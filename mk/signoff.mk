@@ -1,9 +1,10 @@
 # WHOLE SIGN-OFF
 # Rebuilds the block from the RTL to GDS, signs the one layout off at each
 # speed grade, runs the own checks of the final layout, and writes their
-# results to runs/signoff.csv and runs/own_checks.txt. SIGNOFF_LAYOUT=eco
-# signs off the ECO layout on the rebuilt base instead.
-SIGNOFF_LAYOUT ?= base
+# results to runs/signoff.csv and runs/own_checks.txt. From release 1.3.1 it
+# signs off the ECO layout on the rebuilt base; SIGNOFF_LAYOUT=base signs off
+# the base as release 1.3 did.
+SIGNOFF_LAYOUT ?= eco
 OWN_CHECKS := check-floorplan check-cells check-clock-nets check-clock-skew check-layer-rc check-stage-margins \
 	scan-shift xprop
 
