@@ -24,6 +24,7 @@ input_ns = [0.0, 0.364]
 output_ns = [0.0, 0.409]
 
 # POWER
-# The workload runs at this grade's period.
+# The workload runs at this grade's period. It is given as plusargs, since
+# the ECO's bench runs the workload as a run of two passes.
 [power]
-workload = "test=workload +period_ns=0.909"
+workload = "+test=workload +period_ns=0.909"
