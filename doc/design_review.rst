@@ -221,7 +221,7 @@ the run), the protocol models (``make model``) or a run record.
        walk poisoned at the failure (16 entries of 8 levels), which is wide
        new logic and no metal-only change. The interface states the
        behaviour.
-     - ``test=flush``, part ``walks`` (walks open across a flush finish and
+     - ``test=registers +also=flush``, flush part ``walks`` (walks open across a flush finish and
        install trusted)
    * - E-2
      - With the bit set, ``fab_rst_n`` alone clears ``CTRL`` at once, but
@@ -230,14 +230,14 @@ the run), the protocol models (``make model``) or a run record.
      - low
      - None. The extra sweep errs on the safe side, and the interface states
        it.
-     - ``test=flush``, part ``fab_reset``
+     - ``test=registers +also=flush``, flush part ``fab_reset``
    * - E-3
      - The interface said that a sweep is pending for more than one cycle
        only behind a trust clear or a tag write. Behind a running sweep it is
        pending for up to 64 cycles.
      - low
      - The interface now names the running sweep too.
-     - ``test=flush``, part ``close`` (second failing fill, ports low from
+     - ``test=registers +also=flush``, flush part ``close`` (second failing fill, ports low from
        ``f+4`` to ``f+132``)
    * - E-4
      - The interface said that a transfer under way delays the bit until it
@@ -245,7 +245,7 @@ the run), the protocol models (``make model``) or a run record.
        idle again.
      - low
      - The interface now says so.
-     - ``test=flush``, part ``capture`` (bit changed at 14 offsets around
+     - ``test=registers +also=flush``, flush part ``capture`` (bit changed at 14 offsets around
        the capture)
    * - E-5
      - No document said which layout and netlist the change is made on.
@@ -270,7 +270,10 @@ Checks of the testbench that FLUSH_ON_FAIL changed
 --------------------------------------------------
 
 The release 1.3.1 testbench adds the field's checks and changes only these
-existing ones.
+existing ones. The flush test runs after ``test=registers``
+(``+also=flush``), and the runs whose checks the bit changes run a second
+pass with it set (``+flush=both``), so the bench keeps release 1.2's twelve
+runs.
 
 .. list-table::
    :header-rows: 1

@@ -12,6 +12,6 @@ secure memory controller. It is described in these documents:
 - Chatham-ITC design review, the faults found in the plan and their fixes
 - Chatham-ITC flow notes, the parts of the flow that carry over to the next
   block and how to remake them
-- Chatham-ITC release 1.3, what the release holds and its figures at both
-  speed grades (the notes of releases 1.0 and 1.1 stand in their release
+- Chatham-ITC releases 1.3 and 1.3.1, what they hold and their figures at both
+  speed grades (the notes of releases 1.0 to 1.2 stand in their release
   commits)
