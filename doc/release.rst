@@ -1,5 +1,5 @@
-Chatham-ITC release 1.3
-=======================
+Chatham-ITC releases 1.3 and 1.3.1
+==================================
 
 Release 1.3 hands Chatham-ITC, the integrity-tree shortcut cache of one DDR5
 channel, to chip integration as one flat hardened level, ``chatham_itc``, on
@@ -8,18 +8,38 @@ under the specification's limits and the 1.1 GHz grade under limits of its
 own, as release 1.2 was. Its base layers now carry spare cells, so that a
 function change found after they are made goes into the metal masks alone
 (Chatham-ITC specification, section Spare cells). The RTL and the testbench
-are release 1.2's.
+are release 1.2's. Release 1.3.1 is the first such change:
+``CTRL.FLUSH_ON_FAIL`` (Chatham-ITC interface, section Flush on integrity
+failure), made on release 1.3's routed layout through 19 of its spare cells
+and the metal layers.
 
 Release 1.3 is its release commit named in the README. It was built and
 signed off by run 24, a clean ``make signoff`` of commit fc0c30e on a fresh
 clone with an empty build folder, which gave ``SIGNOFF PASS`` for both
-configurations (run record, Runs 22 to 25). Its own checks of the clock nets
+configurations (run record, Runs 22 to 26). Its own checks of the clock nets
 and the clock skew failed on the spare flops, whose clocks are tied low;
 with both checks fixed to leave those aside, all eight own checks passed on
 run 24's build. The commits after fc0c30e add documents, run records, the
 recorded figures, report scripts and the ECO stage of release 1.3.1. None of
 them changes the RTL, the constraints or the flow that builds the base
 layout.
+
+Release 1.3.1 is its release commit named in the README, built and signed
+off by run 25, a clean ``make signoff`` of commit 8544a5f. It rebuilt the base
+from ``rtl/`` and the flow, byte for byte equal to run 24's DEF and netlist,
+applied the ECO and gave ``SIGNOFF PASS`` for ``signoff/chatham_itc_eco.toml``
+and ``signoff/chatham_itc_eco_1100.toml``, 30 checks each, with ``frozen``
+against release 1.3's base (base layers, ports, pins, pin order and outline
+unchanged; no cell added, removed, resized or moved), ``equiv`` against the
+changed RTL as synthesized and ``rtl`` against the changed RTL. All eight own
+checks passed on run 26's ECO layout, and ``make eco-views`` on the same
+layout (run 25's, byte for byte) read its 21 views back without a fault. Run 25, the first release run, failed the 1.1 GHz power and IR checks
+on the workload's name, which the changed bench no longer had.
+
+The sign-off release check (``signoff run --release``) passed for
+``signoff/chatham_itc.toml`` on run 24's layout (30 passed, record 22 of 22).
+The release checks of the 1.1 GHz configuration on run 24 and of both ECO
+configurations on run 26 were not run in the time available.
 
 What changed in the flow:
 
@@ -39,6 +59,22 @@ What changed in the flow:
 - The pictures and records name runs, not folders of the build machine
   (RF-12).
 
+What release 1.3.1 adds:
+
+- ``eco/rtl.patch``: three registers (``ctrl_flush``, ``transfer_flush``,
+  ``incoming_flush``), a term of the sweep request and bit 2 of the ``CTRL``
+  read-back, with the reason in Chatham-ITC specification, section RTL
+  freeze. The RTL was written after a review of the change at its mode
+  changes and limits (E-1 to E-6 of Chatham-ITC design review).
+- ``eco/tb.patch`` and ``eco/design.patch``: the field's checks within
+  release 1.2's twelve runs, and ``make eco-mutants``, twelve mutants of the
+  new logic, all killed.
+- ``scripts/eco_map.py`` finds the thirteen base signals that the change
+  needs by their function and maps the change onto the nearest free spares;
+  ``flow/eco.tcl`` applies the list and routes the 41 touched nets again.
+  ``eco/edits.tcl`` is the list of run 25.
+- The ECO reaches 13 masks, M1 to M7 and V1 to V6 (``make eco-masks``).
+
 Contents
 --------
 
@@ -52,10 +88,10 @@ Contents
      - ``rtl/``
      - eleven modules, one a file, ``WALKS`` 20, unchanged since the RTL
        freeze at commit 6d6ede7
-   * - the change planned for release 1.3.1
+   * - the change of release 1.3.1
      - ``eco/``
      - ``CTRL.FLUSH_ON_FAIL`` as patches of the RTL, the testbench and its
-       run list
+       run list, and the edit list of the metal-only ECO
    * - testbench
      - ``tb/``, ``sim/``
      - self-checking testbench with its reference model and the twelve runs

@@ -1,9 +1,9 @@
-Runs 22 to 25: spare cells and a metal-only ECO
+Runs 22 to 26: spare cells and a metal-only ECO
 ===============================================
 
 Release 1.3 puts spare cells into the base layers, and release 1.3.1 adds
 ``CTRL.FLUSH_ON_FAIL`` to release 1.3's routed layout through the metal
-layers alone. Run 24 is release 1.3 and run 25 release 1.3.1. The RTL of the
+layers alone. Run 24 is release 1.3 and run 26 release 1.3.1. The RTL of the
 base and its testbench are release 1.2's.
 
 Run 22: the first base with spare cells
@@ -318,3 +318,76 @@ period added, and the ECO's bench runs the workload as
 now given as plusargs (``+test=workload +period_ns=0.909``), which both
 benches take. Every other check of the grade passed: setup +17.4 ps (the tag
 write enable, as in the base) and hold +2.7 ps.
+
+Run 26: release 1.3.1
+---------------------
+
+Run 26 is a clean ``make signoff`` of commit 284e08b, with the workload given
+as plusargs. Its base layout and its ECO layout equal runs 24's and 25's byte
+for byte (DEF and netlists), so the path classes, the spare map and the
+views that were made on run 25's ECO layout hold for it.
+
+Both ECO configurations gave ``SIGNOFF PASS``:
+
+.. code-block:: text
+
+   SIGNOFF PASS chatham_itc_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+   SIGNOFF PASS chatham_itc_eco_1100: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0 GHz
+     - 1.1 GHz
+   * - setup (SS)
+     - +83.9 ps, ``fill_valid`` to the fill clock gate
+     - +17.4 ps, the tag bank 0 write enable
+   * - hold (FF)
+     - +2.7 ps
+     - +2.7 ps
+   * - power on the workload (macros)
+     - 160.6 mW (145.6 mW)
+     - 176.3 mW (159.8 mW)
+   * - static IR drop, VSS
+     - 1.75% (12.2 mV)
+     - 1.92% (13.4 mV)
+   * - port skew
+     - 12.5 ps
+     - 12.5 ps
+
+All eight own checks passed on run 26's ECO netlist, DEF and extraction
+(and on run 25's before). ``make eco-views`` on run 25's ECO layout, equal
+to run 26's byte for byte, read 21 views back with no fault, the
+spare map included. The base's 1.1 GHz configuration with the workload as
+plusargs was checked on run 24's build (``signoff run --only power,ir``):
+power 176.31 mW, both checks passed, as in run 24.
+
+What the ECO changed, from sign-off's frozen check of run 26 and
+``make eco-masks``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells added, removed, resized, moved
+     - 0, 0, 0, 0
+   * - base layers, ports, pins, pin order, outline
+     - 0 changes each
+   * - nets routed again
+     - 41: the 19 new nets ``eco_*``, the 16 base nets that gained or lost a
+       pin, the tie nets of the 4 spare groups used, and 2 nets beside them
+       that detailed routing redrew
+   * - masks that differ from the base
+     - 13: M1 to M7 and V1 to V6; 775 via instances and the wires of the
+       touched nets
+   * - spare cells used
+     - 19: 3 ``SDFHx1``, 4 ``INVx1``, 2 ``INVx2``, 5 ``NOR2x1``, 2
+       ``NAND2x1``, 2 ``AOI21x1``, 1 ``AOI22x1``
+   * - spare cells left
+     - 615 of 634, and every tie cell
+
+After the change the nearest free spare flop is up to 36.7 um from a
+register near the AHB registers, where the change took the flop group's
+flops; every register keeps a free spare gate within 19.2 um.

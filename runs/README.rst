@@ -398,6 +398,15 @@ estimates.
      - 0
      - 0 router violations, drc pass; failed power and IR drop at 1.1 GHz (workload name)
      - as 24, 41 nets routed again
+   * - 26 clean make signoff, release 1.3.1
+     - as 25, byte for byte
+     - ECO layout, whole sign-off at both grades, own checks
+     - +83.9 (1.0 GHz), +17.4 (1.1 GHz) extracted
+     - 0
+     - +2.7 extracted
+     - 0
+     - 0 router violations, drc pass
+     - as 24; frozen: 0 cells added, removed, resized or moved
 
 Records: Run 01 first synthesis and the walk table depth, Run 02 trial
 placement on the designed floorplan, Run 03 first route to GDS and the first
@@ -409,7 +418,7 @@ stage margins, Runs 12 and 13 release sign-off with the fitted wire
 parasitics, Runs 14a to 14e the SRAMs at 1.4 times typical, Runs 15 to 17
 release 1.1 sign-off, Runs 13 and 17 hold cells traced to their paths,
 Runs 18 and 19a to 19f the 1.1 GHz speed grade, Runs 20 and 21 release 1.2
-sign-off, Runs 22 to 25 spare cells, release 1.3 and the metal-only ECO of
+sign-off, Runs 22 to 26 spare cells, release 1.3 and the metal-only ECO of
 release 1.3.1.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run that was

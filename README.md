@@ -30,31 +30,70 @@ tree, the global route's congestion and the spare cell groups are pictured in
 
 | release | commit | run | signed off |
 |---|---|---|---|
+| 1.3.1 | the commit titled "Release 1.3.1 of Chatham-ITC" | run 26, a clean `make signoff` of commit 284e08b: release 1.3's base rebuilt byte for byte, then the metal-only ECO | 1.0 GHz and 1.1 GHz on the ECO layout, frozen against release 1.3's base |
 | 1.3 | the commit titled "Release 1.3 of Chatham-ITC" | run 24, a clean `make signoff` of commit fc0c30e | 1.0 GHz and 1.1 GHz on one layout with spare cells |
 | 1.2 | the commit titled "Release 1.2 of Chatham-ITC" | run 21, a clean `make signoff` of commit d7ba65d | 1.0 GHz and 1.1 GHz on one layout |
 | 1.1 | the commit titled "Release 1.1 of Chatham-ITC" (e8701e6) | run 17, a clean `make signoff` of commit b1981a5 | 1.0 GHz |
 | 1.0 | the commit titled "Release 1.0 of Chatham-ITC" (7e042d7) | run 13, a clean `make signoff` of commit be0d5b7 | 1.0 GHz |
 
+Release 1.3.1 adds `CTRL.FLUSH_ON_FAIL` (interface, section Flush on
+integrity failure) to release 1.3's routed layout through its spare cells and
+the metal layers alone. Run 26 rebuilt the base layout from `rtl/` and the
+flow, byte for byte equal to run 24's DEF and netlist, applied the ECO and
+signed it off: `SIGNOFF PASS` for `signoff/chatham_itc_eco.toml` and
+`signoff/chatham_itc_eco_1100.toml`, with 30 checks passed each, including
+`frozen` against release 1.3's base, `equiv` against the changed RTL as
+synthesized and `rtl` against the changed RTL. Every own check passed on
+run 26's ECO layout (record "Runs 22 to 26" in `runs/`). Run 25, the first release run, failed the 1.1 GHz power
+and IR checks on a workload name that the changed bench no longer had; the
+workload is now given as plusargs. `make eco-views` on the ECO layout read 21
+views back with no fault. The change stands as
+patches in `eco/` on the frozen RTL and testbench, which `make eco-sources`
+applies to a copy.
+
 Run 24 gave `SIGNOFF PASS` for both configurations, `signoff/chatham_itc.toml`
 (1.0 GHz, the locked limits) and `signoff/chatham_itc_1100.toml` (1.1 GHz, its
 own limits), with 29 checks passed each. Every own check passed on run 24's
 layout; two of them, the clock net and clock skew checks, passed once they
-left the unused spare flops aside (record "Runs 22 to 25" in `runs/`). The
+left the unused spare flops aside (record "Runs 22 to 26" in `runs/`). The
 later commits change documents, run records, recorded figures and report
 scripts, and none of the inputs of the base layout. The layout closes
 against the 1.1 GHz constraints. The layer RC set fitted on this block met
 the specification's 30 ps at the 90th percentile on run 24, and the stage
 margins hold on the same run. `make views` and `make check-views` on run
 24's layout read 21 views back, the spare map included, with no fault.
-`signoff/pending` is empty. Release 1.3 keeps release 1.2's RTL and
+The sign-off command's release check (`signoff run --release`) passed for
+`signoff/chatham_itc.toml` on run 24's layout (30 passed, the record check
+22 of 22). The release checks of `chatham_itc_1100.toml` on run 24 and of both
+ECO configurations on run 26 were not run: each whole sign-off took over 20
+minutes on this machine, one at a time, and they did not fit in the time
+left. `signoff/pending` is empty. Release 1.3 keeps release 1.2's RTL and
 testbench. Each release builds from its own commit:
 `make synth final` on fresh checkouts of the 1.1 and 1.0 release commits gave
 the DEF and netlists of runs 17 and 13 byte for byte.
 
+## What the ECO changed
+
+| figure | release 1.3.1 (run 26) |
+|---|---|
+| cells added, removed, resized, moved (sign-off's frozen check) | 0, 0, 0, 0 |
+| base layers, ports, pins, pin order, outline | unchanged (frozen check, 0 changes each) |
+| nets routed again | 41, with 0 router violations |
+| masks that changed (`make eco-masks`) | 13: M1 to M7 and V1 to V6; no cell moved and nothing below M1 changed |
+| spare cells used | 19 of 634: 3 flops, 6 inverters, 5 NOR2, 2 NAND2, 2 AOI21, 1 AOI22; 615 left |
+| edit list | `eco/edits.tcl`, one line a spare with its function and the nets on its pins |
+| setup at 1.0 / 1.1 GHz, hold | +83.9 ps / +17.4 ps, +2.7 ps (base: +83.8 / +17.4, +2.7) |
+| power at 1.0 / 1.1 GHz, IR drop | 160.6 mW / 176.3 mW, 1.75% / 1.92% |
+| testbench | release 1.2's twelve runs with the field's checks as second passes; `make eco-mutants` kills 12 of 12 mutants of the new logic |
+
+The new routes take every layer from M2 to M7, as the base does. Keeping
+them lower with the router's layer setting did not work (record "Runs 22 to
+25"), so the change reaches the masks of M1 to M7 and their vias.
+
 ## Targets and results
 
 Figures come from run 24, the whole sign-off of release 1.3 at both grades
-(record "Runs 22 to 25" in `runs/`, main figures in `runs/signoff.csv`, own
+(record "Runs 22 to 26" in `runs/`, main figures in `runs/signoff.csv`, own
 checks in `runs/own_checks.txt`), and from run 21 for release 1.2 (record
 "Runs 20 and 21"). Figures on paths through the SRAMs, the macro power and
 the IR drop rest on the SRAMs' typical-only views and are estimates.
@@ -87,26 +126,43 @@ the IR drop rest on the SRAMs' typical-only views and are estimates.
 
 SRAM and port path classes, worst setup slack at SS in sign-off's view
 (`make sram-margin` and `make path-classes` on each run's sign-off
-extraction; SRAM figures are estimates):
+extraction; SRAM figures are estimates). Release 1.3.1's classes were timed
+on run 25's ECO layout and extraction, which run 26 rebuilt byte for byte:
 
-| class | release 1.2 at 1.0 GHz (run 21) | release 1.2 at 1.1 GHz (run 21) | release 1.3 at 1.0 GHz (run 24) | release 1.3 at 1.1 GHz (run 24) |
-|---|---|---|---|---|
-| tag to data address and enable | +134.6 ps | +43.6 ps | +163.3 ps | +72.3 ps |
-| data to response, any end | +209.7 ps | +118.7 ps | +170.6 ps | +79.6 ps |
-| data to response register | +238.9 ps | +147.9 ps | +210.2 ps | +119.2 ps |
-| tag write, not from tags | +150.0 ps | +59.0 ps | +108.4 ps | +17.4 ps |
-| data write | +290.0 ps | +199.0 ps | +289.3 ps | +198.3 ps |
-| tag to tag (install path) | +157.6 ps | +66.6 ps | +128.5 ps | +37.5 ps |
-| request inputs to registers | +113.2 ps | +58.2 ps | +113.5 ps | +58.5 ps |
-| `rsp_ready` to registers | +110.9 ps | +55.9 ps | +108.0 ps | +53.0 ps |
-| `req_ready` out | +263.3 ps | +213.3 ps | +246.9 ps | +196.9 ps |
-| response outputs | +149.3 ps | +99.3 ps | +158.2 ps | +108.2 ps |
-| miss outputs | +166.1 ps | +125.1 ps | +147.7 ps | +106.7 ps |
-| `miss_ready` to registers | +137.1 ps | +96.1 ps | +108.9 ps | +67.9 ps |
-| fill inputs to registers | +76.6 ps | +35.6 ps | +83.8 ps | +42.8 ps |
-| `fill_ready` out | +220.2 ps | +179.2 ps | +214.5 ps | +173.5 ps |
-| AHB inputs, outputs (fab_clk) | +408.6, +946.3 ps | the same clock | +475.1, +944.1 ps | the same clock |
-| hold into tag and data macros, FF, checks at 1.4 | +22.3, +20.7 ps | the same | +34.5, +2.7 ps | the same |
+| class | release 1.2 at 1.0 GHz (run 21) | release 1.2 at 1.1 GHz (run 21) | release 1.3 at 1.0 GHz (run 24) | release 1.3 at 1.1 GHz (run 24) | release 1.3.1 at 1.0 GHz (run 26) | release 1.3.1 at 1.1 GHz (run 26) |
+|---|---|---|---|---|---|---|
+| tag to data address and enable | +134.6 ps | +43.6 ps | +163.3 ps | +72.3 ps | +163.2 ps | +72.2 ps |
+| data to response, any end | +209.7 ps | +118.7 ps | +170.6 ps | +79.6 ps | +170.6 ps | +79.6 ps |
+| data to response register | +238.9 ps | +147.9 ps | +210.2 ps | +119.2 ps | +210.2 ps | +119.2 ps |
+| tag write, not from tags | +150.0 ps | +59.0 ps | +108.4 ps | +17.4 ps | +108.4 ps | +17.4 ps |
+| data write | +290.0 ps | +199.0 ps | +289.3 ps | +198.3 ps | +289.3 ps | +198.3 ps |
+| tag to tag (install path) | +157.6 ps | +66.6 ps | +128.5 ps | +37.5 ps | +128.5 ps | +37.5 ps |
+| request inputs to registers | +113.2 ps | +58.2 ps | +113.5 ps | +58.5 ps | +113.6 ps | +58.6 ps |
+| `rsp_ready` to registers | +110.9 ps | +55.9 ps | +108.0 ps | +53.0 ps | +108.1 ps | +53.1 ps |
+| `req_ready` out | +263.3 ps | +213.3 ps | +246.9 ps | +196.9 ps | +246.8 ps | +196.8 ps |
+| response outputs | +149.3 ps | +99.3 ps | +158.2 ps | +108.2 ps | +158.0 ps | +108.0 ps |
+| miss outputs | +166.1 ps | +125.1 ps | +147.7 ps | +106.7 ps | +147.5 ps | +106.5 ps |
+| `miss_ready` to registers | +137.1 ps | +96.1 ps | +108.9 ps | +67.9 ps | +109.0 ps | +68.0 ps |
+| fill inputs to registers | +76.6 ps | +35.6 ps | +83.8 ps | +42.8 ps | +84.0 ps | +43.0 ps |
+| `fill_ready` out | +220.2 ps | +179.2 ps | +214.5 ps | +173.5 ps | +214.3 ps | +173.3 ps |
+| AHB inputs, outputs (fab_clk) | +408.6, +946.3 ps | the same clock | +475.1, +944.1 ps | the same clock | +427.9, +943.5 ps | the same clock |
+| hold into tag and data macros, FF, checks at 1.4 | +22.3, +20.7 ps | the same | +34.5, +2.7 ps | the same | +34.5, +2.7 ps | the same |
+
+Releases side by side, each at both grades on its one layout (sign-off's
+figures of runs 21, 24 and 26; cells, SLVT share and hold cells from the own
+cell census and `make hold-cells`):
+
+| figure | 1.2 at 1.0 GHz | 1.2 at 1.1 GHz | 1.3 at 1.0 GHz | 1.3 at 1.1 GHz | 1.3.1 at 1.0 GHz | 1.3.1 at 1.1 GHz |
+|---|---|---|---|---|---|---|
+| setup (SS) | +76.6 ps | +35.6 ps | +83.8 ps | +17.4 ps | +83.9 ps | +17.4 ps |
+| hold (FF) | +10.5 ps | +10.5 ps | +2.7 ps | +2.7 ps | +2.7 ps | +2.7 ps |
+| logic cells, placed cells | 49,526, 62,220 | the same | 49,526, 62,335 | the same | 49,526, 62,335 | the same |
+| spare cells (with ties) | none | none | 634 (767), all free | the same | 634 (767), 19 in use | the same |
+| cell area | 11,651.5 um2 | the same | 11,668.1 um2 | the same | 11,668.1 um2 | the same |
+| power on the workload | 160.8 mW | 176.5 mW | 160.6 mW | 176.3 mW | 160.6 mW | 176.3 mW |
+| SLVT share | 8.4% | the same | 7.7% | the same | 7.7% | the same |
+| hold delay cells | 5,101 | the same | 4,885 | the same | 4,885 | the same |
+| static IR drop, VSS | 1.75% | 1.92% | 1.75% | 1.92% | 1.75% | 1.92% |
 
 chatham_itc is one flat level, so its timing is already flat. The RTL is
 frozen at commit 6d6ede7, and releases 1.1 to 1.3 did not change it (see the
@@ -135,7 +191,16 @@ Known weaknesses:
   it times ideal clocks. The stage margin check passes, as it compares only
   the routed slack with each stage less its margin.
 - The spare flops stay off the scan chains, so a flop that a change takes is
-  not scanned.
+  not scanned. The three flops of release 1.3.1's change are not, and scan
+  test does not reach its logic (design review E-6).
+- With `CTRL.FLUSH_ON_FAIL` set, a walk open at an integrity failure keeps
+  the parent counter of a node cached before it, and its fill is installed
+  trusted after the sweep (design review E-1). The field does what a write of
+  `CTRL.INVALIDATE` does, as asked; closing the gap needs every open walk
+  poisoned, which no metal-only change can add.
+- The ECO's new routes use M2 to M7, so it changes 13 masks (M1 to M7 and V1
+  to V6); a layer limit for the touched nets alone was not found in the
+  router.
 - The flow's detailed placement step reads the platform's wire parasitics
   whatever the configuration names.
 - `make -n` cannot show which stages a content stamp will redo.
@@ -155,14 +220,14 @@ Known weaknesses:
 | `make bench` | every testbench run in Verilator |
 | `make model` | the two protocol models (needs the Debian package rumur; outside CI) |
 | `make synth`, `make place`, `make final` | synthesis, placement, and the whole layout to GDS |
-| `make signoff` | rebuilds from the RTL to GDS, runs the whole sign-off of both speed grades with `--record` and the own checks, and writes `runs/signoff.csv` and `runs/own_checks.txt`; `SIGNOFF_LAYOUT=eco` signs off the ECO layout of the change in `eco/` instead |
+| `make signoff` | rebuilds the base from the RTL to GDS and the ECO layout on it, runs the whole sign-off of the ECO layout at both speed grades with `--record` and the own checks, and writes `runs/signoff.csv` and `runs/own_checks.txt`; `SIGNOFF_LAYOUT=base` signs off the base as release 1.3 did |
 | `make views` | the hand-off views of the final layout: GDS, DEF, LEF, slow and fast Liberty at each speed grade, synthesized and final netlists, sign-off's SPEF, the SDC of each mode as written and resolved, and the spare map with its picture, in `build/views`; `make check-views` reads each back |
 | `make layer-rc` | fits wire parasitics on a routed run into `flow/layer_rc.tcl`, and those of the clock nets into `flow/clock_layer_rc.tcl` |
 | `make bank-arrivals` | each SRAM bank's clock arrival against its plan on sign-off's extraction of the final layout |
 | `make run-pictures` | the routed clock tree with the SRAM bank drivers and the global route's congestion map of a layout folder (`PICTURE_LAYOUT`), into `runs/images` |
 | `make sram-margin` | times the final layout at the slow corner with the SRAM views at 1.0, 1.1 and 1.4 times typical beside sign-off's view, and at the fast corner with the SRAM hold checks at 1.0 and 1.4, and lists the worst slack of each SRAM path class in `build/sram_margin/margin.txt` (an estimate); `SRAM_SDC=constraints/func.sdc` times the 1.0 GHz grade |
 | `make path-classes` | the worst setup slack of the final layout by the kind of start and end of each path, and the worst path from each input and to each output, in `build/path_classes`; `CLASS_SDC` names the grade |
-| `make eco` | the change in `eco/`: the patched sources (`make eco-sources`), their synthesis (`make eco-synth`), the edit list found by function on the base (`make eco-map`) and the ECO layout (`make eco-layout`) in `build/eco`; `make eco-views`, `make eco-masks` and `make eco-mutants` give its views, the masks that it changed and the mutants of its logic |
+| `make eco` | release 1.3.1's change: the patched sources (`make eco-sources`), their synthesis (`make eco-synth`), the edit list found by function on the base (`make eco-map`) and the ECO layout (`make eco-layout`) in `build/eco`; `make eco-views`, `make eco-masks` and `make eco-mutants` give its views, the masks that it changed and the mutants of its logic |
 | `make hold-cells` | counts the hold delay cells of the final netlist by where they end: SRAM inputs by macro and pin, port registers and others, in `build/sram_margin/hold_cells.txt` |
 | `make hold-trace` | times the final layout at the fast corner on sign-off's extraction, puts each hold delay cell on the worst path through it and splits the need of every input port end into clock lateness, early and late spread, check and path, in `build/hold_trace/hold_trace.txt` and `port_registers.txt`; `HOLD_LAYOUT`, `HOLD_SPEF` and `HOLD_SDC` name another layout |
 
@@ -177,7 +242,7 @@ else needs to be installed for CI; `make model` needs rumur.
 | folder | contents |
 |---|---|
 | `rtl/` | the RTL, one module per file, frozen |
-| `eco/` | the change planned for release 1.3.1, as patches of the RTL, the testbench and its run list |
+| `eco/` | release 1.3.1's change as patches of the RTL, the testbench and its run list, and the ECO's edit list |
 | `sim/` | behavioural models of the two SRAM macros and the clock-gate cell, for simulation |
 | `tb/` | the self-checking testbench and its reference model |
 | `model/` | the Murphi models of the message protocol and the lookup pipeline |
