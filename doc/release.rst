@@ -38,8 +38,9 @@ on the workload's name, which the changed bench no longer had.
 
 The sign-off release check (``signoff run --release``) passed for
 ``signoff/chatham_itc.toml`` on run 24's layout (30 passed, record 22 of 22).
-The release checks of the 1.1 GHz configuration on run 24 and of both ECO
-configurations on run 26 were not run in the time available.
+It passed for ``signoff/chatham_itc_eco.toml`` on run 26's layout (31 passed,
+record 28 of 28). The release checks of the 1.1 GHz configurations on runs
+24 and 26 were not run in the time available.
 
 What changed in the flow:
 

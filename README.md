@@ -64,10 +64,11 @@ margins hold on the same run. `make views` and `make check-views` on run
 24's layout read 21 views back, the spare map included, with no fault.
 The sign-off command's release check (`signoff run --release`) passed for
 `signoff/chatham_itc.toml` on run 24's layout (30 passed, the record check
-22 of 22). The release checks of `chatham_itc_1100.toml` on run 24 and of both
-ECO configurations on run 26 were not run: each whole sign-off took over 20
-minutes on this machine, one at a time, and they did not fit in the time
-left. `signoff/pending` is empty. Release 1.3 keeps release 1.2's RTL and
+22 of 22). It passed for `signoff/chatham_itc_eco.toml` on run 26's ECO layout (31
+passed, the record check 28 of 28). The release checks of
+`chatham_itc_1100.toml` on run 24 and of `chatham_itc_eco_1100.toml` on run
+26 were not run: each whole sign-off took over 20 minutes on this machine,
+one at a time, and they did not fit in the time left. `signoff/pending` is empty. Release 1.3 keeps release 1.2's RTL and
 testbench. Each release builds from its own commit:
 `make synth final` on fresh checkouts of the 1.1 and 1.0 release commits gave
 the DEF and netlists of runs 17 and 13 byte for byte.
