@@ -40,17 +40,39 @@ eco-map: $(ECO_DIR)/edits.tcl
 
 # ECO STAGE
 # The routed base (before the finishing steps) is copied in as the ECO's
-# start, the edits are routed, and the stock finishing steps and GDS merge
-# run on the result as a flow variant of their own.
+# start. Its wires stay as they are: the edits change connections only, a
+# net that lost a pin loses the wire that led to that pin alone, and the new
+# nets and the branches to new pins are routed on the layers of ECO_LAYERS in
+# a scratch design in which every other wire is held. The stock finishing
+# steps and GDS merge then run on the result as a flow variant of their own.
 ECO_FLOW = $(LAYOUT_FLOW) FLOW_VARIANT=eco STAGE_SLACK_FILE=$(LAYOUT_WORK)/stage_slack_eco.txt
+ECO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+ECO_STEP = $(ECO_FLOW) NUM_CORES=$(LAYOUT_ROUTE_THREADS) run
 
-$(ECO_RESULTS)/5_route.odb: $(ECO_DIR)/edits.tcl flow/eco.tcl
+# Layers of the new wires. M1 stays reachable for pin access. Release 1.3.1
+# routed the touched nets anew on every layer and changed 13 masks.
+ECO_LAYERS ?= M2 M3
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_DIR)/edits.tcl flow/eco_edit.tcl flow/eco_route.tcl flow/eco_apply.tcl scripts/eco_wires.py
 	rm -rf $(ECO_RESULTS) $(LAYOUT_WORK)/logs/asap7/chatham_itc/eco $(LAYOUT_WORK)/reports/asap7/chatham_itc/eco
 	mkdir -p $(ECO_RESULTS)
 	cp $(LAYOUT_RESULTS)/5_route.odb $(ECO_RESULTS)/5_0_base.odb
 	cp $(LAYOUT_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	$(ECO_FLOW) NUM_CORES=$(LAYOUT_ROUTE_THREADS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_eco \
-		ECO_EDITS=$(abspath $(ECO_DIR)/edits.tcl)
+	$(ECO_STEP) RUN_SCRIPT=$(abspath flow/eco_edit.tcl) RUN_LOG_NAME_STEM=5_1_eco_edit ECO_EDITS=$(abspath $(ECO_DIR)/edits.tcl)
+	$(PYTHON) scripts/eco_wires.py prune --design $(ECO_RESULTS)/5_eco_edited.def --changes $(ECO_RESULTS)/5_eco_pins.txt \
+		--lef $(ECO_LEFS) --output $(ECO_RESULTS)/5_eco_pruned.def | tee $(ECO_DIR)/pruned.txt
+	$(PYTHON) scripts/eco_wires.py tasks --design $(ECO_RESULTS)/5_eco_pruned.def --changes $(ECO_RESULTS)/5_eco_pins.txt \
+		--lef $(ECO_LEFS) --output $(ECO_RESULTS)/5_eco_tasks.txt
+	$(ECO_STEP) RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_3_eco_route \
+		ECO_PRUNED_DEF=$(ECO_RESULTS)/5_eco_pruned.def ECO_TASKS=$(ECO_RESULTS)/5_eco_tasks.txt \
+		ECO_ROUTED_DEF=$(ECO_RESULTS)/5_eco_routed.def ECO_LAYERS="$(ECO_LAYERS)"
+	$(PYTHON) scripts/eco_wires.py splice --design $(ECO_RESULTS)/5_eco_pruned.def --routed $(ECO_RESULTS)/5_eco_routed.def \
+		--tasks $(ECO_RESULTS)/5_eco_tasks.txt --changes $(ECO_RESULTS)/5_eco_pins.txt \
+		--output $(ECO_RESULTS)/5_eco_wires.def --tcl $(ECO_RESULTS)/5_eco_wires.tcl
+	$(ECO_STEP) RUN_SCRIPT=$(abspath flow/eco_apply.tcl) RUN_LOG_NAME_STEM=5_5_eco_apply \
+		ECO_WIRES_TCL=$(ECO_RESULTS)/5_eco_wires.tcl
 
 $(ECO_FINAL)/chatham_itc.gds: $(ECO_RESULTS)/5_route.odb
 	$(ECO_FLOW) do-finish
@@ -121,11 +143,15 @@ eco-mutants: $(ECO_DIR)/design.json
 	printf "eco-mutants: %d of %d killed in %d s\n" $$killed $$total $$(( $$(date +%s) - start )); \
 	exit $$status
 
-# MASKS THAT THE ECO CHANGED
-.PHONY: eco-masks
+# MASKS AND WIRES THAT THE ECO CHANGED
+.PHONY: eco-masks eco-wires
 eco-masks: $(ECO_FINAL)/chatham_itc.gds
 	$(PYTHON) scripts/mask_diff.py $(LAYOUT_FINAL)/chatham_itc.gds $(ECO_FINAL)/chatham_itc.gds \
 		--layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp | tee $(ECO_DIR)/masks.txt
+
+eco-wires: $(ECO_FINAL)/chatham_itc.gds
+	$(PYTHON) scripts/eco_wire_diff.py $(LAYOUT_FINAL)/chatham_itc.def $(ECO_FINAL)/chatham_itc.def \
+		--nets $(ECO_DIR)/wires.txt
 
 # VIEWS OF THE ECO LAYOUT
 # The hand-off views of the ECO layout, built as those of the base are, on

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Maps the FLUSH_ON_FAIL change onto the spare cells of a routed base layout.
 
-Writes the edit list that flow/eco.tcl applies: for each spare cell the
+Writes the edit list that flow/eco_edit.tcl applies: for each spare cell the
 function it takes and the nets on its pins, and the register inputs that move
 to new nets. Nets of the base are found by their function, so the list
 follows the base netlist whatever names repair gave its buffers."""
@@ -331,7 +331,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="final netlist of the base")
     parser.add_argument("--def", dest="def_path", required=True, help="final DEF of the base")
     parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files of every cell in the netlist")
-    parser.add_argument("--edits", required=True, help="edit list written for flow/eco.tcl")
+    parser.add_argument("--edits", required=True, help="edit list written for flow/eco_edit.tcl")
     arguments = parser.parse_args()
 
     try:

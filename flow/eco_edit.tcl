@@ -1,6 +1,5 @@
-# Metal-only ECO on the routed base: spare cells take the change's gates,
-# only the nets whose pins change are routed again, and no cell is added,
-# removed, moved or resized.
+# Metal-only ECO on the routed base, first step: spare cells take the
+# change's gates, and no cell is added, removed, moved or resized.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_0_base.odb 5_route.sdc
@@ -9,6 +8,7 @@ set block [ord::get_db_block]
 # EDIT LIST
 # spare_cell and rewire are the two kinds of line in the generated list.
 set touched {}
+set pin_changes {}
 set cells_before [llength [$block getInsts]]
 
 proc eco_net {block name} {
@@ -37,7 +37,7 @@ proc eco_inst {block name} {
 }
 
 proc move_pin {block inst pin name} {
-  global touched
+  global touched pin_changes
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} {
     error "ECO: [$inst getName] has no pin $pin"
@@ -46,6 +46,7 @@ proc move_pin {block inst pin name} {
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     lappend touched $old
+    lappend pin_changes [list left [$old getName] [$inst getName] $pin]
     set kept [$old isDoNotTouch]
     $old setDoNotTouch 0
     $iterm disconnect
@@ -54,6 +55,7 @@ proc move_pin {block inst pin name} {
   set net [eco_net $block $name]
   $iterm connect $net
   lappend touched $net
+  lappend pin_changes [list joined [$net getName] [$inst getName] $pin]
 }
 
 proc spare_cell {name function pins} {
@@ -81,35 +83,23 @@ proc rewire {register pin old new} {
   puts "ECO: $register/$pin moves from $old to $new"
 }
 
-# EDITS AND INCREMENTAL ROUTING
-# The old wires of every touched net are removed, so global routing finds
-# them new guides and detailed routing redraws only them.
-global_route -start_incremental
+# EDITS
+# The edits only change connections here. The wires of the touched nets are
+# trimmed and completed from the DEF written below, and read back later.
 source $::env(ECO_EDITS)
-
-set nets {}
-foreach net [lsort -unique $touched] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  lappend nets $net
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental
-puts "ECO: [llength $nets] nets routed again"
 
 if {[llength [$block getInsts]] != $cells_before} {
   error "ECO: the cell count changed from $cells_before to [llength [$block getInsts]]"
 }
 
-set_propagated_clock [all_clocks]
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-  -verbose 1
-if {![design_is_routed]} {
-  error "ECO: nets are left unrouted"
+# TOUCHED PINS
+# One line a pin that joined or left a net: joined or left, net, cell, pin.
+set pins [open $::env(RESULTS_DIR)/5_eco_pins.txt w]
+foreach change $pin_changes {
+  puts $pins $change
 }
+close $pins
+puts "ECO: [llength $pin_changes] pin changes on [llength [lsort -unique $touched]] nets"
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+write_def $::env(RESULTS_DIR)/5_eco_edited.def
+orfs_write_db $::env(RESULTS_DIR)/5_eco_edited.odb
