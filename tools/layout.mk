@@ -13,6 +13,9 @@ LAYOUT_DONT_USE = $(shell grep -hv '^\#' flow/setup/dont_use.txt flow/setup/dont
 # pass of flow/repair.tcl takes only the ends below its margin.
 LAYOUT_PORT_HOLD_OPTIONS = -hold_missed_only
 
+# The ECO stage's check of the wiring, a command of this router alone.
+LAYOUT_WIRING_CHECK = $(abspath tools/eco_wiring.tcl)
+
 # The platform sets DONT_USE_CELLS itself, so it is given on the command line.
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
