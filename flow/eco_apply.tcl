@@ -53,15 +53,18 @@ source $::env(ECO_WIRES_TCL)
 puts "ECO: $nets_drawn nets take their new wires"
 
 # CHECKS
-# The router's own check of the whole layout must find no violation and no
-# open, dead end or ring.
+# The whole layout must show no design rule violation and no open, dead end
+# or ring.
 if {[llength [$block getInsts]] != $cells_before} {
   error "ECO: the cell count changed from $cells_before to [llength [$block getInsts]]"
 }
-set faults [check_wiring -verbose]
+source $::env(ECO_WIRING_CHECK)
+set faults [wiring_faults]
 set report $::env(REPORTS_DIR)/5_eco_drc.rpt
-detailed_route -check_only -output_drc $report
-set violations [llength [regexp -all -inline {violation type} [read [open $report]]]]
+drt::check_drc -output_file $report
+set file [open $report]
+set violations [llength [regexp -all -inline {violation type} [read $file]]]
+close $file
 puts "ECO: $faults wiring faults, $violations routing violations"
 if {$faults > 0 || $violations > 0} {
   error "ECO: the layout is not clean (see $report)"

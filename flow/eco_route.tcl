@@ -144,15 +144,15 @@ dict for {name pins} $branches {
 }
 
 # ROUTING
-# Every routed net, branch or whole, keeps to the ECO's layers.
+# Only the routed nets are regular nets here, so the signal layers of the
+# design are the ECO's layers.
 set layers [lsort -dictionary $::env(ECO_LAYERS)]
 set_routing_layers -signal [lindex $layers 0]-[lindex $layers end]
-set_net_routing -layers [lindex $layers 0]-[lindex $layers end] [dict keys $routed]
 global_route -congestion_iterations 50 -verbose
-detailed_route -droute_end_iter 64 -verbose 1 -no_timing \
-  -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt
+detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt
 
-set faults [check_wiring -verbose]
+source $::env(ECO_WIRING_CHECK)
+set faults [wiring_faults]
 if {$faults > 0} {
   error "ECO: $faults wiring faults on the routed nets"
 }

@@ -49,7 +49,7 @@ ECO_FLOW = $(LAYOUT_FLOW) FLOW_VARIANT=eco STAGE_SLACK_FILE=$(LAYOUT_WORK)/stage
 ECO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
-ECO_STEP = $(ECO_FLOW) NUM_CORES=$(LAYOUT_ROUTE_THREADS) run
+ECO_STEP = $(ECO_FLOW) NUM_CORES=$(LAYOUT_ROUTE_THREADS) run ECO_WIRING_CHECK=$(LAYOUT_WIRING_CHECK)
 
 # Layers of the new wires. M1 stays reachable for pin access. Release 1.3.1
 # routed the touched nets anew on every layer and changed 13 masks.
