@@ -1,26 +1,35 @@
 # WHOLE SIGN-OFF
-# Rebuilds the block from the RTL to GDS, signs the one layout off at each
-# speed grade, runs the own checks of the final layout, and writes their
-# results to runs/signoff.csv and runs/own_checks.txt. From release 1.3.1 it
-# signs off the ECO layout on the rebuilt base; SIGNOFF_LAYOUT=base signs off
-# the base as release 1.3 did.
+# Rebuilds the block from the RTL to GDS, signs the layouts off at each
+# speed grade, runs the own checks of each final layout, and writes their
+# results to runs/own_checks*.txt. SIGNOFF_LAYOUT picks the layouts: eco
+# (the ECO layout on the rebuilt base), base, or all. SIGNOFF_FLAGS is
+# --record, which writes the figures to runs/signoff.csv, or --release,
+# which applies the release bars and compares the figures with that file.
 SIGNOFF_LAYOUT ?= eco
+SIGNOFF_FLAGS  ?= --record
 OWN_CHECKS := check-floorplan check-cells check-clock-nets check-clock-skew check-layer-rc check-stage-margins \
 	scan-shift xprop
 
-ifeq ($(SIGNOFF_LAYOUT),eco)
-SIGNOFF_GRADES := chatham_itc_eco chatham_itc_eco_1100
-SIGNOFF_BUILD  := final eco-sources eco-synth eco-layout
-OWN_CHECK_VARS  = OWNCHECK_NETLIST=$(BUILD)/eco/final/chatham_itc.v OWNCHECK_DEF=$(BUILD)/eco/final/chatham_itc.def \
+BASE_GRADES := chatham_itc chatham_itc_1100
+ECO_GRADES  := chatham_itc_eco chatham_itc_eco_1100
+OWN_CHECK_VARS_base =
+OWN_CHECK_VARS_eco  = OWNCHECK_NETLIST=$(BUILD)/eco/final/chatham_itc.v OWNCHECK_DEF=$(BUILD)/eco/final/chatham_itc.def \
 	CENSUS_DEF=$(BUILD)/eco/final/chatham_itc.def RC_SIGNOFF=$(BUILD)/signoff/chatham_itc_eco \
 	SKEW_SLOW_SPEF=$(BUILD)/signoff/chatham_itc_eco/parasitics/SS.spef \
 	SKEW_FAST_SPEF=$(BUILD)/signoff/chatham_itc_eco/parasitics/FF.spef \
 	RTL_FILES="$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(BUILD)/eco/design.json"))["files"]))')"
+
+ifeq ($(SIGNOFF_LAYOUT),eco)
+SIGNOFF_LAYOUTS := eco
+else ifeq ($(SIGNOFF_LAYOUT),base)
+SIGNOFF_LAYOUTS := base
+else ifeq ($(SIGNOFF_LAYOUT),all)
+SIGNOFF_LAYOUTS := base eco
 else
-SIGNOFF_GRADES := chatham_itc chatham_itc_1100
-SIGNOFF_BUILD  := final
-OWN_CHECK_VARS  =
+$(error SIGNOFF_LAYOUT is eco, base or all, not $(SIGNOFF_LAYOUT))
 endif
+SIGNOFF_GRADES := $(if $(filter base,$(SIGNOFF_LAYOUTS)),$(BASE_GRADES)) $(if $(filter eco,$(SIGNOFF_LAYOUTS)),$(ECO_GRADES))
+SIGNOFF_BUILD  := final $(if $(filter eco,$(SIGNOFF_LAYOUTS)),eco-sources eco-synth eco-layout)
 
 .PHONY: signoff own-checks
 signoff:
@@ -28,13 +37,19 @@ signoff:
 	for target in $(SIGNOFF_BUILD); do $(MAKE) --no-print-directory $$target || exit 1; done
 	@rm -f $(BUILD)/signoff_*.status
 	for grade in $(SIGNOFF_GRADES); do \
-	  signoff run signoff/$$grade.toml --record; echo $$? > $(BUILD)/signoff_$$grade.status; \
+	  signoff run signoff/$$grade.toml $(SIGNOFF_FLAGS); echo $$? > $(BUILD)/signoff_$$grade.status; \
 	done
-	$(MAKE) --no-print-directory -k own-checks $(OWN_CHECK_VARS)
-	@for grade in $(SIGNOFF_GRADES); do \
+	@status=0; \
+	$(foreach layout,$(SIGNOFF_LAYOUTS),$(MAKE) --no-print-directory -k own-checks OWN_CHECKS_LAYOUT=$(layout) $(OWN_CHECK_VARS_$(layout)) || status=1;) \
+	for grade in $(SIGNOFF_GRADES); do \
 	  echo "signoff: $$grade exit $$(cat $(BUILD)/signoff_$$grade.status)"; \
-	done
-	@for grade in $(SIGNOFF_GRADES); do test "$$(cat $(BUILD)/signoff_$$grade.status)" = 0 || exit 1; done
+	  test "$$(cat $(BUILD)/signoff_$$grade.status)" = 0 || status=1; \
+	done; exit $$status
+
+# The ECO layout's results go to runs/own_checks.txt and the base's, when it
+# is signed off too, to runs/own_checks_base.txt.
+OWN_CHECKS_LAYOUT ?= $(lastword $(SIGNOFF_LAYOUTS))
+OWN_CHECKS_RECORD  = runs/own_checks$(if $(filter base,$(OWN_CHECKS_LAYOUT)),$(if $(filter eco,$(SIGNOFF_LAYOUTS)),_base)).txt
 
 own-checks:
 	@mkdir -p $(BUILD)/own_checks
@@ -43,9 +58,9 @@ own-checks:
 	  $(MAKE) --no-print-directory $$check > $(BUILD)/own_checks/$$check.log 2>&1; \
 	  echo $$? > $(BUILD)/own_checks/$$check.status; \
 	done
-	@{ echo "Own checks of the final layout, written by make own-checks."; \
+	@{ echo "Own checks of the $(OWN_CHECKS_LAYOUT) layout, written by make own-checks."; \
 	  for check in $(OWN_CHECKS); do \
 	    if [ "$$(cat $(BUILD)/own_checks/$$check.status)" = 0 ]; then echo "PASS $$check"; else echo "FAIL $$check"; fi; \
-	  done; } > runs/own_checks.txt
-	@cat runs/own_checks.txt
-	@! grep -q "^FAIL" runs/own_checks.txt
+	  done; } > $(OWN_CHECKS_RECORD)
+	@cat $(OWN_CHECKS_RECORD)
+	@! grep -q "^FAIL" $(OWN_CHECKS_RECORD)
