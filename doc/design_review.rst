@@ -216,13 +216,15 @@ the run), the protocol models (``make model``) or a run record.
        trusted, so a later read can stop at a node that was verified against
        a counter from before the failure.
      - medium
-     - None in release 1.3.1. The field does what a write of
-       ``CTRL.INVALIDATE`` does, as asked. Closing the gap needs every open
-       walk poisoned at the failure (16 entries of 8 levels), which is wide
-       new logic and no metal-only change. The interface states the
-       behaviour.
-     - ``test=registers +also=flush``, flush part ``walks`` (walks open across a flush finish and
-       install trusted)
+     - Fixed in release 1.4. A flushing failure poisons every open walk at
+       every level, and the walks of reads still in the lookup stages, as a
+       write's clear poisons the walks that it overlaps. Their later fills
+       are installed untrusted, and their failures answer ``RETRY``. None in
+       release 1.3.1, where the field does what a write of
+       ``CTRL.INVALIDATE`` does, as asked, because poisoning every entry at
+       every level is wide new logic and no metal-only change.
+     - ``test=registers +also=flush``, flush part ``walks`` (walks open
+       across a flushing failure install untrusted)
    * - E-2
      - With the bit set, ``fab_rst_n`` alone clears ``CTRL`` at once, but
        the ``mc_clk`` copy keeps the old value until the reset values are
@@ -259,12 +261,17 @@ the run), the protocol models (``make model``) or a run record.
        tied low, so they stand outside the scan chains and the new logic is
        not reached by scan test. Each flop's clock must be named.
      - low
-     - None for scan: restitching a chain would change the base's scan
-       order and its chain check. Each flop takes the clock net of the
-       register beside it (``ctrl_enable``'s ``fab_clk`` leaf and the outputs
-       of the transfer and capture clock gates), named in the ECO's edit list.
-     - Sign-off timing of the ECO layout at both grades (setup and hold on
-       the changed clock nets)
+     - Fixed in release 1.4, whose RTL holds the three registers as
+       ordinary flops, so they are scan flops on the chains like every
+       other. The decision on the spare flops is recorded in Chatham-ITC
+       specification, section Spare cells. In release 1.3.1, none for scan:
+       restitching a chain would change the base's scan order and its chain
+       check. Each flop takes the clock net of the register beside it
+       (``ctrl_enable``'s ``fab_clk`` leaf and the outputs of the transfer
+       and capture clock gates), named in the ECO's edit list.
+     - Release 1.4: scan insertion and the scan shift check
+       (``make scan-shift``). Release 1.3.1: sign-off timing of the ECO
+       layout at both grades (setup and hold on the changed clock nets)
 
 Checks of the testbench that FLUSH_ON_FAIL changed
 --------------------------------------------------

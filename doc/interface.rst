@@ -284,7 +284,8 @@ dropped and counted as a dropped fill.
 A matched fill with ``fill_verified`` set is installed in the cache and the
 walk goes on to the next level down, with the counter for its child taken from
 the fill's node. A fill at a level that the walk holds as poisoned (see
-Writes) is installed with its trusted bit clear.
+Writes, and from release 1.4 Flush on integrity failure) is installed with
+its trusted bit clear.
 
 A matched fill with ``fill_verified`` clear ends the walk; nothing is
 installed. The status is ``RETRY`` if ``fill_rewriting`` is set or the walk is
@@ -450,6 +451,9 @@ bits, also when it directly follows the write.
 Event counters: 0 hits (reads answered from a level-0 hit), 1 walks started,
 2 misses sent, 3 fills installed, 4 integrity failures, 5 trust clears
 (writes), 6 poisoned walks, 7 dropped fills. They are cleared by ``mc_rst_n``.
+Counter 6 counts the walks that writes poison. From release 1.4 a flush
+poisons walks too and is not counted there (see section Flush on integrity
+failure).
 
 STATUS
   MC_READY is set once ``mc_clk`` logic is out of reset, has swept the tags
@@ -469,12 +473,15 @@ Rules
     newest values follow in the next transfer.
   - The bus never waits on a domain that is in reset.
 
-Flush on integrity failure (release 1.3.1)
-------------------------------------------
+Flush on integrity failure
+--------------------------
 
 This field is new in release 1.3.1. Releases 1.2 and 1.3 do not have it.
 Release 1.3 is release 1.2's RTL on a layout with spare cells, and release
 1.3.1 adds this field to release 1.3's layout in the metal layers alone.
+Release 1.4 has the field in its RTL and adds one behaviour: a flushing
+failure also poisons the walks that it finds open (see Walks across a flush).
+Everything else in this section holds for both releases.
 
 While ``CTRL.FLUSH_ON_FAIL`` is set, every ``INTEGRITY_FAIL`` answer also
 invalidates every tag entry, as a write of ``CTRL.INVALIDATE`` does: a tag
@@ -533,10 +540,14 @@ and no install is in its tag write slot.
        register
    * - ``f+3``
      - sweep pending, ``req_ready`` and ``fill_ready`` low.
-       ``INTEGRITY_FAIL`` in the response register if it is free.
+       ``INTEGRITY_FAIL`` in the response register if it is free. Release
+       1.4: the first of three edges that poison every walk entry and the
+       install register at all levels.
    * - ``f+4``
      - first sweep write (set 0), pseudo-LRU state cleared, earliest
        handshake of the ``INTEGRITY_FAIL`` response
+   * - ``f+5``
+     - release 1.4: the last edge that poisons
    * - ``f+67``
      - last sweep write (set 63)
    * - ``f+68``
@@ -553,10 +564,73 @@ waits in the request register and looks up after the sweep. A fill can still
 be taken at edge ``f+2`` or ``f+3``.
 
 The sweep ends no walk. A walk open at the failure keeps its parent counter,
-which may come from a node cached before the failure. Its later fills are
-verified against that counter and are installed trusted after the sweep. A
-fill taken at ``f+2`` or ``f+3`` and an install waiting for the banks are
-also written after the sweep.
+which may come from a node cached before the failure, and its later fills are
+verified against that counter. A fill taken at ``f+2`` or ``f+3`` and an
+install waiting for the banks are also written after the sweep. In release
+1.3.1 all of these are installed trusted after the sweep, so a later read can
+stop at a node that was verified against a counter from before the failure.
+Release 1.4 installs them untrusted.
+
+Walks across a flush
+~~~~~~~~~~~~~~~~~~~~
+
+This behaviour is new in release 1.4. A flushing failure poisons walks as a
+write's trust clear does (see Writes), but every walk at every level, with
+no compare of lines. The poison is set on the edges ``f+3``, ``f+4`` and
+``f+5`` of the Timing table and reaches:
+
+- every walk open at edge ``f+2``, in whatever state, the failing walk
+  included
+- every walk opened by a read still in the lookup stages, that is a read
+  whose tag read falls on edge ``f+3`` or earlier and that does not hit at
+  level 0. Its walk entry is written on edge ``f+3``, ``f+4`` or ``f+5``
+  and is poisoned from the start. Such a read was taken on edge ``f+2`` or
+  earlier.
+- the install register, for an install that waits in it on one of those
+  edges or is loaded on one of them. This covers the fills taken at ``f+2``
+  and ``f+3``.
+
+No read starts its tag read while the sweep is pending or running, so a read
+taken at ``f+3`` or later, or taken earlier but not sent to the tag banks by
+edge ``f+3``, looks up after the sweep. It finds only nodes installed after
+the sweep and opens an unpoisoned walk.
+
+A poisoned walk is not ended. It sends its misses with the counters that it
+holds, and each later fill of the walk is treated as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fill
+     - outcome
+   * - matched, ``fill_verified`` set
+     - installed valid and untrusted. The walk goes on, and its level-0
+       fill is answered ``READ_DONE`` with the node, as under a write's
+       poison.
+   * - matched, ``fill_verified`` clear
+     - ``RETRY``, whatever the level and ``fill_rewriting``. Not counted in
+       ``EVENT(4)``, and it does not flush.
+   * - not matched
+     - dropped and counted, as always
+
+The failure answers ``RETRY`` because the rule of a write's poison applies
+unchanged: a failure at a poisoned level is a retry. The node was checked
+against a counter cached before the flush, which the policy no longer
+trusts. The read sent again is taken after the sweep, is verified without
+any node from before it, and answers ``INTEGRITY_FAIL``, with a flush of its
+own, if the node is still bad. Failures of walks already open therefore give
+no further sweeps.
+
+``EVENT(6)`` counts a walk when a write's clear poisons it and it held no
+poison yet. The flush counts none, so a walk that the flush poisoned is not
+counted when a write finds it later.
+
+Release 1.4 still answers from nodes cached before the failure in two cases.
+A read taken up to edge ``f+2`` that hits at level 0 answers ``READ_DONE``
+with the cached leaf, as above. A walk open across the flush answers
+``READ_DONE`` with a leaf that was verified, through its untrusted
+ancestors, against a counter cached before the failure. Neither leaves a
+trusted node behind.
 
 Where a flush meets other events
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -599,7 +673,8 @@ after the last write with no gap in ``req_ready`` or ``fill_ready``.
        ``INTEGRITY_FAIL``.
    * - A write taken at ``f+3``
      - It waits in the request register. Its clear runs after the sweep and
-       still poisons the open walks that share its path.
+       still poisons the open walks that share its path. In release 1.4
+       these are already poisoned at every level by the flush.
    * - An install whose tag write falls at ``f+4``
      - The sweep waits for it and writes first at ``f+5``. The install's
        tag is written and then swept.
@@ -613,7 +688,8 @@ after the last write with no gap in ``req_ready`` or ``fill_ready``.
        the flush. A write of 0x0 clears both, the flush bit at the capture
        and ``ENABLE`` one edge later.
    * - Bit cleared while a flush is requested or running
-     - The sweep is completed.
+     - The sweep is completed. In release 1.4 the poison is also set on all
+       three of its edges.
    * - ``mc_rst_n`` alone
      - A flush request is lost with the rest of the state. The ``mc_clk`` copy of
        the bit has no reset and keeps its value, but it is not used: the

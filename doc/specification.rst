@@ -362,7 +362,8 @@ Installs and replacement
   after it.
 - The trusted bit of an install is set unless the walk is poisoned at the
   node's level. The install register holds its own poison bit, which the
-  hazard compare also sets, and the bit is read at the tag write.
+  hazard compare and, from release 1.4, a flush also set, and the bit is read
+  at the tag write.
 
 The pseudo-LRU state is three bits a set in each bank. Bit 0 points to a pair
 of ways (0 for ways 0 and 1, 1 for ways 2 and 3). Bit 1 points to a way of the
@@ -398,6 +399,38 @@ danger lies in walks already open and in old trusted nodes already cached.
   the response register, so no fill arrives while the clear runs.
 - No lookup runs during the clear.
 
+Flush poison (release 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A flushing failure leaves walks open whose parent counters may come from
+nodes cached before it. From release 1.4 it poisons them at every level, so
+that none of their nodes is installed trusted. ``itc_regs`` registers the
+flush decision (the ``INTEGRITY_FAIL`` event while the captured
+``CTRL.FLUSH_ON_FAIL`` is set) beside the sweep request, and holds it for
+three cycles, so the poison acts on edges ``f+3`` to ``f+5`` from the failing
+fill's handshake at ``f``.
+
+- While it is high, every walk entry sets all eight poison bits, free
+  entries included, and an entry allocated then starts with them set. A
+  free entry's bits have no effect, and allocation overwrites them.
+- A read whose tag read falls on ``f+3`` or earlier writes its walk entry by
+  ``f+5`` at the latest, since the lookup stages have a fixed length. The
+  sweep request sets the pending flag on ``f+3``, and no read is issued while
+  a sweep is pending or running, so every later walk reads only tags written
+  after the sweep. Three cycles therefore cover exactly the reads that
+  looked up before the sweep.
+- The install register takes the poison whether it is loaded or waiting.
+  A fill taken at ``f+2`` is matched against the entry before the entry's
+  bits are set, so its install needs this term.
+- The hazard compare, the tag-to-data path and the fill match are not
+  touched. The poison comes from three registers and adds one OR term before
+  each poison flop.
+- ``EVENT(6)`` keeps counting walks that a write poisons first. The flush is
+  not counted.
+
+Chatham-ITC interface, section Flush on integrity failure, gives what a
+poisoned walk does with its later fills.
+
 Verification failures
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -407,7 +440,9 @@ is poisoned at the fill's own level. Otherwise it is ``INTEGRITY_FAIL``.
 ``EVENT(4)`` counts the ``INTEGRITY_FAIL`` answers only, so a failure
 answered ``RETRY`` is not counted. From release 1.3.1 the registered event of
 an ``INTEGRITY_FAIL`` answer also requests a tag sweep while
-``CTRL.FLUSH_ON_FAIL`` is set (see Tag sweep).
+``CTRL.FLUSH_ON_FAIL`` is set (see Tag sweep). From release 1.4 the flush
+poisons every open walk at every level (see Flush poison), so a walk open
+across it answers ``RETRY`` when it fails later.
 
 Poison of higher levels alone does not turn a failure into a retry. A write
 that shares levels ``Lc`` and up with the line changes no node below ``Lc`` on
@@ -442,8 +477,11 @@ is high in the cycle after edge ``f+2``, the first sweep write is at
 ``f+4`` and the last at ``f+67``. A second failing fill, taken at ``f+2``
 or ``f+3`` before ``fill_ready`` falls, requests after the first write and
 gives a second sweep. The sweep leaves the walk table alone, so open walks go
-on after it with the parent counters that they hold. The timing and every
-case are given in Chatham-ITC interface, section Flush on integrity failure.
+on after it with the parent counters that they hold. In release 1.3.1 they
+install their later nodes trusted. Release 1.4 poisons them (see Flush
+poison), which adds a term to the poison bits and nothing to the sweep. The
+timing and every case are given in Chatham-ITC interface, section Flush on
+integrity failure.
 
 Order decisions
 ~~~~~~~~~~~~~~~
@@ -496,7 +534,8 @@ from a register. Every other register write has none.
    * - ``CTRL.FLUSH_ON_FAIL`` (release 1.3.1)
      - ``fab_clk``, sent by transfer
      - from the capture edge, without waiting for the apply step. Each
-       ``INTEGRITY_FAIL`` then requests a tag sweep.
+       ``INTEGRITY_FAIL`` then requests a tag sweep, and from release 1.4
+       poisons the open walks.
    * - ``DEPTH``, ``TREE_BASE``
      - ``fab_clk``, sent by transfer
      - held pending with admission off until no walk is open, then loaded
@@ -576,8 +615,9 @@ Flush bit in the transfer (release 1.3.1)
   and loaded by the CTRL write that loads ``ENABLE``. It goes into the
   transfer register beside ``ENABLE`` and is captured with it. The transfer
   and captured copies have no reset, like the other bits there. The
-  captured copy drives the sweep request directly, so the bit acts from the
-  capture edge, one edge before ``ENABLE``. It keeps its value through
+  captured copy drives the sweep request directly, and from release 1.4 the
+  flush poison beside it, so the bit acts from the capture edge, one edge
+  before ``ENABLE``. It keeps its value through
   ``mc_rst_n``, where no walk is open until the next capture replaces it.
   Through ``fab_rst_n`` it also keeps its value, and open walks that fail
   before the transfer of reset values is captured still flush.
@@ -822,6 +862,10 @@ each group's unit region and clock domain, and the distances:
    * - the input logic of every SRAM pin
      - spare gate
      - 18.5 um
+
+In release 1.4 the three flush registers are ordinary flops of the RTL and
+are scanned like the others. The decision on the spare flops for release 1.4
+is still to be recorded here.
 
 Clocking
 --------
