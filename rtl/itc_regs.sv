@@ -146,6 +146,7 @@ module itc_regs (
 
   // REGISTERS
   logic                 ctrl_enable;
+  logic                 ctrl_flush;
   logic                 invalidate_pending;
   logic [3:0]           depth;
   logic [31:6]          tree_base_low;
@@ -330,8 +331,8 @@ module itc_regs (
     field_mask = 32'd0;
     case (address_kind)
       KIND_CTRL: begin
-        register_value = {31'd0, ctrl_enable};
-        field_mask = 32'h0000_0001;
+        register_value = {29'd0, ctrl_flush, 1'b0, ctrl_enable};
+        field_mask = 32'h0000_0005;
       end
       KIND_DEPTH: register_value = {28'd0, depth};
       KIND_BASE_LOW: begin
@@ -398,12 +399,14 @@ module itc_regs (
   always_ff @(posedge fab_clk) begin
     if (!fab_rst_n) begin
       ctrl_enable <= 1'b0;
+      ctrl_flush <= 1'b0;
       invalidate_pending <= 1'b0;
       depth <= DEPTH_RESET;
       pin_enable <= '0;
     end else begin
       if (commit_ctrl) begin
         ctrl_enable <= ahb_hwdata[0];
+        ctrl_flush <= ahb_hwdata[2];
       end
       invalidate_pending <= (invalidate_pending & !config_load) | (commit_ctrl & ahb_hwdata[1]);
       if (commit_depth) begin
@@ -495,6 +498,7 @@ module itc_regs (
   // CONFIGURATION TRANSFER, FAB SIDE
   logic                      transfer_clk;
   logic                      transfer_enable;
+  logic                      transfer_flush;
   logic                      transfer_invalidate;
   logic [3:0]                transfer_depth;
   logic [45:6]               transfer_tree_base;
@@ -553,6 +557,7 @@ module itc_regs (
 
   always_ff @(posedge transfer_clk) begin
     transfer_enable <= ctrl_enable;
+    transfer_flush <= ctrl_flush;
     transfer_invalidate <= invalidate_pending;
     transfer_depth <= depth;
     transfer_tree_base <= {tree_base_high, tree_base_low};
@@ -615,6 +620,7 @@ module itc_regs (
   logic        sweep_seen;
   logic        enable_next;
   logic        incoming_enable;
+  logic        incoming_flush;       // acts from the capture on
   logic        incoming_invalidate;
   logic [3:0]  incoming_depth;
   logic [45:6] incoming_tree_base;
@@ -692,7 +698,7 @@ module itc_regs (
       config_ack <= take_state_next == TAKE_ACK;
       config_armed <= config_armed | !config_request_mc;
       cfg_enable <= enable_next;
-      sweep_request <= take_state_next == TAKE_SWEEP;
+      sweep_request <= take_state_next == TAKE_SWEEP || (event_pulse[4] && incoming_flush);
       sweep_seen <= sweep_seen | sweep_busy;
       status_idle <= core_idle;
       if (take_state_next == TAKE_ACK) begin
@@ -723,6 +729,7 @@ module itc_regs (
 
   always_ff @(posedge incoming_clk) begin
     incoming_enable <= transfer_enable;
+    incoming_flush <= transfer_flush;
     incoming_invalidate <= transfer_invalidate;
     incoming_depth <= transfer_depth;
     incoming_tree_base <= transfer_tree_base;
