@@ -88,6 +88,7 @@ module chatham_itc #(
   logic [8*29-1:0] cfg_pin_limit;
   logic [7:0]      cfg_pin_enable;
   logic            sweep_request;
+  logic            flush_poison;
 
   itc_regs u_regs (
     .fab_clk        (fab_clk),
@@ -120,7 +121,8 @@ module chatham_itc #(
     .cfg_pin_base   (cfg_pin_base),
     .cfg_pin_limit  (cfg_pin_limit),
     .cfg_pin_enable (cfg_pin_enable),
-    .sweep_request  (sweep_request)
+    .sweep_request  (sweep_request),
+    .flush_poison   (flush_poison)
   );
 
   // FRONT END
@@ -265,6 +267,7 @@ module chatham_itc #(
     .clear_start      (clear_start),
     .hazard_valid     (hazard_valid),
     .hazard_line      (hazard_line),
+    .flush_poison     (flush_poison),
     .reprobe_valid    (reprobe_valid),
     .reprobe_walk     (reprobe_walk),
     .reprobe_line     (reprobe_line),
@@ -359,6 +362,7 @@ module chatham_itc #(
     .install_node         (install_node),
     .hazard_valid         (hazard_valid),
     .hazard_line          (hazard_line),
+    .flush_poison         (flush_poison),
     .walk_rsp_valid       (walk_rsp_valid),
     .walk_rsp_id          (walk_rsp_id),
     .walk_rsp_status      (walk_rsp_status),

@@ -32,6 +32,7 @@ module itc_lookup (
   output logic            clear_start,
   input  logic            hazard_valid,
   input  logic [28:0]     hazard_line,
+  input  logic            flush_poison,
 
   // RE-PROBE
   input  logic            reprobe_valid,
@@ -590,7 +591,7 @@ module itc_lookup (
       if (install_load) begin
         desc_valid <= 1'b1;
         desc_issued <= 1'b0;
-        desc_poisoned <= install_poisoned || poison_load;
+        desc_poisoned <= install_poisoned || poison_load || flush_poison;
       end else begin
         if (s2_kind == OP_INSTALL) begin
           desc_valid <= 1'b0;
@@ -598,7 +599,7 @@ module itc_lookup (
         if (install_issue) begin
           desc_issued <= 1'b1;
         end
-        if (poison_held) begin
+        if (poison_held || flush_poison) begin
           desc_poisoned <= 1'b1;
         end
       end

@@ -34,7 +34,8 @@ module itc_regs (
   output logic [8*29-1:0] cfg_pin_base,
   output logic [8*29-1:0] cfg_pin_limit,
   output logic [7:0]      cfg_pin_enable,
-  output logic            sweep_request
+  output logic            sweep_request,
+  output logic            flush_poison
 );
 
   localparam int PINS = 8;
@@ -621,6 +622,9 @@ module itc_regs (
   logic        enable_next;
   logic        incoming_enable;
   logic        incoming_flush;       // acts from the capture on
+  logic        flush_next;
+  logic        flush_failure;
+  logic [1:0]  flush_hold;
   logic        incoming_invalidate;
   logic [3:0]  incoming_depth;
   logic [45:6] incoming_tree_base;
@@ -632,6 +636,7 @@ module itc_regs (
   assign geometry_change = incoming_depth != cfg_depth || incoming_tree_base != cfg_tree_base;
   assign geometry_load = take_state == TAKE_HOLD && core_idle && !fab_in_reset_mc;
   assign sweep_wanted = incoming_invalidate | (sweep_needed & incoming_enable);
+  assign flush_next = event_pulse[4] && incoming_flush;
 
   always_comb begin
     take_state_next = take_state;
@@ -690,6 +695,8 @@ module itc_regs (
       cfg_ready <= 1'b0;
       config_wanted <= 1'b0;
       sweep_request <= 1'b0;
+      flush_failure <= 1'b0;
+      flush_hold <= 2'd0;
       sweep_needed <= 1'b0;
       sweep_seen <= 1'b0;
       status_idle <= 1'b1;
@@ -698,7 +705,9 @@ module itc_regs (
       config_ack <= take_state_next == TAKE_ACK;
       config_armed <= config_armed | !config_request_mc;
       cfg_enable <= enable_next;
-      sweep_request <= take_state_next == TAKE_SWEEP || (event_pulse[4] && incoming_flush);
+      sweep_request <= take_state_next == TAKE_SWEEP || flush_next;
+      flush_failure <= flush_next;
+      flush_hold <= {flush_hold[0], flush_failure};
       sweep_seen <= sweep_seen | sweep_busy;
       status_idle <= core_idle;
       if (take_state_next == TAKE_ACK) begin
@@ -714,6 +723,12 @@ module itc_regs (
       end
     end
   end
+
+  // FLUSH POISON
+  // Held for three cycles, because a read issued in the cycle of the sweep
+  // request writes its walk entry only at the end of the third. No read issues
+  // once the sweep is pending.
+  assign flush_poison = flush_failure || (|flush_hold);
 
   // CAPTURED CONFIGURATION
   logic incoming_clk;

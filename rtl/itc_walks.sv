@@ -62,6 +62,7 @@ module itc_walks #(
   // HAZARD
   input  logic           hazard_valid,
   input  logic [28:0]    hazard_line,
+  input  logic           flush_poison,
 
   // RESPONSES
   output logic           walk_rsp_valid,
@@ -512,10 +513,11 @@ module itc_walks #(
           walk_state[walk] <= WALK_FREE;
         end
 
+        // A flush poisons free entries too. Allocation overwrites them.
         if (result_valid && result_new && alloc_onehot[walk]) begin
-          walk_poison[walk] <= 8'd0;
+          walk_poison[walk] <= {8{flush_poison}};
         end else begin
-          walk_poison[walk] <= walk_poison[walk] | hazard_mask[walk];
+          walk_poison[walk] <= walk_poison[walk] | hazard_mask[walk] | {8{flush_poison}};
         end
         if (walk_poison[walk] == 8'd0 && hazard_mask[walk] != 8'd0) begin
           poison_report[walk] <= 1'b1;
