@@ -1464,6 +1464,19 @@ copy. The patch adds three registers (``ctrl_flush``, ``transfer_flush`` and
 read-back, and was shaped so that it maps onto spare gates without new
 logic elsewhere.
 
+Release 1.4 changes the RTL for the reason of Chatham-ITC design review, row
+E-1. In release 1.3.1 a walk open at a flushing failure keeps a parent
+counter that may come from a node cached before the failure, and installs
+the nodes verified against it as trusted after the sweep, which the security
+policy behind the field does not allow. Closing that needs a poison term in
+every bit of every walk entry, which no metal-only change can add. The three
+registers of release 1.3.1 therefore move into ``rtl/`` as ordinary scan
+flops, which also settles row E-6, and the flush poisons the walks (see Flush
+poison). The change adds three flops and the OR term before each poison bit,
+and leaves the hazard compare, the fill match and the tag-to-data path as
+they were. With ``CTRL.FLUSH_ON_FAIL`` clear the block behaves as release
+1.2.
+
 .. list-table::
    :header-rows: 1
 
