@@ -275,6 +275,19 @@ existing ones. The flush test runs after ``test=registers``
 pass with it set (``+flush=both``), so the bench keeps release 1.2's twelve
 runs.
 
+Release 1.4 changes the flush checks below that the E-1 fix moves, and adds
+two flush parts. Part ``lookup`` takes a read of a line whose level-1 node is
+cached at each edge from ``f-2`` to ``f+3`` of a failing fill. Up to ``f+2``
+the read must stop at that node and install its leaf untrusted, or answer
+``RETRY`` when the leaf is bad. At ``f+3`` it must walk from the top after
+the sweep and install trusted, or answer ``INTEGRITY_FAIL`` with a sweep of
+its own. Part ``install`` takes a good leaf fill of an open walk at ``f+2``
+and at ``f+3`` and expects it installed untrusted. The scoreboard poisons
+every walk that it saw open by ``f+2`` of a flush. It takes the poison of a
+walk whose reads were taken later than 16 cycles before the failure, and up
+to ``f+2``, as uncertain, because stalls of the tag read that the ports do
+not show decide whether such a read looked up before the sweep.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 60
@@ -295,3 +308,30 @@ runs.
      - ``enable_block`` also waits for ``STATUS.CONFIG_PENDING`` to clear, and
        random traffic tampers with at least 1% of the nodes so that failures
        happen.
+   * - Flush part ``walks`` (E-1)
+     - Changed in release 1.4. Walks held open across a flushing failure
+       must install their later nodes untrusted, so a later read of each
+       line walks from the top and the miss port asks for every level again,
+       and the walk whose level-1 node is bad must answer ``RETRY`` with no
+       sweep. Release 1.3.1 expected these nodes trusted and a later read to
+       hit. The E-1 fix poisons every walk open at the failure. The same
+       walks with the bit clear must still install trusted and answer
+       ``INTEGRITY_FAIL``.
+   * - Flush part ``close`` (E-3)
+     - Changed in release 1.4. Only a second failing fill taken at ``f+2``,
+       whose failure is decided before the first poison edge at ``f+3``,
+       still answers ``INTEGRITY_FAIL`` and gives a second sweep. One taken
+       at ``f+3``, and a third one taken after the sweeps, answers ``RETRY``
+       and gives none, because its walk was open at the failure.
+   * - Flush part ``fab_reset`` (E-2)
+     - Changed in release 1.4. The failure after the reset values are
+       captured comes from a walk held in a round of its own. In release
+       1.3.1 it came from a walk held across the first round's flush, which
+       release 1.4 poisons, so its ``RETRY`` would not show whether the bit
+       still flushes.
+   * - ``EVENT(6)`` range (flush part ``write``, and every ``+flush=both``
+       pass)
+     - Changed in release 1.4. A walk that a flush poisoned is not counted
+       when a write finds it later, since the counter counts walks that a
+       write poisons first. With a write taken within two cycles of the
+       failing fill, either count is accepted.
