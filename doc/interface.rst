@@ -607,9 +607,12 @@ holds, and each later fill of the walk is treated as follows:
      - installed valid and untrusted. The walk goes on, and its level-0
        fill is answered ``READ_DONE`` with the node, as under a write's
        poison.
-   * - matched, ``fill_verified`` clear
+   * - matched, ``fill_verified`` clear, taken at ``f+3`` or later
      - ``RETRY``, whatever the level and ``fill_rewriting``. Not counted in
        ``EVENT(4)``, and it does not flush.
+   * - matched, ``fill_verified`` clear, taken at ``f+2``
+     - decided before the first poison edge, so answered as without the
+       poison (see Two failures close together)
    * - not matched
      - dropped and counted, as always
 
@@ -654,7 +657,11 @@ after the last write with no gap in ``req_ready`` or ``fill_ready``.
        and gives a second sweep: 128 sweep writes, ``req_ready`` and
        ``fill_ready`` low from ``f+3`` to ``f+132``. No fill is taken while
        a sweep is pending or running, so one burst of failures gives at most
-       two sweeps.
+       two sweeps. In release 1.4 this holds only for a second failing fill
+       taken at ``f+2``, which is decided before the first poison edge and
+       answers ``INTEGRITY_FAIL``. One taken at ``f+3`` belongs to a walk
+       that was open at ``f+2``, is poisoned, and answers ``RETRY`` with no
+       second sweep.
    * - A failure while a sweep is pending
      - One sweep for both. The sweep can be pending for more than one cycle
        only while a trust clear, an install's tag write or a running sweep
@@ -662,7 +669,9 @@ after the last write with no gap in ``req_ready`` or ``fill_ready``.
    * - A failure while a sweep runs
      - ``fill_ready`` falls on the edge after a sweep is requested, so the
        last fill that can fail is taken on that edge. Its flush request comes
-       after the sweep's first write and gives one more full sweep.
+       after the sweep's first write and gives one more full sweep. In
+       release 1.4, when the running sweep is itself a flush, that fill is
+       the one taken at ``f+3`` above and answers ``RETRY``.
    * - A write taken at ``f`` to ``f+2``
      - Its trust clear can start before the sweep is pending, and the sweep
        waits for its last write slot. With a write taken at ``f`` and

@@ -442,7 +442,8 @@ answered ``RETRY`` is not counted. From release 1.3.1 the registered event of
 an ``INTEGRITY_FAIL`` answer also requests a tag sweep while
 ``CTRL.FLUSH_ON_FAIL`` is set (see Tag sweep). From release 1.4 the flush
 poisons every open walk at every level (see Flush poison), so a walk open
-across it answers ``RETRY`` when it fails later.
+across it answers ``RETRY`` when a fill of it taken at ``f+3`` or later
+fails.
 
 Poison of higher levels alone does not turn a failure into a retry. A write
 that shares levels ``Lc`` and up with the line changes no node below ``Lc`` on
@@ -476,7 +477,9 @@ as release 1.2. From the failing fill's handshake at edge ``f``, the request
 is high in the cycle after edge ``f+2``, the first sweep write is at
 ``f+4`` and the last at ``f+67``. A second failing fill, taken at ``f+2``
 or ``f+3`` before ``fill_ready`` falls, requests after the first write and
-gives a second sweep. The sweep leaves the walk table alone, so open walks go
+gives a second sweep. In release 1.4 only one taken at ``f+2`` does, since
+a failing fill taken at ``f+3`` finds its walk poisoned and answers
+``RETRY``. The sweep leaves the walk table alone, so open walks go
 on after it with the parent counters that they hold. In release 1.3.1 they
 install their later nodes trusted. Release 1.4 poisons them (see Flush
 poison), which adds a term to the poison bits and nothing to the sweep. The
