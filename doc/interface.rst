@@ -587,8 +587,9 @@ no compare of lines. The poison is set on the edges ``f+3``, ``f+4`` and
   and is poisoned from the start. Such a read was taken on edge ``f+2`` or
   earlier.
 - the install register, for an install that waits in it on one of those
-  edges or is loaded on one of them. This covers the fills taken at ``f+2``
-  and ``f+3``.
+  edges. No install is issued while the sweep is pending, so the install of
+  a fill taken at ``f+2`` or ``f+3`` still waits on the edge after its load
+  and is poisoned there.
 
 No read starts its tag read while the sweep is pending or running, so a read
 taken at ``f+3`` or later, or taken earlier but not sent to the tag banks by

@@ -419,9 +419,10 @@ fill's handshake at ``f``.
   a sweep is pending or running, so every later walk reads only tags written
   after the sweep. Three cycles therefore cover exactly the reads that
   looked up before the sweep.
-- The install register takes the poison whether it is loaded or waiting.
-  A fill taken at ``f+2`` is matched against the entry before the entry's
-  bits are set, so its install needs this term.
+- The install register takes the poison while it holds an install. A fill
+  taken at ``f+2`` is matched before the entry's bits are set and loads the
+  install register at ``f+3``. No install is issued while the sweep is
+  pending, so it takes the poison at ``f+4``, before its tag write.
 - The hazard compare, the tag-to-data path and the fill match are not
   touched. The poison comes from three registers and adds one OR term before
   each poison flop.

@@ -591,7 +591,7 @@ module itc_lookup (
       if (install_load) begin
         desc_valid <= 1'b1;
         desc_issued <= 1'b0;
-        desc_poisoned <= install_poisoned || poison_load || flush_poison;
+        desc_poisoned <= install_poisoned || poison_load;
       end else begin
         if (s2_kind == OP_INSTALL) begin
           desc_valid <= 1'b0;
@@ -599,6 +599,8 @@ module itc_lookup (
         if (install_issue) begin
           desc_issued <= 1'b1;
         end
+        // An install loaded while the flush poison is high waits for the sweep, so it
+        // takes the poison here on the next edge.
         if (poison_held || flush_poison) begin
           desc_poisoned <= 1'b1;
         end
