@@ -289,11 +289,17 @@ the read must stop at that node and install its leaf untrusted, or answer
 ``RETRY`` when the leaf is bad. At ``f+3`` it must walk from the top after
 the sweep and install trusted, or answer ``INTEGRITY_FAIL`` with a sweep of
 its own. Part ``install`` takes a good leaf fill of an open walk at ``f+2``
-and at ``f+3`` and expects it installed untrusted. The scoreboard poisons
-every walk that it saw open by ``f+2`` of a flush. It takes the poison of a
-walk whose reads were taken later than 16 cycles before the failure, and up
-to ``f+2``, as uncertain, because stalls of the tag read that the ports do
-not show decide whether such a read looked up before the sweep.
+and at ``f+3`` and expects it installed untrusted.
+
+The scoreboard poisons every walk that it saw open by ``f+2`` of a flush.
+Whether a read taken by ``f+2`` looked up before the sweep depends on stalls
+of its tag read that the ports do not show, and after a sweep these can
+last well over 16 cycles. Its walk is therefore poisoned when its first miss
+comes by ``f+72``, since no tag read starts during the sweep, or when it
+stops at a node that was trusted only before the flush. Otherwise the
+scoreboard accepts both outcomes. A failure that may or may not have flushed
+is settled by ``fill_ready``, which a flush holds low from ``f+4`` to
+``f+68``, when no other sweep comes near it, or by the failing read's answer.
 
 .. list-table::
    :header-rows: 1
