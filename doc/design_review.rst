@@ -223,8 +223,10 @@ the run), the protocol models (``make model``) or a run record.
        release 1.3.1, where the field does what a write of
        ``CTRL.INVALIDATE`` does, as asked, because poisoning every entry at
        every level is wide new logic and no metal-only change.
-     - ``test=registers +also=flush``, flush part ``walks`` (walks open
-       across a flushing failure install untrusted)
+     - ``test=registers +also=flush``, flush parts ``walks`` (walks open
+       across a flushing failure install untrusted), ``lookup`` (reads taken
+       from ``f-2`` to ``f+3``) and ``install`` (good leaf fills at ``f+2``
+       and ``f+3``), and the scoreboard in every ``+flush=both`` pass
    * - E-2
      - With the bit set, ``fab_rst_n`` alone clears ``CTRL`` at once, but
        the ``mc_clk`` copy keeps the old value until the reset values are
