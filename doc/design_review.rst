@@ -216,13 +216,17 @@ the run), the protocol models (``make model``) or a run record.
        trusted, so a later read can stop at a node that was verified against
        a counter from before the failure.
      - medium
-     - None in release 1.3.1. The field does what a write of
-       ``CTRL.INVALIDATE`` does, as asked. Closing the gap needs every open
-       walk poisoned at the failure (16 entries of 8 levels), which is wide
-       new logic and no metal-only change. The interface states the
-       behaviour.
-     - ``test=registers +also=flush``, flush part ``walks`` (walks open across a flush finish and
-       install trusted)
+     - Fixed in release 1.4. A flushing failure poisons every open walk at
+       every level, and the walks of reads still in the lookup stages, as a
+       write's clear poisons the walks that it overlaps. Their later fills
+       are installed untrusted, and their failures answer ``RETRY``. None in
+       release 1.3.1, where the field does what a write of
+       ``CTRL.INVALIDATE`` does, as asked, because poisoning every entry at
+       every level is wide new logic and no metal-only change.
+     - ``test=registers +also=flush``, flush parts ``walks`` (walks open
+       across a flushing failure install untrusted), ``lookup`` (reads taken
+       from ``f-2`` to ``f+3``) and ``install`` (good leaf fills at ``f+2``
+       and ``f+3``), and the scoreboard in every ``+flush=both`` pass
    * - E-2
      - With the bit set, ``fab_rst_n`` alone clears ``CTRL`` at once, but
        the ``mc_clk`` copy keeps the old value until the reset values are
@@ -259,12 +263,17 @@ the run), the protocol models (``make model``) or a run record.
        tied low, so they stand outside the scan chains and the new logic is
        not reached by scan test. Each flop's clock must be named.
      - low
-     - None for scan: restitching a chain would change the base's scan
-       order and its chain check. Each flop takes the clock net of the
-       register beside it (``ctrl_enable``'s ``fab_clk`` leaf and the outputs
-       of the transfer and capture clock gates), named in the ECO's edit list.
-     - Sign-off timing of the ECO layout at both grades (setup and hold on
-       the changed clock nets)
+     - Fixed in release 1.4, whose RTL holds the three registers as
+       ordinary flops, so they are scan flops on the chains like every
+       other. The decision on the spare flops is recorded in Chatham-ITC
+       specification, section Spare cells. In release 1.3.1, none for scan:
+       restitching a chain would change the base's scan order and its chain
+       check. Each flop takes the clock net of the register beside it
+       (``ctrl_enable``'s ``fab_clk`` leaf and the outputs of the transfer
+       and capture clock gates), named in the ECO's edit list.
+     - Release 1.4: scan insertion and the scan shift check
+       (``make scan-shift``). Release 1.3.1: sign-off timing of the ECO
+       layout at both grades (setup and hold on the changed clock nets)
 
 Checks of the testbench that FLUSH_ON_FAIL changed
 --------------------------------------------------
@@ -274,6 +283,25 @@ existing ones. The flush test runs after ``test=registers``
 (``+also=flush``), and the runs whose checks the bit changes run a second
 pass with it set (``+flush=both``), so the bench keeps release 1.2's twelve
 runs.
+
+Release 1.4 changes the flush checks below that the E-1 fix moves, and adds
+two flush parts. Part ``lookup`` takes a read of a line whose level-1 node is
+cached at each edge from ``f-2`` to ``f+3`` of a failing fill. Up to ``f+2``
+the read must stop at that node and install its leaf untrusted, or answer
+``RETRY`` when the leaf is bad. At ``f+3`` it must walk from the top after
+the sweep and install trusted, or answer ``INTEGRITY_FAIL`` with a sweep of
+its own. Part ``install`` takes a good leaf fill of an open walk at ``f+2``
+and at ``f+3`` and expects it installed untrusted.
+
+The scoreboard poisons every walk that it saw open by ``f+2`` of a flush.
+Whether a read taken by ``f+2`` looked up before the sweep depends on stalls
+of its tag read that the ports do not show, and after a sweep these can
+last well over 16 cycles. Its walk is therefore poisoned when its first miss
+comes by ``f+72``, since no tag read starts during the sweep, or when it
+stops at a node that was trusted only before the flush. Otherwise the
+scoreboard accepts both outcomes. A failure that may or may not have flushed
+is settled by ``fill_ready``, which a flush holds low from ``f+4`` to
+``f+68``, when no other sweep comes near it, or by the failing read's answer.
 
 .. list-table::
    :header-rows: 1
@@ -295,3 +323,30 @@ runs.
      - ``enable_block`` also waits for ``STATUS.CONFIG_PENDING`` to clear, and
        random traffic tampers with at least 1% of the nodes so that failures
        happen.
+   * - Flush part ``walks`` (E-1)
+     - Changed in release 1.4. Walks held open across a flushing failure
+       must install their later nodes untrusted, so a later read of each
+       line walks from the top and the miss port asks for every level again,
+       and the walk whose level-1 node is bad must answer ``RETRY`` with no
+       sweep. Release 1.3.1 expected these nodes trusted and a later read to
+       hit. The E-1 fix poisons every walk open at the failure. The same
+       walks with the bit clear must still install trusted and answer
+       ``INTEGRITY_FAIL``.
+   * - Flush part ``close`` (E-3)
+     - Changed in release 1.4. Only a second failing fill taken at ``f+2``,
+       whose failure is decided before the first poison edge at ``f+3``,
+       still answers ``INTEGRITY_FAIL`` and gives a second sweep. One taken
+       at ``f+3``, and a third one taken after the sweeps, answers ``RETRY``
+       and gives none, because its walk was open at the failure.
+   * - Flush part ``fab_reset`` (E-2)
+     - Changed in release 1.4. The failure after the reset values are
+       captured comes from a walk held in a round of its own. In release
+       1.3.1 it came from a walk held across the first round's flush, which
+       release 1.4 poisons, so its ``RETRY`` would not show whether the bit
+       still flushes.
+   * - ``EVENT(6)`` range (flush part ``write``, and every ``+flush=both``
+       pass)
+     - Changed in release 1.4. A walk that a flush poisoned is not counted
+       when a write finds it later, since the counter counts walks that a
+       write poisons first. With a write taken within two cycles of the
+       failing fill, either count is accepted.

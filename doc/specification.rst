@@ -362,7 +362,8 @@ Installs and replacement
   after it.
 - The trusted bit of an install is set unless the walk is poisoned at the
   node's level. The install register holds its own poison bit, which the
-  hazard compare also sets, and the bit is read at the tag write.
+  hazard compare and, from release 1.4, a flush also set, and the bit is read
+  at the tag write.
 
 The pseudo-LRU state is three bits a set in each bank. Bit 0 points to a pair
 of ways (0 for ways 0 and 1, 1 for ways 2 and 3). Bit 1 points to a way of the
@@ -398,6 +399,39 @@ danger lies in walks already open and in old trusted nodes already cached.
   the response register, so no fill arrives while the clear runs.
 - No lookup runs during the clear.
 
+Flush poison (release 1.4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A flushing failure leaves walks open whose parent counters may come from
+nodes cached before it. From release 1.4 it poisons them at every level, so
+that none of their nodes is installed trusted. ``itc_regs`` registers the
+flush decision (the ``INTEGRITY_FAIL`` event while the captured
+``CTRL.FLUSH_ON_FAIL`` is set) beside the sweep request, and holds it for
+three cycles, so the poison acts on edges ``f+3`` to ``f+5`` from the failing
+fill's handshake at ``f``.
+
+- While it is high, every walk entry sets all eight poison bits, free
+  entries included, and an entry allocated then starts with them set. A
+  free entry's bits have no effect, and allocation overwrites them.
+- A read whose tag read falls on ``f+3`` or earlier writes its walk entry by
+  ``f+5`` at the latest, since the lookup stages have a fixed length. The
+  sweep request sets the pending flag on ``f+3``, and no read is issued while
+  a sweep is pending or running, so every later walk reads only tags written
+  after the sweep. Three cycles therefore cover exactly the reads that
+  looked up before the sweep.
+- The install register takes the poison while it holds an install. A fill
+  taken at ``f+2`` is matched before the entry's bits are set and loads the
+  install register at ``f+3``. No install is issued while the sweep is
+  pending, so it takes the poison at ``f+4``, before its tag write.
+- The hazard compare, the tag-to-data path and the fill match are not
+  touched. The poison comes from three registers and adds one OR term before
+  each poison flop.
+- ``EVENT(6)`` keeps counting walks that a write poisons first. The flush is
+  not counted.
+
+Chatham-ITC interface, section Flush on integrity failure, gives what a
+poisoned walk does with its later fills.
+
 Verification failures
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -407,7 +441,10 @@ is poisoned at the fill's own level. Otherwise it is ``INTEGRITY_FAIL``.
 ``EVENT(4)`` counts the ``INTEGRITY_FAIL`` answers only, so a failure
 answered ``RETRY`` is not counted. From release 1.3.1 the registered event of
 an ``INTEGRITY_FAIL`` answer also requests a tag sweep while
-``CTRL.FLUSH_ON_FAIL`` is set (see Tag sweep).
+``CTRL.FLUSH_ON_FAIL`` is set (see Tag sweep). From release 1.4 the flush
+poisons every open walk at every level (see Flush poison), so a walk open
+across it answers ``RETRY`` when a fill of it taken at ``f+3`` or later
+fails.
 
 Poison of higher levels alone does not turn a failure into a retry. A write
 that shares levels ``Lc`` and up with the line changes no node below ``Lc`` on
@@ -441,9 +478,14 @@ as release 1.2. From the failing fill's handshake at edge ``f``, the request
 is high in the cycle after edge ``f+2``, the first sweep write is at
 ``f+4`` and the last at ``f+67``. A second failing fill, taken at ``f+2``
 or ``f+3`` before ``fill_ready`` falls, requests after the first write and
-gives a second sweep. The sweep leaves the walk table alone, so open walks go
-on after it with the parent counters that they hold. The timing and every
-case are given in Chatham-ITC interface, section Flush on integrity failure.
+gives a second sweep. In release 1.4 only one taken at ``f+2`` does, since
+a failing fill taken at ``f+3`` finds its walk poisoned and answers
+``RETRY``. The sweep leaves the walk table alone, so open walks go
+on after it with the parent counters that they hold. In release 1.3.1 they
+install their later nodes trusted. Release 1.4 poisons them (see Flush
+poison), which adds a term to the poison bits and nothing to the sweep. The
+timing and every case are given in Chatham-ITC interface, section Flush on
+integrity failure.
 
 Order decisions
 ~~~~~~~~~~~~~~~
@@ -496,7 +538,8 @@ from a register. Every other register write has none.
    * - ``CTRL.FLUSH_ON_FAIL`` (release 1.3.1)
      - ``fab_clk``, sent by transfer
      - from the capture edge, without waiting for the apply step. Each
-       ``INTEGRITY_FAIL`` then requests a tag sweep.
+       ``INTEGRITY_FAIL`` then requests a tag sweep, and from release 1.4
+       poisons the open walks.
    * - ``DEPTH``, ``TREE_BASE``
      - ``fab_clk``, sent by transfer
      - held pending with admission off until no walk is open, then loaded
@@ -576,8 +619,9 @@ Flush bit in the transfer (release 1.3.1)
   and loaded by the CTRL write that loads ``ENABLE``. It goes into the
   transfer register beside ``ENABLE`` and is captured with it. The transfer
   and captured copies have no reset, like the other bits there. The
-  captured copy drives the sweep request directly, so the bit acts from the
-  capture edge, one edge before ``ENABLE``. It keeps its value through
+  captured copy drives the sweep request directly, and from release 1.4 the
+  flush poison beside it, so the bit acts from the capture edge, one edge
+  before ``ENABLE``. It keeps its value through
   ``mc_rst_n``, where no walk is open until the next capture replaces it.
   Through ``fab_rst_n`` it also keeps its value, and open walks that fail
   before the transfer of reset values is captured still flush.
@@ -822,6 +866,10 @@ each group's unit region and clock domain, and the distances:
    * - the input logic of every SRAM pin
      - spare gate
      - 18.5 um
+
+In release 1.4 the three flush registers are ordinary flops of the RTL and
+are scanned like the others. The decision on the spare flops for release 1.4
+is still to be recorded here.
 
 Clocking
 --------
@@ -1419,6 +1467,19 @@ copy. The patch adds three registers (``ctrl_flush``, ``transfer_flush`` and
 ``incoming_flush``), a term of the sweep request and bit 2 of the ``CTRL``
 read-back, and was shaped so that it maps onto spare gates without new
 logic elsewhere.
+
+Release 1.4 changes the RTL for the reason of Chatham-ITC design review, row
+E-1. In release 1.3.1 a walk open at a flushing failure keeps a parent
+counter that may come from a node cached before the failure, and installs
+the nodes verified against it as trusted after the sweep, which the security
+policy behind the field does not allow. Closing that needs a poison term in
+every bit of every walk entry, which no metal-only change can add. The three
+registers of release 1.3.1 therefore move into ``rtl/`` as ordinary scan
+flops, which also settles row E-6, and the flush poisons the walks (see Flush
+poison). The change adds three flops and the OR term before each poison bit,
+and leaves the hazard compare, the fill match and the tag-to-data path as
+they were. With ``CTRL.FLUSH_ON_FAIL`` clear the block behaves as release
+1.2.
 
 .. list-table::
    :header-rows: 1

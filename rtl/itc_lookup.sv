@@ -32,6 +32,7 @@ module itc_lookup (
   output logic            clear_start,
   input  logic            hazard_valid,
   input  logic [28:0]     hazard_line,
+  input  logic            flush_poison,
 
   // RE-PROBE
   input  logic            reprobe_valid,
@@ -598,7 +599,9 @@ module itc_lookup (
         if (install_issue) begin
           desc_issued <= 1'b1;
         end
-        if (poison_held) begin
+        // An install loaded while the flush poison is high waits for the sweep, so it
+        // takes the poison here on the next edge.
+        if (poison_held || flush_poison) begin
           desc_poisoned <= 1'b1;
         end
       end
