@@ -5,13 +5,12 @@ SIGNOFF_CONFIG := signoff/chatham_itc.toml
 CI_DIR         := $(BUILD)/ci
 CI_PLACED_DEF  := $(BUILD)/layout/results/asap7/chatham_itc/base/3_place.odb.def
 
-.PHONY: ci ci-function ci-eco-function ci-flow ci-early ci-floorplan ci-equivalence
+.PHONY: ci ci-function ci-flow ci-early ci-floorplan ci-equivalence
 
 ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/*.status
 	@( $(MAKE) --no-print-directory ci-function > $(CI_DIR)/function.log 2>&1; echo $$? > $(CI_DIR)/function.status ) & \
-	( $(MAKE) --no-print-directory ci-eco-function > $(CI_DIR)/eco_function.log 2>&1; echo $$? > $(CI_DIR)/eco_function.status ) & \
 	for step in setup-check ci-flow layout-checks ci-floorplan ci-equivalence ci-early xprop; do \
 	  echo "ci: $$step"; \
 	  $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; echo $$? > $(CI_DIR)/$$step.status; \
@@ -19,7 +18,6 @@ ci:
 	done; \
 	wait; \
 	echo "ci: sign-off function checks"; tail -n 25 $(CI_DIR)/function.log; \
-	echo "ci: sign-off function checks of the ECO sources"; tail -n 12 $(CI_DIR)/eco_function.log; \
 	passed=0; failed=0; \
 	for status in $(CI_DIR)/*.status; do \
 	  name=$$(basename $$status .status); \
@@ -31,12 +29,6 @@ ci:
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_function
-
-# The ECO's patched RTL and testbench (release 1.3.1) are checked as the
-# base's are.
-ci-eco-function:
-	$(MAKE) --no-print-directory eco-sources
-	signoff run signoff/chatham_itc_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff_eco_function
 
 ci-flow:
 	$(MAKE) --no-print-directory synth

@@ -1,7 +1,9 @@
-# METAL-ONLY ECO (RELEASE 1.3.1)
-# The base layout is built from rtl/ as release 1.3 built it. The change is a
-# patch in eco/ that is applied to a copy of the sources, and the ECO stage
-# maps it onto the base's spare cells and routes the touched nets again.
+# METAL-ONLY ECO
+# The base layout is built from rtl/. A change is a set of patches in eco/
+# that is applied to a copy of the sources, and the ECO stage maps it onto
+# the base's spare cells and routes it on the metal layers alone. Release
+# 1.4 carries release 1.3.1's change in rtl/, so eco/ holds no patch; the
+# ECO sign-off configurations stand in release 1.3.2's commit.
 ECO_DIR      := $(BUILD)/eco
 ECO_SOURCES  := $(ECO_DIR)/src
 ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
@@ -84,64 +86,6 @@ $(ECO_FINAL)/chatham_itc.gds: $(ECO_RESULTS)/5_route.odb
 
 eco-layout: $(ECO_FINAL)/chatham_itc.gds
 eco: eco-sources eco-layout
-
-# FLUSH LOGIC MUTANTS
-# Each patch in tests/cases/eco_mutants is applied to its own copy of the
-# patched sources, and the bench must fail at least one run on it. The bench
-# runs from inside the copy because its file lists and include path are
-# relative. The copy's design.json is used, since the one beside it names the
-# unmutated sources.
-ECO_MUTANT_DIR      := $(ECO_DIR)/mutants
-ECO_MUTANT_PATCHES  ?= $(sort $(wildcard tests/cases/eco_mutants/*.patch))
-ECO_MUTANT_TIMEOUT  := 900
-ECO_MUTANT_BENCH     = timeout $(ECO_MUTANT_TIMEOUT) $(MAKE) --no-print-directory -f $(abspath mk/bench.mk) \
-	PYTHON=$(PYTHON) BENCH_DIR=bench BENCH_MODELS="$(abspath $(BENCH_MODELS))"
-
-.PHONY: eco-mutants
-
-eco-mutants: $(ECO_DIR)/design.json
-	@if [ -z "$(ECO_MUTANT_PATCHES)" ]; then echo "eco-mutants: no mutant patches"; exit 1; fi
-	@rm -rf $(ECO_MUTANT_DIR)
-	@mkdir -p $(ECO_MUTANT_DIR)
-	@runs=$$($(PYTHON) -c 'import json; print(len(json.load(open("$(ECO_DIR)/design.json"))["bench"]["plusargs"]))'); \
-	status=0; killed=0; total=0; start=$$(date +%s); \
-	for patch in none $(ECO_MUTANT_PATCHES); do \
-	  name=$$(basename $$patch .patch); \
-	  [ $$patch = none ] && name=unmutated; \
-	  copy=$(ECO_MUTANT_DIR)/$$name; \
-	  cp -r $(ECO_SOURCES) $$copy; \
-	  \
-	  if [ $$patch != none ]; then \
-	    total=$$((total + 1)); \
-	    if grep '^+++ ' $$patch | grep -qv '^+++ b/rtl/itc_regs.sv$$' \
-	      || ! patch -s -p1 -d $$copy < $$patch > $$copy/patch.log 2>&1; then \
-	      echo "eco-mutants: $$name patch does not apply to rtl/itc_regs.sv"; status=1; continue; \
-	    fi; \
-	  fi; \
-	  \
-	  if ! (cd $$copy && $(ECO_MUTANT_BENCH) bench-build > build.log 2>&1); then \
-	    echo "eco-mutants: $$name build failed"; grep -m 5 "%Error" $$copy/bench/verilator.log; \
-	    [ $$patch = none ] && exit 1; status=1; continue; \
-	  fi; \
-	  \
-	  (cd $$copy && $(ECO_MUTANT_BENCH) bench > bench.log 2>&1); result=$$?; \
-	  done_runs=$$(grep -cE '^bench: .* (pass|FAIL) +[0-9.]+ s$$' $$copy/bench.log); \
-	  failed=$$(grep -m 1 -E '^bench: .* FAIL +[0-9.]+ s$$' $$copy/bench.log | sed -E 's/^bench: (.*[^ ]) +FAIL .*/\1/'); \
-	  if [ $$done_runs -ne $$runs ] || { [ $$result -ne 0 ] && [ -z "$$failed" ]; } || { [ $$result -eq 0 ] && [ -n "$$failed" ]; }; then \
-	    echo "eco-mutants: $$name bench did not finish its $$runs runs (exit $$result, $$done_runs runs)"; \
-	    [ $$patch = none ] && exit 1; status=1; \
-	  elif [ $$patch = none ]; then \
-	    if [ -n "$$failed" ]; then echo "eco-mutants: unmutated copy FAILS $$failed"; exit 1; fi; \
-	    echo "eco-mutants: unmutated copy passes all $$runs runs"; \
-	  elif [ -n "$$failed" ]; then \
-	    killed=$$((killed + 1)); \
-	    printf "eco-mutants: %-24s killed by %s\n" $$name "$$failed"; \
-	  else \
-	    printf "eco-mutants: %-24s SURVIVED all %s runs\n" $$name $$runs; status=1; \
-	  fi; \
-	done; \
-	printf "eco-mutants: %d of %d killed in %d s\n" $$killed $$total $$(( $$(date +%s) - start )); \
-	exit $$status
 
 # MASKS AND WIRES THAT THE ECO CHANGED
 .PHONY: eco-masks eco-wires

@@ -1,11 +1,12 @@
 # WHOLE SIGN-OFF
 # Rebuilds the block from the RTL to GDS, signs the layouts off at each
 # speed grade, runs the own checks of each final layout, and writes their
-# results to runs/own_checks*.txt. SIGNOFF_LAYOUT picks the layouts: eco
-# (the ECO layout on the rebuilt base), base, or all. SIGNOFF_FLAGS is
+# results to runs/own_checks*.txt. SIGNOFF_LAYOUT picks the layouts: base,
+# or, with a change in eco/ and its configurations, eco (the ECO layout on
+# the rebuilt base) or all. SIGNOFF_FLAGS is
 # --record, which writes the figures to runs/signoff.csv, or --release,
 # which applies the release bars and compares the figures with that file.
-SIGNOFF_LAYOUT ?= eco
+SIGNOFF_LAYOUT ?= base
 SIGNOFF_FLAGS  ?= --record
 OWN_CHECKS := check-floorplan check-cells check-clock-nets check-clock-skew check-layer-rc check-stage-margins \
 	scan-shift xprop
