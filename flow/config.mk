@@ -110,9 +110,14 @@ export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
 # ROUTING LAYERS
+# The clock range binds only the trunk nets, which reach no register or macro
+# clock pin. From M4, global routes ran 5.9 mm of trunk on M4 that detailed
+# routing moved to M6 (run 24), so each bank's estimate was off by how much
+# of its path had moved. From M5 both take the trunks to M5 to M7.
 export MIN_ROUTING_LAYER     = M2
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER     = M7
+
 
 # RUN
 export NUM_CORES          ?= 4
