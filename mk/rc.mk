@@ -7,6 +7,10 @@ RC_DEF      ?= $(RC_SIGNOFF)/layout/final.def
 RC_SPEF     ?= $(RC_SIGNOFF)/parasitics/SS.spef
 RC_THREADS  := 4
 RC_RUN      ?= $(error name the run that the fit reads, for example RC_RUN="run 10")
+# Where the fitted sets go. The clock set alone is refitted by sending the
+# signal set into the build folder (RC_SIGNAL_SET=build/rc/layer_rc.tcl).
+RC_SIGNAL_SET ?= flow/layer_rc.tcl
+RC_CLOCK_SET  ?= flow/clock_layer_rc.tcl
 RC_PLATFORM  = $(FLOW_HOME)/platforms/asap7
 RC_SLOW_LIBS = $(foreach vt,RVT LVT SLVT,$(wildcard $(RC_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
 	$(RC_PLATFORM)/lib/NLDM/fakeram_256x64.lib $(RC_PLATFORM)/lib/NLDM/fakeram7_64x28.lib
@@ -21,7 +25,7 @@ layer-rc:
 		|| { tail -5 $(RC_DIR)/probe.log; exit 1; }
 	$(PYTHON) scripts/fit_layer_rc.py --probe $(RC_DIR)/probe --spef $(RC_SPEF) --def $(RC_DEF) \
 		--lef $(RC_PLATFORM)/lef/asap7_tech_1x_201209.lef --platform $(RC_PLATFORM)/setRC.tcl \
-		--run "$(RC_RUN)" --output flow/layer_rc.tcl --clock-output flow/clock_layer_rc.tcl | tee $(RC_DIR)/fit.log
+		--run "$(RC_RUN)" --output $(RC_SIGNAL_SET) --clock-output $(RC_CLOCK_SET) | tee $(RC_DIR)/fit.log
 
 # GLOBAL ROUTE AGAINST EXTRACTION
 # The extracted slacks are timed again whenever the layout, its extraction
