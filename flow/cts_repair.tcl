@@ -67,9 +67,14 @@ if {![llength $taps]} {
   error "CTS: mc_clk has no net to tap"
 }
 
+# The taps and sizes are chosen on the layer values fitted on the clock
+# nets, as the trim at global route is. On the signal values the tree stage
+# put the data banks 10 to 23 ps later than global route then read them,
+# past what that trim could take back (runs 24 and 27a).
 set ::clock_tree_built 1
 source $::env(CLOCK_TREE_SDC)
 set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/clock_layer_rc.tcl
 estimate_parasitics -placement
 
 set mean [late_arrival [register_clock_pins]]
@@ -211,6 +216,8 @@ dict for {bank info} $bank_info {
   dict set bank_info $bank drivers [list [dict get $info driver]]
 }
 trim_banks $bank_info placement CTS
+source $::env(LAYER_PARASITICS_FILE)
+set_wire_rc -clock -layer M5
 
 source $::env(FLOW_DIR)/scan_order.tcl
 
