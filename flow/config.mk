@@ -86,6 +86,10 @@ export GRT_SETUP_MARGIN   = 10
 # 0.6 ps at a 5 ps margin (run 07), so hold repair aims 10 ps above zero.
 export HOLD_MARGIN = 10
 
+# The SRAM inputs get 5 ps more in the last hold repair, for the bank trim
+# after detailed routing, which moves a bank by up to a few ps.
+export SRAM_HOLD_MARGIN = 15
+
 # Fill ends lost up to 9.1 ps from the flow's hold slack at the global route
 # repair to sign-off's extraction at the fast corner (run 21). The port pass
 # of that repair takes the ends below 15 ps, which kept every fill end at

@@ -114,6 +114,23 @@ estimate_parasitics -global_routing
 report_banks $banks "GRT routed after trim"
 source $::env(LAYER_PARASITICS_FILE)
 
+# HOLD REPAIR ON THE FULL ROUTE
+# The full route and the trim after repair left the worst hold end at
+# -8.4 ps on the estimate, and sign-off read -6.4 ps into data bank 0
+# (run 27a). Hold is repaired once more on the final routes and bank
+# clocks, and the SRAM inputs keep SRAM_HOLD_MARGIN for the last bank trim
+# after detailed routing.
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_hold $::env(HOLD_MARGIN) $::env(GRT_SETUP_MARGIN) $::env(PORT_HOLD_MARGIN) $::env(PORT_HOLD_OPTIONS) \
+  $::env(SRAM_HOLD_MARGIN)
+print_setup_slack "hold repair on the full route"
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+if {[file exists $congestion] && [file size $congestion] > 0} {
+  error "GRT: the routes overflow after the last hold repair (see $congestion)"
+}
+
 # ANTENNAS
 # The kit's LEF carries no antenna rules, so this finds nothing today. It
 # stays for a rule deck that has them.

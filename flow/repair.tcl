@@ -16,7 +16,8 @@ proc read_cell_list {path} {
 # delay cells are freed. Afterwards the buffers come back and the delay cells
 # are barred again. Given a port margin, the ends of input ports are
 # repaired in a pass of their own, to that margin and with the port options.
-proc repair_hold {margin setup_margin {port_margin {}} {port_options {}}} {
+# Given an SRAM margin, the macro inputs then get a last pass to it.
+proc repair_hold {margin setup_margin {port_margin {}} {port_options {}} {sram_margin {}}} {
   set hold_cells [read_cell_list [file join $::env(FLOW_DIR) setup hold_cells.txt]]
   set block [ord::get_db_block]
   set removed 0
@@ -67,6 +68,28 @@ proc repair_hold {margin setup_margin {port_margin {}} {port_options {}}} {
     set_false_path -hold -from $registers
     repair_timing -hold -hold_margin $port_margin -setup_margin $setup_margin -verbose {*}$port_options
     unset_path_exceptions -hold -from $registers
+  }
+  if {$sram_margin ne ""} {
+    set macro_inputs {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] ne "CLOCK"} {
+            dict set macro_inputs "[$inst getName]/[[$iterm getMTerm] getName]" 1
+          }
+        }
+      }
+    }
+    set other_ends [all_outputs]
+    foreach pin [all_registers -data_pins] {
+      if {![dict exists $macro_inputs [get_full_name $pin]]} {
+        lappend other_ends $pin
+      }
+    }
+    set_false_path -hold -to $other_ends
+    repair_timing -hold -hold_margin $sram_margin -setup_margin $setup_margin -verbose
+    unset_path_exceptions -hold -to $other_ends
   }
   source $::env(CLOCK_TREE_SDC)
   set_propagated_clock [all_clocks]
