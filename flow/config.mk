@@ -104,6 +104,12 @@ export SKIP_INCREMENTAL_REPAIR      = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export POST_GLOBAL_ROUTE_TCL        = $(FLOW_DIR)/global_route.tcl
 
+# DETAILED ROUTING
+# The banks are measured on the routed layout's own extraction and sized
+# again where one is more than BANK_TOLERANCE (ps) off its plan.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_banks.tcl
+export BANK_TOLERANCE        = 1.5
+
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl
@@ -121,7 +127,6 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER     = M7
-
 
 # RUN
 export NUM_CORES          ?= 4
