@@ -111,15 +111,24 @@ hold-trace:
 
 # SRAM BANK ARRIVALS ON THE EXTRACTION
 # Each bank's clock arrival against its plan, measured as the flow's trim
-# measures it but on sign-off's extraction of the final layout.
+# measures it but on sign-off's extraction of the final layout, and the hold
+# into each bank at the fast corner.
 BANK_DIR := $(BUILD)/bank_arrivals
+BANK_SDC ?= $(SRAM_SDC)
+BANK_OFFSETS = SRAM_BANK_OFFSETS="$$(sed -n 's/^export SRAM_BANK_OFFSETS *= *//p' flow/config.mk)"
 
 .PHONY: bank-arrivals
 bank-arrivals:
 	@mkdir -p $(BANK_DIR)
+	@test $(words $(SRAM_FAST_LIBS)) -eq 15 || { echo "bank-arrivals: $(words $(SRAM_FAST_LIBS)) fast cell libraries, not 15"; exit 1; }
 	BANK_LIBS="$(RC_SLOW_LIBS)" BANK_LEFS="$(LAYOUT_LEFS)" BANK_DEF=$(SRAM_DEF) BANK_SPEF=$(SRAM_SPEF) \
-		BANK_SDC=$(SRAM_SDC) BANK_FLOW_DIR=$(abspath flow) SRAM_BANK_OFFSETS="$$(sed -n 's/^export SRAM_BANK_OFFSETS *= *//p' flow/config.mk)" \
+		BANK_SDC=$(BANK_SDC) BANK_FLOW_DIR=$(abspath flow) $(BANK_OFFSETS) \
 		openroad -exit -no_init -no_splash -threads $(SRAM_THREADS) scripts/bank_arrivals.tcl > $(BANK_DIR)/timing.log 2>&1; \
 		status=$$?; grep -E "^(BANKS|Error)" $(BANK_DIR)/timing.log; \
 		[ $$status -eq 0 ] && [ $$(grep -c "off the plan" $(BANK_DIR)/timing.log) -eq 4 ]
+	BANK_LIBS="$(SRAM_FAST_LIBS) $(SRAM_KIT_LIBS)" BANK_LEFS="$(LAYOUT_LEFS)" BANK_DEF=$(SRAM_DEF) BANK_SPEF=$(SRAM_FAST_SPEF) \
+		BANK_SDC=$(BANK_SDC) BANK_FLOW_DIR=$(abspath flow) $(BANK_OFFSETS) \
+		openroad -exit -no_init -no_splash -threads $(SRAM_THREADS) scripts/bank_hold.tcl > $(BANK_DIR)/hold.log 2>&1; \
+		status=$$?; grep -E "^(BANKS|Error)" $(BANK_DIR)/hold.log; \
+		[ $$status -eq 0 ] && [ $$(grep -c "BANKS: .* hold " $(BANK_DIR)/hold.log) -eq 4 ]
 
