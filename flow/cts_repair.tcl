@@ -221,6 +221,16 @@ set_wire_rc -clock -layer M5
 
 source $::env(FLOW_DIR)/scan_order.tcl
 
+# SPARE FLOPS
+# The tree builder has hung each spare flop on a leaf of its domain, and
+# the chains are in their final order. From here on the spare flops are
+# kept from repair like the other spare cells.
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_\w+_flop_\d+$} [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # CONSTRAINTS WITH THE TREE
 # Port budgets count from the mean clock arrival, which the SDC finds only
 # once the tree stands.

@@ -1,6 +1,8 @@
 # Spare cells for metal-only changes. Groups are placed where registers and
 # SRAM input logic sit, before detailed placement legalizes them, and every
-# step after this one leaves them alone (do-not-touch).
+# step after this one leaves them alone (do-not-touch). Spare flops join the
+# scan chains and the clock of their domain here, and stay free for the tree
+# builder until the tree stage makes them do-not-touch too.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -8,8 +10,8 @@ set dbu [$block getDbUnitsPerMicron]
 
 # GROUP CONTENTS
 # One scan flop, the common gates of the set and two buffer drives. Every
-# input of a group is tied low by the group's own tie cell, the flop's clock,
-# scan enable and scan input too, and every output is left open.
+# gate input and the flop's D are tied low by the group's own tie cell, and
+# every gate output is left open.
 set group_cells {
   flop  SDFHx1_ASAP7_75t_R  1
   nand2 NAND2x1_ASAP7_75t_R 2
@@ -27,13 +29,10 @@ set group_cells {
   tielo TIELOx1_ASAP7_75t_R 1
 }
 
-# Flop groups beside the units that hold most control state, for a change
-# that needs new registers there.
+# A flop group is one more scan flop with its tie cell, placed where the
+# cover of spare flops of a clock domain falls short.
 set flop_group_cells {
-  flop  SDFHx1_ASAP7_75t_R  4
-  nand2 NAND2x1_ASAP7_75t_R 1
-  nor2  NOR2x1_ASAP7_75t_R  1
-  inv1  INVx1_ASAP7_75t_R   2
+  flop  SDFHx1_ASAP7_75t_R  1
 }
 set tie_master TIELOx1_ASAP7_75t_R
 
@@ -221,9 +220,9 @@ while {[llength $points] < $groups_wanted} {
 }
 puts "SPARES: [llength $points] groups, $covering of them needed to reach every target"
 
-# UNIT FLOP GROUPS
-# At the median register of the AHB registers on fab_clk, the walk table, the
-# lookup and the trust clearer, moved to the nearest free bin.
+# REGISTER DOMAINS
+# A register's domain is the clock port that its clock pin traces back to,
+# through buffers and clock gates.
 proc clock_source {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
@@ -248,44 +247,105 @@ proc clock_source {iterm} {
   return ""
 }
 
-proc median {values} {
-  set sorted [lsort -real $values]
-  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+set domains {mc_clk fab_clk}
+set registers [dict create]
+set chain_flops [dict create mc_clk {} fab_clk {}]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [clock_source [$inst findITerm CLK]]
+  if {$clock ni $domains} {
+    error "SPARES: cannot trace the clock of [$inst getName] to mc_clk or fab_clk"
+  }
+  dict incr registers "[inst_bin $inst $x0 $y0 $step] $clock"
+  lassign [$inst getLocation] x y
+  dict lappend chain_flops $clock [list $inst $x $y]
 }
 
-set unit_points {}
-foreach {unit pattern clock} {ahb u_regs.* fab_clk walks u_walks.* mc_clk lookup u_lookup.* mc_clk clear u_clear.* mc_clk} {
-  set xs {}
-  set ys {}
-  foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]] || ![string match $pattern [$inst getName]]} {
-      continue
-    }
-    if {[clock_source [$inst findITerm CLK]] ne $clock} {
-      continue
-    }
-    set box [$inst getBBox]
-    lappend xs [expr {[$box xMin] + [$box getDX] / 2}]
-    lappend ys [expr {[$box yMin] + [$box getDY] / 2}]
-  }
-  if {![llength $xs]} {
-    error "SPARES: no $clock register matches $pattern"
-  }
-  set column [expr {int(([median $xs] - $x0) / $step)}]
-  set line [expr {int(([median $ys] - $y0) / $step)}]
-  set best ""
-  set best_distance 1e9
-  foreach bin [lsort -dictionary [dict keys $free]] {
-    lassign $bin bx by
-    set distance [expr {hypot($bx - $column, $by - $line)}]
-    if {$distance < $best_distance} {
-      set best $bin
-      set best_distance $distance
+# FLOP COVER
+# Every register wants two spare flops of its own domain within the cover,
+# so that a change that takes one still finds another. Where the domains
+# meet, within the cover of a fab_clk register, it wants three: release
+# 1.3.1 took two fab_clk flops and one mc_clk flop there. The flop of a
+# cover group takes the domain of most registers around it, and flop groups
+# go on the free bin and domain that meet the most registers still short.
+set meeting [dict create]
+dict for {key count} $registers {
+  lassign $key column line clock
+  if {$clock eq "fab_clk"} {
+    foreach {dx dy} $offsets {
+      dict set meeting "[expr {$column + $dx}] [expr {$line + $dy}]" 1
     }
   }
-  lappend unit_points $unit $best
-  puts "SPARES: $unit flop group ([llength $xs] $clock registers) at bin $best"
 }
+proc flops_wanted {bin meeting} {
+  return [expr {[dict exists $meeting $bin] ? 3 : 2}]
+}
+
+proc cover_flop {flop_cover bin clock offsets} {
+  lassign $bin column line
+  foreach {dx dy} $offsets {
+    dict incr flop_cover "[expr {$column + $dx}] [expr {$line + $dy}] $clock"
+  }
+  return $flop_cover
+}
+set flop_cover [dict create]
+
+set group_domains {}
+foreach point $points {
+  lassign $point column line
+  set votes [dict create mc_clk 0 fab_clk 0]
+  foreach {dx dy} $offsets {
+    foreach clock $domains {
+      set key "[expr {$column + $dx}] [expr {$line + $dy}] $clock"
+      if {[dict exists $registers $key]} {
+        dict incr votes $clock [dict get $registers $key]
+      }
+    }
+  }
+  set clock [expr {[dict get $votes fab_clk] > [dict get $votes mc_clk] ? "fab_clk" : "mc_clk"}]
+  lappend group_domains $clock
+  set flop_cover [cover_flop $flop_cover $point $clock $offsets]
+}
+
+set flop_points {}
+while 1 {
+  set best ""
+  set best_score 0
+  foreach bin [lsort -dictionary [dict keys $free]] {
+    lassign $bin column line
+    foreach clock $domains {
+      set score 0
+      foreach {dx dy} $offsets {
+        set target "[expr {$column + $dx}] [expr {$line + $dy}]"
+        set key "$target $clock"
+        if {![dict exists $registers $key]} {
+          continue
+        }
+        set have [expr {[dict exists $flop_cover $key] ? [dict get $flop_cover $key] : 0}]
+        if {$have < [flops_wanted $target $meeting]} {
+          incr score [dict get $registers $key]
+        }
+      }
+      if {$score > $best_score} {
+        set best [list $bin $clock]
+        set best_score $score
+      }
+    }
+  }
+  if {$best eq ""} {
+    break
+  }
+  lappend flop_points {*}$best
+  set flop_cover [cover_flop $flop_cover {*}$best $offsets]
+}
+set flop_counts [dict create mc_clk 0 fab_clk 0]
+foreach clock [concat $group_domains [lmap {bin clock} $flop_points {set clock}]] {
+  dict incr flop_counts $clock
+}
+puts [format "SPARES: %d flop groups beside the %d cover groups, spare flops %d on mc_clk and %d on fab_clk" \
+  [expr {[llength $flop_points] / 2}] [llength $points] [dict get $flop_counts mc_clk] [dict get $flop_counts fab_clk]]
 
 # INSERTION
 # The cells of a group stand side by side on two rows around its point, and
@@ -305,7 +365,7 @@ proc place_group {block db name cells point x0 y0 step row_height tie_master} {
     for {set n 0} {$n < $count} {incr n} {
       set inst [odb::dbInst_create $block [$db findMaster $master] ${name}_${kind}_$n]
       foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SE SI}} {
           $iterm connect $tie_net
         }
       }
@@ -326,13 +386,81 @@ proc place_group {block db name cells point x0 y0 step row_height tie_master} {
 }
 
 set inserted 0
+set spare_flops {}
 set number 0
-foreach point $points {
-  incr inserted [place_group $block $db [format spare_g%02d $number] $group_cells $point $x0 $y0 $step $row_height $tie_master]
+foreach point $points clock $group_domains {
+  set name [format spare_g%02d $number]
+  incr inserted [place_group $block $db $name $group_cells $point $x0 $y0 $step $row_height $tie_master]
+  lappend spare_flops [$block findInst ${name}_flop_0] $clock
   incr number
 }
-foreach {unit point} $unit_points {
-  incr inserted [place_group $block $db spare_$unit $flop_group_cells $point $x0 $y0 $step $row_height $tie_master]
+set number 0
+foreach {point clock} $flop_points {
+  set name [format spare_f%02d $number]
+  incr inserted [place_group $block $db $name $flop_group_cells $point $x0 $y0 $step $row_height $tie_master]
+  lappend spare_flops [$block findInst ${name}_flop_0] $clock
+  incr number
+}
+
+# CLOCK, SCAN ENABLE AND CHAIN
+# Each spare flop takes its domain's clock port, and the tree builder hangs
+# it on the nearest leaf. Its scan enable joins the nearest leaf of the scan
+# enable tree, and it enters the chain of its domain just ahead of the
+# nearest chain flop, so that an ECO that takes it changes neither the chain
+# order nor the clock nets.
+set enable_leaves {}
+foreach inst [$block getInsts] {
+  if {[regexp {^scan_en_buffer_0_\d+$} [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    lappend enable_leaves [list [[$inst findITerm Y] getNet] $x $y]
+  }
+}
+proc nearest {items x y} {
+  set best ""
+  set best_distance 0
+  foreach item $items {
+    set distance [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [lindex $item 0]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Nets of the scan enable tree and port nets are do-not-touch, so the flag
+# is lifted while a pin joins them.
+proc join_net {iterm net} {
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm connect $net
+  $net setDoNotTouch $kept
+}
+
+foreach {flop clock} $spare_flops {
+  lassign [$flop getLocation] x y
+  $flop setDoNotTouch 0
+  join_net [$flop findITerm CLK] [[$block findBTerm $clock] getNet]
+  # A leaf keeps room under the floorplan check's 32 loads.
+  set open_leaves [lmap leaf $enable_leaves {
+    expr {[llength [[lindex $leaf 0] getITerms]] <= 28 ? $leaf : [continue]}
+  }]
+  if {![llength $open_leaves]} {
+    error "SPARES: no scan enable leaf has room for [$flop getName]"
+  }
+  join_net [$flop findITerm SE] [nearest $open_leaves $x $y]
+
+  set next [nearest [dict get $chain_flops $clock] $x $y]
+  set link [[$next findITerm SI] getNet]
+  set kept [$link isDoNotTouch]
+  $link setDoNotTouch 0
+  [$next findITerm SI] disconnect
+  $link setDoNotTouch $kept
+  join_net [$flop findITerm SI] $link
+  set scan_net [odb::dbNet_create $block "[$flop getName]_scan"]
+  [$flop findITerm QN] connect $scan_net
+  [$next findITerm SI] connect $scan_net
 }
 global_connect
-puts "SPARES: $inserted cells inserted, ties included"
+puts [format "SPARES: %d cells inserted, ties included; %d spare flops on the chains and clocks" \
+  $inserted [expr {[llength $spare_flops] / 2}]]

@@ -437,7 +437,6 @@ def check_scan(report, layout, lef, scan_map):
              if c["master"] in scan_map or re.match(r"^(DFF|DHL|DLL|SDFL|ASYNC)", c["master"])]
     flops = {name for name, c in components.items() if c["master"] in scan_masters}
     spare_flops = {name for name in flops if name.startswith("spare_")}
-    flops -= spare_flops
     report.result("scan flops only", not plain and flops,
                   f"{len(flops)} scan flops, {len(plain)} other storage cells"
                   + (f": {' '.join(unescape(n) for n in plain[:4])}" if plain else ""))
@@ -488,17 +487,17 @@ def check_scan(report, layout, lef, scan_map):
                 return None
         return None
 
-    # Spare flops stay off the chains with every input on a tie cell, so
-    # that no clock reaches them until an ECO uses one.
+    # Spare flops are clocked and stitched like every other flop, and only
+    # their D waits on a tie cell until an ECO uses them. The checks below
+    # hold them to their clock, chain and scan enable.
     untied = []
     for flop in sorted(spare_flops):
-        for pin in ("CLK", "D", "SE", "SI"):
-            source = driver(pin_net.get((flop, pin)))
-            if source is None or source[0] != "cell" or not components[source[1]]["master"].startswith("TIELO"):
-                untied.append(f"{unescape(flop)}/{pin}")
-    report.result("spare flops tied", not untied,
-                  f"{len(spare_flops)} spare flops off the chains"
-                  + (f", not tied low: {' '.join(untied[:4])}" if untied else ""))
+        source = driver(pin_net.get((flop, "D")))
+        if source is None or source[0] != "cell" or not components[source[1]]["master"].startswith("TIELO"):
+            untied.append(unescape(flop))
+    report.result("spare flops", bool(spare_flops) and not untied,
+                  f"{len(spare_flops) - len(untied)} of {len(spare_flops)} spare flops with D tied low"
+                  + (f", not: {' '.join(untied[:4])}" if untied else ""))
 
     domain = {}
     untraced = []
