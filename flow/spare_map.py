@@ -16,6 +16,15 @@ from unit_picture import (INSERTED, MARGIN, UNITS, PictureError, classify, draw,
                           read_lefs, unescape, unit_by_name)
 
 SPARE = re.compile(r"^spare_(\w+?)_(flop|inv1|inv2|nand2|nor2|aoi21|oai21|aoi22|oai22|xor2|buf2|buf4|tiehi|tielo|tie_in)(?:_\d+)?$")
+
+# THE CHANGE OF RELEASE 1.3.1
+# Its three new registers, each with the registers whose place it took and
+# its clock domain.
+RELEASE_CHANGE = [
+    ("ctrl_flush", re.compile(r"^u_regs\.ctrl_enable\$"), "fab_clk"),
+    ("transfer_flush", re.compile(r"^u_regs\.transfer_"), "fab_clk"),
+    ("incoming_flush", re.compile(r"^u_regs\.incoming_"), "mc_clk"),
+]
 GROUP_COLOUR = numpy.array([0, 0, 0], dtype=numpy.uint8)
 FLOP_GROUP_COLOUR = numpy.array([224, 0, 27], dtype=numpy.uint8)
 USED_COLOUR = numpy.array([255, 255, 255], dtype=numpy.uint8)
@@ -113,10 +122,14 @@ def main():
     at = {component[0]: centre(component, masters, micron) for component in design["components"]}
 
     # A spare is in use once one of its inputs has left the group's tie net.
+    # A spare flop's clock, scan enable and scan input are wired in the base,
+    # so only its D tells.
     def in_use(instance):
         kind = spares[instance][0]
         if kind in ("tie_in", "tiehi", "tielo"):
             return False
+        if kind == "flop" and "SI" in pins_of[instance] and not pins_of[instance]["SI"].endswith("_tie"):
+            return not pins_of[instance].get("D", "").endswith("_tie")
         for pin, net in pins_of[instance].items():
             if masters[master_of[instance]]["pins"][pin]["direction"] == "INPUT" and not net.endswith("_tie"):
                 return True
@@ -124,6 +137,7 @@ def main():
                      if masters[master_of[instance]]["pins"][pin]["direction"] == "OUTPUT"])
 
     used = {instance for instance in spares if in_use(instance)}
+
 
     def points(kinds, free_only):
         return [at[i] for i, (kind, _) in spares.items()
@@ -144,6 +158,29 @@ def main():
     checks = [("registers", "spare flop", register_points, {"flop"}),
               ("registers", "spare gate", register_points, gate_kinds),
               ("SRAM input logic", "spare gate", driver_points, gate_kinds)]
+
+    # A spare flop's domain is its clock's. A flop whose clock still waits on
+    # a tie cell takes the domain of most registers within reach of its group.
+    register_clock = {component[0]: clock_of(component[0]) for component in registers}
+
+    def group_domain(members):
+        x = sum(at[m[0]][0] for m in members) / len(members)
+        y = sum(at[m[0]][1] for m in members) / len(members)
+        votes = Counter(register_clock[c[0]] for c in registers
+                        if math.hypot(at[c[0]][0] - x, at[c[0]][1] - y) <= arguments.reach)
+        return votes.most_common(1)[0][0] if votes else None
+
+    flop_domain = {}
+    for group, members in groups.items():
+        waiting = None
+        for member in members:
+            if spares[member[0]][0] != "flop":
+                continue
+            clock = clock_of(member[0])
+            if clock is None:
+                waiting = waiting or group_domain(members)
+                clock = waiting
+            flop_domain[member[0]] = clock
 
     # REPORT
     print("SPARE CELLS BY TYPE")
@@ -176,6 +213,7 @@ def main():
         total = sum(unit_votes.values())
         region = "+".join(unit for unit, count in unit_votes.most_common() if count >= total / 4) or "none"
         clock = clock_votes.most_common(1)[0][0] if clock_votes else "none"
+        clock = next((flop_domain[m[0]] for m in members if m[0] in flop_domain), clock)
         region_count[(region, clock)] += 1
         flops = sum(1 for m in members if spares[m[0]][0] == "flop")
         in_use = sum(1 for m in members if m[0] in used)
@@ -203,6 +241,66 @@ def main():
             continue
         distance, where = farthest(targets, free)
         print(f"free: {what} to the nearest free {spare}: {distance:.1f} um at most")
+    print()
+
+    # SPARE FLOPS BY CLOCK DOMAIN
+    # A new register takes a spare flop of its own domain. On a base layout
+    # the change of release 1.3.1 is played again: each of its registers
+    # takes the free flop of its domain nearest the registers it joined, and
+    # every register must then still have a free flop of its domain within
+    # reach. A layout that already carries a change is judged as it stands.
+    def domain_flops(clock, taken):
+        return [at[i] for i, d in flop_domain.items() if d == clock and i not in used and i not in taken]
+
+    def domain_check(label, taken):
+        verdicts = []
+        for clock in CLOCK_PORTS:
+            targets = [at[c[0]] for c in registers if register_clock[c[0]] == clock]
+            sources = domain_flops(clock, taken)
+            if not targets:
+                continue
+            if not sources:
+                print(f"FAIL {label}: no free {clock} spare flop for {len(targets)} {clock} registers")
+                verdicts.append(False)
+                continue
+            distance, where = farthest(targets, sources)
+            verdict = distance <= arguments.reach
+            verdicts.append(verdict)
+            print(f"{'PASS' if verdict else 'FAIL'} {label}: {clock} registers to the nearest free {clock} spare flop: "
+                  f"{distance:.1f} um at most at ({where[0]:.1f}, {where[1]:.1f}), {len(sources)} such flops "
+                  f"(reach {arguments.reach:.0f} um)")
+        return all(verdicts)
+
+    print("SPARE FLOPS BY CLOCK DOMAIN")
+    print(f"{'clock':8} {'registers':>9} {'spare flops':>11} {'in use':>7}")
+    for clock in CLOCK_PORTS:
+        count = sum(1 for c in registers if register_clock[c[0]] == clock)
+        flops = [i for i, d in flop_domain.items() if d == clock]
+        print(f"{clock:8} {count:9} {len(flops):11} {sum(1 for i in flops if i in used):7}")
+    failed |= not domain_check("as placed", set())
+    if used:
+        print(f"the layout carries a change with {len(used)} spares in use; no change is played again")
+    else:
+        taken = set()
+        for register, pattern, clock in RELEASE_CHANGE:
+            joined = [at[c[0]] for c in registers if pattern.match(unescape(c[0]))]
+            if not joined:
+                print(f"FAIL change of release 1.3.1: no register matches {pattern.pattern}")
+                failed = True
+                continue
+            x = sum(p[0] for p in joined) / len(joined)
+            y = sum(p[1] for p in joined) / len(joined)
+            free = [(math.hypot(at[i][0] - x, at[i][1] - y), i) for i, d in flop_domain.items()
+                    if d == clock and i not in taken]
+            if not free:
+                print(f"FAIL change of release 1.3.1: no free {clock} spare flop for {register}")
+                failed = True
+                continue
+            distance, flop = min(free)
+            taken.add(flop)
+            print(f"change of release 1.3.1: {register} ({clock}, beside {len(joined)} registers at "
+                  f"({x:.1f}, {y:.1f})) takes {unescape(flop)}, {distance:.1f} um away")
+        failed |= not domain_check("after the change of release 1.3.1", taken)
 
     # PICTURE
     die_x0, die_y0, die_x1, _ = design["die"]
