@@ -86,6 +86,10 @@ export GRT_SETUP_MARGIN   = 10
 # 0.6 ps at a 5 ps margin (run 07), so hold repair aims 10 ps above zero.
 export HOLD_MARGIN = 10
 
+# The SRAM inputs get 5 ps more in the last hold repair, for the bank trim
+# after detailed routing, which moves a bank by up to a few ps.
+export SRAM_HOLD_MARGIN = 15
+
 # Fill ends lost up to 9.1 ps from the flow's hold slack at the global route
 # repair to sign-off's extraction at the fast corner (run 21). The port pass
 # of that repair takes the ends below 15 ps, which kept every fill end at
@@ -100,6 +104,12 @@ export SKIP_INCREMENTAL_REPAIR      = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export POST_GLOBAL_ROUTE_TCL        = $(FLOW_DIR)/global_route.tcl
 
+# DETAILED ROUTING
+# The banks are measured on the routed layout's own extraction and sized
+# again where one is more than BANK_TOLERANCE (ps) off its plan.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_banks.tcl
+export BANK_TOLERANCE        = 1.5
+
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl
@@ -110,8 +120,12 @@ export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
 # ROUTING LAYERS
+# The clock range binds only the trunk nets, which reach no register or macro
+# clock pin. From M4, global routes ran 5.9 mm of trunk on M4 that detailed
+# routing moved to M6 (run 24), so each bank's estimate was off by how much
+# of its path had moved. From M5 both take the trunks to M5 to M7.
 export MIN_ROUTING_LAYER     = M2
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER     = M7
 
 # RUN
