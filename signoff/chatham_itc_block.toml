@@ -68,7 +68,7 @@ reason = "four-phase request and acknowledge levels of the configuration and sna
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.transfer_tree_base", "u_regs.transfer_invalidate", "u_regs.transfer_enable", "u_regs.transfer_depth", "u_regs.transfer_pin_limit", "u_regs.transfer_pin_enable", "u_regs.transfer_pin_base"]
+from = ["u_regs.transfer_tree_base", "u_regs.transfer_invalidate", "u_regs.transfer_enable", "u_regs.transfer_flush", "u_regs.transfer_depth", "u_regs.transfer_pin_limit", "u_regs.transfer_pin_enable", "u_regs.transfer_pin_base"]
 reason = "the transfer register is loaded before the request rises and held until the acknowledge falls; mc_clk captures it on the synchronized request"
 
 [[crossing]]
