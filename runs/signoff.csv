@@ -19,7 +19,7 @@ chatham_itc,setup_slack_ns,0.083799
 chatham_itc,synth_cells,49543
 chatham_itc,timed_endpoints,85302
 chatham_itc,wire_length_um,955566
-chatham_itc_1100,bench_cycles,8184
+chatham_itc_1100,bench_cycles,3439
 chatham_itc_1100,bench_dr10_hit_rate_percent,86
 chatham_itc_1100,bench_dr10_hits_per_kcycle,670
 chatham_itc_1100,bench_dr10_requests_per_kcycle,779
