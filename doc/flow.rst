@@ -279,12 +279,36 @@ A metal-only change is made in four steps, all from make:
    ``build/eco/edits.tcl``, one line a spare with its function and the nets
    on its pins, and the register inputs that move. The release run's list is
    kept in ``eco/edits.tcl``.
-#. ``flow/eco.tcl`` (``make eco-layout``) loads the routed base
-   (``5_route.odb``), starts an incremental global route, applies the list,
-   removes the old wires of every net whose pins changed, ends the global
-   route and runs detailed routing. It stops if the cell count changes or a
-   net is left open. The stock finishing steps and the GDS merge then run as
-   the flow variant ``eco``, and the results go to ``build/eco/final``.
+#. ``make eco-layout`` keeps every wire of the routed base (``5_route.odb``)
+   that still serves and draws only what the change needs:
+
+   - ``flow/eco_edit.tcl`` applies the list to the database, which changes
+     connections only, and writes the edited layout as DEF with a list of
+     the pins that joined or left a net.
+   - ``scripts/eco_wires.py prune`` cuts, from each net that lost a pin, the
+     wire that led to that pin alone. An element of the wire goes when its
+     neighbours stay joined without it, judged at the wire's own vertices,
+     so a via that only dropped to the lost pin goes and the line that it
+     hung from stays. A via that keeps working but loses the segment it
+     landed on gets a small patch for the minimum area.
+   - ``flow/eco_route.tcl`` reads the pruned DEF into a scratch design and
+     makes every other net special, with its wires as special wires, so the
+     router treats them as fixed. A base net that gained a pin keeps its
+     wire the same way, loses its old pins for the moment, and gets a port
+     on the via of its old wire nearest to the new pins, so the route is a
+     branch that ends on a vertex of the old wire. New nets are routed
+     whole. Every routed net keeps to ``ECO_LAYERS`` (M2 and M3, with M1 for
+     pin access).
+   - ``scripts/eco_wires.py splice`` adds the routed wires to the pruned
+     ones, and drops any new segment that runs along an old one on the
+     same track. ``flow/eco_apply.tcl`` writes the result into the edited
+     database and stops unless the router's check of the whole layout finds
+     no violation and no open, dead end or ring.
+
+   The stock finishing steps and the GDS merge then run as the flow variant
+   ``eco``, and the results go to ``build/eco/final``. ``make eco-masks``
+   lists the masks that changed and ``make eco-wires`` the wires kept, cut
+   and drawn on each touched net.
 #. ``signoff/chatham_itc_eco.toml`` and ``chatham_itc_eco_1100.toml`` sign
    the ECO layout off at both grades, with ``[frozen]`` against the base
    (base layers, ports, pins, pin order, outline), ``equiv`` against the
@@ -293,16 +317,34 @@ A metal-only change is made in four steps, all from make:
    ``make signoff SIGNOFF_LAYOUT=eco`` rebuilds the base, makes the ECO and
    runs both, and ``scripts/mask_diff.py`` lists the masks that changed.
 
-The router's incremental routing served as it is. On the bases of runs 22 and
-24 it routed the 39 to 41 touched nets with no violation left after the
-second pass, in under a minute. Two things did not work. Spare cells are
-do-not-touch, and the router refuses to disconnect their pins, so the
-ECO lifts the flag on each spare that it uses and keeps it on the tie nets
-of the rest. Restricting the new routes to M5 and below with
-``set_routing_layers`` before the incremental global route did not keep
-them off M6 and M7, and detailed routing takes its own layer range from
-the same setting, so a narrower range there made it redraw every wire above
-it. The ECO therefore routes on M2 to M7 like the base.
+Release 1.3.1's stage removed every wire of a touched net and routed it
+again on M2 to M7. The 16 base nets that gained or lost a pin are long (reset
+and address fan-outs, three clock leaves), so their new routes and the
+neighbours that the router moved reached M7, and the change touched 13 masks.
+A narrower layer range did not help, since the router redraws every wire of
+a routed net that lies above the range. Release 1.3.2's stage makes the same
+edit list on the same base with five masks, M1, M2, M3, V1 and V2 (record
+"Run 28 and release run 29").
+
+For the next metal-only change on the fewest masks:
+
+- Keep ``ECO_LAYERS`` at M2 and M3. M2 runs only east to west, so some
+  vertical layer is needed, and a try with M1 and M2 overflowed in global
+  routing, since M1 carries the cells' pins and rails. A change whose spares
+  lie within the spare reach (25 um) routes on M2 and M3 with room to spare.
+- Prefer spares whose pins lie near a via of the nets they join. A branch
+  starts at the via of the old wire nearest to the new pins, so its length,
+  up to 34 um in release 1.3.2, sets the added load. The branches of clock
+  leaf nets add a few femtofarads to a leaf, which sign-off's skew and
+  timing checks see.
+- Expect the cut wire of every lost pin to change the masks of its layers.
+  Tie nets of spare groups run on M1 to M3, so taking spares changes no
+  higher mask. A register input that moves to a new net cuts its old wire
+  back to the nearest junction, which may lie on a higher layer.
+- The cost is a little wire: the branches are longer than a full reroute
+  would make them, and the held wires are not improved. Timing moved by
+  under 1 ps against release 1.3.1's routes.
+
 
 Block geometry and generic scripts
 ----------------------------------

@@ -1,5 +1,5 @@
-Chatham-ITC releases 1.3 and 1.3.1
-==================================
+Chatham-ITC releases 1.3 to 1.3.2
+=================================
 
 Release 1.3 hands Chatham-ITC, the integrity-tree shortcut cache of one DDR5
 channel, to chip integration as one flat hardened level, ``chatham_itc``, on
@@ -11,7 +11,9 @@ function change found after they are made goes into the metal masks alone
 are release 1.2's. Release 1.3.1 is the first such change:
 ``CTRL.FLUSH_ON_FAIL`` (Chatham-ITC interface, section Flush on integrity
 failure), made on release 1.3's routed layout through 19 of its spare cells
-and the metal layers.
+and the metal layers. Release 1.3.2 makes the same change again with an ECO
+stage that keeps the base's wires, so that it reaches five masks where
+release 1.3.1 reached 13.
 
 Release 1.3 is its release commit named in the README. It was built and
 signed off by run 24, a clean ``make signoff`` of commit fc0c30e on a fresh
@@ -60,6 +62,38 @@ What changed in the flow:
 - The pictures and records name runs, not folders of the build machine
   (RF-12).
 
+Release 1.3.2 is its release commit named in the README, built by run 29,
+a clean ``make signoff SIGNOFF_LAYOUT=all SIGNOFF_FLAGS=--release`` of
+commit 6d92af1, in which every sign-off ran with the release bars. It
+rebuilt release 1.3's base byte for byte (DEF and netlist equal to run 24's)
+and made the ECO, whose DEF equals that of run 28, the stage's development
+run. The base's 1.0 GHz configuration gave ``SIGNOFF PASS`` with the release
+bars (30 passed, record 22 of 22). The 1.1 GHz base configuration passed 29
+checks and failed the record check on the bench cycles of its workload,
+which release 1.3.1 had changed; the figure is recorded anew, and that check
+was not run again. The ECO configurations did not finish (run record, Run
+28 and release run 29), so release 1.3.2's ECO layout is not signed off as
+a whole. It passed the frozen, equiv, lvs, drc, routing, placement and
+1.0 GHz timing checks, each run alone on the identical layout of run 28.
+
+What release 1.3.2 changes:
+
+- The ECO stage keeps every wire of the base that still serves. The edits
+  change connections only (``flow/eco_edit.tcl``). A net that lost a pin
+  loses only the wire that led to that pin (``scripts/eco_wires.py
+  prune``). New nets, and branches from the nearest via of a base net's old
+  wire to its new pins, are routed on M2 and M3 in a scratch design in
+  which every other wire is held (``flow/eco_route.tcl``). The new wires are
+  spliced into the edited layout, which must then show no router violation
+  and no open, dead end or ring (``flow/eco_apply.tcl``).
+- The same edit list (``eco/edits.tcl``) and the same 19 spares. Five masks
+  change: M1, M2, M3, V1 and V2 (``make eco-masks``); ``make eco-wires``
+  lists the wires kept, cut and drawn on each of the 39 touched nets.
+- ``make signoff`` takes ``SIGNOFF_LAYOUT=all`` (base and ECO layout) and
+  ``SIGNOFF_FLAGS=--release``.
+- The recorded bench cycles of the 1.1 GHz grade are those of its
+  plusargs workload (3439), which release 1.3.1 introduced.
+
 What release 1.3.1 adds:
 
 - ``eco/rtl.patch``: three registers (``ctrl_flush``, ``transfer_flush``,
@@ -72,7 +106,8 @@ What release 1.3.1 adds:
   new logic, all killed.
 - ``scripts/eco_map.py`` finds the thirteen base signals that the change
   needs by their function and maps the change onto the nearest free spares;
-  ``flow/eco.tcl`` applies the list and routes the 41 touched nets again.
+  that release's ECO stage applies the list and routes the 41 touched nets
+  again.
   ``eco/edits.tcl`` is the list of run 25.
 - The ECO reaches 13 masks, M1 to M7 and V1 to V6 (``make eco-masks``).
 

@@ -407,6 +407,25 @@ estimates.
      - 0
      - 0 router violations, drc pass
      - as 24; frozen: 0 cells added, removed, resized or moved
+   * - 28 ECO stage that keeps the base's wires, on run 24's base
+     - as 24
+     - ECO layout; sign-off checks with ``--only``
+     - +84.4 (1.0 GHz) extracted
+     - 0
+     - +2.7 extracted
+     - 0
+     - 0 router violations, 0 wiring faults, drc pass
+     - as 24; 5 masks changed (13 in run 26)
+   * - 29 clean make signoff, release 1.3.2
+     - as 24, byte for byte
+     - base: sign-off with release bars at both grades; ECO layout built
+       (DEF equal to run 28's), its sign-off not finished
+     - +83.8 (1.0 GHz), +17.4 (1.1 GHz) extracted, base
+     - 0
+     - +2.7 extracted
+     - 0
+     - 0 router violations, drc pass (base)
+     - as 24
 
 Records: Run 01 first synthesis and the walk table depth, Run 02 trial
 placement on the designed floorplan, Run 03 first route to GDS and the first
@@ -419,7 +438,7 @@ parasitics, Runs 14a to 14e the SRAMs at 1.4 times typical, Runs 15 to 17
 release 1.1 sign-off, Runs 13 and 17 hold cells traced to their paths,
 Runs 18 and 19a to 19f the 1.1 GHz speed grade, Runs 20 and 21 release 1.2
 sign-off, Runs 22 to 26 spare cells, release 1.3 and the metal-only ECO of
-release 1.3.1.
+release 1.3.1, Run 28 and release run 29 the metal-only ECO on five masks.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run that was
 recorded; the sign-off tool writes it.

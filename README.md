@@ -30,11 +30,33 @@ tree, the global route's congestion and the spare cell groups are pictured in
 
 | release | commit | run | signed off |
 |---|---|---|---|
+| 1.3.2 | the commit titled "Release 1.3.2 of Chatham-ITC" | run 29, a clean `make signoff SIGNOFF_LAYOUT=all SIGNOFF_FLAGS=--release` of commit 6d92af1: release 1.3's base rebuilt byte for byte, then the metal-only ECO on five masks | the base at 1.0 GHz with the release check; the ECO layout not signed off as a whole (see below) |
 | 1.3.1 | the commit titled "Release 1.3.1 of Chatham-ITC" | run 26, a clean `make signoff` of commit 284e08b: release 1.3's base rebuilt byte for byte, then the metal-only ECO | 1.0 GHz and 1.1 GHz on the ECO layout, frozen against release 1.3's base |
 | 1.3 | the commit titled "Release 1.3 of Chatham-ITC" | run 24, a clean `make signoff` of commit fc0c30e | 1.0 GHz and 1.1 GHz on one layout with spare cells |
 | 1.2 | the commit titled "Release 1.2 of Chatham-ITC" | run 21, a clean `make signoff` of commit d7ba65d | 1.0 GHz and 1.1 GHz on one layout |
 | 1.1 | the commit titled "Release 1.1 of Chatham-ITC" (e8701e6) | run 17, a clean `make signoff` of commit b1981a5 | 1.0 GHz |
 | 1.0 | the commit titled "Release 1.0 of Chatham-ITC" (7e042d7) | run 13, a clean `make signoff` of commit be0d5b7 | 1.0 GHz |
+
+Release 1.3.2 makes release 1.3.1's change again, with the same edit list
+and the same 19 spares, by an ECO stage that keeps the base's wires: a net
+that lost a pin loses only the wire that led to it, a net that gained one
+keeps its wires and gets a branch, and the new wires stay on M2 and M3. Five
+masks change (M1, M2, M3, V1, V2) where release 1.3.1 changed 13. Run 29
+rebuilt release 1.3's base byte for byte (DEF and netlist equal to run 24's)
+and made the ECO, whose DEF equals that of run 28, the development run (record
+"Run 28 and release run 29" in `runs/`). Every sign-off of run 29 ran with
+the release bars. `signoff/chatham_itc.toml` gave `SIGNOFF PASS` with the
+release check (30 passed, record 22 of 22). `signoff/chatham_itc_1100.toml`
+passed 29 checks and failed the record check on one stale figure, the bench
+cycles of the 1.1 GHz workload, which release 1.3.1 had changed; the figure
+is recorded anew and that release check was not run again. The two ECO
+configurations did not finish: the build machine's disk filled during the
+first, and a rerun stopped on a routing check time-out under a load of 42
+on 15 cores. The ECO layout has passed sign-off's frozen, equiv, lvs, drc,
+routing, placement and 1.0 GHz timing checks, each run alone on run 28's
+identical layout, but it is not signed off as a whole. `make views
+check-views` read 21 views back with no fault, and the base's own checks all
+passed on run 29.
 
 Release 1.3.1 adds `CTRL.FLUSH_ON_FAIL` (interface, section Flush on
 integrity failure) to release 1.3's routed layout through its spare cells and
@@ -75,21 +97,27 @@ the DEF and netlists of runs 17 and 13 byte for byte.
 
 ## What the ECO changed
 
-| figure | release 1.3.1 (run 26) |
-|---|---|
-| cells added, removed, resized, moved (sign-off's frozen check) | 0, 0, 0, 0 |
-| base layers, ports, pins, pin order, outline | unchanged (frozen check, 0 changes each) |
-| nets routed again | 41, with 0 router violations |
-| masks that changed (`make eco-masks`) | 13: M1 to M7 and V1 to V6; no cell moved and nothing below M1 changed |
-| spare cells used | 19 of 634: 3 flops, 6 inverters, 5 NOR2, 2 NAND2, 2 AOI21, 1 AOI22; 615 left |
-| edit list | `eco/edits.tcl`, one line a spare with its function and the nets on its pins |
-| setup at 1.0 / 1.1 GHz, hold | +83.9 ps / +17.4 ps, +2.7 ps (base: +83.8 / +17.4, +2.7) |
-| power at 1.0 / 1.1 GHz, IR drop | 160.6 mW / 176.3 mW, 1.75% / 1.92% |
-| testbench | release 1.2's twelve runs with the field's checks as second passes; `make eco-mutants` kills 12 of 12 mutants of the new logic |
+| figure | release 1.3.1 (run 26) | release 1.3.2 (run 29) |
+|---|---|---|
+| cells added, removed, resized, moved (sign-off's frozen check) | 0, 0, 0, 0 | 0, 0, 0, 0 |
+| base layers, ports, pins, pin order, outline | unchanged (frozen check, 0 changes each) | unchanged (frozen check) |
+| nets whose wires changed (`make eco-wires`) | 41: every wire of the 39 touched nets redrawn on M1 to M7, and 2 neighbours moved | 39: the 19 new nets; the 16 base nets keep every old element that still serves and gain branches of 10 to 44 elements; 2 nets that lost a register input are routed afresh from their drivers; the 4 tie nets lose 4 to 36 elements |
+| clock leaf nets that gained a spare flop | 22, 23 and 152 elements redrawn | 71, 72 and 204 elements kept, branches of 15, 22 and 10 elements |
+| masks that changed (`make eco-masks`) | 13: M1 to M7 and V1 to V6 | 5: M1, M2, M3, V1, V2 |
+| router violations, wiring faults | 0 | 0 and 0 (the stage's own check) |
+| spare cells used | 19 of 634: 3 flops, 6 inverters, 5 NOR2, 2 NAND2, 2 AOI21, 1 AOI22; 615 left | the same 19 |
+| edit list | `eco/edits.tcl`, one line a spare with its function and the nets on its pins | the same list |
+| setup at 1.0 / 1.1 GHz, hold | +83.9 ps / +17.4 ps, +2.7 ps (base: +83.8 / +17.4, +2.7) | +84.4 ps at 1.0 GHz, +2.7 ps (run 28, `--only` checks); 1.1 GHz not run |
+| power at 1.0 / 1.1 GHz, IR drop | 160.6 mW / 176.3 mW, 1.75% / 1.92% | not run |
+| testbench | release 1.2's twelve runs with the field's checks as second passes; `make eco-mutants` kills 12 of 12 mutants of the new logic | the same |
 
-The new routes take every layer from M2 to M7, as the base does. Keeping
-them lower with the router's layer setting did not work (record "Runs 22 to
-25"), so the change reaches the masks of M1 to M7 and their vias.
+Release 1.3.1's stage removed every wire of a touched net and routed it
+anew on M2 to M7, as global routing chose. Release 1.3.2's stage routes the
+new wires in a scratch design in which every other wire is held, so they
+keep to M2 and M3; M3 is the highest layer because M2 runs only east to
+west and a try with M1 and M2 alone overflowed (record "Run 28 and release
+run 29", and Chatham-ITC flow notes, section Spare cells and metal-only
+ECOs).
 
 ## Targets and results
 
@@ -199,9 +227,10 @@ Known weaknesses:
   trusted after the sweep (design review E-1). The field does what a write of
   `CTRL.INVALIDATE` does, as asked; closing the gap needs every open walk
   poisoned, which no metal-only change can add.
-- The ECO's new routes use M2 to M7, so it changes 13 masks (M1 to M7 and V1
-  to V6); a layer limit for the touched nets alone was not found in the
-  router.
+- Release 1.3.2's branches start at the old via nearest to the new pins,
+  up to 33.6 um from them, and the held wires are not improved, so the ECO
+  adds a little more wire than a full reroute. Release 1.3.1, on 13 masks,
+  stays as it was released.
 - The flow's detailed placement step reads the platform's wire parasitics
   whatever the configuration names.
 - `make -n` cannot show which stages a content stamp will redo.
@@ -221,14 +250,14 @@ Known weaknesses:
 | `make bench` | every testbench run in Verilator |
 | `make model` | the two protocol models (needs the Debian package rumur; outside CI) |
 | `make synth`, `make place`, `make final` | synthesis, placement, and the whole layout to GDS |
-| `make signoff` | rebuilds the base from the RTL to GDS and the ECO layout on it, runs the whole sign-off of the ECO layout at both speed grades with `--record` and the own checks, and writes `runs/signoff.csv` and `runs/own_checks.txt`; `SIGNOFF_LAYOUT=base` signs off the base as release 1.3 did |
+| `make signoff` | rebuilds the base from the RTL to GDS and the ECO layout on it, runs the whole sign-off of the ECO layout at both speed grades and the own checks, and writes `runs/own_checks.txt`; `SIGNOFF_LAYOUT=base` or `all` signs off the base or both layouts (the base's own checks then go to `runs/own_checks_base.txt`), and `SIGNOFF_FLAGS` is `--record` (the default, which writes `runs/signoff.csv`) or `--release` |
 | `make views` | the hand-off views of the final layout: GDS, DEF, LEF, slow and fast Liberty at each speed grade, synthesized and final netlists, sign-off's SPEF, the SDC of each mode as written and resolved, and the spare map with its picture, in `build/views`; `make check-views` reads each back |
 | `make layer-rc` | fits wire parasitics on a routed run into `flow/layer_rc.tcl`, and those of the clock nets into `flow/clock_layer_rc.tcl` |
 | `make bank-arrivals` | each SRAM bank's clock arrival against its plan on sign-off's extraction of the final layout |
 | `make run-pictures` | the routed clock tree with the SRAM bank drivers and the global route's congestion map of a layout folder (`PICTURE_LAYOUT`), into `runs/images` |
 | `make sram-margin` | times the final layout at the slow corner with the SRAM views at 1.0, 1.1 and 1.4 times typical beside sign-off's view, and at the fast corner with the SRAM hold checks at 1.0 and 1.4, and lists the worst slack of each SRAM path class in `build/sram_margin/margin.txt` (an estimate); `SRAM_SDC=constraints/func.sdc` times the 1.0 GHz grade |
 | `make path-classes` | the worst setup slack of the final layout by the kind of start and end of each path, and the worst path from each input and to each output, in `build/path_classes`; `CLASS_SDC` names the grade |
-| `make eco` | release 1.3.1's change: the patched sources (`make eco-sources`), their synthesis (`make eco-synth`), the edit list found by function on the base (`make eco-map`) and the ECO layout (`make eco-layout`) in `build/eco`; `make eco-views`, `make eco-masks` and `make eco-mutants` give its views, the masks that it changed and the mutants of its logic |
+| `make eco` | release 1.3.1's change: the patched sources (`make eco-sources`), their synthesis (`make eco-synth`), the edit list found by function on the base (`make eco-map`) and the ECO layout (`make eco-layout`) in `build/eco`; `make eco-views`, `make eco-masks`, `make eco-wires` and `make eco-mutants` give its views, the masks that it changed, the wires kept, cut and drawn on each touched net, and the mutants of its logic |
 | `make hold-cells` | counts the hold delay cells of the final netlist by where they end: SRAM inputs by macro and pin, port registers and others, in `build/sram_margin/hold_cells.txt` |
 | `make hold-trace` | times the final layout at the fast corner on sign-off's extraction, puts each hold delay cell on the worst path through it and splits the need of every input port end into clock lateness, early and late spread, check and path, in `build/hold_trace/hold_trace.txt` and `port_registers.txt`; `HOLD_LAYOUT`, `HOLD_SPEF` and `HOLD_SDC` name another layout |
 
