@@ -407,6 +407,52 @@ estimates.
      - 0
      - 0 router violations, drc pass
      - as 24; frozen: 0 cells added, removed, resized or moved
+   * - 27a clock trunks on M5 to M7
+     - run 24's, byte for byte
+     - final layout, sign-off timing at 1.0 GHz
+     - +72.5 (1.0 GHz) extracted
+     - 0 (1.0 GHz)
+     - -6.4 extracted
+     - 0
+     - not recorded
+     - 1,211 clock tree cells, 4,642 hold delay cells
+   * - 27b bank trim after detailed routing, spare flops on the chains
+     - as 27a
+     - final layout, sign-off timing
+     - not recorded
+     - not recorded
+     - +9.8 extracted (+11.7 at global route)
+     - 0
+     - not recorded
+     - banks within 4.2 ps of plan; 83 spare flops
+   * - 27c leaf buffers down to BUFx4
+     - as 27a
+     - final layout, sign-off extraction
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - not recorded
+     - banks within 2.5 ps of plan
+   * - 27d each bank over every pair of sizes, release 1.4's flow
+     - as 27a
+     - final layout, sign-off timing at both grades
+     - +93.8 (1.0 GHz), +30.4 (1.1 GHz) extracted
+     - 0
+     - +10.9 extracted
+     - 0
+     - not recorded
+     - 1,401 clock tree cells, 4,207 hold delay cells; banks within 2.2 ps
+       of plan
+   * - 27e as 27d, spare flops tied off
+     - as 27a
+     - routed layout, power on the flow's extraction
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - not recorded
+     - 1,236 clock tree cells, 3,468 hold delay cells
 
 Records: Run 01 first synthesis and the walk table depth, Run 02 trial
 placement on the designed floorplan, Run 03 first route to GDS and the first
@@ -419,7 +465,7 @@ parasitics, Runs 14a to 14e the SRAMs at 1.4 times typical, Runs 15 to 17
 release 1.1 sign-off, Runs 13 and 17 hold cells traced to their paths,
 Runs 18 and 19a to 19f the 1.1 GHz speed grade, Runs 20 and 21 release 1.2
 sign-off, Runs 22 to 26 spare cells, release 1.3 and the metal-only ECO of
-release 1.3.1.
+release 1.3.1, Runs 27a to 27e SRAM bank clocks, spare flops and scan.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run that was
 recorded; the sign-off tool writes it.
