@@ -10,7 +10,9 @@ stages and the own checks, and everything that names a tool stays in
 same kit, and how each is remade and checked. Figures of run 21, the release
 run of 1.2, come from its own results and from the analyses of its layout
 (``make path-classes``, ``make sram-margin``, ``make hold-cells`` and
-``make hold-trace``).
+``make hold-trace``). The flow changes of release 1.4 were made and measured
+in runs 27a to 27e (run record, Runs 27a to 27e), and release 1.4 runs the
+flow of run 27d.
 
 .. list-table::
    :header-rows: 1
@@ -25,9 +27,9 @@ run of 1.2, come from its own results and from the analyses of its layout
      - ``make setup``
      - ``make setup-check``
      - as they are
-   * - layer RC set
-     - ``flow/layer_rc.tcl``, written by ``flow/layer_rc_probe.tcl`` and
-       ``scripts/fit_layer_rc.py``
+   * - layer RC sets
+     - ``flow/layer_rc.tcl`` and ``flow/clock_layer_rc.tcl``, written by
+       ``flow/layer_rc_probe.tcl`` and ``scripts/fit_layer_rc.py``
      - ``make layer-rc``
      - ``make check-layer-rc``
      - the generator and the check, not the set
@@ -37,9 +39,10 @@ run of 1.2, come from its own results and from the analyses of its layout
      - ``make check-stage-margins``
      - the check, not the values
    * - SRAM bank arrivals
-     - ``SRAM_BANK_OFFSETS`` in ``flow/config.mk``, ``flow/sram_banks.tcl``
+     - ``SRAM_BANK_OFFSETS`` in ``flow/config.mk``, ``flow/sram_banks.tcl``,
+       ``flow/route_banks.tcl``
      - by hand, from the SRAM path classes
-     - no check, the stage logs give each bank against its plan
+     - ``make bank-arrivals``, on sign-off's extraction
      - the trim, not the offsets
 
 Technology set-up
@@ -109,10 +112,29 @@ global-route database, sign-off's final DEF and that extraction.
   and an extracted value, when the fit is rank deficient or when a fitted
   value is not positive.
 
-``make check-layer-rc`` judges the set on a routed run. It compares the worst
-setup slack at each endpoint after global routing with the extracted slack of
-the same run, over the 1,000 worst ``mc_clk`` endpoints, and fails when the
-90th percentile of the difference exceeds 30 ps.
+``make layer-rc`` also fits the clock nets on their own and writes
+``flow/clock_layer_rc.tcl``. The signal set read run 21's clock nets 22%
+high in capacitance and the trunks 22% high in resistance, since the trunks
+keep double spacing and detailed routing put them higher than the global
+routes did (run record, Runs 22 to 26). The bank taps and every bank trim
+before detailed routing read the clock set, and repair reads the signal set.
+The clock set ends with a ``set_wire_rc -clock`` line, its layer values
+averaged over the layer shares of the clock nets' global routes, for clock
+wires estimated from placement.
+
+The clock set must be fitted on routes that keep the flow's clock layer
+range. Run 21's set was fitted on trunks that global routes took down to
+M4, and with trunks on M5 to M7 it was fitted again on run 27a. Sending the
+signal set into the build folder leaves the committed one as it is:
+
+.. code-block:: text
+
+   make layer-rc RC_RUN="run 27a" RC_SIGNAL_SET=build/rc/layer_rc.tcl
+
+``make check-layer-rc`` judges the signal set on a routed run. It compares
+the worst setup slack at each endpoint after global routing with the
+extracted slack of the same run, over the 1,000 worst ``mc_clk`` endpoints,
+and fails when the 90th percentile of the difference exceeds 30 ps.
 
 .. list-table::
    :header-rows: 1
@@ -127,6 +149,9 @@ the same run, over the 1,000 worst ``mc_clk`` endpoints, and fails when the
    * - check on run 21, the release run of 1.2, at 1.1 GHz
      - 19.7 ps at the 90th percentile, median 10.8 ps, worst 41.7 ps, with
        global route reading 10.6 ps worse than the extraction on average
+   * - run that the committed clock set was fitted on
+     - run 27a, the first with trunks on M5 to M7, which the set reads 0.1%
+       low in capacitance and 0.2% high in resistance
 
 The first fit (run 09) weighed every net by its relative error. It met the
 bar, but the many short nets set it, and repair with it left the tag write
@@ -171,6 +196,10 @@ margin, which is only checked, so a change to it leaves the layout as it is.
      - 10 ps
      - sign-off read hold up to 2 ps below the flow's routed figure and missed
        by 0.6 ps at a margin of 5 ps (run 07)
+   * - hold at the SRAM inputs, last repair (``SRAM_HOLD_MARGIN``)
+     - 15 ps
+     - 5 ps over the hold margin for the bank trim after detailed routing,
+       which moves a bank by a few ps; not reached in release 1.4 (below)
 
 .. list-table::
    :header-rows: 1
@@ -211,6 +240,25 @@ here from run 21:
    SLACK: mc_clk setup 34.9 ps after setup repair
    SLACK: mc_clk setup 32.6 ps after hold repair
    SLACK: mc_clk setup 32.6 ps after legalization
+
+Hold is repaired after the tree, twice at global route after setup repair
+(the second time behind the design rule repair that relieves weak delay
+cells), and from release 1.4 once more on the final global routes, after
+the full route and the last bank trim of that stage. The last repair was
+added because the full route and that trim took the worst hold end from the
+10 ps margin to -8.4 ps, and sign-off then read -6.4 ps into data bank 0
+(run 27a). Run 27d read +10.9 ps on sign-off's extraction.
+
+The last repair ends with a pass meant to take the SRAM inputs to
+``SRAM_HOLD_MARGIN``, and in release 1.4 this pass repairs nothing. It lists
+the macro inputs by the database's instance names, whose brackets are
+escaped, and compares them with the timer's names. No macro input matches,
+so every end falls under the pass's false paths, and the SRAM inputs get
+only the 10 ps of ``HOLD_MARGIN``. The bank trim after detailed routing
+comes after this repair and can move a bank later by a few ps, which comes
+off the hold into that bank. Run 27d kept 20.3 ps or more into every bank
+on sign-off's extraction (``make bank-arrivals``). The pass must compare the
+timer's names before its margin can be counted on.
 
 Run 21's final netlist holds 5,101 hold cells, 4,564 of them inserted by hold
 repair and the rest buffers that it resized (``make hold-cells``).
@@ -257,9 +305,36 @@ Spare cells and metal-only ECOs
 ``flow/spares.tcl`` runs as the hook before detailed placement and places
 the spare groups that Chatham-ITC specification, section Spare cells,
 describes. ``SPARE_SHARE`` (0.01) and ``SPARE_REACH`` (25 um) in
-``flow/config.mk`` set the count and the cover. ``make check-floorplan``
-holds the spare flops off the chains with every input tied low, and
-``make views`` writes the spare map.
+``flow/config.mk`` set the count and the cover.
+
+From release 1.4 the spare flops are placed by clock domain. A register's
+domain is the clock port that its clock pin traces back to. The flop of
+each cover group takes the domain of most registers around it. Flop groups
+of one ``SDFHx1`` and its tie cell then go where registers still have fewer
+than two spare flops of their own domain within the cover, or fewer than
+three within the cover of a ``fab_clk`` register, where the two domains
+meet. Run 27d placed 83 spare flops, where run 24 had 59.
+
+Every spare flop is clocked and scanned like the other flops:
+
+- its clock pin goes on its domain's clock port, and the tree builder hangs
+  it on a leaf;
+- its scan enable joins the nearest leaf of the scan enable tree that has
+  28 pins or fewer, to stay under the floorplan check's 32 loads;
+- it enters the chain of its domain just ahead of the nearest chain flop;
+- only its D is tied low.
+
+The tree stage makes the spare flops do-not-touch once the chains are
+reordered. ``make check-floorplan`` holds them to their clocks, chains and
+the scan enable tree like every other flop, and fails when a spare flop's D
+is not on a tie cell. ``make views`` writes the spare map. Besides the
+distances to any spare, ``flow/spare_map.py`` gives for each domain the
+largest distance from a register to the nearest free spare flop of that
+domain. On a base layout it then plays release 1.3.1's change again, each of
+its three registers taking the free flop of its domain nearest the
+registers that it joined, and measures once more. It fails when either
+distance exceeds ``SPARE_REACH``. Run 24's base fails at 34.7 um
+(``mc_clk``), and run 27b's passes at 18.7 um, 18.8 um after the change.
 
 A metal-only change is made in four steps, all from make:
 
@@ -278,7 +353,10 @@ A metal-only change is made in four steps, all from make:
    takes the free spare of its kind nearest to the pins it joins. It writes
    ``build/eco/edits.tcl``, one line a spare with its function and the nets
    on its pins, and the register inputs that move. The release run's list is
-   kept in ``eco/edits.tcl``.
+   kept in ``eco/edits.tcl``. Note that the script still takes the nearest
+   free spare flop of any domain and moves its clock, which a release 1.4
+   base does not allow (Chatham-ITC integration notes, section Spare
+   cells).
 #. ``flow/eco.tcl`` (``make eco-layout``) loads the routed base
    (``5_route.odb``), starts an incremental global route, applies the list,
    removes the old wires of every net whose pins changed, ends the global
@@ -350,10 +428,11 @@ Block geometry and generic scripts
      - generic, with this block's chains and clocks
      - ``make place``, ``make cts``
      - ``make check-floorplan``, ``make scan-shift``
-   * - ``flow/cts.tcl``, ``flow/cts_repair.tcl``, ``flow/sram_banks.tcl``
+   * - ``flow/cts.tcl``, ``flow/cts_repair.tcl``, ``flow/sram_banks.tcl``,
+       ``flow/route_banks.tcl``
      - tree arguments, a driver for each SRAM bank, trimmed to the bank's
-       planned arrival after the tree and at global route, repair after the
-       tree
+       planned arrival after the tree, twice at global route and after
+       detailed routing, repair after the tree
      - generic for fakeram macros, with this block's clocks and bank names
      - ``make cts``, ``make route``
      - ``make check-clock-skew``, ``make check-clock-nets``
@@ -393,62 +472,95 @@ taps, and adds one pin to that net. Tree nets arrive in steps of 30 to 70 ps,
 so the tap only brings the bank within reach of its plan. A bank tries up to
 twelve taps for one that leaves it between 27 ps early and 2.5 ps late. The
 sizes of the bank driver (BUFx24 down to BUFx3, slew at most 110 ps) and of
-the bank's leaf buffers, all RVT buffers, then trim the arrival to the plan.
-The trim runs on the placement estimate in the tree stage and again on the
-routes' parasitics in the global route stage (``flow/sram_banks.tcl``, shared
-by both stages), since the placement estimate read the long data bank nets 9
-to 21 ps slower than the extraction (run 20). The stage logs give each bank
-against its plan:
+the bank's leaf buffers (BUFx16f down to BUFx4), all RVT buffers, then trim
+the arrival to the plan. The leaf buffers keep the slew at the macro clock
+pins under 90 ps at the slow corner, which holds it under sign-off's 60 ps
+at the typical corner (79 and 50 ps in run 27c). ``flow/sram_banks.tcl``
+holds the trim, and it runs four times:
 
-.. code-block:: text
+#. In the tree stage, on the placement estimate, where the taps are chosen
+   too.
+#. In the global route stage before repair, on the global routes.
+#. On the final global routes after the full route, where only the bank
+   buffers and their nets change.
+#. After detailed routing (``flow/route_banks.tcl``), on the routed layout
+   extracted as the final report extracts it.
 
-   CTS: mean mc_clk register arrival 366.5 ps
-   CTS: data_bank_0 planned 386.5 ps, reached 386.0 ps, -0.5 ps
-   CTS: data_bank_1 planned 386.5 ps, reached 386.1 ps, -0.4 ps
-   CTS: tag_bank_0 planned 366.5 ps, reached 366.4 ps, -0.1 ps
-   CTS: tag_bank_1 planned 366.5 ps, reached 365.5 ps, -1.0 ps
-   GRT: mean mc_clk register arrival 386.1 ps
-   GRT before trim: data_bank_0 planned 406.1 ps, reached 397.3 ps, -8.9 ps
-   GRT: data_bank_0 planned 406.1 ps, reached 406.4 ps, +0.3 ps
-   GRT: data_bank_1 planned 406.1 ps, reached 405.1 ps, -1.0 ps
-   GRT: tag_bank_0 planned 386.1 ps, reached 387.4 ps, +1.3 ps
-   GRT: tag_bank_1 planned 386.1 ps, reached 388.1 ps, +2.0 ps
+The first three read the clock layer values. On the signal values the tree
+stage read the long data bank nets 10 to 23 ps slower than global route then
+did, so both data banks reached global route over 20 ps early, more than its
+trim could take back (run 24). The trims before routing still rest on
+estimates of single nets. With the clock range from M4, global routes ran
+5.9 mm of trunk on M4 that detailed routing drew on M6 (run 24), so each
+bank was off by how much of its own path had moved, and sign-off's
+extraction read the banks up to 7.2 ps off their plans.
+``MIN_CLK_ROUTING_LAYER`` is therefore M5, and both routers put the trunks
+on M5 to M7, with 547 um of trunk left on M4 in run 27a's global routes and
+339 um after detailed routing. The clock range binds only the trunk nets.
+Even so, the estimate took single bank nets up to 18% off their routed
+length (run 27a), which no set of layer values removes, while the flow's own
+extraction of the routed layout read every bank within 1.1 ps of sign-off's.
 
-These are run 21's figures. On sign-off's extraction of run 21 the banks sit
-as below against the register mean of 342.3 ps (late arrivals at the slow
-corner, from the clock pins of each bank's macros).
+The trim after routing sizes a bank again when it is more than
+``BANK_TOLERANCE`` (1.5 ps) off its plan. Each such bank tries every pair of
+driver and leaf size while the other banks keep theirs, and a pair is judged
+by the worst bank, since banks can share a tap net whose load the driver's
+size changes. Cells that the new sizes overlap are legalized, every net on a
+changed or moved cell loses its wires, and detailed routing redraws them.
+The redrawn nets move the banks again, by up to 3 ps in run 27a's layout, so
+the trim is repeated on a fresh extraction, three times at most. The route
+stage log gives each bank against its plan in every round. In run 27d the
+trim took data bank 1 from -5.2 to -1.1 ps in two rounds that routed 15 nets
+again, and left data bank 0 at -3.0 ps on its smallest sizes.
+
+``make bank-arrivals`` measures each bank as the trim does, on sign-off's
+slow extraction of the final layout, and the worst hold slack into the
+input pins of each bank's macros at the fast corner. It fails unless it
+finds all four banks in both. Against the mean register arrival at the slow
+corner:
 
 .. list-table::
    :header-rows: 1
 
-   * - bank, run 21 (ps)
+   * - bank (ps)
      - plan
-     - sign-off's extraction
-   * - tag bank 0
-     - 0
-     - -0.5
-   * - tag bank 1
-     - 0
-     - +0.9
+     - run 24
+     - run 27d
+     - hold, run 24
+     - hold, run 27d
    * - data bank 0
      - +20
-     - +9.7
+     - +0.3
+     - -2.1
+     - +14.5
+     - +20.3
    * - data bank 1
      - +20
-     - +10.7
+     - +3.8
+     - -2.2
+     - +2.7
+     - +28.3
+   * - tag bank 0
+     - 0
+     - -7.2
+     - -0.9
+     - +45.6
+     - +25.4
+   * - tag bank 1
+     - 0
+     - -0.5
+     - -0.0
+     - +34.5
+     - +26.4
 
-The global-route estimate still reads the long data bank nets, which run up to
-110 um from a tap in the middle band on the trunk rule's double spacing, about
-10 ps slower than the extraction, so both data banks end about 10 ps before
-their plan. Trimming on the extraction itself would need an engineering change
-on the routed database, which we did not make. At 1.1 GHz run 21 signs the tag
-to data paths off at +43.6 ps and the data to response paths at +118.7 ps
-(``make sram-margin``, estimates), so the shortfall does not set the worst
-slack. Release 1.1 tapped each bank onto the tree net nearest the mean
-register arrival with no trim, which left tag bank 0 28 to 34 ps early (run
-17). Release 1.0 hung each SRAM buffer on a tree net above the leaves, up to
-73 um from its driver, which slowed the registers behind that driver (port
-register skew 45.3 ps in run 13).
+Run 24's worst path at 1.1 GHz, the tag bank 0 write enable, was set by
+that bank landing 7.2 ps early. Release 1.2 trimmed the banks on the
+placement estimate and on the global routes alone, and left both data banks
+about 10 ps before their plan (run 21). Release 1.1 tapped each bank onto the
+tree net nearest the mean register arrival with no trim, which left tag bank
+0 28 to 34 ps early (run 17). Release 1.0 hung each SRAM buffer on a tree
+net above the leaves, up to 73 um from its driver, which slowed the
+registers behind that driver (port register skew 45.3 ps in run 13).
 
 ``flow/scan.tcl`` builds the scan enable tree from leaves of 24 scan enables
 in chain order and levels of 12 above them, in BUFx4 cells that repair may
@@ -458,7 +570,9 @@ one inverter in run 15, over the floorplan check's limit of 32 loads. In
 run 21 the widest buffered enable net has 25 loads.
 
 The tree stage is redone when the content of one of its own scripts
-changes, ``flow/scan_order.tcl`` included, or of a script that the layout
-stages share (``flow/config.mk``, ``flow/layer_rc.tcl``,
-``flow/clock_nets.tcl``, ``flow/sram_banks.tcl``, ``flow/repair.tcl`` and
-``flow/stage_slack.tcl``).
+changes, ``flow/scan_order.tcl`` and ``flow/clock_layer_rc.tcl`` included,
+or of a script that the layout stages share (``flow/config.mk``,
+``flow/layer_rc.tcl``, ``flow/clock_nets.tcl``, ``flow/sram_banks.tcl``,
+``flow/repair.tcl`` and ``flow/stage_slack.tcl``). The route stage is redone
+when ``flow/route_capacity.tcl``, ``flow/global_route.tcl`` or
+``flow/route_banks.tcl`` changes.

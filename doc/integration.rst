@@ -302,9 +302,12 @@ at 450 ps for ``mc_clk`` and 250 ps for ``fab_clk``, and the global skew at
      - 205.9 to 217.1
 
 At the slow corner the tag banks sit within 1 ps of the register mean on
-average, and the data banks about 10 ps after it, half their plan. The flow
-trims the banks on the global-route estimate, which reads the long data bank
-nets about 10 ps slower than the extraction (Chatham-ITC flow notes). Release
+average, and the data banks about 10 ps after it, half their plan. Run 21's
+flow trimmed the banks on the global-route estimate, which read the long
+data bank nets about 10 ps slower than the extraction. From release 1.4 the
+flow trims them once more on the routed layout's own extraction, and run 27d
+landed every bank within 2.2 ps of its plan on sign-off's extraction
+(Chatham-ITC flow notes, section Block geometry and generic scripts). Release
 1.1 tapped each bank onto the tree with no trim, which left the tag macros of
 bank 0 28 to 34 ps early (run 17). Release 1.0 hung each SRAM on a tree net
 above the leaves. In run 13 this clocked the SRAMs 26 to 75 ps after the
@@ -511,7 +514,8 @@ Scan and test
 -------------
 
 - There are 16 scan chains, inserted after synthesis. Chains 0 to 14 run on
-  ``mc_clk`` and chain 15 on ``fab_clk``, and no chain mixes clocks.
+  ``mc_clk`` and chain 15 on ``fab_clk``, and no chain mixes clocks. From
+  release 1.4 the spare flops are on the chains of their domain too.
 - ``scan_in[k]`` and ``scan_out[k]`` belong to chain ``k``. In the RTL the
   outputs are tied low.
 - In shift mode both clocks run at 10 ns (100 MHz) with ``scan_en`` and
@@ -537,23 +541,53 @@ Scan and test
    * - shift slack
      - setup +541.5 ps (slow), hold +10.5 ps (fast)
 
+With the spare flops on them, run 27d's chains hold 1,065 to 1,289 flops,
+against 1,053 to 1,278 in run 27e, the same layout with the spare flops
+tied off. A chain of odd length inverts, so the inverting chains of a
+release 1.4 layout are read from its chain order.
+
 The chain order is written by the flow to ``scan_chains.txt`` in the layout's
 results folder. It is not among the hand-off views.
 
 Spare cells
 -----------
 
-From release 1.3 the block carries 634 spare cells and 133 tie cells in 47
-groups (Chatham-ITC specification, section Spare cells). They are placed,
-routed to their own tie cells and powered like the logic, and they are in
-the GDS, the DEF, the final netlists and the SPEF, but not in the
-synthesized netlist or the timing models' paths: every input is tied low
-and every output is open. ``make views`` writes ``spare_map.txt`` and
-``spare_map.png``: the count by cell type, each group with its place, unit
-region and clock domain, and the distance from every register and SRAM
-input logic cell to the nearest spare. A chip team that needs a change in
-the block after tape-out of the base layers follows Chatham-ITC flow notes,
-section Spare cells and metal-only ECOs.
+From release 1.3 the block carries spare cells in groups (Chatham-ITC
+specification, section Spare cells), 634 spare cells and 133 tie cells in
+47 groups in run 24. They are placed, routed to their own tie cells and
+powered like the logic, and they are in the GDS, the DEF, the final
+netlists and the SPEF, but not in the synthesized netlist. The spare gates
+have every input tied low and every output open, so they lie on no timed
+path.
+
+From release 1.4 the spare flops are placed by clock domain, so that every
+register keeps a free spare flop of its own domain within the 25 um reach,
+also after a change like release 1.3.1's has taken some. Run 27d places 83
+spare flops. Each is clocked by its domain's tree, sits on a chain of its
+domain and takes ``scan_en`` from the scan enable tree, and only its D is
+tied low. The spare flops therefore shift in test, are timed in the shift
+mode and load the clock trees. In run 27d they cost 165 tree cells and
+0.64 mW of tree power at the typical corner (estimate) against the same
+layout with the spare flops tied off (run record, Runs 27a to 27e).
+
+A metal-only ECO that takes a spare flop keeps its clock, its place on the
+chain and its scan enable, and changes only D and QN. D leaves the tie net
+for the new logic, and QN keeps driving the next flop's scan input and
+gains the loads of the new logic. The spare flop stays on an ungated leaf,
+so a register behind a clock gate takes its enable in front of D. The chains
+keep their lengths and order, and the new register is scanned like the
+others. Note that ``scripts/eco_map.py`` still picks the nearest free spare
+flop of any domain and moves its clock onto the register's gated clock, as
+release 1.3.1's change did, and it must be changed before the next ECO on a
+release 1.4 base.
+
+``make views`` writes ``spare_map.txt`` and ``spare_map.png``: the count by
+cell type, each group with its place, unit region and clock domain, the
+distance from every register and SRAM input logic cell to the nearest
+spare, and for each domain the distance from its registers to the nearest
+free spare flop of that domain. A chip team that needs a change in the block
+after tape-out of the base layers follows Chatham-ITC flow notes, section
+Spare cells and metal-only ECOs.
 
 Hand-off views
 --------------
