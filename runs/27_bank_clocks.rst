@@ -126,8 +126,8 @@ Run 27b added the other fixes and the spare flop changes below.
   the final report does and sizes again every bank more than 1.5 ps off its
   plan, and the router redraws the nets of the changed and moved cells.
 
-Run 27b ended the global route stage at +11.7 ps of hold and signed off at
-+9.8 ps. The trim after routing took two more runs to settle:
+Run 27b ended the global route stage at +11.7 ps of hold and read +9.8 ps
+on sign-off's extraction. The trim after routing took two more runs to settle:
 
 .. list-table::
    :header-rows: 1
@@ -311,15 +311,15 @@ tens.
 Later runs
 ----------
 
-Runs 27f to 27i tried two changes that are not in release 1.4. They hung
-the spare flops on clock leaves after the tree was built, which saved the
-165 tree cells and 0.64 mW of tree power, and they held each bank driver
-within 0.6 fF of its own input capacitance in the trim after routing. They
-also found a fault that release 1.4 carries. The SRAM pass of the last hold repair
-compared the database's instance names, whose brackets are escaped, with the
-timer's, so no macro input matched and the pass repaired nothing in runs
-27b to 27h. The SRAM inputs of release 1.4 therefore get only the 10 ps of
-``HOLD_MARGIN`` in that repair, and the bank trim after routing can take
+Runs 27f to 27i tried two changes that are not in release 1.4. They hung the
+spare flops on clock leaves after the tree was built, which saved the 165
+tree cells and 0.64 mW of tree power, and they held each bank driver within
+0.6 fF of its own input capacitance in the trim after routing. They also
+found a fault that release 1.4 carries. The SRAM pass of the last hold
+repair compared the database's instance names, whose brackets are escaped,
+with the timer's, so no macro input matched and the pass repaired nothing in
+runs 27b to 27h. The SRAM inputs of release 1.4 therefore get only the 10 ps
+of ``HOLD_MARGIN`` in that repair, and the bank trim after routing can take
 some of it. In run 27d the hold into every SRAM bank was 20.3 ps or more on
 sign-off's extraction all the same.
 
