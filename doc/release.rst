@@ -1,5 +1,5 @@
-Chatham-ITC releases 1.3 to 1.3.2
-=================================
+Chatham-ITC releases 1.3 to 1.4
+===============================
 
 Release 1.3 hands Chatham-ITC, the integrity-tree shortcut cache of one DDR5
 channel, to chip integration as one flat hardened level, ``chatham_itc``, on
@@ -62,6 +62,44 @@ What changed in the flow:
 - The pictures and records name runs, not folders of the build machine
   (RF-12).
 
+Release 1.4 puts ``CTRL.FLUSH_ON_FAIL`` into the RTL and the testbench and
+closes what the metal-only change left open: a flushing failure poisons
+every open walk (design review E-1), and the new registers and the base's
+spare flops are on the scan chains (E-6). With the bit clear the block
+behaves exactly as release 1.2. It is its release commit named in the
+README, built by run 30, a clean ``make signoff`` of commit ea6cb1f on a
+fresh clone with an empty build folder. ``signoff/chatham_itc.toml`` gave
+``SIGNOFF PASS`` (29 passed). ``signoff/chatham_itc_1100.toml`` passed 28
+checks; its routing check stopped on the tool's 30-minute time-out under
+load and passed alone on the same layout afterwards (6 of 6). All eight own checks passed on run 30.
+``make views check-views`` read 21 views back without a fault. The release
+check (``signoff run --release``) was not run for either configuration.
+
+What release 1.4 changes:
+
+- ``rtl/itc_regs.sv`` holds the field, folded from release 1.3.1's patch,
+  and registers the flushing failure for three edges of poison; the walk
+  table and the install register take the poison at every level, and the
+  lookup's reads that open walks in that window start poisoned (Chatham-ITC
+  specification, section RTL freeze, and interface, section Walks across a
+  flush). Six flops more; 49,634 logic cells at synthesis against 49,526.
+- The testbench is release 1.3.1's, folded into ``tb/``, with the check of
+  E-1 changed from "install trusted" to "install untrusted, and a failure
+  answers ``RETRY``", and the flush parts ``lookup`` and ``install`` added
+  (design review, section Checks of the testbench that FLUSH_ON_FAIL
+  changed). Release 1.2's twelve runs hold. ``make flush-mutants`` kills 13
+  of 13 mutants of the new logic; sign-off's coverage and mutants pass.
+- Clock trunks route on M5 to M7, the tree stage chooses the SRAM bank taps
+  and sizes on the clock layer values, hold is repaired once more on the
+  final global routes, and the bank clock buffers are trimmed once more
+  after detailed routing on the routed layout's own extraction (RF-17; run
+  record, Runs 27a to 27e).
+- Spare flops are placed by clock domain, two of each register's domain
+  within the cover and three near ``fab_clk`` registers, and are clocked
+  and on the chains with only D tied (RF-18, E-6).
+- Release 1.3.1's patches, mutants and ECO configurations retire; the ECO
+  stage stays for the next change.
+
 Release 1.3.2 is its release commit named in the README, built by run 29,
 a clean ``make signoff SIGNOFF_LAYOUT=all SIGNOFF_FLAGS=--release`` of
 commit 6d92af1, in which every sign-off ran with the release bars. It
@@ -122,12 +160,14 @@ Contents
      - content
    * - RTL
      - ``rtl/``
-     - eleven modules, one a file, ``WALKS`` 20, unchanged since the RTL
-       freeze at commit 6d6ede7
-   * - the change of release 1.3.1
+     - eleven modules, one a file, ``WALKS`` 20; frozen at commit 6d6ede7
+       and changed once since, in release 1.4 (Chatham-ITC specification,
+       section RTL freeze)
+   * - a metal-only change
      - ``eco/``
-     - ``CTRL.FLUSH_ON_FAIL`` as patches of the RTL, the testbench and its
-       run list, and the edit list of the metal-only ECO
+     - empty in release 1.4; releases 1.3.1 and 1.3.2 hold
+       ``CTRL.FLUSH_ON_FAIL`` there as patches of the RTL, the testbench and
+       its run list, with the edit list of the ECO
    * - testbench
      - ``tb/``, ``sim/``
      - self-checking testbench with its reference model and the twelve runs

@@ -785,10 +785,10 @@ the flow (``flow/spares.tcl``, a hook before detailed placement), so the RTL,
 the synthesized netlist and the logic cell count do not include them.
 
 Each group holds one cell of each kind below, all regular-VT, and its own
-tie-low cell. Every input of the group, the flop's clock, scan enable and
-scan input included, is tied to that cell, and every output is left open.
-The group also holds one tie-high and one tie-low cell of its own, so that a
-change can take a constant at any group.
+tie-low cell. Every gate input and the flop's data input are tied to that
+cell, and every gate output is left open. The group also holds one tie-high
+and one tie-low cell of its own, so that a change can take a constant at any
+group.
 
 .. list-table::
    :header-rows: 1
@@ -824,9 +824,7 @@ change can take a constant at any group.
 The set keeps to the technology set-up's rules: drives below x1 and between
 x1 and x2 are never used, and the delay cells stay with hold repair. The
 ASAP7 library has no mux cell, so ``AOI22`` serves as one and ``XOR2`` takes
-the mux's place in the group. Four more groups of four flops, two inverters, a
-NAND2 and a NOR2 stand at the median register of the AHB registers
-(``fab_clk``), the walk table, the lookup and the trust clearer (``mc_clk``).
+the mux's place in the group.
 
 Groups go where they are needed. The stage bins the standard-cell rows at
 4 um and places groups greedily, each on the free bin that reaches the most
@@ -835,19 +833,68 @@ them lies within 19 um of a group's point. The input logic of an SRAM pin is
 the first cell behind it that is neither a buffer, a delay cell nor an
 inverter that repair inserted. Legalized cells stand up to 2.6 um from their
 point and repair moves cells later, so the 6 um in hand keeps every register
-within 25 um of a spare. Groups beyond the cover would go to the free bins
-farthest from any group, up to about 1% of the logic cells; run 24 needed no
-such group.
+within 25 um of a spare.
+
+Spare flops are placed by clock domain, since a new register needs a flop
+that its own clock can reach. A register's domain is the clock port that its
+clock pin traces back to. Every register wants two spare flops of its domain
+within the 19 um cover, so that a change that takes one still finds another,
+and a register within the cover of a ``fab_clk`` register wants three:
+release 1.3.1's change took two ``fab_clk`` flops and one ``mc_clk`` flop
+there. The flop of a cover group takes the domain of most registers around
+it, and flop groups of one ``SDFHx1`` with its tie cell go on the free bin
+and domain that meet the most registers still short.
 
 Spare cells are do-not-touch, so no repair step sizes, moves into a buffer
 tree or removes them, and they count neither in the logic cells nor in the
-hold or repair cells. The spare flops stay off the scan chains: with their
-clock tied they could not shift, and a chain through them would change the
-chain lengths and the scan order of the base. A flop taken by a change is
-therefore not scanned, and its logic is left to the functional test.
+hold or repair cells.
 
-Run 24 placed 43 groups and the four flop groups, 634 spare cells and 133
-tie cells (1.3% of the 49,542 synthesized logic cells). ``make views`` writes
+From release 1.4 the spare flops are clocked and scanned like every other
+flop. Each is a sink of its domain's clock tree, takes its scan enable from
+the nearest leaf of the scan enable tree, and sits on a chain of its domain
+just ahead of the nearest chain flop; only its data input is tied. A change
+that takes a spare flop then moves only its data input and its output, so
+the new register is scan-tested and neither the chains nor the clock nets
+change. This costs clock power and tree cells. Runs 27d and 27e built the
+same netlist both ways, with the same 83 spare flops in the same places; the
+power is from the flow's power report at 1.0 GHz on its own extraction at
+the typical corner and is an estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - spare flops tied off (release 1.3's way)
+     - spare flops clocked, on the chains (release 1.4)
+   * - clock tree cells
+     - 1,236
+     - 1,401
+   * - clock tree power
+     - 3.96 mW
+     - 4.60 mW
+   * - clock power of the spare flops themselves
+     - none
+     - 94 uW
+   * - hold delay cells (on the spare flops' own shift paths)
+     - 3,468 (none)
+     - 4,207 (35)
+   * - chain lengths
+     - 1,053 to 1,278 flops
+     - 1,065 to 1,289 flops
+
+The hold delay cells vary by several hundred between runs with the same
+sinks, so only the few tens on the spare flops' shift paths are theirs. The
+0.74 mW is 0.5% of the block's power on the workload. We take it, since
+a register added by a metal-only change is otherwise untestable (design
+review E-6) and the chains would have to be restitched by the change.
+Release 1.3's spare flops stayed off the chains with every input tied.
+
+In release 1.4 the three flush registers are ordinary flops of the RTL and
+are scanned like the others.
+
+Run 30 (release 1.4) placed 44 groups and 46 flop groups of one flop, 662
+spare cells and 178 tie cells (1.3% of the 49,634 logic cells), with 90
+spare flops, 78 on ``mc_clk`` and 12 on ``fab_clk``. ``make views`` writes
 the spare map (``spare_map.txt`` and its picture) with the counts by type,
 each group's unit region and clock domain, and the distances:
 
@@ -856,20 +903,27 @@ each group's unit region and clock domain, and the distances:
 
    * - from
      - to the nearest free
-     - largest distance, run 24
+     - largest distance, run 30
    * - every register
      - spare flop
-     - 20.0 um
+     - 18.6 um
    * - every register
      - spare gate
-     - 19.2 um
+     - 18.8 um
    * - the input logic of every SRAM pin
      - spare gate
-     - 18.5 um
+     - 18.4 um
+   * - every ``mc_clk`` register, as placed and after release 1.3.1's change
+     - ``mc_clk`` spare flop
+     - 18.6 um, 18.6 um
+   * - every ``fab_clk`` register, as placed and after release 1.3.1's change
+     - ``fab_clk`` spare flop
+     - 16.1 um, 16.1 um
 
-In release 1.4 the three flush registers are ordinary flops of the RTL and
-are scanned like the others. The decision on the spare flops for release 1.4
-is still to be recorded here.
+The change of release 1.3.1 is taken as its three registers, each taking the
+nearest free spare flop of its domain beside the registers that release 1.4
+holds in their place (``ctrl_enable``'s neighbours, the transfer registers
+and the capture registers).
 
 Clocking
 --------

@@ -472,6 +472,16 @@ estimates.
      - 0
      - 0 router violations, drc pass (base)
      - as 24
+   * - 30 clean make signoff, release 1.4
+     - release 1.4's RTL, 49,634 logic cells
+     - final layout, whole sign-off at both grades, own checks
+     - +71.2 (1.0 GHz), +30.2 (1.1 GHz) extracted
+     - 0
+     - +9.8 extracted
+     - 0
+     - 0 router violations, drc pass
+     - 62,329 placed, 11,716.2 um2; 1.1 GHz routing check timed out, passed
+       alone
 
 Records: Run 01 first synthesis and the walk table depth, Run 02 trial
 placement on the designed floorplan, Run 03 first route to GDS and the first

@@ -30,12 +30,35 @@ tree, the global route's congestion and the spare cell groups are pictured in
 
 | release | commit | run | signed off |
 |---|---|---|---|
+| 1.4 | the commit titled "Release 1.4 of Chatham-ITC" | run 30, a clean `make signoff` of commit ea6cb1f | 1.0 GHz (`SIGNOFF PASS`); at 1.1 GHz every check but routing, which stopped on a time-out in the whole run and passed run alone |
 | 1.3.2 | the commit titled "Release 1.3.2 of Chatham-ITC" | run 29, a clean `make signoff SIGNOFF_LAYOUT=all SIGNOFF_FLAGS=--release` of commit 6d92af1: release 1.3's base rebuilt byte for byte, then the metal-only ECO on five masks | the base at 1.0 GHz with the release check; the ECO layout not signed off as a whole (see below) |
 | 1.3.1 | the commit titled "Release 1.3.1 of Chatham-ITC" | run 26, a clean `make signoff` of commit 284e08b: release 1.3's base rebuilt byte for byte, then the metal-only ECO | 1.0 GHz and 1.1 GHz on the ECO layout, frozen against release 1.3's base |
 | 1.3 | the commit titled "Release 1.3 of Chatham-ITC" | run 24, a clean `make signoff` of commit fc0c30e | 1.0 GHz and 1.1 GHz on one layout with spare cells |
 | 1.2 | the commit titled "Release 1.2 of Chatham-ITC" | run 21, a clean `make signoff` of commit d7ba65d | 1.0 GHz and 1.1 GHz on one layout |
 | 1.1 | the commit titled "Release 1.1 of Chatham-ITC" (e8701e6) | run 17, a clean `make signoff` of commit b1981a5 | 1.0 GHz |
 | 1.0 | the commit titled "Release 1.0 of Chatham-ITC" (7e042d7) | run 13, a clean `make signoff` of commit be0d5b7 | 1.0 GHz |
+
+Release 1.4 carries `CTRL.FLUSH_ON_FAIL` in the RTL and the testbench, and
+closes two gaps that the metal could not. A flushing failure now poisons
+every walk open at it and the walks of reads still in the lookup stages, so
+that no node verified against a counter cached before the failure is
+installed trusted after it (design review E-1; interface, section Walks
+across a flush). The three new registers are scan flops on the chains, and
+so, from this release, are the base's spare flops (E-6; specification,
+section Spare cells). With the bit clear the block behaves exactly as
+release 1.2. The layout trims each SRAM bank's clock once more after
+routing, on the routed layout's own extraction, so that every bank lands
+within a few ps of its plan with hold into every bank above the hold margin
+(RF-17), and places spare flops by clock domain, so that after a change of
+release 1.3.1's size every register keeps a free spare flop of its own
+domain within 25 um (RF-18). Run 30, the clean `make signoff` of commit ea6cb1f, gave
+`SIGNOFF PASS` for `signoff/chatham_itc.toml` (29 passed).
+`signoff/chatham_itc_1100.toml` passed 28 checks; its routing check
+stopped on the tool's 30-minute time-out while the machine was loaded, and
+run alone on the same layout afterwards it passed 6 of 6, so the 1.1 GHz
+grade is not signed off by one whole run. All eight own checks passed on run 30. `make views
+check-views` read 21 views back with no fault. Sign-off's release check was
+not run for either configuration (record "Run 30: release 1.4").
 
 Release 1.3.2 makes release 1.3.1's change again, with the same edit list
 and the same 19 spares, by an ECO stage that keeps the base's wires: a net
@@ -121,42 +144,43 @@ ECOs).
 
 ## Targets and results
 
-Figures come from run 24, the whole sign-off of release 1.3 at both grades
-(record "Runs 22 to 26" in `runs/`, main figures in `runs/signoff.csv`, own
-checks in `runs/own_checks.txt`), and from run 21 for release 1.2 (record
-"Runs 20 and 21"). Figures on paths through the SRAMs, the macro power and
+Figures come from run 30, the whole sign-off of release 1.4 at both grades
+(record "Run 30: release 1.4" in `runs/`, main figures in `runs/signoff.csv`,
+own checks in `runs/own_checks.txt`), and from run 24 for release 1.3
+(record "Runs 22 to 26"). Figures on paths through the SRAMs, the macro power and
 the IR drop rest on the SRAMs' typical-only views and are estimates.
 
-| target | specification | release 1.2 at 1.0 GHz (run 21) | release 1.3 at 1.0 GHz (run 24) | release 1.3 at 1.1 GHz (run 24) | status |
+| target | specification | release 1.3 at 1.0 GHz (run 24) | release 1.4 at 1.0 GHz (run 30) | release 1.4 at 1.1 GHz (run 30) | status |
 |---|---|---|---|---|---|
-| mc_clk at SS, 0.63 V, 100 C | 1.0 GHz; the 1.1 GHz grade at 909 ps; setup uncertainty 30 ps, 5% OCV, SRAMs at 1.4 times typical | setup +76.6 ps | setup +83.8 ps | setup +17.4 ps (a tag write enable) | met |
+| mc_clk at SS, 0.63 V, 100 C | 1.0 GHz; the 1.1 GHz grade at 909 ps; setup uncertainty 30 ps, 5% OCV, SRAMs at 1.4 times typical | setup +83.8 ps | setup +71.2 ps | setup +30.2 ps | met |
 | fab_clk | 400 MHz, setup uncertainty 75 ps | met | met | met | met |
-| hold, every corner and mode | uncertainty 10 ps | +10.5 ps (FF) | +2.7 ps (FF) | +2.7 ps (FF) | met |
-| scan shift | 100 MHz | setup +541.5 ps | setup +514.6 ps | the same mode | met |
-| port budgets | 1.0 GHz: request 400 ps in, response 450 ps out, miss and fill 550 ps; 1.1 GHz: 364, 409 and 500 ps; AHB 1.25 ns | port skew 12.1 ps against sign-off's 50 ps | port skew 12.5 ps against 50 ps | port skew 12.5 ps against 45.5 ps | met |
+| hold, every corner and mode | uncertainty 10 ps | +2.7 ps (FF) | +9.8 ps (FF) | +9.8 ps (FF) | met |
+| scan shift | 100 MHz | setup +514.6 ps | setup +563.2 ps | the same mode | met |
+| port budgets | 1.0 GHz: request 400 ps in, response 450 ps out, miss and fill 550 ps; 1.1 GHz: 364, 409 and 500 ps; AHB 1.25 ns | port skew 12.5 ps against 50 ps | port skew 14.7 ps against 50 ps | port skew 14.7 ps against 45.5 ps | met |
 | slew, capacitance | Liberty and SDC limits | no pin over | no pin over | no pin over | met |
-| clock tree | bounds of the specification, section Clocking | mc_clk 27.2 ps skew, 359.1 ps latest | mc_clk 40.6 ps skew, 360.5 ps latest; fab_clk 7.4 ps, 162.1 ps (SS, own check) | the same tree | met |
-| hit throughput | 1,000 request handshakes per 1,000 cycles | 1,000 | 1,000 (bench, test=workload) | the same in cycles | met |
-| hit latency | at most 6 cycles | 4 | 4 (bench, test=workload) | 4 | met |
-| size | about 49,000 cells; WALKS 12 to 24 | 49,526 logic cells, 62,220 placed | 49,526 logic cells at WALKS 20, 62,335 placed with 767 spare and tie cells | the same layout | met |
-| spare cells | about 1% of the logic cells, a spare gate and flop within 25 um of every register and SRAM input logic cell | none | 634 spare cells and 133 ties in 47 groups (1.3%); 20.0 um to the farthest register's spare flop, 19.2 um to its spare gate, 18.5 um from SRAM input logic (spare map) | the same layout | met |
-| outline | rectangle, height 1.6 times width, 56% starting utilization | 39,058.6 um2 | 156.222 x 250.020 um (39,058.6 um2, limit 39,059), 63.7% at the end | the same | met |
-| pins, layers | pins by edge; signals on M1 to M7, M8 and M9 power only | own floorplan check, routing check | own floorplan check, routing check | the same | met |
-| SLVT share | at most 25% of cells | 8.4% | 7.7% (own cell census) | the same | met |
-| clock nets | no SLVT or x1 cell | own check | own clock-net check | the same | met |
-| scan | full scan, 16 chains | 20,218 scan flops in 16 chains | 20,218 scan flops in 16 chains of 1,053 to 1,278, spare flops off the chains; shift simulation passes | the same | met |
-| static IR drop | 3% per rail; 4.0 and 1.5 mW per macro, 4.4 and 1.65 mW at 1.1 GHz | 1.75% on VSS (12.2 mV) | 1.75% on VSS (12.2 mV), the worse rail | 1.92% on VSS (13.4 mV) | met |
-| DRC, LVS, routing | no violation | 0 router violations, drc and lvs pass | 0 router violations, drc and lvs pass | the same layout | met |
+| clock tree | bounds of the specification, section Clocking | mc_clk 40.6 ps skew, 360.5 ps latest; fab_clk 7.4 ps, 162.1 ps (SS, own check) | mc_clk 26.8 ps skew, 331.1 ps latest (sign-off); mc_clk 42.3 ps skew, 386.4 ps latest; fab_clk 15.8 ps, 175.6 ps (SS, own check) | the same tree | met |
+| hit throughput | 1,000 request handshakes per 1,000 cycles | 1,000 (bench, test=workload) | 1,000 (bench, test=workload) | the same in cycles | met |
+| hit latency | at most 6 cycles | 4 (bench, test=workload) | 4 (bench, test=workload) | 4 | met |
+| size | about 49,000 cells; WALKS 12 to 24 | 49,526 logic cells at WALKS 20, 62,335 placed with 767 spare and tie cells | 49,634 logic cells at WALKS 20, 62,329 placed with 840 spare and tie cells | the same layout | met |
+| spare cells | about 1% of the logic cells, a spare gate and flop within 25 um of every register and SRAM input logic cell | 634 spare cells and 133 ties in 47 groups (1.3%); 20.0 um to the farthest register's spare flop, 19.2 um to its spare gate, 18.5 um from SRAM input logic (spare map) | 662 spare cells and 178 ties in 90 groups (1.3%); every register within 18.6 um of a free spare flop of its own clock domain, as placed and after release 1.3.1's change; 18.8 um to a spare gate, 18.4 um from SRAM input logic (spare map) | the same layout | met |
+| outline | rectangle, height 1.6 times width, 56% starting utilization | 156.222 x 250.020 um (39,058.6 um2, limit 39,059), 63.7% at the end | 156.222 x 250.020 um, 63.9% at the end | the same | met |
+| pins, layers | pins by edge; signals on M1 to M7, M8 and M9 power only | own floorplan check, routing check | own floorplan check, routing check | the same layout | met |
+| SLVT share | at most 25% of cells | 7.7% (own cell census) | 3.7% (own cell census) | the same | met |
+| clock nets | no SLVT or x1 cell | own clock-net check | own clock-net check | the same | met |
+| scan | full scan, 16 chains | 20,218 scan flops in 16 chains of 1,053 to 1,278, spare flops off the chains; shift simulation passes | 20,224 scan flops and 90 spare flops in 16 chains; chains of 1,067 to 1,288 flops; shift simulation passes | the same | met |
+| static IR drop | 3% per rail; 4.0 and 1.5 mW per macro, 4.4 and 1.65 mW at 1.1 GHz | 1.75% on VSS (12.2 mV), the worse rail | 1.75% on VSS (12.2 mV) | 1.92% on VSS (13.4 mV) | met |
+| DRC, LVS, routing | no violation | 0 router violations, drc and lvs pass | 0 router violations, drc and lvs pass | drc and lvs pass; the routing check stopped on the tool's 30-minute time-out in the whole run and passed run alone on the same layout (6 of 6) | met |
 | coverage | 90% of lines and branches | 100% lines, 98.9% branches | 100% lines, 98.9% branches | the same | met |
-| mutants | 26 of 30, 14 of 20 in control | 100%, 95% | 100%, 95% | the same | met |
-| power | reported | 160.8 mW (145.7 mW macros) | 160.6 mW on the workload (145.6 mW in the macros) | 176.3 mW (159.8 mW in the macros) | recorded |
-| layer RC fit | global-route slack within 30 ps of extracted at p90 | p90 19.7 ps | checked at the grade that the flow closes | set fitted on run 10's routes; p90 18.5 ps, median 8.8, worst 65.4 over the 1,000 worst mc_clk endpoints | met |
-| stage margins | a setup margin per stage from measured drift, holding on the final run | routed +29.0 ps | checked at the grade that the flow closes | 25, 20 and 10 ps for placement, tree and global route; routed +4.6 ps against floors of -24.0, 0.2 and 2.7 ps | met |
+| mutants | 26 of 30, 14 of 20 in control | 100%, 95% | 100%, 95%; `make flush-mutants` 13 of 13 | the same | met |
+| power | reported | 160.6 mW on the workload (145.6 mW in the macros) | 160.4 mW on the workload (145.6 mW in the macros) | 176.1 mW | recorded |
+| layer RC fit | global-route slack within 30 ps of extracted at p90 | checked at the grade that the flow closes | checked at the grade that the flow closes | set fitted on run 10, clock values on run 27a; p90 24.1 ps, median 15.6, worst 51.5 over the 1,000 worst mc_clk endpoints | met |
+| stage margins | a setup margin per stage from measured drift, holding on the final run | checked at the grade that the flow closes | checked at the grade that the flow closes | 25, 20 and 10 ps for placement, tree and global route; routed +23.7 ps against floors of -132.8, 6.8 and 11.3 ps | met |
 
 SRAM and port path classes, worst setup slack at SS in sign-off's view
 (`make sram-margin` and `make path-classes` on each run's sign-off
 extraction; SRAM figures are estimates). Release 1.3.1's classes were timed
-on run 25's ECO layout and extraction, which run 26 rebuilt byte for byte:
+on run 25's ECO layout and extraction, which run 26 rebuilt byte for byte.
+Releases 1.3.2 and 1.4 were not timed by class:
 
 | class | release 1.2 at 1.0 GHz (run 21) | release 1.2 at 1.1 GHz (run 21) | release 1.3 at 1.0 GHz (run 24) | release 1.3 at 1.1 GHz (run 24) | release 1.3.1 at 1.0 GHz (run 26) | release 1.3.1 at 1.1 GHz (run 26) |
 |---|---|---|---|---|---|---|
@@ -177,25 +201,32 @@ on run 25's ECO layout and extraction, which run 26 rebuilt byte for byte:
 | AHB inputs, outputs (fab_clk) | +408.6, +946.3 ps | the same clock | +475.1, +944.1 ps | the same clock | +427.9, +943.5 ps | the same clock |
 | hold into tag and data macros, FF, checks at 1.4 | +22.3, +20.7 ps | the same | +34.5, +2.7 ps | the same | +34.5, +2.7 ps | the same |
 
-Releases side by side, each at both grades on its one layout (sign-off's
-figures of runs 21, 24 and 26; cells, SLVT share and hold cells from the own
-cell census and `make hold-cells`):
+Releases side by side, each at both grades (sign-off's figures of runs 24,
+26, 29 and 30, and of run 28's checks run alone; cells, SLVT share and hold
+cells from the own cell census and `make hold-cells`; hold into each SRAM
+bank from `make bank-arrivals`, an estimate). Release 1.3.2's base is release
+1.3's, byte for byte, so its base figures are release 1.3's; its column gives
+the ECO layout's:
 
-| figure | 1.2 at 1.0 GHz | 1.2 at 1.1 GHz | 1.3 at 1.0 GHz | 1.3 at 1.1 GHz | 1.3.1 at 1.0 GHz | 1.3.1 at 1.1 GHz |
-|---|---|---|---|---|---|---|
-| setup (SS) | +76.6 ps | +35.6 ps | +83.8 ps | +17.4 ps | +83.9 ps | +17.4 ps |
-| hold (FF) | +10.5 ps | +10.5 ps | +2.7 ps | +2.7 ps | +2.7 ps | +2.7 ps |
-| logic cells, placed cells | 49,526, 62,220 | the same | 49,526, 62,335 | the same | 49,526, 62,335 | the same |
-| spare cells (with ties) | none | none | 634 (767), all free | the same | 634 (767), 19 in use | the same |
-| cell area | 11,651.5 um2 | the same | 11,668.1 um2 | the same | 11,668.1 um2 | the same |
-| power on the workload | 160.8 mW | 176.5 mW | 160.6 mW | 176.3 mW | 160.6 mW | 176.3 mW |
-| SLVT share | 8.4% | the same | 7.7% | the same | 7.7% | the same |
-| hold delay cells | 5,101 | the same | 4,885 | the same | 4,885 | the same |
-| static IR drop, VSS | 1.75% | 1.92% | 1.75% | 1.92% | 1.75% | 1.92% |
+| figure | 1.3 at 1.0 GHz | 1.3 at 1.1 GHz | 1.3.1 at 1.0 GHz | 1.3.1 at 1.1 GHz | 1.3.2 at 1.0 GHz | 1.3.2 at 1.1 GHz | 1.4 at 1.0 GHz | 1.4 at 1.1 GHz |
+|---|---|---|---|---|---|---|---|---|
+| setup (SS) | +83.8 ps | +17.4 ps | +83.9 ps | +17.4 ps | +84.4 ps | not run | +71.2 ps | +30.2 ps |
+| hold (FF) | +2.7 ps | +2.7 ps | +2.7 ps | +2.7 ps | +2.7 ps | not run | +9.8 ps | +9.8 ps |
+| hold into data banks 0 and 1, tag banks 0 and 1 (FF) | +14.5, +2.7, +45.6, +34.5 ps | the same | not measured | not measured | not measured | not measured | +24.9, +32.5, +17.7, +36.3 ps | the same |
+| bank clock arrival against plan (SS) | +0.3, +3.8, -7.2, -0.5 ps | the same | not measured | not measured | not measured | not measured | +2.6, +0.8, +4.0, +1.9 ps | the same |
+| logic cells, placed cells | 49,526, 62,335 | the same | 49,526, 62,335 | the same | 49,526, 62,335 | the same | 49,634, 62,329 | the same |
+| spare cells (with ties) | 634 (767), all free | the same | 634 (767), 19 in use | the same | 634 (767), 19 in use | the same | 662 (840), all free | the same |
+| cell area | 11,668.1 um2 | the same | 11,668.1 um2 | the same | 11,668.1 um2 | the same | 11,716.2 um2 | the same |
+| power on the workload | 160.6 mW | 176.3 mW | 160.6 mW | 176.3 mW | not run | not run | 160.4 mW | 176.1 mW |
+| SLVT share | 7.7% | the same | 7.7% | the same | 7.7% | the same | 3.7% | the same |
+| hold delay cells | 4,885 | the same | 4,885 | the same | 4,885 | the same | 3,870 | the same |
+| static IR drop, VSS | 1.75% | 1.92% | 1.75% | 1.92% | not run | not run | 1.75% | 1.92% on VSS (13.4 mV) |
+| masks changed by the ECO | none | none | 13 | 13 | 5 | 5 | none | none |
 
 chatham_itc is one flat level, so its timing is already flat. The RTL is
-frozen at commit 6d6ede7, and releases 1.1 to 1.3 did not change it (see the
-specification, section RTL freeze).
+frozen at commit 6d6ede7; releases 1.1 to 1.3.2 did not change it, and
+release 1.4 changed it once, for `CTRL.FLUSH_ON_FAIL` (see the specification,
+section RTL freeze).
 
 Known weaknesses:
 
@@ -204,13 +235,14 @@ Known weaknesses:
   sram-margin`, which scales it too, reads each SRAM path class up to 2.2 ps
   below sign-off (run 21). The hold checks at 1.4 are pessimistic at the fast
   corner.
-- Each SRAM bank has a planned clock arrival. With the tree's clock nets
-  estimated on layer values fitted on clock nets, the data banks reach their
-  planned +20 ps on sign-off's extraction (+20.3 and +23.8 ps in run 24,
-  against +9.7 and +10.7 ps in run 21), but tag bank 0 lands 7.2 ps early,
-  so the tag write enable from the lookup sets the 1.1 GHz slack (+17.4 ps).
-  The hold slack fell from +10.5 to +2.7 ps, into the data SRAMs now clocked
-  later (`make bank-arrivals`).
+- Each SRAM bank has a planned clock arrival. Release 1.4 trims the bank
+  clock buffers once more after routing, on the flow's own extraction,
+  which in run 30 landed every bank within 4.0 ps of its plan on sign-off's
+  extraction (data banks +2.6 and +0.8 ps, tag banks +4.0 and +1.9 ps), with
+  hold into every bank of 17.7 ps or more. The last hold repair's pass at the SRAM inputs
+  (`SRAM_HOLD_MARGIN`, 15 ps) compares the database's escaped instance
+  names with the timer's and repairs nothing, so the hold into the banks
+  rests on the earlier repairs.
 - Hold cells at input ports come from the zero minimum input delay counted
   from the reference register's early clock arrival, with no common-path
   credit. Port hold repair now takes only the ends below a 15 ps margin,
@@ -219,14 +251,21 @@ Known weaknesses:
 - Placement reads about +1 ps at 909 ps, far below its 25 ps margin, because
   it times ideal clocks. The stage margin check passes, as it compares only
   the routed slack with each stage less its margin.
-- The spare flops stay off the scan chains, so a flop that a change takes is
-  not scanned. The three flops of release 1.3.1's change are not, and scan
-  test does not reach its logic (design review E-6).
-- With `CTRL.FLUSH_ON_FAIL` set, a walk open at an integrity failure keeps
-  the parent counter of a node cached before it, and its fill is installed
-  trusted after the sweep (design review E-1). The field does what a write of
-  `CTRL.INVALIDATE` does, as asked; closing the gap needs every open walk
-  poisoned, which no metal-only change can add.
+- With `CTRL.FLUSH_ON_FAIL` set, a read taken up to two edges after a
+  flushing failure that hits at level 0, and a walk open across the flush,
+  still answer `READ_DONE` with a leaf that rests on counters cached before
+  the failure. No trusted node is left behind (interface, section Walks
+  across a flush).
+- In release 1.4's first RTL the install register took the flush poison
+  both when loaded and while waiting. Both terms' mutants survived, since
+  either covers the case, and the load term was removed as redundant logic;
+  `make flush-mutants` then killed all 13 mutants of the flush logic.
+- The spare flops are clocked and on the chains from release 1.4: the tree
+  takes 165 more cells and 0.74 mW more clock power on the workload (runs
+  27d and 27e, an estimate). `scripts/eco_map.py` still takes the nearest
+  spare flop of any domain and moves its clock onto the register's clock;
+  the next metal-only change on this base must keep the flop's clock, chain
+  and scan enable and move only D and QN.
 - Release 1.3.2's branches start at the old via nearest to the new pins,
   up to 33.6 um from them, and the held wires are not improved, so the ECO
   adds a little more wire than a full reroute. Release 1.3.1, on 13 masks,
@@ -246,18 +285,19 @@ Known weaknesses:
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing check that CI runs (`.ci/run`): sign-off of lock, design, bench, coverage and mutants, of the base and of the ECO's patched sources; synthesis and placement; placement and grid checks; floorplan and scan check; equivalence of the placed netlist with the RTL; early sign-off of the placed design; four-state reset check |
+| `make ci` | the landing check that CI runs (`.ci/run`): sign-off of lock, design, bench, coverage and mutants; synthesis and placement; placement and grid checks; floorplan and scan check; equivalence of the placed netlist with the RTL; early sign-off of the placed design; four-state reset check |
 | `make bench` | every testbench run in Verilator |
 | `make model` | the two protocol models (needs the Debian package rumur; outside CI) |
 | `make synth`, `make place`, `make final` | synthesis, placement, and the whole layout to GDS |
-| `make signoff` | rebuilds the base from the RTL to GDS and the ECO layout on it, runs the whole sign-off of the ECO layout at both speed grades and the own checks, and writes `runs/own_checks.txt`; `SIGNOFF_LAYOUT=base` or `all` signs off the base or both layouts (the base's own checks then go to `runs/own_checks_base.txt`), and `SIGNOFF_FLAGS` is `--record` (the default, which writes `runs/signoff.csv`) or `--release` |
+| `make signoff` | rebuilds the block from the RTL to GDS, runs the whole sign-off of the layout at both speed grades and the own checks, and writes `runs/signoff.csv` and `runs/own_checks.txt`; with a change in `eco/` and its configurations (release 1.3.2's commit), `SIGNOFF_LAYOUT=eco` or `all` signs off the ECO layout or both, and `SIGNOFF_FLAGS=--release` runs the release bars |
 | `make views` | the hand-off views of the final layout: GDS, DEF, LEF, slow and fast Liberty at each speed grade, synthesized and final netlists, sign-off's SPEF, the SDC of each mode as written and resolved, and the spare map with its picture, in `build/views`; `make check-views` reads each back |
 | `make layer-rc` | fits wire parasitics on a routed run into `flow/layer_rc.tcl`, and those of the clock nets into `flow/clock_layer_rc.tcl` |
-| `make bank-arrivals` | each SRAM bank's clock arrival against its plan on sign-off's extraction of the final layout |
+| `make bank-arrivals` | each SRAM bank's clock arrival against its plan on sign-off's extraction of the final layout, and the hold into each bank at the fast corner |
 | `make run-pictures` | the routed clock tree with the SRAM bank drivers and the global route's congestion map of a layout folder (`PICTURE_LAYOUT`), into `runs/images` |
 | `make sram-margin` | times the final layout at the slow corner with the SRAM views at 1.0, 1.1 and 1.4 times typical beside sign-off's view, and at the fast corner with the SRAM hold checks at 1.0 and 1.4, and lists the worst slack of each SRAM path class in `build/sram_margin/margin.txt` (an estimate); `SRAM_SDC=constraints/func.sdc` times the 1.0 GHz grade |
 | `make path-classes` | the worst setup slack of the final layout by the kind of start and end of each path, and the worst path from each input and to each output, in `build/path_classes`; `CLASS_SDC` names the grade |
-| `make eco` | release 1.3.1's change: the patched sources (`make eco-sources`), their synthesis (`make eco-synth`), the edit list found by function on the base (`make eco-map`) and the ECO layout (`make eco-layout`) in `build/eco`; `make eco-views`, `make eco-masks`, `make eco-wires` and `make eco-mutants` give its views, the masks that it changed, the wires kept, cut and drawn on each touched net, and the mutants of its logic |
+| `make eco` | a metal-only change: the patched sources (`make eco-sources`), their synthesis (`make eco-synth`), the edit list found by function on the base (`make eco-map`) and the ECO layout (`make eco-layout`) in `build/eco`; `make eco-views`, `make eco-masks` and `make eco-wires` give its views, the masks that it changed and the wires kept, cut and drawn on each touched net. Release 1.4 holds release 1.3.1's change in its RTL, so `eco/` holds no change; releases 1.3.1 and 1.3.2 build it from their commits |
+| `make flush-mutants` | the thirteen mutants of the flush logic in `tests/cases/flush_mutants`, each applied to its own copy of `rtl/` and `tb/`; every one must fail a bench run |
 | `make hold-cells` | counts the hold delay cells of the final netlist by where they end: SRAM inputs by macro and pin, port registers and others, in `build/sram_margin/hold_cells.txt` |
 | `make hold-trace` | times the final layout at the fast corner on sign-off's extraction, puts each hold delay cell on the worst path through it and splits the need of every input port end into clock lateness, early and late spread, check and path, in `build/hold_trace/hold_trace.txt` and `port_registers.txt`; `HOLD_LAYOUT`, `HOLD_SPEF` and `HOLD_SDC` name another layout |
 
