@@ -27,8 +27,8 @@ each) between the base's and the ECO's final DEF. On run 26's layouts:
 The stage had removed the whole wire of each of the 16 base nets that gained
 or lost a pin and of the four tie nets, and the router drew them again on M2
 to M7 as global routing chose. A clock leaf lost 152 of its 204 elements.
-Two nets that the change did not touch were moved as well. This confirms the
-cause that the issue named.
+Two nets that the change did not touch were moved as well, which explains
+why all 13 masks changed.
 
 Tries on run 24's base
 ----------------------
