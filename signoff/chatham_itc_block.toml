@@ -1,5 +1,10 @@
 kind = "block"
 
+# The router's rule check on this layout ran past the tool's 30-minute
+# time-out twice on a loaded machine, and took about 12 minutes alone.
+# Every time-out is doubled.
+patience = 2
+
 # MACROS
 
 [[macro]]
