@@ -71,9 +71,13 @@ README, built by run 30, a clean ``make signoff`` of commit ea6cb1f on a
 fresh clone with an empty build folder. ``signoff/chatham_itc.toml`` gave
 ``SIGNOFF PASS`` (29 passed). ``signoff/chatham_itc_1100.toml`` passed 28
 checks; its routing check stopped on the tool's 30-minute time-out under
-load and passed alone on the same layout afterwards (6 of 6). All eight own checks passed on run 30.
-``make views check-views`` read 21 views back without a fault. The release
-check (``signoff run --release``) was not run for either configuration.
+load and passed alone on the same layout afterwards (6 of 6). All eight own
+checks passed on run 30. ``make views check-views`` read 21 views back
+without a fault. The release check (``signoff run --release``) then ran on
+run 30's build, one whole run at a time, and gave ``SIGNOFF PASS`` for both
+configurations, 30 passed each with the record check 28 of 28, so each grade
+of release 1.4 is signed off by one whole run with the release bars (run
+record, Run 30: release 1.4).
 
 What release 1.4 changes:
 

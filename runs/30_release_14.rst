@@ -138,14 +138,115 @@ latest, ``fab_clk`` 15.8 ps and 175.6 ps, slow corner), the layer RC fit
 against floors of -132.8, 6.8 and 11.3 ps), the scan shift through 16 chains
 of 1,067 to 1,288 flops, and the four-state reset check.
 
+Release checks
+--------------
+
+After run 30, sign-off's release check ran on run 30's build, one whole
+``signoff run --release`` at a time with nothing else on the machine but the
+path class reports below. Both configurations passed, each in one whole run
+with the release bars and the record check against run 30's figures in
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS chatham_itc_1100: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS chatham_itc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``chatham_itc.toml``
+     - ``chatham_itc_1100.toml``
+   * - record check
+     - 28 of 28
+     - 28 of 28
+   * - setup, hold
+     - +71.2 ps, +9.8 ps
+     - +30.2 ps, +9.8 ps
+   * - routing check
+     - 6 of 6, done at 1,301 s
+     - 6 of 6, done at 1,429 s
+   * - power on the workload, IR drop on VSS
+     - 160.4 mW, 1.75%
+     - 176.1 mW, 1.92% (13.4 mV)
+   * - whole run
+     - 39 minutes
+     - 37 minutes
+
+The 1.1 GHz routing check that stopped in run 30 passed here in a whole run,
+so the 1.1 GHz grade of release 1.4 is signed off by one whole run. The
+routing check's rule item took most of the run's time in both, and the
+configurations now double every tool time-out (``patience = 2``), which
+changes no check.
+
+Path classes
+------------
+
+``make sram-margin`` and ``make path-classes`` ran on run 30's layout and
+sign-off's 1.0 GHz extraction, with the constraints of each grade. Worst
+setup slack at SS in sign-off's view, SRAM figures estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - 1.0 GHz
+     - 1.1 GHz
+   * - tag to data address and enable
+     - +161.7 ps
+     - +70.7 ps
+   * - data to response register
+     - +149.2 ps
+     - +58.2 ps
+   * - tag write, not from tags
+     - +149.6 ps
+     - +58.6 ps
+   * - data write
+     - +214.3 ps
+     - +123.3 ps
+   * - tag to tag (install path)
+     - +147.4 ps
+     - +56.4 ps
+   * - fill inputs to registers
+     - +71.2 ps
+     - +30.2 ps
+   * - ``rsp_ready`` to registers
+     - +95.9 ps
+     - +40.9 ps
+   * - request inputs to registers
+     - +96.8 ps
+     - +41.9 ps
+
+The fill inputs set the setup slack at both grades, from ``fill_valid`` to
+the walk table's held fill address. In run 24 they ended at the fill clock
+gate's enable and at the held node. The tag write class, which set run 24's
+1.1 GHz slack (+17.4 ps), gained 41.2 ps. Tag bank 0's clock moved from 7.2
+ps early to 4.0 ps late against its plan, which gives 11.2 ps of that to a
+path that the bank captures; the rest was not traced. Hold into the SRAMs at
+the fast corner is +37.7 ps into the tag macros and +44.9 ps into the data
+macros with the typical hold checks, and +17.7 ps and +24.9 ps with them at
+1.4 times typical.
+
+The data to response class lost 61.0 ps against run 24 at 1.0 GHz (+149.2
+against +210.2 ps). Both runs place the response register of bit 504 in the
+north, by bank 1, about 200 um from the bank 0 macro that feeds it.
+In run 24 the macro output drove a buffer 40.8 ps away; in run 30 it drives
+the 57.4 fF wire itself, and the wire takes 267.7 ps (``report_checks`` on
+sign-off's extraction of each run). Repair at 1.1 GHz leaves a path with
+58 ps of slack alone, so the class still meets at both grades. The response
+register is not held to the middle band that the floorplan plans for it.
+
+.. code-block:: text
+
+   run 30:  rd_out[56] (fakeram_256x64)  57.4 fF  320.5  691.9
+            _073156_/A3 (AO32x1)                   267.7  959.6
+   run 24:  rd_out[56] (fakeram_256x64)  27.8 fF  320.5  673.1
+            rebuffer10854/A (BUFx3)                40.8  713.9
+
 What was not run
 ----------------
 
-- Sign-off's release check (``signoff run --release``) of either
-  configuration.
-- ``make sram-margin`` and ``make path-classes`` on run 30 (the first was
-  stopped to unload the machine during the 1.1 GHz sign-off), so release
-  1.4 has no SRAM and port path class figures.
 - The ECO stage on release 1.4's base. ``scripts/eco_map.py`` must first
   keep a spare flop's clock, chain and scan enable (Chatham-ITC integration
   notes, section Spare cells).
