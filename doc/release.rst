@@ -42,7 +42,8 @@ The sign-off release check (``signoff run --release``) passed for
 ``signoff/chatham_itc.toml`` on run 24's layout (30 passed, record 22 of 22).
 It passed for ``signoff/chatham_itc_eco.toml`` on run 26's layout (31 passed,
 record 28 of 28). The release checks of the 1.1 GHz configurations on runs
-24 and 26 were not run in the time available.
+24 and 26 were not run in the time available. Run 29 later rebuilt run 24's
+layout byte for byte, and its 1.1 GHz release check passed.
 
 What changed in the flow:
 
@@ -112,11 +113,19 @@ and made the ECO, whose DEF equals that of run 28, the stage's development
 run. The base's 1.0 GHz configuration gave ``SIGNOFF PASS`` with the release
 bars (30 passed, record 22 of 22). The 1.1 GHz base configuration passed 29
 checks and failed the record check on the bench cycles of its workload,
-which release 1.3.1 had changed; the figure is recorded anew, and that check
-was not run again. The ECO configurations did not finish (run record, Run
-28 and release run 29), so release 1.3.2's ECO layout is not signed off as
-a whole. It passed the frozen, equiv, lvs, drc, routing, placement and
-1.0 GHz timing checks, each run alone on the identical layout of run 28.
+which release 1.3.1 had changed, and the ECO configurations did not finish.
+The figure was recorded anew, and the three open release checks then ran on
+run 29's build, one whole run at a time: ``SIGNOFF PASS`` for
+``signoff/chatham_itc_1100.toml`` (30 passed, record 22 of 22), and for
+``signoff/chatham_itc_eco.toml`` and ``signoff/chatham_itc_eco_1100.toml``
+(31 passed each, record 28 of 28, frozen 5 of 5 against release 1.3's base).
+Every configuration of release 1.3.2 is so signed off with its release
+check (run record, Run 28 and release run 29, section Release checks after
+run 29).
+All eight own checks passed on the ECO layout with its own sign-off
+extraction: SLVT 7.7%, ``mc_clk`` skew 40.5 ps and 360.5 ps latest, layer RC
+p90 18.8 ps, routed +4.6 ps against stage floors of -24.0, 0.2 and 2.7 ps,
+and 16 chains of 1,053 to 1,278 flops shifted.
 
 What release 1.3.2 changes:
 
@@ -220,8 +229,83 @@ section Hand-off views.
 Figures
 -------
 
-The README's tables give every target against release 1.2's run 21 and
-release 1.3's run 24 at both grades, with the SRAM and port path classes.
+The four releases side by side, each cell at 1.0 GHz and then at 1.1 GHz
+where the two differ. Figures are sign-off's, from run 24 (1.3), run 26
+(1.3.1), the release checks on run 29's build (1.3.2, the ECO layout) and on
+run 30's build (1.4); cells, SLVT share and hold cells come from the own
+cell census, bank figures from ``make bank-arrivals`` and the classes from
+``make sram-margin`` and ``make path-classes``. Figures on SRAM paths and
+the IR drop are estimates. The README gives every class.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.3
+     - 1.3.1
+     - 1.3.2
+     - 1.4
+   * - setup (SS)
+     - +83.8 / +17.4 ps
+     - +83.9 / +17.4 ps
+     - +84.4 / +17.4 ps
+     - +71.2 / +30.2 ps
+   * - hold (FF)
+     - +2.7 ps
+     - +2.7 ps
+     - +2.7 ps
+     - +9.8 ps
+   * - hold into data banks 0, 1 and tag banks 0, 1
+     - +14.5, +2.7, +45.6, +34.5 ps
+     - not measured
+     - +14.5, +2.7, +45.6, +34.5 ps
+     - +24.9, +32.5, +17.7, +36.3 ps
+   * - worst SRAM class
+     - tag write, +108.4 / +17.4 ps
+     - tag write, +108.4 / +17.4 ps
+     - tag write, +108.4 / +17.4 ps
+     - tag to tag, +147.4 / +56.4 ps
+   * - worst port class
+     - fill inputs, +83.8 / +42.8 ps
+     - fill inputs, +84.0 / +43.0 ps
+     - fill inputs, +84.4 / +43.4 ps
+     - fill inputs, +71.2 / +30.2 ps
+   * - logic cells, placed cells
+     - 49,526, 62,335
+     - 49,526, 62,335
+     - 49,526, 62,335
+     - 49,634, 62,329
+   * - spare cells (with ties)
+     - 634 (767), all free
+     - 634 (767), 19 in use
+     - 634 (767), 19 in use
+     - 662 (840), all free
+   * - cell area
+     - 11,668.1 um2
+     - 11,668.1 um2
+     - 11,668.1 um2
+     - 11,716.2 um2
+   * - power on the workload
+     - 160.6 / 176.3 mW
+     - 160.6 / 176.3 mW
+     - 160.6 / 176.3 mW
+     - 160.4 / 176.1 mW
+   * - SLVT share, hold delay cells
+     - 7.7%, 4,885
+     - 7.7%, 4,885
+     - 7.7%, 4,885
+     - 3.7%, 3,870
+   * - static IR drop, VSS
+     - 1.75% / 1.92%
+     - 1.75% / 1.92%
+     - 1.75% / 1.92%
+     - 1.75% / 1.92%
+   * - masks changed from the base
+     - none (full set)
+     - 13
+     - 5
+     - none (full set)
+
 The main figures of run 24, from sign-off's reports and the own checks:
 
 .. list-table::
@@ -269,10 +353,15 @@ The sign-off pending list holds no row, and neither does the testbench's.
 Known weaknesses
 ----------------
 
-The README lists them. Against release 1.2, the data banks now reach their
-planned clock arrival on the extraction, tag bank 0 lands 7.2 ps early and
-sets the 1.1 GHz slack, and the hold slack fell to +2.7 ps, into a data SRAM
-now clocked later. The spare flops stay off the scan chains.
+The README lists them. In release 1.3, against release 1.2, the data banks
+reach their planned clock arrival on the extraction, tag bank 0 lands 7.2 ps
+early and sets the 1.1 GHz slack, and the hold slack fell to +2.7 ps, into a
+data SRAM clocked later; the spare flops stay off the scan chains. Releases
+1.3.1 and 1.3.2 keep release 1.3's base. Release 1.4 brings every bank
+within 4.0 ps of its plan with hold into each bank of 17.7 ps or more, and
+puts the spare flops on the chains. Its data to response class lost 61 ps
+against run 24, on an unbuffered SRAM output wire to a response register
+placed by the far bank (run record, Run 30: release 1.4).
 
 Not run
 -------
@@ -286,3 +375,5 @@ Not run
 - The design-rule deck ran on 84 of the die's 416 windows. The kit has no
   LVS deck, so no device was extracted, and it has no antenna rules.
 - No chip-level timing run has used the views.
+- The ECO stage has not run on release 1.4's base. ``scripts/eco_map.py``
+  must first keep a spare flop's clock, chain and scan enable.

@@ -151,5 +151,68 @@ placement, and timing at 1.0 GHz.
 
 Also on run 29: ``make views check-views`` read 21 views back with no fault,
 and the own checks of the base all passed (``runs/own_checks_base.txt``).
-The own checks of the ECO layout need its sign-off extraction and were not
-run.
+The own checks of the ECO layout need its sign-off extraction; they ran
+after the release checks below.
+
+Release checks after run 29
+---------------------------
+
+The three release checks that run 29 left open ran afterwards on run 29's
+build and tree (commit 6d92af1 with the bench cycles recorded anew, the
+code and record of release 1.3.2), one whole ``signoff run --release`` at a
+time, with only the path class reports beside them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - result
+     - setup, hold
+     - power, IR drop on VSS
+   * - ``chatham_itc_1100`` (base, 1.1 GHz)
+     - ``SIGNOFF PASS``, 30 passed, record 22 of 22
+     - +17.4 ps, +2.7 ps
+     - 176.3 mW, 1.92%
+   * - ``chatham_itc_eco`` (ECO, 1.0 GHz)
+     - ``SIGNOFF PASS``, 31 passed, record 28 of 28, frozen 5 of 5
+     - +84.4 ps, +2.7 ps
+     - 160.6 mW, 1.75%
+   * - ``chatham_itc_eco_1100`` (ECO, 1.1 GHz)
+     - ``SIGNOFF PASS``, 31 passed, record 28 of 28, frozen 5 of 5
+     - +17.4 ps, +2.7 ps
+     - 176.3 mW, 1.92%
+
+With run 29's ``SIGNOFF PASS`` of ``chatham_itc`` with the release bars,
+every configuration of release 1.3.2 is signed off with its release check,
+each by one whole run. The ECO layout's record check compares it with
+release 1.3.1's figures (run 26), which it meets within 2%: wire length
+956,110 um against 956,063 um, setup +84.4 ps against +83.9 ps at 1.0 GHz.
+Each routing check finished 20 to 26 minutes into its run.
+
+.. code-block:: text
+
+   SIGNOFF PASS chatham_itc_1100: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS chatham_itc_eco: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS chatham_itc_eco_1100: 31 passed; not applicable: antenna, rebuilt, levels
+
+``make sram-margin`` and ``make path-classes`` on the ECO layout with its
+sign-off extraction, at both grades, give release 1.3.1's classes within
+1 ps, the AHB inputs aside (+413.5 against +427.9 ps; README, SRAM and port
+path classes). The worst SRAM class at 1.1 GHz is the tag write, +17.4 ps,
+and the worst port class the fill inputs, +84.4 ps at 1.0 GHz and +43.4 ps
+at 1.1 GHz. Hold into the data macros is +2.7 ps with the SRAM hold checks
+at 1.4 times typical, as in run 24.
+
+``make own-checks`` on the ECO layout, with the DEF, netlist and RTL of the
+ECO and its sign-off extraction, passed all eight: floorplan and scan
+targets, cells (SLVT 7.7% of 62,335), clock nets, clock skew (``mc_clk``
+40.5 ps, 360.5 ps latest, slow corner), layer RC (p90 18.8 ps), stage
+margins (routed +4.6 ps against floors of -24.0, 0.2 and 2.7 ps), the scan
+shift through 16 chains of 1,053 to 1,278 flops, and the four-state reset
+check.
+
+``make bank-arrivals`` on the ECO layout and its extraction gives run 24's
+figures, since the ECO kept every clock wire and added only three short
+branches to clock leaf nets: data banks +0.3 and +3.8 ps and tag banks -7.2
+and -0.5 ps against plan, and hold into data banks 0 and 1 and tag banks 0
+and 1 of +14.5, +2.7, +45.6 and +34.5 ps.

@@ -465,7 +465,8 @@ estimates.
    * - 29 clean make signoff, release 1.3.2
      - as 24, byte for byte
      - base: sign-off with release bars at both grades; ECO layout built
-       (DEF equal to run 28's), its sign-off not finished
+       (DEF equal to run 28's), its sign-off not finished; the three open
+       release checks on its build afterwards: ``SIGNOFF PASS`` each
      - +83.8 (1.0 GHz), +17.4 (1.1 GHz) extracted, base
      - 0
      - +2.7 extracted
@@ -481,7 +482,8 @@ estimates.
      - 0
      - 0 router violations, drc pass
      - 62,329 placed, 11,716.2 um2; 1.1 GHz routing check timed out, passed
-       alone
+       alone; release checks on its build afterwards: ``SIGNOFF PASS`` at
+       both grades
 
 Records: Run 01 first synthesis and the walk table depth, Run 02 trial
 placement on the designed floorplan, Run 03 first route to GDS and the first

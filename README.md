@@ -30,8 +30,8 @@ tree, the global route's congestion and the spare cell groups are pictured in
 
 | release | commit | run | signed off |
 |---|---|---|---|
-| 1.4 | the commit titled "Release 1.4 of Chatham-ITC" | run 30, a clean `make signoff` of commit ea6cb1f | 1.0 GHz (`SIGNOFF PASS`); at 1.1 GHz every check but routing, which stopped on a time-out in the whole run and passed run alone |
-| 1.3.2 | the commit titled "Release 1.3.2 of Chatham-ITC" | run 29, a clean `make signoff SIGNOFF_LAYOUT=all SIGNOFF_FLAGS=--release` of commit 6d92af1: release 1.3's base rebuilt byte for byte, then the metal-only ECO on five masks | the base at 1.0 GHz with the release check; the ECO layout not signed off as a whole (see below) |
+| 1.4 | the commit titled "Release 1.4 of Chatham-ITC" | run 30, a clean `make signoff` of commit ea6cb1f | 1.0 GHz and 1.1 GHz, each by one whole `signoff run --release` on run 30's build (`SIGNOFF PASS`, 30 passed, record 28 of 28) |
+| 1.3.2 | the commit titled "Release 1.3.2 of Chatham-ITC" | run 29, a clean `make signoff SIGNOFF_LAYOUT=all SIGNOFF_FLAGS=--release` of commit 6d92af1: release 1.3's base rebuilt byte for byte, then the metal-only ECO on five masks | the base and the ECO layout at 1.0 GHz and 1.1 GHz, each configuration by one whole run with the release check (`SIGNOFF PASS`): the base at 1.0 GHz in run 29, the other three on run 29's build afterwards |
 | 1.3.1 | the commit titled "Release 1.3.1 of Chatham-ITC" | run 26, a clean `make signoff` of commit 284e08b: release 1.3's base rebuilt byte for byte, then the metal-only ECO | 1.0 GHz and 1.1 GHz on the ECO layout, frozen against release 1.3's base |
 | 1.3 | the commit titled "Release 1.3 of Chatham-ITC" | run 24, a clean `make signoff` of commit fc0c30e | 1.0 GHz and 1.1 GHz on one layout with spare cells |
 | 1.2 | the commit titled "Release 1.2 of Chatham-ITC" | run 21, a clean `make signoff` of commit d7ba65d | 1.0 GHz and 1.1 GHz on one layout |
@@ -51,14 +51,18 @@ routing, on the routed layout's own extraction, so that every bank lands
 within a few ps of its plan with hold into every bank above the hold margin
 (RF-17), and places spare flops by clock domain, so that after a change of
 release 1.3.1's size every register keeps a free spare flop of its own
-domain within 25 um (RF-18). Run 30, the clean `make signoff` of commit ea6cb1f, gave
-`SIGNOFF PASS` for `signoff/chatham_itc.toml` (29 passed).
-`signoff/chatham_itc_1100.toml` passed 28 checks; its routing check
-stopped on the tool's 30-minute time-out while the machine was loaded, and
-run alone on the same layout afterwards it passed 6 of 6, so the 1.1 GHz
-grade is not signed off by one whole run. All eight own checks passed on run 30. `make views
-check-views` read 21 views back with no fault. Sign-off's release check was
-not run for either configuration (record "Run 30: release 1.4").
+domain within 25 um (RF-18). Run 30, the clean `make signoff` of commit
+ea6cb1f, gave `SIGNOFF PASS` for `signoff/chatham_itc.toml` (29 passed).
+`signoff/chatham_itc_1100.toml` passed 28 checks; its routing check stopped
+on the tool's 30-minute time-out while the machine was loaded, and run alone
+on the same layout afterwards it passed 6 of 6, so the 1.1 GHz grade was not
+signed off by that run. All eight own checks passed on run 30. `make views
+check-views` read 21 views back with no fault. Sign-off's release check then
+ran on run 30's build, one whole `signoff run --release` at a time, and gave
+`SIGNOFF PASS` for both configurations (30 passed each, the record check 28
+of 28 against run 30's figures), so both grades of release 1.4 are signed
+off, each by one whole run with the release bars (record "Run 30: release
+1.4", section Release checks).
 
 Release 1.3.2 makes release 1.3.1's change again, with the same edit list
 and the same 19 spares, by an ECO stage that keeps the base's wires: a net
@@ -66,20 +70,21 @@ that lost a pin loses only the wire that led to it, a net that gained one
 keeps its wires and gets a branch, and the new wires stay on M2 and M3. Five
 masks change (M1, M2, M3, V1, V2) where release 1.3.1 changed 13. Run 29
 rebuilt release 1.3's base byte for byte (DEF and netlist equal to run 24's)
-and made the ECO, whose DEF equals that of run 28, the development run (record
-"Run 28 and release run 29" in `runs/`). Every sign-off of run 29 ran with
-the release bars. `signoff/chatham_itc.toml` gave `SIGNOFF PASS` with the
-release check (30 passed, record 22 of 22). `signoff/chatham_itc_1100.toml`
-passed 29 checks and failed the record check on one stale figure, the bench
-cycles of the 1.1 GHz workload, which release 1.3.1 had changed; the figure
-is recorded anew and that release check was not run again. The two ECO
-configurations did not finish: the build machine's disk filled during the
-first, and a rerun stopped on a routing check time-out under a load of 42
-on 15 cores. The ECO layout has passed sign-off's frozen, equiv, lvs, drc,
-routing, placement and 1.0 GHz timing checks, each run alone on run 28's
-identical layout, but it is not signed off as a whole. `make views
-check-views` read 21 views back with no fault, and the base's own checks all
-passed on run 29.
+and made the ECO, whose DEF equals that of run 28, the development run
+(record "Run 28 and release run 29" in `runs/`). Every sign-off of run 29
+ran with the release bars. `signoff/chatham_itc.toml` gave `SIGNOFF PASS`
+with the release check (30 passed, record 22 of 22).
+`signoff/chatham_itc_1100.toml` failed only the record check, on the bench
+cycles of the 1.1 GHz workload, which release 1.3.1 had changed, and the two
+ECO configurations did not finish (a full disk, then a routing time-out
+under a load of 42). The figure was recorded anew, and the three release
+checks then ran on run 29's build, one whole run at a time: `SIGNOFF PASS`
+for `chatham_itc_1100.toml` (30 passed, record 22 of 22),
+`chatham_itc_eco.toml` and `chatham_itc_eco_1100.toml` (31 passed each,
+record 28 of 28, frozen against release 1.3's base). All eight own checks
+passed on the ECO layout with its sign-off extraction (record "Run 28 and
+release run 29"). `make views check-views` read 21 views back with no fault,
+and the base's own checks all passed on run 29.
 
 Release 1.3.1 adds `CTRL.FLUSH_ON_FAIL` (interface, section Flush on
 integrity failure) to release 1.3's routed layout through its spare cells and
@@ -96,27 +101,30 @@ views back with no fault. The change stands as
 patches in `eco/` on the frozen RTL and testbench, which `make eco-sources`
 applies to a copy.
 
-Run 24 gave `SIGNOFF PASS` for both configurations, `signoff/chatham_itc.toml`
-(1.0 GHz, the locked limits) and `signoff/chatham_itc_1100.toml` (1.1 GHz, its
-own limits), with 29 checks passed each. Every own check passed on run 24's
-layout; two of them, the clock net and clock skew checks, passed once they
-left the unused spare flops aside (record "Runs 22 to 26" in `runs/`). The
-later commits change documents, run records, recorded figures and report
-scripts, and none of the inputs of the base layout. The layout closes
-against the 1.1 GHz constraints. The layer RC set fitted on this block met
-the specification's 30 ps at the 90th percentile on run 24, and the stage
-margins hold on the same run. `make views` and `make check-views` on run
-24's layout read 21 views back, the spare map included, with no fault.
-The sign-off command's release check (`signoff run --release`) passed for
+Run 24 gave `SIGNOFF PASS` for both configurations,
+`signoff/chatham_itc.toml` (1.0 GHz, the locked limits) and
+`signoff/chatham_itc_1100.toml` (1.1 GHz, its own limits), with 29 checks
+passed each. Every own check passed on run 24's layout; two of them, the
+clock net and clock skew checks, passed once they left the unused spare
+flops aside (record "Runs 22 to 26" in `runs/`). The later commits change
+documents, run records, recorded figures and report scripts, and none of the
+inputs of the base layout. The layout closes against the 1.1 GHz
+constraints. The layer RC set fitted on this block met the specification's
+30 ps at the 90th percentile on run 24, and the stage margins hold on the
+same run. `make views` and `make check-views` on run 24's layout read 21
+views back, the spare map included, with no fault. The sign-off command's
+release check (`signoff run --release`) passed for
 `signoff/chatham_itc.toml` on run 24's layout (30 passed, the record check
-22 of 22). It passed for `signoff/chatham_itc_eco.toml` on run 26's ECO layout (31
-passed, the record check 28 of 28). The release checks of
+22 of 22). It passed for `signoff/chatham_itc_eco.toml` on run 26's ECO
+layout (31 passed, the record check 28 of 28). The release checks of
 `chatham_itc_1100.toml` on run 24 and of `chatham_itc_eco_1100.toml` on run
 26 were not run: each whole sign-off took over 20 minutes on this machine,
-one at a time, and they did not fit in the time left. `signoff/pending` is empty. Release 1.3 keeps release 1.2's RTL and
-testbench. Each release builds from its own commit:
-`make synth final` on fresh checkouts of the 1.1 and 1.0 release commits gave
-the DEF and netlists of runs 17 and 13 byte for byte.
+one at a time, and they did not fit in the time left. Run 29's base is run
+24's layout byte for byte, and its 1.1 GHz release check has since passed
+(release 1.3.2 above). `signoff/pending` is empty. Release 1.3 keeps release
+1.2's RTL and testbench. Each release builds from its own commit: `make
+synth final` on fresh checkouts of the 1.1 and 1.0 release commits gave the
+DEF and netlists of runs 17 and 13 byte for byte.
 
 ## What the ECO changed
 
@@ -130,8 +138,8 @@ the DEF and netlists of runs 17 and 13 byte for byte.
 | router violations, wiring faults | 0 | 0 and 0 (the stage's own check) |
 | spare cells used | 19 of 634: 3 flops, 6 inverters, 5 NOR2, 2 NAND2, 2 AOI21, 1 AOI22; 615 left | the same 19 |
 | edit list | `eco/edits.tcl`, one line a spare with its function and the nets on its pins | the same list |
-| setup at 1.0 / 1.1 GHz, hold | +83.9 ps / +17.4 ps, +2.7 ps (base: +83.8 / +17.4, +2.7) | +84.4 ps at 1.0 GHz, +2.7 ps (run 28, `--only` checks); 1.1 GHz not run |
-| power at 1.0 / 1.1 GHz, IR drop | 160.6 mW / 176.3 mW, 1.75% / 1.92% | not run |
+| setup at 1.0 / 1.1 GHz, hold | +83.9 ps / +17.4 ps, +2.7 ps (base: +83.8 / +17.4, +2.7) | +84.4 ps / +17.4 ps, +2.7 ps (release checks on run 29) |
+| power at 1.0 / 1.1 GHz, IR drop | 160.6 mW / 176.3 mW, 1.75% / 1.92% | 160.6 mW / 176.3 mW, 1.75% / 1.92% |
 | testbench | release 1.2's twelve runs with the field's checks as second passes; `make eco-mutants` kills 12 of 12 mutants of the new logic | the same |
 
 Release 1.3.1's stage removed every wire of a touched net and routed it
@@ -169,7 +177,7 @@ the IR drop rest on the SRAMs' typical-only views and are estimates.
 | clock nets | no SLVT or x1 cell | own clock-net check | own clock-net check | the same | met |
 | scan | full scan, 16 chains | 20,218 scan flops in 16 chains of 1,053 to 1,278, spare flops off the chains; shift simulation passes | 20,224 scan flops and 90 spare flops in 16 chains; chains of 1,067 to 1,288 flops; shift simulation passes | the same | met |
 | static IR drop | 3% per rail; 4.0 and 1.5 mW per macro, 4.4 and 1.65 mW at 1.1 GHz | 1.75% on VSS (12.2 mV), the worse rail | 1.75% on VSS (12.2 mV) | 1.92% on VSS (13.4 mV) | met |
-| DRC, LVS, routing | no violation | 0 router violations, drc and lvs pass | 0 router violations, drc and lvs pass | drc and lvs pass; the routing check stopped on the tool's 30-minute time-out in the whole run and passed run alone on the same layout (6 of 6) | met |
+| DRC, LVS, routing | no violation | 0 router violations, drc and lvs pass | 0 router violations, drc and lvs pass | 0 router violations, drc and lvs pass (release check) | met |
 | coverage | 90% of lines and branches | 100% lines, 98.9% branches | 100% lines, 98.9% branches | the same | met |
 | mutants | 26 of 30, 14 of 20 in control | 100%, 95% | 100%, 95%; `make flush-mutants` 13 of 13 | the same | met |
 | power | reported | 160.6 mW on the workload (145.6 mW in the macros) | 160.4 mW on the workload (145.6 mW in the macros) | 176.1 mW | recorded |
@@ -180,29 +188,30 @@ SRAM and port path classes, worst setup slack at SS in sign-off's view
 (`make sram-margin` and `make path-classes` on each run's sign-off
 extraction; SRAM figures are estimates). Release 1.3.1's classes were timed
 on run 25's ECO layout and extraction, which run 26 rebuilt byte for byte.
-Releases 1.3.2 and 1.4 were not timed by class:
+Release 1.3.2's base is release 1.3's; its columns give the ECO layout's.
+Release 1.2's figures are in the record "Runs 20 and 21".
 
-| class | release 1.2 at 1.0 GHz (run 21) | release 1.2 at 1.1 GHz (run 21) | release 1.3 at 1.0 GHz (run 24) | release 1.3 at 1.1 GHz (run 24) | release 1.3.1 at 1.0 GHz (run 26) | release 1.3.1 at 1.1 GHz (run 26) |
-|---|---|---|---|---|---|---|
-| tag to data address and enable | +134.6 ps | +43.6 ps | +163.3 ps | +72.3 ps | +163.2 ps | +72.2 ps |
-| data to response, any end | +209.7 ps | +118.7 ps | +170.6 ps | +79.6 ps | +170.6 ps | +79.6 ps |
-| data to response register | +238.9 ps | +147.9 ps | +210.2 ps | +119.2 ps | +210.2 ps | +119.2 ps |
-| tag write, not from tags | +150.0 ps | +59.0 ps | +108.4 ps | +17.4 ps | +108.4 ps | +17.4 ps |
-| data write | +290.0 ps | +199.0 ps | +289.3 ps | +198.3 ps | +289.3 ps | +198.3 ps |
-| tag to tag (install path) | +157.6 ps | +66.6 ps | +128.5 ps | +37.5 ps | +128.5 ps | +37.5 ps |
-| request inputs to registers | +113.2 ps | +58.2 ps | +113.5 ps | +58.5 ps | +113.6 ps | +58.6 ps |
-| `rsp_ready` to registers | +110.9 ps | +55.9 ps | +108.0 ps | +53.0 ps | +108.1 ps | +53.1 ps |
-| `req_ready` out | +263.3 ps | +213.3 ps | +246.9 ps | +196.9 ps | +246.8 ps | +196.8 ps |
-| response outputs | +149.3 ps | +99.3 ps | +158.2 ps | +108.2 ps | +158.0 ps | +108.0 ps |
-| miss outputs | +166.1 ps | +125.1 ps | +147.7 ps | +106.7 ps | +147.5 ps | +106.5 ps |
-| `miss_ready` to registers | +137.1 ps | +96.1 ps | +108.9 ps | +67.9 ps | +109.0 ps | +68.0 ps |
-| fill inputs to registers | +76.6 ps | +35.6 ps | +83.8 ps | +42.8 ps | +84.0 ps | +43.0 ps |
-| `fill_ready` out | +220.2 ps | +179.2 ps | +214.5 ps | +173.5 ps | +214.3 ps | +173.3 ps |
-| AHB inputs, outputs (fab_clk) | +408.6, +946.3 ps | the same clock | +475.1, +944.1 ps | the same clock | +427.9, +943.5 ps | the same clock |
-| hold into tag and data macros, FF, checks at 1.4 | +22.3, +20.7 ps | the same | +34.5, +2.7 ps | the same | +34.5, +2.7 ps | the same |
+| class | 1.3 at 1.0 GHz (run 24) | 1.3 at 1.1 GHz (run 24) | 1.3.1 at 1.0 GHz (run 26) | 1.3.1 at 1.1 GHz (run 26) | 1.3.2 at 1.0 GHz (run 29) | 1.3.2 at 1.1 GHz (run 29) | 1.4 at 1.0 GHz (run 30) | 1.4 at 1.1 GHz (run 30) |
+|---|---|---|---|---|---|---|---|---|
+| tag to data address and enable | +163.3 ps | +72.3 ps | +163.2 ps | +72.2 ps | +163.2 ps | +72.2 ps | +161.7 ps | +70.7 ps |
+| data to response, any end | +170.6 ps | +79.6 ps | +170.6 ps | +79.6 ps | +170.6 ps | +79.6 ps | +149.2 ps | +58.2 ps |
+| data to response register | +210.2 ps | +119.2 ps | +210.2 ps | +119.2 ps | +210.2 ps | +119.2 ps | +149.2 ps | +58.2 ps |
+| tag write, not from tags | +108.4 ps | +17.4 ps | +108.4 ps | +17.4 ps | +108.4 ps | +17.4 ps | +149.6 ps | +58.6 ps |
+| data write | +289.3 ps | +198.3 ps | +289.3 ps | +198.3 ps | +289.3 ps | +198.3 ps | +214.3 ps | +123.3 ps |
+| tag to tag (install path) | +128.5 ps | +37.5 ps | +128.5 ps | +37.5 ps | +128.5 ps | +37.5 ps | +147.4 ps | +56.4 ps |
+| request inputs to registers | +113.5 ps | +58.5 ps | +113.6 ps | +58.6 ps | +114.1 ps | +59.1 ps | +96.8 ps | +41.9 ps |
+| `rsp_ready` to registers | +108.0 ps | +53.0 ps | +108.1 ps | +53.1 ps | +108.6 ps | +53.6 ps | +95.9 ps | +40.9 ps |
+| `req_ready` out | +246.9 ps | +196.9 ps | +246.8 ps | +196.8 ps | +246.3 ps | +196.3 ps | +209.0 ps | +159.0 ps |
+| response outputs | +158.2 ps | +108.2 ps | +158.0 ps | +108.0 ps | +157.5 ps | +107.5 ps | +139.2 ps | +89.2 ps |
+| miss outputs | +147.7 ps | +106.7 ps | +147.5 ps | +106.5 ps | +147.0 ps | +106.0 ps | +127.9 ps | +86.9 ps |
+| `miss_ready` to registers | +108.9 ps | +67.9 ps | +109.0 ps | +68.0 ps | +109.5 ps | +68.5 ps | +101.1 ps | +60.1 ps |
+| fill inputs to registers | +83.8 ps | +42.8 ps | +84.0 ps | +43.0 ps | +84.4 ps | +43.4 ps | +71.2 ps | +30.2 ps |
+| `fill_ready` out | +214.5 ps | +173.5 ps | +214.3 ps | +173.3 ps | +213.9 ps | +172.9 ps | +187.2 ps | +146.2 ps |
+| AHB inputs, outputs (fab_clk) | +475.1, +944.1 ps | the same clock | +427.9, +943.5 ps | the same clock | +413.5, +943.8 ps | the same clock | +483.1, +930.9 ps | the same clock |
+| hold into tag and data macros, FF, checks at 1.4 | +34.5, +2.7 ps | the same | +34.5, +2.7 ps | the same | +34.5, +2.7 ps | the same | +17.7, +24.9 ps | the same |
 
 Releases side by side, each at both grades (sign-off's figures of runs 24,
-26, 29 and 30, and of run 28's checks run alone; cells, SLVT share and hold
+26, 29 and 30, release 1.3.2's and release 1.4's from their release checks; cells, SLVT share and hold
 cells from the own cell census and `make hold-cells`; hold into each SRAM
 bank from `make bank-arrivals`, an estimate). Release 1.3.2's base is release
 1.3's, byte for byte, so its base figures are release 1.3's; its column gives
@@ -210,17 +219,17 @@ the ECO layout's:
 
 | figure | 1.3 at 1.0 GHz | 1.3 at 1.1 GHz | 1.3.1 at 1.0 GHz | 1.3.1 at 1.1 GHz | 1.3.2 at 1.0 GHz | 1.3.2 at 1.1 GHz | 1.4 at 1.0 GHz | 1.4 at 1.1 GHz |
 |---|---|---|---|---|---|---|---|---|
-| setup (SS) | +83.8 ps | +17.4 ps | +83.9 ps | +17.4 ps | +84.4 ps | not run | +71.2 ps | +30.2 ps |
-| hold (FF) | +2.7 ps | +2.7 ps | +2.7 ps | +2.7 ps | +2.7 ps | not run | +9.8 ps | +9.8 ps |
-| hold into data banks 0 and 1, tag banks 0 and 1 (FF) | +14.5, +2.7, +45.6, +34.5 ps | the same | not measured | not measured | not measured | not measured | +24.9, +32.5, +17.7, +36.3 ps | the same |
-| bank clock arrival against plan (SS) | +0.3, +3.8, -7.2, -0.5 ps | the same | not measured | not measured | not measured | not measured | +2.6, +0.8, +4.0, +1.9 ps | the same |
+| setup (SS) | +83.8 ps | +17.4 ps | +83.9 ps | +17.4 ps | +84.4 ps | +17.4 ps | +71.2 ps | +30.2 ps |
+| hold (FF) | +2.7 ps | +2.7 ps | +2.7 ps | +2.7 ps | +2.7 ps | +2.7 ps | +9.8 ps | +9.8 ps |
+| hold into data banks 0 and 1, tag banks 0 and 1 (FF) | +14.5, +2.7, +45.6, +34.5 ps | the same | not measured | not measured | +14.5, +2.7, +45.6, +34.5 ps | the same | +24.9, +32.5, +17.7, +36.3 ps | the same |
+| bank clock arrival against plan (SS) | +0.3, +3.8, -7.2, -0.5 ps | the same | not measured | not measured | +0.3, +3.8, -7.2, -0.5 ps | the same | +2.6, +0.8, +4.0, +1.9 ps | the same |
 | logic cells, placed cells | 49,526, 62,335 | the same | 49,526, 62,335 | the same | 49,526, 62,335 | the same | 49,634, 62,329 | the same |
 | spare cells (with ties) | 634 (767), all free | the same | 634 (767), 19 in use | the same | 634 (767), 19 in use | the same | 662 (840), all free | the same |
 | cell area | 11,668.1 um2 | the same | 11,668.1 um2 | the same | 11,668.1 um2 | the same | 11,716.2 um2 | the same |
-| power on the workload | 160.6 mW | 176.3 mW | 160.6 mW | 176.3 mW | not run | not run | 160.4 mW | 176.1 mW |
+| power on the workload | 160.6 mW | 176.3 mW | 160.6 mW | 176.3 mW | 160.6 mW | 176.3 mW | 160.4 mW | 176.1 mW |
 | SLVT share | 7.7% | the same | 7.7% | the same | 7.7% | the same | 3.7% | the same |
 | hold delay cells | 4,885 | the same | 4,885 | the same | 4,885 | the same | 3,870 | the same |
-| static IR drop, VSS | 1.75% | 1.92% | 1.75% | 1.92% | not run | not run | 1.75% | 1.92% on VSS (13.4 mV) |
+| static IR drop, VSS | 1.75% | 1.92% | 1.75% | 1.92% | 1.75% | 1.92% | 1.75% | 1.92% (13.4 mV) |
 | masks changed by the ECO | none | none | 13 | 13 | 5 | 5 | none | none |
 
 chatham_itc is one flat level, so its timing is already flat. The RTL is
@@ -243,6 +252,12 @@ Known weaknesses:
   (`SRAM_HOLD_MARGIN`, 15 ps) compares the database's escaped instance
   names with the timer's and repairs nothing, so the hold into the banks
   rests on the earlier repairs.
+- The response register is not held to the middle band that the floorplan
+  plans for it. In run 30 bit 504 sits by bank 1, about 200 um from the
+  bank 0 macro that feeds it, and that macro output, unbuffered, takes
+  267.7 ps of wire. The data to response class keeps +58.2 ps at 1.1 GHz,
+  61.0 ps less than in run 24 (record "Run 30: release 1.4", section Path
+  classes).
 - Hold cells at input ports come from the zero minimum input delay counted
   from the reference register's early clock arrival, with no common-path
   credit. Port hold repair now takes only the ends below a 15 ps margin,
