@@ -13,7 +13,7 @@ function change can be made in the metal layers alone.
 
 <img src="doc/images/chatham_itc.png" width="240" alt="Placement of chatham_itc: the 24 SRAM macros in a north and a south bank, and the standard cells coloured by unit">
 
-Run 24's placement (release 1.3), drawn without routing by `make readme-picture`. Grey
+Run 30's placement (release 1.4), drawn without routing by `make readme-picture`. Grey
 boxes are the data SRAMs and hatched boxes the tag SRAMs, with bank 0 in the
 south and bank 1 in the north. Cells take the colour of their unit, and logic
 that synthesis left unnamed takes the unit of the registers that it feeds.
