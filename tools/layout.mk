@@ -65,9 +65,11 @@ LAYOUT_ROUTE_THREADS ?= 8
 LAYOUT_FINAL := $(LAYOUT_WORK)/final
 LAYOUT_SHARED = flow/config.mk flow/layer_rc.tcl flow/clock_nets.tcl flow/sram_banks.tcl flow/repair.tcl flow/stage_slack.tcl
 
-LAYOUT_FLOORPLAN = flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl flow/pdn.tcl flow/scan.tcl flow/spares.tcl
+LAYOUT_FLOORPLAN = flow/outline_$(OUTLINE).mk flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl flow/pdn.tcl flow/scan.tcl \
+	flow/response_slices.tcl flow/sram_outputs.tcl flow/spares.tcl flow/place_timing.tcl
 
-$(STAMPS)/place.sha: $(STAMPS)/netlist.sha $(LAYOUT_FLOORPLAN) flow/config.mk flow/layer_rc.tcl flow/report_place.tcl flow/stage_slack.tcl
+$(STAMPS)/place.sha: $(STAMPS)/netlist.sha $(LAYOUT_FLOORPLAN) flow/config.mk flow/layer_rc.tcl flow/report_place.tcl flow/stage_slack.tcl \
+	flow/sram_banks.tcl
 $(STAMPS)/cts.sha: $(STAMPS)/place.sha flow/cts.tcl flow/cts_repair.tcl flow/scan_order.tcl flow/clock_layer_rc.tcl $(LAYOUT_SHARED)
 $(STAMPS)/route.sha: $(STAMPS)/cts.sha flow/route_capacity.tcl flow/global_route.tcl flow/route_banks.tcl
 $(STAMPS)/final.sha: $(STAMPS)/route.sha flow/final.tcl flow/final_timing.tcl flow/picture.tcl
