@@ -2,6 +2,10 @@ TOP     := chatham_itc
 BUILD   := build
 PYTHON  ?= python3
 
+# The layout's outline: flow/outline_$(OUTLINE).mk.
+OUTLINE ?= base
+export OUTLINE
+
 .PHONY: all test model signoff clean
 all: test
 

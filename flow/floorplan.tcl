@@ -3,10 +3,11 @@
 set_dont_use $::env(DONT_USE_CELLS)
 
 # OUTLINE TARGETS
-set utilization 0.56
-set aspect 1.6
-# 40 sites and 8 rows, so the core starts on both grids
-set margin 2.16
+# The margin is 40 sites and 8 rows in the base outline, so the core starts
+# on both grids.
+set utilization $::env(OUTLINE_UTILIZATION)
+set aspect $::env(OUTLINE_ASPECT)
+set margin $::env(OUTLINE_MARGIN)
 
 set site "NULL"
 foreach lib [[ord::get_db] getLibs] {

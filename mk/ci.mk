@@ -39,6 +39,7 @@ ci-floorplan:
 		--floorplan $(BUILD)/layout/results/asap7/chatham_itc/base/2_floorplan.odb.def \
 		--placed $(CI_PLACED_DEF) \
 		--config flow/config.mk \
+		--outline flow/outline_$(OUTLINE).mk \
 		--scan-map flow/setup/scan_map.txt \
 		--lef $(LAYOUT_LEFS)
 

@@ -11,6 +11,7 @@ check-floorplan:
 		--floorplan $(LAYOUT_BASE)/2_floorplan.odb.def \
 		--placed $(LAYOUT_BASE)/3_place.odb.def \
 		--config flow/config.mk \
+		--outline flow/outline_$(OUTLINE).mk \
 		--scan-map flow/setup/scan_map.txt \
 		--lef $(LAYOUT_LEFS)
 

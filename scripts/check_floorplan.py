@@ -5,9 +5,7 @@ import argparse
 import re
 import sys
 
-UTILIZATION = 56.0
 UTILIZATION_TOLERANCE = 1.0
-ASPECT = 1.6
 ASPECT_TOLERANCE = 0.005
 HALO_MIN_UM = 1.0
 CHANNEL_UM = (8.0, 14.0)
@@ -254,7 +252,15 @@ def read_config(path):
     return settings
 
 
-def check_utilization(report, floorplan, lef, scan_map):
+def outline_targets(settings):
+    # utilization in percent and height over width, from the outline's file
+    try:
+        return 100.0 * float(settings["OUTLINE_UTILIZATION"]), float(settings["OUTLINE_ASPECT"])
+    except KeyError as error:
+        raise CheckError(f"the outline configuration sets no {error.args[0]}")
+
+
+def check_utilization(report, floorplan, lef, scan_map, target):
     # Cell area as synthesized: scan flops count as their plain twins, taps
     # and ties are the floorplan's own.
     plain_of = {scan: plain for plain, scan in scan_map.items()}
@@ -274,16 +280,16 @@ def check_utilization(report, floorplan, lef, scan_map):
     rows = floorplan["rows"]
     core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
     utilization = 100.0 * (cells + macros) / area(core)
-    report.result("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+    report.result("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
                   f"{utilization:.2f} % of the core ({cells:.0f} um2 of cells and {macros:.0f} um2 of macros "
-                  f"over {area(core):.0f} um2), target {UTILIZATION} %")
+                  f"over {area(core):.0f} um2), target {target:.1f} %")
     return core
 
 
-def check_outline(report, layout):
+def check_outline(report, layout, target):
     x0, y0, x1, y1 = layout["die"]
     aspect = (y1 - y0) / (x1 - x0)
-    report.result("outline", abs(aspect - ASPECT) <= ASPECT_TOLERANCE * ASPECT,
+    report.result("outline", abs(aspect - target) <= ASPECT_TOLERANCE * target,
                   f"die {x1 - x0:.3f} x {y1 - y0:.3f} um, height {aspect:.4f} times the width")
 
 
@@ -609,6 +615,7 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF after the floorplan")
     parser.add_argument("--placed", required=True, help="DEF after placement")
     parser.add_argument("--config", required=True, help="flow configuration (make syntax)")
+    parser.add_argument("--outline", required=True, help="outline configuration (make syntax)")
     parser.add_argument("--scan-map", required=True, help="plain flop and scan twin pairs")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
     arguments = parser.parse_args()
@@ -618,13 +625,14 @@ def main():
         lef = read_lef(arguments.lef)
         scan_map = read_scan_map(arguments.scan_map)
         settings = read_config(arguments.config)
+        utilization_target, aspect_target = outline_targets(read_config(arguments.outline))
         floorplan = read_def(arguments.floorplan)
         placed = read_def(arguments.placed)
         unknown = {c["master"] for layout in (floorplan, placed) for c in layout["components"].values()} - set(lef)
         if unknown:
             raise CheckError(f"no LEF for {' '.join(sorted(unknown)[:5])}")
-        check_utilization(report, floorplan, lef, scan_map)
-        check_outline(report, placed)
+        check_utilization(report, floorplan, lef, scan_map, utilization_target)
+        check_outline(report, placed, aspect_target)
         check_keepouts(report, placed, lef)
         check_macros(report, placed, lef)
         check_pins(report, placed)
