@@ -70,32 +70,59 @@ proc repair_hold {margin setup_margin {port_margin {}} {port_options {}} {sram_m
     unset_path_exceptions -hold -from $registers
   }
   if {$sram_margin ne ""} {
-    set macro_inputs {}
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] isBlock]} {
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] ne "CLOCK"} {
-            dict set macro_inputs "[$inst getName]/[[$iterm getMTerm] getName]" 1
-          }
-        }
-      }
-    }
-    set other_ends [all_outputs]
-    foreach pin [all_registers -data_pins] {
-      if {![dict exists $macro_inputs [get_full_name $pin]]} {
-        lappend other_ends $pin
-      }
-    }
-    set_false_path -hold -to $other_ends
-    repair_timing -hold -hold_margin $sram_margin -setup_margin $setup_margin -verbose
-    unset_path_exceptions -hold -to $other_ends
+    repair_sram_hold $sram_margin $setup_margin
   }
   source $::env(CLOCK_TREE_SDC)
   set_propagated_clock [all_clocks]
 
   unset_dont_use [get_lib_cells */BUF*]
   set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# SRAM INPUT PASS
+# The macro input pins are taken from the timer, by cell, so that the
+# ends left out of the pass carry the timer's own names. Every other end
+# is kept out by a false path while the macro inputs are repaired to the
+# SRAM margin. The ends below that margin are counted before and after.
+proc sram_hold_ends {pins margin} {
+  set paths [find_timing_paths -to $pins -path_delay min -group_path_count [llength $pins] \
+    -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
+  set worst {}
+  if {[llength $paths]} {
+    set worst [format %.1f [get_property [lindex $paths 0] slack]]
+  }
+  list [llength $paths] $worst
+}
+
+proc repair_sram_hold {sram_margin setup_margin} {
+  set macros [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
+  set macro_inputs [get_pins -of_objects $macros -filter "direction == input && name != clk"]
+  if {![llength $macro_inputs]} {
+    error "HOLD: no SRAM input pins found"
+  }
+  set sram_pins {}
+  foreach pin $macro_inputs {
+    dict set sram_pins [get_full_name $pin] 1
+  }
+  set other_ends [all_outputs]
+  foreach pin [all_registers -data_pins] {
+    if {![dict exists $sram_pins [get_full_name $pin]]} {
+      lappend other_ends $pin
+    }
+  }
+
+  set cells_before [llength [get_cells *]]
+  lassign [sram_hold_ends $macro_inputs $sram_margin] below worst
+  puts "HOLD: SRAM pass read [llength $macro_inputs] macro input ends, $below below $sram_margin ps[expr {$below ? ", worst $worst ps" : ""}]"
+  if {!$below} {
+    puts "HOLD: SRAM pass found nothing to repair"
+    return
+  }
+  set_false_path -hold -to $other_ends
+  repair_timing -hold -hold_margin $sram_margin -setup_margin $setup_margin -verbose
+  unset_path_exceptions -hold -to $other_ends
+  lassign [sram_hold_ends $macro_inputs $sram_margin] below worst
+  puts "HOLD: SRAM pass added [expr {[llength [get_cells *]] - $cells_before}] cells, $below ends below $sram_margin ps after it[expr {$below ? ", worst $worst ps" : ""}]"
 }
 
 # PORT BUFFERS
