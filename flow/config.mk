@@ -25,11 +25,9 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
 # FLOORPLAN
-# Outline frozen at the RTL freeze: (8961.2 um2 of synthesized cells + 11938.1
-# um2 of macros) / 0.56 gives a core of 37320 um2, at a height of 1.6 times
-# the width with a 2.16 um margin on every side.
-export DIE_AREA  = 0 0 156.222 250.020
-export CORE_AREA = 2.160 2.160 154.062 247.860
+# The outline and its targets come from flow/outline_$(OUTLINE).mk.
+OUTLINE ?= base
+include $(FLOW_DIR)/outline_$(OUTLINE).mk
 export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan.tcl
 
@@ -46,6 +44,21 @@ export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
 export IO_PLACER_H    = M4 M6
 export IO_PLACER_V    = M5
 export PLACE_DENSITY ?= 0.55
+
+# RESPONSE SLICES
+# The response register, skid queue and bank mux of slice j are held in the
+# middle band between the two banks' slice j macros, out to the middle of
+# their pin channel.
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/response_slices.tcl
+export RESPONSE_CHANNEL_REACH = 5.4
+
+# READ BUS BUFFERS
+# Read bus bits with a load beyond the reach get a buffer in their pin
+# channel beside the pin, once global placement has put the loads.
+export PRE_RESIZE_TCL     = $(FLOW_DIR)/sram_outputs.tcl
+export SRAM_OUTPUT_REACH  = 50
+export SRAM_OUTPUT_OFFSET = 2.5
+export SRAM_OUTPUT_BUFFER = BUFx4f_ASAP7_75t_R
 
 # SPARE CELLS
 # About one percent of the logic cells in groups, so that every register and

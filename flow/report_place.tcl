@@ -1,6 +1,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/stage_slack.tcl
+source $::env(FLOW_DIR)/sram_banks.tcl
+source $::env(FLOW_DIR)/place_timing.tcl
 load_design 3_place.odb 3_place.sdc
+set_planned_bank_latency
 estimate_parasitics -placement
 record_stage_slack place
 

@@ -1,0 +1,63 @@
+set block [ord::get_db_block]
+
+proc um {value} {
+  return [ord::microns_to_dbu $value]
+}
+
+proc center {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# READ BUS BUFFERS
+# A read bus bit whose farthest load lies more than SRAM_OUTPUT_REACH from
+# the macro pin gets one buffer in the pin channel, SRAM_OUTPUT_OFFSET from
+# the pin, so that the macro output drives only a stub and the buffer the
+# wire into the middle band. Unbuffered, a bit of the outer row drove
+# 57.4 fF through 267.7 ps of wire (run 30). Buffers at the mouth of the
+# channel instead piled up there and made it the most congested place of
+# the placement (run 31a).
+set reach [um $::env(SRAM_OUTPUT_REACH)]
+set offset [um $::env(SRAM_OUTPUT_OFFSET)]
+set inserted 0
+set read 0
+set longest 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x64"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    incr read
+    lassign [center [$iterm getBBox]] pin_x pin_y
+    set farthest 0
+    foreach load [$net getITerms] {
+      if {$load ne $iterm} {
+        lassign [center [[$load getInst] getBBox]] x y
+        set farthest [expr {max($farthest, abs($x - $pin_x) + abs($y - $pin_y))}]
+      }
+    }
+    set longest [expr {max($longest, $farthest)}]
+    if {$farthest <= $reach} {
+      continue
+    }
+    set x [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? $pin_x - $offset : $pin_x + $offset}]
+    set y $pin_y
+    insert_buffer -net [$net getName] -buffer_cell $::env(SRAM_OUTPUT_BUFFER) -buffer_name sram_read_buffer \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    incr inserted
+  }
+}
+# Setup repair takes out buffers that no failing path needs, so the planned
+# buffers are kept from it. Their nets stay free for repair.
+foreach inst [$block getInsts] {
+  if {[string match sram_read_buffer* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
+puts [format "SRAM OUTPUTS: %d read bus bits, farthest load %.1f um, %d buffered beyond %.1f um" \
+  $read [ord::dbu_to_microns $longest] $inserted $::env(SRAM_OUTPUT_REACH)]
