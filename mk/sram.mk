@@ -132,3 +132,18 @@ bank-arrivals:
 		status=$$?; grep -E "^(BANKS|Error)" $(BANK_DIR)/hold.log; \
 		[ $$status -eq 0 ] && [ $$(grep -c "BANKS: .* hold " $(BANK_DIR)/hold.log) -eq 4 ]
 
+
+# READ BUSES
+# The longest net from a data macro output and from a read bus buffer
+# (routed length, load and wire delay at the slow corner), and the response
+# register bit farthest from its macros, on sign-off's extraction.
+BUS_DIR := $(BUILD)/read_buses
+
+.PHONY: read-buses
+read-buses:
+	@mkdir -p $(BUS_DIR)
+	BUS_LIBS="$(RC_SLOW_LIBS)" BUS_LEFS="$(LAYOUT_LEFS)" BUS_DEF=$(SRAM_DEF) BUS_SPEF=$(SRAM_SPEF) \
+		BUS_SDC=$(SRAM_SDC) BUS_DIR=$(abspath $(BUS_DIR)) \
+		openroad -exit -no_init -no_splash -threads $(SRAM_THREADS) scripts/read_buses.tcl > $(BUS_DIR)/buses.log 2>&1; \
+		status=$$?; grep -E "^(BUSES|Error)" $(BUS_DIR)/buses.log; \
+		[ $$status -eq 0 ] && [ $$(grep -c "^BUSES: farthest" $(BUS_DIR)/buses.log) -eq 1 ]
