@@ -83,17 +83,22 @@ export CLOCK_TREE_SDC         = $(SDC_FILE)
 export SRAM_BANK_OFFSETS = tag_bank_0 0 tag_bank_1 0 data_bank_0 20 data_bank_1 20
 
 # MARGINS (ps)
-# Runs 11a and 11c read the fitted wire parasitics, with a tree margin of 10
-# and 20 ps. The largest loss from a stage's worst setup slack to the routed
-# one was 14.3 ps after the tree and 5.7 ps after global route, and placement
-# gained. Runs 14a to 14e time the SRAMs at 1.4 and clock them from bank
-# drivers. Placement then lost up to 21.2 ps (run 14e), the tree 9.2 ps and
-# global route 5.8 ps (run 14d). Another router seed moved routed slack by
-# 1.8 ps (run 11b). Each margin is the largest loss plus 1.8 ps, rounded up
-# to 5 ps, and at least 10 ps.
-export PLACE_SETUP_MARGIN = 25
-export CTS_SETUP_MARGIN   = 20
+# Runs 31b and 31c are the same flow with global placement seeds 1 and 2.
+# From the tree stage's worst setup slack to the routed one they lost 0.9
+# and 4.4 ps. Placement gained 23.9 and 46.3 ps and global route 10.8 and
+# 14.2 ps, since the later stages repair what they time. The two seeds'
+# routed slacks differ by 3.2 ps. Each margin is the largest loss plus
+# 3.2 ps, rounded up to 5 ps, and at least 10 ps.
+export PLACE_SETUP_MARGIN = 10
+export CTS_SETUP_MARGIN   = 10
 export GRT_SETUP_MARGIN   = 10
+
+# REPAIR AIMS (ps)
+# Setup slack that the tree and global route stages repair to, and that
+# their hold repairs keep. These are release 1.4's margins, with which runs
+# 31b and 31c measured the drift above.
+export CTS_SETUP_AIM = 20
+export GRT_SETUP_AIM = 10
 
 # Sign-off read hold up to 2 ps below the flow's routed figure and missed by
 # 0.6 ps at a 5 ps margin (run 07), so hold repair aims 10 ps above zero.

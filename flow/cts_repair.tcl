@@ -242,13 +242,13 @@ record_stage_slack cts_pre
 
 # SETUP REPAIR
 buffer_bare_inputs
-repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(CTS_SETUP_AIM) -verbose
 print_setup_slack "setup repair"
 
 # HOLD REPAIR
 # Hold repair keeps the setup margin that setup repair reached. Without it
 # the delay cells took the tree stage's slack from +40.8 to about 0 (run 17).
-repair_hold $::env(HOLD_MARGIN) $::env(CTS_SETUP_MARGIN)
+repair_hold $::env(HOLD_MARGIN) $::env(CTS_SETUP_AIM)
 buffer_bare_inputs
 print_setup_slack "hold repair"
 

@@ -54,7 +54,7 @@ global_route -end_incremental
 # SETUP REPAIR
 estimate_parasitics -global_routing
 buffer_bare_inputs
-repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(GRT_SETUP_AIM) -verbose
 print_setup_slack "setup repair"
 
 # HOLD REPAIR
@@ -64,7 +64,7 @@ print_setup_slack "setup repair"
 # fill port buffers at ends with 10 to 30 ps became delay cells in run 21.
 # With those undone, sign-off's extraction still read 7.8 ps or more at
 # every fill end.
-repair_hold $::env(HOLD_MARGIN) $::env(GRT_SETUP_MARGIN) $::env(PORT_HOLD_MARGIN) $::env(PORT_HOLD_OPTIONS)
+repair_hold $::env(HOLD_MARGIN) $::env(GRT_SETUP_AIM) $::env(PORT_HOLD_MARGIN) $::env(PORT_HOLD_OPTIONS)
 buffer_bare_inputs
 print_setup_slack "hold repair"
 
@@ -73,7 +73,7 @@ print_setup_slack "hold repair"
 # The buffers that this adds are faster than the delay cells that they relieve,
 # so hold is repaired again behind them.
 repair_design -slew_margin 5 -verbose
-repair_hold $::env(HOLD_MARGIN) $::env(GRT_SETUP_MARGIN) $::env(PORT_HOLD_MARGIN) $::env(PORT_HOLD_OPTIONS)
+repair_hold $::env(HOLD_MARGIN) $::env(GRT_SETUP_AIM) $::env(PORT_HOLD_MARGIN) $::env(PORT_HOLD_OPTIONS)
 print_setup_slack "design rules and hold repair"
 
 global_route -start_incremental
@@ -122,7 +122,7 @@ source $::env(LAYER_PARASITICS_FILE)
 # after detailed routing.
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_hold $::env(HOLD_MARGIN) $::env(GRT_SETUP_MARGIN) $::env(PORT_HOLD_MARGIN) $::env(PORT_HOLD_OPTIONS) \
+repair_hold $::env(HOLD_MARGIN) $::env(GRT_SETUP_AIM) $::env(PORT_HOLD_MARGIN) $::env(PORT_HOLD_OPTIONS) \
   $::env(SRAM_HOLD_MARGIN)
 print_setup_slack "hold repair on the full route"
 detailed_placement
