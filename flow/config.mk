@@ -53,10 +53,9 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/response_slices.tcl
 export RESPONSE_CHANNEL_REACH = 5.4
 
 # READ BUS BUFFERS
-# Read bus bits with a load beyond the reach get a buffer in their pin
-# channel beside the pin, once global placement has put the loads.
+# Every read bus bit gets a buffer in its pin channel beside the pin, once
+# global placement has put the loads.
 export PRE_RESIZE_TCL     = $(FLOW_DIR)/sram_outputs.tcl
-export SRAM_OUTPUT_REACH  = 50
 export SRAM_OUTPUT_OFFSET = 2.5
 export SRAM_OUTPUT_BUFFER = BUFx4f_ASAP7_75t_R
 
@@ -83,20 +82,20 @@ export CLOCK_TREE_SDC         = $(SDC_FILE)
 export SRAM_BANK_OFFSETS = tag_bank_0 0 tag_bank_1 0 data_bank_0 20 data_bank_1 20
 
 # MARGINS (ps)
-# Runs 31b and 31c are the same flow with global placement seeds 1 and 2.
-# From the tree stage's worst setup slack to the routed one they lost 0.9
-# and 4.4 ps. Placement gained 23.9 and 46.3 ps and global route 10.8 and
-# 14.2 ps, since the later stages repair what they time. The two seeds'
-# routed slacks differ by 3.2 ps. Each margin is the largest loss plus
-# 3.2 ps, rounded up to 5 ps, and at least 10 ps.
+# Runs 31d and 31e are the same flow with global placement seeds 1 and 2.
+# From the tree stage's worst setup slack to the routed one they lost 15.3
+# and 18.1 ps, and from global route 9.9 ps (run 31d). Placement gained
+# 13.4 and 39.0 ps, since the later stages repair what it times. The two
+# seeds' routed slacks differ by 1.4 ps. Each margin is the largest loss
+# plus 1.4 ps, rounded up to 5 ps, and at least 10 ps.
 export PLACE_SETUP_MARGIN = 10
-export CTS_SETUP_MARGIN   = 10
-export GRT_SETUP_MARGIN   = 10
+export CTS_SETUP_MARGIN   = 20
+export GRT_SETUP_MARGIN   = 15
 
 # REPAIR AIMS (ps)
 # Setup slack that the tree and global route stages repair to, and that
 # their hold repairs keep. These are release 1.4's margins, with which runs
-# 31b and 31c measured the drift above.
+# 31d and 31e measured the drift above.
 export CTS_SETUP_AIM = 20
 export GRT_SETUP_AIM = 10
 

@@ -9,17 +9,16 @@ proc center {box} {
 }
 
 # READ BUS BUFFERS
-# A read bus bit whose farthest load lies more than SRAM_OUTPUT_REACH from
-# the macro pin gets one buffer in the pin channel, SRAM_OUTPUT_OFFSET from
-# the pin, so that the macro output drives only a stub and the buffer the
-# wire into the middle band. Unbuffered, a bit of the outer row drove
+# Every read bus bit gets one buffer in the pin channel, SRAM_OUTPUT_OFFSET
+# from the pin, so that the macro output drives only a stub and the buffer
+# the wire into the middle band. A rule that left bits with every load
+# within 50 um of the pin unbuffered let four through, and one of them was
+# routed over 147.9 um (run 31b). Unbuffered, a bit of the outer row drove
 # 57.4 fF through 267.7 ps of wire (run 30). Buffers at the mouth of the
 # channel instead piled up there and made it the most congested place of
 # the placement (run 31a).
-set reach [um $::env(SRAM_OUTPUT_REACH)]
 set offset [um $::env(SRAM_OUTPUT_OFFSET)]
 set inserted 0
-set read 0
 set longest 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x64"} {
@@ -31,7 +30,6 @@ foreach inst [$block getInsts] {
     if {![$iterm isOutputSignal] || $net eq "NULL"} {
       continue
     }
-    incr read
     lassign [center [$iterm getBBox]] pin_x pin_y
     set farthest 0
     foreach load [$net getITerms] {
@@ -41,9 +39,6 @@ foreach inst [$block getInsts] {
       }
     }
     set longest [expr {max($longest, $farthest)}]
-    if {$farthest <= $reach} {
-      continue
-    }
     set x [expr {$pin_x < ([$box xMin] + [$box xMax]) / 2 ? $pin_x - $offset : $pin_x + $offset}]
     set y $pin_y
     insert_buffer -net [$net getName] -buffer_cell $::env(SRAM_OUTPUT_BUFFER) -buffer_name sram_read_buffer \
@@ -59,5 +54,5 @@ foreach inst [$block getInsts] {
   }
 }
 
-puts [format "SRAM OUTPUTS: %d read bus bits, farthest load %.1f um, %d buffered beyond %.1f um" \
-  $read [ord::dbu_to_microns $longest] $inserted $::env(SRAM_OUTPUT_REACH)]
+puts [format "SRAM OUTPUTS: %d read bus bits buffered, farthest load %.1f um from its macro pin" \
+  $inserted [ord::dbu_to_microns $longest]]
