@@ -249,16 +249,26 @@ added because the full route and that trim took the worst hold end from the
 10 ps margin to -8.4 ps, and sign-off then read -6.4 ps into data bank 0
 (run 27a). Run 27d read +10.9 ps on sign-off's extraction.
 
-The last repair ends with a pass meant to take the SRAM inputs to
-``SRAM_HOLD_MARGIN``, and in release 1.4 this pass repairs nothing. It lists
+The last repair ends with a pass that takes the SRAM inputs to
+``SRAM_HOLD_MARGIN``. It takes the macro input pins from the timer, by
+cell, puts a hold false path on every other end while it repairs, and
+counts the ends below its margin before and after. The bank trim after
+detailed routing comes after this repair and can move a bank later by a few
+ps, which comes off the hold into that bank. In release 1.4 the pass listed
 the macro inputs by the database's instance names, whose brackets are
-escaped, and compares them with the timer's names. No macro input matches,
-so every end falls under the pass's false paths, and the SRAM inputs get
-only the 10 ps of ``HOLD_MARGIN``. The bank trim after detailed routing
-comes after this repair and can move a bank later by a few ps, which comes
-off the hold into that bank. Run 27d kept 20.3 ps or more into every bank
-on sign-off's extraction (``make bank-arrivals``). The pass must compare the
-timer's names before its margin can be counted on.
+escaped, and compared them with the timer's names. No macro input matched,
+so every end fell under the pass's false paths and it repaired nothing.
+The pass now logs what it read and did, here from run 31b, where every SRAM
+input already met the margin:
+
+.. code-block:: text
+
+   HOLD: SRAM pass read 1472 macro input ends, 0 below 15 ps
+   HOLD: SRAM pass found nothing to repair
+
+Run on run 31b's global route with a margin of 40 ps instead, the pass
+found 319 ends below it (the worst at 17.9 ps on the placement estimate),
+added 273 cells and left none below 40 ps.
 
 Run 21's final netlist holds 5,101 hold cells, 4,564 of them inserted by hold
 repair and the rest buffers that it resized (``make hold-cells``).
@@ -268,6 +278,52 @@ corner: 1,425 on paths from input ports, 1,342 of them from the fill port,
 inputs. Of the hold need at the input ports, 3% is clock lateness, and the
 rest comes from the zero minimum input delay, counted from a reference
 register's early arrival without common-path credit.
+
+Response slices and read bus buffers
+------------------------------------
+
+The specification's First floorplan puts the bank mux and response slice
+``j`` between the two banks' slice ``j`` macros in the middle band. After
+global placement, ``flow/response_slices.tcl`` finds the members of each
+slice: the response register bits and skid queue bits of the slice, and
+every gate that lies both in the forward cone of the slice's two read buses
+and in the backward cone of those flops. The select lines and other gates
+that several slices share lie in no read bus's forward cone, so they stay
+free. Each column of macros holds slices ``j`` and ``j + 4``, and its box
+spans the macros' width out to the middle of their pin channel
+(``RESPONSE_CHANNEL_REACH``, 5.4 um), over the height of the middle band.
+The members of a column keep their order from global placement in x and in
+y, are spread evenly over the box by rank, and are held while an
+incremental global placement places every other cell again around them.
+They are free again for detailed placement and repair.
+
+Two other ways were tried first (run 31a):
+
+- A placement region for each column. Global placement keeps every other
+  cell out of a region, so the front end and the lookup left the middle
+  band, and placement wire length rose from 683,000 um to 1,021,000 um.
+- Moving each member outside its box to the nearest place inside. The
+  members piled up at the box edges, and the placement's congestion report
+  read 5,572 tracks of overflow, against 34 in run 30.
+
+Spread by rank, run 31b's placement read 774,657 um of wire, and the global
+route had no overflow.
+
+``flow/sram_outputs.tcl`` then gives every read bus bit one buffer
+(``SRAM_OUTPUT_BUFFER``, BUFx4f) in its pin channel,
+``SRAM_OUTPUT_OFFSET`` (2.5 um) from the pin, so that the macro output
+drives a stub and the buffer drives the wire into the middle band. Repair
+may not remove or resize these buffers, since setup repair at placement took
+out over 900 of them where no failing path needed them (run 31a). Buffers
+at the mouth of the pin channel made the mouth the most congested place of
+run 31a's placement, and a rule that left bits unbuffered when all their
+loads lay within 50 um let four through, one of which was routed over
+147.9 um (run 31b).
+
+``make read-buses`` reads sign-off's extraction of the final layout and
+gives the longest net from a macro output and from a read bus buffer
+(routed length, load and wire delay at the slow corner) and the response
+register bit farthest from its macro pins.
 
 Speed grades
 ------------
@@ -436,15 +492,22 @@ Block geometry and generic scripts
      - rebuilt by
      - checked by
    * - ``flow/config.mk``
-     - the frozen outline, macro halo, pin layers, placement density,
-       margins, routing layers
+     - macro halo, pin layers, placement density, margins, routing layers,
+       and the outline file to read (``OUTLINE``, default ``base``)
      - this block's
      - every stage
      - ``make check-floorplan``
+   * - ``flow/outline_base.mk``
+     - the base outline's targets (56% utilization, a height of 1.6 times the
+       width, a 2.16 um margin) and its frozen die and core
+     - this block's outline; a derivative adds ``flow/outline_NAME.mk`` and
+       runs with ``OUTLINE=NAME``
+     - every stage
+     - ``make check-floorplan``, which reads the targets from the same file
    * - ``flow/floorplan.tcl``
-     - outline from 56% utilization, a height of 1.6 times the width and a
-       2.16 um margin, used until the outline is frozen
-     - generic, with this block's targets
+     - outline from the outline file's targets, used until the outline is
+       frozen
+     - generic
      - ``make floorplan``
      - ``make check-floorplan``
    * - ``flow/macros.tcl``
@@ -478,6 +541,15 @@ Block geometry and generic scripts
      - generic for fakeram macros, with this block's clocks and bank names
      - ``make cts``, ``make route``
      - ``make check-clock-skew``, ``make check-clock-nets``
+   * - ``flow/response_slices.tcl``, ``flow/sram_outputs.tcl``,
+       ``flow/place_timing.tcl``
+     - response slices held in the middle band by column, a buffer on every
+       read bus bit beside its pin, planned SRAM bank arrivals as ideal
+       latency in placement timing
+     - generic for fakeram data macros in columns, with this block's
+       response register and skid queue names
+     - ``make place``
+     - ``make read-buses``
    * - ``flow/route_capacity.tcl``
      - global routing counts every track
      - this block's choice
