@@ -42,7 +42,8 @@ proc move_pin {block inst pin name} {
   if {$iterm eq "NULL"} {
     error "ECO: [$inst getName] has no pin $pin"
   }
-  # A spare's tie net stays protected for the spares left on it.
+  # A spare's tie net stays protected for the spares left on it, and a
+  # net of the scan enable tree or the chains for the flops on it.
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     lappend touched $old
@@ -53,7 +54,10 @@ proc move_pin {block inst pin name} {
     $old setDoNotTouch $kept
   }
   set net [eco_net $block $name]
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   $iterm connect $net
+  $net setDoNotTouch $kept
   lappend touched $net
   lappend pin_changes [list joined [$net getName] [$inst getName] $pin]
 }
@@ -66,6 +70,16 @@ proc spare_cell {name function pins} {
   # A spare in use is logic like any other, and repair may size it later.
   set inst [eco_inst $block $name]
   $inst setDoNotTouch 0
+
+  # A spare flop stays on its clock leaf, its chain and the scan enable
+  # tree, so only its D may move.
+  if {[[$inst getMaster] isSequential]} {
+    foreach {pin net} $pins {
+      if {$pin ne "D"} {
+        error "ECO: $name is a spare flop and keeps its $pin, only D may move"
+      }
+    }
+  }
   foreach {pin net} $pins {
     move_pin $block $inst $pin $net
   }
@@ -74,6 +88,9 @@ proc spare_cell {name function pins} {
 
 proc rewire {register pin old new} {
   set block [ord::get_db_block]
+  if {[string match spare_* $register] || $pin in {CLK SE SI}} {
+    error "ECO: a rewire moves a data input of a base register, not $register/$pin"
+  }
   set inst [eco_inst $block $register]
   set current [[$inst findITerm $pin] getNet]
   if {$current eq "NULL" || [string map {\\ ""} [$current getName]] ne $old} {

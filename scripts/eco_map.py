@@ -1,14 +1,12 @@
 #!/usr/bin/env python3
-"""Maps the FLUSH_ON_FAIL change onto the spare cells of a routed base layout.
-
-Writes the edit list that flow/eco_edit.tcl applies: for each spare cell the
-function it takes and the nets on its pins, and the register inputs that move
-to new nets. Nets of the base are found by their function, so the list
-follows the base netlist whatever names repair gave its buffers."""
+"""Maps a metal-only change, described by its change.toml, onto the spare
+cells of a routed base layout and writes the edit list for
+flow/eco_edit.tcl."""
 import argparse
 import math
 import re
 import sys
+import tomllib
 
 from check_floorplan import read_def, unescape
 from hold_cells import read_liberty, read_netlist, Graph
@@ -18,10 +16,33 @@ class MapError(Exception):
     pass
 
 
-# BOOLEAN FUNCTIONS OF THE BASE
-def compile_function(text):
+SPARE = re.compile(r"^spare_\w+?_(flop|inv1|inv2|nand2|nor2|aoi21|oai21|aoi22|oai22|xor2|buf2|buf4)_\d+$")
+KINDS = {
+    "inv": ("inv1", "inv2"), "inv1": ("inv1",), "inv2": ("inv2",), "nand2": ("nand2",), "nor2": ("nor2",),
+    "aoi21": ("aoi21",), "oai21": ("oai21",), "aoi22": ("aoi22",), "oai22": ("oai22",), "xor2": ("xor2",),
+    "buf": ("buf2", "buf4"), "buf2": ("buf2",), "buf4": ("buf4",),
+}
+NAME = re.compile(r"^[a-z][a-z0-9_]*$")
+
+
+# BOOLEAN FUNCTIONS
+def compile_liberty(text):
     python = text.replace("!", " not ").replace("*", " and ").replace("+", " or ").replace("^", " != ")
     return compile(python.strip(), text, "eval")
+
+
+def compile_reference(text, where):
+    # A reference is a Python expression over the change's inputs, with no
+    # name of Python's own in reach.
+    try:
+        code = compile(text, where, "eval")
+    except SyntaxError as error:
+        raise MapError(f"{where}: cannot read '{text}' ({error.msg})")
+    return code
+
+
+def reference_value(code, values):
+    return bool(eval(code, {"__builtins__": {}}, values))
 
 
 class Evaluator:
@@ -34,7 +55,7 @@ class Evaluator:
                 continue
             for pin, function in cell.functions.items():
                 if cell.directions.get(pin) == "output":
-                    self.code[(name, pin)] = compile_function(function)
+                    self.code[(name, pin)] = compile_liberty(function)
 
     def combinational(self, net):
         driver = self.graph.drivers.get(net)
@@ -80,7 +101,7 @@ class Evaluator:
         return result
 
 
-# THE BASE NETLIST
+# THE BASE LAYOUT
 class Base:
     def __init__(self, netlist_path, def_path, liberty_paths):
         self.cells = read_liberty(liberty_paths)
@@ -110,39 +131,6 @@ class Base:
             raise MapError(f"{instance} has no net on {pin}")
         return net
 
-    def state(self, prefix):
-        # a register's state is the inverse of its QN
-        return ("state", self.pin_net(self.register(prefix), "QN"))
-
-    def find(self, label, anchors, variables, reference):
-        """The net behind the anchors' inputs whose function over the
-        variables equals the reference, nearest to the first anchor."""
-        nets = {}
-        for name, kind in variables.items():
-            nets[name] = kind
-        source_nets = {kind[1]: name for name, kind in nets.items()}
-        candidates = set()
-        for instance, pin in anchors:
-            candidates |= self.evaluator.cone(self.pin_net(instance, pin))
-        table = []
-        names = sorted(nets)
-        for bits in range(1 << len(names)):
-            assignment = {name: bool(bits >> index & 1) for index, name in enumerate(names)}
-            values = {}
-            for name, (kind, net) in nets.items():
-                values[net] = (not assignment[name]) if kind == "state" else assignment[name]
-            table.append((values, reference(assignment)))
-        matches = []
-        for net in sorted(candidates):
-            if not self.evaluator.sources(net) <= set(source_nets):
-                continue
-            if all(self.evaluator.value(net, values, {}) == expected for values, expected in table):
-                matches.append(net)
-        if not matches:
-            raise MapError(f"no net of the base computes {label}")
-        anchor_at = self.at.get(anchors[0][0])
-        return min(matches, key=lambda net: (self.distance(self.driver_at(net), anchor_at), net))
-
     def driver_at(self, net):
         driver = self.graph.drivers.get(net)
         return self.at.get(driver[0]) if driver and driver[0] != "port" else None
@@ -153,173 +141,348 @@ class Base:
             return 1e9
         return math.hypot(a[0] - b[0], a[1] - b[1])
 
+    def clock(self, instance):
+        """The clock port behind an instance's clock pin, and the clock gates
+        on the way from the port."""
+        net = self.pin_net(instance, "CLK")
+        gates = []
+        inversions = 0
+        for _ in range(256):
+            driver = self.graph.drivers.get(net)
+            if driver is None:
+                return None, gates
+            name, pin = driver
+            if name == "port":
+                if inversions % 2:
+                    raise MapError(f"the clock of {instance} is inverted on its way from {pin}")
+                return pin, gates[::-1]
+            master = self.graph.masters[name]
+            inputs = self.graph.inputs.get(name, {})
+            if master.startswith("ICG"):
+                gates.append(name)
+                net = inputs.get("CLK")
+            elif len(inputs) == 1 and master.startswith(("BUF", "INV", "HB")):
+                inversions += master.startswith("INV")
+                net = next(iter(inputs.values()))
+            else:
+                raise MapError(f"the clock of {instance} passes {name} ({master})")
+        raise MapError(f"the clock of {instance} runs through more than 256 cells")
+
+    def find(self, label, anchors, variables, code):
+        """The net behind the anchors' inputs whose function of the variables
+        equals the reference, nearest to the first anchor."""
+        source_nets = {net for _, net in variables.values()}
+        candidates = set()
+        for instance, pin in anchors:
+            candidates |= self.evaluator.cone(self.pin_net(instance, pin))
+        names = sorted(variables)
+        table = []
+        for bits in range(1 << len(names)):
+            assignment = {name: bool(bits >> index & 1) for index, name in enumerate(names)}
+            values = {}
+            for name, (kind, net) in variables.items():
+                values[net] = (not assignment[name]) if kind == "state" else assignment[name]
+            table.append((values, reference_value(code, assignment)))
+        matches = []
+        for net in sorted(candidates):
+            if not self.evaluator.sources(net) <= source_nets:
+                continue
+            if all(self.evaluator.value(net, values, {}) == expected for values, expected in table):
+                matches.append(net)
+        if not matches:
+            raise MapError(f"no net of the base computes {label}")
+        anchor_at = self.at.get(anchors[0][0])
+        return min(matches, key=lambda net: (self.distance(self.driver_at(net), anchor_at), net))
+
+
+# SPARES
+class Spares:
+    def __init__(self, base):
+        self.base = base
+        self.kind = {}
+        self.domain = {}
+        for name, master in base.graph.masters.items():
+            match = SPARE.match(name)
+            if match and name in base.at:
+                self.kind[name] = match.group(1)
+        if not self.kind:
+            raise MapError("the base holds no spare cells")
+        self.used = set()
+        for name, kind in self.kind.items():
+            if not self.free(name):
+                self.used.add(name)
+            elif kind == "flop":
+                port, gates = base.clock(name)
+                # A spare flop on a gated leaf or still on its tie serves no
+                # register of a domain.
+                self.domain[name] = port if port and not gates else None
+
+    def tied(self, net):
+        driver = self.base.graph.drivers.get(net)
+        return driver is not None and driver[0] != "port" and self.base.graph.masters[driver[0]].startswith("TIE")
+
+    def free(self, name):
+        graph = self.base.graph
+        if self.kind[name] == "flop":
+            return self.tied(graph.inputs.get(name, {}).get("D"))
+        loaded = any(graph.loads.get(net) for _, net in graph.outputs.get(name, []))
+        return not loaded and all(self.tied(net) for net in graph.inputs.get(name, {}).values())
+
+    def take(self, kinds, target, domain=None):
+        free = [name for name, kind in self.kind.items()
+                if kind in kinds and name not in self.used and (domain is None or self.domain.get(name) == domain)]
+        if not free:
+            return None
+        choice = min(free, key=lambda name: (self.base.distance(self.base.at[name], target), name))
+        self.used.add(choice)
+        return choice
+
 
 # THE CHANGE
-# Gates in the order they are placed: name, spare kind, pins, output, function.
-# Inputs name a base signal (found below), a register pin of the base, or the
-# output of an earlier gate.
-GATES = [
-    ("ctrl_flush", "flop", {"CLK": "clock:u_regs.ctrl_enable$", "D": "flush_load"}, "flush_qn",
-     "ctrl_flush register (fab_clk)"),
-    ("flush", "inv", {"A": "flush_qn"}, "flush", "ctrl_flush"),
-    ("flush_next_n", "aoi22", {"A1": "commit_ctrl_n", "A2": "flush", "B1": "commit_ctrl", "B2": "hwdata_2"},
-     "flush_next_n", "!(commit_ctrl ? hwdata[2] : ctrl_flush)"),
-    ("fab_reset", "inv", {"A": "fab_rst_n"}, "fab_reset", "!fab_rst_n"),
-    ("flush_load", "nor2", {"A": "flush_next_n", "B": "fab_reset"}, "flush_load",
-     "ctrl_flush next state, reset by fab_rst_n"),
-    ("transfer_flush", "flop", {"CLK": "clock:u_regs.transfer_enable$", "D": "flush"}, "transfer_flush_qn",
-     "transfer_flush register (transfer clock)"),
-    ("transfer_flush", "inv", {"A": "transfer_flush_qn"}, "transfer_flush", "transfer_flush"),
-    ("incoming_flush", "flop", {"CLK": "clock:u_regs.incoming_enable$", "D": "transfer_flush"},
-     "incoming_flush_qn", "incoming_flush register (capture clock, mc_clk)"),
-    ("fail_flush", "nor2", {"A": "integrity_fail_n", "B": "incoming_flush_qn"}, "fail_flush",
-     "event_pulse[4] & incoming_flush"),
-    ("sweep_load_n", "aoi21", {"A1": "fail_flush", "A2": "mc_reset_n", "B": "sweep_load_base"},
-     "sweep_load_n", "!(sweep_request next state of the base | fail_flush & mc_reset_n)"),
-    ("sweep_load", "inv", {"A": "sweep_load_n"}, "sweep_load", "sweep_request next state"),
-    ("address_high_low", "nor2", {"A": "address_11_8_any", "B": "address_7_4_any"}, "address_high_low",
-     "haddr[11:4] == 0"),
-    ("address_word", "nor2", {"A": "address_2", "B": "address_3"}, "address_word", "haddr[3:2] == 0"),
-    ("ctrl_address_n", "nand2", {"A": "address_high_low", "B": "address_word"}, "ctrl_address_n",
-     "address_kind != KIND_CTRL"),
-    ("read_flush", "nor2", {"A": "ctrl_address_n", "B": "flush_next_n"}, "read_flush",
-     "CTRL read of flush_next"),
-    ("read_plain_n", "nand2", {"A": "fab_rst_n", "B": "load_counter_n"}, "read_plain_n",
-     "!(fab_rst_n & !load_counter)"),
-    ("read_plain", "inv", {"A": "read_plain_n"}, "read_plain", "fab_rst_n & !load_counter"),
-    ("read_bit_n", "aoi21", {"A1": "read_flush", "A2": "read_plain", "B": "read_bit_base"}, "read_bit_n",
-     "!(hrdata[2] next state of the base | read_flush & read_plain)"),
-    ("read_bit", "inv", {"A": "read_bit_n"}, "read_bit", "hrdata[2] next state"),
-]
-
-# Register inputs that move from their base net to a new one.
-REWIRES = [
-    ("u_regs.sweep_request$", "D", "sweep_load"),
-    ("u_regs.ahb_hrdata[2]$", "D", "read_bit"),
-]
-
-KINDS = {
-    "flop": ("flop",), "inv": ("inv1", "inv2"), "nand2": ("nand2",), "nor2": ("nor2",),
-    "aoi21": ("aoi21",), "aoi22": ("aoi22",),
-}
+CHANGE_KEYS = {"inputs", "signals", "register", "gate", "rewire"}
+SIGNAL_KEYS = {"near", "function", "pin"}
+REGISTER_KEYS = {"name", "clock", "near", "d", "enable", "text"}
+GATE_KEYS = {"name", "kind", "pins", "near", "text"}
+REWIRE_KEYS = {"register", "pin", "signal"}
 
 
-def base_signals(base):
-    hrdata = [(base.register(f"u_regs.ahb_hrdata[{bit}]$"), "D") for bit in range(3)]
-    ctrl = [(base.register("u_regs.ctrl_enable$"), "D")]
-    sweep = [(base.register("u_regs.sweep_request$"), "D")]
-    address = {f"a{bit}": ("port", f"ahb_haddr[{bit}]") for bit in range(2, 12)}
+def read_change(path):
+    try:
+        with open(path, "rb") as handle:
+            change = tomllib.load(handle)
+    except FileNotFoundError:
+        raise MapError(f"no change description {path}")
+    except tomllib.TOMLDecodeError as error:
+        raise MapError(f"{path}: {error}")
 
-    commit_variables = {"wp": base.state("u_regs.write_pending$")}
-    commit_variables.update({f"k{bit}": base.state(f"u_regs.data_kind[{bit}]$") for bit in range(4)})
+    def keys(table, allowed, where):
+        unknown = set(table) - allowed
+        if unknown:
+            raise MapError(f"{path}: {where} has unknown keys {', '.join(sorted(unknown))}")
 
-    def commit(v):
-        return v["wp"] and v["k0"] and not v["k1"] and not v["k2"] and not v["k3"]
-
-    counter_variables = {f"b{bit}": base.state(f"u_regs.bus_state[{bit}]$") for bit in range(3)}
-    counter_variables.update({f"s{bit}": base.state(f"u_regs.snapshot_state[{bit}]$") for bit in range(2)})
-    counter_variables.update({
-        "ack": base.state("u_regs.u_status_to_fab.q[3]$"),
-        "ready": base.state("u_regs.u_status_to_fab.q[1]$"),
-        "sync": base.state("u_regs.u_mc_reset_to_fab.q$"),
-        "rst": ("port", "mc_rst_n"),
-        "test": ("port", "test_mode"),
-    })
-
-    def load_counter(v):
-        in_reset = (not v["rst"]) if v["test"] else (not v["sync"])
-        counter_wait = not v["b0"] and not v["b1"] and v["b2"]
-        request = v["s0"] and not v["s1"]
-        return counter_wait and v["ready"] and not in_reset and request and v["ack"]
-
-    reset_variables = {"q": base.state("u_mc_reset_sync.q$"), "rst": ("port", "mc_rst_n"),
-                       "test": ("port", "test_mode")}
-    found = {
-        "fab_rst_n": base.find("fab_rst_n", ctrl, {"r": ("port", "fab_rst_n")}, lambda v: v["r"]),
-        "commit_ctrl": base.find("commit_ctrl", ctrl, commit_variables, commit),
-        "commit_ctrl_n": base.find("!commit_ctrl", ctrl, commit_variables, lambda v: not commit(v)),
-        "hwdata_2": base.find("hwdata[2]", hrdata, {"d": ("port", "ahb_hwdata[2]")}, lambda v: v["d"]),
-        "address_11_8_any": base.find("|haddr[11:8]", hrdata,
-                                      {k: address[k] for k in ("a8", "a9", "a10", "a11")},
-                                      lambda v: v["a8"] or v["a9"] or v["a10"] or v["a11"]),
-        "address_7_4_any": base.find("|haddr[7:4]", hrdata,
-                                     {k: address[k] for k in ("a4", "a5", "a6", "a7")},
-                                     lambda v: v["a4"] or v["a5"] or v["a6"] or v["a7"]),
-        "address_2": base.find("haddr[2]", hrdata, {"a2": address["a2"]}, lambda v: v["a2"]),
-        "address_3": base.find("haddr[3]", hrdata, {"a3": address["a3"]}, lambda v: v["a3"]),
-        "load_counter_n": base.find("!load_counter", hrdata, counter_variables, lambda v: not load_counter(v)),
-        "mc_reset_n": base.find("mc_reset_n", sweep, reset_variables,
-                                lambda v: v["rst"] if v["test"] else v["q"]),
-    }
-    found["integrity_fail_n"] = base.pin_net(base.register("event_pulse[4]$"), "QN")
-    found["sweep_load_base"] = base.pin_net(base.register("u_regs.sweep_request$"), "D")
-    found["read_bit_base"] = base.pin_net(base.register("u_regs.ahb_hrdata[2]$"), "D")
-    return found
+    keys(change, CHANGE_KEYS, "the change")
+    for name, signal in change.get("signals", {}).items():
+        keys(signal, SIGNAL_KEYS, f"signal {name}")
+    for register in change.get("register", []):
+        keys(register, REGISTER_KEYS, f"register {register.get('name')}")
+        for key in ("name", "clock", "d"):
+            if key not in register:
+                raise MapError(f"{path}: register {register.get('name')} has no {key}")
+    for gate in change.get("gate", []):
+        keys(gate, GATE_KEYS, f"gate {gate.get('name')}")
+        for key in ("name", "kind", "pins"):
+            if key not in gate:
+                raise MapError(f"{path}: gate {gate.get('name')} has no {key}")
+        if gate.get("kind") == "flop":
+            raise MapError(f"{path}: gate {gate.get('name')} is a flop. A spare flop keeps its clock, scan input "
+                           "and scan enable, so a new register is given as a [[register]] and takes a free "
+                           "spare flop of its own clock domain")
+        if gate.get("kind") not in KINDS:
+            raise MapError(f"{path}: gate {gate.get('name')} is of no spare kind ({gate.get('kind')})")
+    for rewire in change.get("rewire", []):
+        keys(rewire, REWIRE_KEYS, "a rewire")
+    if not change.get("register") and not change.get("gate"):
+        raise MapError(f"{path}: the change takes no spare cell")
+    return change
 
 
-# SPARE CHOICE
-# Each gate takes the free spare of its kind nearest to the pins that it
-# joins: the drivers of its inputs and, for a flop, the register whose clock
-# it shares.
-def spares_of(base):
+def read_inputs(base, change):
+    variables = {}
+    for name, text in change.get("inputs", {}).items():
+        words = text.split()
+        if len(words) != 2 or words[0] not in ("state", "port"):
+            raise MapError(f"input {name}: '{text}' is neither 'state REGISTER' nor 'port NAME'")
+        if words[0] == "state":
+            # a register's state is the inverse of its QN
+            variables[name] = ("state", base.pin_net(base.register(words[1]), "QN"))
+        else:
+            if base.graph.drivers.get(words[1]) != ("port", words[1]):
+                raise MapError(f"input {name}: the base has no input port {words[1]}")
+            variables[name] = ("port", words[1])
+    return variables
+
+
+def pin_of(base, text, where):
+    words = text.split()
+    if len(words) != 2:
+        raise MapError(f"{where}: '{text}' is not 'REGISTER PIN'")
+    return base.register(words[0]), words[1]
+
+
+def base_signals(base, change):
+    variables = read_inputs(base, change)
     found = {}
-    for name, master in base.graph.masters.items():
-        match = re.match(r"^spare_\w+?_(flop|inv1|inv2|nand2|nor2|aoi21|oai21|aoi22|oai22|xor2|buf2|buf4|tiehi|tielo)_\d+$",
-                         name)
-        if match and name in base.at:
-            found[name] = (match.group(1), master)
-    if not found:
-        raise MapError("the base holds no spare cells")
+    for name, signal in change.get("signals", {}).items():
+        if "pin" in signal:
+            found[name] = base.pin_net(*pin_of(base, signal["pin"], f"signal {name}"))
+            continue
+        if "function" not in signal or not signal.get("near"):
+            raise MapError(f"signal {name} needs a function and the register pins it is near, or a pin")
+        code = compile_reference(signal["function"], f"signal {name}")
+        unknown = [word for word in code.co_names if word not in variables]
+        if unknown:
+            raise MapError(f"signal {name}: {', '.join(unknown)} is no input of the change")
+        used = {word: variables[word] for word in code.co_names}
+        anchors = [pin_of(base, text, f"signal {name}") for text in signal["near"]]
+        found[name] = base.find(name, anchors, used, code)
     return found
 
 
-def plan(base):
-    signals = base_signals(base)
-    spares = spares_of(base)
-    used = set()
-    new_nets = {}
+# MAPPING
+def centre(points):
+    return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+
+def plan(base, change, reach):
+    signals = base_signals(base, change)
+    spares = Spares(base)
+    nets = {name: (net, base.driver_at(net)) for name, net in signals.items()}
     edits = []
-    for gate, kind, pins, output, function in GATES:
-        points = []
-        connections = {}
-        for pin, source in pins.items():
-            if source.startswith("clock:"):
-                register = base.register(source[len("clock:"):])
-                net = base.pin_net(register, "CLK")
-                points.append(base.at[register])
-            elif source in signals:
-                net = signals[source]
-                points.append(base.driver_at(net))
-            elif source in new_nets:
-                net, at = new_nets[source]
-                points.append(at)
+    flops = []
+    gates = list(change.get("gate", []))
+    gate_enables = set()
+
+    def define(name, net, at):
+        if not NAME.match(name):
+            raise MapError(f"{name} is not a lower-case name")
+        if name in nets:
+            raise MapError(f"{name} is defined twice")
+        nets[name] = (net, at)
+
+    # New registers first, each on a free spare flop of its own clock
+    # domain, so that the gates can go near them. A register behind a clock
+    # gate takes the gate's enable as a mux in front of D.
+    for register in change.get("register", []):
+        name = register["name"]
+        clock_register = base.register(register["clock"])
+        domain, clock_gates = base.clock(clock_register)
+        if domain is None:
+            raise MapError(f"register {name}: the clock of {clock_register} comes from no port")
+        if len(clock_gates) > 1:
+            raise MapError(f"register {name}: {clock_register} is clocked through {len(clock_gates)} clock gates")
+        near = [base.register(prefix) for prefix in register.get("near", [register["clock"]])]
+        aim = centre([base.at[instance] for instance in near])
+        flop = spares.take(("flop",), aim, domain)
+        if flop is None:
+            raise MapError(f"register {name}: no free spare flop of {domain} is left")
+        distance = base.distance(base.at[flop], aim)
+        if distance > reach:
+            raise MapError(f"register {name}: the nearest free spare flop of {domain}, {flop}, "
+                           f"lies {distance:.1f} um from {', '.join(near)}, beyond the reach of {reach:g} um")
+        define(f"{name}_qn", base.pin_net(flop, "QN"), base.at[flop])
+        enable = register.get("enable")
+        if clock_gates:
+            if enable:
+                raise MapError(f"register {name}: {clock_register} is clock-gated, so it takes its enable "
+                               f"from {clock_gates[0]} and gives none")
+            enable = f"{name}_enable"
+            gate_enables.add(enable)
+            define(enable, base.pin_net(clock_gates[0], "ENA"), base.driver_at(base.pin_net(clock_gates[0], "ENA")))
+        d = register["d"]
+        if enable:
+            # D = enable ? d : !QN, as NAND2 and OAI21
+            gates.append({"name": f"{name}_load_n", "kind": "nand2", "pins": {"A": enable, "B": d},
+                          "text": f"!({enable} & {d})"})
+            gates.append({"name": f"{name}_next", "kind": "oai21",
+                          "pins": {"A1": enable, "A2": f"{name}_qn", "B": f"{name}_load_n"},
+                          "text": f"{enable} ? {d} : {name}"})
+            d = f"{name}_next"
+        flops.append((name, flop, domain, clock_gates, d, register.get("text", f"{name} register"), distance))
+
+    # GATE PLACES
+    # A gate takes the free spare of its kind nearest to the cells that it
+    # joins: the drivers of its inputs and the loads of its output. A base
+    # net counts by its pin nearest to the others, since its branch will
+    # start there. The places are found three times over, each time with
+    # the places of the last round for the gates further down the list. A
+    # gate on a path with little slack is given the registers it must stay
+    # near instead.
+    gate_names = {gate["name"] for gate in gates}
+    for gate in gates:
+        define(gate["name"], f"eco_{gate['name']}", None)
+        for source in gate.get("pins", {}).values():
+            if source not in nets:
+                raise MapError(f"gate {gate['name']}: no signal {source}")
+    loads = {}
+    for gate in gates:
+        for source in gate["pins"].values():
+            loads.setdefault(source, []).append(gate["name"])
+    fixed_loads = {}
+    for name, flop, *_, d, text, distance in flops:
+        fixed_loads.setdefault(d, []).append(base.at[flop])
+    for rewire in change.get("rewire", []):
+        fixed_loads.setdefault(rewire["signal"], []).append(base.at[base.register(rewire["register"])])
+    base_nets = set(signals) | gate_enables
+
+    def net_points(net):
+        instances = [base.graph.drivers.get(net, ("port",))[0]] + [load[0] for load in base.graph.loads.get(net, [])]
+        return [base.at[instance] for instance in instances if instance in base.at]
+
+    place = {}
+
+    def target(gate):
+        if gate.get("near"):
+            return centre([base.at[base.register(prefix)] for prefix in gate["near"]])
+        fixed, floating = [], []
+        for source in gate["pins"].values():
+            if source in gate_names:
+                fixed += [place[source]] if source in place else []
+            elif source in base_nets:
+                floating.append(nets[source][0])
             else:
-                net = f"eco_{source}"
-                new_nets.setdefault(source, (net, None))
-            connections[pin] = net
-        points = [point for point in points if point]
-        if not points:
-            raise MapError(f"{gate}: no placed pin to go near")
-        target = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
-        free = [name for name, (spare_kind, _) in spares.items() if spare_kind in KINDS[kind] and name not in used]
-        if not free:
-            raise MapError(f"{gate}: no free {kind} spare left")
-        choice = min(free, key=lambda name: (base.distance(base.at[name], target), name))
-        used.add(choice)
-        out_pin = "QN" if kind == "flop" else "Y"
-        net = f"eco_{output}"
-        connections[out_pin] = net
-        new_nets[output] = (net, base.at[choice])
-        edits.append((choice, spares[choice][1], function, connections,
-                      base.distance(base.at[choice], target)))
-    unresolved = [name for name, (net, at) in new_nets.items() if at is None]
-    if unresolved:
-        raise MapError(f"signals used before a gate drives them: {' '.join(unresolved)}")
+                fixed.append(nets[source][1])
+        fixed += [place[load] for load in loads.get(gate["name"], []) if load in place]
+        fixed += fixed_loads.get(gate["name"], [])
+        drivers = [base.driver_at(net) for net in floating if base.driver_at(net)]
+        if not fixed and not drivers:
+            raise MapError(f"gate {gate['name']}: no placed pin to go near")
+        reference = centre(fixed or drivers)
+        points = fixed + [min(net_points(net), key=lambda point: base.distance(point, reference))
+                          for net in floating if net_points(net)]
+        return centre(points)
+
+    for _ in range(3):
+        spares.used -= {spare for spare, *_ in edits}
+        edits = []
+        for gate in gates:
+            name, kind = gate["name"], gate["kind"]
+            aim = target(gate)
+            spare = spares.take(KINDS[kind], aim)
+            if spare is None:
+                raise MapError(f"gate {name}: no free {kind} spare is left")
+            place[name] = base.at[spare]
+            edits.append((spare, gate, aim))
+
+    gate_edits = []
+    for spare, gate, aim in edits:
+        master = base.graph.masters[spare]
+        directions = base.cells[master].directions
+        inputs = {pin for pin, direction in directions.items() if direction == "input"}
+        outputs = [pin for pin, direction in directions.items() if direction == "output"]
+        if set(gate["pins"]) != inputs:
+            raise MapError(f"gate {gate['name']}: {master} has inputs {' '.join(sorted(inputs))}, "
+                           f"the change gives {' '.join(sorted(gate['pins']))}")
+        connections = {pin: nets[source][0] for pin, source in gate["pins"].items()}
+        connections[outputs[0]] = f"eco_{gate['name']}"
+        gate_edits.append((spare, master, gate.get("text", gate["name"]), connections,
+                           base.distance(base.at[spare], aim)))
+
+    flop_edits = []
+    for name, flop, domain, clock_gates, d, text, distance in flops:
+        gated = f", gated by {clock_gates[0]}" if clock_gates else ""
+        flop_edits.append((flop, base.graph.masters[flop], f"{text} ({domain}{gated})", {"D": nets[d][0]}, distance))
+    edits = flop_edits + gate_edits
+
     rewires = []
-    for prefix, pin, source in REWIRES:
-        register = base.register(prefix)
-        rewires.append((register, pin, base.pin_net(register, pin), new_nets[source][0]))
-    return signals, edits, rewires, spares, used
+    for rewire in change.get("rewire", []):
+        register = base.register(rewire["register"])
+        if register in spares.kind or rewire["pin"] in ("CLK", "SE", "SI"):
+            raise MapError(f"rewire of {register}/{rewire['pin']}: a rewire moves a data input of a base "
+                           "register, and never a clock or scan pin or a spare")
+        if rewire["signal"] not in nets:
+            raise MapError(f"rewire of {register}: no signal {rewire['signal']}")
+        rewires.append((register, rewire["pin"], base.pin_net(register, rewire["pin"]), nets[rewire["signal"]][0]))
+    return signals, flops, edits, rewires, spares
 
 
 def tcl_word(text):
@@ -328,28 +491,34 @@ def tcl_word(text):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--change", required=True, help="change.toml of the change folder")
     parser.add_argument("--netlist", required=True, help="final netlist of the base")
     parser.add_argument("--def", dest="def_path", required=True, help="final DEF of the base")
     parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files of every cell in the netlist")
+    parser.add_argument("--reach", type=float, default=25.0, help="farthest spare flop from its registers, um")
     parser.add_argument("--edits", required=True, help="edit list written for flow/eco_edit.tcl")
     arguments = parser.parse_args()
 
     try:
+        change = read_change(arguments.change)
         base = Base(arguments.netlist, arguments.def_path, arguments.liberty)
-        signals, edits, rewires, spares, used = plan(base)
+        signals, flops, edits, rewires, spares = plan(base, change, arguments.reach)
     except (MapError, ValueError, OSError, KeyError) as error:
         print(f"eco_map: FAIL {error}")
         return 1
 
     lines = [
-        "# Generated by scripts/eco_map.py from the base layout's final netlist and DEF.",
-        "# FLUSH_ON_FAIL on spare cells: one line a spare, with the function it",
-        "# takes and the nets on its pins, then the register inputs that move.",
+        f"# Generated by scripts/eco_map.py from {arguments.change} and the base layout's",
+        "# final netlist and DEF: one line a spare, with the function it takes and",
+        "# the nets on its pins, then the register inputs that move.",
         "",
         "# BASE SIGNALS",
     ]
     for name in sorted(signals):
         lines.append(f"# {name:<20} {signals[name]}")
+    lines += ["", "# SPARE FLOPS", "# Each keeps its clock, scan input and scan enable; D moves, QN gains loads."]
+    for name, flop, domain, clock_gates, d, text, distance in flops:
+        lines.append(f"# {name:<20} {flop:<20} {domain:<8} QN {base.pin_net(flop, 'QN')}")
     lines += ["", "# SPARE CELLS"]
     for spare, master, function, connections, distance in edits:
         pins = " ".join(f"{pin} {net}" for pin, net in connections.items())
@@ -362,7 +531,12 @@ def main():
 
     for spare, master, function, connections, distance in edits:
         print(f"eco_map: {spare:<22} {master:<22} {distance:5.1f} um  {function}")
-    print(f"eco_map: {len(edits)} spares used, {len(spares) - len(used)} left")
+    taken = [spare for spare, *_ in edits]
+    by_kind = {}
+    for spare in taken:
+        by_kind[spares.kind[spare]] = by_kind.get(spares.kind[spare], 0) + 1
+    kinds = ", ".join(f"{count} {kind}" for kind, count in sorted(by_kind.items()))
+    print(f"eco_map: {len(taken)} spares used ({kinds}), {len(spares.kind) - len(spares.used)} left")
     return 0
 
 
