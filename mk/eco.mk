@@ -1,12 +1,15 @@
 # METAL-ONLY ECO
-# The base layout is built from rtl/. A change is a set of patches in eco/
-# that is applied to a copy of the sources, and the ECO stage maps it onto
-# the base's spare cells and routes it on the metal layers alone. Release
-# 1.4 carries release 1.3.1's change in rtl/, so eco/ holds no patch; the
-# ECO sign-off configurations stand in release 1.3.2's commit.
+# The base layout is built from rtl/. A change is a folder, eco/ unless
+# ECO_CHANGE names another, that holds patches applied to a copy of the
+# sources and change.toml, the change in spare cells. The ECO stage maps it
+# onto the base's spare cells and routes it on the metal layers alone.
+# Release 1.4 carries release 1.3.1's change in rtl/, so eco/ holds none; the
+# trial in tests/cases/eco_trial/ qualifies the stage on a base. Every ECO
+# target of one build must be given the same ECO_CHANGE.
+ECO_CHANGE   ?= eco
 ECO_DIR      := $(BUILD)/eco
 ECO_SOURCES  := $(ECO_DIR)/src
-ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES  := $(sort $(wildcard $(ECO_CHANGE)/*.patch))
 ECO_RESULTS  := $(LAYOUT_WORK)/results/asap7/chatham_itc/eco
 ECO_FINAL    := $(ECO_DIR)/final
 ECO_LIBERTY   = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*) \
@@ -29,14 +32,39 @@ $(ECO_DIR)/design.json: $(STAMPS)/eco_sources.sha
 eco-sources: $(ECO_DIR)/design.json
 
 # EDIT LIST
-# Generated from the base's final netlist and DEF. eco/edits.tcl keeps the
-# list of the release run for review.
-$(ECO_DIR)/edits.tcl: $(LAYOUT_FINAL)/chatham_itc.gds scripts/eco_map.py
+# Generated from the base's final netlist and DEF and the change's
+# change.toml. The change folder keeps the list of its release run for
+# review. A list equal to the last one keeps its date, so the layout is not
+# made again.
+$(STAMPS)/eco_change.sha: $(wildcard $(ECO_CHANGE)/change.toml)
+
+$(ECO_DIR)/edits.tcl: $(LAYOUT_FINAL)/chatham_itc.gds $(STAMPS)/eco_change.sha scripts/eco_map.py
 	mkdir -p $(ECO_DIR)
-	$(PYTHON) scripts/eco_map.py --netlist $(LAYOUT_FINAL)/chatham_itc.v --def $(LAYOUT_FINAL)/chatham_itc.def \
-		--liberty $(ECO_LIBERTY) --edits $@.new > $(ECO_DIR)/eco_map.log || { cat $(ECO_DIR)/eco_map.log; exit 1; }
-	mv $@.new $@
+	$(PYTHON) scripts/eco_map.py --change $(ECO_CHANGE)/change.toml --netlist $(LAYOUT_FINAL)/chatham_itc.v \
+		--def $(LAYOUT_FINAL)/chatham_itc.def --liberty $(ECO_LIBERTY) --edits $@.new \
+		> $(ECO_DIR)/eco_map.log || { cat $(ECO_DIR)/eco_map.log; exit 1; }
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 	cat $(ECO_DIR)/eco_map.log
+
+# Each folder under tests/cases/eco_refused/ is a change that the mapping
+# must refuse, with the words of the refusal in its refusal.txt. The edit
+# list beside them is one that flow/eco_edit.tcl must refuse.
+ECO_REFUSED ?= $(wildcard tests/cases/eco_refused/*/)
+
+.PHONY: eco-refusals
+eco-refusals: $(LAYOUT_FINAL)/chatham_itc.gds
+	@mkdir -p $(ECO_DIR)/refusals
+	@status=0; for case in $(ECO_REFUSED); do \
+	  case=$${case%/}; name=$$(basename $$case); \
+	  $(PYTHON) scripts/eco_map.py --change $$case/change.toml --netlist $(LAYOUT_FINAL)/chatham_itc.v \
+	    --def $(LAYOUT_FINAL)/chatham_itc.def --liberty $(ECO_LIBERTY) --edits $(ECO_DIR)/refusals/$$name.tcl \
+	    > $(ECO_DIR)/refusals/$$name.log; \
+	  if [ $$? -eq 0 ]; then echo "FAIL $$name: the mapping took it"; status=1; \
+	  elif ! test -s $$case/refusal.txt || ! grep -qF -f $$case/refusal.txt $(ECO_DIR)/refusals/$$name.log; then \
+	    echo "FAIL $$name: the mapping stopped otherwise"; cat $(ECO_DIR)/refusals/$$name.log; status=1; \
+	  else echo "PASS $$name: $$(grep 'eco_map: FAIL' $(ECO_DIR)/refusals/$$name.log)"; fi; \
+	done; test -n "$(ECO_REFUSED)" || { echo "FAIL no refused change in tests/cases/eco_refused"; status=1; }; \
+	exit $$status
 
 eco-map: $(ECO_DIR)/edits.tcl
 
@@ -51,7 +79,8 @@ ECO_FLOW = $(LAYOUT_FLOW) FLOW_VARIANT=eco STAGE_SLACK_FILE=$(LAYOUT_WORK)/stage
 ECO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
-ECO_STEP = $(ECO_FLOW) NUM_CORES=$(LAYOUT_ROUTE_THREADS) run ECO_WIRING_CHECK=$(LAYOUT_WIRING_CHECK)
+ECO_THREADS ?= 4
+ECO_STEP = $(ECO_FLOW) NUM_CORES=$(ECO_THREADS) run ECO_WIRING_CHECK=$(LAYOUT_WIRING_CHECK)
 
 # Layers of the new wires. M1 stays reachable for pin access. Release 1.3.1
 # routed the touched nets anew on every layer and changed 13 masks.
