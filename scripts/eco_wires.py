@@ -12,6 +12,7 @@ import sys
 
 Rect = collections.namedtuple('Rect', 'layer x1 y1 x2 y2')
 POINT = re.compile(r'\(\s*(\S+)\s+(\S+)(?:\s+(\S+))?\s*\)')
+SPARE_TIE = re.compile(r'^spare_\w+_tie$')
 
 
 # LEF
@@ -450,7 +451,12 @@ def command_prune(args):
         if name not in design.nets:
             sys.exit(f'eco_wires: net {name} is not in the design')
         header, elements = split_net(design.net_text(name))
-        kept, removed = prune_net(geometry, header, elements)
+        # A spare group's tie strap can run over a pin that left it and shut
+        # the pin in, so a tie net is routed afresh.
+        if SPARE_TIE.match(name):
+            kept, removed = [], elements
+        else:
+            kept, removed = prune_net(geometry, header, elements)
         replacements[name] = net_lines(header, kept)
         report.append(f'{name} kept {len(kept)} removed {len(removed)}')
     rewrite(design, replacements, args.output)
@@ -473,6 +479,12 @@ def command_tasks(args):
         if kind == 'joined':
             joined[def_name(net)].append((def_name(instance), pin))
     lines = []
+    # A net cut back to no wire at all, such as a tie net, is routed whole
+    # when it still joins two pins.
+    for name in sorted({def_name(net) for kind, net, *_ in changes if kind == 'left'} - set(joined)):
+        header, elements = split_net(design.net_text(name))
+        if not elements and len(net_terminals(header)) > 1:
+            lines.append(f'route {name}')
     for name in sorted(joined):
         header, elements = split_net(design.net_text(name))
         new = set(joined[name])
