@@ -114,7 +114,7 @@ $(ECO_FINAL)/chatham_itc.gds: $(ECO_RESULTS)/5_route.odb
 	cp $(ECO_RESULTS)/6_final.gds $@
 
 eco-layout: $(ECO_FINAL)/chatham_itc.gds
-eco: eco-sources eco-layout
+eco: eco-sources eco-synth eco-layout
 
 # MASKS AND WIRES THAT THE ECO CHANGED
 .PHONY: eco-masks eco-wires
