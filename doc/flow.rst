@@ -338,25 +338,44 @@ distance exceeds ``SPARE_REACH``. Run 24's base fails at 34.7 um
 
 A metal-only change is made in four steps, all from make:
 
-#. The change is written as patches in ``eco/`` against the frozen sources:
-   ``rtl.patch``, ``tb.patch`` and ``design.patch``. ``make eco-sources``
-   applies them to a copy in ``build/eco/src``, and ``make eco-synth``
-   synthesizes the copy for sign-off's equivalence check. The patch should
-   keep the new logic small and its next-state functions in terms of
-   signals that the base already has.
-#. ``scripts/eco_map.py`` (``make eco-map``) reads the base's final netlist
-   and DEF and the slow Liberty. It finds every base signal that the change
-   needs by its function: a net in the fan-in of a named register whose
-   value equals the reference for every value of its sources, so the list
-   follows whatever names repair gave the buffers. Its ``GATES`` table is
-   the change in spare cells (kind, pins, output, function), and each gate
-   takes the free spare of its kind nearest to the pins it joins. It writes
+#. The change is a folder, ``eco/`` unless ``ECO_CHANGE`` names another.
+   It holds patches against the frozen sources (``rtl.patch``, ``tb.patch``
+   and ``design.patch``) and ``change.toml``, the change in spare cells.
+   ``make eco-sources`` applies the patches to a copy in ``build/eco/src``,
+   and ``make eco-synth`` synthesizes the copy for sign-off's equivalence
+   check. The patch should keep the new logic small and its next-state
+   functions in terms of signals that the base already has. Every ECO
+   target of one build takes the same ``ECO_CHANGE``.
+#. ``scripts/eco_map.py`` (``make eco-map``) reads ``change.toml``, the
+   base's final netlist and DEF and the slow Liberty, and writes
    ``build/eco/edits.tcl``, one line a spare with its function and the nets
-   on its pins, and the register inputs that move. The release run's list is
-   kept in ``eco/edits.tcl`` of releases 1.3.1 and 1.3.2. Note that the
-   script still takes the nearest free spare flop of any domain and moves its
-   clock, which a release 1.4 base does not allow (Chatham-ITC integration
-   notes, section Spare cells).
+   on its pins, and the register inputs that move. The change folder keeps
+   its release run's list for review. ``change.toml`` has five parts:
+
+   - ``[inputs]``, the ports and register states that the functions below
+     are written in;
+   - ``[signals]``, each base signal that the change needs, found by its
+     function (a net in the fan-in of the named register pins whose value
+     equals the function for every value of its inputs, so the list follows
+     whatever names repair gave the buffers) or named as a register pin;
+   - ``[[register]]``, each new register, with a base register that it is
+     clocked as, the registers it sits beside and its next state;
+   - ``[[gate]]``, the gates in spare cells (kind, pins, function), each of
+     which takes the free spare of its kind nearest to the cells that it
+     joins, or to the registers in its ``near`` list where the path has
+     little slack;
+   - ``[[rewire]]``, the data inputs of base registers that move to a new
+     signal.
+
+   A new register takes the free spare flop of its own clock domain nearest
+   to the registers it sits beside, and the mapping refuses one farther
+   than the spare reach (25 um). The flop keeps its clock, scan input and
+   scan enable, and only D and QN change. Where the base register that it
+   is clocked as sits behind a clock gate, the mapping puts the gate's
+   enable in front of D as a NAND2 and an OAI21, with the flop's own QN fed
+   back (D = enable ? next : state). The edit step refuses a line that
+   moves a spare flop's CLK, SE, SI or QN, and ``make eco-refusals`` shows
+   the mapping refusing the cases in ``tests/cases/eco_refused``.
 #. ``make eco-layout`` keeps every wire of the routed base (``5_route.odb``)
    that still serves and draws only what the change needs:
 
@@ -364,7 +383,9 @@ A metal-only change is made in four steps, all from make:
      connections only, and writes the edited layout as DEF with a list of
      the pins that joined or left a net.
    - ``scripts/eco_wires.py prune`` cuts, from each net that lost a pin, the
-     wire that led to that pin alone. An element of the wire goes when its
+     wire that led to that pin alone. A spare group's tie net loses all its
+     wire and is routed afresh, since a kept tie strap can shut in a pin
+     that left it. An element of the wire goes when its
      neighbours stay joined without it, judged at the wire's own vertices,
      so a via that only dropped to the lost pin goes and the line that it
      hung from stays. A via that keeps working but loses the segment it

@@ -576,10 +576,9 @@ for the new logic, and QN keeps driving the next flop's scan input and
 gains the loads of the new logic. The spare flop stays on an ungated leaf,
 so a register behind a clock gate takes its enable in front of D. The chains
 keep their lengths and order, and the new register is scanned like the
-others. Note that ``scripts/eco_map.py`` still picks the nearest free spare
-flop of any domain and moves its clock onto the register's gated clock, as
-release 1.3.1's change did, and it must be changed before the next ECO on a
-release 1.4 base.
+others. ``scripts/eco_map.py`` maps a change so, and the trial change in
+``tests/cases/eco_trial`` qualifies the stage on a release 1.4 base (run
+record "ECO trial on run 30's base").
 
 ``make views`` writes ``spare_map.txt`` and ``spare_map.png``: the count by
 cell type, each group with its place, unit region and clock domain, the
