@@ -277,10 +277,9 @@ Known weaknesses:
   `make flush-mutants` then killed all 13 mutants of the flush logic.
 - The spare flops are clocked and on the chains from release 1.4: the tree
   takes 165 more cells and 0.74 mW more clock power on the workload (runs
-  27d and 27e, an estimate). `scripts/eco_map.py` still takes the nearest
-  spare flop of any domain and moves its clock onto the register's clock;
-  the next metal-only change on this base must keep the flop's clock, chain
-  and scan enable and move only D and QN.
+  27d and 27e, an estimate). The ECO mapping keeps a spare flop's clock,
+  chain and scan enable and moves only D and QN; it has been qualified on
+  run 30's base by a trial change only (see Trial ECO below).
 - Release 1.3.2's branches start at the old via nearest to the new pins,
   up to 33.6 um from them, and the held wires are not improved, so the ECO
   adds a little more wire than a full reroute. Release 1.3.1, on 13 masks,
@@ -311,10 +310,29 @@ Known weaknesses:
 | `make run-pictures` | the routed clock tree with the SRAM bank drivers and the global route's congestion map of a layout folder (`PICTURE_LAYOUT`), into `runs/images` |
 | `make sram-margin` | times the final layout at the slow corner with the SRAM views at 1.0, 1.1 and 1.4 times typical beside sign-off's view, and at the fast corner with the SRAM hold checks at 1.0 and 1.4, and lists the worst slack of each SRAM path class in `build/sram_margin/margin.txt` (an estimate); `SRAM_SDC=constraints/func.sdc` times the 1.0 GHz grade |
 | `make path-classes` | the worst setup slack of the final layout by the kind of start and end of each path, and the worst path from each input and to each output, in `build/path_classes`; `CLASS_SDC` names the grade |
-| `make eco` | a metal-only change: the patched sources (`make eco-sources`), their synthesis (`make eco-synth`), the edit list found by function on the base (`make eco-map`) and the ECO layout (`make eco-layout`) in `build/eco`; `make eco-views`, `make eco-masks` and `make eco-wires` give its views, the masks that it changed and the wires kept, cut and drawn on each touched net. Release 1.4 holds release 1.3.1's change in its RTL, so `eco/` holds no change; releases 1.3.1 and 1.3.2 build it from their commits |
+| `make eco` | a metal-only change from the folder that `ECO_CHANGE` names (`eco/` by default): the patched sources (`make eco-sources`), their synthesis (`make eco-synth`), the edit list found by function on the base (`make eco-map`) and the ECO layout (`make eco-layout`) in `build/eco`; `make eco-views`, `make eco-masks` and `make eco-wires` give its views, the masks that it changed and the wires kept, cut and drawn on each touched net, and `make eco-refusals` checks that the mapping refuses the changes in `tests/cases/eco_refused`. Release 1.4 holds release 1.3.1's change in its RTL, so there is no `eco/`; releases 1.3.1 and 1.3.2 build it from their commits |
 | `make flush-mutants` | the thirteen mutants of the flush logic in `tests/cases/flush_mutants`, each applied to its own copy of `rtl/` and `tb/`; every one must fail a bench run |
 | `make hold-cells` | counts the hold delay cells of the final netlist by where they end: SRAM inputs by macro and pin, port registers and others, in `build/sram_margin/hold_cells.txt` |
 | `make hold-trace` | times the final layout at the fast corner on sign-off's extraction, puts each hold delay cell on the worst path through it and splits the need of every input port end into clock lateness, early and late spread, check and path, in `build/hold_trace/hold_trace.txt` and `port_registers.txt`; `HOLD_LAYOUT`, `HOLD_SPEF` and `HOLD_SDC` name another layout |
+
+### Trial ECO
+
+The trial change in `tests/cases/eco_trial` qualifies the ECO stage on
+whatever base the build holds. It adds `CTRL.DROP_SWEEP` (bit 3), a bit
+that makes a dropped fill request a sweep, with a register in `fab_clk`,
+one behind the transfer clock gate and one behind the capture clock gate
+in `mc_clk`. It is never released. The folder holds the RTL patch, the
+change in spare cells (`change.toml`) and the edit list that the mapping
+wrote on run 30's base for review. On a built base:
+
+    make eco eco-masks ECO_CHANGE=tests/cases/eco_trial
+    signoff run signoff/chatham_itc_eco_trial.toml --only frozen --out build/so_trial_frozen
+
+and so on for `equiv`, `rtl` and the timing checks, each with its own
+`--out`, with `signoff/chatham_itc_eco_trial_1100.toml` for the 1.1 GHz
+grade. `make eco-refusals` runs the refused changes. Every ECO target
+must be given the same `ECO_CHANGE`, since `build/eco` holds one change at
+a time. The figures of run 30's base are in `runs/eco_trial_draft.rst`.
 
 Required tools: the installed `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with the ASAP7 platform, Verilator, Python 3 and the
@@ -327,7 +345,7 @@ else needs to be installed for CI; `make model` needs rumur.
 | folder | contents |
 |---|---|
 | `rtl/` | the RTL, one module per file, frozen |
-| `eco/` | release 1.3.1's change as patches of the RTL, the testbench and its run list, and the ECO's edit list |
+| `eco/` | the default change folder of a metal-only ECO: patches of the RTL, the testbench and its run list, `change.toml` and the edit list of its release run; absent in release 1.4 |
 | `sim/` | behavioural models of the two SRAM macros and the clock-gate cell, for simulation |
 | `tb/` | the self-checking testbench and its reference model |
 | `model/` | the Murphi models of the message protocol and the lookup pipeline |
@@ -338,4 +356,4 @@ else needs to be installed for CI; `make model` needs rumur.
 | `doc/` | specification, interface, integration notes, design review, flow notes for the next block and the release note |
 | `runs/` | the table of runs, a record of each run that decided something, and pictures of the routed clock tree and the congestion |
 | `tools/` | everything that names the team's tools |
-| `tests/` | test inputs, the four-state reset bench and planted faults |
+| `tests/` | test inputs, the four-state reset bench, planted faults, the ECO trial and the refused ECO changes |
