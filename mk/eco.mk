@@ -17,6 +17,16 @@ ECO_LIBERTY   = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_S
 
 .PHONY: eco-sources eco-map eco-layout eco
 
+# A folder without change.toml holds no change. The ECO targets stop before
+# any stamp is renewed, so the build keeps the last change's copy, edit list
+# and layout.
+ECO_GOALS := eco eco-sources eco-synth eco-map eco-layout eco-masks eco-wires eco-views
+ifneq ($(filter $(ECO_GOALS),$(MAKECMDGOALS)),)
+ifeq ($(wildcard $(ECO_CHANGE)/change.toml),)
+$(error ECO_CHANGE=$(ECO_CHANGE) holds no change.toml)
+endif
+endif
+
 # PATCHED SOURCES
 # design.json of the copy names the copied files, so that sign-off and the
 # testbench read the changed RTL and bench.
@@ -114,7 +124,7 @@ $(ECO_FINAL)/chatham_itc.gds: $(ECO_RESULTS)/5_route.odb
 	cp $(ECO_RESULTS)/6_final.gds $@
 
 eco-layout: $(ECO_FINAL)/chatham_itc.gds
-eco: eco-sources eco-synth eco-layout
+eco: eco-sources eco-layout eco-synth
 
 # MASKS AND WIRES THAT THE ECO CHANGED
 .PHONY: eco-masks eco-wires
