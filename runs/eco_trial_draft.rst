@@ -141,6 +141,14 @@ the -63.1 ps above. A check that would route a tie afresh only where its
 kept wire overlaps a lost pin flagged all five group ties of the trial, so
 the simpler rule stands.
 
+After the sign-off runs, a ``make eco`` without ``ECO_CHANGE`` copied the
+unpatched sources over the trial's copy in ``build/eco/src`` before the
+mapping stopped on the missing ``eco/change.toml``. ``make eco-sources
+eco-synth ECO_CHANGE=tests/cases/eco_trial`` made the copy and its
+synthesis again, and the netlist came out byte for byte as before, so the
+sign-off figures stand. The ECO targets now stop before any stamp is
+renewed when the folder holds no ``change.toml``.
+
 Masks
 -----
 
