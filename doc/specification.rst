@@ -1023,7 +1023,11 @@ other across the channel, and each macro is flipped so that this end faces the
 middle band. The read data pins then sit at the far end, which adds up to
 42 um of wire to the data-to-response path, the path with the most slack.
 Slice ``j`` of both banks lines up in x, so its bank mux and response slice
-sit between them in the middle.
+sit between them in the middle. From release 1.5 the flow holds each response
+slice (its response register and skid queue bits and the gates between them
+and the slice's macros) in its column of the middle band, and every read bus
+bit has a buffer beside its macro pin (Chatham-ITC flow notes, section
+Response slices and read bus buffers).
 
 - Each bank's four tag macros, its compare and its way encode sit on the
   bank's inner edge. No data address pin is then more than about 100 um of
@@ -1378,44 +1382,41 @@ extraction.
 Stage margins
 ~~~~~~~~~~~~~
 
-Repair after the tree and at global route aims at the stage's margin above
-zero, and the routed worst setup slack must be no worse than any earlier
-stage's less that stage's margin (``make check-stage-margins``). The margins
-come from the drift measured on runs that read the fitted wire parasitics:
+The routed worst setup slack must be no worse than any earlier stage's less
+that stage's margin (``make check-stage-margins``). The margins come from the
+drift of two runs of release 1.5's flow that differ only in the global
+placement seed:
 
 .. list-table::
    :header-rows: 1
 
    * - stage
-     - largest loss to routed, runs 11a and 11c (ps)
-     - largest loss to routed, runs 14a to 14e (ps)
-     - largest loss to routed at 1.1 GHz, runs 19a to 19f (ps)
+     - loss to routed, run 31d (ps)
+     - loss to routed, run 31e (ps)
      - margin (ps)
    * - placement
-     - none (gain)
-     - 21.2 (14e)
-     - none (gain)
-     - 25
+     - none (gain of 13.4)
+     - none (gain of 39.0)
+     - 10
    * - clock tree
-     - 14.3 (11a)
-     - 9.2 (14d)
-     - 9.5 (19c)
+     - 15.3
+     - 18.1
      - 20
    * - global route
-     - 5.7 (11c)
-     - 5.8 (14d)
-     - none (gain)
-     - 10
+     - 9.9
+     - none (gain of 2.1)
+     - 15
 
-A second router seed on run 11a moved routed slack by 1.8 ps (run 11b). Each
-margin is the largest loss plus 1.8 ps, rounded up to 5 ps, and at least
-10 ps. Runs 14a to 14e time the SRAMs at 1.4 and clock them from bank
-drivers (run record, Runs 14a to 14e). Placement times the clocks as ideal,
-so its figure moves most with the tree, and run 16 failed the check at the
-former 10 ps placement margin. Placement reads its margin only in the check.
-The layout now closes against the 1.1 GHz grade, and the runs that closed it
-lost less than the margins allow, so the margins stand (run record, Runs 18
-and 19a to 19f).
+The two seeds' routed slacks differ by 1.4 ps. Each margin is the largest
+loss plus 1.4 ps, rounded up to 5 ps, and at least 10 ps. Repair after the
+tree and at global route aims at its own setup slack (``CTS_SETUP_AIM``,
+20 ps, and ``GRT_SETUP_AIM``, 10 ps), which the margins do not change.
+Placement times the clocks as ideal, with each SRAM clock pin at its
+bank's planned offset, and repairs only slew and load, so it gains most.
+Before release 1.5 the response slices were not held in the middle band,
+and placement read -107.8 ps against +23.7 ps routed (run 30); the former
+margins of 25, 20 and 10 ps came from runs 11, 14 and 19 of an older flow
+(run record, Runs 31a to 31e).
 
 Speed grades
 ------------
@@ -1561,5 +1562,5 @@ side:
   245.700 um, and the die is 156.222 x 250.020 um (die_area_um2 39,058.6,
   height 1.6004 times the width), at 56.0% starting utilization
 
-These figures are frozen in the flow configuration as ``DIE_AREA`` and
-``CORE_AREA``.
+These figures are frozen in the base outline's file, ``flow/outline_base.mk``,
+as ``DIE_AREA`` and ``CORE_AREA``, beside the targets that give them.
