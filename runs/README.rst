@@ -484,6 +484,53 @@ estimates.
      - 62,329 placed, 11,716.2 um2; 1.1 GHz routing check timed out, passed
        alone; release checks on its build afterwards: ``SIGNOFF PASS`` at
        both grades
+   * - 31a response slices by region, by clamp, then spread
+     - release 1.4's RTL
+     - placement, then final layout (third way)
+     - region: 1,021,201 um placement wire, global route overflow; clamp:
+       5,572 tracks over at placement; spread: +18.4 routed (flow)
+     - n/a
+     - n/a
+     - region: GRT-0116
+     - n/a
+     - also a setup repair at placement (+70.3 placed), dropped
+   * - 31b read bus buffers beside the pins, placement repair dropped
+     - the same
+     - final layout, whole sign-off at 1.1 GHz until the memory ran out
+     - -1.4 placed, +22.5 routed (flow); sign-off's slack check passed
+     - n/a
+     - +3.6 (flow)
+     - 0
+     - 0 router violations; 23 checks passed before the kernel ended the run
+     - four read bus bits unbuffered
+   * - 31c run 31b's flow, placement seed 2
+     - the same
+     - final layout
+     - -27.0 placed, +19.3 routed (flow)
+     - n/a
+     - +10.0 (flow)
+     - 0
+     - 0 router violations
+     - margins first set from 31b and 31c
+   * - 31d every read bus bit buffered (release 1.5's flow)
+     - the same
+     - final layout; placement, routing, power and slack of sign-off at
+       both grades (record)
+     - +75.1 (1.0 GHz), +20.1 (1.1 GHz) extracted; -1.7 placed
+     - n/a
+     - +5.8 extracted
+     - 0
+     - 0 router violations
+     - 11,954.9 um2, 1,064,940 um of wire; margins set from 31d and 31e
+   * - 31e run 31d's flow, placement seed 2
+     - the same
+     - final layout
+     - -28.7 placed, +10.3 routed (flow)
+     - n/a
+     - +10.4 (flow)
+     - 0
+     - 0 router violations
+     - margins set from 31d and 31e
 
 Records: Run 01 first synthesis and the walk table depth, Run 02 trial
 placement on the designed floorplan, Run 03 first route to GDS and the first
@@ -497,7 +544,8 @@ release 1.1 sign-off, Runs 13 and 17 hold cells traced to their paths,
 Runs 18 and 19a to 19f the 1.1 GHz speed grade, Runs 20 and 21 release 1.2
 sign-off, Runs 22 to 26 spare cells, release 1.3 and the metal-only ECO of
 release 1.3.1, Runs 27a to 27e SRAM bank clocks, spare flops and scan, Run
-28 and release run 29 the metal-only ECO on five masks, Run 30 release 1.4.
+28 and release run 29 the metal-only ECO on five masks, Run 30 release 1.4,
+Runs 31a to 31e the flow faults of release 1.4, ECO trial.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run that was
 recorded; the sign-off tool writes it.

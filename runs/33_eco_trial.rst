@@ -1,5 +1,5 @@
-ECO trial on run 30's base
-==========================
+ECO trial
+=========
 
 Release 1.4 clocks its spare flops by domain and puts them on the scan
 chains, while the ECO mapping of releases 1.3.1 and 1.3.2 took the nearest
@@ -293,7 +293,72 @@ Not checked
   violations, 0 wiring faults) stands in for routing so far.
 - The scan chains are unchanged by construction (no CLK, SE or SI moved),
   but the shift simulation did not run on the ECO netlist.
-- The stage ran on run 30's base only.
+- The layout checks, the bench and the own checks did not run on the
+  trial on release 1.5's base either.
+
+Release 1.5's base
+------------------
+
+The trial ran again, unchanged, on run 31d's build, whose flow is release
+1.5's (record "Runs 31a to 31e"). Release run 32 rebuilt that layout byte for byte (the same DEF and final netlist), so this is the trial on release 1.5's base. The mapping took the same
+kinds of cells as on run 30's base, from other groups:
+
+.. code-block:: text
+
+   eco_map: spare_f28_flop_0       SDFHx1_ASAP7_75t_R      12.7 um  ctrl_drop_sweep register (fab_clk)
+   eco_map: spare_f24_flop_0       SDFHx1_ASAP7_75t_R       5.9 um  transfer_drop_sweep register (fab_clk, gated by u_regs.u_gate_transfer.u_icg)
+   eco_map: spare_f25_flop_0       SDFHx1_ASAP7_75t_R       5.2 um  incoming_drop_sweep register (mc_clk, gated by u_regs.u_gate_incoming.u_icg)
+   eco_map: 23 spares used (2 aoi21, 1 aoi22, 3 flop, 4 inv1, 2 inv2, 4 nand2, 5 nor2, 2 oai21), 614 left
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 31d's base
+     - trial ECO
+     - made by
+   * - spares used
+     - none
+     - 23 of 637, the kinds of run 30's trial
+     - ``make eco ECO_CHANGE=tests/cases/eco_trial``
+   * - nets changed, router violations, wiring faults
+     - none
+     - 46 nets take new wires; 0, 0
+     - the same
+   * - masks
+     - none
+     - 7: M1, M2, M3, M4, V1, V2, V3 (M4 and V3 by 4 vias)
+     - ``make eco-masks ECO_CHANGE=tests/cases/eco_trial``
+   * - frozen
+     - n/a
+     - PASS, 5 of 5 (base layers, ports, pins, pin order, outline: 0 changes)
+     - ``signoff run signoff/chatham_itc_eco_trial.toml --only frozen --out
+       build/so_trial_frozen``
+   * - equiv
+     - PASS (run 32)
+     - PASS, 6 of 6: 20,292 next states, 20,227 clocks and resets, 1,496
+       macro inputs
+     - ``... -j 2 --only equiv --out build/so_trial_equiv``
+   * - rtl
+     - PASS (run 32)
+     - PASS, 6 of 6, against the patched RTL
+     - ``... -j 2 --only rtl --out build/so_trial_rtl``
+   * - setup, hold at 1.0 GHz
+     - +75.1 ps, +5.8 ps
+     - +75.5 ps, +5.6 ps
+     - ``... -j 2 --only parasitics,slack --out build/so_trial_timing_1000``
+   * - setup, hold at 1.1 GHz
+     - +20.1 ps, +5.8 ps
+     - +20.5 ps, +5.6 ps
+     - ``signoff run signoff/chatham_itc_eco_trial_1100.toml -j 2 --only
+       parasitics,slack --out build/so_trial_timing_1100``
+
+The base figures are sign-off's on run 31d's layout (``signoff run
+--record --only placement,routing,power,slack`` at each grade). A first try
+at these runs, with two such runs and the trial's beside a whole sign-off,
+ran the machine out of memory, and the kernel ended the routing items and
+the trial's rtl check. They were run again with fewer runs at once, and the
+trial's with ``-j 2``.
 
 Running it again
 ----------------
