@@ -521,7 +521,7 @@ estimates.
      - +5.8 extracted
      - 0
      - 0 router violations
-     - 11,954.9 um2, 1,064,940 um of wire; margins set from 31d and 31e
+     - 11,954.9 um2, 1,064,936 um of wire; margins set from 31d and 31e
    * - 31e run 31d's flow, placement seed 2
      - the same
      - final layout

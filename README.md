@@ -13,7 +13,7 @@ function change can be made in the metal layers alone.
 
 <img src="doc/images/chatham_itc.png" width="240" alt="Placement of chatham_itc: the 24 SRAM macros in a north and a south bank, and the standard cells coloured by unit">
 
-Run 30's placement (release 1.4), drawn without routing by `make readme-picture`. Grey
+Run 32's layout (release 1.5), drawn without routing by `make readme-picture`. Grey
 boxes are the data SRAMs and hatched boxes the tag SRAMs, with bank 0 in the
 south and bank 1 in the north. Cells take the colour of their unit, and logic
 that synthesis left unnamed takes the unit of the registers that it feeds.
@@ -30,6 +30,7 @@ tree, the global route's congestion and the spare cell groups are pictured in
 
 | release | commit | run | signed off |
 |---|---|---|---|
+| 1.5 | the commit titled "Release 1.5 of Chatham-ITC" (26771f4) | run 32, a clean `make signoff SIGNOFF_FLAGS=--release` of that commit | 1.0 GHz and 1.1 GHz, both in run 32 itself with the release bars (`SIGNOFF PASS`, 30 passed each, record 28 of 28) |
 | 1.4 | the commit titled "Release 1.4 of Chatham-ITC" | run 30, a clean `make signoff` of commit ea6cb1f | 1.0 GHz and 1.1 GHz, each by one whole `signoff run --release` on run 30's build (`SIGNOFF PASS`, 30 passed, record 28 of 28) |
 | 1.3.2 | the commit titled "Release 1.3.2 of Chatham-ITC" | run 29, a clean `make signoff SIGNOFF_LAYOUT=all SIGNOFF_FLAGS=--release` of commit 6d92af1: release 1.3's base rebuilt byte for byte, then the metal-only ECO on five masks | the base and the ECO layout at 1.0 GHz and 1.1 GHz, each configuration by one whole run with the release check (`SIGNOFF PASS`): the base at 1.0 GHz in run 29, the other three on run 29's build afterwards |
 | 1.3.1 | the commit titled "Release 1.3.1 of Chatham-ITC" | run 26, a clean `make signoff` of commit 284e08b: release 1.3's base rebuilt byte for byte, then the metal-only ECO | 1.0 GHz and 1.1 GHz on the ECO layout, frozen against release 1.3's base |
@@ -37,6 +38,21 @@ tree, the global route's congestion and the spare cell groups are pictured in
 | 1.2 | the commit titled "Release 1.2 of Chatham-ITC" | run 21, a clean `make signoff` of commit d7ba65d | 1.0 GHz and 1.1 GHz on one layout |
 | 1.1 | the commit titled "Release 1.1 of Chatham-ITC" (e8701e6) | run 17, a clean `make signoff` of commit b1981a5 | 1.0 GHz |
 | 1.0 | the commit titled "Release 1.0 of Chatham-ITC" (7e042d7) | run 13, a clean `make signoff` of commit be0d5b7 | 1.0 GHz |
+
+Release 1.5 keeps release 1.4's RTL and testbench and fixes four faults of
+its flow at their causes (record "Runs 31a to 31e"). The last hold repair's
+pass at the SRAM inputs takes the macro pins from the timer, so it repairs
+what it finds and logs the ends below its margin. The response register,
+skid queue and bank mux of each slice are held in the middle band between
+that slice's macros, and every read bus bit is buffered beside its macro
+pin. Placement times each SRAM bank at its planned clock arrival, and with
+the slices held it reads about -2 ps where release 1.4 read -107.8 ps. The
+stage margins are 10, 20 and 15 ps, set from the drift of two runs of this
+flow. The outline's targets and frozen die stand in `flow/outline_base.mk`,
+which the floorplan hook and check read, so a derivative on another outline
+adds a file of its own. The ECO mapping keeps a spare flop's clock, chain and
+scan enable and moves only D and QN, and a trial change qualifies the stage
+on this release's base (record "ECO trial"). RELEASE15_RUN
 
 Release 1.4 carries `CTRL.FLUSH_ON_FAIL` in the RTL and the testbench, and
 closes two gaps that the metal could not. A flushing failure now poisons
@@ -152,85 +168,91 @@ ECOs).
 
 ## Targets and results
 
-Figures come from run 30, the whole sign-off of release 1.4 at both grades
-(record "Run 30: release 1.4" in `runs/`, main figures in `runs/signoff.csv`,
-own checks in `runs/own_checks.txt`), and from run 24 for release 1.3
-(record "Runs 22 to 26"). Figures on paths through the SRAMs, the macro power and
-the IR drop rest on the SRAMs' typical-only views and are estimates.
+Figures come from run 32, the whole sign-off of release 1.5 at both grades
+with the release bars, and from run 30 for release 1.4 (records "Runs 31a
+to 31e" and "Run 30: release 1.4" in `runs/`, main figures in
+`runs/signoff.csv`, own checks in `runs/own_checks.txt`). Figures on paths
+through the SRAMs, the macro power and the IR drop rest on the SRAMs'
+typical-only views and are estimates.
 
-| target | specification | release 1.3 at 1.0 GHz (run 24) | release 1.4 at 1.0 GHz (run 30) | release 1.4 at 1.1 GHz (run 30) | status |
-|---|---|---|---|---|---|
-| mc_clk at SS, 0.63 V, 100 C | 1.0 GHz; the 1.1 GHz grade at 909 ps; setup uncertainty 30 ps, 5% OCV, SRAMs at 1.4 times typical | setup +83.8 ps | setup +71.2 ps | setup +30.2 ps | met |
-| fab_clk | 400 MHz, setup uncertainty 75 ps | met | met | met | met |
-| hold, every corner and mode | uncertainty 10 ps | +2.7 ps (FF) | +9.8 ps (FF) | +9.8 ps (FF) | met |
-| scan shift | 100 MHz | setup +514.6 ps | setup +563.2 ps | the same mode | met |
-| port budgets | 1.0 GHz: request 400 ps in, response 450 ps out, miss and fill 550 ps; 1.1 GHz: 364, 409 and 500 ps; AHB 1.25 ns | port skew 12.5 ps against 50 ps | port skew 14.7 ps against 50 ps | port skew 14.7 ps against 45.5 ps | met |
-| slew, capacitance | Liberty and SDC limits | no pin over | no pin over | no pin over | met |
-| clock tree | bounds of the specification, section Clocking | mc_clk 40.6 ps skew, 360.5 ps latest; fab_clk 7.4 ps, 162.1 ps (SS, own check) | mc_clk 26.8 ps skew, 331.1 ps latest (sign-off); mc_clk 42.3 ps skew, 386.4 ps latest; fab_clk 15.8 ps, 175.6 ps (SS, own check) | the same tree | met |
-| hit throughput | 1,000 request handshakes per 1,000 cycles | 1,000 (bench, test=workload) | 1,000 (bench, test=workload) | the same in cycles | met |
-| hit latency | at most 6 cycles | 4 (bench, test=workload) | 4 (bench, test=workload) | 4 | met |
-| size | about 49,000 cells; WALKS 12 to 24 | 49,526 logic cells at WALKS 20, 62,335 placed with 767 spare and tie cells | 49,634 logic cells at WALKS 20, 62,329 placed with 840 spare and tie cells | the same layout | met |
-| spare cells | about 1% of the logic cells, a spare gate and flop within 25 um of every register and SRAM input logic cell | 634 spare cells and 133 ties in 47 groups (1.3%); 20.0 um to the farthest register's spare flop, 19.2 um to its spare gate, 18.5 um from SRAM input logic (spare map) | 662 spare cells and 178 ties in 90 groups (1.3%); every register within 18.6 um of a free spare flop of its own clock domain, as placed and after release 1.3.1's change; 18.8 um to a spare gate, 18.4 um from SRAM input logic (spare map) | the same layout | met |
-| outline | rectangle, height 1.6 times width, 56% starting utilization | 156.222 x 250.020 um (39,058.6 um2, limit 39,059), 63.7% at the end | 156.222 x 250.020 um, 63.9% at the end | the same | met |
-| pins, layers | pins by edge; signals on M1 to M7, M8 and M9 power only | own floorplan check, routing check | own floorplan check, routing check | the same layout | met |
-| SLVT share | at most 25% of cells | 7.7% (own cell census) | 3.7% (own cell census) | the same | met |
-| clock nets | no SLVT or x1 cell | own clock-net check | own clock-net check | the same | met |
-| scan | full scan, 16 chains | 20,218 scan flops in 16 chains of 1,053 to 1,278, spare flops off the chains; shift simulation passes | 20,224 scan flops and 90 spare flops in 16 chains; chains of 1,067 to 1,288 flops; shift simulation passes | the same | met |
-| static IR drop | 3% per rail; 4.0 and 1.5 mW per macro, 4.4 and 1.65 mW at 1.1 GHz | 1.75% on VSS (12.2 mV), the worse rail | 1.75% on VSS (12.2 mV) | 1.92% on VSS (13.4 mV) | met |
-| DRC, LVS, routing | no violation | 0 router violations, drc and lvs pass | 0 router violations, drc and lvs pass | 0 router violations, drc and lvs pass (release check) | met |
-| coverage | 90% of lines and branches | 100% lines, 98.9% branches | 100% lines, 98.9% branches | the same | met |
-| mutants | 26 of 30, 14 of 20 in control | 100%, 95% | 100%, 95%; `make flush-mutants` 13 of 13 | the same | met |
-| power | reported | 160.6 mW on the workload (145.6 mW in the macros) | 160.4 mW on the workload (145.6 mW in the macros) | 176.1 mW | recorded |
-| layer RC fit | global-route slack within 30 ps of extracted at p90 | checked at the grade that the flow closes | checked at the grade that the flow closes | set fitted on run 10, clock values on run 27a; p90 24.1 ps, median 15.6, worst 51.5 over the 1,000 worst mc_clk endpoints | met |
-| stage margins | a setup margin per stage from measured drift, holding on the final run | checked at the grade that the flow closes | checked at the grade that the flow closes | 25, 20 and 10 ps for placement, tree and global route; routed +23.7 ps against floors of -132.8, 6.8 and 11.3 ps | met |
+| target | specification | release 1.4 at 1.0 GHz (run 30) | release 1.4 at 1.1 GHz (run 30) | release 1.5 at 1.0 GHz (run 32) | release 1.5 at 1.1 GHz (run 32) | status |
+| --- | --- | --- | --- | --- | --- | --- |
+| mc_clk at SS, 0.63 V, 100 C | 1.0 GHz; the 1.1 GHz grade at 909 ps; setup uncertainty 30 ps, 5% OCV, SRAMs at 1.4 times typical | setup +71.2 ps | setup +30.2 ps | setup +75.1 ps | setup +20.1 ps | met |
+| fab_clk | 400 MHz, setup uncertainty 75 ps | met | met | met | met | met |
+| hold, every corner and mode | uncertainty 10 ps | +9.8 ps (FF) | +9.8 ps (FF) | +5.8 ps (FF) | +5.8 ps (FF) | met |
+| scan shift | 100 MHz | setup +563.2 ps | the same mode | setup +564.3 ps | the same mode | met |
+| port budgets | 1.0 GHz: request 400 ps in, response 450 ps out, miss and fill 550 ps; 1.1 GHz: 364, 409 and 500 ps; AHB 1.25 ns | port skew 14.7 ps against 50 ps | port skew 14.7 ps against 45.5 ps | port skew 13.9 ps against 50 ps | port skew 13.9 ps against 45.5 ps | met |
+| slew, capacitance | Liberty and SDC limits | no pin over | no pin over | no pin over | no pin over | met |
+| clock tree | bounds of the specification, section Clocking | mc_clk 26.8 ps skew, 331.1 ps latest (sign-off); mc_clk 42.3 ps skew, 386.4 ps latest; fab_clk 15.8 ps, 175.6 ps (SS, own check) | the same tree | mc_clk 30.0 ps skew, 326.8 ps latest (sign-off); mc_clk 45.3 ps skew, 382.8 ps latest; fab_clk 6.3 ps, 166.8 ps (SS, own check) | the same tree | met |
+| hit throughput | 1,000 request handshakes per 1,000 cycles | 1,000 (bench, test=workload) | the same in cycles | 1,000 (bench, test=workload) | the same in cycles | met |
+| hit latency | at most 6 cycles | 4 (bench, test=workload) | 4 | 4 (bench, test=workload) | 4 | met |
+| size | about 49,000 cells; WALKS 12 to 24 | 49,634 logic cells at WALKS 20, 62,329 placed with 840 spare and tie cells | the same layout | 49,634 logic cells at WALKS 20, 64,831 placed with 812 spare and tie cells and 1,024 read bus buffers | the same layout | met |
+| spare cells | about 1% of the logic cells, a spare gate and flop within 25 um of every register and SRAM input logic cell | 662 spare cells and 178 ties in 90 groups (1.3%); every register within 18.6 um of a free spare flop of its own clock domain, as placed and after release 1.3.1's change; 18.8 um to a spare gate, 18.4 um from SRAM input logic (spare map) | the same layout | SPARELINE | the same layout | met |
+| outline | rectangle, height 1.6 times width, 56% starting utilization | 156.222 x 250.020 um, 63.9% at the end | the same | 156.222 x 250.020 um, 56.2% at the floorplan, 64.5% at the end | the same | met |
+| pins, layers | pins by edge; signals on M1 to M7, M8 and M9 power only | own floorplan check, routing check | the same layout | own floorplan check, routing check | the same layout | met |
+| SLVT share | at most 25% of cells | 3.7% (own cell census) | the same | 4.4% (own cell census) | the same | met |
+| clock nets | no SLVT or x1 cell | own clock-net check | the same | own clock-net check | the same | met |
+| scan | full scan, 16 chains | 20,224 scan flops and 90 spare flops in 16 chains; chains of 1,067 to 1,288 flops; shift simulation passes | the same | 20,224 scan flops and 91 spare flops in 16 chains of 1,067 to 1,289 flops; shift simulation passes | the same | met |
+| static IR drop | 3% per rail; 4.0 and 1.5 mW per macro, 4.4 and 1.65 mW at 1.1 GHz | 1.75% on VSS (12.2 mV) | 1.92% on VSS (13.4 mV) | 1.75% on VSS (12.3 mV) | 1.92% on VSS (13.5 mV) | met |
+| DRC, LVS, routing | no violation | 0 router violations, drc and lvs pass | 0 router violations, drc and lvs pass (release check) | 0 router violations, drc and lvs pass | 0 router violations, drc and lvs pass | met |
+| coverage | 90% of lines and branches | 100% lines, 98.9% branches | the same | 100% lines, 98.9% branches | the same | met |
+| mutants | 26 of 30, 14 of 20 in control | 100%, 95%; `make flush-mutants` 13 of 13 | the same | 100%, 95% | the same | met |
+| power | reported | 160.4 mW on the workload (145.6 mW in the macros) | 176.1 mW | 161.3 mW on the workload (143.9 mW in the macros) | 177.0 mW | recorded |
+| layer RC fit | global-route slack within 30 ps of extracted at p90 | checked at the grade that the flow closes | set fitted on run 10, clock values on run 27a; p90 24.1 ps, median 15.6, worst 51.5 over the 1,000 worst mc_clk endpoints | checked at the grade that the flow closes | set fitted on run 10, clock values on run 27a; p90 21.6 ps, median 6.1, worst 49.6 over the 1,000 worst mc_clk endpoints | met |
+| stage margins | a setup margin per stage from measured drift, holding on the final run | checked at the grade that the flow closes | 25, 20 and 10 ps for placement, tree and global route; routed +23.7 ps against floors of -132.8, 6.8 and 11.3 ps | checked at the grade that the flow closes | 10, 20 and 15 ps for placement, tree and global route; routed +11.7 ps against floors of -11.7, 7.0 and 6.6 ps | met |
 
 SRAM and port path classes, worst setup slack at SS in sign-off's view
-(`make sram-margin` and `make path-classes` on each run's sign-off
-extraction; SRAM figures are estimates). Release 1.3.1's classes were timed
-on run 25's ECO layout and extraction, which run 26 rebuilt byte for byte.
-Release 1.3.2's base is release 1.3's; its columns give the ECO layout's.
-Release 1.2's figures are in the record "Runs 20 and 21".
+(`make sram-margin` and `make path-classes` on sign-off's extraction; SRAM
+figures are estimates). Release 1.5's classes were timed on run 31d's
+layout, which run 32 rebuilt byte for byte, with sign-off's extraction of
+it. Earlier releases' classes are in their records and release commits.
 
-| class | 1.3 at 1.0 GHz (run 24) | 1.3 at 1.1 GHz (run 24) | 1.3.1 at 1.0 GHz (run 26) | 1.3.1 at 1.1 GHz (run 26) | 1.3.2 at 1.0 GHz (run 29) | 1.3.2 at 1.1 GHz (run 29) | 1.4 at 1.0 GHz (run 30) | 1.4 at 1.1 GHz (run 30) |
-|---|---|---|---|---|---|---|---|---|
-| tag to data address and enable | +163.3 ps | +72.3 ps | +163.2 ps | +72.2 ps | +163.2 ps | +72.2 ps | +161.7 ps | +70.7 ps |
-| data to response, any end | +170.6 ps | +79.6 ps | +170.6 ps | +79.6 ps | +170.6 ps | +79.6 ps | +149.2 ps | +58.2 ps |
-| data to response register | +210.2 ps | +119.2 ps | +210.2 ps | +119.2 ps | +210.2 ps | +119.2 ps | +149.2 ps | +58.2 ps |
-| tag write, not from tags | +108.4 ps | +17.4 ps | +108.4 ps | +17.4 ps | +108.4 ps | +17.4 ps | +149.6 ps | +58.6 ps |
-| data write | +289.3 ps | +198.3 ps | +289.3 ps | +198.3 ps | +289.3 ps | +198.3 ps | +214.3 ps | +123.3 ps |
-| tag to tag (install path) | +128.5 ps | +37.5 ps | +128.5 ps | +37.5 ps | +128.5 ps | +37.5 ps | +147.4 ps | +56.4 ps |
-| request inputs to registers | +113.5 ps | +58.5 ps | +113.6 ps | +58.6 ps | +114.1 ps | +59.1 ps | +96.8 ps | +41.9 ps |
-| `rsp_ready` to registers | +108.0 ps | +53.0 ps | +108.1 ps | +53.1 ps | +108.6 ps | +53.6 ps | +95.9 ps | +40.9 ps |
-| `req_ready` out | +246.9 ps | +196.9 ps | +246.8 ps | +196.8 ps | +246.3 ps | +196.3 ps | +209.0 ps | +159.0 ps |
-| response outputs | +158.2 ps | +108.2 ps | +158.0 ps | +108.0 ps | +157.5 ps | +107.5 ps | +139.2 ps | +89.2 ps |
-| miss outputs | +147.7 ps | +106.7 ps | +147.5 ps | +106.5 ps | +147.0 ps | +106.0 ps | +127.9 ps | +86.9 ps |
-| `miss_ready` to registers | +108.9 ps | +67.9 ps | +109.0 ps | +68.0 ps | +109.5 ps | +68.5 ps | +101.1 ps | +60.1 ps |
-| fill inputs to registers | +83.8 ps | +42.8 ps | +84.0 ps | +43.0 ps | +84.4 ps | +43.4 ps | +71.2 ps | +30.2 ps |
-| `fill_ready` out | +214.5 ps | +173.5 ps | +214.3 ps | +173.3 ps | +213.9 ps | +172.9 ps | +187.2 ps | +146.2 ps |
-| AHB inputs, outputs (fab_clk) | +475.1, +944.1 ps | the same clock | +427.9, +943.5 ps | the same clock | +413.5, +943.8 ps | the same clock | +483.1, +930.9 ps | the same clock |
-| hold into tag and data macros, FF, checks at 1.4 | +34.5, +2.7 ps | the same | +34.5, +2.7 ps | the same | +34.5, +2.7 ps | the same | +17.7, +24.9 ps | the same |
+| class | 1.4 at 1.0 GHz (run 30) | 1.4 at 1.1 GHz (run 30) | 1.5 at 1.0 GHz (run 32) | 1.5 at 1.1 GHz (run 32) |
+| --- | --- | --- | --- | --- |
+| tag to data address and enable | +161.7 ps | +70.7 ps | +144.8 ps | +53.8 ps |
+| data to response, any end | +149.2 ps | +58.2 ps | +142.9 ps | +51.9 ps |
+| data to response register | +149.2 ps | +58.2 ps | +164.9 ps | +73.9 ps |
+| tag write, not from tags | +149.6 ps | +58.6 ps | +152.3 ps | +61.3 ps |
+| data write | +214.3 ps | +123.3 ps | +234.5 ps | +143.5 ps |
+| tag to tag (install path) | +147.4 ps | +56.4 ps | +135.9 ps | +44.9 ps |
+| request inputs to registers | +96.8 ps | +41.9 ps | +100.0 ps | +45.0 ps |
+| `rsp_ready` to registers | +95.9 ps | +40.9 ps | +75.1 ps | +20.1 ps |
+| `req_ready` out | +209.0 ps | +159.0 ps | +204.5 ps | +154.5 ps |
+| response outputs | +139.2 ps | +89.2 ps | +134.9 ps | +84.9 ps |
+| miss outputs | +127.9 ps | +86.9 ps | +113.1 ps | +72.1 ps |
+| `miss_ready` to registers | +101.1 ps | +60.1 ps | +102.7 ps | +61.7 ps |
+| fill inputs to registers | +71.2 ps | +30.2 ps | +95.3 ps | +54.3 ps |
+| `fill_ready` out | +187.2 ps | +146.2 ps | +176.5 ps | +135.5 ps |
+| AHB inputs, outputs (fab_clk) | +483.1, +930.9 ps | the same clock | +449.6, +934.3 ps | the same clock |
+| hold into tag and data macros, FF, checks at 1.4 | +17.7, +24.9 ps | the same | +30.8, +25.8 ps | the same |
 
-Releases side by side, each at both grades (sign-off's figures of runs 24,
-26, 29 and 30, release 1.3.2's and release 1.4's from their release checks; cells, SLVT share and hold
-cells from the own cell census and `make hold-cells`; hold into each SRAM
-bank from `make bank-arrivals`, an estimate). Release 1.3.2's base is release
-1.3's, byte for byte, so its base figures are release 1.3's; its column gives
-the ECO layout's:
+Releases 1.4 and 1.5 side by side at both grades (sign-off's figures of
+runs 30 and 32; cells, SLVT share, hold cells and spare cells from the own
+cell census; hold into each SRAM bank and bank arrivals from `make
+bank-arrivals`, an estimate; stage slacks from the flow's stage slack file
+at 1.1 GHz, the grade that the flow closes, with each stage's floor, its
+slack less its margin; layer RC p90 from `make check-layer-rc`):
 
-| figure | 1.3 at 1.0 GHz | 1.3 at 1.1 GHz | 1.3.1 at 1.0 GHz | 1.3.1 at 1.1 GHz | 1.3.2 at 1.0 GHz | 1.3.2 at 1.1 GHz | 1.4 at 1.0 GHz | 1.4 at 1.1 GHz |
-|---|---|---|---|---|---|---|---|---|
-| setup (SS) | +83.8 ps | +17.4 ps | +83.9 ps | +17.4 ps | +84.4 ps | +17.4 ps | +71.2 ps | +30.2 ps |
-| hold (FF) | +2.7 ps | +2.7 ps | +2.7 ps | +2.7 ps | +2.7 ps | +2.7 ps | +9.8 ps | +9.8 ps |
-| hold into data banks 0 and 1, tag banks 0 and 1 (FF) | +14.5, +2.7, +45.6, +34.5 ps | the same | not measured | not measured | +14.5, +2.7, +45.6, +34.5 ps | the same | +24.9, +32.5, +17.7, +36.3 ps | the same |
-| bank clock arrival against plan (SS) | +0.3, +3.8, -7.2, -0.5 ps | the same | not measured | not measured | +0.3, +3.8, -7.2, -0.5 ps | the same | +2.6, +0.8, +4.0, +1.9 ps | the same |
-| logic cells, placed cells | 49,526, 62,335 | the same | 49,526, 62,335 | the same | 49,526, 62,335 | the same | 49,634, 62,329 | the same |
-| spare cells (with ties) | 634 (767), all free | the same | 634 (767), 19 in use | the same | 634 (767), 19 in use | the same | 662 (840), all free | the same |
-| cell area | 11,668.1 um2 | the same | 11,668.1 um2 | the same | 11,668.1 um2 | the same | 11,716.2 um2 | the same |
-| power on the workload | 160.6 mW | 176.3 mW | 160.6 mW | 176.3 mW | 160.6 mW | 176.3 mW | 160.4 mW | 176.1 mW |
-| SLVT share | 7.7% | the same | 7.7% | the same | 7.7% | the same | 3.7% | the same |
-| hold delay cells | 4,885 | the same | 4,885 | the same | 4,885 | the same | 3,870 | the same |
-| static IR drop, VSS | 1.75% | 1.92% | 1.75% | 1.92% | 1.75% | 1.92% | 1.75% | 1.92% (13.4 mV) |
-| masks changed by the ECO | none | none | 13 | 13 | 5 | 5 | none | none |
+| figure | 1.4 at 1.0 GHz | 1.4 at 1.1 GHz | 1.5 at 1.0 GHz | 1.5 at 1.1 GHz |
+|---|---|---|---|---|
+| setup (SS) | +71.2 ps | +30.2 ps | +75.1 ps | +20.1 ps |
+| hold (FF) | +9.8 ps | +9.8 ps | +5.8 ps | +5.8 ps |
+| hold into data banks 0 and 1, tag banks 0 and 1 (FF) | +24.9, +32.5, +17.7, +36.3 ps | the same | +25.8, +29.9, +38.1, +30.8 ps | the same |
+| bank clock arrival against plan (SS) | +2.6, +0.8, +4.0, +1.9 ps | the same | +0.5, +2.6, -0.0, +0.5 ps | the same |
+| placement slack, floor | checked at 1.1 GHz | -107.8 ps, floor -132.8 ps (margin 25) | checked at 1.1 GHz | -1.7 ps, floor -11.7 ps (margin 10) |
+| tree slack, floor | checked at 1.1 GHz | +26.8 ps, floor +6.8 ps (margin 20) | checked at 1.1 GHz | +27.0 ps, floor +7.0 ps (margin 20) |
+| global route slack, floor | checked at 1.1 GHz | +21.3 ps, floor +11.3 ps (margin 10) | checked at 1.1 GHz | +21.6 ps, floor +6.6 ps (margin 15) |
+| routed slack (flow's extraction) | checked at 1.1 GHz | +23.7 ps | checked at 1.1 GHz | +11.7 ps |
+| layer RC p90 (1,000 worst mc_clk ends) | checked at 1.1 GHz | 24.1 ps | checked at 1.1 GHz | 21.6 ps |
+| logic cells, placed cells | 49,634, 62,329 | the same | 49,634, 64,831 | the same |
+| hold delay cells | 3,870 | the same | 3,963 | the same |
+| spare cells (with ties) | 662 (840) | the same | 637 (812) | the same |
+| read bus buffers | none | none | 1,024 BUFx4f | the same |
+| cell area | 11,716.2 um2 | the same | 11,954.9 um2 | the same |
+| wire length | 997,139 um | the same | 1,064,936 um | the same |
+| power on the workload | 160.4 mW | 176.1 mW | 161.3 mW | 177.0 mW |
+| SLVT share | 3.7% | the same | 4.4% | the same |
+| static IR drop, VSS | 1.75% | 1.92% (13.4 mV) | 1.75% | 1.92% (13.5 mV) |
 
 chatham_itc is one flat level, so its timing is already flat. The RTL is
 frozen at commit 6d6ede7; releases 1.1 to 1.3.2 did not change it, and
@@ -244,28 +266,34 @@ Known weaknesses:
   sram-margin`, which scales it too, reads each SRAM path class up to 2.2 ps
   below sign-off (run 21). The hold checks at 1.4 are pessimistic at the fast
   corner.
-- Each SRAM bank has a planned clock arrival. Release 1.4 trims the bank
-  clock buffers once more after routing, on the flow's own extraction,
-  which in run 30 landed every bank within 4.0 ps of its plan on sign-off's
-  extraction (data banks +2.6 and +0.8 ps, tag banks +4.0 and +1.9 ps), with
-  hold into every bank of 17.7 ps or more. The last hold repair's pass at the SRAM inputs
-  (`SRAM_HOLD_MARGIN`, 15 ps) compares the database's escaped instance
-  names with the timer's and repairs nothing, so the hold into the banks
-  rests on the earlier repairs.
-- The response register is not held to the middle band that the floorplan
-  plans for it. In run 30 bit 504 sits by bank 1, about 200 um from the
-  bank 0 macro that feeds it, and that macro output, unbuffered, takes
-  267.7 ps of wire. The data to response class keeps +58.2 ps at 1.1 GHz,
-  61.0 ps less than in run 24 (record "Run 30: release 1.4", section Path
-  classes).
+- Each SRAM bank has a planned clock arrival, and the bank clock buffers
+  are trimmed once more after routing on the flow's own extraction.
+  In run 32 every bank landed within 2.6 ps of its plan on sign-off's
+  extraction, with hold into every bank of 25.8 ps or more. The last hold
+  repair's pass at the SRAM inputs now works, but in
+  run 32 it found no SRAM input below its 15 ps margin, so the hold into the
+  banks still comes from the earlier repairs.
+- The response slices are held in the middle band by moving 4,367 cells
+  after global placement and placing the others again around them. The
+  band carries more wire than before: placement's congestion estimate read
+  2,895 tracks over against 34 in run 30, and the flow takes the global
+  route to no overflow. The members are free for repair after detailed
+  placement, so a later stage can move them. The 1,024 read bus buffers are
+  kept from repair and stay BUFx4f.
 - Hold cells at input ports come from the zero minimum input delay counted
   from the reference register's early clock arrival, with no common-path
   credit. Port hold repair now takes only the ends below a 15 ps margin,
   which cut the hold cells at port registers from 1,342 to 727 (run 24); the
   tree stage still pads some that meet it.
-- Placement reads about +1 ps at 909 ps, far below its 25 ps margin, because
-  it times ideal clocks. The stage margin check passes, as it compares only
-  the routed slack with each stage less its margin.
+- The stage margins rest on two runs of this flow (31d and 31e). Placement
+  slack moved by 27 ps with the global placement seed while routed slack
+  moved by 1.4 ps, and routed slack moved by 10.8 ps between runs 31b and
+  31d for a change of four read bus buffers, so the flow's routed result is
+  more sensitive than the margins show.
+- The layer RC set was fitted on run 10 and its clock values on run 27a.
+  Its check reads global route against extraction per endpoint, and the
+  offset moves with the kind of path among the 1,000 worst (record "Runs 31a
+  to 31e").
 - With `CTRL.FLUSH_ON_FAIL` set, a read taken up to two edges after a
   flushing failure that hits at level 0, and a walk open across the flush,
   still answer `READ_DONE` with a leaf that rests on counters cached before
@@ -278,8 +306,10 @@ Known weaknesses:
 - The spare flops are clocked and on the chains from release 1.4: the tree
   takes 165 more cells and 0.74 mW more clock power on the workload (runs
   27d and 27e, an estimate). The ECO mapping keeps a spare flop's clock,
-  chain and scan enable and moves only D and QN; it has been qualified on
-  run 30's base by a trial change only (see Trial ECO below).
+  chain and scan enable and moves only D and QN. The trial change that
+  qualifies it reaches seven masks, M4 and V3 among them, because some tie
+  nets of the base carry M4 wire; its bench and sign-off's layout checks
+  were not run on the trial (record "ECO trial").
 - Release 1.3.2's branches start at the old via nearest to the new pins,
   up to 33.6 um from them, and the held wires are not improved, so the ECO
   adds a little more wire than a full reroute. Release 1.3.1, on 13 masks,
@@ -332,7 +362,7 @@ and so on for `equiv`, `rtl` and the timing checks, each with its own
 `--out`, with `signoff/chatham_itc_eco_trial_1100.toml` for the 1.1 GHz
 grade. `make eco-refusals` runs the refused changes. Every ECO target
 must be given the same `ECO_CHANGE`, since `build/eco` holds one change at
-a time. The figures of run 30's base are in `runs/eco_trial_draft.rst`.
+a time. The figures on the bases of runs 30 and 31d are in the record "ECO trial".
 
 Required tools: the installed `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with the ASAP7 platform, Verilator, Python 3 and the
