@@ -172,11 +172,12 @@ paths short.
 Stage margins
 -------------
 
-Repair after the clock tree and at global route aims at the stage's setup
-margin above zero. ``make check-stage-margins`` reads the stage slack file of
-the run and fails when the routed worst ``mc_clk`` setup slack is below any
-earlier stage's less that stage's margin. No repair reads the placement
-margin, which is only checked, so a change to it leaves the layout as it is.
+Repair after the clock tree and at global route aims at the stage's repair
+aim above zero (``CTS_SETUP_AIM``, 20 ps, and ``GRT_SETUP_AIM``, 10 ps).
+``make check-stage-margins`` reads the stage slack file of the run and fails
+when the routed worst ``mc_clk`` setup slack is below any earlier stage's
+less that stage's margin. No repair reads the margins, so a change to them
+leaves the layout as it is.
 
 .. list-table::
    :header-rows: 1
@@ -185,13 +186,12 @@ margin, which is only checked, so a change to it leaves the layout as it is.
      - value
      - derivation
    * - setup at placement, after the tree and at global route
-     - 25, 20 and 10 ps
-     - the largest loss from the stage to the routed slack in runs 11a, 11c
-       and 14a to 14e, and at 1.1 GHz in runs 19a to 19f (21.2 ps after
-       placement in run 14e, 14.3 ps after the tree in run 11a, 5.8 ps after
-       global route in run 14d), plus 1.8 ps, the move of the routed slack
-       with another router seed (run 11b), rounded up to 5 ps and at least
-       10 ps
+     - 10, 20 and 15 ps
+     - the largest loss from the stage to the routed slack in runs 31d and
+       31e, the same flow with global placement seeds 1 and 2 (18.1 ps after
+       the tree in run 31e, 9.9 ps after global route in run 31d; placement
+       gained in both), plus 1.4 ps, the difference of the two routed
+       slacks, rounded up to 5 ps and at least 10 ps
    * - hold, at every repair
      - 10 ps
      - sign-off read hold up to 2 ps below the flow's routed figure and missed
@@ -199,34 +199,44 @@ margin, which is only checked, so a change to it leaves the layout as it is.
    * - hold at the SRAM inputs, last repair (``SRAM_HOLD_MARGIN``)
      - 15 ps
      - 5 ps over the hold margin for the bank trim after detailed routing,
-       which moves a bank by a few ps; not reached in release 1.4 (below)
+       which moves a bank by a few ps
 
 .. list-table::
    :header-rows: 1
 
-   * - run 21, 1.1 GHz (ps)
+   * - 1.1 GHz (ps)
      - placement
      - clock tree
      - global route
-   * - stage slack
-     - +1.5
-     - +32.6
-     - +13.7
-   * - floor
-     - -23.5
-     - +12.6
-     - +3.7
+     - routed
+   * - run 31d (seed 1), and release run 32
+     - -1.7
+     - +27.0
+     - +21.6
+     - +11.7
+   * - run 31e (seed 2)
+     - -28.7
+     - +28.4
+     - +8.2
+     - +10.3
+   * - floors at run 32
+     - -11.7
+     - +7.0
+     - +6.6
+     -
 
 The flow times the layout against the 1.1 GHz constraints, so these are that
-grade's figures. The routed slack of run 21 was +29.0 ps on the flow's
-extraction, so the check passed. Its worst routed paths end at the fill
-registers, whose inputs enter at the port budget and carry hold delay cells.
-Placement times the clocks as ideal and read +1.5 ps in every run from 19a
-on. Run 16 failed the check at the former placement margin of 10 ps, and the
-margin was then derived again as above. The derivation is also given in
-Chatham-ITC specification, section Stage margins. The values are this
-block's, measured with the fitted layer RC set. A new block starts from them
-and derives its own from the stage slack files of its first few runs.
+grade's figures. Placement times the clocks as ideal, with each SRAM clock
+pin at its bank's planned offset (``flow/place_timing.tcl``), and repairs
+only slew and load, so the later stages gain on it. In release 1.4 it read
+-107.8 ps against +23.7 ps routed (run 30): the response register bits sat
+by their pins and their mux gates up to 40 um away, so x1 gates drove long
+wires that only the tree stage's repair rebuilt. With the response slices
+held in their columns it reads about -2 ps with seed 1. Release 1.4's
+margins of 25, 20 and 10 ps came from runs 11, 14 and 19 of an older flow,
+and with 10 ps at every stage the check fails on runs 31d and 31e. The
+values are this block's. A new block starts from them and derives its own
+from the stage slack files of its first few runs.
 
 Hold repair keeps the stage's setup margin (``flow/repair.tcl``). With its
 setup margin at the default of zero it spent what setup repair had left

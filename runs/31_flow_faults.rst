@@ -1,5 +1,5 @@
-Runs 31a to 31e: the flow faults of release 1.4
-===============================================
+Runs 31a to 31e: the flow faults of release 1.4, and release run 32
+===================================================================
 
 Release 1.4 was signed off at both grades, but its flow had four faults: a
 hold repair pass that did nothing, a floorplan plan that placement did not
@@ -36,9 +36,32 @@ To show that the pass repairs what it finds, it was run once more on run
    HOLD: SRAM pass read 1472 macro input ends, 319 below 40 ps, worst 17.9 ps
    HOLD: SRAM pass added 273 cells, 0 ends below 40 ps after it
 
-That try used the placement estimate and is not part of any layout. The
-hold into each bank on sign-off's extraction is in the release run's
-record.
+That try used the placement estimate and is not part of any layout. Run
+32 logged the same two lines as run 31d. Hold into each bank at the fast
+corner on sign-off's extraction (``make bank-arrivals``, SRAM checks as
+read, an estimate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - run 30
+     - run 32 (run 31d's layout)
+   * - data bank 0
+     - +24.9 ps
+     - +25.8 ps
+   * - data bank 1
+     - +32.5 ps
+     - +29.9 ps
+   * - tag bank 0
+     - +17.7 ps
+     - +38.1 ps
+   * - tag bank 1
+     - +36.3 ps
+     - +30.8 ps
+
+Every bank landed within 2.6 ps of its planned clock arrival (+0.5, +2.6,
+-0.0 and +0.5 ps).
 
 The response register where the floorplan puts it
 -------------------------------------------------
@@ -95,6 +118,37 @@ over 147.9 um (31.3 fF, 57.2 ps of wire on run 31b's extraction), so from
 run 31d every read bus bit gets its buffer. The buffers are kept from
 repair: in run 31a a setup repair at placement took out over 900 of them,
 where no failing path needed them.
+
+On sign-off's extraction (``make read-buses``, ``make sram-margin``; run
+32's layout is run 31d's byte for byte, and the figures were timed on run
+31d's extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 30
+     - run 32
+   * - longest net from a data macro output
+     - 259.3 um, 57.3 fF, 231.3 ps of wire
+     - 12.1 um, 2.3 fF, 0.6 ps of wire
+   * - longest net from a read bus buffer
+     - none
+     - 149.6 um, 29.8 fF, 61.0 ps of wire
+   * - farthest response bit from its macro pin
+     - ``rsp_node[273]``, 283.7 um from its bank 1 pin
+     - ``rsp_node[329]``, 158.3 um from its bank 1 pin
+   * - data to response register, 1.0 / 1.1 GHz
+     - +149.2 / +58.2 ps
+     - +164.9 / +73.9 ps
+   * - data to response, any end, 1.0 / 1.1 GHz
+     - +149.2 / +58.2 ps
+     - +142.9 / +51.9 ps (into the walk table's counters)
+
+The farthest bit sits in the middle band of its column, and its bank 1
+macro is in the outer row, about 110 um north of the band. The class into
+the response register gained 15.7 ps; the class into any end now ends at the
+walk table's parent counters, which the read buses reach across the band.
 
 Placement timing and the stage margins
 --------------------------------------
@@ -200,9 +254,42 @@ targets from that file, so a second outline is a second file. The check
 reads 56.21% against 56.0% on run 31b, and stops with ``FAIL input: the
 outline configuration sets no OUTLINE_UTILIZATION`` on a file without it.
 
+The layer RC fit
+----------------
+
+``make check-layer-rc`` compares global route and extraction on the 1,000
+worst ``mc_clk`` ends. Its p90 was 18.8 ps in run 24 (18.5 ps recorded
+then), 24.1 ps in run 30, 18.2 ps in run 31b and 21.6 ps in run 32. What
+moved it was the mean offset, not the spread: global route read the worst
+ends 7.9 ps pessimistic on average in run 24, 15.6 ps in run 30 and 8.7 ps
+in run 32. By the unit of the end, the datapath's 498 ends in run 30 read
+18.2 ps pessimistic on average, against 7.8 ps in run 24 and 3.1 ps in run
+32. Those ends are fed by the read buses, and in run 30 the buses ran up to
+259 um unbuffered, where the per-layer values misjudge a long single net
+most. In run 32 the p90 comes from the walk table's 423 ends, 14.7 ps
+pessimistic on average (p90 27.1 ps), against 11.7 ps in run 30. The set
+itself was not fitted again.
+
+Release run 32
+--------------
+
+Run 32 is ``make signoff SIGNOFF_FLAGS=--release`` of commit 26771f4 on a
+fresh clone with an empty build folder (79 min 20 s). Its DEF and final
+netlist equal run 31d's byte for byte.
+
+.. code-block:: text
+
+   SIGNOFF PASS chatham_itc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS chatham_itc_1100: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The record check passed 28 of 28 at both grades against the figures that
+``--record`` runs of placement, routing, power and slack wrote on run 31d.
+All eight own checks passed (``runs/own_checks.txt``). Setup +75.1 and
++20.1 ps, hold +5.8 ps, power 161.3 and 177.0 mW, IR drop 1.75% and 1.92%
+on VSS, at 1.0 and 1.1 GHz.
+
 Not done
 --------
 
-- The layer RC set was not fitted again. Its check is in the release run's
-  record.
+- The layer RC set was not fitted again.
 - No run with a third seed.

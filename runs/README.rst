@@ -531,6 +531,26 @@ estimates.
      - 0
      - 0 router violations
      - margins set from 31d and 31e
+   * - 32 clean make signoff with the release bars, release 1.5
+     - release 1.4's RTL, 49,634 logic cells
+     - final layout, run 31d's byte for byte; whole sign-off at both grades,
+       own checks, views
+     - +75.1 (1.0 GHz), +20.1 (1.1 GHz) extracted
+     - 0
+     - +5.8 extracted
+     - 0
+     - 0 router violations, drc pass
+     - 64,831 placed, 11,954.9 um2; ``SIGNOFF PASS`` at both grades with the
+       release bars, record 28 of 28 each
+   * - 33 ECO trial ``CTRL.DROP_SWEEP``, on the bases of runs 30 and 31d
+     - the trial's patched RTL
+     - ECO layout; sign-off's frozen, equiv, rtl and timing checks alone
+     - +75.5 (1.0 GHz), +20.5 (1.1 GHz) extracted on run 31d's base
+     - 0
+     - +5.6 extracted
+     - 0
+     - 0 router violations, 0 wiring faults
+     - 23 spares, 46 nets, 7 masks; not released
 
 Records: Run 01 first synthesis and the walk table depth, Run 02 trial
 placement on the designed floorplan, Run 03 first route to GDS and the first
@@ -545,7 +565,7 @@ Runs 18 and 19a to 19f the 1.1 GHz speed grade, Runs 20 and 21 release 1.2
 sign-off, Runs 22 to 26 spare cells, release 1.3 and the metal-only ECO of
 release 1.3.1, Runs 27a to 27e SRAM bank clocks, spare flops and scan, Run
 28 and release run 29 the metal-only ECO on five masks, Run 30 release 1.4,
-Runs 31a to 31e the flow faults of release 1.4, ECO trial.
+Runs 31a to 31e the flow faults of release 1.4 and release run 32, ECO trial (run 33).
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run that was
 recorded; the sign-off tool writes it.

@@ -52,7 +52,14 @@ flow. The outline's targets and frozen die stand in `flow/outline_base.mk`,
 which the floorplan hook and check read, so a derivative on another outline
 adds a file of its own. The ECO mapping keeps a spare flop's clock, chain and
 scan enable and moves only D and QN, and a trial change qualifies the stage
-on this release's base (record "ECO trial"). RELEASE15_RUN
+on this release's base (record "ECO trial"). Run 32, the clean `make signoff
+SIGNOFF_FLAGS=--release` of commit 26771f4 on a fresh clone with an empty
+build folder, rebuilt run 31d's layout byte for byte (DEF and final netlist)
+and gave `SIGNOFF PASS` with the release bars for `signoff/chatham_itc.toml`
+and `signoff/chatham_itc_1100.toml`, 30 passed each with the record check 28
+of 28, so both grades are signed off by one clean run. All eight own checks
+passed on run 32, the layer RC fit (p90 21.6 ps) and the stage margins
+among them. VIEWS_LINE
 
 Release 1.4 carries `CTRL.FLUSH_ON_FAIL` in the RTL and the testbench, and
 closes two gaps that the metal could not. A flushing failure now poisons
@@ -285,6 +292,11 @@ Known weaknesses:
   credit. Port hold repair now takes only the ends below a 15 ps margin,
   which cut the hold cells at port registers from 1,342 to 727 (run 24); the
   tree stage still pads some that meet it.
+- Holding the response register in the slices' columns spreads it over the
+  middle band, so `rsp_ready`, which enables every bit, now sets the 1.1 GHz
+  slack: +20.1 ps into `rsp_node[2]` against +40.9 ps in run 30. The tag to
+  data class fell from +70.7 to +53.8 ps at 1.1 GHz, and the hold slack from
+  +9.8 to +5.8 ps at the fast corner (run 32).
 - The stage margins rest on two runs of this flow (31d and 31e). Placement
   slack moved by 27 ps with the global placement seed while routed slack
   moved by 1.4 ps, and routed slack moved by 10.8 ps between runs 31b and
@@ -332,10 +344,11 @@ Known weaknesses:
 | `make ci` | the landing check that CI runs (`.ci/run`): sign-off of lock, design, bench, coverage and mutants; synthesis and placement; placement and grid checks; floorplan and scan check; equivalence of the placed netlist with the RTL; early sign-off of the placed design; four-state reset check |
 | `make bench` | every testbench run in Verilator |
 | `make model` | the two protocol models (needs the Debian package rumur; outside CI) |
-| `make synth`, `make place`, `make final` | synthesis, placement, and the whole layout to GDS |
+| `make synth`, `make place`, `make final` | synthesis, placement, and the whole layout to GDS; `OUTLINE=NAME` lays out the outline of `flow/outline_NAME.mk` (default `base`) |
 | `make signoff` | rebuilds the block from the RTL to GDS, runs the whole sign-off of the layout at both speed grades and the own checks, and writes `runs/signoff.csv` and `runs/own_checks.txt`; with a change in `eco/` and its configurations (release 1.3.2's commit), `SIGNOFF_LAYOUT=eco` or `all` signs off the ECO layout or both, and `SIGNOFF_FLAGS=--release` runs the release bars |
 | `make views` | the hand-off views of the final layout: GDS, DEF, LEF, slow and fast Liberty at each speed grade, synthesized and final netlists, sign-off's SPEF, the SDC of each mode as written and resolved, and the spare map with its picture, in `build/views`; `make check-views` reads each back |
 | `make layer-rc` | fits wire parasitics on a routed run into `flow/layer_rc.tcl`, and those of the clock nets into `flow/clock_layer_rc.tcl` |
+| `make read-buses` | the longest net from a data macro output and from a read bus buffer (routed length, load, wire delay at the slow corner) and the response register bit farthest from its macro pins, on sign-off's extraction of the final layout |
 | `make bank-arrivals` | each SRAM bank's clock arrival against its plan on sign-off's extraction of the final layout, and the hold into each bank at the fast corner |
 | `make run-pictures` | the routed clock tree with the SRAM bank drivers and the global route's congestion map of a layout folder (`PICTURE_LAYOUT`), into `runs/images` |
 | `make sram-margin` | times the final layout at the slow corner with the SRAM views at 1.0, 1.1 and 1.4 times typical beside sign-off's view, and at the fast corner with the SRAM hold checks at 1.0 and 1.4, and lists the worst slack of each SRAM path class in `build/sram_margin/margin.txt` (an estimate); `SRAM_SDC=constraints/func.sdc` times the 1.0 GHz grade |
