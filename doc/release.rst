@@ -18,7 +18,10 @@ bars for ``signoff/chatham_itc.toml`` and ``signoff/chatham_itc_1100.toml``,
 30 checks passed each and the record check 28 of 28, so both grades are
 signed off by one clean run. All eight own checks passed on run 32, the
 layer RC fit (p90 21.6 ps, within 30 ps) and the stage margins (routed
-+11.7 ps against floors of -11.7, 7.0 and 6.6 ps) among them. VIEWS_NOTE
++11.7 ps against floors of -11.7, 7.0 and 6.6 ps) among them.
+``make views`` built the hand-off views on run 32's build after the run, and
+``make check-views`` read all 21 back without a fault (Chatham-ITC
+integration notes, section Hand-off views).
 
 What changed in the flow
 ------------------------

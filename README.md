@@ -59,7 +59,8 @@ and gave `SIGNOFF PASS` with the release bars for `signoff/chatham_itc.toml`
 and `signoff/chatham_itc_1100.toml`, 30 passed each with the record check 28
 of 28, so both grades are signed off by one clean run. All eight own checks
 passed on run 32, the layer RC fit (p90 21.6 ps) and the stage margins
-among them. VIEWS_LINE
+among them. `make views check-views` on run 32's build read 21 views back
+with no fault.
 
 Release 1.4 carries `CTRL.FLUSH_ON_FAIL` in the RTL and the testbench, and
 closes two gaps that the metal could not. A flushing failure now poisons
@@ -194,7 +195,7 @@ typical-only views and are estimates.
 | hit throughput | 1,000 request handshakes per 1,000 cycles | 1,000 (bench, test=workload) | the same in cycles | 1,000 (bench, test=workload) | the same in cycles | met |
 | hit latency | at most 6 cycles | 4 (bench, test=workload) | 4 | 4 (bench, test=workload) | 4 | met |
 | size | about 49,000 cells; WALKS 12 to 24 | 49,634 logic cells at WALKS 20, 62,329 placed with 840 spare and tie cells | the same layout | 49,634 logic cells at WALKS 20, 64,831 placed with 812 spare and tie cells and 1,024 read bus buffers | the same layout | met |
-| spare cells | about 1% of the logic cells, a spare gate and flop within 25 um of every register and SRAM input logic cell | 662 spare cells and 178 ties in 90 groups (1.3%); every register within 18.6 um of a free spare flop of its own clock domain, as placed and after release 1.3.1's change; 18.8 um to a spare gate, 18.4 um from SRAM input logic (spare map) | the same layout | SPARELINE | the same layout | met |
+| spare cells | about 1% of the logic cells, a spare gate and flop within 25 um of every register and SRAM input logic cell | 662 spare cells and 178 ties in 90 groups (1.3%); every register within 18.6 um of a free spare flop of its own clock domain, as placed and after release 1.3.1's change; 18.8 um to a spare gate, 18.4 um from SRAM input logic (spare map) | the same layout | 637 spare cells and 175 ties (1.3%); every register within 19.1 um of a free spare flop of its own clock domain, as placed and after release 1.3.1's change; 18.8 um to a spare gate, 19.0 um from SRAM input logic (spare map) | the same layout | met |
 | outline | rectangle, height 1.6 times width, 56% starting utilization | 156.222 x 250.020 um, 63.9% at the end | the same | 156.222 x 250.020 um, 56.2% at the floorplan, 64.5% at the end | the same | met |
 | pins, layers | pins by edge; signals on M1 to M7, M8 and M9 power only | own floorplan check, routing check | the same layout | own floorplan check, routing check | the same layout | met |
 | SLVT share | at most 25% of cells | 3.7% (own cell census) | the same | 4.4% (own cell census) | the same | met |
