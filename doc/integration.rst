@@ -578,7 +578,7 @@ so a register behind a clock gate takes its enable in front of D. The chains
 keep their lengths and order, and the new register is scanned like the
 others. ``scripts/eco_map.py`` maps a change so, and the trial change in
 ``tests/cases/eco_trial`` qualifies the stage on a release 1.4 base (run
-record "ECO trial on run 30's base").
+record "ECO trial").
 
 ``make views`` writes ``spare_map.txt`` and ``spare_map.png``: the count by
 cell type, each group with its place, unit region and clock domain, the

@@ -892,11 +892,12 @@ Release 1.3's spare flops stayed off the chains with every input tied.
 In release 1.4 the three flush registers are ordinary flops of the RTL and
 are scanned like the others.
 
-Run 30 (release 1.4) placed 44 groups and 46 flop groups of one flop, 662
-spare cells and 178 tie cells (1.3% of the 49,634 logic cells), with 90
-spare flops, 78 on ``mc_clk`` and 12 on ``fab_clk``. ``make views`` writes
-the spare map (``spare_map.txt`` and its picture) with the counts by type,
-each group's unit region and clock domain, and the distances:
+Run 32 (release 1.5) placed 42 groups and 49 flop groups of one flop, 637
+spare cells and 175 tie cells (1.3% of the 49,634 logic cells), with 91
+spare flops, 79 on ``mc_clk`` and 12 on ``fab_clk``. Run 30 (release 1.4)
+placed 662 spare cells and 178 tie cells with 90 spare flops. ``make views``
+writes the spare map (``spare_map.txt`` and its picture) with the counts by
+type, each group's unit region and clock domain, and the distances:
 
 .. list-table::
    :header-rows: 1
@@ -904,21 +905,27 @@ each group's unit region and clock domain, and the distances:
    * - from
      - to the nearest free
      - largest distance, run 30
+     - largest distance, run 32
    * - every register
      - spare flop
      - 18.6 um
+     - 19.1 um
    * - every register
      - spare gate
+     - 18.8 um
      - 18.8 um
    * - the input logic of every SRAM pin
      - spare gate
      - 18.4 um
+     - 19.0 um
    * - every ``mc_clk`` register, as placed and after release 1.3.1's change
      - ``mc_clk`` spare flop
      - 18.6 um, 18.6 um
+     - 19.1 um, 19.1 um
    * - every ``fab_clk`` register, as placed and after release 1.3.1's change
      - ``fab_clk`` spare flop
      - 16.1 um, 16.1 um
+     - 18.0 um, 18.0 um
 
 The change of release 1.3.1 is taken as its three registers, each taking the
 nearest free spare flop of its domain beside the registers that release 1.4
