@@ -164,7 +164,9 @@ Not run
 - The design-rule deck runs on part of the die's windows, the kit has no
   LVS deck and no antenna rules.
 - No chip-level timing run has used the views.
-- The ECO trial ran no bench, no layout check of sign-off and no own check,
-  and it ran on run 31d's base.
+- The ECO trial has no bench patch, and release 1.4's bench fails on it in
+  the one run that writes the CTRL bit that the trial takes. Its power, IR,
+  clock and electrical checks and the own checks did not run; its routing,
+  drc and lvs checks passed on run 31d's base.
 - No layout on a second outline was made; only the base outline's file
   exists.

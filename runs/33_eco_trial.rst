@@ -283,9 +283,9 @@ its first line:
 Not checked
 -----------
 
-- The bench did not run on the patched RTL, and the trial has no bench
-  patch, so ``CTRL.DROP_SWEEP`` and its sweep are proved equal to the RTL
-  but not simulated.
+- On run 30's base the bench did not run on the patched RTL. The trial has
+  no bench patch, so ``CTRL.DROP_SWEEP`` and its sweep are proved equal to
+  the RTL but not simulated (see below for release 1.5's base).
 - Of sign-off's checks only frozen, equiv, rtl, parasitics, slack,
   crossings and structure ran. Routing, DRC, LVS, antenna, clocks,
   electrical, power and IR did not, nor did the own checks (``make
@@ -293,8 +293,22 @@ Not checked
   violations, 0 wiring faults) stands in for routing so far.
 - The scan chains are unchanged by construction (no CLK, SE or SI moved),
   but the shift simulation did not run on the ECO netlist.
-- The layout checks, the bench and the own checks did not run on the
-  trial on release 1.5's base either.
+- On release 1.5's base, sign-off's routing (6 of 6), drc (3 of 3) and lvs
+  (7 of 7) checks passed on the ECO layout (``signoff run
+  signoff/chatham_itc_eco_trial.toml -j 4 --only routing,drc,lvs --out
+  build/so_trial_layout``). Power, IR, clocks and electrical did not run,
+  nor did the own checks.
+- Release 1.4's bench on the trial's patched RTL (``--only bench --out
+  build/so_trial_bench``) passed 15 of 16 items. The run
+  ``test=registers,also=flush`` fails because it writes CTRL bit 3, which
+  release 1.4 reserves and the trial makes ``DROP_SWEEP``:
+
+  .. code-block:: text
+
+     fail run/test=registers,also=flush: BENCH FAIL at 844.4 ns (mc cycle 844): register 000 reads 0000000c, expected 00000004
+
+  The trial changes the register map and has no bench patch, so the bench
+  sees the change. The sweep that the bit requests is not simulated.
 
 Release 1.5's base
 ------------------

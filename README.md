@@ -321,8 +321,10 @@ Known weaknesses:
   27d and 27e, an estimate). The ECO mapping keeps a spare flop's clock,
   chain and scan enable and moves only D and QN. The trial change that
   qualifies it reaches seven masks, M4 and V3 among them, because some tie
-  nets of the base carry M4 wire; its bench and sign-off's layout checks
-  were not run on the trial (record "ECO trial").
+  nets of the base carry M4 wire. On release 1.5's base its routing, drc
+  and lvs checks passed; release 1.4's bench fails on it in one run, where
+  the trial makes a reserved CTRL bit writable, and the trial has no bench
+  patch (record "ECO trial").
 - Release 1.3.2's branches start at the old via nearest to the new pins,
   up to 33.6 um from them, and the held wires are not improved, so the ECO
   adds a little more wire than a full reroute. Release 1.3.1, on 13 masks,
