@@ -97,3 +97,10 @@ $(LAYOUT_FINAL)/chatham_itc.gds: $(LAYOUT_RESULTS)/5_route.odb $(STAMPS)/final.s
 cts: $(LAYOUT_RESULTS)/4_cts.odb
 route: $(LAYOUT_RESULTS)/5_route.odb
 final: $(LAYOUT_FINAL)/chatham_itc.gds
+
+# GLOBAL ROUTE ALONE
+# Trials are judged at global route: this is the route stage's first step,
+# on the route stage's threads, and make route does it again.
+.PHONY: global-route
+global-route: $(LAYOUT_RESULTS)/4_cts.odb
+	$(LAYOUT_FLOW) NUM_CORES=$(LAYOUT_ROUTE_THREADS) do-grt
