@@ -25,7 +25,8 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
 # FLOORPLAN
-# The outline and its targets come from flow/outline_$(OUTLINE).mk.
+# The outline and its targets, placement density and stage margins come
+# from flow/outline_$(OUTLINE).mk.
 OUTLINE ?= base
 include $(FLOW_DIR)/outline_$(OUTLINE).mk
 export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan.tcl
@@ -43,7 +44,6 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
 export IO_PLACER_H    = M4 M6
 export IO_PLACER_V    = M5
-export PLACE_DENSITY ?= 0.55
 
 # RESPONSE SLICES
 # The response register, skid queue and bank mux of slice j are held in the
@@ -81,21 +81,10 @@ export CLOCK_TREE_SDC         = $(SDC_FILE)
 # against +57 ps from the tags.
 export SRAM_BANK_OFFSETS = tag_bank_0 0 tag_bank_1 0 data_bank_0 20 data_bank_1 20
 
-# MARGINS (ps)
-# Runs 31d and 31e are the same flow with global placement seeds 1 and 2.
-# From the tree stage's worst setup slack to the routed one they lost 15.3
-# and 18.1 ps, and from global route 9.9 ps (run 31d). Placement gained
-# 13.4 and 39.0 ps, since the later stages repair what it times. The two
-# seeds' routed slacks differ by 1.4 ps. Each margin is the largest loss
-# plus 1.4 ps, rounded up to 5 ps, and at least 10 ps.
-export PLACE_SETUP_MARGIN = 10
-export CTS_SETUP_MARGIN   = 20
-export GRT_SETUP_MARGIN   = 15
-
 # REPAIR AIMS (ps)
 # Setup slack that the tree and global route stages repair to, and that
 # their hold repairs keep. These are release 1.4's margins, with which runs
-# 31d and 31e measured the drift above.
+# 31d and 31e measured the base outline's stage margins.
 export CTS_SETUP_AIM = 20
 export GRT_SETUP_AIM = 10
 

@@ -21,8 +21,8 @@ GROUPS = [("horizontal", "HORIZONTAL"), ("vertical", "VERTICAL")]
 
 
 # GRID FILE
-def read_grid(path):
-    die = columns = rows = None
+def read_grid(path, with_grid=False):
+    die = columns = rows = units = None
     macros = []
     grids = {}
     with open(path) as lines:
@@ -32,6 +32,7 @@ def read_grid(path):
                 continue
             if words[0] == "die":
                 die = [int(word) for word in words[1:5]]
+                units = int(words[5])
             elif words[0] == "columns":
                 columns = [int(word) for word in words[1:]]
             elif words[0] == "rows":
@@ -59,7 +60,51 @@ def read_grid(path):
                 raise PictureError(f"{path} has no {grid_pass} grid of {layer}")
     if not layers:
         raise PictureError(f"{path} holds no grid")
+    if with_grid:
+        return die, macros, grids, layers, columns, rows, units
     return die, macros, grids, layers
+
+
+# REGIONS
+# The middle band lies between the two banks' macros, over the macro
+# block's width; a pin channel lies between two data macro columns that
+# stand 8 to 14 um apart, over its bank's height. Both come from the
+# macros in the grid file, in database units.
+DATA_MACRO = "fakeram_256x64"
+CHANNEL_UM = (8.0, 14.0)
+
+
+def regions(die, macros, units):
+    data = [m for m in macros if m[1] == DATA_MACRO]
+    if len(data) != 16:
+        raise PictureError(f"expected 16 data macros in the grid file, found {len(data)}")
+    middle = (min(m[3] for m in macros) + max(m[5] for m in macros)) / 2
+    south = [m for m in macros if m[5] <= middle]
+    north = [m for m in macros if m[3] >= middle]
+    if len(south) + len(north) != len(macros):
+        raise PictureError("a macro straddles the middle of the macro block")
+    left = min(m[2] for m in macros)
+    right = max(m[4] for m in macros)
+    found = [("band", (left, max(m[5] for m in south), right, min(m[3] for m in north)))]
+    for bank, members in (("south", south), ("north", north)):
+        bottom = min(m[3] for m in members if m[1] == DATA_MACRO)
+        top = max(m[5] for m in members if m[1] == DATA_MACRO)
+        edges = sorted({(m[2], m[4]) for m in members if m[1] == DATA_MACRO})
+        for (_, x1), (x2, _) in zip(edges, edges[1:]):
+            if CHANNEL_UM[0] * units <= x2 - x1 <= CHANNEL_UM[1] * units:
+                found.append((f"channel {bank} {len(found)}", (x1, bottom, x2, top)))
+    if len(found) != 5:
+        raise PictureError(f"found {len(found) - 1} pin channels, expected 4")
+    return found
+
+
+def region_mask(box, columns, rows):
+    # gcells whose centre lies inside the box
+    xs = numpy.array([(a + b) / 2 for a, b in zip(columns, columns[1:] + [2 * columns[-1] - columns[-2]])])
+    ys = numpy.array([(a + b) / 2 for a, b in zip(rows, rows[1:] + [2 * rows[-1] - rows[-2]])])
+    inside_x = (xs >= box[0]) & (xs <= box[2])
+    inside_y = (ys >= box[1]) & (ys <= box[3])
+    return inside_y[:, None] & inside_x[None, :]
 
 
 # DEMAND AND FREE TRACKS
@@ -143,6 +188,19 @@ def draw(die, macros, panels, options, summary):
     return canvas
 
 
+def region_line(name, mask, demand, free, share):
+    # all layers together, gcells of the region only
+    if not mask.any():
+        raise PictureError(f"the {name} region holds no gcell")
+    region_share = numpy.where(mask, share, numpy.nan)
+    used = demand[mask].sum()
+    tracks = free[mask].sum()
+    return (f"region {name}: {int(mask.sum())} gcells, demand {used:.0f} of {tracks:.0f} free tracks "
+            f"({100 * used / tracks:.1f}%), gcell maximum {100 * numpy.nanmax(region_share):.1f}%, "
+            f"{int(numpy.sum(region_share > 0.9))} gcells above 90%, "
+            f"{int(numpy.sum(mask & (demand > free)))} over")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Draws the global route's use of the free tracks per gcell.")
     parser.add_argument("--grid", required=True, help="file written by flow/route_grid.tcl")
@@ -154,7 +212,7 @@ def main():
 
     start = time.time()
     try:
-        die, macros, grids, layers = read_grid(options.grid)
+        die, macros, grids, layers, columns, rows, units = read_grid(options.grid, with_grid=True)
         if not macros:
             raise PictureError(f"{options.grid} lists no macro")
         panels = []
@@ -178,6 +236,14 @@ def main():
                        f"{100 * numpy.nanmax(share):.0f}% in the fullest gcell.")
         report.append(f"all {' '.join(chosen)}: demand {demand.sum():.0f} of {free.sum():.0f} free tracks "
                       f"({100 * demand.sum() / free.sum():.1f}%), gcell maximum {100 * numpy.nanmax(share):.1f}%")
+        channels = numpy.zeros(share.shape, dtype=bool)
+        for name, box in regions(die, macros, units):
+            mask = region_mask(box, columns, rows)
+            if name == "band":
+                report.append(region_line("band", mask, demand, free, share))
+            else:
+                channels |= mask
+        report.append(region_line("channels", channels, demand, free, share))
         summary.append("Tracks taken by macros, blockages and the power grid count in neither demand nor "
                        "free tracks. Grey: no free track.")
         canvas = draw(die, macros, panels, options, summary)

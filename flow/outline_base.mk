@@ -9,3 +9,18 @@ export OUTLINE_MARGIN      = 2.16
 
 export DIE_AREA  = 0 0 156.222 250.020
 export CORE_AREA = 2.160 2.160 154.062 247.860
+
+# PLACEMENT DENSITY
+# Global placement reads 51.6% utilization of the free rows (run 32).
+export PLACE_DENSITY = 0.55
+
+# STAGE MARGINS (ps), held by make check-stage-margins
+# Runs 31d and 31e are the same flow with global placement seeds 1 and 2.
+# From the tree stage's worst setup slack to the routed one they lost 15.3
+# and 18.1 ps, and from global route 9.9 ps (run 31d). Placement gained
+# 13.4 and 39.0 ps, since the later stages repair what it times. The two
+# seeds' routed slacks differ by 1.4 ps. Each margin is the largest loss
+# plus 1.4 ps, rounded up to 5 ps, and at least 10 ps.
+export PLACE_SETUP_MARGIN = 10
+export CTS_SETUP_MARGIN   = 20
+export GRT_SETUP_MARGIN   = 15

@@ -49,8 +49,9 @@ clock-tree-picture:
 		--label "$(PICTURE_RUN), final layout" --output $(CLOCK_TREE_PICTURE)
 
 # The grid is read from the router's own database after global route.
+CONGESTION_PICTURE ?= runs/images/chatham_itc_congestion.png
 congestion-picture:
-	mkdir -p runs/images $(PICTURE_WORK)
+	mkdir -p $(dir $(CONGESTION_PICTURE)) $(PICTURE_WORK)
 	@test -f $(PICTURE_GRT) || { echo "congestion-picture: no global route database $(PICTURE_GRT)"; exit 1; }
 	rm -f $(PICTURE_WORK)/route_grid.txt
 	GRID_DB=$(abspath $(PICTURE_GRT)) GRID_FILE=$(abspath $(PICTURE_WORK))/route_grid.txt \
@@ -59,4 +60,16 @@ congestion-picture:
 	  > $(PICTURE_WORK)/route_grid.log 2>&1 || { tail -5 $(PICTURE_WORK)/route_grid.log; exit 1; }
 	grep "^GRID:" $(PICTURE_WORK)/route_grid.log
 	$(PYTHON) flow/congestion_picture.py --grid $(PICTURE_WORK)/route_grid.txt \
-		--label "$(PICTURE_RUN), global route" --output runs/images/chatham_itc_congestion.png
+		--label "$(PICTURE_RUN), global route" --output $(CONGESTION_PICTURE) \
+		> $(PICTURE_WORK)/congestion.txt; status=$$?; cat $(PICTURE_WORK)/congestion.txt; exit $$status
+
+# OUTLINE TRIALS
+# A trial is taken to global route (make global-route) and judged on its
+# congestion map and the figures of scripts/trial_report.py.
+TRIAL_NAME ?= $(OUTLINE)
+.PHONY: trial-report
+trial-report:
+	$(MAKE) --no-print-directory congestion-picture CONGESTION_PICTURE=$(BUILD)/pictures/congestion.png \
+		PICTURE_RUN="$(TRIAL_NAME)"
+	$(PYTHON) scripts/trial_report.py --layout $(BUILD)/layout --congestion $(PICTURE_WORK)/congestion.txt \
+		--name "$(TRIAL_NAME)" | tee $(BUILD)/pictures/trial.txt

@@ -48,4 +48,4 @@ check-layer-rc: $(RC_EXTRACTED_SLACK)
 RC_STAGE_SLACK ?= $(BUILD)/layout/stage_slack.txt
 
 check-stage-margins:
-	$(PYTHON) scripts/check_stage_margins.py --stage-slack $(RC_STAGE_SLACK) --config flow/config.mk
+	$(PYTHON) scripts/check_stage_margins.py --stage-slack $(RC_STAGE_SLACK) --config flow/outline_$(OUTLINE).mk

@@ -1,0 +1,21 @@
+# TRIAL OUTLINE AT 64%
+# The same netlist, macro block (89.56 x 184.32 um with halos and channels),
+# pin sides and targets as the base on a smaller die: 64% starting
+# utilization, about 146.4 x 234.2 um. The floorplan hook derives die and core from
+# these targets, since DIE_AREA is empty.
+export OUTLINE_UTILIZATION = 0.64
+export OUTLINE_ASPECT      = 1.6
+export OUTLINE_MARGIN      = 2.16
+
+export DIE_AREA  =
+export CORE_AREA =
+
+# PLACEMENT DENSITY
+# The free rows shrink with the die and the macro block does not, so the
+# movable cells fill more of them than in the base (51.6% at 0.55).
+export PLACE_DENSITY = 0.70
+
+# SPARE TIE NETS
+# The spare groups' tie nets are routed on M2 and M3 alone, so that an ECO
+# that takes a spare changes no mask above M3.
+export SPARE_TIE_LAYERS = M2-M3
