@@ -72,4 +72,4 @@ trial-report:
 	$(MAKE) --no-print-directory congestion-picture CONGESTION_PICTURE=$(BUILD)/pictures/congestion.png \
 		PICTURE_RUN="$(TRIAL_NAME)"
 	$(PYTHON) scripts/trial_report.py --layout $(BUILD)/layout --congestion $(PICTURE_WORK)/congestion.txt \
-		--name "$(TRIAL_NAME)" | tee $(BUILD)/pictures/trial.txt
+		--name "$(TRIAL_NAME)" > $(BUILD)/pictures/trial.txt; status=$$?; cat $(BUILD)/pictures/trial.txt; exit $$status
