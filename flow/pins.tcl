@@ -37,6 +37,13 @@ set band_top [ord::dbu_to_microns $band_top]
 puts [format "PINS: west pins from %.2f to %.2f um" $band_bottom $band_top]
 
 # WEST: REQUEST AND RESPONSE
+# A group stays on one layer. Where the outline sets WEST_GROUP_BITS, a bus
+# wider than that goes in ordered groups of that many bits, which may take
+# both layers: rsp_node's 512 pins need about 49 um of band on one layer.
+set group_bits 0
+if {[info exists ::env(WEST_GROUP_BITS)] && $::env(WEST_GROUP_BITS) ne ""} {
+  set group_bits $::env(WEST_GROUP_BITS)
+}
 foreach group {
   {^req_(valid|ready|write)$}
   {^req_addr\[}
@@ -46,8 +53,15 @@ foreach group {
   {^rsp_status\[}
   {^rsp_node\[}
 } {
-  set_io_pin_constraint -region left:$band_bottom-$band_top -pin_names [ports_like $group]
-  set_io_pin_constraint -group -order -pin_names [ports_like $group]
+  set names [ports_like $group]
+  set_io_pin_constraint -region left:$band_bottom-$band_top -pin_names $names
+  if {$group_bits > 0 && [llength $names] > $group_bits} {
+    for {set first 0} {$first < [llength $names]} {incr first $group_bits} {
+      set_io_pin_constraint -group -order -pin_names [lrange $names $first [expr {$first + $group_bits - 1}]]
+    }
+  } else {
+    set_io_pin_constraint -group -order -pin_names $names
+  }
 }
 
 # EAST: MISS AND FILL
