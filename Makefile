@@ -5,6 +5,9 @@ PYTHON  ?= python3
 # The layout's outline: flow/outline_$(OUTLINE).mk.
 OUTLINE ?= base
 export OUTLINE
+# Its sign-off configurations: chatham_itc for the base outline, and
+# chatham_itc_OUTLINE for another, each with a _1100 twin for 1.1 GHz.
+SIGNOFF_NAME := $(if $(filter base,$(OUTLINE)),chatham_itc,chatham_itc_$(OUTLINE))
 
 .PHONY: all test model signoff clean
 all: test

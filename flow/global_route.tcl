@@ -131,6 +131,31 @@ if {[file exists $congestion] && [file size $congestion] > 0} {
   error "GRT: the routes overflow after the last hold repair (see $congestion)"
 }
 
+# SETUP REPAIR ON THE FULL ROUTE
+# On a crowded die the full route detours nets that the repair had timed
+# short: on the 62% outline a fifth of the die asked for more than detailed
+# routing can fill, and setup fell from +10.7 ps after legalization to
+# -84.6 ps, on walk table selects into the response register and on read
+# data into the walk counters. Where setup ends below the aim, it is
+# repaired once more on the final routes, and hold behind it.
+estimate_parasitics -global_routing
+set worst [find_timing_paths -path_group mc_clk -path_delay max -corner slow -group_path_count 1]
+if {[get_property [lindex $worst 0] slack] < $::env(GRT_SETUP_AIM)} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(GRT_SETUP_AIM) -verbose
+  print_setup_slack "setup repair on the full route"
+  repair_hold $::env(HOLD_MARGIN) $::env(GRT_SETUP_AIM) $::env(PORT_HOLD_MARGIN) $::env(PORT_HOLD_OPTIONS) \
+    $::env(SRAM_HOLD_MARGIN)
+  print_setup_slack "hold repair after it"
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion
+  if {[file exists $congestion] && [file size $congestion] > 0} {
+    error "GRT: the routes overflow after the setup repair on the full route (see $congestion)"
+  }
+  estimate_parasitics -global_routing
+  print_setup_slack "routes of that repair"
+}
+
 # ANTENNAS
 # The kit's LEF carries no antenna rules, so this finds nothing today. It
 # stays for a rule deck that has them.

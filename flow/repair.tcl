@@ -10,6 +10,21 @@ proc read_cell_list {path} {
   return $cells
 }
 
+# Moves a pin to another net. A spare flop is dont_touch, but its SI may
+# hang on a repair buffer or follow a reordered chain all the same.
+proc reconnect_pin {iterm net} {
+  set inst [$iterm getInst]
+  set spare [$inst isDoNotTouch]
+  if {$spare} {
+    $inst setDoNotTouch 0
+  }
+  $iterm disconnect
+  $iterm connect $net
+  if {$spare} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # HOLD REPAIR WITH DELAY CELLS
 # Setup repair pads a few hold ends with plain buffers of its own. Those are
 # taken out first. Every other buffer is then barred for the step and the
@@ -32,8 +47,7 @@ proc repair_hold {margin setup_margin {port_margin {}} {port_options {}} {sram_m
     }
     foreach iterm [$output_net getITerms] {
       if {[$iterm getInst] ne $inst} {
-        $iterm disconnect
-        $iterm connect $input_net
+        reconnect_pin $iterm $input_net
       }
     }
     odb::dbInst_destroy $inst

@@ -99,16 +99,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set si [$inst findITerm SI]
     if {[$si getNet] ne $previous} {
       lappend old_links [$si getNet]
-      # A spare flop is dont_touch, but its SI follows the chain all the same.
-      set spare [$inst isDoNotTouch]
-      if {$spare} {
-        $inst setDoNotTouch 0
-      }
-      $si disconnect
-      $si connect $previous
-      if {$spare} {
-        $inst setDoNotTouch 1
-      }
+      reconnect_pin $si $previous
     }
     set previous [[$inst findITerm QN] getNet]
     set leaf [[$inst findITerm CLK] getNet]

@@ -5,13 +5,13 @@ SIGNOFF_CONFIG := signoff/chatham_itc.toml
 CI_DIR         := $(BUILD)/ci
 CI_PLACED_DEF  := $(BUILD)/layout/results/asap7/chatham_itc/base/3_place.odb.def
 
-.PHONY: ci ci-function ci-flow ci-early ci-floorplan ci-equivalence
+.PHONY: ci ci-function ci-flow ci-early ci-floorplan ci-equivalence ci-compact-floorplan
 
 ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/*.status
 	@( $(MAKE) --no-print-directory ci-function > $(CI_DIR)/function.log 2>&1; echo $$? > $(CI_DIR)/function.status ) & \
-	for step in setup-check ci-flow layout-checks ci-floorplan ci-equivalence ci-early xprop; do \
+	for step in setup-check ci-flow layout-checks ci-floorplan ci-equivalence ci-early xprop ci-compact-floorplan; do \
 	  echo "ci: $$step"; \
 	  $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; echo $$? > $(CI_DIR)/$$step.status; \
 	  tail -n 4 $(CI_DIR)/$$step.log; \
@@ -53,3 +53,13 @@ ci-early:
 	signoff run $(SIGNOFF_CONFIG) --early $(CI_PLACED_DEF) --out $(CI_DIR)/signoff_early; status=$$?; \
 	signoff run signoff/chatham_itc_1100.toml --early $(CI_PLACED_DEF) --out $(CI_DIR)/signoff_early_1100 || status=1; \
 	exit $$status
+
+# COMPACT OUTLINE
+# The derivative's floorplan and placement are held to its own outline file,
+# in a build folder of their own, from the same synthesized netlist.
+CI_COMPACT_BUILD := $(BUILD)/ci_compact
+
+ci-compact-floorplan:
+	$(MAKE) --no-print-directory place OUTLINE=compact BUILD=$(CI_COMPACT_BUILD) \
+		LAYOUT_NETLIST=$(BUILD)/synth/chatham_itc.v
+	$(MAKE) --no-print-directory check-floorplan OUTLINE=compact BUILD=$(CI_COMPACT_BUILD)

@@ -15,6 +15,14 @@ check-floorplan:
 		--scan-map flow/setup/scan_map.txt \
 		--lef $(LAYOUT_LEFS)
 
+# SPARE TIE NETS
+# Where the outline keeps the spare tie nets to M2 and M3 (SPARE_TIE_LAYERS),
+# an ECO that takes a spare changes no mask above M3.
+TIE_DEF ?= $(BUILD)/layout/final/chatham_itc.def
+.PHONY: check-tie-layers
+check-tie-layers:
+	$(PYTHON) scripts/check_tie_layers.py $(TIE_DEF) --top M3
+
 # CELL CENSUS OF THE FINAL LAYOUT
 .PHONY: check-cells
 CENSUS_DEF ?= $(BUILD)/layout/final/chatham_itc.def

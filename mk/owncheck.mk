@@ -46,8 +46,8 @@ scan-shift: $(SCAN_DIR)/obj/Vtb_scan_shift
 # the final layout. The flow's Makefile prints the library lists.
 SKEW_DIR          := $(OWNCHECK_DIR)/clock_skew
 SKEW_TIMER        ?= $(LAYOUT_ROUTER) -no_init -no_splash -threads 4 -exit
-SKEW_SLOW_SPEF    ?= $(BUILD)/signoff/chatham_itc/parasitics/SS.spef
-SKEW_FAST_SPEF    ?= $(BUILD)/signoff/chatham_itc/parasitics/FF.spef
+SKEW_SLOW_SPEF    ?= $(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics/SS.spef
+SKEW_FAST_SPEF    ?= $(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics/FF.spef
 MC_CLK_SKEW       ?= 100
 MC_CLK_INSERTION  ?= 450
 FAB_CLK_SKEW      ?= 40

@@ -2,7 +2,7 @@
 # The fit reads a routed run: its global-route database, its final DEF and
 # sign-off's slow-corner extraction of that layout.
 RC_DIR      := $(BUILD)/rc
-RC_SIGNOFF  ?= $(BUILD)/signoff/chatham_itc
+RC_SIGNOFF  ?= $(BUILD)/signoff/$(SIGNOFF_NAME)
 RC_DEF      ?= $(RC_SIGNOFF)/layout/final.def
 RC_SPEF     ?= $(RC_SIGNOFF)/parasitics/SS.spef
 RC_THREADS  := 4

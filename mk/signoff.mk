@@ -9,9 +9,11 @@
 SIGNOFF_LAYOUT ?= base
 SIGNOFF_FLAGS  ?= --record
 OWN_CHECKS := check-floorplan check-cells check-clock-nets check-clock-skew check-layer-rc check-stage-margins \
-	scan-shift xprop
+	scan-shift xprop $(if $(filter base,$(OUTLINE)),,check-tie-layers)
 
-BASE_GRADES := chatham_itc chatham_itc_1100
+# The layout of another outline is signed off under its own configurations
+# and has no ECO layout.
+BASE_GRADES := $(SIGNOFF_NAME) $(SIGNOFF_NAME)_1100
 ECO_GRADES  := chatham_itc_eco chatham_itc_eco_1100
 OWN_CHECK_VARS_base =
 OWN_CHECK_VARS_eco  = OWNCHECK_NETLIST=$(BUILD)/eco/final/chatham_itc.v OWNCHECK_DEF=$(BUILD)/eco/final/chatham_itc.def \
@@ -20,6 +22,11 @@ OWN_CHECK_VARS_eco  = OWNCHECK_NETLIST=$(BUILD)/eco/final/chatham_itc.v OWNCHECK
 	SKEW_FAST_SPEF=$(BUILD)/signoff/chatham_itc_eco/parasitics/FF.spef \
 	RTL_FILES="$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(BUILD)/eco/design.json"))["files"]))')"
 
+ifneq ($(OUTLINE)$(SIGNOFF_LAYOUT),base$(SIGNOFF_LAYOUT))
+ifneq ($(SIGNOFF_LAYOUT),base)
+$(error the $(OUTLINE) outline has no ECO layout: SIGNOFF_LAYOUT is base)
+endif
+endif
 ifeq ($(SIGNOFF_LAYOUT),eco)
 SIGNOFF_LAYOUTS := eco
 else ifeq ($(SIGNOFF_LAYOUT),base)
@@ -48,9 +55,10 @@ signoff:
 	done; exit $$status
 
 # The ECO layout's results go to runs/own_checks.txt and the base's, when it
-# is signed off too, to runs/own_checks_base.txt.
+# is signed off too, to runs/own_checks_base.txt. Another outline's go to
+# runs/own_checks_OUTLINE.txt.
 OWN_CHECKS_LAYOUT ?= $(lastword $(SIGNOFF_LAYOUTS))
-OWN_CHECKS_RECORD  = runs/own_checks$(if $(filter base,$(OWN_CHECKS_LAYOUT)),$(if $(filter eco,$(SIGNOFF_LAYOUTS)),_base)).txt
+OWN_CHECKS_RECORD  = runs/own_checks$(if $(filter base,$(OWN_CHECKS_LAYOUT)),$(if $(filter eco,$(SIGNOFF_LAYOUTS)),_base))$(if $(filter base,$(OUTLINE)),,_$(OUTLINE)).txt
 
 own-checks:
 	@mkdir -p $(BUILD)/own_checks

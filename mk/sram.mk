@@ -4,8 +4,8 @@
 SRAM_DIR      ?= $(BUILD)/sram_margin
 SRAM_DEF      ?= $(BUILD)/layout/final/chatham_itc.def
 SRAM_NETLIST  ?= $(BUILD)/layout/final/chatham_itc.v
-SRAM_SPEF     ?= $(BUILD)/signoff/chatham_itc/parasitics/SS.spef
-SRAM_FAST_SPEF ?= $(BUILD)/signoff/chatham_itc/parasitics/FF.spef
+SRAM_SPEF     ?= $(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics/SS.spef
+SRAM_FAST_SPEF ?= $(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics/FF.spef
 SRAM_SDC      ?= $(LAYOUT_SDC)
 SRAM_SCALES   ?= 1.0 1.1 1.4
 SRAM_HOLD_SCALES ?= 1.0 1.4
@@ -81,7 +81,7 @@ path-classes:
 # (HOLD_SDC from git show COMMIT:constraints/func.sdc).
 HOLD_LAYOUT ?= $(BUILD)
 HOLD_DEF    ?= $(HOLD_LAYOUT)/layout/final/chatham_itc.def
-HOLD_SPEF   ?= $(HOLD_LAYOUT)/signoff/chatham_itc/parasitics/FF.spef
+HOLD_SPEF   ?= $(HOLD_LAYOUT)/signoff/$(SIGNOFF_NAME)/parasitics/FF.spef
 HOLD_SDC    ?= $(LAYOUT_SDC)
 HOLD_DIR    ?= $(BUILD)/hold_trace
 HOLD_GROUPS ?= request response miss fill ahb mc_scan

@@ -11,8 +11,8 @@ VIEWS_WORK      := $(VIEWS_DIR)/work
 
 # Sign-off's extractions of the final layout, so that the timing models and
 # the sign-off figures rest on the same parasitics.
-VIEWS_SLOW_SPEF ?= $(BUILD)/signoff/chatham_itc/parasitics/SS.spef
-VIEWS_FAST_SPEF ?= $(BUILD)/signoff/chatham_itc/parasitics/FF.spef
+VIEWS_SLOW_SPEF ?= $(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics/SS.spef
+VIEWS_FAST_SPEF ?= $(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics/FF.spef
 
 # Timing models are written at each corner for each speed grade. The 1.0 GHz
 # models keep the names chatham_itc_slow.lib and chatham_itc_fast.lib.
