@@ -137,10 +137,17 @@ if {[file exists $congestion] && [file size $congestion] > 0} {
 # routing can fill, and setup fell from +10.7 ps after legalization to
 # -84.6 ps, on walk table selects into the response register and on read
 # data into the walk counters. Where setup ends below the aim, it is
-# repaired once more on the final routes, and hold behind it.
-estimate_parasitics -global_routing
-set worst [find_timing_paths -path_group mc_clk -path_delay max -corner slow -group_path_count 1]
-if {[get_property [lindex $worst 0] slack] < $::env(GRT_SETUP_AIM)} {
+# repaired once more on the final routes, and hold behind it. The routes of
+# the repaired nets can detour again (-55.8 to -62.5 ps on the 62% outline
+# with seed 2), so the round is repeated, up to three times.
+set rounds 0
+while {$rounds < 3} {
+  estimate_parasitics -global_routing
+  set worst [find_timing_paths -path_group mc_clk -path_delay max -corner slow -group_path_count 1]
+  if {[get_property [lindex $worst 0] slack] >= $::env(GRT_SETUP_AIM)} {
+    break
+  }
+  incr rounds
   global_route -start_incremental
   repair_timing -setup -setup_margin $::env(GRT_SETUP_AIM) -verbose
   print_setup_slack "setup repair on the full route"

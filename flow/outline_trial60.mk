@@ -19,3 +19,10 @@ export PLACE_DENSITY = 0.63
 # The spare groups' tie nets are routed on M2 and M3 alone, so that an ECO
 # that takes a spare changes no mask above M3.
 export SPARE_TIE_LAYERS = M2-M3
+
+# HOLD BUFFERS OF SETUP REPAIR
+# Hold repair keeps the plain buffers that setup repair put in for hold: on
+# the 64% trial with seed 2, taking out 126 of them took setup from +20.7 to
+# -70.9 ps at global route, and on the 62% trial with seed 2 taking out 13
+# took it from +27.5 to -55.8 ps.
+export KEEP_SETUP_HOLD_BUFFERS = 1

@@ -24,3 +24,10 @@ export SPARE_TIE_LAYERS = M2-M3
 # The band (about 45.5 um) holds fewer than rsp_node's 512 pins on one
 # layer, so the response bus goes in groups of 64 bits, one for each slice.
 export WEST_GROUP_BITS = 64
+
+# HOLD BUFFERS OF SETUP REPAIR
+# Hold repair keeps the plain buffers that setup repair put in for hold: on
+# the 64% trial with seed 2, taking out 126 of them took setup from +20.7 to
+# -70.9 ps at global route, and on the 62% trial with seed 2 taking out 13
+# took it from +27.5 to -55.8 ps.
+export KEEP_SETUP_HOLD_BUFFERS = 1

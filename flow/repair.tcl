@@ -27,7 +27,8 @@ proc reconnect_pin {iterm net} {
 
 # HOLD REPAIR WITH DELAY CELLS
 # Setup repair pads a few hold ends with plain buffers of its own. Those are
-# taken out first. Every other buffer is then barred for the step and the
+# taken out first, unless the outline keeps them (KEEP_SETUP_HOLD_BUFFERS):
+# on a crowded die some also carry loads of setup-critical nets. Every other buffer is then barred for the step and the
 # delay cells are freed. Afterwards the buffers come back and the delay cells
 # are barred again. Given a port margin, the ends of input ports are
 # repaired in a pass of their own, to that margin and with the port options.
@@ -36,7 +37,8 @@ proc repair_hold {margin setup_margin {port_margin {}} {port_options {}} {sram_m
   set hold_cells [read_cell_list [file join $::env(FLOW_DIR) setup hold_cells.txt]]
   set block [ord::get_db_block]
   set removed 0
-  foreach inst [$block getInsts] {
+  set keep [expr {[info exists ::env(KEEP_SETUP_HOLD_BUFFERS)] && $::env(KEEP_SETUP_HOLD_BUFFERS) eq "1"}]
+  foreach inst [expr {$keep ? {} : [$block getInsts]}] {
     if {![string match hold* [$inst getName]] || [[$inst getMaster] getName] in $hold_cells} {
       continue
     }
@@ -54,7 +56,11 @@ proc repair_hold {margin setup_margin {port_margin {}} {port_options {}} {sram_m
     odb::dbNet_destroy $output_net
     incr removed
   }
-  puts "HOLD: $removed hold buffers of setup repair taken out"
+  if {$keep} {
+    puts "HOLD: hold buffers of setup repair kept (KEEP_SETUP_HOLD_BUFFERS)"
+  } else {
+    puts "HOLD: $removed hold buffers of setup repair taken out"
+  }
   set_dont_use [get_lib_cells */BUF*]
   unset_dont_use [get_lib_cells $hold_cells]
 

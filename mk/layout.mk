@@ -15,6 +15,11 @@ check-floorplan:
 		--scan-map flow/setup/scan_map.txt \
 		--lef $(LAYOUT_LEFS)
 
+# WHOLE LAYOUT
+# From the RTL to the final DEF, netlist and GDS in build/layout/final.
+.PHONY: layout
+layout: final
+
 # SPARE TIE NETS
 # Where the outline keeps the spare tie nets to M2 and M3 (SPARE_TIE_LAYERS),
 # an ECO that takes a spare changes no mask above M3.
