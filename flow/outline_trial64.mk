@@ -21,7 +21,7 @@ export PLACE_DENSITY = 0.70
 export SPARE_TIE_LAYERS = M2-M3
 
 # WEST PIN GROUPS
-# The band (about 45.5 um) holds fewer than rsp_node's 512 pins on one
+# The band (45.5 um) holds fewer than rsp_node's 512 pins on one
 # layer, so the response bus goes in groups of 64 bits, one for each slice.
 export WEST_GROUP_BITS = 64
 

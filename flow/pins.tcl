@@ -39,7 +39,8 @@ puts [format "PINS: west pins from %.2f to %.2f um" $band_bottom $band_top]
 # WEST: REQUEST AND RESPONSE
 # A group stays on one layer. Where the outline sets WEST_GROUP_BITS, a bus
 # wider than that goes in ordered groups of that many bits, which may take
-# both layers: rsp_node's 512 pins need about 49 um of band on one layer.
+# both layers: rsp_node's 512 pins did not fit on one layer of the 64%
+# trial's 45.5 um band, and fit on the 62% outline's 49.2 um.
 set group_bits 0
 if {[info exists ::env(WEST_GROUP_BITS)] && $::env(WEST_GROUP_BITS) ne ""} {
   set group_bits $::env(WEST_GROUP_BITS)
