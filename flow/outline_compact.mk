@@ -1,9 +1,13 @@
 # COMPACT OUTLINE
-# The same netlist, macro block (89.56 x 184.32 um with halos and channels),
-# pin sides and targets as the base on a smaller die: 62% starting
-# utilization, about 148.7 x 237.9 um. The floorplan hook derives die and core from
-# these targets, since DIE_AREA is empty.
-export OUTLINE_UTILIZATION = 0.62
+# The derivative: the same netlist, macro block (89.56 x 184.32 um with
+# halos and channels), pin sides and targets as the base on a smaller die,
+# at 60% starting utilization. The floorplan hook derives the die from these
+# targets, since DIE_AREA is empty: 2717 sites by 879 rows (146.718 x
+# 237.330 um) with the 2.16 um margin give 151.038 x 241.650 um. Trials at
+# 62% and 64% failed (run record "Runs 34 to 37"): 62% did
+# not close detailed routing with global placement seed 2, and 64% overflowed
+# at global route.
+export OUTLINE_UTILIZATION = 0.60
 export OUTLINE_ASPECT      = 1.6
 export OUTLINE_MARGIN      = 2.16
 
@@ -13,7 +17,7 @@ export CORE_AREA =
 # PLACEMENT DENSITY
 # The free rows shrink with the die and the macro block does not, so the
 # movable cells fill more of them than in the base (51.6% at 0.55).
-export PLACE_DENSITY = 0.66
+export PLACE_DENSITY = 0.63
 
 # SPARE TIE NETS
 # The spare groups' tie nets are routed on M2 and M3 alone, so that an ECO

@@ -1,9 +1,9 @@
-# TRIAL OUTLINE AT 60%
+# TRIAL OUTLINE AT 62%
 # The same netlist, macro block (89.56 x 184.32 um with halos and channels),
-# pin sides and targets as the base on a smaller die: 60% starting
-# utilization, about 151.1 x 241.7 um. The floorplan hook derives die and core from
+# pin sides and targets as the base on a smaller die: 62% starting
+# utilization, about 148.7 x 237.9 um. The floorplan hook derives die and core from
 # these targets, since DIE_AREA is empty.
-export OUTLINE_UTILIZATION = 0.60
+export OUTLINE_UTILIZATION = 0.62
 export OUTLINE_ASPECT      = 1.6
 export OUTLINE_MARGIN      = 2.16
 
@@ -13,7 +13,7 @@ export CORE_AREA =
 # PLACEMENT DENSITY
 # The free rows shrink with the die and the macro block does not, so the
 # movable cells fill more of them than in the base (51.6% at 0.55).
-export PLACE_DENSITY = 0.63
+export PLACE_DENSITY = 0.66
 
 # SPARE TIE NETS
 # The spare groups' tie nets are routed on M2 and M3 alone, so that an ECO
