@@ -8,7 +8,8 @@ review of the plan, once it had been fixed, gave R2-1 to R2-6. The protocol
 models then settled three order questions, M-1 to M-3. The fixes stand in
 Chatham-ITC specification and Chatham-ITC interface. The change of release
 1.3.1 (``CTRL.FLUSH_ON_FAIL``) was reviewed in the same way, at its mode
-changes and limits, before its RTL was written, and gave E-1 to E-6.
+changes and limits, before its RTL was written, and gave E-1 to E-6. The
+compact derivative of release 1.6 gave DR-13 to DR-19.
 
 The last column names what covers each row: a testbench run (``test=`` names
 the run), the protocol models (``make model``) or a run record.
@@ -274,6 +275,96 @@ the run), the protocol models (``make model``) or a run record.
      - Release 1.4: scan insertion and the scan shift check
        (``make scan-shift``). Release 1.3.1: sign-off timing of the ECO
        layout at both grades (setup and hold on the changed clock nets)
+
+Compact derivative outline
+--------------------------
+
+The derivative of release 1.6 keeps the RTL, testbench, macro block, pin
+sides and targets, and changes only the outline. Its plan had one more
+budget review: DR-13 and DR-14 come from a first draft at 70%, DR-15 to
+DR-19 from the plan at 62%. The runs named are in the run record "Runs 34
+to 37" and the release run 38 (Chatham-ITC release 1.6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 8 32 20
+
+   * - ID
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-13
+     - At 70% the middle band is 35.5 um, the 578 request and response pins
+       fill 89.5% of the west slots along it, and the rows are 88% full. At
+       74% the slots are fewer than the pins.
+     - serious
+     - Planned at 62%, with trials at 60% and 64%. The trials showed that
+       62% is itself too tight: its band of 49.2 um overflowed no gcell at
+       global route but did not close detailed routing with global
+       placement seed 2 (17,016 violations, nearly all in the band), and 64% overflowed
+       at global route and needed the response bus split into eight pin
+       groups. The derivative is 60% (band 53.0 um).
+     - Runs 34 to 36 (floorplans and global routes of each outline with
+       both seeds), run 37 (detailed routing of 60% and 62% with both
+       seeds)
+   * - DR-14
+     - The floorplan check held utilization to 56% and the stage margins
+       were measured on the base, so a second outline fails CI's check or
+       is held to margins that it never measured.
+     - serious
+     - The outline file (``flow/outline_OUTLINE.mk``) holds the targets,
+       the base's frozen die, the placement density and the stage margins.
+       The compact outline's margins (45, 55 and 55 ps) come from its own
+       two seed runs.
+     - CI's floorplan check on the base and on the compact outline (``make
+       ci``); the stage margin check on run 37's two seeds and on release
+       run 38
+   * - DR-15
+     - The plan's row fill used release 1.4's cell area; release 1.5's read
+       bus buffers make 62% 69.6% full and 64% 74.0%.
+     - serious
+     - Row fill is measured from the cells at global route and reported,
+       not used as a gate.
+     - Run 36: 65.2 and 65.8% at 60%, 69.9 and 70.0% at 62%; 75.2 and 74.2%
+       at 64% (run 35)
+   * - DR-16
+     - ``PLACE_DENSITY`` 0.55 is shared by the slice placement, and the
+       movable cells fill more of the free rows on a smaller die, so global
+       placement stops.
+     - serious
+     - Each outline file sets its own density: 0.55 for the base, 0.63,
+       0.66 and 0.70 for 60%, 62% and 64%, about four points above what
+       global placement reads (57.8, 61.6 and 65.7%; the base 51.6%). The
+       review's figure of 57% at 64% counted a smaller share of the cells.
+     - Every trial reached global route (runs 34 to 36). A clean ``make
+       layout`` of the base gave run 32's DEF and final netlist byte for
+       byte (run 39)
+   * - DR-17
+     - The base read +21.6 and +8.2 ps at global route with seeds 1 and 2,
+       so one seed can rank two outlines wrongly.
+     - serious
+     - Each trial ran seeds 1 and 2 to global route and was judged on the
+       worse; the passing ones were also routed with both.
+     - The table of runs 36 and 37
+   * - DR-18
+     - The release 1.5 layer RC p90 of 21.6 ps comes from the walk table's
+       ends, and the east region narrows, so a refit after the final run
+       would void the base, the derivative's margins and its final run.
+     - serious
+     - The layer RC check ran on both routed seed runs of the chosen outline
+       before the margins were set. Both met 30 ps (16.4 and 14.9 ps), so
+       the shared set was not fitted again and the base keeps it.
+     - Run 37 (both seeds) and release run 38
+   * - DR-19
+     - 1.6 applied to the core gives dies 1.583 times as tall as wide, where
+       the floorplan check allows 0.008 off 1.6.
+     - medium
+     - No outline file of a trial or of the derivative carries a written
+       ``DIE_AREA``; the floorplan hook derives the die at 1.6 on the die.
+       The dies came out at 1.5999 (60%), 1.6001 (62%) and 1.5996 (64%).
+     - CI's floorplan check on the compact outline (``make
+       ci-compact-floorplan``)
 
 Checks of the testbench that FLUSH_ON_FAIL changed
 --------------------------------------------------

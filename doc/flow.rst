@@ -225,6 +225,42 @@ leaves the layout as it is.
      - +6.6
      -
 
+The compact outline's margins come from its own two seed runs (run 37),
+by the same rule, in ``flow/outline_compact.mk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 1.1 GHz (ps)
+     - placement
+     - clock tree
+     - global route
+     - routed
+   * - run 37, 60%, seed 1
+     - -203.5
+     - +22.5
+     - +23.0
+     - +14.6
+   * - run 37, 60%, seed 2
+     - +13.5
+     - +27.2
+     - +25.2
+     - -6.2
+   * - largest loss to routed
+     - 19.7
+     - 33.4
+     - 31.4
+     -
+   * - margin: loss plus 20.8 ps (the seeds' difference), rounded up to 5
+     - 45
+     - 55
+     - 55
+     -
+
+On the smaller die the routed slack spreads more between the seeds (20.8
+ps against 1.4 ps on the base). With the base's margins of 10, 20 and 15 ps
+the check fails on seed 2 at all three stages.
+
 The flow times the layout against the 1.1 GHz constraints, so these are that
 grade's figures. Placement times the clocks as ideal, with each SRAM clock
 pin at its bank's planned offset (``flow/place_timing.tcl``), and repairs
@@ -288,6 +324,66 @@ corner: 1,425 on paths from input ports, 1,342 of them from the fill port,
 inputs. Of the hold need at the input ports, 3% is clock lateness, and the
 rest comes from the zero minimum input delay, counted from a reference
 register's early arrival without common-path credit.
+
+Outlines
+--------
+
+``OUTLINE`` picks the outline file, ``flow/outline_base.mk`` by default.
+The base outline's file holds its frozen die (156.222 x 250.020 um) and
+keeps release 1.5's layout: a clean ``make layout`` gives run 32's DEF and
+final netlist byte for byte (run 39). The compact outline, the derivative of
+release 1.6, writes no die: the floorplan hook derives it from the targets.
+Its settings, each from the trials of the run record "Runs 34 to 37":
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - base
+     - compact
+     - why
+   * - ``OUTLINE_UTILIZATION``
+     - 0.56
+     - 0.60
+     - 62% passed global route on both seeds, but did not close detailed
+       routing with seed 2; 64% overflowed at global route
+   * - ``PLACE_DENSITY``
+     - 0.55
+     - 0.63
+     - about four points above what global placement reads as the movable
+       cells' share of the free rows (57.8%; the base 51.6%)
+   * - ``SPARE_TIE_LAYERS``
+     - none
+     - M2-M3
+     - the spare groups' tie nets keep to M2 and M3 (``set_net_routing`` in
+       ``flow/route_capacity.tcl``), so that an ECO that takes a spare
+       changes no mask above M3 (RF-23); ``make check-tie-layers`` holds it
+   * - ``KEEP_SETUP_HOLD_BUFFERS``
+     - none
+     - 1
+     - hold repair keeps the plain buffers that setup repair put in for
+       hold; taking them out cost up to 91.6 ps of setup on the trials
+   * - stage margins
+     - 10, 20, 15 ps
+     - 45, 55, 55 ps
+     - the same rule on each outline's own seed runs (section Stage margins)
+
+Two steps of the flow run only where a derivative needs them, so the base
+takes neither:
+
+- Pins: a west bus wider than ``WEST_GROUP_BITS`` goes in ordered groups of
+  that many bits. Only the 64% trial sets it (64), since rsp_node's 512 pins
+  did not fit on one layer of its 45.5 um band.
+- Global route: where setup ends below ``GRT_SETUP_AIM`` after the last hold
+  repair on the full route, it is repaired again, with hold behind it, for up
+  to three rounds. On the smaller dies the full route detours nets that the
+  repair had timed short (from +10.7 to -84.6 ps on 62% with seed 2). The
+  base reads +21.6 ps there and skips the step.
+
+The spare flops are dont_touch. Two steps move their SI pins on the smaller
+dies, where on the base they did not: the scan order step and the hold
+repair's removal of setup repair's buffers. Both lift the flop's dont_touch
+for the one pin (``reconnect_pin`` in ``flow/repair.tcl``).
 
 Response slices and read bus buffers
 ------------------------------------
@@ -523,18 +619,21 @@ Block geometry and generic scripts
      - rebuilt by
      - checked by
    * - ``flow/config.mk``
-     - macro halo, pin layers, placement density, margins, routing layers,
-       and the outline file to read (``OUTLINE``, default ``base``)
+     - macro halo, pin layers, repair aims, routing layers, and the outline
+       file to read (``OUTLINE``, default ``base``)
      - this block's
      - every stage
      - ``make check-floorplan``
-   * - ``flow/outline_base.mk``
-     - the base outline's targets (56% utilization, a height of 1.6 times the
-       width, a 2.16 um margin) and its frozen die and core
-     - this block's outline; a derivative adds ``flow/outline_NAME.mk`` and
-       runs with ``OUTLINE=NAME``
+   * - ``flow/outline_base.mk``, ``flow/outline_compact.mk``
+     - each outline's targets (utilization, a height of 1.6 times the width
+       on the die, a 2.16 um margin), placement density and stage margins;
+       the base's frozen die and core; the compact outline's derivative
+       settings (section Outlines)
+     - this block's outlines; the trial files ``flow/outline_trial62.mk``
+       and ``flow/outline_trial64.mk`` stand beside them
      - every stage
-     - ``make check-floorplan``, which reads the targets from the same file
+     - ``make check-floorplan`` and ``make check-stage-margins``, which read
+       the targets and margins from the same file
    * - ``flow/floorplan.tcl``
      - outline from the outline file's targets, used until the outline is
        frozen

@@ -1210,6 +1210,61 @@ twelve times, so utilization stays at the high end of what routes. The first
 synthesis gave 7,840 um2 of cells at ``WALKS = 16`` and 8,916 um2 at
 ``WALKS = 20`` (run record, first synthesis).
 
+Compact derivative outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block repeats twelve times, so release 1.6 adds a derivative on a
+smaller outline: the same RTL, testbench, level name, macro block (89.56 x
+184.32 um with halos and channels), pin sides and targets, with the targets
+of ``flow/outline_compact.mk``. The floorplan hook derives the die from the
+synthesized area, as for the base; no die is written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - result
+   * - cells and macros as synthesized
+     - 8,955.1 + 11,938.1 (release 1.5's netlist)
+     - 20,893.2 um2
+   * - core target at 60% utilization
+     - 20,893.2 / 0.60
+     - 34,821.9 um2
+   * - die width ``w``
+     - (w - 2 x 2.16)(1.6 w - 2 x 2.16) = 34,821.9
+     - 151.037 um
+   * - core width
+     - round((151.037 - 4.32) / 0.054) = 2,717 sites of 0.054 um
+     - 146.718 um
+   * - core height
+     - round((1.6 x 151.038 - 4.32) / 0.270) = 879 rows of 0.270 um
+     - 237.330 um
+   * - die
+     - core plus 2.16 um on every side
+     - 151.038 x 241.650 um, 36,498.3 um2, 1.5999 times as tall as wide
+   * - utilization of the core
+     - 20,893.2 / (146.718 x 237.330)
+     - 60.00%
+   * - middle band
+     - between the banks' tag macros, 94.32 to 147.33 um
+     - 53.01 um (base 61.38 um)
+   * - row fill at global route
+     - cells over the core less the macro block (run 36, seed 1)
+     - 65.2% (base 57.4%)
+   * - die over twelve blocks
+     - 12 x 36,498.3
+     - 437,980 um2, 30,724 um2 (6.6%) less than the base's 468,703 um2
+
+The plan was 62% (148.662 x 237.870 um, 35,362.2 um2, band 49.23 um). It
+passed global route on both seeds but did not close detailed routing with
+global placement seed 2, and 64% (146.340 x 234.090 um) overflowed at
+global route (run record "Runs 34 to 37"). The placement density is 0.63,
+the stage margins 45, 55 and 55 ps, and the spare tie nets keep to M2 and M3
+(Chatham-ITC flow notes, section Outlines). The die-area goal of the
+derivative's sign-off is 36,499 um2, the derived area rounded up to the
+next um2 (``signoff/compact_goal.toml``).
+
 Tag to data address (estimate)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

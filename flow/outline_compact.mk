@@ -30,3 +30,14 @@ export SPARE_TIE_LAYERS = M2-M3
 # -70.9 ps at global route, and on the 62% trial with seed 2 taking out 13
 # took it from +27.5 to -55.8 ps.
 export KEEP_SETUP_HOLD_BUFFERS = 1
+
+# STAGE MARGINS (ps), held by make check-stage-margins
+# Run 37 routed this outline with global placement seeds 1 and 2. From the
+# tree stage's worst setup slack to the routed one they lost 7.9 and 33.4
+# ps, from global route 8.4 and 31.4 ps, and from placement none and 19.7
+# ps (seed 1 gained 218.1 ps). The two seeds' routed slacks differ by 20.8
+# ps. Each margin is the largest loss plus 20.8 ps, rounded up to 5 ps, and
+# at least 10 ps, as for the base outline.
+export PLACE_SETUP_MARGIN = 45
+export CTS_SETUP_MARGIN   = 55
+export GRT_SETUP_MARGIN   = 55
