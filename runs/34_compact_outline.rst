@@ -230,6 +230,32 @@ with no gcell over capacity: the global route counts every track (flow
 does not. The 62% route with seed 1 closed, but lost 51 ps from global
 route to the routed layout on the response register's ends in the band.
 
+The 60% layouts were then measured in this order, each sign-off run with
+its own ``--out``:
+
+1. Sign-off's placement, routing, power and slack checks (``--only``) at
+   1.1 GHz on seed 2, and at both grades with ``--record`` on seed 1, whose
+   layout the release run rebuilds. All passed. Seed 1: setup +82.8 ps at
+   1.0 GHz and +27.8 ps at 1.1 GHz, hold +9.7 ps, 161.1 and 176.9 mW, wire
+   1,088,340 um, 11,938.4 um2 of cells. Seed 2 at 1.1 GHz: setup +10.9 ps,
+   177.2 mW, 12,059 um2.
+2. ``make check-layer-rc`` on both seeds with those extractions: p90 16.4
+   ps (seed 1; median 6.7, worst 41.2, global route 5.4 ps low on average)
+   and 14.9 ps (seed 2; median 5.6, worst 52.3, 0.9 ps high), both within
+   30 ps. The shared set was not fitted again, so the base keeps its
+   sign-off.
+3. The stage margins from the two seeds' stage slack files (flow notes,
+   section Stage margins): 45, 55 and 55 ps for placement, tree and global
+   route. ``make check-stage-margins`` passes on both seeds, and with the
+   base's 10, 20 and 15 ps it fails on seed 2 at all three stages.
+4. ``make check-tie-layers``: the 83 spare tie nets of seed 1 and the 78 of
+   seed 2 lie on M1 to M3 (``SPARE TIES: 83 tie nets kept to M2-M3`` in the
+   global route log). On run 32's base the same check fails: 15 of 91 tie
+   nets reach M4 and V3.
+5. The figures of the bench, size, constrained and exceptions checks were
+   recorded at both grades on seed 1 (``--record --only``), so that the
+   release run's record check has every main figure.
+
 The derivative is the 60% outline: the highest that closed global route on
 both seeds and also routed on both. The 62% outline stays as
 ``flow/outline_trial62.mk`` and the 64% one as ``flow/outline_trial64.mk``.
