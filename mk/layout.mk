@@ -31,8 +31,11 @@ check-tie-layers:
 # CELL CENSUS OF THE FINAL LAYOUT
 .PHONY: check-cells
 CENSUS_DEF ?= $(BUILD)/layout/final/chatham_itc.def
+# An outline that keeps setup repair's hold buffers (KEEP_SETUP_HOLD_BUFFERS)
+# has plain buffers named hold*, which the census then counts without failing.
+CENSUS_FLAGS ?= $(if $(shell grep -E '^export KEEP_SETUP_HOLD_BUFFERS *= *1' flow/outline_$(OUTLINE).mk),--setup-hold-buffers)
 check-cells:
-	$(PYTHON) scripts/cell_census.py $(CENSUS_DEF) $(BUILD)/synth/chatham_itc.v
+	$(PYTHON) scripts/cell_census.py $(CENSUS_DEF) $(BUILD)/synth/chatham_itc.v $(CENSUS_FLAGS)
 
 # PICTURES
 # The README picture is drawn from the final DEF without routing and with
@@ -48,10 +51,14 @@ PICTURE_WORK   ?= $(BUILD)/pictures
 PICTURE_RUN    ?= this build
 
 .PHONY: readme-picture run-pictures clock-tree-picture congestion-picture
+# The compact outline's picture goes beside the base's, at the same scale
+# (2.94 pixels a um inside a 10-pixel margin).
+README_PICTURE       ?= doc/images/$(SIGNOFF_NAME).png
+README_PICTURE_WIDTH ?= $(if $(filter base,$(OUTLINE)),480,465)
 readme-picture:
-	mkdir -p doc/images
+	mkdir -p $(dir $(README_PICTURE))
 	$(PYTHON) flow/unit_picture.py --def $(PICTURE_DEF) --lef $(LAYOUT_LEFS) \
-		--width 480 --output doc/images/chatham_itc.png
+		--width $(README_PICTURE_WIDTH) --output $(README_PICTURE)
 
 run-pictures: clock-tree-picture congestion-picture
 

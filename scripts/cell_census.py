@@ -62,6 +62,9 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("netlist", help="synthesized netlist, for the names of logic cells")
     parser.add_argument("--slvt-limit", type=float, default=25.0, help="largest SLVT share, percent")
+    parser.add_argument("--setup-hold-buffers", action="store_true",
+                        help="the outline keeps the plain buffers that setup repair put in for hold "
+                             "(KEEP_SETUP_HOLD_BUFFERS); plain hold buffers are then counted, not failed")
     args = parser.parse_args()
 
     components = read_components(args.def_file)
@@ -94,7 +97,12 @@ def main():
         print(f"{kind} by master: {listed or 'none'}")
 
     failed = False
-    if counts["hold buffers"]:
+    if counts["hold buffers"] and args.setup_hold_buffers:
+        # Hold repair bars every buffer (flow/repair.tcl), so the plain
+        # buffers named hold* are setup repair's; by name the two cannot be
+        # told apart.
+        print(f"CENSUS: {counts['hold buffers']} plain hold buffers of setup repair, kept by the outline")
+    elif counts["hold buffers"]:
         print("CENSUS: hold repair used cells other than delay cells")
         failed = True
     if share > args.slvt_limit:
