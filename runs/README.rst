@@ -551,6 +551,46 @@ estimates.
      - 0
      - 0 router violations, 0 wiring faults
      - 23 spares, 46 nets, 7 masks; not released
+   * - 34 outline trials at 60, 62 and 64%, seeds 1 and 2, first round
+     - release 1.4's RTL
+     - global route
+     - 60% seed 2 -56.6, 62% seed 2 -84.6, 64% -125.4 and -149.6 at global
+       route
+     - n/a
+     - n/a
+     - 0 where reached
+     - n/a
+     - 64% stopped on the west pin group (PPL-0093), 60% and 62% seed 1 on
+       ODB-0370 at a spare flop
+   * - 35 the same with setup repair on the full route
+     - the same
+     - global route
+     - 60% +28.9 and +25.7, 62% +17.5 and -62.5, 64% -119.4 and -31.4
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 62% seed 2 fell when hold repair took out setup repair's buffers
+   * - 36 the same, setup repair's hold buffers kept, repeated rounds
+     - the same
+     - global route
+     - 60% +23.0 and +25.2, 62% +11.5 and +28.7; 64% stopped
+     - n/a
+     - n/a
+     - 0 at 60% and 62%; 64% overflowed (1 and 2 edges)
+     - n/a
+     - row fill 65.2 to 70.0%, band 53.0 and 49.2 um
+   * - 37 60% and 62% routed with both seeds
+     - the same
+     - final layout; placement, routing, power and slack of sign-off on
+       the 60% seeds, recorded on seed 1
+     - 60% seed 1 +82.8 (1.0 GHz), +27.8 (1.1 GHz) extracted; seed 2
+       +10.9 (1.1 GHz); 62% seed 1 -39.5 routed (flow)
+     - n/a
+     - +9.7 extracted (60% seed 1)
+     - 0
+     - 62% seed 2: 17,016 router violations left; others 0
+     - layer RC p90 16.4 and 14.9 ps; compact margins 45, 55, 55 ps
 
 Records: Run 01 first synthesis and the walk table depth, Run 02 trial
 placement on the designed floorplan, Run 03 first route to GDS and the first
@@ -565,7 +605,8 @@ Runs 18 and 19a to 19f the 1.1 GHz speed grade, Runs 20 and 21 release 1.2
 sign-off, Runs 22 to 26 spare cells, release 1.3 and the metal-only ECO of
 release 1.3.1, Runs 27a to 27e SRAM bank clocks, spare flops and scan, Run
 28 and release run 29 the metal-only ECO on five masks, Run 30 release 1.4,
-Runs 31a to 31e the flow faults of release 1.4 and release run 32, ECO trial (run 33).
+Runs 31a to 31e the flow faults of release 1.4 and release run 32, ECO trial (run 33),
+Runs 34 to 37 outline trials of the compact derivative, Runs 38 to 40 release 1.6.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run that was
 recorded; the sign-off tool writes it.
