@@ -588,6 +588,43 @@ free spare flop of that domain. A chip team that needs a change in the block
 after tape-out of the base layers follows Chatham-ITC flow notes, section
 Spare cells and metal-only ECOs.
 
+Two outlines
+------------
+
+From release 1.6 the block comes on two outlines from the same RTL: the base
+(release 1.5's layout, 156.222 x 250.020 um) and the compact derivative
+(151.038 x 241.650 um, 6.6% less area). The level name, the ports, their
+edges and their order are the same on both, and so are the budgets, the
+clocks and the supply pins on M9. What changes for the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base
+     - compact
+   * - die (width x height)
+     - 156.222 x 250.020 um
+     - 151.038 x 241.650 um
+   * - west pins (request, response): the middle band, from y
+     - 94.32 to 155.69 um
+     - 94.32 to 147.34 um
+   * - east and south pins
+     - along the whole edge
+     - along the whole edge
+   * - sign-off configurations
+     - ``signoff/chatham_itc.toml``, ``chatham_itc_1100.toml``
+     - ``signoff/chatham_itc_compact.toml``, ``chatham_itc_compact_1100.toml``
+   * - views
+     - ``make views check-views``
+     - ``make views check-views OUTLINE=compact``
+
+The west pins of the compact outline lie closer together, since the band is
+8.4 um shorter; the protection pipeline's wires to them must fan in over a
+shorter edge. The compact outline's SPEF views are sign-off's extractions in
+``build/signoff/chatham_itc_compact/parasitics``. Its figures are in the
+README and the release note of 1.6 (run 38).
+
 Hand-off views
 --------------
 

@@ -7,13 +7,19 @@ up only to the first trusted ancestor and sends just the levels below it to
 the MAC engine. Writes clear trust on every cached ancestor, and hot subtrees
 can be pinned. The block is one flat hardened level, `chatham_itc`, on ASAP7:
 about 49,000 cells and 24 SRAM macros, with an AHB-Lite register slave on a
-400 MHz fabric clock. One layout is signed off at two speed grades, the
+400 MHz fabric clock. Each layout is signed off at two speed grades, the
 1.0 GHz product and a 1.1 GHz grade, and carries spare cells so that a
-function change can be made in the metal layers alone.
+function change can be made in the metal layers alone. The block is laid
+out on two outlines from the same RTL: the base (56% starting utilization,
+the default) and, from release 1.6, a compact derivative at 60%, whose die
+is 6.6% smaller.
 
-<img src="doc/images/chatham_itc.png" width="240" alt="Placement of chatham_itc: the 24 SRAM macros in a north and a south bank, and the standard cells coloured by unit">
+<img src="doc/images/chatham_itc.png" width="240" alt="Placement of chatham_itc on the base outline: the 24 SRAM macros in a north and a south bank, and the standard cells coloured by unit"> <img src="doc/images/chatham_itc_compact.png" width="232" alt="Placement of chatham_itc on the compact outline, at the same scale">
 
-Run 32's layout (release 1.5), drawn without routing by `make readme-picture`. Grey
+Left, the base outline: run 32's layout (release 1.5). Right, the compact
+outline at the same scale: {PIC_RUN}'s layout (release 1.6). Both are drawn
+without routing by `make readme-picture` (`OUTLINE=compact` for the
+second). Grey
 boxes are the data SRAMs and hatched boxes the tag SRAMs, with bank 0 in the
 south and bank 1 in the north. Cells take the colour of their unit, and logic
 that synthesis left unnamed takes the unit of the registers that it feeds.
@@ -30,6 +36,7 @@ tree, the global route's congestion and the spare cell groups are pictured in
 
 | release | commit | run | signed off |
 |---|---|---|---|
+| 1.6 | the commit titled "Release 1.6 of Chatham-ITC" (b18b926) | run 38, a clean `make signoff OUTLINE=compact SIGNOFF_FLAGS=--release` of that commit | the compact derivative at 1.0 GHz and 1.1 GHz, both in run 38 itself with the release bars ({REL_SUMMARY}); the base stays release 1.5's layout, rebuilt byte for byte from this commit (run 39) |
 | 1.5 | the commit titled "Release 1.5 of Chatham-ITC" (26771f4) | run 32, a clean `make signoff SIGNOFF_FLAGS=--release` of that commit | 1.0 GHz and 1.1 GHz, both in run 32 itself with the release bars (`SIGNOFF PASS`, 30 passed each, record 28 of 28) |
 | 1.4 | the commit titled "Release 1.4 of Chatham-ITC" | run 30, a clean `make signoff` of commit ea6cb1f | 1.0 GHz and 1.1 GHz, each by one whole `signoff run --release` on run 30's build (`SIGNOFF PASS`, 30 passed, record 28 of 28) |
 | 1.3.2 | the commit titled "Release 1.3.2 of Chatham-ITC" | run 29, a clean `make signoff SIGNOFF_LAYOUT=all SIGNOFF_FLAGS=--release` of commit 6d92af1: release 1.3's base rebuilt byte for byte, then the metal-only ECO on five masks | the base and the ECO layout at 1.0 GHz and 1.1 GHz, each configuration by one whole run with the release check (`SIGNOFF PASS`): the base at 1.0 GHz in run 29, the other three on run 29's build afterwards |
@@ -38,6 +45,29 @@ tree, the global route's congestion and the spare cell groups are pictured in
 | 1.2 | the commit titled "Release 1.2 of Chatham-ITC" | run 21, a clean `make signoff` of commit d7ba65d | 1.0 GHz and 1.1 GHz on one layout |
 | 1.1 | the commit titled "Release 1.1 of Chatham-ITC" (e8701e6) | run 17, a clean `make signoff` of commit b1981a5 | 1.0 GHz |
 | 1.0 | the commit titled "Release 1.0 of Chatham-ITC" (7e042d7) | run 13, a clean `make signoff` of commit be0d5b7 | 1.0 GHz |
+
+Release 1.6 adds the compact derivative: the same RTL, testbench, level
+name, macro block, pin sides and targets on `flow/outline_compact.mk`, at
+60% starting utilization. The floorplan hook derives its die, 151.038 x
+241.650 um (36,498.3 um2, against the base's 39,058.6 um2), and no outline
+file writes one. The plan was 62%. Trials at 60%, 62% and 64%, each with
+global placement seeds 1 and 2 and judged on the worse (record "Runs 34 to
+37"), showed that 64% overflows at global route and that 62% passes global
+route but does not close detailed routing with seed 2 (17,016 violations
+left in the middle band, 49.2 um high), so the derivative is 60% (band 53.0
+um). On the way the trials found four faults of the flow on a smaller die,
+fixed for the derivative without touching the base: setup repair is
+repeated on the final global routes where the full route detoured critical
+nets, hold repair keeps setup repair's hold buffers, the scan order and
+hold repair steps move a spare flop's SI under its dont_touch, and a wide
+west bus may be split into pin groups. The spare tie nets of the derivative
+keep to M2 and M3, so that an ECO that takes a spare changes no mask above
+M3 (RF-23); release 1.5's base keeps its wires, where 15 of 91 tie nets
+reach M4 (`make check-tie-layers` fails on run 32's DEF). The layer RC set
+met 30 ps at the 90th percentile on both routed seeds of the derivative
+(16.4 and 14.9 ps), so it was not fitted again and the base keeps its
+sign-off. The derivative's stage margins, 45, 55 and 55 ps, come from the
+drift of those two seeds. {REL_PARAGRAPH}
 
 Release 1.5 keeps release 1.4's RTL and testbench and fixes four faults of
 its flow at their causes (record "Runs 31a to 31e"). The last hold repair's
@@ -176,91 +206,101 @@ ECOs).
 
 ## Targets and results
 
-Figures come from run 32, the whole sign-off of release 1.5 at both grades
-with the release bars, and from run 30 for release 1.4 (records "Runs 31a
-to 31e" and "Run 30: release 1.4" in `runs/`, main figures in
-`runs/signoff.csv`, own checks in `runs/own_checks.txt`). Figures on paths
-through the SRAMs, the macro power and the IR drop rest on the SRAMs'
-typical-only views and are estimates.
+Figures come from run 32, the whole sign-off of release 1.5 (the base
+outline) at both grades with the release bars, and from run 38, that of
+release 1.6 (the compact outline) (records "Runs 31a to 31e", "Runs 34 to
+37" and "Runs 38 to 40" in `runs/`, main figures in `runs/signoff.csv`, own
+checks in `runs/own_checks.txt` and `runs/own_checks_compact.txt`). Figures
+on paths through the SRAMs, the macro power and the IR drop rest on the
+SRAMs' typical-only views and are estimates. Release 1.4's figures are in
+its record ("Run 30: release 1.4") and its release commit.
 
-| target | specification | release 1.4 at 1.0 GHz (run 30) | release 1.4 at 1.1 GHz (run 30) | release 1.5 at 1.0 GHz (run 32) | release 1.5 at 1.1 GHz (run 32) | status |
+| target | specification | base at 1.0 GHz (run 32) | base at 1.1 GHz (run 32) | compact at 1.0 GHz (run 38) | compact at 1.1 GHz (run 38) | status |
 | --- | --- | --- | --- | --- | --- | --- |
-| mc_clk at SS, 0.63 V, 100 C | 1.0 GHz; the 1.1 GHz grade at 909 ps; setup uncertainty 30 ps, 5% OCV, SRAMs at 1.4 times typical | setup +71.2 ps | setup +30.2 ps | setup +75.1 ps | setup +20.1 ps | met |
+| mc_clk at SS, 0.63 V, 100 C | 1.0 GHz; the 1.1 GHz grade at 909 ps; setup uncertainty 30 ps, 5% OCV, SRAMs at 1.4 times typical | setup +75.1 ps | setup +20.1 ps | setup {SETUP10} | setup {SETUP11} | met |
 | fab_clk | 400 MHz, setup uncertainty 75 ps | met | met | met | met | met |
-| hold, every corner and mode | uncertainty 10 ps | +9.8 ps (FF) | +9.8 ps (FF) | +5.8 ps (FF) | +5.8 ps (FF) | met |
-| scan shift | 100 MHz | setup +563.2 ps | the same mode | setup +564.3 ps | the same mode | met |
-| port budgets | 1.0 GHz: request 400 ps in, response 450 ps out, miss and fill 550 ps; 1.1 GHz: 364, 409 and 500 ps; AHB 1.25 ns | port skew 14.7 ps against 50 ps | port skew 14.7 ps against 45.5 ps | port skew 13.9 ps against 50 ps | port skew 13.9 ps against 45.5 ps | met |
+| hold, every corner and mode | uncertainty 10 ps | +5.8 ps (FF) | +5.8 ps (FF) | {HOLD} (FF) | {HOLD} (FF) | met |
+| scan shift | 100 MHz | setup +564.3 ps | the same mode | setup {SHIFT} | the same mode | met |
+| port budgets | 1.0 GHz: request 400 ps in, response 450 ps out, miss and fill 550 ps; 1.1 GHz: 364, 409 and 500 ps; AHB 1.25 ns | port skew 13.9 ps against 50 ps | port skew 13.9 ps against 45.5 ps | port skew {PORTSKEW} against 50 ps | port skew {PORTSKEW} against 45.5 ps | met |
 | slew, capacitance | Liberty and SDC limits | no pin over | no pin over | no pin over | no pin over | met |
-| clock tree | bounds of the specification, section Clocking | mc_clk 26.8 ps skew, 331.1 ps latest (sign-off); mc_clk 42.3 ps skew, 386.4 ps latest; fab_clk 15.8 ps, 175.6 ps (SS, own check) | the same tree | mc_clk 30.0 ps skew, 326.8 ps latest (sign-off); mc_clk 45.3 ps skew, 382.8 ps latest; fab_clk 6.3 ps, 166.8 ps (SS, own check) | the same tree | met |
+| clock tree | bounds of the specification, section Clocking | mc_clk 30.0 ps skew, 326.8 ps latest (sign-off); mc_clk 45.3 ps skew, 382.8 ps latest; fab_clk 6.3 ps, 166.8 ps (SS, own check) | the same tree | mc_clk {SOSKEW} skew, {SOLAT} latest (sign-off); mc_clk 53.8 ps skew, 392.8 ps latest; fab_clk 5.3 ps, 164.2 ps (SS, own check) | the same tree | met |
 | hit throughput | 1,000 request handshakes per 1,000 cycles | 1,000 (bench, test=workload) | the same in cycles | 1,000 (bench, test=workload) | the same in cycles | met |
 | hit latency | at most 6 cycles | 4 (bench, test=workload) | 4 | 4 (bench, test=workload) | 4 | met |
-| size | about 49,000 cells; WALKS 12 to 24 | 49,634 logic cells at WALKS 20, 62,329 placed with 840 spare and tie cells | the same layout | 49,634 logic cells at WALKS 20, 64,831 placed with 812 spare and tie cells and 1,024 read bus buffers | the same layout | met |
-| spare cells | about 1% of the logic cells, a spare gate and flop within 25 um of every register and SRAM input logic cell | 662 spare cells and 178 ties in 90 groups (1.3%); every register within 18.6 um of a free spare flop of its own clock domain, as placed and after release 1.3.1's change; 18.8 um to a spare gate, 18.4 um from SRAM input logic (spare map) | the same layout | 637 spare cells and 175 ties (1.3%); every register within 19.1 um of a free spare flop of its own clock domain, as placed and after release 1.3.1's change; 18.8 um to a spare gate, 19.0 um from SRAM input logic (spare map) | the same layout | met |
-| outline | rectangle, height 1.6 times width, 56% starting utilization | 156.222 x 250.020 um, 63.9% at the end | the same | 156.222 x 250.020 um, 56.2% at the floorplan, 64.5% at the end | the same | met |
+| size | about 49,000 cells; WALKS 12 to 24 | 49,634 logic cells at WALKS 20, 64,831 placed with 812 spare and tie cells and 1,024 read bus buffers | the same layout | the same netlist, 65,149 placed with 796 spare and tie cells and 1,024 read bus buffers | the same layout | met |
+| spare cells | about 1% of the logic cells, a spare gate and flop within 25 um of every register and SRAM input logic cell | 637 spare cells and 175 ties (1.3%); every register within 19.1 um of a free spare flop of its own clock domain; 18.8 um to a spare gate, 19.0 um from SRAM input logic (spare map) | the same layout | 629 spare cells and 167 ties (1.3%); {SPAREMAP} (spare map) | the same layout | met |
+| outline | rectangle, height 1.6 times width; 56% starting utilization (base), the derivative's own (60%) | 156.222 x 250.020 um, 56.2% at the floorplan, 64.5% at the end | the same | 151.038 x 241.650 um (36,498.3 um2 against the goal of 36,499), 60.25% at the floorplan, 69.1% at the end | the same | met |
 | pins, layers | pins by edge; signals on M1 to M7, M8 and M9 power only | own floorplan check, routing check | the same layout | own floorplan check, routing check | the same layout | met |
-| SLVT share | at most 25% of cells | 3.7% (own cell census) | the same | 4.4% (own cell census) | the same | met |
+| SLVT share | at most 25% of cells | 4.4% (own cell census) | the same | 5.1% (own cell census) | the same | met |
 | clock nets | no SLVT or x1 cell | own clock-net check | the same | own clock-net check | the same | met |
-| scan | full scan, 16 chains | 20,224 scan flops and 90 spare flops in 16 chains; chains of 1,067 to 1,288 flops; shift simulation passes | the same | 20,224 scan flops and 91 spare flops in 16 chains of 1,067 to 1,289 flops; shift simulation passes | the same | met |
-| static IR drop | 3% per rail; 4.0 and 1.5 mW per macro, 4.4 and 1.65 mW at 1.1 GHz | 1.75% on VSS (12.2 mV) | 1.92% on VSS (13.4 mV) | 1.75% on VSS (12.3 mV) | 1.92% on VSS (13.5 mV) | met |
-| DRC, LVS, routing | no violation | 0 router violations, drc and lvs pass | 0 router violations, drc and lvs pass (release check) | 0 router violations, drc and lvs pass | 0 router violations, drc and lvs pass | met |
-| coverage | 90% of lines and branches | 100% lines, 98.9% branches | the same | 100% lines, 98.9% branches | the same | met |
-| mutants | 26 of 30, 14 of 20 in control | 100%, 95%; `make flush-mutants` 13 of 13 | the same | 100%, 95% | the same | met |
-| power | reported | 160.4 mW on the workload (145.6 mW in the macros) | 176.1 mW | 161.3 mW on the workload (143.9 mW in the macros) | 177.0 mW | recorded |
-| layer RC fit | global-route slack within 30 ps of extracted at p90 | checked at the grade that the flow closes | set fitted on run 10, clock values on run 27a; p90 24.1 ps, median 15.6, worst 51.5 over the 1,000 worst mc_clk endpoints | checked at the grade that the flow closes | set fitted on run 10, clock values on run 27a; p90 21.6 ps, median 6.1, worst 49.6 over the 1,000 worst mc_clk endpoints | met |
-| stage margins | a setup margin per stage from measured drift, holding on the final run | checked at the grade that the flow closes | 25, 20 and 10 ps for placement, tree and global route; routed +23.7 ps against floors of -132.8, 6.8 and 11.3 ps | checked at the grade that the flow closes | 10, 20 and 15 ps for placement, tree and global route; routed +11.7 ps against floors of -11.7, 7.0 and 6.6 ps | met |
+| scan | full scan, 16 chains | 20,224 scan flops and 91 spare flops in 16 chains of 1,067 to 1,289 flops; shift simulation passes | the same | 20,224 scan flops and 83 spare flops in 16 chains of 1,064 to 1,288 flops; shift simulation passes | the same | met |
+| static IR drop | 3% per rail; 4.0 and 1.5 mW per macro, 4.4 and 1.65 mW at 1.1 GHz | 1.75% on VSS (12.3 mV) | 1.92% on VSS (13.5 mV) | {IR10} | {IR11} | met |
+| DRC, LVS, routing | no violation | 0 router violations, drc and lvs pass | 0 router violations, drc and lvs pass | {DRC} | {DRC} | met |
+| coverage | 90% of lines and branches | 100% lines, 98.9% branches | the same | {COV} | the same | met |
+| mutants | 26 of 30, 14 of 20 in control | 100%, 95% | the same | {MUT} | the same | met |
+| power | reported | 161.3 mW on the workload (143.9 mW in the macros) | 177.0 mW | {PWR10} on the workload ({MPWR10} in the macros) | {PWR11} | recorded |
+| layer RC fit | global-route slack within 30 ps of extracted at p90 | checked at the grade that the flow closes | p90 21.6 ps, median 6.1, worst 49.6 over the 1,000 worst mc_clk endpoints | checked at the grade that the flow closes | {RC} | met |
+| stage margins | a setup margin per stage from measured drift, holding on the final run | checked at the grade that the flow closes | 10, 20 and 15 ps for placement, tree and global route; routed +11.7 ps against floors of -11.7, 7.0 and 6.6 ps | checked at the grade that the flow closes | 45, 55 and 55 ps; {MARGINS} | met |
+| spare tie nets (RF-23) | an ECO that takes a spare stays on M1 to M3 | 15 of 91 tie nets reach M4 and V3 (`make check-tie-layers` fails; listed) | the same | {TIES} | the same | met on the derivative |
 
 SRAM and port path classes, worst setup slack at SS in sign-off's view
 (`make sram-margin` and `make path-classes` on sign-off's extraction; SRAM
-figures are estimates). Release 1.5's classes were timed on run 31d's
-layout, which run 32 rebuilt byte for byte, with sign-off's extraction of
-it. Earlier releases' classes are in their records and release commits.
+figures are estimates). The base's classes were timed on run 31d's layout,
+which run 32 rebuilt byte for byte, and the derivative's on run 37's seed 1
+layout, which run 38 rebuilt byte for byte{BYTE}, each with sign-off's
+extraction of it.
 
-| class | 1.4 at 1.0 GHz (run 30) | 1.4 at 1.1 GHz (run 30) | 1.5 at 1.0 GHz (run 32) | 1.5 at 1.1 GHz (run 32) |
+| class | base at 1.0 GHz (run 32) | base at 1.1 GHz (run 32) | compact at 1.0 GHz (run 38) | compact at 1.1 GHz (run 38) |
 | --- | --- | --- | --- | --- |
-| tag to data address and enable | +161.7 ps | +70.7 ps | +144.8 ps | +53.8 ps |
-| data to response, any end | +149.2 ps | +58.2 ps | +142.9 ps | +51.9 ps |
-| data to response register | +149.2 ps | +58.2 ps | +164.9 ps | +73.9 ps |
-| tag write, not from tags | +149.6 ps | +58.6 ps | +152.3 ps | +61.3 ps |
-| data write | +214.3 ps | +123.3 ps | +234.5 ps | +143.5 ps |
-| tag to tag (install path) | +147.4 ps | +56.4 ps | +135.9 ps | +44.9 ps |
-| request inputs to registers | +96.8 ps | +41.9 ps | +100.0 ps | +45.0 ps |
-| `rsp_ready` to registers | +95.9 ps | +40.9 ps | +75.1 ps | +20.1 ps |
-| `req_ready` out | +209.0 ps | +159.0 ps | +204.5 ps | +154.5 ps |
-| response outputs | +139.2 ps | +89.2 ps | +134.9 ps | +84.9 ps |
-| miss outputs | +127.9 ps | +86.9 ps | +113.1 ps | +72.1 ps |
-| `miss_ready` to registers | +101.1 ps | +60.1 ps | +102.7 ps | +61.7 ps |
-| fill inputs to registers | +71.2 ps | +30.2 ps | +95.3 ps | +54.3 ps |
-| `fill_ready` out | +187.2 ps | +146.2 ps | +176.5 ps | +135.5 ps |
-| AHB inputs, outputs (fab_clk) | +483.1, +930.9 ps | the same clock | +449.6, +934.3 ps | the same clock |
-| hold into tag and data macros, FF, checks at 1.4 | +17.7, +24.9 ps | the same | +30.8, +25.8 ps | the same |
+| tag to data address and enable | +144.8 ps | +53.8 ps | +155.6 ps | +64.6 ps |
+| data to response, any end | +142.9 ps | +51.9 ps | +125.3 ps | +34.3 ps |
+| data to response register | +164.9 ps | +73.9 ps | +192.0 ps | +101.0 ps |
+| tag write, not from tags | +152.3 ps | +61.3 ps | +140.7 ps | +49.7 ps |
+| data write | +234.5 ps | +143.5 ps | +250.0 ps | +159.0 ps |
+| tag to tag (install path) | +135.9 ps | +44.9 ps | +139.7 ps | +48.7 ps |
+| request inputs to registers | +100.0 ps | +45.0 ps | +110.3 ps | +55.3 ps |
+| `rsp_ready` to registers | +75.1 ps | +20.1 ps | +82.8 ps | +27.8 ps |
+| `req_ready` out | +204.5 ps | +154.5 ps | +229.3 ps | +179.3 ps |
+| response outputs | +134.9 ps | +84.9 ps | +141.8 ps | +91.8 ps |
+| miss outputs | +113.1 ps | +72.1 ps | +145.8 ps | +104.8 ps |
+| `miss_ready` to registers | +102.7 ps | +61.7 ps | +105.2 ps | +64.2 ps |
+| fill inputs to registers | +95.3 ps | +54.3 ps | +99.6 ps | +58.6 ps |
+| `fill_ready` out | +176.5 ps | +135.5 ps | +212.8 ps | +171.8 ps |
+| AHB inputs, outputs (fab_clk) | +449.6, +934.3 ps | the same clock | +460.2, +937.4 ps | the same clock |
+| hold into tag and data macros, FF, checks at 1.4 | +30.8, +25.8 ps | the same | +25.7, +14.3 ps | the same |
 
-Releases 1.4 and 1.5 side by side at both grades (sign-off's figures of
-runs 30 and 32; cells, SLVT share, hold cells and spare cells from the own
-cell census; hold into each SRAM bank and bank arrivals from `make
-bank-arrivals`, an estimate; stage slacks from the flow's stage slack file
-at 1.1 GHz, the grade that the flow closes, with each stage's floor, its
-slack less its margin; layer RC p90 from `make check-layer-rc`):
+The base (release 1.5) and the compact derivative (release 1.6) side by
+side at both grades: sign-off's figures of runs 32 and 38; cells, SLVT
+share, hold cells and spare cells from the own cell census; hold into each
+SRAM bank and bank arrivals from `make bank-arrivals`, an estimate; stage
+slacks from the flow's stage slack file at 1.1 GHz, the grade that the
+flow closes, with each stage's floor, its slack less its margin; layer RC
+p90 from `make check-layer-rc`; row fill is the cell area over the core
+less the macro block (89.56 x 184.32 um):
 
-| figure | 1.4 at 1.0 GHz | 1.4 at 1.1 GHz | 1.5 at 1.0 GHz | 1.5 at 1.1 GHz |
+| figure | base at 1.0 GHz | base at 1.1 GHz | compact at 1.0 GHz | compact at 1.1 GHz |
 |---|---|---|---|---|
-| setup (SS) | +71.2 ps | +30.2 ps | +75.1 ps | +20.1 ps |
-| hold (FF) | +9.8 ps | +9.8 ps | +5.8 ps | +5.8 ps |
-| hold into data banks 0 and 1, tag banks 0 and 1 (FF) | +24.9, +32.5, +17.7, +36.3 ps | the same | +25.8, +29.9, +38.1, +30.8 ps | the same |
-| bank clock arrival against plan (SS) | +2.6, +0.8, +4.0, +1.9 ps | the same | +0.5, +2.6, -0.0, +0.5 ps | the same |
-| placement slack, floor | checked at 1.1 GHz | -107.8 ps, floor -132.8 ps (margin 25) | checked at 1.1 GHz | -1.7 ps, floor -11.7 ps (margin 10) |
-| tree slack, floor | checked at 1.1 GHz | +26.8 ps, floor +6.8 ps (margin 20) | checked at 1.1 GHz | +27.0 ps, floor +7.0 ps (margin 20) |
-| global route slack, floor | checked at 1.1 GHz | +21.3 ps, floor +11.3 ps (margin 10) | checked at 1.1 GHz | +21.6 ps, floor +6.6 ps (margin 15) |
-| routed slack (flow's extraction) | checked at 1.1 GHz | +23.7 ps | checked at 1.1 GHz | +11.7 ps |
-| layer RC p90 (1,000 worst mc_clk ends) | checked at 1.1 GHz | 24.1 ps | checked at 1.1 GHz | 21.6 ps |
-| logic cells, placed cells | 49,634, 62,329 | the same | 49,634, 64,831 | the same |
-| hold delay cells | 3,870 | the same | 3,963 | the same |
-| spare cells (with ties) | 662 (840) | the same | 637 (812) | the same |
-| read bus buffers | none | none | 1,024 BUFx4f | the same |
-| cell area | 11,716.2 um2 | the same | 11,954.9 um2 | the same |
-| wire length | 997,139 um | the same | 1,064,936 um | the same |
-| power on the workload | 160.4 mW | 176.1 mW | 161.3 mW | 177.0 mW |
-| SLVT share | 3.7% | the same | 4.4% | the same |
-| static IR drop, VSS | 1.75% | 1.92% (13.4 mV) | 1.75% | 1.92% (13.5 mV) |
+| die; core | 156.222 x 250.020 um (39,058.6 um2); 151.902 x 245.700 um | the same | 151.038 x 241.650 um (36,498.3 um2); 146.718 x 237.330 um | the same |
+| die area over twelve blocks | 468,703 um2 | the same | 437,980 um2 (-30,724 um2, -6.6%) | the same |
+| starting, final utilization | 56.0%, 64.5% | the same | 60.0%, 69.1% | the same |
+| row fill, final | 57.4% | the same | 65.2% | the same |
+| middle band height | 61.38 um | the same | 53.01 um | the same |
+| setup (SS) | +75.1 ps | +20.1 ps | {SETUP10} | {SETUP11} |
+| hold (FF) | +5.8 ps | +5.8 ps | {HOLD} | {HOLD} |
+| hold into data banks 0 and 1, tag banks 0 and 1 (FF) | +25.8, +29.9, +38.1, +30.8 ps | the same | +18.7, +14.3, +25.7, +36.0 ps | the same |
+| bank clock arrival against plan (SS) | +0.5, +2.6, -0.0, +0.5 ps | the same | -0.1, +4.9, -0.1, +1.2 ps | the same |
+| placement slack, floor | checked at 1.1 GHz | -1.7 ps, floor -11.7 ps (margin 10) | checked at 1.1 GHz | {PLACE} |
+| tree slack, floor | checked at 1.1 GHz | +27.0 ps, floor +7.0 ps (margin 20) | checked at 1.1 GHz | {CTS} |
+| global route slack, floor | checked at 1.1 GHz | +21.6 ps, floor +6.6 ps (margin 15) | checked at 1.1 GHz | {GRT} |
+| routed slack (flow's extraction) | checked at 1.1 GHz | +11.7 ps | checked at 1.1 GHz | {ROUTE} |
+| layer RC p90 (1,000 worst mc_clk ends) | checked at 1.1 GHz | 21.6 ps | checked at 1.1 GHz | {RCP90} |
+| logic cells, placed cells | 49,634, 64,831 | the same | 49,634, 65,149 | the same |
+| hold delay cells; plain hold buffers | 3,963; none | the same | 3,902; 189 kept from setup repair | the same |
+| spare cells (with ties) | 637 (812) | the same | 629 (796) | the same |
+| cell area | 11,954.9 um2 | the same | 11,938.4 um2 | the same |
+| wire length | 1,064,936 um | the same | 1,088,335 um | the same |
+| power on the workload | 161.3 mW | 177.0 mW | {PWR10} | {PWR11} |
+| SLVT share | 4.4% | the same | 5.1% | the same |
+| static IR drop, VSS | 1.75% (12.3 mV) | 1.92% (13.5 mV) | {IR10} | {IR11} |
 
 chatham_itc is one flat level, so its timing is already flat. The RTL is
 frozen at commit 6d6ede7; releases 1.1 to 1.3.2 did not change it, and
@@ -269,6 +309,26 @@ section RTL freeze).
 
 Known weaknesses:
 
+- RF-23 stands against release 1.5's base: 15 of its 91 spare tie nets
+  reach M4 and V3, so an ECO that takes one of their spares changes M4
+  and V3 as well (seven masks in the trial on run 31d's base). The base
+  keeps its wires; only the derivative routes its tie nets on M2 and M3.
+- The compact derivative is 60%, not the planned 62%. At 62% the middle
+  band (49.2 um) passed global route with no gcell over capacity, but
+  detailed routing left 17,016 violations in it with seed 2 and lost 51 ps
+  of setup to the routed layout with seed 1. The flow's global route counts
+  every track (`flow/route_capacity.tcl`), which the base's band routes and
+  a narrower one does not, so global route alone does not foresee it.
+- The derivative's stage margins are 45, 55 and 55 ps, since its two seed
+  runs ended 20.8 ps apart (14.6 and -6.2 ps routed at 1.1 GHz) and seed 2
+  lost 33.4 ps from the tree stage. Its placement slack swings from -203.5
+  to +13.5 ps with the seed.
+- In the derivative, hold repair keeps the plain buffers that setup repair
+  put in for hold (189 in run 38's layout). Hold repair bars every buffer,
+  so they are setup repair's, but the cell census cannot tell them from
+  hold repair's by name.
+- The derivative's hold into data bank 1 is +14.3 ps at the fast corner
+  (the base's +29.9 ps), with the SRAM checks at 1.4 times typical.
 - The SRAM timing rests on typical-only views scaled by the kit's ratio of
   1.4. The constraints leave the SRAM output transition typical; `make
   sram-margin`, which scales it too, reads each SRAM path class up to 2.2 ps
@@ -344,11 +404,13 @@ Known weaknesses:
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing check that CI runs (`.ci/run`): sign-off of lock, design, bench, coverage and mutants; synthesis and placement; placement and grid checks; floorplan and scan check; equivalence of the placed netlist with the RTL; early sign-off of the placed design; four-state reset check |
+| `make ci` | the landing check that CI runs (`.ci/run`): sign-off of lock, design, bench, coverage and mutants; synthesis and placement; placement and grid checks; floorplan and scan check; equivalence of the placed netlist with the RTL; early sign-off of the placed design; four-state reset check; placement of the compact outline in `build/ci_compact` and its floorplan check against its own outline file |
 | `make bench` | every testbench run in Verilator |
 | `make model` | the two protocol models (needs the Debian package rumur; outside CI) |
-| `make synth`, `make place`, `make final` | synthesis, placement, and the whole layout to GDS; `OUTLINE=NAME` lays out the outline of `flow/outline_NAME.mk` (default `base`) |
-| `make signoff` | rebuilds the block from the RTL to GDS, runs the whole sign-off of the layout at both speed grades and the own checks, and writes `runs/signoff.csv` and `runs/own_checks.txt`; with a change in `eco/` and its configurations (release 1.3.2's commit), `SIGNOFF_LAYOUT=eco` or `all` signs off the ECO layout or both, and `SIGNOFF_FLAGS=--release` runs the release bars |
+| `make synth`, `make place`, `make final` or `make layout` | synthesis, placement, and the whole layout to GDS; `OUTLINE=NAME` lays out the outline of `flow/outline_NAME.mk`: `base` (the default) or `compact` (the derivative), and the trial files `trial62` and `trial64` |
+| `make global-route`, `make trial-report` | an outline trial taken to global route, and its figures (die, band, row fill, displacement, overflow, congestion in the band and pin channels, placement and global-route slack) with its congestion map in `build/pictures`; `GLOBAL_PLACEMENT_ARGS="-random_seed 2"` in the environment draws the second seed |
+| `make check-tie-layers` | holds the spare tie nets of the final DEF to M1 to M3 (part of the derivative's own checks) |
+| `make signoff` | rebuilds the block from the RTL to GDS, runs the whole sign-off of the layout at both speed grades and the own checks, and writes `runs/signoff.csv` and `runs/own_checks.txt`; `OUTLINE=compact` does the same for the derivative under `signoff/chatham_itc_compact.toml` and `_1100.toml`, with its own checks in `runs/own_checks_compact.txt`; with a change in `eco/` and its configurations (release 1.3.2's commit), `SIGNOFF_LAYOUT=eco` or `all` signs off the ECO layout or both, and `SIGNOFF_FLAGS=--release` runs the release bars |
 | `make views` | the hand-off views of the final layout: GDS, DEF, LEF, slow and fast Liberty at each speed grade, synthesized and final netlists, sign-off's SPEF, the SDC of each mode as written and resolved, and the spare map with its picture, in `build/views`; `make check-views` reads each back |
 | `make layer-rc` | fits wire parasitics on a routed run into `flow/layer_rc.tcl`, and those of the clock nets into `flow/clock_layer_rc.tcl` |
 | `make read-buses` | the longest net from a data macro output and from a read bus buffer (routed length, load, wire delay at the slow corner) and the response register bit farthest from its macro pins, on sign-off's extraction of the final layout |
@@ -398,7 +460,7 @@ else needs to be installed for CI; `make model` needs rumur.
 | `constraints/` | SDC for the modes `func` and `shift`, and the 1.1 GHz grade's `func_1100` |
 | `flow/` | flow configuration and hook scripts: floorplan, macros, pins, grid, scan, clock tree, repair, routing; `flow/setup/` holds the generated cell lists |
 | `scripts/` | own checks of the layout |
-| `signoff/` | sign-off configurations of both grades, the locked limits, the 1.1 GHz grade's limits and the pending list |
+| `signoff/` | sign-off configurations of both grades for the base and the compact outline, the derivative's die-area goal, the locked limits, the 1.1 GHz grade's limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review, flow notes for the next block and the release note |
 | `runs/` | the table of runs, a record of each run that decided something, and pictures of the routed clock tree and the congestion |
 | `tools/` | everything that names the team's tools |
