@@ -41,3 +41,13 @@ export KEEP_SETUP_HOLD_BUFFERS = 1
 export PLACE_SETUP_MARGIN = 45
 export CTS_SETUP_MARGIN   = 55
 export GRT_SETUP_MARGIN   = 55
+
+# SLEW ON THE ROUTED LAYOUT
+# Run 38 left 42 pins over the 320 ps slew limit and 11 register clock pins
+# over the 60 ps clock slew at the typical corner at sign-off, where the
+# detailed routes in the band ran longer than the global routes. The routed
+# layout's own extraction read 89.98 ps at the slow corner on the worst of
+# those clock pins, which sign-off read at 70.7 ps typical, so leaves over 72
+# ps slow are sized up. flow/route_slew.tcl repairs both after routing.
+export ROUTED_SLEW_REPAIR = 1
+export CLOCK_LEAF_SLEW    = 72

@@ -22,6 +22,15 @@ proc extract_for_banks {spef} {
 # 3 ps from what the sizes were judged at (run 27a), so the trim is repeated
 # on a fresh extraction, three times at most.
 extract_for_banks $spef
+
+# Where the outline asks, slew is repaired on this extraction first, and the
+# banks are then trimmed on the final tree and routes (flow/route_slew.tcl).
+if {[info exists ::env(ROUTED_SLEW_REPAIR)] && $::env(ROUTED_SLEW_REPAIR) eq "1"} {
+  source $::env(FLOW_DIR)/repair.tcl
+  source $::env(FLOW_DIR)/route_slew.tcl
+  repair_routed_slew $spef [read_cell_list [file join $::env(FLOW_DIR) setup clock_buffers.txt]]
+}
+
 for {set round 1} {$round <= 4} {incr round} {
   lassign [find_banks $block] mean banks
   puts [format "ROUTE: round %d, mean mc_clk register arrival %.1f ps" $round $mean]
