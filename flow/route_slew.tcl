@@ -11,7 +11,7 @@
 # the design rules are repaired with the scan enable free, as at global
 # route, since with scan_en held constant the timer gives its tree no driver
 # slew where sign-off does. Every net on a changed or moved cell loses its
-# wires and is routed again, for up to three rounds.
+# wires and is routed again, for up to four rounds.
 
 proc routed_slew_pins {} {
   set file [file join $::env(REPORTS_DIR) 5_2_route_slew.rpt]
@@ -73,7 +73,7 @@ proc larger_clock_buffer {master buffers} {
 proc repair_routed_slew {spef clock_buffers} {
   set block [ord::get_db_block]
   set db [ord::get_db]
-  for {set round 1} {$round <= 3} {incr round} {
+  for {set round 1} {$round <= 4} {incr round} {
     unset_case_analysis [get_ports scan_en]
     set over [routed_slew_pins]
     set leaves [slow_clock_leaves $::env(CLOCK_LEAF_SLEW)]
@@ -129,6 +129,6 @@ proc repair_routed_slew {spef clock_buffers} {
     extract_for_banks $spef
   }
   unset_case_analysis [get_ports scan_en]
-  puts "ROUTE SLEW: after three rounds, [routed_slew_pins] pins over their slew limit, [llength [slow_clock_leaves $::env(CLOCK_LEAF_SLEW)]] clock leaves over $::env(CLOCK_LEAF_SLEW) ps"
+  puts "ROUTE SLEW: after four rounds, [routed_slew_pins] pins over their slew limit, [llength [slow_clock_leaves $::env(CLOCK_LEAF_SLEW)]] clock leaves over $::env(CLOCK_LEAF_SLEW) ps"
   set_case_analysis 0 [get_ports scan_en]
 }
