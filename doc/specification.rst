@@ -1480,6 +1480,12 @@ and placement read -107.8 ps against +23.7 ps routed (run 30); the former
 margins of 25, 20 and 10 ps came from runs 11, 14 and 19 of an older flow
 (run record, Runs 31a to 31e).
 
+The compact outline of release 1.6 has margins of its own, by the same rule
+from its two seed runs (run 37): 45, 55 and 55 ps, in
+``flow/outline_compact.mk``. Its seeds' routed slacks differ by 20.8 ps,
+and seed 2 lost 33.4 ps from the tree stage and 31.4 ps from global route
+(Chatham-ITC flow notes, section Stage margins).
+
 Speed grades
 ------------
 
