@@ -97,10 +97,18 @@ proc nearest_via {net x y layers} {
     }
     lassign [$shape getViaXY] px py
     set distance [expr {abs($px - $x) + abs($py - $y)}]
-    foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
-      if {[lsearch $layers [$layer getName]] >= 0 && ($best eq "" || $distance < [lindex $best 0])} {
-        set best [list $distance $layer $px $py [expr {[$layer getWidth] / 2}]]
+    # The branch starts on the via's upper layer where the ECO may use it:
+    # on M2 it can meet another net's via on the same track (run 40,
+    # spare_f34_flop_0_scan against _048029_, 180 nm apart).
+    set choice ""
+    foreach layer [list [$via getTopLayer] [$via getBottomLayer]] {
+      if {[lsearch $layers [$layer getName]] >= 0} {
+        set choice $layer
+        break
       }
+    }
+    if {$choice ne "" && ($best eq "" || $distance < [lindex $best 0])} {
+      set best [list $distance $choice $px $py [expr {[$choice getWidth] / 2}]]
     }
   }
   return $best
