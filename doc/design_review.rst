@@ -282,8 +282,9 @@ Compact derivative outline
 The derivative of release 1.6 keeps the RTL, testbench, macro block, pin
 sides and targets, and changes only the outline. Its plan had one more
 budget review: DR-13 and DR-14 come from a first draft at 70%, DR-15 to
-DR-19 from the plan at 62%. The runs named are in the run record "Runs 34
-to 37" and the release run 38 (Chatham-ITC release 1.6).
+DR-19 from the plan at 62%. The runs named are in the run records "Runs 34
+to 37" and "Runs 38 to 43"; the release run is run 41 (Chatham-ITC release
+1.6).
 
 .. list-table::
    :header-rows: 1
@@ -319,7 +320,7 @@ to 37" and the release run 38 (Chatham-ITC release 1.6).
        two seed runs.
      - CI's floorplan check on the base and on the compact outline (``make
        ci``); the stage margin check on run 37's two seeds and on release
-       run 38
+       run 41
    * - DR-15
      - The plan's row fill used release 1.4's cell area; release 1.5's read
        bus buffers make 62% 69.6% full and 64% 74.0%.
@@ -339,7 +340,7 @@ to 37" and the release run 38 (Chatham-ITC release 1.6).
        review's figure of 57% at 64% counted a smaller share of the cells.
      - Every trial reached global route (runs 34 to 36). A clean ``make
        layout`` of the base gave run 32's DEF and final netlist byte for
-       byte (run 39)
+       byte (runs 39 and 42)
    * - DR-17
      - The base read +21.6 and +8.2 ps at global route with seeds 1 and 2,
        so one seed can rank two outlines wrongly.
@@ -355,7 +356,7 @@ to 37" and the release run 38 (Chatham-ITC release 1.6).
      - The layer RC check ran on both routed seed runs of the chosen outline
        before the margins were set. Both met 30 ps (16.4 and 14.9 ps), so
        the shared set was not fitted again and the base keeps it.
-     - Run 37 (both seeds) and release run 38
+     - Run 37 (both seeds) and release run 41
    * - DR-19
      - 1.6 applied to the core gives dies 1.583 times as tall as wide, where
        the floorplan check allows 0.008 off 1.6.

@@ -331,7 +331,7 @@ Outlines
 ``OUTLINE`` picks the outline file, ``flow/outline_base.mk`` by default.
 The base outline's file holds its frozen die (156.222 x 250.020 um) and
 keeps release 1.5's layout: a clean ``make layout`` gives run 32's DEF and
-final netlist byte for byte (run 39). The compact outline, the derivative of
+final netlist byte for byte (runs 39 and 42). The compact outline, the derivative of
 release 1.6, writes no die: the floorplan hook derives it from the targets.
 Its settings, each from the trials of the run record "Runs 34 to 37":
 
@@ -363,13 +363,18 @@ Its settings, each from the trials of the run record "Runs 34 to 37":
      - 1
      - hold repair keeps the plain buffers that setup repair put in for
        hold; taking them out cost up to 91.6 ps of setup on the trials
+   * - ``ROUTED_SLEW_REPAIR``, ``CLOCK_LEAF_SLEW``
+     - none
+     - 1, 72 ps
+     - slew is repaired on the routed layout's own extraction
+       (``flow/route_slew.tcl``, below)
    * - stage margins
      - 10, 20, 15 ps
      - 45, 55, 55 ps
      - the same rule on each outline's own seed runs (section Stage margins)
 
-Two steps of the flow run only where a derivative needs them, so the base
-takes neither:
+Three steps of the flow run only where a derivative needs them, so the base
+takes none:
 
 - Pins: a west bus wider than ``WEST_GROUP_BITS`` goes in ordered groups of
   that many bits. Only the 64% trial sets it (64), since rsp_node's 512 pins
@@ -379,6 +384,22 @@ takes neither:
   to three rounds. On the smaller dies the full route detours nets that the
   repair had timed short (from +10.7 to -84.6 ps on 62% with seed 2). The
   base reads +21.6 ps there and skips the step.
+
+- Route: where the outline sets ``ROUTED_SLEW_REPAIR``, slew is repaired
+  after detailed routing on the routed layout's own extraction, before the
+  bank trim, for up to four rounds: a clock leaf buffer whose register
+  clock pins read over ``CLOCK_LEAF_SLEW`` at the slow corner takes the next
+  larger clock buffer of its Vt, and the design rules are repaired with
+  ``scan_en`` free, as at global route. Every net on a changed or moved
+  cell is routed again. The compact outline's first release run (run 38)
+  failed sign-off's slew checks without it: 42 pins over 320 ps, and 11
+  register clock pins over 60 ps at the typical corner, where the detailed
+  routes in the band ran longer than the global routes. The scan enables
+  count only with ``scan_en`` free: held constant, the timer gives their
+  drivers no slew (``load_slew14998/Y`` read 0 ps in the flow and 334.5 ps
+  at sign-off). On run 37's seed 1 route the step went from 84 pins and 8
+  clock leaves over to 12 and 4, 1 and 2, and 0 and 1 in three rounds
+  (72 ps at the slow corner is about 57 ps at the typical one).
 
 The spare flops are dont_touch. Two steps move their SI pins on the smaller
 dies, where on the base they did not: the scan order step and the hold

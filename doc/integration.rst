@@ -623,7 +623,7 @@ The west pins of the compact outline lie closer together, since the band is
 8.4 um shorter; the protection pipeline's wires to them must fan in over a
 shorter edge. The compact outline's SPEF views are sign-off's extractions in
 ``build/signoff/chatham_itc_compact/parasitics``. Its figures are in the
-README and the release note of 1.6 (run 38).
+README and the release note of 1.6 (run 41).
 
 Hand-off views
 --------------

@@ -1,144 +1,146 @@
-Chatham-ITC release 1.5
+Chatham-ITC release 1.6
 =======================
 
-Release 1.5 hands Chatham-ITC, the integrity-tree shortcut cache of one DDR5
-channel, to chip integration as one flat hardened level, ``chatham_itc``, on
-ASAP7, with one layout signed off at two speed grades, the 1.0 GHz product
-under the specification's limits and the 1.1 GHz grade under limits of its
-own. The RTL and the testbench are release 1.4's. The release fixes four
-faults that a read of release 1.4's flow found, each at its cause, and lays
-the base outline out again with the fixed flow. The flow comes out ready to
-take a second outline for the derivative that follows.
+Release 1.6 hands chip integration a compact derivative of Chatham-ITC, the
+integrity-tree shortcut cache of one DDR5 channel: the same RTL, testbench,
+level name (``chatham_itc``), macro block, pin sides and targets as release
+1.5, on a smaller outline. The block repeats twelve times on the processor,
+so its die is paid twelve times. The base outline of release 1.5 stays the
+default and the released base; this release lays out the compact outline
+and signs it off at the 1.0 GHz product grade under the specification's
+limits plus a die-area goal of its own, and at the 1.1 GHz grade on the same
+layout.
 
-Release 1.5 is its release commit named in the README, built and signed off
-by run 32, a clean ``make signoff SIGNOFF_FLAGS=--release`` of that commit
-on a fresh clone with an empty build folder. It rebuilt run 31d's layout byte for byte
-(the same DEF and final netlist) and gave ``SIGNOFF PASS`` with the release
-bars for ``signoff/chatham_itc.toml`` and ``signoff/chatham_itc_1100.toml``,
-30 checks passed each and the record check 28 of 28, so both grades are
-signed off by one clean run. All eight own checks passed on run 32, the
-layer RC fit (p90 21.6 ps, within 30 ps) and the stage margins (routed
-+11.7 ps against floors of -11.7, 7.0 and 6.6 ps) among them.
-``make views`` built the hand-off views on run 32's build after the run, and
-``make check-views`` read all 21 back without a fault (Chatham-ITC
-integration notes, section Hand-off views).
+Release 1.6 is its release commit named in the README (ae2e1b0, "Release
+1.6 of Chatham-ITC, second release run"), built and signed off by run 41, a
+clean ``make signoff OUTLINE=compact SIGNOFF_FLAGS=--release`` of that
+commit on a fresh clone with an empty build folder. It gave ``SIGNOFF
+PASS`` with the release bars for ``signoff/chatham_itc_compact.toml`` (30
+passed, the record check 28 of 28, the die-area goal met) {REL11}. {OWN}
+``make views check-views OUTLINE=compact`` on run 41's build {VIEWS}
 
-What changed in the flow
-------------------------
+The first release commit, b18b926, failed in run 38: sign-off's electrical
+and clocks checks found 42 pins over the 320 ps slew limit and 11 register
+clock pins over the 60 ps clock slew, in and east of the middle band, where
+the detailed routes ran longer than the global routes. The second release
+commit adds the slew repair after routing (below).
 
-- The last hold repair's pass at the SRAM inputs takes the macro input pins
-  from the timer. In release 1.4 it compared the database's escaped
-  instance names with the timer's, matched none, and repaired nothing. It
-  now logs the ends below its margin before and after, and says so when it
-  finds none (run 32: 1,472 macro input ends read, none below 15 ps).
-- The response register, skid queue and bank mux of each slice are held in
-  the middle band, in the column of the slice's two macros, as the
-  specification's First floorplan plans. Every read bus bit has a buffer
-  beside its macro pin, so no macro output drives a long wire. In run 30 a
-  read bus net ran 259.3 um with 57.3 fF; in release 1.5 the longest runs
-  12.1 um (``make read-buses``).
-- Placement times each SRAM bank at its planned clock arrival. With the
-  slices held, placement reads about -2 ps against run 30's -107.8 ps, whose
-  worst paths ran through the scattered response mux.
-- The stage margins are 10, 20 and 15 ps for placement, the tree and global
-  route, from the drift of runs 31d and 31e, two runs of this flow with
-  different placement seeds. The tree and global route stages keep
-  repairing to 20 and 10 ps under names of their own.
-- The outline's targets (56%, a height of 1.6 times the width) and its
-  frozen die and core stand in ``flow/outline_base.mk``, which
-  ``flow/config.mk`` includes by the name in ``OUTLINE``. The floorplan hook
-  and ``make check-floorplan`` read the targets from it, so a derivative on a
-  smaller outline adds ``flow/outline_NAME.mk`` and runs with
-  ``OUTLINE=NAME``.
-- The ECO mapping keeps a spare flop's clock, scan chain and scan enable and
-  moves only D and QN, with a gated register's enable as a mux in front of
-  D. The change comes from a folder (``ECO_CHANGE``), and the stage refuses
-  a change that would move a spare flop's clock.
+On the release commit, a clean ``make layout`` of the base outline on a
+fresh clone (run 42) gave run 32's DEF and final netlist byte for byte, so
+release 1.5's layout and sign-off stand for the base; it was not signed
+off again.
 
-The run records "Runs 31a to 31e" and "ECO trial" give the causes, the
-tries that failed and the figures.
-
-The ECO stage on release 1.5's base
------------------------------------
-
-A trial change of release 1.3.1's size, ``CTRL.DROP_SWEEP`` in
-``tests/cases/eco_trial`` (three registers in two clock domains, two behind
-clock gates), ran on run 31d's base, which run 32 rebuilt byte for byte. It took 23 spare cells
-(3 flops, 5 NOR2, 4 NAND2, 2 OAI21, 2 AOI21, 1 AOI22, 6 inverters), changed
-46 nets with no router violation or wiring fault, and changed seven masks
-(M1 to M4, V1 to V3). Sign-off's frozen, equiv and rtl checks passed on the
-ECO layout, each in a run of its own, and its setup and hold were +75.5 and
-+5.6 ps at 1.0 GHz and +20.5 and +5.6 ps at 1.1 GHz. The trial tests the flow
-and is not released. The README says how to run it.
-
-Figures
--------
-
-Releases 1.4 and 1.5 side by side at both grades. Figures are sign-off's,
-from run 30's release checks (1.4) and run 32 (1.5); cells, SLVT share and
-hold cells come from the own cell census, bank figures from ``make
-bank-arrivals``, the classes from ``make sram-margin`` and ``make
-path-classes``, the read bus figures from ``make read-buses``, and the
-stage slacks from the flow's stage slack file. For release 1.5 the bank,
-class and read bus figures were timed on run 31d's layout, which run 32
-rebuilt byte for byte, with sign-off's extraction of that layout.
-Figures on SRAM paths, the macro power and the IR drop are estimates.
+The outline
+-----------
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - 1.4 (run 30), 1.0 / 1.1 GHz
-     - 1.5 (run 32), 1.0 / 1.1 GHz
-   * - setup (SS)
-     - +71.2 / +30.2 ps
-     - +75.1 / +20.1 ps
-   * - hold (FF)
-     - +9.8 ps
-     - +5.8 ps
-   * - hold into data banks 0 and 1, tag banks 0 and 1 (FF)
-     - +24.9, +32.5, +17.7, +36.3 ps
-     - +25.8, +29.9, +38.1, +30.8 ps
-   * - bank clock arrival against plan (SS)
-     - +2.6, +0.8, +4.0, +1.9 ps
-     - +0.5, +2.6, -0.0, +0.5 ps
-   * - worst SRAM class at 1.1 GHz
-     - tag to data +70.7 ps; data to response register +58.2 ps
-     - tag to data +53.8 ps; data to response register +73.9 ps
-   * - worst port class at 1.1 GHz
-     - fill inputs +30.2 ps
-     - ``rsp_ready`` into the response register +20.1 ps
-   * - stage slacks at 1.1 GHz: placement, tree, global route, routed
-     - -107.8, +26.8, +21.3, +23.7 ps; floors -132.8, +6.8, +11.3 ps
-     - -1.7, +27.0, +21.6, +11.7 ps; floors -11.7, +7.0, +6.6 ps
-   * - layer RC p90
-     - 24.1 ps
-     - 21.6 ps
-   * - logic cells, placed cells
-     - 49,634, 62,329
-     - 49,634, 64,831
-   * - hold delay cells
-     - 3,870
-     - 3,963
-   * - spare cells (with ties)
-     - 662 (840)
-     - 637 (812)
-   * - cell area, wire length
-     - 11,716.2 um2, 997,139 um
-     - 11,954.9 um2, 1,064,936 um
-   * - power on the workload
-     - 160.4 / 176.1 mW
-     - 161.3 / 177.0 mW
-   * - SLVT share
-     - 3.7%
-     - 4.4%
-   * - static IR drop, VSS
-     - 1.75% / 1.92%
-     - 1.75% / 1.92%
-   * - longest read bus net from a macro; farthest response bit from its
-       macro pin
-     - 259.3 um, 57.3 fF, 231.3 ps of wire; 283.7 um
-     - 12.1 um, 2.3 fF, 0.6 ps of wire (149.6 um from its buffer); 158.3 um
+     - base (release 1.5)
+     - compact (release 1.6)
+   * - starting utilization
+     - 56%
+     - 60%
+   * - die
+     - 156.222 x 250.020 um, 39,058.6 um2
+     - 151.038 x 241.650 um, 36,498.3 um2 (-6.6%)
+   * - core
+     - 151.902 x 245.700 um
+     - 146.718 x 237.330 um
+   * - middle band
+     - 61.38 um
+     - 53.01 um
+   * - row fill, final
+     - 57.4%
+     - 65.2%
+   * - die over twelve blocks
+     - 468,703 um2
+     - 437,980 um2
+
+The floorplan hook derives the compact die from the synthesized area, the
+utilization, a height of 1.6 times the width on the die and the 2.16 um
+margin (Chatham-ITC specification, section Compact derivative outline).
+No outline file of the derivative or its trials writes a die. The plan was
+62%. The trials, each taken to global route with global placement seeds 1
+and 2 and judged on the worse seed (run record "Runs 34 to 37"):
+
+- 64% overflowed at global route on both seeds, in the band (45.5 um), after
+  its 512 response pins had to be split into pin groups to fit the band;
+- 62% closed global route on both seeds, but detailed routing left 17,016
+  violations in the band (49.2 um) with seed 2, and seed 1 lost 51 ps of
+  setup from global route to the routed layout;
+- 60% closed global route and detailed routing on both seeds.
+
+What changed in the flow
+------------------------
+
+Each outline has a file of its own, ``flow/outline_base.mk`` and
+``flow/outline_compact.mk``, with its targets, placement density and stage
+margins; ``OUTLINE`` picks it. The base's file keeps its frozen die and its
+settings, and the base rebuilds byte for byte. The derivative's file sets:
+
+- placement density 0.63, about four points above what global placement
+  reads as the movable cells' share of the free rows (57.8%; the base
+  51.6% at 0.55);
+- the spare tie nets on M2 and M3 (RF-23), held by ``make
+  check-tie-layers``;
+- hold repair keeping setup repair's hold buffers (``KEEP_SETUP_HOLD_BUFFERS``);
+- stage margins of 45, 55 and 55 ps, from the drift of its two seed runs
+  (run 37) by the base's rule;
+- the slew repair after routing, with clock leaves over 72 ps at the slow
+  corner sized up.
+
+The trials and run 38 found five faults of the flow that the base never
+met, each fixed where it arose without changing the base's layout:
+
+- The scan order step and the hold repair's removal of setup repair's
+  buffers stopped on ``ODB-0370`` at a spare flop, which is dont_touch,
+  when they moved its SI pin. Both lift the dont_touch for the one pin.
+- The full global route after repair detoured critical nets on the smaller
+  die (setup from +10.7 to -84.6 ps at 62%), and nothing repaired setup
+  after it. Setup is now repaired again on the final routes, with hold
+  behind it, for up to three rounds, where it ends below ``GRT_SETUP_AIM``;
+  the base ends above it and skips the step.
+- Taking out setup repair's hold buffers before hold repair cost up to 91.6
+  ps of setup on the trials, so the derivative keeps them.
+- At 64% the 512 ``rsp_node`` pins did not fit on one layer of the band;
+  ``WEST_GROUP_BITS`` splits a wide west bus into ordered pin groups. Only
+  the 64% trial file sets it.
+- Run 38: no step repaired slew after detailed routing, and with
+  ``scan_en`` held constant the flow's timer gave the scan enable drivers
+  no slew. The route stage now repairs slew on the routed layout's own
+  extraction where the outline sets ``ROUTED_SLEW_REPAIR`` (clock leaves
+  over 72 ps slow sized up, design rules with ``scan_en`` free, up to four
+  rounds); run 41 went from 84 pins and 7 clock leaves over to none.
+
+The layer RC set is shared by both outlines. It met 30 ps at the 90th
+percentile on both routed seeds of the derivative (16.4 and 14.9 ps), so it
+was not fitted again and the base's sign-off stands.
+
+
+The ECO stage on the derivative's base
+--------------------------------------
+
+The trial change ``CTRL.DROP_SWEEP`` (``tests/cases/eco_trial``) took 23
+spares on run 41's base, as on the bases of runs 30 and 31d. With the
+release commit's ECO stage it stopped on one short, where a branch started
+on M2 beside another net's via. The stage now starts a branch on its
+anchor via's upper layer (commit e5ffba0, after the release commit). With
+it the ECO layout routed with no violation, and sign-off's frozen (5 of 5),
+equiv (6 of 6) and rtl (6 of 6) checks passed on it, each in a run of its
+own. It changed 44 nets and nine masks (M1 to M5, V1 to V4): the spare tie
+nets kept to M1 to M3 (RF-23), but the base net that loses
+``u_regs.sweep_request``'s D pin loses the wire that led to it, which ran
+on M4 and M5. The trial is not released (record "Runs 38 to 43", run 40).
+
+Figures
+-------
+
+The base (release 1.5, run 32) and the derivative (release 1.6, run 41)
+side by side; the README's tables give every figure at both grades.
+
+{FIGTABLE}
 
 Pending
 -------
@@ -148,11 +150,12 @@ The sign-off pending list holds no row, and neither does the testbench's.
 Known weaknesses
 ----------------
 
-The README lists them. Against release 1.4, the response slices now sit
-where the floorplan plans them and the read buses are buffered, which costs
-about 2% of cell area and 7% of wire. The hold slack at the fast corner is
-+5.8 ps, below release 1.4's +9.8 ps, and the SRAM pass found nothing to
-repair. The stage margins rest on two runs.
+The README lists them. The derivative's flow is near its limit in the
+middle band: detailed routing takes 23 optimization rounds against the
+base's 7, seed 2 on the final flow stopped in detailed routing after the
+slew repair's first round (run 43), and the stage margins were measured on
+two seed runs routed before the slew repair was added. RF-23 stands against
+release 1.5's base, whose wires stay as they are.
 
 Not run
 -------
@@ -164,9 +167,7 @@ Not run
 - The design-rule deck runs on part of the die's windows, the kit has no
   LVS deck and no antenna rules.
 - No chip-level timing run has used the views.
-- The ECO trial has no bench patch, and release 1.4's bench fails on it in
-  the one run that writes the CTRL bit that the trial takes. Its power, IR,
-  clock and electrical checks and the own checks did not run; its routing,
-  drc and lvs checks passed on run 31d's base.
-- No layout on a second outline was made; only the base outline's file
-  exists.
+- The stage margins were not measured again on two seeds of the final flow:
+  seed 2 did not finish (run 43).
+- The ECO trial's timing, power, IR and electrical checks did not run on
+  the derivative's base, and its stage is the one after the release commit.

@@ -1260,8 +1260,9 @@ The plan was 62% (148.662 x 237.870 um, 35,362.2 um2, band 49.23 um). It
 passed global route on both seeds but did not close detailed routing with
 global placement seed 2, and 64% (146.340 x 234.090 um) overflowed at
 global route (run record "Runs 34 to 37"). The placement density is 0.63,
-the stage margins 45, 55 and 55 ps, and the spare tie nets keep to M2 and M3
-(Chatham-ITC flow notes, section Outlines). The die-area goal of the
+the stage margins 45, 55 and 55 ps, the spare tie nets keep to M2 and M3,
+and slew is repaired once more on the routed layout (Chatham-ITC flow notes,
+section Outlines). The die-area goal of the
 derivative's sign-off is 36,499 um2, the derived area rounded up to the
 next um2 (``signoff/compact_goal.toml``).
 

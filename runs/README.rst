@@ -591,6 +591,63 @@ estimates.
      - 0
      - 62% seed 2: 17,016 router violations left; others 0
      - layer RC p90 16.4 and 14.9 ps; compact margins 45, 55, 55 ps
+   * - 38 clean make signoff OUTLINE=compact with the release bars, b18b926
+     - release 1.4's RTL
+     - final layout, run 37 seed 1's byte for byte; whole sign-off at both
+       grades
+     - +82.8 (1.0 GHz) extracted
+     - 0
+     - +9.7 extracted
+     - 0
+     - 0 router violations, drc pass
+     - ``SIGNOFF FAIL``: electrical (42 pins over 320 ps slew) and clocks (11
+       clock pins over 60 ps) at both grades
+   * - 39 clean make layout of the base on b18b926 (39a on 523d6e7)
+     - the same
+     - final layout
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - DEF and netlist equal to run 32's
+   * - 40 ECO trial on the derivative's base (builds of runs 38 and 41)
+     - the trial's patched RTL
+     - ECO layout; sign-off's frozen, equiv and rtl checks alone
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - release commit's stage: 1 short; stage of e5ffba0: 0
+     - 23 spares, 44 nets, 9 masks; frozen, equiv, rtl pass; not released
+   * - 41 clean make signoff OUTLINE=compact with the release bars, ae2e1b0
+     - release 1.4's RTL, 49,634 logic cells
+     - final layout with the slew repair after routing; whole sign-off at
+       both grades, own checks, views
+     - +79.6 (1.0 GHz), {S11} (1.1 GHz) extracted; +9.6 routed (flow)
+     - 0
+     - +9.7 extracted
+     - 0
+     - 0 router violations, drc pass
+     - 65,218 placed, 11,943.3 um2, die 36,498.3 um2; {V41}
+   * - 42 clean make layout of the base on ae2e1b0
+     - the same
+     - final layout
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - DEF and netlist equal to run 32's
+   * - 43 seed 2 on the final flow
+     - the same
+     - detailed routing
+     - +25.2 at global route
+     - n/a
+     - n/a
+     - 0
+     - 200 router violations left after the slew repair's first reroute
+     - stopped on 21 extraction faults
 
 Records: Run 01 first synthesis and the walk table depth, Run 02 trial
 placement on the designed floorplan, Run 03 first route to GDS and the first
@@ -606,7 +663,8 @@ sign-off, Runs 22 to 26 spare cells, release 1.3 and the metal-only ECO of
 release 1.3.1, Runs 27a to 27e SRAM bank clocks, spare flops and scan, Run
 28 and release run 29 the metal-only ECO on five masks, Run 30 release 1.4,
 Runs 31a to 31e the flow faults of release 1.4 and release run 32, ECO trial (run 33),
-Runs 34 to 37 outline trials of the compact derivative, Runs 38 to 40 release 1.6.
+Runs 34 to 37 outline trials of the compact derivative, Runs 38 to 43 the
+release runs of the compact derivative.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run that was
 recorded; the sign-off tool writes it.

@@ -12,14 +12,12 @@ about 49,000 cells and 24 SRAM macros, with an AHB-Lite register slave on a
 function change can be made in the metal layers alone. The block is laid
 out on two outlines from the same RTL: the base (56% starting utilization,
 the default) and a compact derivative at 60%, whose die is 6.6% smaller.
-The derivative is release 1.6's candidate and is not signed off yet: its
-release run failed sign-off on slew.
+Release 1.6 signs the derivative off; release 1.5 stays the base.
 
 <img src="doc/images/chatham_itc.png" width="240" alt="Placement of chatham_itc on the base outline: the 24 SRAM macros in a north and a south bank, and the standard cells coloured by unit"> <img src="doc/images/chatham_itc_compact.png" width="232" alt="Placement of chatham_itc on the compact outline, at the same scale">
 
 Left, the base outline: run 32's layout (release 1.5). Right, the compact
-outline at the same scale: run 38's layout (release 1.6's candidate, not
-signed off). Both are drawn
+outline at the same scale: run 41's layout (release 1.6). Both are drawn
 without routing by `make readme-picture` (`OUTLINE=compact` for the
 second). Grey
 boxes are the data SRAMs and hatched boxes the tag SRAMs, with bank 0 in the
@@ -38,7 +36,7 @@ tree, the global route's congestion and the spare cell groups are pictured in
 
 | release | commit | run | signed off |
 |---|---|---|---|
-| 1.6, not released | the commit titled "Release 1.6 of Chatham-ITC" (b18b926) | run 38, a clean `make signoff OUTLINE=compact SIGNOFF_FLAGS=--release` of that commit | not signed off: {REL_SUMMARY}; the base stays release 1.5's layout, rebuilt byte for byte from this commit (run 39) |
+| 1.6 | the commit titled "Release 1.6 of Chatham-ITC, second release run" (ae2e1b0) | run 41, a clean `make signoff OUTLINE=compact SIGNOFF_FLAGS=--release` of that commit | the compact derivative at 1.0 GHz and 1.1 GHz in run 41 itself with the release bars ({REL_SUMMARY}); the base stays release 1.5's layout, rebuilt byte for byte from this commit (run 42). The first release commit, "Release 1.6 of Chatham-ITC" (b18b926), failed sign-off's slew checks in run 38 |
 | 1.5 | the commit titled "Release 1.5 of Chatham-ITC" (26771f4) | run 32, a clean `make signoff SIGNOFF_FLAGS=--release` of that commit | 1.0 GHz and 1.1 GHz, both in run 32 itself with the release bars (`SIGNOFF PASS`, 30 passed each, record 28 of 28) |
 | 1.4 | the commit titled "Release 1.4 of Chatham-ITC" | run 30, a clean `make signoff` of commit ea6cb1f | 1.0 GHz and 1.1 GHz, each by one whole `signoff run --release` on run 30's build (`SIGNOFF PASS`, 30 passed, record 28 of 28) |
 | 1.3.2 | the commit titled "Release 1.3.2 of Chatham-ITC" | run 29, a clean `make signoff SIGNOFF_LAYOUT=all SIGNOFF_FLAGS=--release` of commit 6d92af1: release 1.3's base rebuilt byte for byte, then the metal-only ECO on five masks | the base and the ECO layout at 1.0 GHz and 1.1 GHz, each configuration by one whole run with the release check (`SIGNOFF PASS`): the base at 1.0 GHz in run 29, the other three on run 29's build afterwards |
@@ -48,43 +46,47 @@ tree, the global route's congestion and the spare cell groups are pictured in
 | 1.1 | the commit titled "Release 1.1 of Chatham-ITC" (e8701e6) | run 17, a clean `make signoff` of commit b1981a5 | 1.0 GHz |
 | 1.0 | the commit titled "Release 1.0 of Chatham-ITC" (7e042d7) | run 13, a clean `make signoff` of commit be0d5b7 | 1.0 GHz |
 
-Release 1.6 is not released yet. Its candidate adds the compact
-derivative: the same RTL, testbench, level name, macro block, pin sides and
-targets on `flow/outline_compact.mk`, at 60% starting utilization. The floorplan hook derives its die, 151.038 x
-241.650 um (36,498.3 um2, against the base's 39,058.6 um2), and no outline
-file writes one. The plan was 62%. Trials at 60%, 62% and 64%, each with
-global placement seeds 1 and 2 and judged on the worse (record "Runs 34 to
-37"), showed that 64% overflows at global route and that 62% passes global
-route but does not close detailed routing with seed 2 (17,016 violations
-left in the middle band, 49.2 um high), so the derivative is 60% (band 53.0
-um). On the way the trials found four faults of the flow on a smaller die,
-fixed for the derivative without touching the base: setup repair is
-repeated on the final global routes where the full route detoured critical
-nets, hold repair keeps setup repair's hold buffers, the scan order and
-hold repair steps move a spare flop's SI under its dont_touch, and a wide
-west bus may be split into pin groups. The spare tie nets of the derivative
-keep to M2 and M3, so that an ECO that takes a spare changes no mask above
-M3 (RF-23); release 1.5's base keeps its wires, where 15 of 91 tie nets
-reach M4 (`make check-tie-layers` fails on run 32's DEF). The layer RC set
-met 30 ps at the 90th percentile on both routed seeds of the derivative
-(16.4 and 14.9 ps), so it was not fitted again and the base keeps its
-sign-off. The derivative's stage margins, 45, 55 and 55 ps, come from the
-drift of those two seeds. Run 38, the clean `make signoff OUTLINE=compact
-SIGNOFF_FLAGS=--release` of commit b18b926, rebuilt run 37's seed 1 layout
-byte for byte and passed every check but two at 1.0 GHz (28 passed, the
-die-area goal and the record check 28 of 28 among them; setup +82.8 ps,
-hold +9.7 ps). Sign-off's electrical check failed on slew (42 pins over 320
-ps at SS, up to 351.9 ps, scan enables and walk table data pins in and east
-of the middle band), and its clocks check on the clock slew at 11 register
-clock pins of the walk table (up to 70.7 ps against 60 ps at TT). {REL_1100}
-Detailed routing in the crowded band runs longer than the global routes,
-and no step of the flow repairs slew after it; the scan enables read about
-three times higher at sign-off, which holds `scan_en` constant, than in
-the flow (record "Runs 38 to 40"). The derivative is therefore not signed
-off. A clean `make layout` of the base on the same commit gave run 32's DEF
-and final netlist byte for byte (run 39), so release 1.5 stands for the
-base. The ECO trial on the derivative's base stopped on one short at a new
-branch (run 40).
+Release 1.6 adds the compact derivative: the same RTL, testbench, level
+name, macro block, pin sides and targets on `flow/outline_compact.mk`, at
+60% starting utilization. The floorplan hook derives its die, 151.038 x
+241.650 um (36,498.3 um2, against the base's 39,058.6 um2; 437,980 against
+468,703 um2 over twelve blocks), and no outline file writes one. The plan
+was 62%. Trials at 60%, 62% and 64%, each with global placement seeds 1
+and 2 and judged on the worse (record "Runs 34 to 37"), showed that 64%
+overflows at global route and that 62% passes global route but does not
+close detailed routing with seed 2 (17,016 violations left in the middle
+band, 49.2 um high), so the derivative is 60% (band 53.0 um). The trials
+and the first release run found five faults of the flow on a smaller die,
+each fixed for the derivative without changing the base's layout: setup
+repair is repeated on the final global routes where the full route
+detoured critical nets; hold repair keeps setup repair's hold buffers; the
+scan order and hold repair steps move a spare flop's SI under its
+dont_touch; a wide west bus may be split into pin groups; and slew is
+repaired after detailed routing on the routed layout's own extraction,
+clock leaves included. The spare tie nets of the derivative keep to M2 and
+M3, so that an ECO that takes a spare changes their wires on M1 to M3 alone
+(RF-23); release 1.5's base keeps its wires, where 15 of 91 tie nets reach
+M4 (`make check-tie-layers` fails on run 32's DEF). The layer RC set met 30
+ps at the 90th percentile on both routed seeds of the derivative (16.4 and
+14.9 ps), so it was not fitted again and the base keeps its sign-off. The
+derivative's stage margins, 45, 55 and 55 ps, come from the drift of those
+two seeds (run 37), which were routed before the slew repair after routing
+was added. Run 38, the first clean release run (commit b18b926), failed
+sign-off's electrical and clocks checks on slew: 42 pins over 320 ps at SS
+and 11 register clock pins over 60 ps at TT, in and east of the middle
+band (record "Runs 38 to 43"). Run 41, the clean `make signoff
+OUTLINE=compact SIGNOFF_FLAGS=--release` of commit ae2e1b0 on a fresh
+clone with an empty build folder, gave `SIGNOFF PASS` with the release
+bars for `signoff/chatham_itc_compact.toml` (30 passed, record 28 of 28,
+the die-area goal of 36,499 um2 met; setup +79.6 ps, hold +9.7 ps)
+{REL_1100_PARA} {OWN41} A clean `make layout` of the base on the same commit
+gave run 32's DEF and final netlist byte for byte (run 42), so release
+1.5's layout and sign-off stand for the base; it was not signed off again.
+`make views check-views OUTLINE=compact` {VIEWS41} The ECO trial on run
+41's base routed once the ECO stage started its branches on the via's upper
+layer (commit e5ffba0, after the release commit); its frozen, equiv and rtl
+checks passed, and it changed nine masks, M4 and M5 among them, through a
+base net that loses a pin (run 40).
 
 Release 1.5 keeps release 1.4's RTL and testbench and fixes four faults of
 its flow at their causes (record "Runs 31a to 31e"). The last hold repair's
@@ -224,49 +226,48 @@ ECOs).
 ## Targets and results
 
 Figures come from run 32, the whole sign-off of release 1.5 (the base
-outline) at both grades with the release bars, and from run 38, that of
-release 1.6's candidate (the compact outline), which failed two checks
-(records "Runs 31a to 31e", "Runs 34 to 37" and "Runs 38 to 40" in `runs/`, main figures in `runs/signoff.csv`, own
+outline) at both grades with the release bars, and from run 41, that of
+release 1.6 (the compact outline) (records "Runs 31a to 31e", "Runs 34 to
+37" and "Runs 38 to 43" in `runs/`, main figures in `runs/signoff.csv`, own
 checks in `runs/own_checks.txt` and `runs/own_checks_compact.txt`). Figures
 on paths through the SRAMs, the macro power and the IR drop rest on the
 SRAMs' typical-only views and are estimates. Release 1.4's figures are in
 its record ("Run 30: release 1.4") and its release commit.
 
-| target | specification | base at 1.0 GHz (run 32) | base at 1.1 GHz (run 32) | compact at 1.0 GHz (run 38) | compact at 1.1 GHz (run 38) | status |
+| target | specification | base at 1.0 GHz (run 32) | base at 1.1 GHz (run 32) | compact at 1.0 GHz (run 41) | compact at 1.1 GHz (run 41) | status |
 | --- | --- | --- | --- | --- | --- | --- |
-| mc_clk at SS, 0.63 V, 100 C | 1.0 GHz; the 1.1 GHz grade at 909 ps; setup uncertainty 30 ps, 5% OCV, SRAMs at 1.4 times typical | setup +75.1 ps | setup +20.1 ps | setup +82.8 ps | setup {SETUP11} | met |
+| mc_clk at SS, 0.63 V, 100 C | 1.0 GHz; the 1.1 GHz grade at 909 ps; setup uncertainty 30 ps, 5% OCV, SRAMs at 1.4 times typical | setup +75.1 ps | setup +20.1 ps | setup +79.6 ps | setup {SETUP11} | met |
 | fab_clk | 400 MHz, setup uncertainty 75 ps | met | met | met | met | met |
 | hold, every corner and mode | uncertainty 10 ps | +5.8 ps (FF) | +5.8 ps (FF) | +9.7 ps (FF) | +9.7 ps (FF) | met |
 | scan shift | 100 MHz | setup +564.3 ps | the same mode | setup +547.5 ps | the same mode | met |
 | port budgets | 1.0 GHz: request 400 ps in, response 450 ps out, miss and fill 550 ps; 1.1 GHz: 364, 409 and 500 ps; AHB 1.25 ns | port skew 13.9 ps against 50 ps | port skew 13.9 ps against 45.5 ps | port skew 19.9 ps against 50 ps | port skew 19.9 ps against 45.5 ps | met |
-| slew, capacitance | Liberty and SDC limits | no pin over | no pin over | 42 pins over the 320 ps slew limit at SS, up to 351.9 ps (sign-off's electrical check fails) | {SLEW11} | met on the base; not met on the derivative |
-| clock tree | bounds of the specification, section Clocking | mc_clk 30.0 ps skew, 326.8 ps latest (sign-off); mc_clk 45.3 ps skew, 382.8 ps latest; fab_clk 6.3 ps, 166.8 ps (SS, own check) | the same tree | mc_clk 43.5 ps skew, 330.9 ps latest (sign-off); mc_clk 53.8 ps skew, 392.8 ps latest; fab_clk 5.3 ps, 164.2 ps (SS, own check); 11 register clock pins over the 60 ps clock slew at TT, up to 70.7 ps (sign-off's clocks check fails) | the same tree | met on the base; clock slew not met on the derivative |
+| slew, capacitance | Liberty and SDC limits | no pin over | no pin over | no pin over (run 38: 42 pins over, before the slew repair after routing) | {SLEW11} | met |
+| clock tree | bounds of the specification, section Clocking | mc_clk 30.0 ps skew, 326.8 ps latest (sign-off); mc_clk 45.3 ps skew, 382.8 ps latest; fab_clk 6.3 ps, 166.8 ps (SS, own check) | the same tree | mc_clk 41.6 ps skew, 330.8 ps latest, clock slew 55.5 ps at TT (sign-off); {OWNSKEW} (SS, own check) | the same tree | met |
 | hit throughput | 1,000 request handshakes per 1,000 cycles | 1,000 (bench, test=workload) | the same in cycles | 1,000 (bench, test=workload) | the same in cycles | met |
 | hit latency | at most 6 cycles | 4 (bench, test=workload) | 4 | 4 (bench, test=workload) | 4 | met |
-| size | about 49,000 cells; WALKS 12 to 24 | 49,634 logic cells at WALKS 20, 64,831 placed with 812 spare and tie cells and 1,024 read bus buffers | the same layout | the same netlist, 65,149 placed with 796 spare and tie cells and 1,024 read bus buffers | the same layout | met |
+| size | about 49,000 cells; WALKS 12 to 24 | 49,634 logic cells at WALKS 20, 64,831 placed with 812 spare and tie cells and 1,024 read bus buffers | the same layout | the same netlist, 65,218 placed with 796 spare and tie cells and 1,024 read bus buffers | the same layout | met |
 | spare cells | about 1% of the logic cells, a spare gate and flop within 25 um of every register and SRAM input logic cell | 637 spare cells and 175 ties (1.3%); every register within 19.1 um of a free spare flop of its own clock domain; 18.8 um to a spare gate, 19.0 um from SRAM input logic (spare map) | the same layout | 629 spare cells and 167 ties (1.3%); {SPAREMAP} (spare map) | the same layout | met |
 | outline | rectangle, height 1.6 times width; 56% starting utilization (base), the derivative's own (60%) | 156.222 x 250.020 um, 56.2% at the floorplan, 64.5% at the end | the same | 151.038 x 241.650 um (36,498.3 um2 against the goal of 36,499), 60.25% at the floorplan, 69.1% at the end | the same | met |
 | pins, layers | pins by edge; signals on M1 to M7, M8 and M9 power only | own floorplan check, routing check | the same layout | own floorplan check, routing check | the same layout | met |
-| SLVT share | at most 25% of cells | 4.4% (own cell census) | the same | 5.1% (own cell census) | the same | met |
+| SLVT share | at most 25% of cells | 4.4% (own cell census) | the same | 5.2% (own cell census) | the same | met |
 | clock nets | no SLVT or x1 cell | own clock-net check | the same | own clock-net check | the same | met |
 | scan | full scan, 16 chains | 20,224 scan flops and 91 spare flops in 16 chains of 1,067 to 1,289 flops; shift simulation passes | the same | 20,224 scan flops and 83 spare flops in 16 chains of 1,064 to 1,288 flops; shift simulation passes | the same | met |
 | static IR drop | 3% per rail; 4.0 and 1.5 mW per macro, 4.4 and 1.65 mW at 1.1 GHz | 1.75% on VSS (12.3 mV) | 1.92% on VSS (13.5 mV) | 1.76% (12.3 mV) | {IR11} | met |
 | DRC, LVS, routing | no violation | 0 router violations, drc and lvs pass | 0 router violations, drc and lvs pass | 0 router violations, drc and lvs pass | 0 router violations, drc and lvs pass | met |
 | coverage | 90% of lines and branches | 100% lines, 98.9% branches | the same | 100% lines, 98.9% branches | the same | met |
 | mutants | 26 of 30, 14 of 20 in control | 100%, 95% | the same | 100%, 95% | the same | met |
-| power | reported | 161.3 mW on the workload (143.9 mW in the macros) | 177.0 mW | 161.1 mW on the workload (143.9 mW in the macros) | {PWR11} | recorded |
-| layer RC fit | global-route slack within 30 ps of extracted at p90 | checked at the grade that the flow closes | p90 21.6 ps, median 6.1, worst 49.6 over the 1,000 worst mc_clk endpoints | checked at the grade that the flow closes | p90 16.4 ps, median 6.7, worst 41.2 over the 1,000 worst mc_clk endpoints | met |
-| stage margins | a setup margin per stage from measured drift, holding on the final run | checked at the grade that the flow closes | 10, 20 and 15 ps for placement, tree and global route; routed +11.7 ps against floors of -11.7, 7.0 and 6.6 ps | checked at the grade that the flow closes | 45, 55 and 55 ps; routed +14.6 ps against floors of -248.5, -32.5 and -32.0 ps | met |
+| power | reported | 161.3 mW on the workload (143.9 mW in the macros) | 177.0 mW | 161.2 mW on the workload (143.9 mW in the macros) | {PWR11} | recorded |
+| layer RC fit | global-route slack within 30 ps of extracted at p90 | checked at the grade that the flow closes | p90 21.6 ps, median 6.1, worst 49.6 over the 1,000 worst mc_clk endpoints | checked at the grade that the flow closes | {RC41} | met |
+| stage margins | a setup margin per stage from measured drift, holding on the final run | checked at the grade that the flow closes | 10, 20 and 15 ps for placement, tree and global route; routed +11.7 ps against floors of -11.7, 7.0 and 6.6 ps | checked at the grade that the flow closes | 45, 55 and 55 ps; routed +9.6 ps against floors of -248.5, -32.5 and -32.0 ps ({MARG41}) | met |
 | spare tie nets (RF-23) | an ECO that takes a spare stays on M1 to M3 | 15 of 91 tie nets reach M4 and V3 (`make check-tie-layers` fails; listed) | the same | 83 of 83 tie nets on M1 to M3 (`make check-tie-layers`) | the same | met on the derivative |
 
 SRAM and port path classes, worst setup slack at SS in sign-off's view
 (`make sram-margin` and `make path-classes` on sign-off's extraction; SRAM
 figures are estimates). The base's classes were timed on run 31d's layout,
-which run 32 rebuilt byte for byte, and the derivative's on run 37's seed 1
-layout, which run 38 rebuilt byte for byte, each with sign-off's
-extraction of it.
+which run 32 rebuilt byte for byte, and the derivative's on run 41's
+layout, each with sign-off's extraction of it.
 
-| class | base at 1.0 GHz (run 32) | base at 1.1 GHz (run 32) | compact at 1.0 GHz (run 38) | compact at 1.1 GHz (run 38) |
+| class | base at 1.0 GHz (run 32) | base at 1.1 GHz (run 32) | compact at 1.0 GHz (run 41) | compact at 1.1 GHz (run 41) |
 | --- | --- | --- | --- | --- |
 | tag to data address and enable | +144.8 ps | +53.8 ps | +155.6 ps | +64.6 ps |
 | data to response, any end | +142.9 ps | +51.9 ps | +125.3 ps | +34.3 ps |
@@ -301,22 +302,22 @@ less the macro block (89.56 x 184.32 um):
 | starting, final utilization | 56.0%, 64.5% | the same | 60.0%, 69.1% | the same |
 | row fill, final | 57.4% | the same | 65.2% | the same |
 | middle band height | 61.38 um | the same | 53.01 um | the same |
-| setup (SS) | +75.1 ps | +20.1 ps | +82.8 ps | {SETUP11} |
+| setup (SS) | +75.1 ps | +20.1 ps | +79.6 ps | {SETUP11} |
 | hold (FF) | +5.8 ps | +5.8 ps | +9.7 ps | +9.7 ps |
-| hold into data banks 0 and 1, tag banks 0 and 1 (FF) | +25.8, +29.9, +38.1, +30.8 ps | the same | +18.7, +14.3, +25.7, +36.0 ps | the same |
-| bank clock arrival against plan (SS) | +0.5, +2.6, -0.0, +0.5 ps | the same | -0.1, +4.9, -0.1, +1.2 ps | the same |
+| hold into data banks 0 and 1, tag banks 0 and 1 (FF) | +25.8, +29.9, +38.1, +30.8 ps | the same | +15.1, +26.4, +26.2, +37.0 ps | the same |
+| bank clock arrival against plan (SS) | +0.5, +2.6, -0.0, +0.5 ps | the same | -1.3, +1.1, -1.4, +0.1 ps | the same |
 | placement slack, floor | checked at 1.1 GHz | -1.7 ps, floor -11.7 ps (margin 10) | checked at 1.1 GHz | -203.5 ps, floor -248.5 ps (margin 45) |
 | tree slack, floor | checked at 1.1 GHz | +27.0 ps, floor +7.0 ps (margin 20) | checked at 1.1 GHz | +22.5 ps, floor -32.5 ps (margin 55) |
 | global route slack, floor | checked at 1.1 GHz | +21.6 ps, floor +6.6 ps (margin 15) | checked at 1.1 GHz | +23.0 ps, floor -32.0 ps (margin 55) |
-| routed slack (flow's extraction) | checked at 1.1 GHz | +11.7 ps | checked at 1.1 GHz | +14.6 ps |
-| layer RC p90 (1,000 worst mc_clk ends) | checked at 1.1 GHz | 21.6 ps | checked at 1.1 GHz | 16.4 ps |
-| logic cells, placed cells | 49,634, 64,831 | the same | 49,634, 65,149 | the same |
-| hold delay cells; plain hold buffers | 3,963; none | the same | 3,902; 189 kept from setup repair | the same |
+| routed slack (flow's extraction) | checked at 1.1 GHz | +11.7 ps | checked at 1.1 GHz | +9.6 ps |
+| layer RC p90 (1,000 worst mc_clk ends) | checked at 1.1 GHz | 21.6 ps | checked at 1.1 GHz | {RCP41} |
+| logic cells, placed cells | 49,634, 64,831 | the same | 49,634, 65,218 | the same |
+| hold delay cells; plain hold buffers | 3,963; none | the same | 3,931; 189 kept from setup repair | the same |
 | spare cells (with ties) | 637 (812) | the same | 629 (796) | the same |
-| cell area | 11,954.9 um2 | the same | 11,938.4 um2 | the same |
-| wire length | 1,064,936 um | the same | 1,088,335 um | the same |
-| power on the workload | 161.3 mW | 177.0 mW | 161.1 mW | {PWR11} |
-| SLVT share | 4.4% | the same | 5.1% | the same |
+| cell area | 11,954.9 um2 | the same | 11,943.3 um2 | the same |
+| wire length | 1,064,936 um | the same | 1,090,339 um | the same |
+| power on the workload | 161.3 mW | 177.0 mW | 161.2 mW | {PWR11} |
+| SLVT share | 4.4% | the same | 5.2% | the same |
 | static IR drop, VSS | 1.75% (12.3 mV) | 1.92% (13.5 mV) | 1.76% (12.3 mV) | {IR11} |
 
 chatham_itc is one flat level, so its timing is already flat. The RTL is
@@ -326,19 +327,26 @@ section RTL freeze).
 
 Known weaknesses:
 
-- The compact derivative is not signed off: run 38 failed sign-off's
-  electrical check (42 pins over the 320 ps slew limit at SS) and its clocks
-  check (11 register clock pins over the 60 ps clock slew at TT) at 1.0 GHz,
-  {WEAK_1100}. No step repairs slew after detailed routing; on run 37's
-  seed 1 route a repair on the routed layout's own extraction took the
-  flow's count of pins over the limit from 27 to {SLEWTRY}, a try outside
-  any layout. The scan enables read about 335 to 352 ps at sign-off, which
-  holds `scan_en` constant, and 52 to 103 ps in the flow; the base's worst
-  sign-off slew is a scan enable too, at 294.6 ps. The cause of that gap
-  is not settled, and the clock leaf slew was not tried.
-- The ECO trial on the derivative's base stopped on one short at the new
-  branch of a spare flop's scan net (run 40), so its frozen, equiv and rtl
-  checks and masks were not run there.
+- The compact derivative's flow is fragile. Its first release run (run 38)
+  failed sign-off on slew, and the slew repair after routing that fixed it
+  (run 41) was added after the two seed runs that set the stage margins:
+  run 41's routed slack of +9.6 ps holds those margins, but seed 2 on the
+  final flow (run 43) stopped in detailed routing, when the reroute of the
+  slew repair's first round left 200 violations and the extraction 21
+  faults. The middle band at 53.0 um is at its limit: the derivative's
+  detailed routing takes 23 optimization rounds where the base takes 7.
+- Sign-off reads the scan enables about three times higher than the flow,
+  since it holds `scan_en` constant and the flow's timer then gives their
+  drivers no slew; the slew repair after routing frees `scan_en` to see
+  them. The base's worst sign-off slew is a scan enable too, at 294.6 ps
+  against 320 ps.
+- With the release commit's ECO stage, the trial on the derivative's base
+  stopped on one short at the new branch of a spare flop's scan net. The
+  stage now starts branches on the via's upper layer (commit e5ffba0),
+  and the trial then passed frozen, equiv and rtl, but it changes nine
+  masks, M4 and M5 among them, because a base net that loses a pin loses
+  its wire on those layers (run 40). The release commit's stage is not the
+  one that passed.
 - RF-23 stands against release 1.5's base: 15 of its 91 spare tie nets
   reach M4 and V3, so an ECO that takes one of their spares changes M4
   and V3 as well (seven masks in the trial on run 31d's base). The base
@@ -354,11 +362,14 @@ Known weaknesses:
   lost 33.4 ps from the tree stage. Its placement slack swings from -203.5
   to +13.5 ps with the seed.
 - In the derivative, hold repair keeps the plain buffers that setup repair
-  put in for hold (189 in run 38's layout). Hold repair bars every buffer,
+  put in for hold (189 in run 41's layout). Hold repair bars every buffer,
   so they are setup repair's, but the cell census cannot tell them from
   hold repair's by name.
-- The derivative's hold into data bank 1 is +14.3 ps at the fast corner
-  (the base's +29.9 ps), with the SRAM checks at 1.4 times typical.
+- The derivative's hold into data bank 0 is +15.1 ps at the fast corner
+  (the base's +25.8 ps), with the SRAM checks at 1.4 times typical, and its
+  bank trim after routing left tag bank 0 at -1.8 ps from its plan on the
+  flow's extraction, over the 1.5 ps tolerance (sign-off's extraction: -1.4
+  ps).
 - The SRAM timing rests on typical-only views scaled by the kit's ratio of
   1.4. The constraints leave the SRAM output transition typical; `make
   sram-margin`, which scales it too, reads each SRAM path class up to 2.2 ps
