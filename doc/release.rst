@@ -16,8 +16,8 @@ Release 1.6 is its release commit named in the README (ae2e1b0, "Release
 clean ``make signoff OUTLINE=compact SIGNOFF_FLAGS=--release`` of that
 commit on a fresh clone with an empty build folder. It gave ``SIGNOFF
 PASS`` with the release bars for ``signoff/chatham_itc_compact.toml`` (30
-passed, the record check 28 of 28, the die-area goal met) {REL11}. {OWN}
-``make views check-views OUTLINE=compact`` on run 41's build {VIEWS}
+passed, the record check 28 of 28, the die-area goal met) {REL11}. All nine own checks passed on run 41, the layer RC fit (p90 15.5 ps) and the stage margins (routed +9.6 ps against floors of -248.5, -32.5 and -32.0 ps) among them.
+``make views check-views OUTLINE=compact`` on run 41's build read 21 views back without a fault (Chatham-ITC integration notes, section Hand-off views).
 
 The first release commit, b18b926, failed in run 38: sign-off's electrical
 and clocks checks found 42 pins over the 320 ps slew limit and 11 register
@@ -140,7 +140,54 @@ Figures
 The base (release 1.5, run 32) and the derivative (release 1.6, run 41)
 side by side; the README's tables give every figure at both grades.
 
-{FIGTABLE}
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base (run 32), 1.0 / 1.1 GHz
+     - compact (run 41), 1.0 / 1.1 GHz
+   * - die; over twelve blocks
+     - 39,058.6 um2; 468,703 um2
+     - 36,498.3 um2; 437,980 um2
+   * - starting, final utilization; row fill; band
+     - 56.0%, 64.5%; 57.4%; 61.38 um
+     - 60.0%, 69.1%; 65.2%; 53.01 um
+   * - setup (SS)
+     - +75.1 / +20.1 ps
+     - +79.6 / {S11}
+   * - hold (FF)
+     - +5.8 ps
+     - +9.7 ps
+   * - hold into data banks 0 and 1, tag banks 0 and 1 (FF, estimate)
+     - +25.8, +29.9, +38.1, +30.8 ps
+     - +15.1, +26.4, +26.2, +37.0 ps
+   * - worst SRAM class at 1.1 GHz (estimate)
+     - tag to data +53.8 ps
+     - data to response, any end +41.0 ps
+   * - worst port class at 1.1 GHz
+     - ``rsp_ready`` into the response register +20.1 ps
+     - ``rsp_ready`` into the response register +24.6 ps
+   * - stage slacks at 1.1 GHz: placement, tree, global route, routed
+     - -1.7, +27.0, +21.6, +11.7 ps; floors -11.7, +7.0, +6.6 ps
+     - -203.5, +22.5, +23.0, +9.6 ps; floors -248.5, -32.5, -32.0 ps
+   * - layer RC p90
+     - 21.6 ps
+     - 15.5 ps
+   * - logic, placed, hold delay and spare cells (with ties)
+     - 49,634, 64,831, 3,963, 637 (812)
+     - 49,634, 65,218, 3,931, 629 (796)
+   * - cell area, wire length
+     - 11,954.9 um2, 1,064,936 um
+     - 11,943.3 um2, 1,090,339 um
+   * - power on the workload (estimate)
+     - 161.3 / 177.0 mW
+     - 161.2 / {P11}
+   * - static IR drop (estimate)
+     - 1.75% / 1.92%
+     - 1.76% / {I11}
+   * - SLVT share
+     - 4.4%
+     - 5.2%
 
 Pending
 -------

@@ -90,7 +90,16 @@ was not signed off again: its layout, and so its sign-off by run 32, stand.
 Run 43: seed 2 on the final flow
 --------------------------------
 
-{RUN43}
+Run 37's seed 2 was laid out again with the final flow (``make final
+OUTLINE=compact`` with ``GLOBAL_PLACEMENT_ARGS="-random_seed 2"``), to
+measure its drift with the slew repair after routing. Placement, tree and
+global route read as in run 37 (+13.5, +27.2, +25.2 ps). The slew repair's
+first round found 35 pins over the limit and 2 clock leaves over 72 ps and
+changed 109 cells; the detailed route of its 166 nets left 200 violations
+("this call does not close the route"), and the extraction then stopped on
+21 faults of the layout (``RCX-0577``). So the stage margins stand on run
+37's two seeds, measured before the slew repair, and on run 41's own check;
+seed 2 has no routed layout on the final flow.
 
 Run 40: the ECO trial on the derivative's base
 ----------------------------------------------
@@ -117,4 +126,4 @@ With that, on run 41's build:
   ``_050175_``, which loses ``u_regs.sweep_request``'s D pin, loses the 13
   shapes of its wire that led to it, and those ran on M4 and M5;
 - sign-off ``--only``, each with its own ``--out``: frozen PASS 5 of 5,
-  equiv PASS 6 of 6, rtl {TRIAL_RTL}.
+  equiv PASS 6 of 6, rtl PASS 6 of 6 (each with ``-j 2``). The timing, power and electrical checks of the ECO layout were not run.

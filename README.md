@@ -79,10 +79,10 @@ OUTLINE=compact SIGNOFF_FLAGS=--release` of commit ae2e1b0 on a fresh
 clone with an empty build folder, gave `SIGNOFF PASS` with the release
 bars for `signoff/chatham_itc_compact.toml` (30 passed, record 28 of 28,
 the die-area goal of 36,499 um2 met; setup +79.6 ps, hold +9.7 ps)
-{REL_1100_PARA} {OWN41} A clean `make layout` of the base on the same commit
+{REL_1100_PARA} All nine own checks passed on run 41, the layer RC fit (p90 15.5 ps), the stage margins (routed +9.6 ps against floors of -248.5, -32.5 and -32.0 ps) and the tie layer check among them (`runs/own_checks_compact.txt`). A clean `make layout` of the base on the same commit
 gave run 32's DEF and final netlist byte for byte (run 42), so release
 1.5's layout and sign-off stand for the base; it was not signed off again.
-`make views check-views OUTLINE=compact` {VIEWS41} The ECO trial on run
+`make views check-views OUTLINE=compact` read 21 views back with no fault, the spare map among them. The ECO trial on run
 41's base routed once the ECO stage started its branches on the via's upper
 layer (commit e5ffba0, after the release commit); its frozen, equiv and rtl
 checks passed, and it changed nine masks, M4 and M5 among them, through a
@@ -242,11 +242,11 @@ its record ("Run 30: release 1.4") and its release commit.
 | scan shift | 100 MHz | setup +564.3 ps | the same mode | setup +547.5 ps | the same mode | met |
 | port budgets | 1.0 GHz: request 400 ps in, response 450 ps out, miss and fill 550 ps; 1.1 GHz: 364, 409 and 500 ps; AHB 1.25 ns | port skew 13.9 ps against 50 ps | port skew 13.9 ps against 45.5 ps | port skew 19.9 ps against 50 ps | port skew 19.9 ps against 45.5 ps | met |
 | slew, capacitance | Liberty and SDC limits | no pin over | no pin over | no pin over (run 38: 42 pins over, before the slew repair after routing) | {SLEW11} | met |
-| clock tree | bounds of the specification, section Clocking | mc_clk 30.0 ps skew, 326.8 ps latest (sign-off); mc_clk 45.3 ps skew, 382.8 ps latest; fab_clk 6.3 ps, 166.8 ps (SS, own check) | the same tree | mc_clk 41.6 ps skew, 330.8 ps latest, clock slew 55.5 ps at TT (sign-off); {OWNSKEW} (SS, own check) | the same tree | met |
+| clock tree | bounds of the specification, section Clocking | mc_clk 30.0 ps skew, 326.8 ps latest (sign-off); mc_clk 45.3 ps skew, 382.8 ps latest; fab_clk 6.3 ps, 166.8 ps (SS, own check) | the same tree | mc_clk 41.6 ps skew, 330.8 ps latest, clock slew 55.5 ps at TT (sign-off); mc_clk 46.9 ps skew, 385.8 ps latest; fab_clk 5.3 ps, 164.2 ps (SS, own check) | the same tree | met |
 | hit throughput | 1,000 request handshakes per 1,000 cycles | 1,000 (bench, test=workload) | the same in cycles | 1,000 (bench, test=workload) | the same in cycles | met |
 | hit latency | at most 6 cycles | 4 (bench, test=workload) | 4 | 4 (bench, test=workload) | 4 | met |
 | size | about 49,000 cells; WALKS 12 to 24 | 49,634 logic cells at WALKS 20, 64,831 placed with 812 spare and tie cells and 1,024 read bus buffers | the same layout | the same netlist, 65,218 placed with 796 spare and tie cells and 1,024 read bus buffers | the same layout | met |
-| spare cells | about 1% of the logic cells, a spare gate and flop within 25 um of every register and SRAM input logic cell | 637 spare cells and 175 ties (1.3%); every register within 19.1 um of a free spare flop of its own clock domain; 18.8 um to a spare gate, 19.0 um from SRAM input logic (spare map) | the same layout | 629 spare cells and 167 ties (1.3%); {SPAREMAP} (spare map) | the same layout | met |
+| spare cells | about 1% of the logic cells, a spare gate and flop within 25 um of every register and SRAM input logic cell | 637 spare cells and 175 ties (1.3%); every register within 19.1 um of a free spare flop of its own clock domain; 18.8 um to a spare gate, 19.0 um from SRAM input logic (spare map) | the same layout | 629 spare cells and 167 ties (1.3%); every register within 23.6 um of a free spare flop of its own clock domain, as placed and after release 1.3.1's change; 24.6 um to a spare gate, 17.8 um from SRAM input logic (spare map) | the same layout | met |
 | outline | rectangle, height 1.6 times width; 56% starting utilization (base), the derivative's own (60%) | 156.222 x 250.020 um, 56.2% at the floorplan, 64.5% at the end | the same | 151.038 x 241.650 um (36,498.3 um2 against the goal of 36,499), 60.25% at the floorplan, 69.1% at the end | the same | met |
 | pins, layers | pins by edge; signals on M1 to M7, M8 and M9 power only | own floorplan check, routing check | the same layout | own floorplan check, routing check | the same layout | met |
 | SLVT share | at most 25% of cells | 4.4% (own cell census) | the same | 5.2% (own cell census) | the same | met |
@@ -257,8 +257,8 @@ its record ("Run 30: release 1.4") and its release commit.
 | coverage | 90% of lines and branches | 100% lines, 98.9% branches | the same | 100% lines, 98.9% branches | the same | met |
 | mutants | 26 of 30, 14 of 20 in control | 100%, 95% | the same | 100%, 95% | the same | met |
 | power | reported | 161.3 mW on the workload (143.9 mW in the macros) | 177.0 mW | 161.2 mW on the workload (143.9 mW in the macros) | {PWR11} | recorded |
-| layer RC fit | global-route slack within 30 ps of extracted at p90 | checked at the grade that the flow closes | p90 21.6 ps, median 6.1, worst 49.6 over the 1,000 worst mc_clk endpoints | checked at the grade that the flow closes | {RC41} | met |
-| stage margins | a setup margin per stage from measured drift, holding on the final run | checked at the grade that the flow closes | 10, 20 and 15 ps for placement, tree and global route; routed +11.7 ps against floors of -11.7, 7.0 and 6.6 ps | checked at the grade that the flow closes | 45, 55 and 55 ps; routed +9.6 ps against floors of -248.5, -32.5 and -32.0 ps ({MARG41}) | met |
+| layer RC fit | global-route slack within 30 ps of extracted at p90 | checked at the grade that the flow closes | p90 21.6 ps, median 6.1, worst 49.6 over the 1,000 worst mc_clk endpoints | checked at the grade that the flow closes | p90 15.5 ps, median 5.9, worst 41.4 over the 1,000 worst mc_clk endpoints | met |
+| stage margins | a setup margin per stage from measured drift, holding on the final run | checked at the grade that the flow closes | 10, 20 and 15 ps for placement, tree and global route; routed +11.7 ps against floors of -11.7, 7.0 and 6.6 ps | checked at the grade that the flow closes | 45, 55 and 55 ps; routed +9.6 ps against floors of -248.5, -32.5 and -32.0 ps (the margins come from run 37's seeds, routed before the slew repair after routing) | met |
 | spare tie nets (RF-23) | an ECO that takes a spare stays on M1 to M3 | 15 of 91 tie nets reach M4 and V3 (`make check-tie-layers` fails; listed) | the same | 83 of 83 tie nets on M1 to M3 (`make check-tie-layers`) | the same | met on the derivative |
 
 SRAM and port path classes, worst setup slack at SS in sign-off's view
@@ -269,22 +269,22 @@ layout, each with sign-off's extraction of it.
 
 | class | base at 1.0 GHz (run 32) | base at 1.1 GHz (run 32) | compact at 1.0 GHz (run 41) | compact at 1.1 GHz (run 41) |
 | --- | --- | --- | --- | --- |
-| tag to data address and enable | +144.8 ps | +53.8 ps | +155.6 ps | +64.6 ps |
-| data to response, any end | +142.9 ps | +51.9 ps | +125.3 ps | +34.3 ps |
-| data to response register | +164.9 ps | +73.9 ps | +192.0 ps | +101.0 ps |
-| tag write, not from tags | +152.3 ps | +61.3 ps | +140.7 ps | +49.7 ps |
-| data write | +234.5 ps | +143.5 ps | +250.0 ps | +159.0 ps |
-| tag to tag (install path) | +135.9 ps | +44.9 ps | +139.7 ps | +48.7 ps |
-| request inputs to registers | +100.0 ps | +45.0 ps | +110.3 ps | +55.3 ps |
-| `rsp_ready` to registers | +75.1 ps | +20.1 ps | +82.8 ps | +27.8 ps |
-| `req_ready` out | +204.5 ps | +154.5 ps | +229.3 ps | +179.3 ps |
-| response outputs | +134.9 ps | +84.9 ps | +141.8 ps | +91.8 ps |
-| miss outputs | +113.1 ps | +72.1 ps | +145.8 ps | +104.8 ps |
-| `miss_ready` to registers | +102.7 ps | +61.7 ps | +105.2 ps | +64.2 ps |
-| fill inputs to registers | +95.3 ps | +54.3 ps | +99.6 ps | +58.6 ps |
-| `fill_ready` out | +176.5 ps | +135.5 ps | +212.8 ps | +171.8 ps |
+| tag to data address and enable | +144.8 ps | +53.8 ps | +155.1 ps | +64.1 ps |
+| data to response, any end | +142.9 ps | +51.9 ps | +131.9 ps | +41.0 ps |
+| data to response register | +164.9 ps | +73.9 ps | +195.2 ps | +104.2 ps |
+| tag write, not from tags | +152.3 ps | +61.3 ps | +140.8 ps | +49.8 ps |
+| data write | +234.5 ps | +143.5 ps | +212.1 ps | +121.0 ps |
+| tag to tag (install path) | +135.9 ps | +44.9 ps | +139.8 ps | +48.8 ps |
+| request inputs to registers | +100.0 ps | +45.0 ps | +109.6 ps | +54.6 ps |
+| `rsp_ready` to registers | +75.1 ps | +20.1 ps | +79.6 ps | +24.6 ps |
+| `req_ready` out | +204.5 ps | +154.5 ps | +231.4 ps | +181.4 ps |
+| response outputs | +134.9 ps | +84.9 ps | +141.9 ps | +91.9 ps |
+| miss outputs | +113.1 ps | +72.1 ps | +146.1 ps | +105.1 ps |
+| `miss_ready` to registers | +102.7 ps | +61.7 ps | +104.7 ps | +63.7 ps |
+| fill inputs to registers | +95.3 ps | +54.3 ps | +99.0 ps | +58.0 ps |
+| `fill_ready` out | +176.5 ps | +135.5 ps | +213.2 ps | +172.2 ps |
 | AHB inputs, outputs (fab_clk) | +449.6, +934.3 ps | the same clock | +460.2, +937.4 ps | the same clock |
-| hold into tag and data macros, FF, checks at 1.4 | +30.8, +25.8 ps | the same | +25.7, +14.3 ps | the same |
+| hold into tag and data macros, FF, checks at 1.4 | +30.8, +25.8 ps | the same | +26.2, +15.1 ps | the same |
 
 The base (release 1.5) and the compact derivative (release 1.6) side by
 side at both grades: sign-off's figures of runs 32 and 38; cells, SLVT
@@ -310,7 +310,7 @@ less the macro block (89.56 x 184.32 um):
 | tree slack, floor | checked at 1.1 GHz | +27.0 ps, floor +7.0 ps (margin 20) | checked at 1.1 GHz | +22.5 ps, floor -32.5 ps (margin 55) |
 | global route slack, floor | checked at 1.1 GHz | +21.6 ps, floor +6.6 ps (margin 15) | checked at 1.1 GHz | +23.0 ps, floor -32.0 ps (margin 55) |
 | routed slack (flow's extraction) | checked at 1.1 GHz | +11.7 ps | checked at 1.1 GHz | +9.6 ps |
-| layer RC p90 (1,000 worst mc_clk ends) | checked at 1.1 GHz | 21.6 ps | checked at 1.1 GHz | {RCP41} |
+| layer RC p90 (1,000 worst mc_clk ends) | checked at 1.1 GHz | 21.6 ps | checked at 1.1 GHz | 15.5 ps |
 | logic cells, placed cells | 49,634, 64,831 | the same | 49,634, 65,218 | the same |
 | hold delay cells; plain hold buffers | 3,963; none | the same | 3,931; 189 kept from setup repair | the same |
 | spare cells (with ties) | 637 (812) | the same | 629 (796) | the same |
