@@ -16,7 +16,10 @@ Release 1.6 is its release commit named in the README (ae2e1b0, "Release
 clean ``make signoff OUTLINE=compact SIGNOFF_FLAGS=--release`` of that
 commit on a fresh clone with an empty build folder. It gave ``SIGNOFF
 PASS`` with the release bars for ``signoff/chatham_itc_compact.toml`` (30
-passed, the record check 28 of 28, the die-area goal met) {REL11}. All nine own checks passed on run 41, the layer RC fit (p90 15.5 ps) and the stage margins (routed +9.6 ps against floors of -248.5, -32.5 and -32.0 ps) among them.
+passed, the record check 28 of 28, the die-area goal met) and for ``signoff/chatham_itc_compact_1100.toml`` (30 passed, record 28 of
+28). The 1.1 GHz sign-off inside run 41 stopped when the disk filled
+(``errno=28`` in its drc check); it was run again alone, with the release
+bars, on run 41's build, and passed. All nine own checks passed on run 41, the layer RC fit (p90 15.5 ps) and the stage margins (routed +9.6 ps against floors of -248.5, -32.5 and -32.0 ps) among them.
 ``make views check-views OUTLINE=compact`` on run 41's build read 21 views back without a fault (Chatham-ITC integration notes, section Hand-off views).
 
 The first release commit, b18b926, failed in run 38: sign-off's electrical
@@ -154,7 +157,7 @@ side by side; the README's tables give every figure at both grades.
      - 60.0%, 69.1%; 65.2%; 53.01 um
    * - setup (SS)
      - +75.1 / +20.1 ps
-     - +79.6 / {S11}
+     - +79.6 / +24.6 ps
    * - hold (FF)
      - +5.8 ps
      - +9.7 ps
@@ -181,10 +184,10 @@ side by side; the README's tables give every figure at both grades.
      - 11,943.3 um2, 1,090,339 um
    * - power on the workload (estimate)
      - 161.3 / 177.0 mW
-     - 161.2 / {P11}
+     - 161.2 / 176.9 mW
    * - static IR drop (estimate)
      - 1.75% / 1.92%
-     - 1.76% / {I11}
+     - 1.76% / 1.93%
    * - SLVT share
      - 4.4%
      - 5.2%

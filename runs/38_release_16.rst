@@ -77,7 +77,43 @@ run", on a fresh clone with an empty build folder. Its route stage logged:
    ROUTE SLEW: round 4, 0 pins over their slew limit, 0 clock leaves over 72 ps
    ROUTE: tag_bank_0 left more than 1.5 ps off the plan
 
-{RUN41}
+``signoff/chatham_itc_compact.toml`` (1.0 GHz), inside run 41:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 295 s
+   PASS  clocks       16 of 16 items passed, 1250 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS chatham_itc_compact: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Setup +79.6 ps, hold +9.7 ps, 161.2 mW (143.9 mW in the macros), IR drop
+1.76% (12.3 mV), port skew 19.9 ps, clock skew 41.6 ps, latency 330.8 ps,
+clock slew 55.5 ps at TT, 65,218 placed cells, 11,943.3 um2, 1,090,339 um
+of wire, 0 router and 0 drc violations.
+
+``signoff/chatham_itc_compact_1100.toml`` (1.1 GHz): inside run 41 its drc
+check stopped on ``RuntimeError: Write error on file ... window6.gds
+(errno=28)``, a full disk, and the run ended with exit 1 for that grade.
+Old build folders were removed, and the same configuration was run again
+alone, with ``--release``, on run 41's build:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 316 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS chatham_itc_compact_1100: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Setup +24.6 ps, hold +9.7 ps, 176.9 mW, IR drop 1.93% (13.5 mV).
+
+Own checks (``runs/own_checks_compact.txt``): 9 of 9 PASS, among them the
+layer RC fit (p90 15.5 ps, median 5.9, worst 41.4, global route 4.9 ps low
+on average), the stage margins (routed +9.6 ps against floors of -248.5,
+-32.5 and -32.0 ps) and ``check-tie-layers`` (83 tie nets on M1 to M3).
+``make views check-views OUTLINE=compact`` on run 41's build: 21 views, 0
+faults; every register within 23.6 um of a free spare flop of its own
+clock domain.
 
 Run 42: the base rebuilt on the release commit
 ----------------------------------------------

@@ -624,12 +624,12 @@ estimates.
      - release 1.4's RTL, 49,634 logic cells
      - final layout with the slew repair after routing; whole sign-off at
        both grades, own checks, views
-     - +79.6 (1.0 GHz), {S11} (1.1 GHz) extracted; +9.6 routed (flow)
+     - +79.6 (1.0 GHz), +24.6 ps (1.1 GHz) extracted; +9.6 routed (flow)
      - 0
      - +9.7 extracted
      - 0
      - 0 router violations, drc pass
-     - 65,218 placed, 11,943.3 um2, die 36,498.3 um2; {V41}
+     - 65,218 placed, 11,943.3 um2, die 36,498.3 um2; ``SIGNOFF PASS`` at both grades with the release bars (1.1 GHz run again alone after a full disk)
    * - 42 clean make layout of the base on ae2e1b0
      - the same
      - final layout

@@ -36,7 +36,7 @@ tree, the global route's congestion and the spare cell groups are pictured in
 
 | release | commit | run | signed off |
 |---|---|---|---|
-| 1.6 | the commit titled "Release 1.6 of Chatham-ITC, second release run" (ae2e1b0) | run 41, a clean `make signoff OUTLINE=compact SIGNOFF_FLAGS=--release` of that commit | the compact derivative at 1.0 GHz and 1.1 GHz in run 41 itself with the release bars ({REL_SUMMARY}); the base stays release 1.5's layout, rebuilt byte for byte from this commit (run 42). The first release commit, "Release 1.6 of Chatham-ITC" (b18b926), failed sign-off's slew checks in run 38 |
+| 1.6 | the commit titled "Release 1.6 of Chatham-ITC, second release run" (ae2e1b0) | run 41, a clean `make signoff OUTLINE=compact SIGNOFF_FLAGS=--release` of that commit | the compact derivative at 1.0 GHz in run 41 itself with the release bars (`SIGNOFF PASS`, 30 passed, record 28 of 28), and at 1.1 GHz on the same layout by one whole sign-off with the release bars run again alone on run 41's build, after the one inside the run stopped when the disk filled (`SIGNOFF PASS`, 30 passed, record 28 of 28); the base stays release 1.5's layout, rebuilt byte for byte from this commit (run 42). The first release commit, "Release 1.6 of Chatham-ITC" (b18b926), failed sign-off's slew checks in run 38 |
 | 1.5 | the commit titled "Release 1.5 of Chatham-ITC" (26771f4) | run 32, a clean `make signoff SIGNOFF_FLAGS=--release` of that commit | 1.0 GHz and 1.1 GHz, both in run 32 itself with the release bars (`SIGNOFF PASS`, 30 passed each, record 28 of 28) |
 | 1.4 | the commit titled "Release 1.4 of Chatham-ITC" | run 30, a clean `make signoff` of commit ea6cb1f | 1.0 GHz and 1.1 GHz, each by one whole `signoff run --release` on run 30's build (`SIGNOFF PASS`, 30 passed, record 28 of 28) |
 | 1.3.2 | the commit titled "Release 1.3.2 of Chatham-ITC" | run 29, a clean `make signoff SIGNOFF_LAYOUT=all SIGNOFF_FLAGS=--release` of commit 6d92af1: release 1.3's base rebuilt byte for byte, then the metal-only ECO on five masks | the base and the ECO layout at 1.0 GHz and 1.1 GHz, each configuration by one whole run with the release check (`SIGNOFF PASS`): the base at 1.0 GHz in run 29, the other three on run 29's build afterwards |
@@ -79,7 +79,12 @@ OUTLINE=compact SIGNOFF_FLAGS=--release` of commit ae2e1b0 on a fresh
 clone with an empty build folder, gave `SIGNOFF PASS` with the release
 bars for `signoff/chatham_itc_compact.toml` (30 passed, record 28 of 28,
 the die-area goal of 36,499 um2 met; setup +79.6 ps, hold +9.7 ps)
-{REL_1100_PARA} All nine own checks passed on run 41, the layer RC fit (p90 15.5 ps), the stage margins (routed +9.6 ps against floors of -248.5, -32.5 and -32.0 ps) and the tie layer check among them (`runs/own_checks_compact.txt`). A clean `make layout` of the base on the same commit
+and, for `signoff/chatham_itc_compact_1100.toml`, `SIGNOFF PASS` with the
+release bars as well (30 passed, record 28 of 28; setup +24.6 ps, hold +9.7
+ps). That 1.1 GHz sign-off stopped inside run 41 when the disk filled
+(`errno=28` in its drc check), and was run again alone, with the release
+bars, on run 41's build, so the 1.1 GHz grade is signed off on the same
+layout by a whole run of its own. All nine own checks passed on run 41, the layer RC fit (p90 15.5 ps), the stage margins (routed +9.6 ps against floors of -248.5, -32.5 and -32.0 ps) and the tie layer check among them (`runs/own_checks_compact.txt`). A clean `make layout` of the base on the same commit
 gave run 32's DEF and final netlist byte for byte (run 42), so release
 1.5's layout and sign-off stand for the base; it was not signed off again.
 `make views check-views OUTLINE=compact` read 21 views back with no fault, the spare map among them. The ECO trial on run
@@ -236,12 +241,12 @@ its record ("Run 30: release 1.4") and its release commit.
 
 | target | specification | base at 1.0 GHz (run 32) | base at 1.1 GHz (run 32) | compact at 1.0 GHz (run 41) | compact at 1.1 GHz (run 41) | status |
 | --- | --- | --- | --- | --- | --- | --- |
-| mc_clk at SS, 0.63 V, 100 C | 1.0 GHz; the 1.1 GHz grade at 909 ps; setup uncertainty 30 ps, 5% OCV, SRAMs at 1.4 times typical | setup +75.1 ps | setup +20.1 ps | setup +79.6 ps | setup {SETUP11} | met |
+| mc_clk at SS, 0.63 V, 100 C | 1.0 GHz; the 1.1 GHz grade at 909 ps; setup uncertainty 30 ps, 5% OCV, SRAMs at 1.4 times typical | setup +75.1 ps | setup +20.1 ps | setup +79.6 ps | setup +24.6 ps | met |
 | fab_clk | 400 MHz, setup uncertainty 75 ps | met | met | met | met | met |
 | hold, every corner and mode | uncertainty 10 ps | +5.8 ps (FF) | +5.8 ps (FF) | +9.7 ps (FF) | +9.7 ps (FF) | met |
 | scan shift | 100 MHz | setup +564.3 ps | the same mode | setup +547.5 ps | the same mode | met |
 | port budgets | 1.0 GHz: request 400 ps in, response 450 ps out, miss and fill 550 ps; 1.1 GHz: 364, 409 and 500 ps; AHB 1.25 ns | port skew 13.9 ps against 50 ps | port skew 13.9 ps against 45.5 ps | port skew 19.9 ps against 50 ps | port skew 19.9 ps against 45.5 ps | met |
-| slew, capacitance | Liberty and SDC limits | no pin over | no pin over | no pin over (run 38: 42 pins over, before the slew repair after routing) | {SLEW11} | met |
+| slew, capacitance | Liberty and SDC limits | no pin over | no pin over | no pin over (run 38: 42 pins over, before the slew repair after routing) | no pin over | met |
 | clock tree | bounds of the specification, section Clocking | mc_clk 30.0 ps skew, 326.8 ps latest (sign-off); mc_clk 45.3 ps skew, 382.8 ps latest; fab_clk 6.3 ps, 166.8 ps (SS, own check) | the same tree | mc_clk 41.6 ps skew, 330.8 ps latest, clock slew 55.5 ps at TT (sign-off); mc_clk 46.9 ps skew, 385.8 ps latest; fab_clk 5.3 ps, 164.2 ps (SS, own check) | the same tree | met |
 | hit throughput | 1,000 request handshakes per 1,000 cycles | 1,000 (bench, test=workload) | the same in cycles | 1,000 (bench, test=workload) | the same in cycles | met |
 | hit latency | at most 6 cycles | 4 (bench, test=workload) | 4 | 4 (bench, test=workload) | 4 | met |
@@ -252,11 +257,11 @@ its record ("Run 30: release 1.4") and its release commit.
 | SLVT share | at most 25% of cells | 4.4% (own cell census) | the same | 5.2% (own cell census) | the same | met |
 | clock nets | no SLVT or x1 cell | own clock-net check | the same | own clock-net check | the same | met |
 | scan | full scan, 16 chains | 20,224 scan flops and 91 spare flops in 16 chains of 1,067 to 1,289 flops; shift simulation passes | the same | 20,224 scan flops and 83 spare flops in 16 chains of 1,064 to 1,288 flops; shift simulation passes | the same | met |
-| static IR drop | 3% per rail; 4.0 and 1.5 mW per macro, 4.4 and 1.65 mW at 1.1 GHz | 1.75% on VSS (12.3 mV) | 1.92% on VSS (13.5 mV) | 1.76% (12.3 mV) | {IR11} | met |
+| static IR drop | 3% per rail; 4.0 and 1.5 mW per macro, 4.4 and 1.65 mW at 1.1 GHz | 1.75% on VSS (12.3 mV) | 1.92% on VSS (13.5 mV) | 1.76% (12.3 mV) | 1.93% (13.5 mV) | met |
 | DRC, LVS, routing | no violation | 0 router violations, drc and lvs pass | 0 router violations, drc and lvs pass | 0 router violations, drc and lvs pass | 0 router violations, drc and lvs pass | met |
 | coverage | 90% of lines and branches | 100% lines, 98.9% branches | the same | 100% lines, 98.9% branches | the same | met |
 | mutants | 26 of 30, 14 of 20 in control | 100%, 95% | the same | 100%, 95% | the same | met |
-| power | reported | 161.3 mW on the workload (143.9 mW in the macros) | 177.0 mW | 161.2 mW on the workload (143.9 mW in the macros) | {PWR11} | recorded |
+| power | reported | 161.3 mW on the workload (143.9 mW in the macros) | 177.0 mW | 161.2 mW on the workload (143.9 mW in the macros) | 176.9 mW | recorded |
 | layer RC fit | global-route slack within 30 ps of extracted at p90 | checked at the grade that the flow closes | p90 21.6 ps, median 6.1, worst 49.6 over the 1,000 worst mc_clk endpoints | checked at the grade that the flow closes | p90 15.5 ps, median 5.9, worst 41.4 over the 1,000 worst mc_clk endpoints | met |
 | stage margins | a setup margin per stage from measured drift, holding on the final run | checked at the grade that the flow closes | 10, 20 and 15 ps for placement, tree and global route; routed +11.7 ps against floors of -11.7, 7.0 and 6.6 ps | checked at the grade that the flow closes | 45, 55 and 55 ps; routed +9.6 ps against floors of -248.5, -32.5 and -32.0 ps (the margins come from run 37's seeds, routed before the slew repair after routing) | met |
 | spare tie nets (RF-23) | an ECO that takes a spare stays on M1 to M3 | 15 of 91 tie nets reach M4 and V3 (`make check-tie-layers` fails; listed) | the same | 83 of 83 tie nets on M1 to M3 (`make check-tie-layers`) | the same | met on the derivative |
@@ -302,7 +307,7 @@ less the macro block (89.56 x 184.32 um):
 | starting, final utilization | 56.0%, 64.5% | the same | 60.0%, 69.1% | the same |
 | row fill, final | 57.4% | the same | 65.2% | the same |
 | middle band height | 61.38 um | the same | 53.01 um | the same |
-| setup (SS) | +75.1 ps | +20.1 ps | +79.6 ps | {SETUP11} |
+| setup (SS) | +75.1 ps | +20.1 ps | +79.6 ps | +24.6 ps |
 | hold (FF) | +5.8 ps | +5.8 ps | +9.7 ps | +9.7 ps |
 | hold into data banks 0 and 1, tag banks 0 and 1 (FF) | +25.8, +29.9, +38.1, +30.8 ps | the same | +15.1, +26.4, +26.2, +37.0 ps | the same |
 | bank clock arrival against plan (SS) | +0.5, +2.6, -0.0, +0.5 ps | the same | -1.3, +1.1, -1.4, +0.1 ps | the same |
@@ -316,9 +321,9 @@ less the macro block (89.56 x 184.32 um):
 | spare cells (with ties) | 637 (812) | the same | 629 (796) | the same |
 | cell area | 11,954.9 um2 | the same | 11,943.3 um2 | the same |
 | wire length | 1,064,936 um | the same | 1,090,339 um | the same |
-| power on the workload | 161.3 mW | 177.0 mW | 161.2 mW | {PWR11} |
+| power on the workload | 161.3 mW | 177.0 mW | 161.2 mW | 176.9 mW |
 | SLVT share | 4.4% | the same | 5.2% | the same |
-| static IR drop, VSS | 1.75% (12.3 mV) | 1.92% (13.5 mV) | 1.76% (12.3 mV) | {IR11} |
+| static IR drop, VSS | 1.75% (12.3 mV) | 1.92% (13.5 mV) | 1.76% (12.3 mV) | 1.93% (13.5 mV) |
 
 chatham_itc is one flat level, so its timing is already flat. The RTL is
 frozen at commit 6d6ede7; releases 1.1 to 1.3.2 did not change it, and
@@ -452,7 +457,7 @@ Known weaknesses:
 | `make global-route`, `make trial-report` | an outline trial taken to global route, and its figures (die, band, row fill, displacement, overflow, congestion in the band and pin channels, placement and global-route slack) with its congestion map in `build/pictures`; `GLOBAL_PLACEMENT_ARGS="-random_seed 2"` in the environment draws the second seed |
 | `make check-tie-layers` | holds the spare tie nets of the final DEF to M1 to M3 (part of the derivative's own checks) |
 | `make signoff` | rebuilds the block from the RTL to GDS, runs the whole sign-off of the layout at both speed grades and the own checks, and writes `runs/signoff.csv` and `runs/own_checks.txt`; `OUTLINE=compact` does the same for the derivative under `signoff/chatham_itc_compact.toml` and `_1100.toml`, with its own checks in `runs/own_checks_compact.txt`; with a change in `eco/` and its configurations (release 1.3.2's commit), `SIGNOFF_LAYOUT=eco` or `all` signs off the ECO layout or both, and `SIGNOFF_FLAGS=--release` runs the release bars |
-| `make views` | the hand-off views of the final layout: GDS, DEF, LEF, slow and fast Liberty at each speed grade, synthesized and final netlists, sign-off's SPEF, the SDC of each mode as written and resolved, and the spare map with its picture, in `build/views`; `make check-views` reads each back |
+| `make views` | the hand-off views of the final layout: GDS, DEF, LEF, slow and fast Liberty at each speed grade, synthesized and final netlists, sign-off's SPEF, the SDC of each mode as written and resolved, and the spare map with its picture, in `build/views`; `make check-views` reads each back; `OUTLINE=compact` for the derivative, on its build |
 | `make layer-rc` | fits wire parasitics on a routed run into `flow/layer_rc.tcl`, and those of the clock nets into `flow/clock_layer_rc.tcl` |
 | `make read-buses` | the longest net from a data macro output and from a read bus buffer (routed length, load, wire delay at the slow corner) and the response register bit farthest from its macro pins, on sign-off's extraction of the final layout |
 | `make bank-arrivals` | each SRAM bank's clock arrival against its plan on sign-off's extraction of the final layout, and the hold into each bank at the fast corner |
