@@ -336,8 +336,8 @@ to 37" and "Runs 38 to 43"; the release run is run 41 (Chatham-ITC release
      - serious
      - Each outline file sets its own density: 0.55 for the base, 0.63,
        0.66 and 0.70 for 60%, 62% and 64%, about four points above what
-       global placement reads (57.8, 61.6 and 65.7%; the base 51.6%). The
-       review's figure of 57% at 64% counted a smaller share of the cells.
+       global placement reads (57.8, 61.6 and 65.7%; the base 51.6%). Global
+       placement read 65.7% at 64%, above the review's estimate of 57%.
      - Every trial reached global route (runs 34 to 36). A clean ``make
        layout`` of the base gave run 32's DEF and final netlist byte for
        byte (runs 39 and 42)
