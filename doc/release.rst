@@ -201,7 +201,7 @@ Known weaknesses
 ----------------
 
 The README lists them. The derivative's flow is near its limit in the
-middle band: detailed routing takes 23 optimization rounds against the
+middle band: detailed routing took 24 optimization rounds in run 41 against the
 base's 7, seed 2 on the final flow stopped in detailed routing after the
 slew repair's first round (run 43), and the stage margins were measured on
 two seed runs routed before the slew repair was added. RF-23 stands against

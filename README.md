@@ -339,7 +339,8 @@ Known weaknesses:
   final flow (run 43) stopped in detailed routing, when the reroute of the
   slew repair's first round left 200 violations and the extraction 21
   faults. The middle band at 53.0 um is at its limit: the derivative's
-  detailed routing takes 23 optimization rounds where the base takes 7.
+  detailed routing took 24 optimization rounds to its first clean pass in
+  run 41, where the base took 7 in run 32.
 - Sign-off reads the scan enables about three times higher than the flow,
   since it holds `scan_en` constant and the flow's timer then gives their
   drivers no slew; the slew repair after routing frees `scan_en` to see
