@@ -141,6 +141,18 @@ module itc_walks #(
     return request & ~(request - WALKS'(1));
   endfunction
 
+  // Walks are served in turn: the search starts just above the walk picked last.
+  function automatic logic [WALKS-1:0] pick_in_turn(input logic [WALKS-1:0] request,
+                                                    input logic [WALKS-1:0] above_last);
+    logic [WALKS-1:0] above;
+    above = request & above_last;
+    return (|above) ? lowest_set(above) : lowest_set(request);
+  endfunction
+
+  function automatic logic [WALKS-1:0] walks_above(input logic [WALKS-1:0] onehot);
+    return ~(onehot | (onehot - WALKS'(1)));
+  endfunction
+
   function automatic logic [4:0] onehot_index(input logic [WALKS-1:0] onehot);
     logic [4:0] index;
     index = 5'd0;
@@ -192,16 +204,19 @@ module itc_walks #(
 
   // RE-PROBE PICK
   logic [WALKS-1:0] reprobe_pick;
+  logic [WALKS-1:0] reprobe_above;
   logic             reprobe_load;
 
-  assign reprobe_pick = lowest_set(state_reprobe);
+  assign reprobe_pick = pick_in_turn(state_reprobe, reprobe_above);
   assign reprobe_load = (!reprobe_valid || reprobe_issue) && (|state_reprobe);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       reprobe_valid <= 1'b0;
+      reprobe_above <= '0;
     end else if (reprobe_load) begin
       reprobe_valid <= 1'b1;
+      reprobe_above <= walks_above(reprobe_pick);
     end else if (reprobe_issue) begin
       reprobe_valid <= 1'b0;
     end
@@ -226,6 +241,7 @@ module itc_walks #(
 
   // MISS PICK
   logic [WALKS-1:0] miss_pick;
+  logic [WALKS-1:0] miss_above;
   logic             pick_valid;
   logic             pick_first;
   logic [4:0]       pick_walk;
@@ -238,7 +254,7 @@ module itc_walks #(
   logic [45:0]      pick_address;
 
   // The pick register loads only when empty, so miss_ready reaches no more than the port registers.
-  assign miss_pick = lowest_set(state_miss_ready);
+  assign miss_pick = pick_in_turn(state_miss_ready, miss_above);
   assign pick_send = pick_valid && (!miss_valid || miss_ready);
   assign pick_load = !pick_valid && (|state_miss_ready);
   assign pick_address = node_address(cfg_tree_base, cfg_depth, pick_line, pick_level);
@@ -247,10 +263,12 @@ module itc_walks #(
     if (!reset_n) begin
       pick_valid <= 1'b0;
       pick_first <= 1'b0;
+      miss_above <= '0;
     end else begin
       pick_first <= pick_load;
       if (pick_load) begin
         pick_valid <= 1'b1;
+        miss_above <= walks_above(miss_pick);
       end else if (pick_send) begin
         pick_valid <= 1'b0;
       end
@@ -396,17 +414,19 @@ module itc_walks #(
   // RESPONSE PICK
   logic [WALKS-1:0] respond_ready;
   logic [WALKS-1:0] respond_pick;
+  logic [WALKS-1:0] respond_above;
   logic [WALKS-1:0] respond_onehot;
   logic [WALKS-1:0] respond_node_select;
   logic             respond_load;
 
   assign respond_ready = state_respond & ~(walk_rsp_valid ? respond_onehot : '0);
-  assign respond_pick = lowest_set(respond_ready);
+  assign respond_pick = pick_in_turn(respond_ready, respond_above);
   assign respond_load = (!walk_rsp_valid || walk_rsp_grant) && (|respond_ready);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       walk_rsp_valid <= 1'b0;
+      respond_above <= '0;
       respond_onehot <= '0;
       respond_node_select <= '0;
     end else if (respond_load) begin
@@ -419,6 +439,7 @@ module itc_walks #(
         status = status | ({3{respond_pick[walk]}} & walk_status[walk]);
       end
       walk_rsp_valid <= 1'b1;
+      respond_above <= walks_above(respond_pick);
       walk_rsp_id <= id;
       walk_rsp_status <= status;
       respond_onehot <= respond_pick;
@@ -477,8 +498,17 @@ module itc_walks #(
 
   // POISONED WALK EVENTS
   logic [WALKS-1:0] report_pick;
+  logic [WALKS-1:0] report_above;
 
-  assign report_pick = lowest_set(poison_report);
+  assign report_pick = pick_in_turn(poison_report, report_above);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      report_above <= '0;
+    end else if (|poison_report) begin
+      report_above <= walks_above(report_pick);
+    end
+  end
 
   // WALK ENTRIES
   always_ff @(posedge clk) begin
