@@ -21,8 +21,9 @@ source $::env(FLOW_DIR)/repair.tcl
 set clock_buffers [read_cell_list $::env(FLOW_DIR)/setup/clock_buffers.txt]
 
 # CLOCK WIRES
-# The tree runs on M4 to M7 (FASTROUTE_TCL). Estimates take M5, the lowest
-# upright clock layer, in place of the platform's clock wire at 51 ohm/um.
+# Trunk nets route on M5 to M7 (MIN_CLK_ROUTING_LAYER), leaf nets on the
+# signal layers. Estimates take M5, the lowest clock layer, in place of the
+# platform's clock wire at 51 ohm/um.
 set_wire_rc -clock -layer M5
 
 # TREE
