@@ -426,8 +426,8 @@ interface, section Registers. After both resets the block is disabled, with
    ``TREE_BASE_HI``.
 #. Write ``PIN_BASE(n)`` and ``PIN_LIMIT(n)`` of each pinned range, then its
    ``PIN_CTRL(n)``.
-#. Write ``CTRL.ENABLE``. The block sweeps its tags first (64 ``mc_clk``
-   cycles) and then accepts requests.
+#. Write ``CTRL.ENABLE``. If ``DEPTH`` or ``TREE_BASE`` changed, the block
+   sweeps its tags first (64 ``mc_clk`` cycles); then it accepts requests.
 
 To change ``DEPTH`` or ``TREE_BASE`` later:
 

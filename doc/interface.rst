@@ -51,9 +51,11 @@ Reset of ``mc_clk`` alone
   The first request can be accepted about 90 ``mc_clk`` cycles after release.
 
 Reset of ``fab_clk`` alone
-  The registers return to their reset values, which disables the block. The
-  values are sent to ``mc_clk`` like any register write. Admission stops at
-  once. Walks already open finish and answer normally, on the old
+  The registers return to their reset values, which disables the block.
+  Admission stops at once: the last request can be taken on the fourth
+  ``mc_clk`` edge after the first ``fab_clk`` edge in reset (the fifth if a
+  synchronizer flop goes metastable). The reset values follow as a transfer
+  after the release. Walks already open finish and answer normally, on the old
   ``TREE_BASE`` and ``DEPTH``, which are replaced only once no walk is open.
   From release 1.3.1 the ``mc_clk`` side also keeps its last copy of
   ``CTRL.FLUSH_ON_FAIL`` until it takes the reset values (see section Flush
@@ -75,7 +77,8 @@ Request port
    * - ``req_valid``
      - 1
      - in
-     - request present
+     - request present; once high, stays high with its fields unchanged
+       until taken
    * - ``req_ready``
      - 1
      - out
@@ -192,7 +195,10 @@ A read that does not find level 0 trusted becomes a walk. If the first trusted
 level is ``S`` (``S = D`` when none is trusted and the root is the parent), the
 walk sends misses for levels ``S-1``, ``S-2`` down to 0, one at a time; each
 miss is sent only after the fill of the one before it has been accepted. The
-level-0 fill is the response's node.
+level-0 fill is the response's node. Walks with a miss ready are served in
+turn, so none waits for more than WALKS-1 other misses, and walks with an
+answer ready leave in turn too. A read is thus answered within a bound that
+does not depend on how long newer requests keep arriving.
 
 Miss port
 ---------
@@ -248,7 +254,8 @@ Fill port
    * - ``fill_valid``
      - 1
      - in
-     - fill present
+     - fill present; once high, stays high with its fields unchanged until
+       taken
    * - ``fill_ready``
      - 1
      - out
@@ -274,7 +281,8 @@ Fill port
      - in
      - set by the MAC engine on a failed node that lies on a path which it is
        rewriting, from the first memory update of that path until the write
-       notification's response
+       notification's response. The MAC engine sets it when it presents the
+       fill, and the value at the handshake counts
 
 Fills may return in any order and with any latency. A fill is matched to the
 walk named by ``fill_walk`` if that walk is waiting for a fill and
@@ -404,7 +412,8 @@ used.
      - DEPTH
      - RW
      - 8
-     - [3:0] cached levels, 1 to 8; other values are an error
+     - [3:0] cached levels, 1 to 8; another value in [3:0] is an error,
+       and bits [31:4] are ignored
    * - 0x008
      - TREE_BASE_LO
      - RW
@@ -429,7 +438,8 @@ used.
      - PIN_LIMIT(n)
      - RW
      - 0
-     - [28:0] last line of the pinned range
+     - [28:0] last line of the pinned range. An enabled range must have
+       PIN_BASE at most PIN_LIMIT; otherwise which nodes it pins is free
    * - 0x048 + 16n
      - PIN_CTRL(n)
      - RW
@@ -441,8 +451,8 @@ used.
      - 0
      - 32-bit counter, wraps
 
-Bits of CTRL that are not listed read 0, and writing them has no effect. In
-releases 1.2 and 1.3 this holds for bit [2] as well. From release 1.3.1 bit
+Bits that a register does not list read 0, and writing them has no effect.
+In releases 1.2 and 1.3 this holds for CTRL bit [2] as well. From release 1.3.1 bit
 [2] is FLUSH_ON_FAIL, a read-write bit with reset value 0 (see section Flush
 on integrity failure). Every CTRL write sets ENABLE and FLUSH_ON_FAIL
 together, so software that wants both writes 0x5. A CTRL read returns both
@@ -458,14 +468,17 @@ failure).
 STATUS
   MC_READY is set once ``mc_clk`` logic is out of reset, has swept the tags
   and has taken the configuration. MC_IDLE is set when no walk is open and the
-  miss queue and fill register are empty. CONFIG_PENDING is set from a
-  register write until ``mc_clk`` has taken it. All three are synchronized
-  into ``fab_clk`` and lag by a few cycles.
+  miss queue and fill register are empty. While ``mc_clk`` is in reset and
+  until it has taken the configuration, MC_READY reads 0 and MC_IDLE reads 1.
+  CONFIG_PENDING reads 1 from the data phase of a register write until
+  ``mc_clk`` has taken it. MC_READY and MC_IDLE are synchronized into
+  ``fab_clk`` and lag by a few cycles.
 
 Rules
   - A write to TREE_BASE_LO, TREE_BASE_HI or DEPTH ends with ERROR unless
     CTRL.ENABLE is clear and STATUS.MC_IDLE is set. The next time ENABLE is
-    set after either has changed, every tag entry is invalidated first.
+    set after ``mc_clk`` has taken a TREE_BASE or DEPTH different from the
+    one it held, every tag entry is invalidated first.
   - While MC_READY is clear, a counter read ends at once with ERROR.
     Register writes are kept on the ``fab_clk`` side and sent when
     ``mc_clk`` logic asks for the configuration after its reset.
@@ -711,6 +724,7 @@ after the last write with no gap in ``req_ready`` or ``fill_ready``.
      - The register reads 0 at once. The ``mc_clk`` side keeps its last
        copy until it captures the transfer of reset values after the
        release, while open walks go on. A failure in that time still
-       flushes if the bit was set. ``ENABLE``, by contrast, is off at once.
+       flushes if the bit was set. Admission, by contrast, stops at once (see
+       Reset of ``fab_clk`` alone).
    * - Both resets together
      - As for ``mc_rst_n`` alone, with the bit clear.

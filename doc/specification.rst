@@ -236,7 +236,9 @@ lookup, and each later pass is a re-probe that takes four edges.
        returned. With no trusted level and levels left, the walk waits for a
        re-probe.
    * - ``4p``
-     - miss pick register loaded with the lowest walk that is ready
+     - miss pick register loaded with a ready walk, taken in turn: the
+       search starts above the walk picked last, so a ready walk waits for
+       at most WALKS-1 others. Re-probes are picked the same way
    * - ``4p+1``
      - miss port register loaded, ``miss_valid`` high
    * - ``4p+2``
@@ -285,9 +287,9 @@ while a sweep or a trust clear holds the banks. The fill register waits while
 the install register is busy, and ``fill_ready`` is low while the fill
 register is full. A leaf fill goes to the walk's own node buffer, so it never
 waits for the response port. Walk answers leave through one walk response
-register that takes the lowest walk with its answer ready. Its node select is
-registered, so the walk-table read into the response register (``WALKS`` to 1,
-512 bits) gets a full cycle. While hits and other answers both wait, the
+register that takes the walks with their answer ready in turn, as the miss
+pick does. Its node select is registered, so the walk-table read into the
+response register (``WALKS`` to 1, 512 bits) gets a full cycle. While hits and other answers both wait, the
 response arbiter alternates between them, and among the other answers
 ``WRITE_DONE`` goes first, then ``OUTSIDE``, then a walk answer.
 
