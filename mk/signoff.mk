@@ -60,6 +60,8 @@ signoff:
 OWN_CHECKS_LAYOUT ?= $(lastword $(SIGNOFF_LAYOUTS))
 OWN_CHECKS_RECORD  = runs/own_checks$(if $(filter base,$(OWN_CHECKS_LAYOUT)),$(if $(filter eco,$(SIGNOFF_LAYOUTS)),_base))$(if $(filter base,$(OUTLINE)),,_$(OUTLINE)).txt
 
+OWN_CHECKS_TITLE = $(if $(filter eco,$(OWN_CHECKS_LAYOUT)),ECO layout,layout of the $(OUTLINE) outline)
+
 own-checks:
 	@mkdir -p $(BUILD)/own_checks
 	@rm -f $(BUILD)/own_checks/*.status
@@ -67,7 +69,7 @@ own-checks:
 	  $(MAKE) --no-print-directory $$check > $(BUILD)/own_checks/$$check.log 2>&1; \
 	  echo $$? > $(BUILD)/own_checks/$$check.status; \
 	done
-	@{ echo "Own checks of the $(OWN_CHECKS_LAYOUT) layout, written by make own-checks."; \
+	@{ echo "Own checks of the $(OWN_CHECKS_TITLE), written by make own-checks."; \
 	  for check in $(OWN_CHECKS); do \
 	    if [ "$$(cat $(BUILD)/own_checks/$$check.status)" = 0 ]; then echo "PASS $$check"; else echo "FAIL $$check"; fi; \
 	  done; } > $(OWN_CHECKS_RECORD)
