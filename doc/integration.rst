@@ -401,7 +401,7 @@ Otherwise it works as follows:
 - For each miss it reads the node at ``miss_addr``, verifies its MAC with
   ``miss_counter``, or with its own root counter for the top-level node when
   ``miss_root`` is set, and returns the node with ``fill_addr`` equal to
-  ``miss_addr`` and ``fill_walk`` equal to ``miss_walk`` (0 to 19). Fills may
+  ``miss_addr`` and ``fill_walk`` equal to ``miss_walk`` (0 to ``WALKS``-1, 19 at ``WALKS`` 20). Fills may
   return in any order and with any latency.
 - ``fill_ready`` is low from a write request's handshake until its
   ``WRITE_DONE`` is in the response register, at least
