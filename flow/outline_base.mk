@@ -10,9 +10,14 @@ export OUTLINE_MARGIN      = 2.16
 export DIE_AREA  = 0 0 156.222 250.020
 export CORE_AREA = 2.160 2.160 154.062 247.860
 
-# PLACEMENT DENSITY
-# Global placement reads 51.6% utilization of the free rows (run 32).
+# PLACEMENT DENSITY AND SEED
+# Global placement reads 51.6% utilization of the free rows (run 32). With
+# seed 1 the netlist of the round-robin walk picks was placed with the
+# response slices 66.5 um on average from their columns, the band's global
+# routes took 73% of its tracks and detailed routing did not close; seed 2
+# left them 44.9 um away and 65.8% (run 44).
 export PLACE_DENSITY = 0.55
+export GLOBAL_PLACEMENT_ARGS ?= -random_seed 2
 
 # STAGE MARGINS (ps), held by make check-stage-margins
 # Runs 31d and 31e are the same flow with global placement seeds 1 and 2.
