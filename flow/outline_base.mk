@@ -19,6 +19,13 @@ export CORE_AREA = 2.160 2.160 154.062 247.860
 export PLACE_DENSITY = 0.55
 export GLOBAL_PLACEMENT_ARGS ?= -random_seed 2
 
+# SLEW AFTER ROUTING
+# Sign-off read 19 pins over the 320 ps slew limit at the slow corner on
+# seed 2's route, hold cells and the skid queue's scan enables in the band
+# (run 45), as on the compact outline before this repair.
+export ROUTED_SLEW_REPAIR = 1
+export CLOCK_LEAF_SLEW    = 72
+
 # STAGE MARGINS (ps), held by make check-stage-margins
 # Runs 31d and 31e are the same flow with global placement seeds 1 and 2.
 # From the tree stage's worst setup slack to the routed one they lost 15.3

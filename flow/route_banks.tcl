@@ -1,6 +1,15 @@
 source $::env(FLOW_DIR)/sram_banks.tcl
 set block [ord::get_db_block]
 
+# DETAILED ROUTE, CONTINUED
+# A call that stops with violations left ends the stage at the extraction.
+# A further call goes on from its wires: the compact outline's first call
+# left 79 after 17 rounds (run 46).
+for {set call 2} {$call <= 3 && [detailed_route_num_drvs] > 0} {incr call} {
+  puts "ROUTE: [detailed_route_num_drvs] violations left, detailed route call $call"
+  detailed_route {*}$::all_args
+}
+
 # SRAM BANK CLOCKS ON THE EXTRACTION
 # The trims before routing run on estimates, whose lengths put single bank
 # nets 10 to 20% off their routes and the banks up to 6 ps off sign-off's
