@@ -52,7 +52,7 @@
       "+test=hits +flush=both",
       "+test=writes +flush=both",
       "+test=pins",
-      "+test=walks +also=fairness",
+      "+test=walks",
       "+test=registers +also=flush",
       "+test=mc_reset +flush=both",
       "+test=fab_reset",

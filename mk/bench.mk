@@ -66,12 +66,17 @@ bench-sim:
 	done; \
 	exit $$status
 
-# WALK TABLE SIZES
-# The bench cannot set the design's parameters, so each size builds from a
-# copy of the top with its WALKS default changed, in a folder of its own.
-WALKS_SIZES   := 12 24
+# FAIRNESS TEST
+# The fairness test is a bench of its own on the testbench's harness, built
+# at the ends of the supported WALKS range and at the product's 20. The
+# bench cannot set the design's parameters, so each size builds from a copy
+# of the top with its WALKS default changed, in a folder of its own.
+WALKS_SIZES   := 12 20 24
 WALKS_DEFAULT := parameter int WALKS = 20
 WALKS_TOP     := rtl/chatham_itc.sv
+FAIRNESS_TOP  := tb_fairness
+FAIRNESS_SOURCES := tests/fairness/tb_fairness.sv
+FAIRNESS_INCLUDES := $(wildcard tests/fairness/*.sv)
 
 .PHONY: bench-walks
 .SECONDARY: $(WALKS_SIZES:%=$(BUILD)/tb_walks%/chatham_itc.sv)
@@ -84,25 +89,25 @@ $(BUILD)/tb_walks%/chatham_itc.sv: $(WALKS_TOP)
 	@test "$$(grep -c 'parameter int WALKS = $*\b' $@.new)" = 1 || { echo "bench-walks: WALKS = $* not set in $@"; exit 1; }
 	mv $@.new $@
 
-$(BUILD)/tb_walks%/verilator/V$(BENCH_TOP): $(BUILD)/tb_walks%/chatham_itc.sv $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_INCLUDES)
+$(BUILD)/tb_walks%/verilator/V$(FAIRNESS_TOP): $(BUILD)/tb_walks%/chatham_itc.sv $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_INCLUDES) $(FAIRNESS_INCLUDES)
 	mkdir -p $(@D)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_THREADS) \
-		--timescale 1ns/1ps -Itb --top-module $(BENCH_TOP) -Mdir $(@D) \
-		$(BENCH_MODELS) $(patsubst $(WALKS_TOP),$<,$(BENCH_RTL)) $(BENCH_SOURCES) > $(BUILD)/tb_walks$*/verilator.log 2>&1 \
+		--timescale 1ns/1ps -Itb -Itests/fairness --top-module $(FAIRNESS_TOP) -Mdir $(@D) \
+		$(BENCH_MODELS) $(patsubst $(WALKS_TOP),$<,$(BENCH_RTL)) $(FAIRNESS_SOURCES) > $(BUILD)/tb_walks$*/verilator.log 2>&1 \
 		|| { grep -m 20 "%Error" $(BUILD)/tb_walks$*/verilator.log; exit 1; }
 
-bench-walks: $(WALKS_SIZES:%=$(BUILD)/tb_walks%/verilator/V$(BENCH_TOP))
+bench-walks: $(WALKS_SIZES:%=$(BUILD)/tb_walks%/verilator/V$(FAIRNESS_TOP))
 	@status=0; \
 	for walks in $(WALKS_SIZES); do \
 	  log=$(BUILD)/tb_walks$$walks/fairness.log; \
 	  start=$$(date +%s.%N); \
-	  $(BUILD)/tb_walks$$walks/verilator/V$(BENCH_TOP) +test=fairness +walks=$$walks $(BENCH_PERIOD) > $$log 2>&1; \
+	  $(BUILD)/tb_walks$$walks/verilator/V$(FAIRNESS_TOP) +walks=$$walks $(BENCH_PERIOD) > $$log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  seconds=$$(awk "BEGIN { print $$end - $$start }"); \
 	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
-	    printf "bench-walks: WALKS %-2s +test=fairness pass %6.2f s\n" $$walks $$seconds; \
+	    printf "bench-walks: WALKS %-2s pass %6.2f s\n" $$walks $$seconds; \
 	  else \
-	    printf "bench-walks: WALKS %-2s +test=fairness FAIL %6.2f s\n" $$walks $$seconds; \
+	    printf "bench-walks: WALKS %-2s FAIL %6.2f s\n" $$walks $$seconds; \
 	    grep -m 5 "BENCH FAIL\|%Error\|Assertion" $$log; \
 	    status=1; \
 	  fi; \

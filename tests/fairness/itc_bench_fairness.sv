@@ -1,5 +1,3 @@
-typedef class bench_steps;
-
 class fairness_steps;
 
   // BOUNDS
