@@ -329,11 +329,10 @@ Outlines
 --------
 
 ``OUTLINE`` picks the outline file, ``flow/outline_base.mk`` by default.
-The base outline's file holds its frozen die (156.222 x 250.020 um) and
-keeps release 1.5's layout: a clean ``make layout`` gives run 32's DEF and
-final netlist byte for byte (runs 39 and 42). The compact outline, the derivative of
-release 1.6, writes no die: the floorplan hook derives it from the targets.
-Its settings, each from the trials of the run record "Runs 34 to 37":
+The base outline's file holds its frozen die (156.222 x 250.020 um). The
+compact outline, the derivative, writes no die: the floorplan hook derives
+it from the targets. The settings, from the trials of the run records "Runs
+34 to 37" and "Runs 44 to 46":
 
 .. list-table::
    :header-rows: 1
@@ -358,23 +357,31 @@ Its settings, each from the trials of the run record "Runs 34 to 37":
      - the spare groups' tie nets keep to M2 and M3 (``set_net_routing`` in
        ``flow/route_capacity.tcl``), so that an ECO that takes a spare
        changes no mask above M3 (RF-23); ``make check-tie-layers`` holds it
+   * - ``GLOBAL_PLACEMENT_ARGS``
+     - ``-random_seed 2``
+     - none (seed 1)
+     - on the base, seed 1 left the response slices 66.5 um from their
+       columns and 73% of the band's tracks used, and detailed routing did
+       not close; on the compact outline seed 2 used 71.3% of the band with
+       339 gcells above 90%, against seed 1's 69.0% and 151 (run 44)
    * - ``KEEP_SETUP_HOLD_BUFFERS``
      - none
      - 1
      - hold repair keeps the plain buffers that setup repair put in for
        hold; taking them out cost up to 91.6 ps of setup on the trials
    * - ``ROUTED_SLEW_REPAIR``, ``CLOCK_LEAF_SLEW``
-     - none
+     - 1, 72 ps
      - 1, 72 ps
      - slew is repaired on the routed layout's own extraction
-       (``flow/route_slew.tcl``, below)
+       (``flow/route_slew.tcl``, below); the base's first sign-off on the
+       netlist of release 1.7 found 19 pins over 320 ps without it (run 45)
    * - stage margins
      - 10, 20, 15 ps
      - 45, 55, 55 ps
      - the same rule on each outline's own seed runs (section Stage margins)
 
-Three steps of the flow run only where a derivative needs them, so the base
-takes none:
+Two steps of the flow run only where a derivative needs them, so the base
+takes neither:
 
 - Pins: a west bus wider than ``WEST_GROUP_BITS`` goes in ordered groups of
   that many bits. Only the 64% trial sets it (64), since rsp_node's 512 pins
@@ -385,21 +392,34 @@ takes none:
   repair had timed short (from +10.7 to -84.6 ps on 62% with seed 2). The
   base reads +21.6 ps there and skips the step.
 
-- Route: where the outline sets ``ROUTED_SLEW_REPAIR``, slew is repaired
-  after detailed routing on the routed layout's own extraction, before the
-  bank trim, for up to four rounds: a clock leaf buffer whose register
-  clock pins read over ``CLOCK_LEAF_SLEW`` at the slow corner takes the next
-  larger clock buffer of its Vt, and the design rules are repaired with
-  ``scan_en`` free, as at global route. Every net on a changed or moved
-  cell is routed again. The compact outline's first release run (run 38)
-  failed sign-off's slew checks without it: 42 pins over 320 ps, and 11
-  register clock pins over 60 ps at the typical corner, where the detailed
-  routes in the band ran longer than the global routes. The scan enables
-  count only with ``scan_en`` free: held constant, the timer gives their
-  drivers no slew (``load_slew14998/Y`` read 0 ps in the flow and 334.5 ps
-  at sign-off). On run 37's seed 1 route the step went from 84 pins and 8
-  clock leaves over to 12 and 4, 1 and 2, and 0 and 1 in three rounds
-  (72 ps at the slow corner is about 57 ps at the typical one).
+Where the outline sets ``ROUTED_SLEW_REPAIR`` (both do), slew is repaired
+after detailed routing on the routed layout's own extraction, before the
+bank trim, for up to four rounds: a clock leaf buffer whose register clock
+pins read over ``CLOCK_LEAF_SLEW`` at the slow corner takes the next larger
+clock buffer of its Vt, and the design rules are repaired with ``scan_en``
+free, as at global route. Every net on a changed or moved cell is routed
+again. The compact outline's first release run (run 38) failed sign-off's
+slew checks without it: 42 pins over 320 ps, and 11 register clock pins
+over 60 ps at the typical corner, where the detailed routes in the band ran
+longer than the global routes. The scan enables count only with ``scan_en``
+free: held constant, the timer gives their drivers no slew
+(``load_slew14998/Y`` read 0 ps in the flow and 334.5 ps at sign-off). On
+run 37's seed 1 route the step went from 84 pins and 8 clock leaves over to
+12 and 4, 1 and 2, and 0 and 1 in three rounds (72 ps at the slow corner is
+about 57 ps at the typical one). On the base it took 35 pins and 1 leaf to
+none in one round (run 45).
+
+Before that, the route stage's hook finishes detailed routing. Where a call
+stops with violations left, up to two further calls go on from its wires.
+Where violations are still left, the cells under the router's markers take
+two sites of padding on each side, detailed placement moves them and their
+neighbours apart, and the nets of every moved cell are routed again, for up
+to two rounds. A layout whose first call closes, such as the base, takes
+none of these steps. On the netlist of release 1.7 the compact outline's
+first call left 79 violations after 17 rounds, the second 6 and the third
+4, all in one cluster of slice flops and eight-input gates in the band near
+x = 57.7 um, and the two padding rounds 2 and then 1, so its route stage
+still stops at the extraction (run 46).
 
 The spare flops are dont_touch. Two steps move their SI pins on the smaller
 dies, where on the base they did not: the scan order step and the hold

@@ -10,6 +10,77 @@ for {set call 2} {$call <= 3 && [detailed_route_num_drvs] > 0} {incr call} {
   detailed_route {*}$::all_args
 }
 
+# LAST VIOLATIONS
+# Where violations are still left, the cells under the router's markers take
+# two sites of padding on each side, detailed placement moves them and their
+# neighbours apart, and the nets of every moved cell are routed again, for up
+# to two rounds. The compact outline's third call left 4 in one cluster of
+# slice flops and eight-input gates, and the two rounds 2 and then 1 (run
+# 46), so that outline does not close yet.
+proc marker_boxes {report} {
+  set boxes {}
+  set channel [open $report]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend boxes [list [ord::microns_to_dbu [expr {$x0 - 1.0}]] [ord::microns_to_dbu [expr {$y0 - 0.6}]] \
+        [ord::microns_to_dbu [expr {$x1 + 1.0}]] [ord::microns_to_dbu [expr {$y1 + 0.6}]]]
+    }
+  }
+  close $channel
+  return $boxes
+}
+
+for {set round 1} {$round <= 2 && [detailed_route_num_drvs] > 0} {incr round} {
+  set boxes [marker_boxes $::env(REPORTS_DIR)/5_route_drc.rpt]
+  set crowded {}
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before $inst [$inst getLocation]
+    if {[$inst isFixed] || [[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach marker $boxes {
+      lassign $marker x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        lappend crowded [$inst getName]
+        break
+      }
+    }
+  }
+  if {[llength $crowded] == 0} {
+    puts "ROUTE: [detailed_route_num_drvs] violations left, with no movable cell under their markers"
+    break
+  }
+  global_route -start_incremental
+  set_placement_padding -instances [get_cells $crowded] -left 2 -right 2
+  detailed_placement
+  set_placement_padding -instances [get_cells $crowded] -left 0 -right 0
+  set nets {}
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $before $inst] && [dict get $before $inst] eq [$inst getLocation]} {
+      continue
+    }
+    incr moved
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets $net 1
+      }
+    }
+  }
+  foreach net [dict keys $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  puts "ROUTE: [detailed_route_num_drvs] violations left, [llength $crowded] cells under their markers padded, $moved cells moved, [dict size $nets] nets routed again"
+  detailed_route {*}$::all_args
+}
+
 # SRAM BANK CLOCKS ON THE EXTRACTION
 # The trims before routing run on estimates, whose lengths put single bank
 # nets 10 to 20% off their routes and the banks up to 6 ps off sign-off's
