@@ -1635,3 +1635,13 @@ side:
 
 These figures are frozen in the base outline's file, ``flow/outline_base.mk``,
 as ``DIE_AREA`` and ``CORE_AREA``, beside the targets that give them.
+
+Release 1.7 changes the RTL for a failing test. Each pick among walks took
+the lowest walk that was ready, so under sustained reads a walk in a high
+entry could wait at the miss pick for as long as new reads kept arriving,
+against the interface's rule that every accepted request gets exactly one
+response. Each pick now keeps a mask of the walks above the one that it
+took last (section Walk). The change adds four registers of ``WALKS``
+bits, and the synthesized netlist has 49,784 logic cells and 9,002.1 um2 of
+cells. The base keeps its frozen die, at 56.1% starting utilization.
+

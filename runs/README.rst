@@ -648,6 +648,34 @@ estimates.
      - 0
      - 200 router violations left after the slew repair's first reroute
      - stopped on 21 extraction faults
+   * - 44 base, seeds 1 and 2 (c90723e), and 33d10cf again
+     - the round-robin walk picks, 49,899 cells; 33d10cf release 1.6's
+     - detailed routing (seed 1), final layout (seed 2, 33d10cf)
+     - +18.6 / +27.0 at global route; 33d10cf +11.7 routed
+     - n/a
+     - n/a
+     - 0
+     - seed 1: 55,460 router violations left after 11 rounds; seed 2 and
+       33d10cf: 0
+     - seed 1 stopped on 8,044 extraction faults
+   * - 45 base, clean make layout of 75cd220, signed off with --record
+     - the round-robin walk picks, 49,784 logic cells
+     - final layout; whole sign-off at both grades, own checks, views
+     - +94.1 (1.0 GHz), +39.1 (1.1 GHz) extracted; +22.2 routed (flow)
+     - 0
+     - +7.8 extracted
+     - 0
+     - 0
+     - 11,941.5 um2 of cells, 1,092,106 um of wire
+   * - 46 compact, make layout OUTLINE=compact of ba41735
+     - the same
+     - detailed routing with two further calls and two padding rounds
+     - +27.2 at global route
+     - n/a
+     - n/a
+     - 0
+     - 79 left after the first call, then 6, 4, 2 and 1
+     - stopped on 2 extraction faults
 
 Records: Run 01 first synthesis and the walk table depth, Run 02 trial
 placement on the designed floorplan, Run 03 first route to GDS and the first
@@ -664,25 +692,25 @@ release 1.3.1, Runs 27a to 27e SRAM bank clocks, spare flops and scan, Run
 28 and release run 29 the metal-only ECO on five masks, Run 30 release 1.4,
 Runs 31a to 31e the flow faults of release 1.4 and release run 32, ECO trial (run 33),
 Runs 34 to 37 outline trials of the compact derivative, Runs 38 to 43 the
-release runs of the compact derivative.
+release runs of the compact derivative, Runs 44 to 46 walks served in turn,
+both outlines laid out again.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run that was
 recorded; the sign-off tool writes it.
 
-The pictures in ``images/`` are drawn from run 24's layout by
-``make run-pictures PICTURE_LAYOUT=<build>/layout PICTURE_RUN="run 24"``, and
-their file comments name the run and stage that they read. The spare map is
-drawn from run 25's ECO layout by ``flow/spare_map.py``, with the spares in
-use in white.
+The clock tree and congestion pictures in ``images/`` are drawn from run
+45's layout by ``make run-pictures PICTURE_LAYOUT=<build>/layout
+PICTURE_RUN="run 45"``, and their file comments name the run and stage that
+they read. The compact outline's congestion pictures are drawn from runs 36
+and 37. The spare map is drawn from run 25's ECO layout by
+``flow/spare_map.py``, with the spares in use in white.
 
 - ``chatham_itc_clock_tree.png`` shows the routed mc_clk tree, shaded by depth
   from the port, with the fab_clk tree in green. The four SRAM bank drivers
   and the nets from each to its SRAM buffers have a colour per bank, and the
   legend gives the size of each driver and of its SRAM buffers. The drivers
-  sit beside the tree nets that they tap, up to 51 um apart, and are labelled
-  where they are placed. Data bank 0's driver taps a net on the north side
-  of the middle band, 66 to 166 um (Manhattan) from its SRAM buffers in the
-  south.
+  sit beside the tree nets that they tap and are labelled where they are
+  placed.
 - ``chatham_itc_spare_map.png`` shows the placement coloured by unit with
   each spare cell as a dot: black for gates, red for flops, white for the 19
   that release 1.3.1 uses.
@@ -691,11 +719,10 @@ use in white.
   vertical layers. Tracks that the SRAMs and the power grid take count on
   neither side.
 
-Run 24's global route used 27.9% of the free horizontal tracks (M2, M4, M6)
-and 28.6% of the vertical ones (M3, M5, M7). The fullest gcell was at 100% on
-both, 162 and 26 gcells were above 90%, and none was over capacity. Run 21's
-used 27.9% and 28.9%, with 176 and 23 gcells above 90%. The horizontal layers
-are fullest in the band of logic between the two SRAM banks and over the pin
-ends of the data macros, and the vertical ones in the channels between the
-SRAM columns. Run 17's
-route used 29.2% and 30.2%, with 390 and 58 gcells above 90%.
+Run 45's global route used 31.4% of the free horizontal tracks (M2, M4, M6)
+and 32.6% of the vertical ones (M3, M5, M7). The fullest gcell was at 100% on
+both, 1,355 and 119 gcells were above 90%, and none was over capacity; the
+band used 65.8% with 82 gcells above 90%. Run 24's used 27.9% and 28.6%,
+with 162 and 26 gcells above 90%. The horizontal layers are fullest in the
+band of logic between the two SRAM banks and over the pin ends of the data
+macros, and the vertical ones in the channels between the SRAM columns.

@@ -11,12 +11,16 @@ about 49,000 cells and 24 SRAM macros, with an AHB-Lite register slave on a
 1.0 GHz product and a 1.1 GHz grade, and carries spare cells so that a
 function change can be made in the metal layers alone. The block is laid
 out on two outlines from the same RTL: the base (56% starting utilization,
-the default) and a compact derivative at 60%, whose die is 6.6% smaller.
-Release 1.6 signs the derivative off; release 1.5 stays the base.
+the default) and a compact derivative at 60%, whose die in release 1.6 is
+6.6% smaller.
+Release 1.7 serves the walk table's picks in turn, so that no read waits
+without bound, and lays out and signs off the base anew on that RTL. The
+compact derivative does not yet close detailed routing on it, so its last
+signed-off layout is release 1.6's, on the RTL before the change.
 
 <img src="doc/images/chatham_itc.png" width="240" alt="Placement of chatham_itc on the base outline: the 24 SRAM macros in a north and a south bank, and the standard cells coloured by unit"> <img src="doc/images/chatham_itc_compact.png" width="232" alt="Placement of chatham_itc on the compact outline, at the same scale">
 
-Left, the base outline: run 32's layout (release 1.5). Right, the compact
+Left, the base outline: run 45's layout (release 1.7). Right, the compact
 outline at the same scale: run 41's layout (release 1.6). Both are drawn
 without routing by `make readme-picture` (`OUTLINE=compact` for the
 second). Grey
@@ -36,6 +40,7 @@ tree, the global route's congestion and the spare cell groups are pictured in
 
 | release | commit | run | signed off |
 |---|---|---|---|
+| 1.7 | the commit titled "Release 1.7 of Chatham-ITC" | run 45, a clean `make layout` of commit 75cd220 on a fresh clone with an empty build folder; later commits change no input of the layout | the base at 1.0 GHz and 1.1 GHz, each by one whole `signoff run --record` on run 45's build, one at a time (`SIGNOFF PASS`, 29 passed each); the compact derivative was not laid out on this RTL (run 46 left one routing violation) |
 | 1.6 | the commit titled "Release 1.6 of Chatham-ITC, second release run" (ae2e1b0) | run 41, a clean `make signoff OUTLINE=compact SIGNOFF_FLAGS=--release` of that commit | the compact derivative at 1.0 GHz in run 41 itself with the release bars (`SIGNOFF PASS`, 30 passed, record 28 of 28), and at 1.1 GHz on the same layout by one whole sign-off with the release bars run again alone on run 41's build, after the one inside the run stopped when the disk filled (`SIGNOFF PASS`, 30 passed, record 28 of 28); the base stays release 1.5's layout, rebuilt byte for byte from this commit (run 42). The first release commit, "Release 1.6 of Chatham-ITC" (b18b926), failed sign-off's slew checks in run 38 |
 | 1.5 | the commit titled "Release 1.5 of Chatham-ITC" (26771f4) | run 32, a clean `make signoff SIGNOFF_FLAGS=--release` of that commit | 1.0 GHz and 1.1 GHz, both in run 32 itself with the release bars (`SIGNOFF PASS`, 30 passed each, record 28 of 28) |
 | 1.4 | the commit titled "Release 1.4 of Chatham-ITC" | run 30, a clean `make signoff` of commit ea6cb1f | 1.0 GHz and 1.1 GHz, each by one whole `signoff run --release` on run 30's build (`SIGNOFF PASS`, 30 passed, record 28 of 28) |
@@ -45,6 +50,36 @@ tree, the global route's congestion and the spare cell groups are pictured in
 | 1.2 | the commit titled "Release 1.2 of Chatham-ITC" | run 21, a clean `make signoff` of commit d7ba65d | 1.0 GHz and 1.1 GHz on one layout |
 | 1.1 | the commit titled "Release 1.1 of Chatham-ITC" (e8701e6) | run 17, a clean `make signoff` of commit b1981a5 | 1.0 GHz |
 | 1.0 | the commit titled "Release 1.0 of Chatham-ITC" (7e042d7) | run 13, a clean `make signoff` of commit be0d5b7 | 1.0 GHz |
+
+Release 1.7 changes the RTL of the walk table. Each of its four picks
+among walks (misses, re-probes, walk answers and poison reports) took the
+lowest walk that was ready, and allocation also takes the lowest free
+entry, so under sustained reads with the MAC engine taking a quarter of
+the misses offered, a walk in a high entry could wait for as long as new
+reads kept arriving. Each pick now starts its search above the walk that
+it took last, so a ready walk waits for at most `WALKS`-1 others
+(interface, section Read). The fairness test in `tests/fairness`, a bench
+of its own on the locked testbench's harness, offers that load at `WALKS`
+12, 20 and 24 (`make bench-walks`, in CI): it fails on the RTL before the
+change at all three sizes, where the oldest open read reached 5,718 to
+5,962 miss handshakes and 24,381 to 24,712 cycles, and passes on this RTL,
+where it stays at 106 to 211 misses and 941 cycles at most (record "Runs 44
+to 46"). The new netlist has 49,784 logic cells. The base was laid out
+again from it: with the flow's default global placement seed its detailed
+routing did not close (55,460 violations left in the middle band), so the
+base's outline file now draws seed 2, and its first sign-off found 19 pins
+over the slew limit, so the base now repairs slew after routing as the
+derivative does. Run 45, the clean layout of commit 75cd220, gave `SIGNOFF
+PASS` at both grades by whole runs of `signoff/chatham_itc.toml` and
+`signoff/chatham_itc_1100.toml` with `--record` (29 passed each; setup
++94.1 and +39.1 ps, hold +7.8 ps), and all eight own checks passed on it
+(`runs/own_checks.txt`). `make views check-views` read 21 views back with
+no fault. The compact derivative did not close: the route stage's further
+detailed route calls and two rounds of padding under the last markers took
+its violations from 79 to 1 in one cluster of the band, and the extraction
+then stopped (run 46). Its die-area goal and the specification's
+derivation are those of the die that this netlist gives (151.200 x 241.920
+um); its figures in the tables below are release 1.6's.
 
 Release 1.6 adds the compact derivative: the same RTL, testbench, level
 name, macro block, pin sides and targets on `flow/outline_compact.mk`, at
@@ -230,69 +265,70 @@ ECOs).
 
 ## Targets and results
 
-Figures come from run 32, the whole sign-off of release 1.5 (the base
-outline) at both grades with the release bars, and from run 41, that of
-release 1.6 (the compact outline) (records "Runs 31a to 31e", "Runs 34 to
-37" and "Runs 38 to 43" in `runs/`, main figures in `runs/signoff.csv`, own
-checks in `runs/own_checks.txt` and `runs/own_checks_compact.txt`). Figures
+Figures come from run 45, the whole sign-off of release 1.7 (the base
+outline) at both grades with `--record`, and from run 41, that of release
+1.6 (the compact outline, on the RTL before the round-robin picks) with the
+release bars (records "Runs 44 to 46" and "Runs 38 to 43" in `runs/`, main
+figures in `runs/signoff.csv`, own checks in `runs/own_checks.txt` and
+`runs/own_checks_compact.txt`). Figures
 on paths through the SRAMs, the macro power and the IR drop rest on the
 SRAMs' typical-only views and are estimates. Release 1.4's figures are in
 its record ("Run 30: release 1.4") and its release commit.
 
-| target | specification | base at 1.0 GHz (run 32) | base at 1.1 GHz (run 32) | compact at 1.0 GHz (run 41) | compact at 1.1 GHz (run 41) | status |
+| target | specification | base at 1.0 GHz (run 45) | base at 1.1 GHz (run 45) | compact at 1.0 GHz (run 41, release 1.6) | compact at 1.1 GHz (run 41, release 1.6) | status |
 | --- | --- | --- | --- | --- | --- | --- |
-| mc_clk at SS, 0.63 V, 100 C | 1.0 GHz; the 1.1 GHz grade at 909 ps; setup uncertainty 30 ps, 5% OCV, SRAMs at 1.4 times typical | setup +75.1 ps | setup +20.1 ps | setup +79.6 ps | setup +24.6 ps | met |
+| mc_clk at SS, 0.63 V, 100 C | 1.0 GHz; the 1.1 GHz grade at 909 ps; setup uncertainty 30 ps, 5% OCV, SRAMs at 1.4 times typical | setup +94.1 ps | setup +39.1 ps | setup +79.6 ps | setup +24.6 ps | met |
 | fab_clk | 400 MHz, setup uncertainty 75 ps | met | met | met | met | met |
-| hold, every corner and mode | uncertainty 10 ps | +5.8 ps (FF) | +5.8 ps (FF) | +9.7 ps (FF) | +9.7 ps (FF) | met |
-| scan shift | 100 MHz | setup +564.3 ps | the same mode | setup +547.5 ps | the same mode | met |
-| port budgets | 1.0 GHz: request 400 ps in, response 450 ps out, miss and fill 550 ps; 1.1 GHz: 364, 409 and 500 ps; AHB 1.25 ns | port skew 13.9 ps against 50 ps | port skew 13.9 ps against 45.5 ps | port skew 19.9 ps against 50 ps | port skew 19.9 ps against 45.5 ps | met |
-| slew, capacitance | Liberty and SDC limits | no pin over | no pin over | no pin over (run 38: 42 pins over, before the slew repair after routing) | no pin over | met |
-| clock tree | bounds of the specification, section Clocking | mc_clk 30.0 ps skew, 326.8 ps latest (sign-off); mc_clk 45.3 ps skew, 382.8 ps latest; fab_clk 6.3 ps, 166.8 ps (SS, own check) | the same tree | mc_clk 41.6 ps skew, 330.8 ps latest, clock slew 55.5 ps at TT (sign-off); mc_clk 46.9 ps skew, 385.8 ps latest; fab_clk 5.3 ps, 164.2 ps (SS, own check) | the same tree | met |
+| hold, every corner and mode | uncertainty 10 ps | +7.8 ps (FF) | +7.8 ps (FF) | +9.7 ps (FF) | +9.7 ps (FF) | met |
+| scan shift | 100 MHz | setup +542.0 ps | the same mode | setup +547.5 ps | the same mode | met |
+| port budgets | 1.0 GHz: request 400 ps in, response 450 ps out, miss and fill 550 ps; 1.1 GHz: 364, 409 and 500 ps; AHB 1.25 ns | port skew 10.2 ps against 50 ps | port skew 10.2 ps against 45.5 ps | port skew 19.9 ps against 50 ps | port skew 19.9 ps against 45.5 ps | met |
+| slew, capacitance | Liberty and SDC limits | no pin over (run 45a: 19 pins over, before the slew repair after routing) | no pin over | no pin over (run 38: 42 pins over, before the slew repair after routing) | no pin over | met |
+| clock tree | bounds of the specification, section Clocking | mc_clk 28.6 ps skew, 316.9 ps latest, clock slew 53.9 ps at TT (sign-off); mc_clk 42.7 ps skew, 371.1 ps latest; fab_clk 5.2 ps, 178.0 ps (SS, own check) | the same tree | mc_clk 41.6 ps skew, 330.8 ps latest, clock slew 55.5 ps at TT (sign-off); mc_clk 46.9 ps skew, 385.8 ps latest; fab_clk 5.3 ps, 164.2 ps (SS, own check) | the same tree | met |
 | hit throughput | 1,000 request handshakes per 1,000 cycles | 1,000 (bench, test=workload) | the same in cycles | 1,000 (bench, test=workload) | the same in cycles | met |
 | hit latency | at most 6 cycles | 4 (bench, test=workload) | 4 | 4 (bench, test=workload) | 4 | met |
-| size | about 49,000 cells; WALKS 12 to 24 | 49,634 logic cells at WALKS 20, 64,831 placed with 812 spare and tie cells and 1,024 read bus buffers | the same layout | the same netlist, 65,218 placed with 796 spare and tie cells and 1,024 read bus buffers | the same layout | met |
-| spare cells | about 1% of the logic cells, a spare gate and flop within 25 um of every register and SRAM input logic cell | 637 spare cells and 175 ties (1.3%); every register within 19.1 um of a free spare flop of its own clock domain; 18.8 um to a spare gate, 19.0 um from SRAM input logic (spare map) | the same layout | 629 spare cells and 167 ties (1.3%); every register within 23.6 um of a free spare flop of its own clock domain, as placed and after release 1.3.1's change; 24.6 um to a spare gate, 17.8 um from SRAM input logic (spare map) | the same layout | met |
-| outline | rectangle, height 1.6 times width; 56% starting utilization (base), the derivative's own (60%) | 156.222 x 250.020 um, 56.2% at the floorplan, 64.5% at the end | the same | 151.038 x 241.650 um (36,498.3 um2 against the goal of 36,499), 60.25% at the floorplan, 69.1% at the end | the same | met |
+| size | about 49,000 cells; WALKS 12 to 24 | 49,784 logic cells at WALKS 20, 64,478 placed with 874 spare and tie cells and 1,024 read bus buffers | the same layout | the same netlist, 65,218 placed with 796 spare and tie cells and 1,024 read bus buffers | the same layout | met |
+| spare cells | about 1% of the logic cells, a spare gate and flop within 25 um of every register and SRAM input logic cell | 690 spare cells and 184 ties (1.4%); every register within 18.8 um of a free spare flop of its own clock domain, 19.3 um after release 1.3.1's change; 18.8 um to a spare gate, 17.8 um from SRAM input logic (spare map) | the same layout | 629 spare cells and 167 ties (1.3%); every register within 23.6 um of a free spare flop of its own clock domain, as placed and after release 1.3.1's change; 24.6 um to a spare gate, 17.8 um from SRAM input logic (spare map) | the same layout | met |
+| outline | rectangle, height 1.6 times width; 56% starting utilization (base), the derivative's own (60%) | 156.222 x 250.020 um, 56.1% at the floorplan, 64.5% at the end | the same | 151.038 x 241.650 um (36,498.3 um2 against the goal of 36,499), 60.25% at the floorplan, 69.1% at the end | the same | met |
 | pins, layers | pins by edge; signals on M1 to M7, M8 and M9 power only | own floorplan check, routing check | the same layout | own floorplan check, routing check | the same layout | met |
-| SLVT share | at most 25% of cells | 4.4% (own cell census) | the same | 5.2% (own cell census) | the same | met |
+| SLVT share | at most 25% of cells | 5.0% (own cell census) | the same | 5.2% (own cell census) | the same | met |
 | clock nets | no SLVT or x1 cell | own clock-net check | the same | own clock-net check | the same | met |
-| scan | full scan, 16 chains | 20,224 scan flops and 91 spare flops in 16 chains of 1,067 to 1,289 flops; shift simulation passes | the same | 20,224 scan flops and 83 spare flops in 16 chains of 1,064 to 1,288 flops; shift simulation passes | the same | met |
-| static IR drop | 3% per rail; 4.0 and 1.5 mW per macro, 4.4 and 1.65 mW at 1.1 GHz | 1.75% on VSS (12.3 mV) | 1.92% on VSS (13.5 mV) | 1.76% (12.3 mV) | 1.93% (13.5 mV) | met |
+| scan | full scan, 16 chains | 20,304 scan flops and 92 spare flops in 16 chains of 1,068 to 1,295 flops; shift simulation passes | the same | 20,224 scan flops and 83 spare flops in 16 chains of 1,064 to 1,288 flops; shift simulation passes | the same | met |
+| static IR drop | 3% per rail; 4.0 and 1.5 mW per macro, 4.4 and 1.65 mW at 1.1 GHz | 1.76% (12.3 mV) | 1.93% (13.5 mV) | 1.76% (12.3 mV) | 1.93% (13.5 mV) | met |
 | DRC, LVS, routing | no violation | 0 router violations, drc and lvs pass | 0 router violations, drc and lvs pass | 0 router violations, drc and lvs pass | 0 router violations, drc and lvs pass | met |
-| coverage | 90% of lines and branches | 100% lines, 98.9% branches | the same | 100% lines, 98.9% branches | the same | met |
+| coverage | 90% of lines and branches | 100% lines, 98.7% branches | the same | 100% lines, 98.9% branches | the same | met |
 | mutants | 26 of 30, 14 of 20 in control | 100%, 95% | the same | 100%, 95% | the same | met |
-| power | reported | 161.3 mW on the workload (143.9 mW in the macros) | 177.0 mW | 161.2 mW on the workload (143.9 mW in the macros) | 176.9 mW | recorded |
-| layer RC fit | global-route slack within 30 ps of extracted at p90 | checked at the grade that the flow closes | p90 21.6 ps, median 6.1, worst 49.6 over the 1,000 worst mc_clk endpoints | checked at the grade that the flow closes | p90 15.5 ps, median 5.9, worst 41.4 over the 1,000 worst mc_clk endpoints | met |
-| stage margins | a setup margin per stage from measured drift, holding on the final run | checked at the grade that the flow closes | 10, 20 and 15 ps for placement, tree and global route; routed +11.7 ps against floors of -11.7, 7.0 and 6.6 ps | checked at the grade that the flow closes | 45, 55 and 55 ps; routed +9.6 ps against floors of -248.5, -32.5 and -32.0 ps (the margins come from run 37's seeds, routed before the slew repair after routing) | met |
-| spare tie nets (RF-23) | an ECO that takes a spare stays on M1 to M3 | 15 of 91 tie nets reach M4 and V3 (`make check-tie-layers` fails; listed) | the same | 83 of 83 tie nets on M1 to M3 (`make check-tie-layers`) | the same | met on the derivative |
+| power | reported | 161.7 mW on the workload (143.9 mW in the macros) | 177.5 mW | 161.2 mW on the workload (143.9 mW in the macros) | 176.9 mW | recorded |
+| layer RC fit | global-route slack within 30 ps of extracted at p90 | checked at the grade that the flow closes | p90 16.6 ps, median 8.8, worst 71.8 over the 1,000 worst mc_clk endpoints | checked at the grade that the flow closes | p90 15.5 ps, median 5.9, worst 41.4 over the 1,000 worst mc_clk endpoints | met |
+| stage margins | a setup margin per stage from measured drift, holding on the final run | checked at the grade that the flow closes | 10, 20 and 15 ps for placement, tree and global route; routed +22.2 ps against floors of -7.0, -0.4 and +12.0 ps | checked at the grade that the flow closes | 45, 55 and 55 ps; routed +9.6 ps against floors of -248.5, -32.5 and -32.0 ps (the margins come from run 37's seeds, routed before the slew repair after routing) | met |
+| spare tie nets (RF-23) | an ECO that takes a spare stays on M1 to M3 | 14 of 92 tie nets reach M4 and V3 (`make check-tie-layers` fails; listed) | the same | 83 of 83 tie nets on M1 to M3 (`make check-tie-layers`) | the same | met on the derivative |
 
 SRAM and port path classes, worst setup slack at SS in sign-off's view
 (`make sram-margin` and `make path-classes` on sign-off's extraction; SRAM
-figures are estimates). The base's classes were timed on run 31d's layout,
-which run 32 rebuilt byte for byte, and the derivative's on run 41's
-layout, each with sign-off's extraction of it.
+figures are estimates). The base's classes were timed on run 45's layout
+and the derivative's on run 41's, each with sign-off's extraction of it.
 
-| class | base at 1.0 GHz (run 32) | base at 1.1 GHz (run 32) | compact at 1.0 GHz (run 41) | compact at 1.1 GHz (run 41) |
+| class | base at 1.0 GHz (run 45) | base at 1.1 GHz (run 45) | compact at 1.0 GHz (run 41) | compact at 1.1 GHz (run 41) |
 | --- | --- | --- | --- | --- |
-| tag to data address and enable | +144.8 ps | +53.8 ps | +155.1 ps | +64.1 ps |
-| data to response, any end | +142.9 ps | +51.9 ps | +131.9 ps | +41.0 ps |
-| data to response register | +164.9 ps | +73.9 ps | +195.2 ps | +104.2 ps |
-| tag write, not from tags | +152.3 ps | +61.3 ps | +140.8 ps | +49.8 ps |
-| data write | +234.5 ps | +143.5 ps | +212.1 ps | +121.0 ps |
-| tag to tag (install path) | +135.9 ps | +44.9 ps | +139.8 ps | +48.8 ps |
-| request inputs to registers | +100.0 ps | +45.0 ps | +109.6 ps | +54.6 ps |
-| `rsp_ready` to registers | +75.1 ps | +20.1 ps | +79.6 ps | +24.6 ps |
-| `req_ready` out | +204.5 ps | +154.5 ps | +231.4 ps | +181.4 ps |
-| response outputs | +134.9 ps | +84.9 ps | +141.9 ps | +91.9 ps |
-| miss outputs | +113.1 ps | +72.1 ps | +146.1 ps | +105.1 ps |
-| `miss_ready` to registers | +102.7 ps | +61.7 ps | +104.7 ps | +63.7 ps |
-| fill inputs to registers | +95.3 ps | +54.3 ps | +99.0 ps | +58.0 ps |
-| `fill_ready` out | +176.5 ps | +135.5 ps | +213.2 ps | +172.2 ps |
-| AHB inputs, outputs (fab_clk) | +449.6, +934.3 ps | the same clock | +460.2, +937.4 ps | the same clock |
-| hold into tag and data macros, FF, checks at 1.4 | +30.8, +25.8 ps | the same | +26.2, +15.1 ps | the same |
+| tag to data address and enable | +130.9 ps | +39.9 ps | +155.1 ps | +64.1 ps |
+| data to response, any end | +151.0 ps | +60.0 ps | +131.9 ps | +41.0 ps |
+| data to response register | +181.7 ps | +90.7 ps | +195.2 ps | +104.2 ps |
+| tag write, not from tags | +157.8 ps | +66.8 ps | +140.8 ps | +49.8 ps |
+| data write | +216.1 ps | +125.0 ps | +212.1 ps | +121.0 ps |
+| tag to tag (install path) | +146.4 ps | +55.4 ps | +139.8 ps | +48.8 ps |
+| request inputs to registers | +127.2 ps | +72.2 ps | +109.6 ps | +54.6 ps |
+| `rsp_ready` to registers | +94.1 ps | +39.1 ps | +79.6 ps | +24.6 ps |
+| `req_ready` out | +225.6 ps | +175.6 ps | +231.4 ps | +181.4 ps |
+| response outputs | +137.1 ps | +87.1 ps | +141.9 ps | +91.9 ps |
+| miss outputs | +150.7 ps | +109.7 ps | +146.1 ps | +105.1 ps |
+| `miss_ready` to registers | +99.2 ps | +58.2 ps | +104.7 ps | +63.7 ps |
+| fill inputs to registers | +103.2 ps | +62.2 ps | +99.0 ps | +58.0 ps |
+| `fill_ready` out | +206.1 ps | +165.1 ps | +213.2 ps | +172.2 ps |
+| AHB inputs, outputs (fab_clk) | +454.0, +912.2 ps | the same clock | +460.2, +937.4 ps | the same clock |
+| hold into tag and data macros, FF, checks at 1.4 | +32.2, +7.8 ps | the same | +26.2, +15.1 ps | the same |
 
-The base (release 1.5) and the compact derivative (release 1.6) side by
-side at both grades: sign-off's figures of runs 32 and 38; cells, SLVT
+The base (release 1.7, run 45) and the compact derivative (release 1.6,
+run 41) side by side at both grades: sign-off's figures of runs 45 and 41;
+cells, SLVT
 share, hold cells and spare cells from the own cell census; hold into each
 SRAM bank and bank arrivals from `make bank-arrivals`, an estimate; stage
 slacks from the flow's stage slack file at 1.1 GHz, the grade that the
@@ -300,38 +336,56 @@ flow closes, with each stage's floor, its slack less its margin; layer RC
 p90 from `make check-layer-rc`; row fill is the cell area over the core
 less the macro block (89.56 x 184.32 um):
 
-| figure | base at 1.0 GHz | base at 1.1 GHz | compact at 1.0 GHz | compact at 1.1 GHz |
+| figure | base at 1.0 GHz (run 45) | base at 1.1 GHz (run 45) | compact at 1.0 GHz (run 41) | compact at 1.1 GHz (run 41) |
 |---|---|---|---|---|
 | die; core | 156.222 x 250.020 um (39,058.6 um2); 151.902 x 245.700 um | the same | 151.038 x 241.650 um (36,498.3 um2); 146.718 x 237.330 um | the same |
 | die area over twelve blocks | 468,703 um2 | the same | 437,980 um2 (-30,724 um2, -6.6%) | the same |
-| starting, final utilization | 56.0%, 64.5% | the same | 60.0%, 69.1% | the same |
+| starting, final utilization | 56.1%, 64.5% | the same | 60.0%, 69.1% | the same |
 | row fill, final | 57.4% | the same | 65.2% | the same |
 | middle band height | 61.38 um | the same | 53.01 um | the same |
-| setup (SS) | +75.1 ps | +20.1 ps | +79.6 ps | +24.6 ps |
-| hold (FF) | +5.8 ps | +5.8 ps | +9.7 ps | +9.7 ps |
-| hold into data banks 0 and 1, tag banks 0 and 1 (FF) | +25.8, +29.9, +38.1, +30.8 ps | the same | +15.1, +26.4, +26.2, +37.0 ps | the same |
-| bank clock arrival against plan (SS) | +0.5, +2.6, -0.0, +0.5 ps | the same | -1.3, +1.1, -1.4, +0.1 ps | the same |
-| placement slack, floor | checked at 1.1 GHz | -1.7 ps, floor -11.7 ps (margin 10) | checked at 1.1 GHz | -203.5 ps, floor -248.5 ps (margin 45) |
-| tree slack, floor | checked at 1.1 GHz | +27.0 ps, floor +7.0 ps (margin 20) | checked at 1.1 GHz | +22.5 ps, floor -32.5 ps (margin 55) |
-| global route slack, floor | checked at 1.1 GHz | +21.6 ps, floor +6.6 ps (margin 15) | checked at 1.1 GHz | +23.0 ps, floor -32.0 ps (margin 55) |
-| routed slack (flow's extraction) | checked at 1.1 GHz | +11.7 ps | checked at 1.1 GHz | +9.6 ps |
-| layer RC p90 (1,000 worst mc_clk ends) | checked at 1.1 GHz | 21.6 ps | checked at 1.1 GHz | 15.5 ps |
-| logic cells, placed cells | 49,634, 64,831 | the same | 49,634, 65,218 | the same |
-| hold delay cells; plain hold buffers | 3,963; none | the same | 3,931; 189 kept from setup repair | the same |
-| spare cells (with ties) | 637 (812) | the same | 629 (796) | the same |
-| cell area | 11,954.9 um2 | the same | 11,943.3 um2 | the same |
-| wire length | 1,064,936 um | the same | 1,090,339 um | the same |
-| power on the workload | 161.3 mW | 177.0 mW | 161.2 mW | 176.9 mW |
-| SLVT share | 4.4% | the same | 5.2% | the same |
-| static IR drop, VSS | 1.75% (12.3 mV) | 1.92% (13.5 mV) | 1.76% (12.3 mV) | 1.93% (13.5 mV) |
+| setup (SS) | +94.1 ps | +39.1 ps | +79.6 ps | +24.6 ps |
+| hold (FF) | +7.8 ps | +7.8 ps | +9.7 ps | +9.7 ps |
+| hold into data banks 0 and 1, tag banks 0 and 1 (FF) | +26.1, +7.8, +32.3, +32.3 ps | the same | +15.1, +26.4, +26.2, +37.0 ps | the same |
+| bank clock arrival against plan (SS) | +0.7, +0.2, -0.6, -0.9 ps | the same | -1.3, +1.1, -1.4, +0.1 ps | the same |
+| placement slack, floor | checked at 1.1 GHz | +3.0 ps, floor -7.0 ps (margin 10) | checked at 1.1 GHz | -203.5 ps, floor -248.5 ps (margin 45) |
+| tree slack, floor | checked at 1.1 GHz | +19.6 ps, floor -0.4 ps (margin 20) | checked at 1.1 GHz | +22.5 ps, floor -32.5 ps (margin 55) |
+| global route slack, floor | checked at 1.1 GHz | +27.0 ps, floor +12.0 ps (margin 15) | checked at 1.1 GHz | +23.0 ps, floor -32.0 ps (margin 55) |
+| routed slack (flow's extraction) | checked at 1.1 GHz | +22.2 ps | checked at 1.1 GHz | +9.6 ps |
+| layer RC p90 (1,000 worst mc_clk ends) | checked at 1.1 GHz | 16.6 ps | checked at 1.1 GHz | 15.5 ps |
+| logic cells, placed cells | 49,784, 64,478 | the same | 49,634, 65,218 | the same |
+| hold delay cells; plain hold buffers | 3,433; none | the same | 3,931; 189 kept from setup repair | the same |
+| spare cells (with ties) | 690 (874) | the same | 629 (796) | the same |
+| cell area | 11,941.5 um2 | the same | 11,943.3 um2 | the same |
+| wire length | 1,092,106 um | the same | 1,090,339 um | the same |
+| power on the workload | 161.7 mW | 177.5 mW | 161.2 mW | 176.9 mW |
+| SLVT share | 5.0% | the same | 5.2% | the same |
+| static IR drop, VSS | 1.76% (12.3 mV) | 1.93% (13.5 mV) | 1.76% (12.3 mV) | 1.93% (13.5 mV) |
 
 chatham_itc is one flat level, so its timing is already flat. The RTL is
-frozen at commit 6d6ede7; releases 1.1 to 1.3.2 did not change it, and
-release 1.4 changed it once, for `CTRL.FLUSH_ON_FAIL` (see the specification,
-section RTL freeze).
+frozen at commit 6d6ede7; releases 1.1 to 1.3.2 did not change it, release
+1.4 changed it for `CTRL.FLUSH_ON_FAIL`, and release 1.7 for the walk
+table's picks (see the specification, section RTL freeze).
 
 Known weaknesses:
 
+- The compact derivative has no layout of release 1.7's RTL. On its
+  netlist the derivative's detailed routing left 79 violations after the
+  first call, and the route stage's further calls and padding rounds took
+  them to 1, in one packed cluster of response register cells in the
+  band; global placement seed 2 was worse at global route (run 46). So the
+  delivered derivative is release 1.6's layout, whose walk picks are fixed
+  priority and can hold a read open without bound under sustained load.
+  Its rows of `runs/signoff.csv` hold the figures written from run 37's
+  layout, not run 41's, and `runs/own_checks_compact.txt` keeps its old
+  title line.
+- The base routes with global placement seed 2 and not with seed 1 on
+  release 1.7's netlist (run 44): detailed routing in the middle band is
+  sensitive to where global placement leaves the response slices. The
+  stage margins were not measured again on two seeds of this netlist; run
+  45's routed slack holds them.
+- The base's hold into data bank 1 is +7.8 ps at the fast corner on
+  sign-off's extraction (`we_in` from `u_lookup.s2_active[1]`), the same
+  figure as sign-off's worst hold.
 - The compact derivative's flow is fragile. Its first release run (run 38)
   failed sign-off on slew, and the slew repair after routing that fixed it
   (run 41) was added after the two seed runs that set the stage margins:
@@ -344,8 +398,9 @@ Known weaknesses:
 - Sign-off reads the scan enables about three times higher than the flow,
   since it holds `scan_en` constant and the flow's timer then gives their
   drivers no slew; the slew repair after routing frees `scan_en` to see
-  them. The base's worst sign-off slew is a scan enable too, at 294.6 ps
-  against 320 ps.
+  them. Both outlines now repair slew after routing with `scan_en` free;
+  the base's first sign-off on release 1.7's netlist found 19 pins over
+  without it (run 45a).
 - With the release commit's ECO stage, the trial on the derivative's base
   stopped on one short at the new branch of a spare flop's scan net. The
   stage now starts branches on the via's upper layer (commit e5ffba0),
@@ -353,10 +408,12 @@ Known weaknesses:
   masks, M4 and M5 among them, because a base net that loses a pin loses
   its wire on those layers (run 40). The release commit's stage is not the
   one that passed.
-- RF-23 stands against release 1.5's base: 15 of its 91 spare tie nets
-  reach M4 and V3, so an ECO that takes one of their spares changes M4
-  and V3 as well (seven masks in the trial on run 31d's base). The base
-  keeps its wires; only the derivative routes its tie nets on M2 and M3.
+- RF-23 stands against the base: its outline file names no
+  `SPARE_TIE_LAYERS`, so its spare tie nets route on any layer and an ECO
+  that takes one of their spares can change M4 and above: 14 of run 45's
+  92 tie nets reach M4 and V3 (seven masks in the trial on run 31d's
+  base). Only the derivative routes its tie nets on
+  M2 and M3.
 - The compact derivative is 60%, not the planned 62%. At 62% the middle
   band (49.2 um) passed global route with no gcell over capacity, but
   detailed routing left 17,016 violations in it with seed 2 and lost 51 ps
@@ -383,16 +440,14 @@ Known weaknesses:
   corner.
 - Each SRAM bank has a planned clock arrival, and the bank clock buffers
   are trimmed once more after routing on the flow's own extraction.
-  In run 32 every bank landed within 2.6 ps of its plan on sign-off's
-  extraction, with hold into every bank of 25.8 ps or more. The last hold
-  repair's pass at the SRAM inputs now works, but in
-  run 32 it found no SRAM input below its 15 ps margin, so the hold into the
-  banks still comes from the earlier repairs.
-- The response slices are held in the middle band by moving 4,367 cells
-  after global placement and placing the others again around them. The
-  band carries more wire than before: placement's congestion estimate read
-  2,895 tracks over against 34 in run 30, and the flow takes the global
-  route to no overflow. The members are free for repair after detailed
+  In run 45 every bank landed within 0.9 ps of its plan on sign-off's
+  extraction, with hold into every bank of 7.8 ps or more (`make
+  bank-arrivals`).
+- The response slices are held in the middle band by moving their members
+  after global placement (5,235 cells, 44.9 um on average in run 45) and
+  placing the others again around them. The band carries more wire than
+  before: placement's congestion estimate read 2,895 tracks over against
+  34 in run 30, and the flow takes the global route to no overflow. The members are free for repair after detailed
   placement, so a later stage can move them. The 1,024 read bus buffers are
   kept from repair and stay BUFx4f.
 - Hold cells at input ports come from the zero minimum input delay counted
@@ -401,15 +456,15 @@ Known weaknesses:
   which cut the hold cells at port registers from 1,342 to 727 (run 24); the
   tree stage still pads some that meet it.
 - Holding the response register in the slices' columns spreads it over the
-  middle band, so `rsp_ready`, which enables every bit, now sets the 1.1 GHz
-  slack: +20.1 ps into `rsp_node[2]` against +40.9 ps in run 30. The tag to
-  data class fell from +70.7 to +53.8 ps at 1.1 GHz, and the hold slack from
-  +9.8 to +5.8 ps at the fast corner (run 32).
-- The stage margins rest on two runs of this flow (31d and 31e). Placement
-  slack moved by 27 ps with the global placement seed while routed slack
-  moved by 1.4 ps, and routed slack moved by 10.8 ps between runs 31b and
-  31d for a change of four read bus buffers, so the flow's routed result is
-  more sensitive than the margins show.
+  middle band, so `rsp_ready`, which enables every bit, sets the 1.1 GHz
+  slack: +39.1 ps into `rsp_node[247]` in run 45 (+40.9 ps in run 30,
+  before the slices were held). The tag to data class is +39.9 ps at 1.1
+  GHz in run 45, an estimate.
+- The base's stage margins rest on two runs of the release 1.5 flow (31d
+  and 31e). Placement slack moved by 27 ps with the global placement seed
+  while routed slack moved by 1.4 ps, and routed slack moved by 10.8 ps
+  between runs 31b and 31d for a change of four read bus buffers, so the
+  flow's routed result is more sensitive than the margins show.
 - The layer RC set was fitted on run 10 and its clock values on run 27a.
   Its check reads global route against extraction per endpoint, and the
   offset moves with the kind of path among the 1,000 worst (record "Runs 31a
@@ -451,8 +506,9 @@ Known weaknesses:
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing check that CI runs (`.ci/run`): sign-off of lock, design, bench, coverage and mutants; synthesis and placement; placement and grid checks; floorplan and scan check; equivalence of the placed netlist with the RTL; early sign-off of the placed design; four-state reset check; placement of the compact outline in `build/ci_compact` and its floorplan check against its own outline file |
+| `make ci` | the landing check that CI runs (`.ci/run`): sign-off of lock, design, bench, coverage and mutants; the fairness test at `WALKS` 12, 20 and 24; synthesis and placement; placement and grid checks; floorplan and scan check; equivalence of the placed netlist with the RTL; early sign-off of the placed design; four-state reset check; placement of the compact outline in `build/ci_compact` and its floorplan check against its own outline file |
 | `make bench` | every testbench run in Verilator |
+| `make bench-walks` | the fairness test of `tests/fairness`, a bench of its own on the testbench's harness, on the design built with `WALKS` 12, 20 and 24, each from a copy of the top in its own build folder |
 | `make model` | the two protocol models (needs the Debian package rumur; outside CI) |
 | `make synth`, `make place`, `make final` or `make layout` | synthesis, placement, and the whole layout to GDS; `OUTLINE=NAME` lays out the outline of `flow/outline_NAME.mk`: `base` (the default) or `compact` (the derivative), and the trial files `trial62` and `trial64` |
 | `make global-route`, `make trial-report` | an outline trial taken to global route, and its figures (die, band, row fill, displacement, overflow, congestion in the band and pin channels, placement and global-route slack) with its congestion map in `build/pictures`; `GLOBAL_PLACEMENT_ARGS="-random_seed 2"` in the environment draws the second seed |
@@ -487,7 +543,10 @@ and so on for `equiv`, `rtl` and the timing checks, each with its own
 `--out`, with `signoff/chatham_itc_eco_trial_1100.toml` for the 1.1 GHz
 grade. `make eco-refusals` runs the refused changes. Every ECO target
 must be given the same `ECO_CHANGE`, since `build/eco` holds one change at
-a time. The figures on the bases of runs 30 and 31d are in the record "ECO trial".
+a time. The figures on the bases of runs 30 and 31d are in the record "ECO
+trial", and those on run 41's base in the record "Runs 38 to 43" (run 40).
+The trial was last run at commit e5ffba0, on release 1.6's derivative; it
+has not been run on release 1.7's base.
 
 Required tools: the installed `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with the ASAP7 platform, Verilator, Python 3 and the
