@@ -197,8 +197,9 @@ walk sends misses for levels ``S-1``, ``S-2`` down to 0, one at a time; each
 miss is sent only after the fill of the one before it has been accepted. The
 level-0 fill is the response's node. Walks with a miss ready are served in
 turn, so none waits for more than WALKS-1 other misses at the pick. At the
-ports, at most WALKS+3 misses of other walks are taken from the edge after a
-walk's fill handshake up to that walk's next miss handshake. Walks with an
+ports, while no write or sweep holds the banks, at most WALKS+3 misses of
+other walks are taken from the edge after a walk's fill handshake up to
+that walk's next miss handshake. Walks with an
 answer ready leave in turn too, so a read is answered within a bound that
 does not depend on how long newer requests keep arriving.
 

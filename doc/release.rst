@@ -11,12 +11,14 @@ before the change, stays the last signed-off derivative.
 
 Release 1.7 is its release commit named in the README. Run 45, a clean
 ``make layout`` of commit 75cd220 on a fresh clone with an empty build
-folder (later commits change no input of the layout), was signed off by
-one whole ``signoff run`` of ``signoff/chatham_itc.toml`` and one of
-``signoff/chatham_itc_1100.toml`` with ``--record``, one at a time: ``SIGNOFF
-PASS`` for both, 29 passed each. All eight own checks passed on it, and
-``make views check-views`` read 21 views back without a fault (Chatham-ITC
-integration notes, section Hand-off views).
+folder, was signed off by one whole ``signoff run`` of
+``signoff/chatham_itc.toml`` and one of ``signoff/chatham_itc_1100.toml``
+with ``--record``, one at a time: ``SIGNOFF PASS`` for both, 29 passed
+each. A clean ``make layout`` of commit 29a84aa, the last commit that
+changes an input of the layout, gave run 45's DEF and final netlist byte
+for byte. All eight own checks passed on run 45, and ``make views
+check-views`` read 21 views back without a fault (Chatham-ITC integration
+notes, section Hand-off views).
 
 What changed in the RTL
 -----------------------

@@ -202,6 +202,11 @@ hold into data banks 0 and 1 and tag banks 0 and 1 +26.1, +7.8, +32.3 and
 check-tie-layers`` fails as on every base: 14 of 92 tie nets reach M4 and
 V3.
 
+A clean ``make layout`` of commit 29a84aa, which adds the route stage's
+padding rounds, gave run 45's DEF and final netlist byte for byte: the
+base's first detailed route call closes, so the further calls and rounds
+do nothing there.
+
 Run 46: the compact outline, not closed
 ---------------------------------------
 
@@ -251,3 +256,9 @@ Not run or not done
 - The base's sign-offs ran with ``--record``; the release bars were run as
   the record below says.
 - The ECO trial (``tests/cases/eco_trial``) was not run on run 45's base.
+- The fairness test offers no writes, so it checks the walk bound only
+  while no trust clear or sweep holds the banks, as the interface states
+  it, and it does not load the poison report pick, whose order shows only
+  in when a counter 6 event is counted.
+- The base's stage margins were not measured again on two seeds of this
+  netlist; run 45's routed slack holds them.

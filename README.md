@@ -40,7 +40,7 @@ tree, the global route's congestion and the spare cell groups are pictured in
 
 | release | commit | run | signed off |
 |---|---|---|---|
-| 1.7 | the commit titled "Release 1.7 of Chatham-ITC" | run 45, a clean `make layout` of commit 75cd220 on a fresh clone with an empty build folder; later commits change no input of the layout | the base at 1.0 GHz and 1.1 GHz, each by one whole `signoff run --record` on run 45's build, one at a time (`SIGNOFF PASS`, 29 passed each); the compact derivative was not laid out on this RTL (run 46 left one routing violation) |
+| 1.7 | the commit titled "Release 1.7 of Chatham-ITC" | run 45, a clean `make layout` of commit 75cd220 on a fresh clone with an empty build folder; a clean `make layout` of 29a84aa, the last commit that changes an input of the layout, gave its DEF and final netlist byte for byte | the base at 1.0 GHz and 1.1 GHz, each by one whole `signoff run --record` on run 45's build, one at a time (`SIGNOFF PASS`, 29 passed each); the compact derivative was not laid out on this RTL (run 46 left one routing violation) |
 | 1.6 | the commit titled "Release 1.6 of Chatham-ITC, second release run" (ae2e1b0) | run 41, a clean `make signoff OUTLINE=compact SIGNOFF_FLAGS=--release` of that commit | the compact derivative at 1.0 GHz in run 41 itself with the release bars (`SIGNOFF PASS`, 30 passed, record 28 of 28), and at 1.1 GHz on the same layout by one whole sign-off with the release bars run again alone on run 41's build, after the one inside the run stopped when the disk filled (`SIGNOFF PASS`, 30 passed, record 28 of 28); the base stays release 1.5's layout, rebuilt byte for byte from this commit (run 42). The first release commit, "Release 1.6 of Chatham-ITC" (b18b926), failed sign-off's slew checks in run 38 |
 | 1.5 | the commit titled "Release 1.5 of Chatham-ITC" (26771f4) | run 32, a clean `make signoff SIGNOFF_FLAGS=--release` of that commit | 1.0 GHz and 1.1 GHz, both in run 32 itself with the release bars (`SIGNOFF PASS`, 30 passed each, record 28 of 28) |
 | 1.4 | the commit titled "Release 1.4 of Chatham-ITC" | run 30, a clean `make signoff` of commit ea6cb1f | 1.0 GHz and 1.1 GHz, each by one whole `signoff run --release` on run 30's build (`SIGNOFF PASS`, 30 passed, record 28 of 28) |
