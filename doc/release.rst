@@ -14,7 +14,9 @@ Release 1.7 is its release commit named in the README. Run 45, a clean
 folder, was signed off by one whole ``signoff run`` of
 ``signoff/chatham_itc.toml`` and one of ``signoff/chatham_itc_1100.toml``
 with ``--record``, one at a time: ``SIGNOFF PASS`` for both, 29 passed
-each. A clean ``make layout`` of commit 29a84aa, the last commit that
+each, and then by one whole ``signoff run --release`` of each on the same
+build: ``SIGNOFF PASS`` at 1.0 GHz (30 passed, record 28 of 28) and ``SIGNOFF PASS, 30 passed, record 28 of 28``
+at 1.1 GHz. A clean ``make layout`` of commit 29a84aa, the last commit that
 changes an input of the layout, gave run 45's DEF and final netlist byte
 for byte. All eight own checks passed on run 45, and ``make views
 check-views`` read 21 views back without a fault (Chatham-ITC integration
@@ -112,9 +114,6 @@ and the base routes with one of the two global placement seeds tried.
 Not run
 -------
 
-- The release bars (``signoff run --release``) were not run on run 45:
-  each whole sign-off took about 27 minutes, and the time went to the
-  derivative's routing.
 - The compact derivative's layout on this RTL did not close; its sign-off,
   own checks and views were not run.
 - ``make signoff`` does not run ``make ci`` or the protocol models

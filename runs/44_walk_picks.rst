@@ -202,6 +202,12 @@ hold into data banks 0 and 1 and tag banks 0 and 1 +26.1, +7.8, +32.3 and
 check-tie-layers`` fails as on every base: 14 of 92 tie nets reach M4 and
 V3.
 
+With those figures in ``runs/signoff.csv``, one whole ``signoff run
+--release`` of each configuration ran on run 45's build, one at a time:
+``signoff/chatham_itc.toml`` gave ``SIGNOFF PASS chatham_itc: 30 passed``
+(record 28 of 28), and ``signoff/chatham_itc_1100.toml`` gave ``SIGNOFF
+PASS chatham_itc_1100: 30 passed`` (record 28 of 28).
+
 A clean ``make layout`` of commit 29a84aa, which adds the route stage's
 padding rounds, gave run 45's DEF and final netlist byte for byte: the
 base's first detailed route call closes, so the further calls and rounds
@@ -245,6 +251,13 @@ therefore has no layout of this RTL, and it was not signed off. Release
 1.6's compact layout (run 41) stands for the older RTL, whose picks are
 fixed priority.
 
+CI
+--
+
+``.ci/run`` with an empty ``HOME`` on a fresh clone of commit 9a318a8, beside
+the 1.0 GHz release sign-off: 10 passed, 0 failed, in 13 min 28 s, the
+fairness test at ``WALKS`` 12, 20 and 24 among them.
+
 Not run or not done
 -------------------
 
@@ -253,8 +266,6 @@ Not run or not done
   of ``runs/signoff.csv`` still hold the figures written from run 37's
   layout, which run 38 rebuilt, not those of run 41, which was signed off
   with the release bars and wrote none.
-- The base's sign-offs ran with ``--record``; the release bars were run as
-  the record below says.
 - The ECO trial (``tests/cases/eco_trial``) was not run on run 45's base.
 - The fairness test offers no writes, so it checks the walk bound only
   while no trust clear or sweep holds the banks, as the interface states

@@ -40,7 +40,7 @@ tree, the global route's congestion and the spare cell groups are pictured in
 
 | release | commit | run | signed off |
 |---|---|---|---|
-| 1.7 | the commit titled "Release 1.7 of Chatham-ITC" | run 45, a clean `make layout` of commit 75cd220 on a fresh clone with an empty build folder; a clean `make layout` of 29a84aa, the last commit that changes an input of the layout, gave its DEF and final netlist byte for byte | the base at 1.0 GHz and 1.1 GHz, each by one whole `signoff run --record` on run 45's build, one at a time (`SIGNOFF PASS`, 29 passed each); the compact derivative was not laid out on this RTL (run 46 left one routing violation) |
+| 1.7 | the commit titled "Release 1.7 of Chatham-ITC" | run 45, a clean `make layout` of commit 75cd220 on a fresh clone with an empty build folder; a clean `make layout` of 29a84aa, the last commit that changes an input of the layout, gave its DEF and final netlist byte for byte | the base at 1.0 GHz and 1.1 GHz, each by one whole `signoff run --record` on run 45's build, one at a time (`SIGNOFF PASS`, 29 passed each), and then by one whole `signoff run --release` each on the same build (1.0 GHz: `SIGNOFF PASS`, 30 passed, record 28 of 28; 1.1 GHz: `SIGNOFF PASS, 30 passed, record 28 of 28`); the compact derivative was not laid out on this RTL (run 46 left one routing violation) |
 | 1.6 | the commit titled "Release 1.6 of Chatham-ITC, second release run" (ae2e1b0) | run 41, a clean `make signoff OUTLINE=compact SIGNOFF_FLAGS=--release` of that commit | the compact derivative at 1.0 GHz in run 41 itself with the release bars (`SIGNOFF PASS`, 30 passed, record 28 of 28), and at 1.1 GHz on the same layout by one whole sign-off with the release bars run again alone on run 41's build, after the one inside the run stopped when the disk filled (`SIGNOFF PASS`, 30 passed, record 28 of 28); the base stays release 1.5's layout, rebuilt byte for byte from this commit (run 42). The first release commit, "Release 1.6 of Chatham-ITC" (b18b926), failed sign-off's slew checks in run 38 |
 | 1.5 | the commit titled "Release 1.5 of Chatham-ITC" (26771f4) | run 32, a clean `make signoff SIGNOFF_FLAGS=--release` of that commit | 1.0 GHz and 1.1 GHz, both in run 32 itself with the release bars (`SIGNOFF PASS`, 30 passed each, record 28 of 28) |
 | 1.4 | the commit titled "Release 1.4 of Chatham-ITC" | run 30, a clean `make signoff` of commit ea6cb1f | 1.0 GHz and 1.1 GHz, each by one whole `signoff run --release` on run 30's build (`SIGNOFF PASS`, 30 passed, record 28 of 28) |
@@ -72,7 +72,9 @@ over the slew limit, so the base now repairs slew after routing as the
 derivative does. Run 45, the clean layout of commit 75cd220, gave `SIGNOFF
 PASS` at both grades by whole runs of `signoff/chatham_itc.toml` and
 `signoff/chatham_itc_1100.toml` with `--record` (29 passed each; setup
-+94.1 and +39.1 ps, hold +7.8 ps), and all eight own checks passed on it
++94.1 and +39.1 ps, hold +7.8 ps), and then each with the release bars on
+the same build (1.0 GHz: `SIGNOFF PASS`, 30 passed, record 28 of 28; 1.1
+GHz: `SIGNOFF PASS, 30 passed, record 28 of 28`). All eight own checks passed on it
 (`runs/own_checks.txt`). `make views check-views` read 21 views back with
 no fault. The compact derivative did not close: the route stage's further
 detailed route calls and two rounds of padding under the last markers took
@@ -266,7 +268,8 @@ ECOs).
 ## Targets and results
 
 Figures come from run 45, the whole sign-off of release 1.7 (the base
-outline) at both grades with `--record`, and from run 41, that of release
+outline) at both grades with `--record` and then with the release bars, and
+from run 41, that of release
 1.6 (the compact outline, on the RTL before the round-robin picks) with the
 release bars (records "Runs 44 to 46" and "Runs 38 to 43" in `runs/`, main
 figures in `runs/signoff.csv`, own checks in `runs/own_checks.txt` and
