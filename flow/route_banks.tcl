@@ -12,11 +12,13 @@ for {set call 2} {$call <= 3 && [detailed_route_num_drvs] > 0} {incr call} {
 
 # LAST VIOLATIONS
 # Where violations are still left, the cells under the router's markers take
-# two sites of padding on each side, detailed placement moves them and their
-# neighbours apart, and the nets of every moved cell are routed again, for up
-# to two rounds. The compact outline's third call left 4 in one cluster of
-# slice flops and eight-input gates, and the two rounds 2 and then 1 (run
-# 46), so that outline does not close yet.
+# padding on each side (two sites in the first round, two more in each round
+# after), detailed placement moves them and their neighbours apart, and the
+# nets of every moved cell and every net that a marker names are routed
+# again, for up to four rounds. The compact outline's third call left 4 in
+# one cluster of slice flops and eight-input gates; two rounds that routed
+# only the moved cells' nets left 2 and then 1, a short on M4 between two
+# nets whose cells had not moved (run 46).
 proc marker_boxes {report} {
   set boxes {}
   set channel [open $report]
@@ -30,8 +32,27 @@ proc marker_boxes {report} {
   return $boxes
 }
 
-for {set round 1} {$round <= 2 && [detailed_route_num_drvs] > 0} {incr round} {
+# The nets that the markers name as their sources.
+proc marker_nets {report} {
+  set names {}
+  set channel [open $report]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[string match net:* $source]} {
+          dict set names [string range $source 4 end] 1
+        }
+      }
+    }
+  }
+  close $channel
+  return [dict keys $names]
+}
+
+for {set round 1} {$round <= 4 && [detailed_route_num_drvs] > 0} {incr round} {
   set boxes [marker_boxes $::env(REPORTS_DIR)/5_route_drc.rpt]
+  set named [marker_nets $::env(REPORTS_DIR)/5_route_drc.rpt]
+  set sites [expr {2 * $round}]
   set crowded {}
   set before {}
   foreach inst [$block getInsts] {
@@ -53,7 +74,7 @@ for {set round 1} {$round <= 2 && [detailed_route_num_drvs] > 0} {incr round} {
     break
   }
   global_route -start_incremental
-  set_placement_padding -instances [get_cells $crowded] -left 2 -right 2
+  set_placement_padding -instances [get_cells $crowded] -left $sites -right $sites
   detailed_placement
   set_placement_padding -instances [get_cells $crowded] -left 0 -right 0
   set nets {}
@@ -70,6 +91,18 @@ for {set round 1} {$round <= 2 && [detailed_route_num_drvs] > 0} {incr round} {
       }
     }
   }
+  set found 0
+  foreach name $named {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      puts "ROUTE: marker net $name is not in the database"
+      continue
+    }
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set nets $net 1
+      incr found
+    }
+  }
   foreach net [dict keys $nets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -77,7 +110,7 @@ for {set round 1} {$round <= 2 && [detailed_route_num_drvs] > 0} {incr round} {
     }
   }
   global_route -end_incremental
-  puts "ROUTE: [detailed_route_num_drvs] violations left, [llength $crowded] cells under their markers padded, $moved cells moved, [dict size $nets] nets routed again"
+  puts "ROUTE: [detailed_route_num_drvs] violations left, [llength $crowded] cells under their markers padded by $sites sites, $moved cells moved, $found of [llength $named] marker nets found, [dict size $nets] nets routed again"
   detailed_route {*}$::all_args
 }
 
@@ -158,6 +191,18 @@ for {set round 1} {$round <= 4} {incr round} {
     puts "ROUTE: no size brings [dict keys $off] nearer its plan"
     global_route -end_incremental
     break
+  }
+  set found 0
+  foreach name $named {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      puts "ROUTE: marker net $name is not in the database"
+      continue
+    }
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set nets $net 1
+      incr found
+    }
   }
   foreach net [dict keys $nets] {
     set wire [$net getWire]
