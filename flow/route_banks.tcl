@@ -10,6 +10,14 @@ for {set call 2} {$call <= 3 && [detailed_route_num_drvs] > 0} {incr call} {
   detailed_route {*}$::all_args
 }
 
+# The database and the router's markers after the further calls, where
+# violations are left, so that the rounds below can be tried again from them
+# without routing afresh.
+if {[detailed_route_num_drvs] > 0} {
+  write_db $::env(RESULTS_DIR)/5_2_route_calls.odb
+  file copy -force $::env(REPORTS_DIR)/5_route_drc.rpt $::env(RESULTS_DIR)/5_2_route_calls_drc.rpt
+}
+
 # LAST VIOLATIONS
 # Where violations are still left, the cells under the router's markers take
 # padding on each side (two sites in the first round, two more in each round
