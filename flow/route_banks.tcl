@@ -200,18 +200,6 @@ for {set round 1} {$round <= 4} {incr round} {
     global_route -end_incremental
     break
   }
-  set found 0
-  foreach name $named {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      puts "ROUTE: marker net $name is not in the database"
-      continue
-    }
-    if {[$net getSigType] ni {POWER GROUND}} {
-      dict set nets $net 1
-      incr found
-    }
-  }
   foreach net [dict keys $nets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
