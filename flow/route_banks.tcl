@@ -10,23 +10,14 @@ for {set call 2} {$call <= 3 && [detailed_route_num_drvs] > 0} {incr call} {
   detailed_route {*}$::all_args
 }
 
-# The database and the router's markers after the further calls, where
-# violations are left, so that the rounds below can be tried again from them
-# without routing afresh.
-if {[detailed_route_num_drvs] > 0} {
-  write_db $::env(RESULTS_DIR)/5_2_route_calls.odb
-  file copy -force $::env(REPORTS_DIR)/5_route_drc.rpt $::env(RESULTS_DIR)/5_2_route_calls_drc.rpt
-}
-
 # LAST VIOLATIONS
 # Where violations are still left, the cells under the router's markers take
-# padding on each side (two sites in the first round, two more in each round
-# after), detailed placement moves them and their neighbours apart, and the
-# nets of every moved cell and every net that a marker names are routed
-# again, for up to four rounds. The compact outline's third call left 4 in
-# one cluster of slice flops and eight-input gates; two rounds that routed
-# only the moved cells' nets left 2 and then 1, a short on M4 between two
-# nets whose cells had not moved (run 46).
+# two sites of padding on each side, detailed placement moves them and their
+# neighbours apart, and the nets of every moved cell are routed again, for up
+# to four rounds. The compact outline's third call left 4 in one cluster of
+# slice flops and eight-input gates, and two rounds 2 and then 1 (run 46).
+# Rounds that also routed again every net that the markers named, with
+# padding widened each round, went from 4 to 25 and then 244 (run 47a).
 proc marker_boxes {report} {
   set boxes {}
   set channel [open $report]
@@ -40,27 +31,8 @@ proc marker_boxes {report} {
   return $boxes
 }
 
-# The nets that the markers name as their sources.
-proc marker_nets {report} {
-  set names {}
-  set channel [open $report]
-  while {[gets $channel line] >= 0} {
-    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      foreach source $sources {
-        if {[string match net:* $source]} {
-          dict set names [string range $source 4 end] 1
-        }
-      }
-    }
-  }
-  close $channel
-  return [dict keys $names]
-}
-
 for {set round 1} {$round <= 4 && [detailed_route_num_drvs] > 0} {incr round} {
   set boxes [marker_boxes $::env(REPORTS_DIR)/5_route_drc.rpt]
-  set named [marker_nets $::env(REPORTS_DIR)/5_route_drc.rpt]
-  set sites [expr {2 * $round}]
   set crowded {}
   set before {}
   foreach inst [$block getInsts] {
@@ -82,7 +54,7 @@ for {set round 1} {$round <= 4 && [detailed_route_num_drvs] > 0} {incr round} {
     break
   }
   global_route -start_incremental
-  set_placement_padding -instances [get_cells $crowded] -left $sites -right $sites
+  set_placement_padding -instances [get_cells $crowded] -left 2 -right 2
   detailed_placement
   set_placement_padding -instances [get_cells $crowded] -left 0 -right 0
   set nets {}
@@ -99,18 +71,6 @@ for {set round 1} {$round <= 4 && [detailed_route_num_drvs] > 0} {incr round} {
       }
     }
   }
-  set found 0
-  foreach name $named {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      puts "ROUTE: marker net $name is not in the database"
-      continue
-    }
-    if {[$net getSigType] ni {POWER GROUND}} {
-      dict set nets $net 1
-      incr found
-    }
-  }
   foreach net [dict keys $nets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -118,7 +78,7 @@ for {set round 1} {$round <= 4 && [detailed_route_num_drvs] > 0} {incr round} {
     }
   }
   global_route -end_incremental
-  puts "ROUTE: [detailed_route_num_drvs] violations left, [llength $crowded] cells under their markers padded by $sites sites, $moved cells moved, $found of [llength $named] marker nets found, [dict size $nets] nets routed again"
+  puts "ROUTE: [detailed_route_num_drvs] violations left, [llength $crowded] cells under their markers padded, $moved cells moved, [dict size $nets] nets routed again"
   detailed_route {*}$::all_args
 }
 
