@@ -71,7 +71,7 @@ LAYOUT_FLOORPLAN = flow/outline_$(OUTLINE).mk flow/floorplan.tcl flow/macros.tcl
 $(STAMPS)/place.sha: $(STAMPS)/netlist.sha $(LAYOUT_FLOORPLAN) flow/config.mk flow/layer_rc.tcl flow/report_place.tcl flow/stage_slack.tcl \
 	flow/sram_banks.tcl
 $(STAMPS)/cts.sha: $(STAMPS)/place.sha flow/cts.tcl flow/cts_repair.tcl flow/scan_order.tcl flow/clock_layer_rc.tcl $(LAYOUT_SHARED)
-$(STAMPS)/route.sha: $(STAMPS)/cts.sha flow/route_capacity.tcl flow/global_route.tcl flow/route_banks.tcl flow/route_slew.tcl
+$(STAMPS)/route.sha: $(STAMPS)/cts.sha flow/route_capacity.tcl flow/global_route.tcl flow/route_banks.tcl flow/route_rounds.tcl flow/route_finish.tcl flow/route_slew.tcl
 $(STAMPS)/final.sha: $(STAMPS)/route.sha flow/final.tcl flow/final_timing.tcl flow/picture.tcl
 
 $(LAYOUT_RESULTS)/3_place.odb: $(STAMPS)/place.sha

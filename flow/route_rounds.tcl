@@ -1,0 +1,87 @@
+# LAST ROUNDS OF DETAILED ROUTING, in a session of their own
+# flow/route_banks.tcl saves the routed database and the router's markers
+# where its further calls leave violations, and starts this session. Each
+# round takes the nets that the markers name off their wires and routes them
+# again, for up to four rounds; cells are not moved. On the compact outline
+# this went from 4 violations to 6 and then 0 (run 47b), where rounds that
+# also moved the cells under the markers went to 10 and more. The session
+# then finishes the stage as the stage's own session does and writes its
+# database.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route_calls.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set ::all_args $::env(ROUTE_ALL_ARGS)
+file copy -force $::env(RESULTS_DIR)/5_2_route_calls_drc.rpt $::env(REPORTS_DIR)/5_route_drc.rpt
+
+# The router counts no violations before its first call in a session, so
+# until then they are counted in the saved markers.
+rename detailed_route_num_drvs ::router_num_drvs
+set ::routed_here 0
+proc detailed_route_num_drvs {} {
+  if {$::routed_here} {
+    return [::router_num_drvs]
+  }
+  set count 0
+  set channel [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+  while {[gets $channel line] >= 0} {
+    if {[string match "violation type*" $line]} {
+      incr count
+    }
+  }
+  close $channel
+  return $count
+}
+rename detailed_route ::router_detailed_route
+proc detailed_route {args} {
+  set ::routed_here 1
+  ::router_detailed_route {*}$args
+}
+
+# The nets that the markers name as their sources.
+proc marker_nets {report} {
+  set names {}
+  set channel [open $report]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[string match net:* $source]} {
+          dict set names [string range $source 4 end] 1
+        }
+      }
+    }
+  }
+  close $channel
+  return [dict keys $names]
+}
+
+for {set round 1} {$round <= 4 && [detailed_route_num_drvs] > 0} {incr round} {
+  set named [marker_nets $::env(REPORTS_DIR)/5_route_drc.rpt]
+  global_route -start_incremental
+  set count 0
+  foreach name $named {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  global_route -end_incremental
+  puts "ROUTE: [detailed_route_num_drvs] violations left, $count marker nets routed again"
+  detailed_route {*}$::all_args
+}
+if {[detailed_route_num_drvs] > 0} {
+  error "ROUTE: [detailed_route_num_drvs] violations left after the last rounds"
+}
+puts "ROUTE: no violation left after the last rounds"
+
+source $::env(FLOW_DIR)/sram_banks.tcl
+source $::env(FLOW_DIR)/route_finish.tcl
+
+# The end of the stage's own script.
+check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+if {![design_is_routed]} {
+  error "Design has unrouted nets."
+}
+report_design_area
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
