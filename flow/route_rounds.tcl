@@ -2,41 +2,19 @@
 # flow/route_banks.tcl saves the routed database and the router's markers
 # where its further calls leave violations, and starts this session. Each
 # round takes the nets that the markers name off their wires and routes them
-# again, for up to four rounds; cells are not moved. On the compact outline
-# this went from 4 violations to 6 and then 0 (run 47b), where rounds that
-# also moved the cells under the markers went to 10 and more. The session
-# then finishes the stage as the stage's own session does and writes its
-# database.
+# again; cells are not moved. The saved markers start the rounds, and every
+# later detailed route call of the session is followed by them while
+# violations are left, four rounds at most each time. On the compact outline
+# such rounds went from 4 violations to 6 and then 0, where rounds that also
+# moved the cells under the markers went to 10 and more (run 47b). The
+# session then finishes the stage as the stage's own session does and writes
+# its database.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_calls.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set ::all_args $::env(ROUTE_ALL_ARGS)
 file copy -force $::env(RESULTS_DIR)/5_2_route_calls_drc.rpt $::env(REPORTS_DIR)/5_route_drc.rpt
-
-# The router counts no violations before its first call in a session, so
-# until then they are counted in the saved markers.
-rename detailed_route_num_drvs ::router_num_drvs
-set ::routed_here 0
-proc detailed_route_num_drvs {} {
-  if {$::routed_here} {
-    return [::router_num_drvs]
-  }
-  set count 0
-  set channel [open $::env(REPORTS_DIR)/5_route_drc.rpt]
-  while {[gets $channel line] >= 0} {
-    if {[string match "violation type*" $line]} {
-      incr count
-    }
-  }
-  close $channel
-  return $count
-}
-rename detailed_route ::router_detailed_route
-proc detailed_route {args} {
-  set ::routed_here 1
-  ::router_detailed_route {*}$args
-}
 
 # The nets that the markers name as their sources.
 proc marker_nets {report} {
@@ -55,7 +33,10 @@ proc marker_nets {report} {
   return [dict keys $names]
 }
 
-for {set round 1} {$round <= 4 && [detailed_route_num_drvs] > 0} {incr round} {
+# One round: the nets that the router's last markers name lose their wires,
+# and detailed routing draws them again.
+proc reroute_marker_nets {} {
+  set block [ord::get_db_block]
   set named [marker_nets $::env(REPORTS_DIR)/5_route_drc.rpt]
   global_route -start_incremental
   set count 0
@@ -67,12 +48,35 @@ for {set round 1} {$round <= 4 && [detailed_route_num_drvs] > 0} {incr round} {
     }
   }
   global_route -end_incremental
-  puts "ROUTE: [detailed_route_num_drvs] violations left, $count marker nets routed again"
-  detailed_route {*}$::all_args
+  puts "ROUTE: $count marker nets routed again"
+  ::router_detailed_route {*}$::all_args
 }
-if {[detailed_route_num_drvs] > 0} {
-  error "ROUTE: [detailed_route_num_drvs] violations left after the last rounds"
+
+# Rounds while violations are left, four at most.
+proc close_route {} {
+  for {set round 1} {$round <= 4 && [detailed_route_num_drvs] > 0} {incr round} {
+    puts "ROUTE: [detailed_route_num_drvs] violations left, round $round on the markers' nets"
+    reroute_marker_nets
+  }
+  if {[detailed_route_num_drvs] > 0} {
+    error "ROUTE: [detailed_route_num_drvs] violations left after the rounds on the markers' nets"
+  }
 }
+
+# Every later detailed route call of this session, those of the slew repair
+# and the bank trim among them, is followed by the rounds too: after the
+# rounds had closed the compact outline's route, the slew repair's first
+# round changed 198 cells and its call left 3 violations in the same place
+# (run 47b).
+rename detailed_route ::router_detailed_route
+proc detailed_route {args} {
+  ::router_detailed_route {*}$args
+  close_route
+}
+
+# The saved markers start the first round.
+reroute_marker_nets
+close_route
 puts "ROUTE: no violation left after the last rounds"
 
 source $::env(FLOW_DIR)/sram_banks.tcl
