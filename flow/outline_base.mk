@@ -27,12 +27,13 @@ export ROUTED_SLEW_REPAIR = 1
 export CLOCK_LEAF_SLEW    = 72
 
 # STAGE MARGINS (ps), held by make check-stage-margins
-# Runs 31d and 31e are the same flow with global placement seeds 1 and 2.
-# From the tree stage's worst setup slack to the routed one they lost 15.3
-# and 18.1 ps, and from global route 9.9 ps (run 31d). Placement gained
-# 13.4 and 39.0 ps, since the later stages repair what it times. The two
-# seeds' routed slacks differ by 1.4 ps. Each margin is the largest loss
-# plus 1.4 ps, rounded up to 5 ps, and at least 10 ps.
-export PLACE_SETUP_MARGIN = 10
-export CTS_SETUP_MARGIN   = 20
-export GRT_SETUP_MARGIN   = 15
+# Runs 45 and 47e are the same flow with global placement seeds 2 and 3 on
+# the netlist of release 1.7 (seed 1 does not route, run 44). From
+# placement's worst setup slack to the routed one seed 3 lost 24.4 ps (seed
+# 2 gained 19.2), from the tree stage's 2.7 ps (seed 2 gained 2.6), and from
+# global route's seed 2 lost 4.8 ps (seed 3 gained 10.7). The two seeds'
+# routed slacks differ by 27.3 ps. Each margin is the largest loss plus 27.3
+# ps, rounded up to 5 ps, and at least 10 ps.
+export PLACE_SETUP_MARGIN = 55
+export CTS_SETUP_MARGIN   = 30
+export GRT_SETUP_MARGIN   = 35
