@@ -4,7 +4,7 @@
 # round takes the nets that the markers name off their wires and routes them
 # again; cells are not moved. The saved markers start the rounds, and every
 # later detailed route call of the session is followed by them while
-# violations are left, four rounds at most each time. On the compact outline
+# violations are left, eight rounds at most each time. On the compact outline
 # such rounds went from 4 violations to 6 and then 0, where rounds that also
 # moved the cells under the markers went to 10 and more (run 47b). The
 # session then finishes the stage as the stage's own session does and writes
@@ -52,9 +52,11 @@ proc reroute_marker_nets {} {
   ::router_detailed_route {*}$::all_args
 }
 
-# Rounds while violations are left, four at most.
+# Rounds while violations are left, eight at most: after the slew repair's
+# second round on the compact outline they went from 18 to 9 and on (run
+# 47b).
 proc close_route {} {
-  for {set round 1} {$round <= 4 && [detailed_route_num_drvs] > 0} {incr round} {
+  for {set round 1} {$round <= 8 && [detailed_route_num_drvs] > 0} {incr round} {
     puts "ROUTE: [detailed_route_num_drvs] violations left, round $round on the markers' nets"
     reroute_marker_nets
   }

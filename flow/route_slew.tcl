@@ -1,5 +1,5 @@
 # SLEW ON THE ROUTED LAYOUT
-# Sourced by flow/route_banks.tcl after detailed routing, on the routed
+# Sourced by flow/route_finish.tcl after detailed routing, on the routed
 # layout's own extraction, where the outline sets ROUTED_SLEW_REPAIR. On a
 # crowded die the detailed routes run longer than the global routes: run
 # 38 (compact outline) left 42 pins over the 320 ps slew limit and 11
