@@ -34,13 +34,13 @@ flow of run 27d.
      - ``make check-layer-rc``
      - the generator and the check, not the set
    * - stage margins
-     - the margins in ``flow/config.mk``
+     - the margins in ``flow/outline_base.mk`` and ``flow/outline_compact.mk``
      - by hand, from measured drift
      - ``make check-stage-margins``
      - the check, not the values
    * - SRAM bank arrivals
      - ``SRAM_BANK_OFFSETS`` in ``flow/config.mk``, ``flow/sram_banks.tcl``,
-       ``flow/route_banks.tcl``
+       ``flow/route_finish.tcl``
      - by hand, from the SRAM path classes
      - ``make bank-arrivals``, on sign-off's extraction
      - the trim, not the offsets
@@ -185,13 +185,14 @@ leaves the layout as it is.
    * - margin
      - value
      - derivation
-   * - setup at placement, after the tree and at global route
-     - 10, 20 and 15 ps
-     - the largest loss from the stage to the routed slack in runs 31d and
-       31e, the same flow with global placement seeds 1 and 2 (18.1 ps after
-       the tree in run 31e, 9.9 ps after global route in run 31d; placement
-       gained in both), plus 1.4 ps, the difference of the two routed
-       slacks, rounded up to 5 ps and at least 10 ps
+   * - setup at placement, after the tree and at global route (base)
+     - 55, 30 and 35 ps
+     - the largest loss from the stage to the routed slack in runs 45 and
+       47e, the same flow with global placement seeds 2 and 3 on the netlist
+       of release 1.7 (24.4 ps from placement and 2.7 ps after the tree in
+       run 47e, 4.8 ps after global route in run 45), plus 27.3 ps, the
+       difference of the two routed slacks, rounded up to 5 ps and at least
+       10 ps; seed 1 does not route (run 44)
    * - hold, at every repair
      - 10 ps
      - sign-off read hold up to 2 ps below the flow's routed figure and missed
@@ -376,7 +377,7 @@ it from the targets. The settings, from the trials of the run records "Runs
        (``flow/route_slew.tcl``, below); the base's first sign-off on the
        netlist of release 1.7 found 19 pins over 320 ps without it (run 45)
    * - stage margins
-     - 10, 20, 15 ps
+     - 55, 30, 35 ps
      - 45, 55, 55 ps
      - the same rule on each outline's own seed runs (section Stage margins)
 
@@ -411,15 +412,42 @@ none in one round (run 45).
 
 Before that, the route stage's hook finishes detailed routing. Where a call
 stops with violations left, up to two further calls go on from its wires.
-Where violations are still left, the cells under the router's markers take
-two sites of padding on each side, detailed placement moves them and their
-neighbours apart, and the nets of every moved cell are routed again, for up
-to two rounds. A layout whose first call closes, such as the base, takes
-none of these steps. On the netlist of release 1.7 the compact outline's
-first call left 79 violations after 17 rounds, the second 6 and the third
-4, all in one cluster of slice flops and eight-input gates in the band near
-x = 57.7 um, and the two padding rounds 2 and then 1, so its route stage
-still stops at the extraction (run 46).
+Where violations are still left, the hook saves the database and the
+router's markers (``5_2_route_calls.odb`` and ``5_2_route_calls_drc.rpt`` in
+the results folder) and starts ``flow/route_rounds.tcl`` in a session of
+its own, with the stage's detailed route arguments and threads. Each round
+there takes the nets that the markers name off their wires and routes them
+again; no cell moves. The saved markers start the rounds, and every later
+detailed route call of that session, the slew repair's and the bank trim's
+included, is followed by them while violations are left, eight rounds at
+most each time; violations left after eight rounds stop the stage. A round
+that leaves no fewer violations than the one before widens the next: the
+nets of every cell within 0.5 um of a marker are routed again too, and 0.5
+um more after each further round that gains nothing. With the
+route closed, that session repairs slew and trims the banks
+(``flow/route_finish.tcl``, which the hook sources itself where its calls
+close), checks antennas and writes the stage's database, and the hook's
+session ends with its status. A layout whose first call closes, such as the
+base, takes none of these steps.
+
+On the netlist of release 1.7 the compact outline's first call left 79
+violations after 17 rounds, the second 6 and the third 4, all in one cluster
+of slice flops and eight-input gates in the band at x = 57.6 to 58.5 um,
+beside the M5 supply straps at x = 57.6 to 57.9 um, whose via stacks from
+the M2 rails take M3 and M4 in every row. Rounds in the hook's own session
+that padded the cells under the markers by two sites and routed the moved
+cells' nets again left 2, 1 and 1 (runs 46 and 47c); with the markers' nets
+routed again as well, 25 and then 244 with the padding widened each round
+(run 47a), or 28 (run 47d). The saved database loaded in a new session does
+not repeat the hook's rounds (the first padding round left 10 there against
+2), so the rounds were judged from it in new sessions: padding rounds left
+10, 15, 28 and 25, and rounds on the markers' nets alone 6 and then 0 (run
+47b). After those had closed the route, the slew repair's first round
+changed 198 cells and left 3 violations at the same straps, hence the rounds
+after every later call. With four such rounds the slew repair's second call
+went from 18 violations to 9 and then 2, where two rounds on the same four
+nets left 2 and then 4 (run 47b), hence the eight rounds and the widening
+window. The compact outline has not yet been routed with them.
 
 The spare flops are dont_touch. Two steps move their SI pins on the smaller
 dies, where on the base they did not: the scan order step and the hold
@@ -705,7 +733,7 @@ Block geometry and generic scripts
      - ``make place``, ``make cts``
      - ``make check-floorplan``, ``make scan-shift``
    * - ``flow/cts.tcl``, ``flow/cts_repair.tcl``, ``flow/sram_banks.tcl``,
-       ``flow/route_banks.tcl``
+       ``flow/route_finish.tcl``
      - tree arguments, a driver for each SRAM bank, trimmed to the bank's
        planned arrival after the tree, twice at global route and after
        detailed routing, repair after the tree
@@ -726,6 +754,13 @@ Block geometry and generic scripts
      - this block's choice
      - ``make route``
      - sign-off's routing check
+   * - ``flow/route_banks.tcl``, ``flow/route_rounds.tcl``,
+       ``flow/route_finish.tcl``, ``flow/route_slew.tcl``
+     - further detailed route calls, rounds on the markers' nets in a
+       session of their own, slew repair and bank trim on the routed layout
+     - generic, with this block's bank names and slew bounds
+     - ``make route``
+     - sign-off's routing and electrical checks, ``make bank-arrivals``
    * - ``flow/taps.tcl``, ``flow/global_route.tcl``, ``flow/repair.tcl``,
        ``flow/stage_slack.tcl``, ``flow/clock_nets.tcl``,
        ``flow/report_place.tcl``, ``flow/final.tcl``,
@@ -768,7 +803,7 @@ holds the trim, and it runs four times:
 #. In the global route stage before repair, on the global routes.
 #. On the final global routes after the full route, where only the bank
    buffers and their nets change.
-#. After detailed routing (``flow/route_banks.tcl``), on the routed layout
+#. After detailed routing (``flow/route_finish.tcl``), on the routed layout
    extracted as the final report extracts it.
 
 The first three read the clock layer values. On the signal values the tree
@@ -859,5 +894,6 @@ changes, ``flow/scan_order.tcl`` and ``flow/clock_layer_rc.tcl`` included,
 or of a script that the layout stages share (``flow/config.mk``,
 ``flow/layer_rc.tcl``, ``flow/clock_nets.tcl``, ``flow/sram_banks.tcl``,
 ``flow/repair.tcl`` and ``flow/stage_slack.tcl``). The route stage is redone
-when ``flow/route_capacity.tcl``, ``flow/global_route.tcl`` or
-``flow/route_banks.tcl`` changes.
+when ``flow/route_capacity.tcl``, ``flow/global_route.tcl``,
+``flow/route_banks.tcl``, ``flow/route_rounds.tcl``,
+``flow/route_finish.tcl`` or ``flow/route_slew.tcl`` changes.

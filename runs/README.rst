@@ -676,7 +676,60 @@ estimates.
      - 0
      - 79 left after the first call, then 6, 4, 2 and 1
      - stopped on 2 extraction faults
-
+   * - 47a compact, make layout OUTLINE=compact of a576242
+     - the same
+     - detailed routing, padding rounds widened each round with the markers' nets
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 4 left after the third call, then 25 and 244
+     - stopped on 47 extraction faults
+   * - 47b compact, rounds from 47a's saved database in sessions of their own
+     - the same
+     - detailed routing rounds, then slew repair
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - padding rounds 10, 15, 28, 25; markers' nets 6, 0, then 3 after the slew repair
+     - trials
+   * - 47c compact, make layout OUTLINE=compact of 9a82628
+     - the same
+     - detailed routing, four padding rounds
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 2, 1, then stopped in the third round
+     - stopped
+   * - 47e base, make layout of 9a82628 with global placement seed 3
+     - the same
+     - final layout
+     - -5.1 routed (flow)
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - stage margins of the base from seeds 2 and 3
+   * - 47f base, clean make layout of b599fa2 and of d4e6b5f
+     - the same
+     - final layout
+     - +22.2 routed (flow)
+     - 0
+     - n/a
+     - 0
+     - 0
+     - run 45's DEF and netlist byte for byte
+   * - 47g ECO trial on run 45's base, at b65045e
+     - the same, with the trial change
+     - ECO route
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 211 left, one open net
+     - the trial does not pass on this base
 Records: Run 01 first synthesis and the walk table depth, Run 02 trial
 placement on the designed floorplan, Run 03 first route to GDS and the first
 whole sign-off, Run 04 release candidate from the current RTL, Runs 05 and 06
@@ -693,7 +746,8 @@ release 1.3.1, Runs 27a to 27e SRAM bank clocks, spare flops and scan, Run
 Runs 31a to 31e the flow faults of release 1.4 and release run 32, ECO trial (run 33),
 Runs 34 to 37 outline trials of the compact derivative, Runs 38 to 43 the
 release runs of the compact derivative, Runs 44 to 46 walks served in turn,
-both outlines laid out again.
+both outlines laid out again, Runs 47 and 48 the compact derivative's last
+routing violations.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run that was
 recorded; the sign-off tool writes it.

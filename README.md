@@ -302,7 +302,7 @@ its record ("Run 30: release 1.4") and its release commit.
 | mutants | 26 of 30, 14 of 20 in control | 100%, 95% | the same | 100%, 95% | the same | met |
 | power | reported | 161.7 mW on the workload (143.9 mW in the macros) | 177.5 mW | 161.2 mW on the workload (143.9 mW in the macros) | 176.9 mW | recorded |
 | layer RC fit | global-route slack within 30 ps of extracted at p90 | checked at the grade that the flow closes | p90 16.6 ps, median 8.8, worst 71.8 over the 1,000 worst mc_clk endpoints | checked at the grade that the flow closes | p90 15.5 ps, median 5.9, worst 41.4 over the 1,000 worst mc_clk endpoints | met |
-| stage margins | a setup margin per stage from measured drift, holding on the final run | checked at the grade that the flow closes | 10, 20 and 15 ps for placement, tree and global route; routed +22.2 ps against floors of -7.0, -0.4 and +12.0 ps | checked at the grade that the flow closes | 45, 55 and 55 ps; routed +9.6 ps against floors of -248.5, -32.5 and -32.0 ps (the margins come from run 37's seeds, routed before the slew repair after routing) | met |
+| stage margins | a setup margin per stage from measured drift, holding on the final run | checked at the grade that the flow closes | 55, 30 and 35 ps for placement, tree and global route (from seeds 2 and 3, runs 45 and 47e); routed +22.2 ps against floors of -52.0, -10.4 and -8.0 ps | checked at the grade that the flow closes | 45, 55 and 55 ps; routed +9.6 ps against floors of -248.5, -32.5 and -32.0 ps (the margins come from run 37's seeds, routed before the slew repair after routing) | met |
 | spare tie nets (RF-23) | an ECO that takes a spare stays on M1 to M3 | 14 of 92 tie nets reach M4 and V3 (`make check-tie-layers` fails; listed) | the same | 83 of 83 tie nets on M1 to M3 (`make check-tie-layers`) | the same | met on the derivative |
 
 SRAM and port path classes, worst setup slack at SS in sign-off's view
@@ -350,9 +350,9 @@ less the macro block (89.56 x 184.32 um):
 | hold (FF) | +7.8 ps | +7.8 ps | +9.7 ps | +9.7 ps |
 | hold into data banks 0 and 1, tag banks 0 and 1 (FF) | +26.1, +7.8, +32.3, +32.3 ps | the same | +15.1, +26.4, +26.2, +37.0 ps | the same |
 | bank clock arrival against plan (SS) | +0.7, +0.2, -0.6, -0.9 ps | the same | -1.3, +1.1, -1.4, +0.1 ps | the same |
-| placement slack, floor | checked at 1.1 GHz | +3.0 ps, floor -7.0 ps (margin 10) | checked at 1.1 GHz | -203.5 ps, floor -248.5 ps (margin 45) |
-| tree slack, floor | checked at 1.1 GHz | +19.6 ps, floor -0.4 ps (margin 20) | checked at 1.1 GHz | +22.5 ps, floor -32.5 ps (margin 55) |
-| global route slack, floor | checked at 1.1 GHz | +27.0 ps, floor +12.0 ps (margin 15) | checked at 1.1 GHz | +23.0 ps, floor -32.0 ps (margin 55) |
+| placement slack, floor | checked at 1.1 GHz | +3.0 ps, floor -52.0 ps (margin 55) | checked at 1.1 GHz | -203.5 ps, floor -248.5 ps (margin 45) |
+| tree slack, floor | checked at 1.1 GHz | +19.6 ps, floor -10.4 ps (margin 30) | checked at 1.1 GHz | +22.5 ps, floor -32.5 ps (margin 55) |
+| global route slack, floor | checked at 1.1 GHz | +27.0 ps, floor -8.0 ps (margin 35) | checked at 1.1 GHz | +23.0 ps, floor -32.0 ps (margin 55) |
 | routed slack (flow's extraction) | checked at 1.1 GHz | +22.2 ps | checked at 1.1 GHz | +9.6 ps |
 | layer RC p90 (1,000 worst mc_clk ends) | checked at 1.1 GHz | 16.6 ps | checked at 1.1 GHz | 15.5 ps |
 | logic cells, placed cells | 49,784, 64,478 | the same | 49,634, 65,218 | the same |
@@ -375,17 +375,28 @@ Known weaknesses:
   netlist the derivative's detailed routing left 79 violations after the
   first call, and the route stage's further calls and padding rounds took
   them to 1, in one packed cluster of response register cells in the
-  band; global placement seed 2 was worse at global route (run 46). So the
-  delivered derivative is release 1.6's layout, whose walk picks are fixed
-  priority and can hold a read open without bound under sustained load.
+  band beside the M5 supply straps at x = 57.7 um; global placement seed
+  2 was worse at global route (run 46). More padding rounds, wider
+  padding and routing the markers' nets again in the stage's own session
+  did not close it (runs 47a and 47c). From the saved database in a
+  session of its own, rounds on the markers' nets alone closed the route,
+  but the slew repair's reroutes then left violations at the same straps
+  that four rounds did not clear (run 47b). The route stage now runs those
+  rounds after every call of that session, eight at most and widening
+  when they stall; the derivative has not been laid out with that yet. So
+  the delivered derivative is release 1.6's layout, whose walk picks are
+  fixed priority and can hold a read open without bound under sustained
+  load.
   Its rows of `runs/signoff.csv` hold the figures written from run 37's
   layout, not run 41's, and `runs/own_checks_compact.txt` keeps its old
   title line.
-- The base routes with global placement seed 2 and not with seed 1 on
-  release 1.7's netlist (run 44): detailed routing in the middle band is
-  sensitive to where global placement leaves the response slices. The
-  stage margins were not measured again on two seeds of this netlist; run
-  45's routed slack holds them.
+- The base routes with global placement seeds 2 and 3 and not with seed 1
+  on release 1.7's netlist (runs 44, 45 and 47e): detailed routing in the
+  middle band is sensitive to where global placement leaves the response
+  slices. Seed 3 ended at -5.1 ps routed at 1.1 GHz in the flow against
+  seed 2's +22.2 ps, and lost 24.4 ps from placement, beyond the old
+  placement margin of 10 ps, so the base's margins are now 55, 30 and 35
+  ps, from these two seeds.
 - The base's hold into data bank 1 is +7.8 ps at the fast corner on
   sign-off's extraction (`we_in` from `u_lookup.s2_active[1]`), the same
   figure as sign-off's worst hold.
@@ -410,7 +421,10 @@ Known weaknesses:
   and the trial then passed frozen, equiv and rtl, but it changes nine
   masks, M4 and M5 among them, because a base net that loses a pin loses
   its wire on those layers (run 40). The release commit's stage is not the
-  one that passed.
+  one that passed. On release 1.7's base the trial's ECO route left 211
+  violations on M1 around the trial's spares and one open net (run 47g),
+  so the ECO stage has not been shown to route a change on the delivered
+  base; this was not investigated further.
 - RF-23 stands against the base: its outline file names no
   `SPARE_TIE_LAYERS`, so its spare tie nets route on any layer and an ECO
   that takes one of their spares can change M4 and above: 14 of run 45's
@@ -463,11 +477,10 @@ Known weaknesses:
   slack: +39.1 ps into `rsp_node[247]` in run 45 (+40.9 ps in run 30,
   before the slices were held). The tag to data class is +39.9 ps at 1.1
   GHz in run 45, an estimate.
-- The base's stage margins rest on two runs of the release 1.5 flow (31d
-  and 31e). Placement slack moved by 27 ps with the global placement seed
-  while routed slack moved by 1.4 ps, and routed slack moved by 10.8 ps
-  between runs 31b and 31d for a change of four read bus buffers, so the
-  flow's routed result is more sensitive than the margins show.
+- The base's stage margins rest on two seeds of the release 1.7 flow (runs
+  45 and 47e). Routed slack moved by 27.3 ps with the seed, so a margin
+  of 55 ps at placement is wide, and a check that passes says little about
+  a third seed.
 - The layer RC set was fitted on run 10 and its clock values on run 27a.
   Its check reads global route against extraction per endpoint, and the
   offset moves with the kind of path among the 1,000 worst (record "Runs 31a
@@ -548,8 +561,10 @@ grade. `make eco-refusals` runs the refused changes. Every ECO target
 must be given the same `ECO_CHANGE`, since `build/eco` holds one change at
 a time. The figures on the bases of runs 30 and 31d are in the record "ECO
 trial", and those on run 41's base in the record "Runs 38 to 43" (run 40).
-The trial was last run at commit e5ffba0, on release 1.6's derivative; it
-has not been run on release 1.7's base.
+The trial passes at commit e5ffba0, on release 1.6's derivative. On
+release 1.7's base (run 45's layout, at commit b65045e) its ECO route did
+not close: 211 violations, nearly all on M1 near the trial's spares at x =
+120 to 150 um, y = 0 to 25 um, and one open net (run 47g).
 
 Required tools: the installed `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with the ASAP7 platform, Verilator, Python 3 and the
