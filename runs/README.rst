@@ -730,6 +730,7 @@ estimates.
      - n/a
      - 211 left, one open net
      - the trial does not pass on this base
+
 Records: Run 01 first synthesis and the walk table depth, Run 02 trial
 placement on the designed floorplan, Run 03 first route to GDS and the first
 whole sign-off, Run 04 release candidate from the current RTL, Runs 05 and 06
