@@ -4,9 +4,7 @@
 # round takes the nets that the markers name off their wires and routes them
 # again; cells are not moved. The saved markers start the rounds, and every
 # later detailed route call of the session is followed by them while
-# violations are left, eight rounds at most each time, and a round that
-# gains nothing widens the next to the nets of the cells around the markers.
-# On the compact outline
+# violations are left, eight rounds at most each time. On the compact outline
 # such rounds went from 4 violations to 6 and then 0, where rounds that also
 # moved the cells under the markers went to 10 and more (run 47b). The
 # session then finishes the stage as the stage's own session does and writes
@@ -35,49 +33,11 @@ proc marker_nets {report} {
   return [dict keys $names]
 }
 
-# The nets of the cells that lie within MARGIN um of a marker.
-proc window_nets {report margin} {
-  set block [ord::get_db_block]
-  set boxes {}
-  set channel [open $report]
-  while {[gets $channel line] >= 0} {
-    if {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-      lappend boxes [list [ord::microns_to_dbu [expr {$x0 - $margin}]] [ord::microns_to_dbu [expr {$y0 - $margin}]] \
-        [ord::microns_to_dbu [expr {$x1 + $margin}]] [ord::microns_to_dbu [expr {$y1 + $margin}]]]
-    }
-  }
-  close $channel
-  set nets {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    foreach marker $boxes {
-      lassign $marker x0 y0 x1 y1
-      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL"} {
-            dict set nets [$net getName] 1
-          }
-        }
-        break
-      }
-    }
-  }
-  return [dict keys $nets]
-}
-
 # One round: the nets that the router's last markers name lose their wires,
-# with, where MARGIN is above 0, the nets of every cell within MARGIN um of a
-# marker, and detailed routing draws them again.
-proc reroute_marker_nets {{margin 0}} {
+# and detailed routing draws them again.
+proc reroute_marker_nets {} {
   set block [ord::get_db_block]
   set named [marker_nets $::env(REPORTS_DIR)/5_route_drc.rpt]
-  if {$margin > 0} {
-    set named [lsort -unique [concat $named [window_nets $::env(REPORTS_DIR)/5_route_drc.rpt $margin]]]
-  }
   global_route -start_incremental
   set count 0
   foreach name $named {
@@ -88,32 +48,17 @@ proc reroute_marker_nets {{margin 0}} {
     }
   }
   global_route -end_incremental
-  if {$margin > 0} {
-    puts "ROUTE: $count nets of the markers and of the cells within $margin um of them routed again"
-  } else {
-    puts "ROUTE: $count marker nets routed again"
-  }
+  puts "ROUTE: $count marker nets routed again"
   ::router_detailed_route {*}$::all_args
 }
 
 # Rounds while violations are left, eight at most: after the slew repair's
-# second round on the compact outline they went from 18 to 9 and then 2,
-# where they stayed on the same four nets (run 47b). A round that leaves no
-# fewer violations than the one before widens the next round's window by 0.5
-# um, and the nets of every cell within it are routed again too: a window of
-# 2 um round the four markers after the further calls held 386 nets, and
-# routing 640 nets again at once had taken 25 violations to 244 (run 47a).
+# second round on the compact outline they went from 18 to 9 and on (run
+# 47b).
 proc close_route {} {
-  set last -1
-  set margin 0
   for {set round 1} {$round <= 8 && [detailed_route_num_drvs] > 0} {incr round} {
-    set now [detailed_route_num_drvs]
-    if {$last >= 0 && $now >= $last} {
-      set margin [expr {$margin + 0.5}]
-    }
-    set last $now
-    puts "ROUTE: $now violations left, round $round on the markers' nets"
-    reroute_marker_nets $margin
+    puts "ROUTE: [detailed_route_num_drvs] violations left, round $round on the markers' nets"
+    reroute_marker_nets
   }
   if {[detailed_route_num_drvs] > 0} {
     error "ROUTE: [detailed_route_num_drvs] violations left after the rounds on the markers' nets"
