@@ -420,10 +420,7 @@ there takes the nets that the markers name off their wires and routes them
 again; no cell moves. The saved markers start the rounds, and every later
 detailed route call of that session, the slew repair's and the bank trim's
 included, is followed by them while violations are left, eight rounds at
-most each time; violations left after eight rounds stop the stage. A round
-that leaves no fewer violations than the one before widens the next: the
-nets of every cell within 0.5 um of a marker are routed again too, and 0.5
-um more after each further round that gains nothing. With the
+most each time; violations left after eight rounds stop the stage. With the
 route closed, that session repairs slew and trims the banks
 (``flow/route_finish.tcl``, which the hook sources itself where its calls
 close), checks antennas and writes the stage's database, and the hook's
@@ -446,8 +443,11 @@ not repeat the hook's rounds (the first padding round left 10 there against
 changed 198 cells and left 3 violations at the same straps, hence the rounds
 after every later call. With four such rounds the slew repair's second call
 went from 18 violations to 9 and then 2, where two rounds on the same four
-nets left 2 and then 4 (run 47b), hence the eight rounds and the widening
-window. The compact outline has not yet been routed with them.
+nets left 2 and then 4 (run 47b), hence the eight rounds. A round that,
+where the last gained nothing, also routed again the nets of every cell
+within 0.5 um of the markers, widened by 0.5 um each further time, went
+from 2 to 16, 2,180 and 44,852 (run 47b), so the rounds route the
+markers' nets alone.
 
 The spare flops are dont_touch. Two steps move their SI pins on the smaller
 dies, where on the base they did not: the scan order step and the hold

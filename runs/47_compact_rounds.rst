@@ -79,9 +79,15 @@ of their own, started by the route stage's hook on the saved database, and
 be1265d follows every later call of that session with them. The slew
 repair's three violations lay at x = 57.7 to 58.4 um, y = 126 to 137 um, at
 the same straps. After be1265d's trial, commit c72ab6c allows eight rounds
-after each call, and db1d7c4 widens a round that gains nothing to the nets
-of the cells within 0.5 um of the markers, 0.5 um more each time. The
-compact outline has not been laid out with them.
+after each call, and db1d7c4 widened a round that gains nothing to the nets
+of the cells within 0.5 um of the markers, 0.5 um more each time. Run from
+the same saved database with db1d7c4's script, the slew repair's second
+call went as before to 18, 9, 2 and 2, and the widened rounds then to 16
+(22 nets routed again), 2,180 (360 nets), 44,852 (7,467 nets), 53,043 and
+53,425: every marker widens the window, so it grows with the knot. Commit
+0f29ba8 takes the window back. A layout of c72ab6c (eight rounds on the
+markers' nets alone) was running when this was written and is not
+recorded here.
 
 Runs 47c and 47d: more rounds in the stage's session
 ----------------------------------------------------

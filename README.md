@@ -382,8 +382,9 @@ Known weaknesses:
   session of its own, rounds on the markers' nets alone closed the route,
   but the slew repair's reroutes then left violations at the same straps
   that four rounds did not clear (run 47b). The route stage now runs those
-  rounds after every call of that session, eight at most and widening
-  when they stall; the derivative has not been laid out with that yet. So
+  rounds after every call of that session, eight at most; the derivative
+  has not been laid out with that yet, and a trial that widened stalled
+  rounds to the nets of the cells around the markers diverged (run 47b). So
   the delivered derivative is release 1.6's layout, whose walk picks are
   fixed priority and can hold a read open without bound under sustained
   load.
