@@ -86,8 +86,9 @@ call went as before to 18, 9, 2 and 2, and the widened rounds then to 16
 (22 nets routed again), 2,180 (360 nets), 44,852 (7,467 nets), 53,043 and
 53,425: every marker widens the window, so it grows with the knot. Commit
 0f29ba8 takes the window back. A layout of c72ab6c (eight rounds on the
-markers' nets alone) was running when this was written and is not
-recorded here.
+markers' nets alone) reached the same 2 violations after the slew
+repair's second call, and its later rounds went to 7 by the sixth; it was
+stopped there, unfinished.
 
 Runs 47c and 47d: more rounds in the stage's session
 ----------------------------------------------------
@@ -137,7 +138,7 @@ after global route) plus the routed spread of 27.3 ps, rounded up to 5 ps:
 Run 47f: the base rebuilt
 -------------------------
 
-Clean ``make layout`` runs of commits b599fa2 and d4e6b5f gave run 45's DEF
+Clean ``make layout`` runs of commits b599fa2, d4e6b5f and 03d81ef gave run 45's DEF
 and final netlist byte for byte (the GDS differs only in its header's
 date). The route stage's new steps run only where violations are left after
 the first call, and the margins are read only by the check.

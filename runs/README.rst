@@ -712,7 +712,7 @@ estimates.
      - 0
      - 0
      - stage margins of the base from seeds 2 and 3
-   * - 47f base, clean make layout of b599fa2 and of d4e6b5f
+   * - 47f base, clean make layout of b599fa2, d4e6b5f and 03d81ef
      - the same
      - final layout
      - +22.2 routed (flow)
