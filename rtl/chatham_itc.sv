@@ -414,7 +414,7 @@ module chatham_itc #(
   always_ff @(posedge mc_clk) begin
     if (!mc_reset_n) begin
       event_pulse <= 8'd0;
-      core_idle <= 1'b0;
+      core_idle <= 1'b1;  // nothing is open in reset
     end else begin
       event_pulse <= {event_dropped_fill, event_poisoned_walk, clear_start, event_integrity_fail,
                       install_write, event_miss_sent, event_walk_started, hit_valid};
