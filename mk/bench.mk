@@ -113,3 +113,39 @@ bench-walks: $(WALKS_SIZES:%=$(BUILD)/tb_walks%/verilator/V$(FAIRNESS_TOP))
 	  fi; \
 	done; \
 	exit $$status
+
+# RESET TEST
+# The reset test resets mc_clk alone, and both domains together, under
+# back-to-back STATUS reads and DEPTH writes, on the product's top.
+RESETS_DIR      := $(BUILD)/tb_resets
+RESETS_TOP      := tb_resets
+RESETS_SOURCES  := tests/resets/tb_resets.sv
+RESETS_INCLUDES := $(wildcard tests/resets/*.sv)
+RESETS_SEEDS    := 1 2
+
+.PHONY: bench-resets
+
+$(RESETS_DIR)/verilator/V$(RESETS_TOP): $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_INCLUDES) $(RESETS_INCLUDES)
+	mkdir -p $(@D)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(BENCH_THREADS) \
+		--timescale 1ns/1ps -Itb -Itests/resets --top-module $(RESETS_TOP) -Mdir $(@D) \
+		$(BENCH_MODELS) $(BENCH_RTL) $(RESETS_SOURCES) > $(RESETS_DIR)/verilator.log 2>&1 \
+		|| { grep -m 20 "%Error" $(RESETS_DIR)/verilator.log; exit 1; }
+
+bench-resets: $(RESETS_DIR)/verilator/V$(RESETS_TOP)
+	@status=0; \
+	for seed in $(RESETS_SEEDS); do \
+	  log=$(RESETS_DIR)/seed-$$seed.log; \
+	  start=$$(date +%s.%N); \
+	  $(RESETS_DIR)/verilator/V$(RESETS_TOP) +seed=$$seed $(BENCH_PERIOD) > $$log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  seconds=$$(awk "BEGIN { print $$end - $$start }"); \
+	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    printf "bench-resets: seed %-2s pass %6.2f s\n" $$seed $$seconds; \
+	  else \
+	    printf "bench-resets: seed %-2s FAIL %6.2f s\n" $$seed $$seconds; \
+	    grep -m 5 "BENCH FAIL\|%Error\|Assertion" $$log; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status

@@ -11,7 +11,7 @@ ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/*.status
 	@( $(MAKE) --no-print-directory ci-function > $(CI_DIR)/function.log 2>&1; echo $$? > $(CI_DIR)/function.status ) & \
-	for step in setup-check bench-walks ci-flow layout-checks ci-floorplan ci-equivalence ci-early xprop ci-compact-floorplan; do \
+	for step in setup-check bench-walks bench-resets ci-flow layout-checks ci-floorplan ci-equivalence ci-early xprop ci-compact-floorplan; do \
 	  echo "ci: $$step"; \
 	  $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; echo $$? > $(CI_DIR)/$$step.status; \
 	  tail -n 4 $(CI_DIR)/$$step.log; \

@@ -523,9 +523,10 @@ Known weaknesses:
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing check that CI runs (`.ci/run`): sign-off of lock, design, bench, coverage and mutants; the fairness test at `WALKS` 12, 20 and 24; synthesis and placement; placement and grid checks; floorplan and scan check; equivalence of the placed netlist with the RTL; early sign-off of the placed design; four-state reset check; placement of the compact outline in `build/ci_compact` and its floorplan check against its own outline file |
+| `make ci` | the landing check that CI runs (`.ci/run`): sign-off of lock, design, bench, coverage and mutants; the fairness test at `WALKS` 12, 20 and 24; the reset test; synthesis and placement; placement and grid checks; floorplan and scan check; equivalence of the placed netlist with the RTL; early sign-off of the placed design; four-state reset check; placement of the compact outline in `build/ci_compact` and its floorplan check against its own outline file |
 | `make bench` | every testbench run in Verilator |
 | `make bench-walks` | the fairness test of `tests/fairness`, a bench of its own on the testbench's harness, on the design built with `WALKS` 12, 20 and 24, each from a copy of the top in its own build folder |
+| `make bench-resets` | the reset test of `tests/resets`, a bench of its own on the testbench's harness: `mc_rst_n` alone and both resets together under back-to-back STATUS reads and DEPTH writes with `CTRL.ENABLE` clear, where every read must show MC_IDLE and every write must end with OKAY |
 | `make model` | the two protocol models (needs the Debian package rumur; outside CI) |
 | `make synth`, `make place`, `make final` or `make layout` | synthesis, placement, and the whole layout to GDS; `OUTLINE=NAME` lays out the outline of `flow/outline_NAME.mk`: `base` (the default) or `compact` (the derivative), and the trial files `trial62` and `trial64` |
 | `make global-route`, `make trial-report` | an outline trial taken to global route, and its figures (die, band, row fill, displacement, overflow, congestion in the band and pin channels, placement and global-route slack) with its congestion map in `build/pictures`; `GLOBAL_PLACEMENT_ARGS="-random_seed 2"` in the environment draws the second seed |
