@@ -42,6 +42,84 @@ foreach inst [$block getInsts] {
   }
 }
 [[$block findBTerm scan_en] getNet] setDoNotTouch 0
+
+# SCAN ENABLE TREE BY PLACE
+# The tree's levels were grouped in chain order on the first placement.
+# Once the slices were spread and every cell placed again, one leaf's
+# enables spanned up to 60 um of the middle band, repair hung them on small
+# buffers, and 41 scan enable pins read 405 to 440 ps after detailed
+# routing against the 320 ps limit (run 48a). Each level is grouped again
+# by place, leaves first, into as many groups as it has buffers, and each
+# buffer moves to the middle of its group.
+proc group_by_place {items count} {
+  if {$count <= 1} {
+    return [list $items]
+  }
+  set xs [lsort -integer [lmap item $items {lindex $item 1}]]
+  set ys [lsort -integer [lmap item $items {lindex $item 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $items]
+  set first [expr {$count / 2}]
+  set cut [expr {[llength $sorted] * $first / $count}]
+  return [concat [group_by_place [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+            [group_by_place [lrange $sorted $cut end] [expr {$count - $first}]]]
+}
+
+proc group_span {items} {
+  set xs [lsort -integer [lmap item $items {lindex $item 1}]]
+  set ys [lsort -integer [lmap item $items {lindex $item 2}]]
+  expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}
+}
+
+proc sink_place {iterm} {
+  set box [[$iterm getInst] getBBox]
+  list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set enable_levels {}
+foreach inst [$block getInsts] {
+  if {[regexp {^scan_en_buffer_(\d+)_\d+$} [$inst getName] -> level]} {
+    dict lappend enable_levels $level $inst
+  }
+}
+global_route -start_incremental
+foreach level [lsort -integer [dict keys $enable_levels]] {
+  set buffers [dict get $enable_levels $level]
+  set sinks {}
+  set widest_before 0
+  foreach buffer $buffers {
+    set group {}
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend group [sink_place $iterm]
+      }
+    }
+    set widest_before [expr {max($widest_before, [group_span $group])}]
+    lappend sinks {*}$group
+  }
+  set widest_after 0
+  foreach group [group_by_place $sinks [llength $buffers]] buffer $buffers {
+    set net [[$buffer findITerm Y] getNet]
+    set x 0
+    set y 0
+    foreach item $group {
+      lassign $item iterm item_x item_y
+      reconnect_pin $iterm $net
+      incr x $item_x
+      incr y $item_y
+    }
+    set widest_after [expr {max($widest_after, [group_span $group])}]
+    set box [$buffer getBBox]
+    $buffer setLocation [expr {$x / [llength $group] - ([$box xMax] - [$box xMin]) / 2}] \
+      [expr {$y / [llength $group] - ([$box yMax] - [$box yMin]) / 2}]
+  }
+  puts [format "GRT: scan enable level %d, %d buffers, %d pins, widest group %.1f um before and %.1f um after (x plus y)" \
+    $level [llength $buffers] [llength $sinks] [ord::dbu_to_microns $widest_before] [ord::dbu_to_microns $widest_after]]
+}
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
 # Repair aims 5% under the slew limit. The estimate read a fill input net
 # below 320 ps where sign-off's extraction read 320.7 ps (run 22).
 unset_case_analysis [get_ports scan_en]
