@@ -93,8 +93,23 @@ proc repair_routed_slew {spef clock_buffers} {
         $inst swapMaster [$db findMaster $larger]
       }
     }
+    # Input port nets are kept from repair before routing. Global placement
+    # can leave a port's buffer far from its pin (fill_node[374], 172 um on
+    # the compact outline in run 48b, 434 ps at its input), so the port nets
+    # are open to this repair, which can only add buffers on them.
+    set port_nets {}
+    foreach bterm [$block getBTerms] {
+      set net [$bterm getNet]
+      if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && [$net isDoNotTouch] && [$bterm getName] ni {mc_clk fab_clk}} {
+        $net setDoNotTouch 0
+        lappend port_nets $net
+      }
+    }
     if {$over > 0} {
       repair_design -slew_margin 15 -verbose
+    }
+    foreach net $port_nets {
+      $net setDoNotTouch 1
     }
     set_case_analysis 0 [get_ports scan_en]
     detailed_placement
