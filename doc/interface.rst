@@ -430,7 +430,7 @@ used.
    * - 0x010
      - STATUS
      - RO
-     - 0
+     - 0x2
      - [0] MC_READY, [1] MC_IDLE, [2] CONFIG_PENDING
    * - 0x040 + 16n
      - PIN_BASE(n), n = 0 to 7
