@@ -399,7 +399,10 @@ bank trim, for up to four rounds: a clock leaf buffer whose register clock
 pins read over ``CLOCK_LEAF_SLEW`` at the slow corner takes the next larger
 clock buffer of its Vt, and the design rules are repaired with ``scan_en``
 free, as at global route. Every net on a changed or moved cell is routed
-again. The compact outline's first release run (run 38) failed sign-off's
+again. The input port nets, which are otherwise kept from repair, are open
+to it, so that a port whose buffer global placement left far from its pin
+can be buffered (``fill_node[374]``, 172 um on the compact outline in run
+48b). The compact outline's first release run (run 38) failed sign-off's
 slew checks without it: 42 pins over 320 ps, and 11 register clock pins
 over 60 ps at the typical corner, where the detailed routes in the band ran
 longer than the global routes. The scan enables count only with ``scan_en``
@@ -888,6 +891,17 @@ not touch. The 58 clock gates' test enables get leaves of 8 of their own.
 Left on the port net, they were buffered by repair, which hung 35 of them on
 one inverter in run 15, over the floorplan check's limit of 32 loads. In
 run 21 the widest buffered enable net has 25 loads.
+
+The chain order is that of the first placement, and once the slices are
+spread and the cells placed again, a leaf's enables can lie far apart: up
+to 217 um (x plus y) on release 1.8's netlist, where repair drove them
+through BUFx2 cells over 50 to 60 um of the band, and 41 enables read 405
+to 440 ps after detailed routing on the compact outline (run 48a). The
+global route stage therefore groups each level of the tree again by place,
+leaves first. A level's pins are split in halves along the longer side of
+their box until there are as many groups as the level has buffers, and each
+buffer moves to the middle of its group (widest leaf group 90 to 115 um,
+run 48b). The chains keep their order.
 
 The tree stage is redone when the content of one of its own scripts
 changes, ``flow/scan_order.tcl`` and ``flow/clock_layer_rc.tcl`` included,

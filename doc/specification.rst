@@ -1228,26 +1228,26 @@ synthesized area, as for the base; no die is written.
      - derivation
      - result
    * - cells and macros as synthesized
-     - 9,002.1 + 11,938.1 (release 1.7's netlist)
-     - 20,940.2 um2
+     - 9,013.0 + 11,938.1 (release 1.8's netlist)
+     - 20,951.1 um2
    * - core target at 60% utilization
-     - 20,940.2 / 0.60
-     - 34,900.2 um2
+     - 20,951.1 / 0.60
+     - 34,918.5 um2
    * - die width ``w``
-     - (w - 2 x 2.16)(1.6 w - 2 x 2.16) = 34,900.2
-     - 151.203 um
+     - (w - 2 x 2.16)(1.6 w - 2 x 2.16) = 34,918.5
+     - 151.242 um
    * - core width
-     - round((151.203 - 4.32) / 0.054) = 2,720 sites of 0.054 um
-     - 146.880 um
+     - round((151.242 - 4.32) / 0.054) = 2,721 sites of 0.054 um
+     - 146.934 um
    * - core height
-     - round((1.6 x 151.200 - 4.32) / 0.270) = 880 rows of 0.270 um
+     - round((1.6 x 151.254 - 4.32) / 0.270) = 880 rows of 0.270 um
      - 237.600 um
    * - die
      - core plus 2.16 um on every side
-     - 151.200 x 241.920 um, 36,578.3 um2, 1.6000 times as tall as wide
+     - 151.254 x 241.920 um, 36,591.4 um2, 1.5994 times as tall as wide
    * - utilization of the core
-     - 20,940.2 / (146.880 x 237.600)
-     - 60.00%
+     - 20,951.1 / (146.934 x 237.600)
+     - 60.01%
    * - middle band
      - between the banks' tag macros
      - 53.28 um (base 61.38 um)
@@ -1255,8 +1255,8 @@ synthesized area, as for the base; no die is written.
      - cells over the core less the macro block (run 46)
      - 65.4% (base 57.4%)
    * - die over twelve blocks
-     - 12 x 36,578.3
-     - 438,940 um2, 29,764 um2 (6.4%) less than the base's 468,703 um2
+     - 12 x 36,591.4
+     - 439,096 um2, 29,607 um2 (6.3%) less than the base's 468,703 um2
 
 The plan was 62% (148.662 x 237.870 um, 35,362.2 um2, band 49.23 um). It
 passed global route on both seeds but did not close detailed routing with
@@ -1265,7 +1265,7 @@ global route (run record "Runs 34 to 37"). The placement density is 0.63,
 the stage margins 45, 55 and 55 ps, the spare tie nets keep to M2 and M3,
 and slew is repaired once more on the routed layout (Chatham-ITC flow notes,
 section Outlines). The die-area goal of the
-derivative's sign-off is 36,579 um2, the derived area rounded up to the
+derivative's sign-off is 36,592 um2, the derived area rounded up to the
 next um2 (``signoff/compact_goal.toml``).
 
 Tag to data address (estimate)

@@ -2,12 +2,10 @@
 # The derivative: the same netlist, macro block (89.56 x 184.32 um with
 # halos and channels), pin sides and targets as the base on a smaller die,
 # at 60% starting utilization. The floorplan hook derives the die from these
-# targets, since DIE_AREA is empty: from 9,002.1 um2 of synthesized cells,
-# 2720 sites by 880 rows (146.880 x 237.600 um) with the 2.16 um margin
-# give 151.200 x 241.920 um. Trials at
-# 62% and 64% failed (run record "Runs 34 to 37"): 62% did
-# not close detailed routing with global placement seed 2, and 64% overflowed
-# at global route.
+# targets and the synthesized area, since DIE_AREA is empty (specification,
+# section Compact derivative outline). Trials at 62% and 64% failed (run
+# record "Runs 34 to 37"): 62% did not close detailed routing with global
+# placement seed 2, and 64% overflowed at global route.
 export OUTLINE_UTILIZATION = 0.60
 export OUTLINE_ASPECT      = 1.6
 export OUTLINE_MARGIN      = 2.16
