@@ -11,13 +11,13 @@ export DIE_AREA  = 0 0 156.222 250.020
 export CORE_AREA = 2.160 2.160 154.062 247.860
 
 # PLACEMENT DENSITY AND SEED
-# Global placement reads 51.6% utilization of the free rows (run 32). With
-# seed 1 the netlist of the round-robin walk picks was placed with the
-# response slices 66.5 um on average from their columns, the band's global
-# routes took 73% of its tracks and detailed routing did not close; seed 2
-# left them 44.9 um away and 65.8% (run 44).
+# Global placement reads 51.6% utilization of the free rows (run 32). On
+# release 1.7's netlist seed 1 left the response slices 66.5 um on average
+# from their columns and detailed routing did not close (run 44). On release
+# 1.8's netlist seed 2 closed detailed routing at -18.0 ps and seed 3 at
+# +22.1 ps routed at 1.1 GHz (runs 48b and 48c).
 export PLACE_DENSITY = 0.55
-export GLOBAL_PLACEMENT_ARGS ?= -random_seed 2
+export GLOBAL_PLACEMENT_ARGS ?= -random_seed 3
 
 # SLEW AFTER ROUTING
 # Sign-off read 19 pins over the 320 ps slew limit at the slow corner on
@@ -27,13 +27,12 @@ export ROUTED_SLEW_REPAIR = 1
 export CLOCK_LEAF_SLEW    = 72
 
 # STAGE MARGINS (ps), held by make check-stage-margins
-# Runs 45 and 47e are the same flow with global placement seeds 2 and 3 on
-# the netlist of release 1.7 (seed 1 does not route, run 44). From
-# placement's worst setup slack to the routed one seed 3 lost 24.4 ps (seed
-# 2 gained 19.2), from the tree stage's 2.7 ps (seed 2 gained 2.6), and from
-# global route's seed 2 lost 4.8 ps (seed 3 gained 10.7). The two seeds'
-# routed slacks differ by 27.3 ps. Each margin is the largest loss plus 27.3
-# ps, rounded up to 5 ps, and at least 10 ps.
-export PLACE_SETUP_MARGIN = 55
-export CTS_SETUP_MARGIN   = 30
-export GRT_SETUP_MARGIN   = 35
+# Runs 48b and 48c are the same flow with global placement seeds 2 and 3
+# on release 1.8's netlist. From placement's worst setup slack to the routed one seed 2
+# lost 16.8 ps (seed 3 gained 1.0), from the tree stage's 40.2 ps (seed 3
+# 4.8), and from global route's 43.7 ps (seed 3 10.9). The two seeds' routed
+# slacks differ by 40.1 ps. Each margin is the largest loss plus 40.1 ps,
+# rounded up to 5 ps, and at least 10 ps.
+export PLACE_SETUP_MARGIN = 60
+export CTS_SETUP_MARGIN   = 85
+export GRT_SETUP_MARGIN   = 85
