@@ -186,13 +186,12 @@ leaves the layout as it is.
      - value
      - derivation
    * - setup at placement, after the tree and at global route (base)
-     - 55, 30 and 35 ps
-     - the largest loss from the stage to the routed slack in runs 45 and
-       47e, the same flow with global placement seeds 2 and 3 on the netlist
-       of release 1.7 (24.4 ps from placement and 2.7 ps after the tree in
-       run 47e, 4.8 ps after global route in run 45), plus 27.3 ps, the
-       difference of the two routed slacks, rounded up to 5 ps and at least
-       10 ps; seed 1 does not route (run 44)
+     - 60, 85 and 85 ps
+     - the largest loss from the stage to the routed slack in runs 48b and
+       48c, the same flow with global placement seeds 2 and 3 on the netlist
+       of release 1.8 (16.8, 40.2 and 43.7 ps, all seed 2), plus 40.1 ps,
+       the difference of the two routed slacks, rounded up to 5 ps and at
+       least 10 ps
    * - hold, at every repair
      - 10 ps
      - sign-off read hold up to 2 ps below the flow's routed figure and missed
@@ -210,20 +209,20 @@ leaves the layout as it is.
      - clock tree
      - global route
      - routed
-   * - run 31d (seed 1), and release run 32
-     - -1.7
-     - +27.0
-     - +21.6
-     - +11.7
-   * - run 31e (seed 2)
-     - -28.7
-     - +28.4
-     - +8.2
-     - +10.3
-   * - floors at run 32
-     - -11.7
-     - +7.0
-     - +6.6
+   * - run 48c (seed 2)
+     - -1.2
+     - +22.2
+     - +25.7
+     - -18.0
+   * - run 48b (seed 3), and release run 49
+     - +21.1
+     - +26.9
+     - +33.0
+     - +22.1
+   * - floors with seed 3
+     - -38.9
+     - -58.1
+     - -52.0
      -
 
 The compact outline's margins come from its own two seed runs (run 37),
@@ -359,12 +358,13 @@ it from the targets. The settings, from the trials of the run records "Runs
        ``flow/route_capacity.tcl``), so that an ECO that takes a spare
        changes no mask above M3 (RF-23); ``make check-tie-layers`` holds it
    * - ``GLOBAL_PLACEMENT_ARGS``
-     - ``-random_seed 2``
+     - ``-random_seed 3``
      - none (seed 1)
-     - on the base, seed 1 left the response slices 66.5 um from their
-       columns and 73% of the band's tracks used, and detailed routing did
-       not close; on the compact outline seed 2 used 71.3% of the band with
-       339 gcells above 90%, against seed 1's 69.0% and 151 (run 44)
+     - on the base, seed 1 did not close detailed routing on release
+       1.7's netlist (run 44), and on release 1.8's seed 2 routed at -18.0
+       ps against seed 3's +22.1 ps (runs 48b and 48c); on the compact
+       outline seed 2 used 71.3% of the band with 339 gcells above 90%,
+       against seed 1's 69.0% and 151 (run 44)
    * - ``KEEP_SETUP_HOLD_BUFFERS``
      - none
      - 1
@@ -377,7 +377,7 @@ it from the targets. The settings, from the trials of the run records "Runs
        (``flow/route_slew.tcl``, below); the base's first sign-off on the
        netlist of release 1.7 found 19 pins over 320 ps without it (run 45)
    * - stage margins
-     - 55, 30, 35 ps
+     - 60, 85, 85 ps
      - 45, 55, 55 ps
      - the same rule on each outline's own seed runs (section Stage margins)
 
