@@ -430,27 +430,12 @@ close), checks antennas and writes the stage's database, and the hook's
 session ends with its status. A layout whose first call closes, such as the
 base, takes none of these steps.
 
-On the netlist of release 1.7 the compact outline's first call left 79
-violations after 17 rounds, the second 6 and the third 4, all in one cluster
-of slice flops and eight-input gates in the band at x = 57.6 to 58.5 um,
-beside the M5 supply straps at x = 57.6 to 57.9 um, whose via stacks from
-the M2 rails take M3 and M4 in every row. Rounds in the hook's own session
-that padded the cells under the markers by two sites and routed the moved
-cells' nets again left 2, 1 and 1 (runs 46 and 47c); with the markers' nets
-routed again as well, 25 and then 244 with the padding widened each round
-(run 47a), or 28 (run 47d). The saved database loaded in a new session does
-not repeat the hook's rounds (the first padding round left 10 there against
-2), so the rounds were judged from it in new sessions: padding rounds left
-10, 15, 28 and 25, and rounds on the markers' nets alone 6 and then 0 (run
-47b). After those had closed the route, the slew repair's first round
-changed 198 cells and left 3 violations at the same straps, hence the rounds
-after every later call. With four such rounds the slew repair's second call
-went from 18 violations to 9 and then 2, where two rounds on the same four
-nets left 2 and then 4 (run 47b), hence the eight rounds. A round that,
-where the last gained nothing, also routed again the nets of every cell
-within 0.5 um of the markers, widened by 0.5 um each further time, went
-from 2 to 16, 2,180 and 44,852 (run 47b), so the rounds route the
-markers' nets alone.
+The rounds were written for release 1.7's netlist, whose compact layout
+left violations in one cluster of the band that the slew repair's reroutes
+brought back (record "Runs 47a to 47g"). On release 1.8's netlist, with the
+scan enable tree grouped by place at global route, the first call closes on
+both outlines and the slew repair's reroutes close in the same session
+(run 49), so neither takes the rounds.
 
 The spare flops are dont_touch. Two steps move their SI pins on the smaller
 dies, where on the base they did not: the scan order step and the hold

@@ -1252,8 +1252,8 @@ synthesized area, as for the base; no die is written.
      - between the banks' tag macros
      - 53.28 um (base 61.38 um)
    * - row fill at global route
-     - cells over the core less the macro block (run 46)
-     - 65.4% (base 57.4%)
+     - cells over the core less the macro block, tap cells aside (run 49)
+     - 66.4% (base 57.9%)
    * - die over twelve blocks
      - 12 x 36,591.4
      - 439,096 um2, 29,607 um2 (6.3%) less than the base's 468,703 um2
@@ -1644,4 +1644,13 @@ response. Each pick now keeps a mask of the walks above the one that it
 took last (section Walk). The change adds four registers of ``WALKS``
 bits, and the synthesized netlist has 49,784 logic cells and 9,002.1 um2 of
 cells. The base keeps its frozen die, at 56.1% starting utilization.
+
+Release 1.8 changes the RTL for a failing test. ``core_idle``, which
+STATUS.MC_IDLE loads in every ``mc_clk`` cycle, was reset to 0, so MC_IDLE
+read 0 for one cycle after every release of ``mc_rst_n`` and a geometry
+write that met that cycle ended with ERROR (Chatham-ITC interface, section
+Registers). It is now reset to 1, the value that its logic computes with
+nothing open. The synthesized netlist has 9,013.0 um2 of cells, so the
+compact derivative's die grows by one site column (section Compact
+derivative outline), and the base keeps its frozen die.
 
