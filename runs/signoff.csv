@@ -64,19 +64,19 @@ chatham_itc_compact,bench_flush_hit_latency_cycles,4
 chatham_itc_compact,bench_flush_hit_walks_per_kcycle,1000
 chatham_itc_compact,bench_hit_latency_cycles,4
 chatham_itc_compact,bench_hit_walks_per_kcycle,1000
-chatham_itc_compact,cell_area_um2,11938.4
-chatham_itc_compact,core_area_um2,34820.6
-chatham_itc_compact,die_area_um2,36498.3
+chatham_itc_compact,cell_area_um2,12091.4
+chatham_itc_compact,core_area_um2,34911.5
+chatham_itc_compact,die_area_um2,36591.4
 chatham_itc_compact,excepted_endpoints,2050
 chatham_itc_compact,exceptions,16
-chatham_itc_compact,hold_slack_ns,0.009722
+chatham_itc_compact,hold_slack_ns,0.008377
 chatham_itc_compact,max_delays_ns,1
 chatham_itc_compact,period_ns,1
-chatham_itc_compact,power_mw,161.133
-chatham_itc_compact,setup_slack_ns,0.082829
-chatham_itc_compact,synth_cells,49651
-chatham_itc_compact,timed_endpoints,85492
-chatham_itc_compact,wire_length_um,1.08834e+06
+chatham_itc_compact,power_mw,161.49
+chatham_itc_compact,setup_slack_ns,0.08499
+chatham_itc_compact,synth_cells,49918
+chatham_itc_compact,timed_endpoints,85820
+chatham_itc_compact,wire_length_um,1.05766e+06
 chatham_itc_compact_1100,bench_cycles,6984
 chatham_itc_compact_1100,bench_dr10_hit_rate_percent,86
 chatham_itc_compact_1100,bench_dr10_hits_per_kcycle,670
@@ -90,19 +90,19 @@ chatham_itc_compact_1100,bench_flush_hit_latency_cycles,4
 chatham_itc_compact_1100,bench_flush_hit_walks_per_kcycle,1000
 chatham_itc_compact_1100,bench_hit_latency_cycles,4
 chatham_itc_compact_1100,bench_hit_walks_per_kcycle,1000
-chatham_itc_compact_1100,cell_area_um2,11938.4
-chatham_itc_compact_1100,core_area_um2,34820.6
-chatham_itc_compact_1100,die_area_um2,36498.3
+chatham_itc_compact_1100,cell_area_um2,12091.4
+chatham_itc_compact_1100,core_area_um2,34911.5
+chatham_itc_compact_1100,die_area_um2,36591.4
 chatham_itc_compact_1100,excepted_endpoints,2050
 chatham_itc_compact_1100,exceptions,16
-chatham_itc_compact_1100,hold_slack_ns,0.009722
+chatham_itc_compact_1100,hold_slack_ns,0.008377
 chatham_itc_compact_1100,max_delays_ns,1.909
 chatham_itc_compact_1100,period_ns,0.909
-chatham_itc_compact_1100,power_mw,176.9
-chatham_itc_compact_1100,setup_slack_ns,0.027829
-chatham_itc_compact_1100,synth_cells,49651
-chatham_itc_compact_1100,timed_endpoints,85492
-chatham_itc_compact_1100,wire_length_um,1.08834e+06
+chatham_itc_compact_1100,power_mw,177.29
+chatham_itc_compact_1100,setup_slack_ns,0.024272
+chatham_itc_compact_1100,synth_cells,49918
+chatham_itc_compact_1100,timed_endpoints,85820
+chatham_itc_compact_1100,wire_length_um,1.05766e+06
 chatham_itc_eco,bench_cycles,16444
 chatham_itc_eco,bench_dr10_hit_rate_percent,86
 chatham_itc_eco,bench_dr10_hits_per_kcycle,670
