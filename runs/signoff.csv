@@ -12,19 +12,19 @@ chatham_itc,bench_flush_hit_latency_cycles,4
 chatham_itc,bench_flush_hit_walks_per_kcycle,1000
 chatham_itc,bench_hit_latency_cycles,4
 chatham_itc,bench_hit_walks_per_kcycle,1000
-chatham_itc,cell_area_um2,11941.5
+chatham_itc,cell_area_um2,11903.8
 chatham_itc,core_area_um2,37322.3
 chatham_itc,die_area_um2,39058.6
 chatham_itc,excepted_endpoints,2050
 chatham_itc,exceptions,16
-chatham_itc,hold_slack_ns,0.007815
+chatham_itc,hold_slack_ns,0.011652
 chatham_itc,max_delays_ns,1
 chatham_itc,period_ns,1
-chatham_itc,power_mw,161.671
-chatham_itc,setup_slack_ns,0.094104
-chatham_itc,synth_cells,49875
+chatham_itc,power_mw,161.34
+chatham_itc,setup_slack_ns,0.097583
+chatham_itc,synth_cells,49918
 chatham_itc,timed_endpoints,85830
-chatham_itc,wire_length_um,1.09211e+06
+chatham_itc,wire_length_um,1.01875e+06
 chatham_itc_1100,bench_cycles,6984
 chatham_itc_1100,bench_dr10_hit_rate_percent,86
 chatham_itc_1100,bench_dr10_hits_per_kcycle,670
@@ -38,19 +38,19 @@ chatham_itc_1100,bench_flush_hit_latency_cycles,4
 chatham_itc_1100,bench_flush_hit_walks_per_kcycle,1000
 chatham_itc_1100,bench_hit_latency_cycles,4
 chatham_itc_1100,bench_hit_walks_per_kcycle,1000
-chatham_itc_1100,cell_area_um2,11941.5
+chatham_itc_1100,cell_area_um2,11903.8
 chatham_itc_1100,core_area_um2,37322.3
 chatham_itc_1100,die_area_um2,39058.6
 chatham_itc_1100,excepted_endpoints,2050
 chatham_itc_1100,exceptions,16
-chatham_itc_1100,hold_slack_ns,0.007815
+chatham_itc_1100,hold_slack_ns,0.011652
 chatham_itc_1100,max_delays_ns,1.909
 chatham_itc_1100,period_ns,0.909
-chatham_itc_1100,power_mw,177.487
-chatham_itc_1100,setup_slack_ns,0.039104
-chatham_itc_1100,synth_cells,49875
+chatham_itc_1100,power_mw,177.125
+chatham_itc_1100,setup_slack_ns,0.045381
+chatham_itc_1100,synth_cells,49918
 chatham_itc_1100,timed_endpoints,85830
-chatham_itc_1100,wire_length_um,1.09211e+06
+chatham_itc_1100,wire_length_um,1.01875e+06
 chatham_itc_compact,bench_cycles,16444
 chatham_itc_compact,bench_dr10_hit_rate_percent,86
 chatham_itc_compact,bench_dr10_hits_per_kcycle,670
