@@ -592,7 +592,7 @@ Two outlines
 ------------
 
 The block comes on two outlines from the same RTL: the base (156.222 x
-250.020 um) and the compact derivative (151.200 x 241.920 um, 6.4% less
+250.020 um) and the compact derivative (151.254 x 241.920 um, 6.3% less
 area). The level name, the ports, their
 edges and their order are the same on both, and so are the budgets, the
 clocks and the supply pins on M9. What changes for the top:
@@ -605,7 +605,7 @@ clocks and the supply pins on M9. What changes for the top:
      - compact
    * - die (width x height)
      - 156.222 x 250.020 um
-     - 151.200 x 241.920 um
+     - 151.254 x 241.920 um
    * - west pins (request, response): the middle band, from y
      - 94.32 to 155.69 um
      - 94.32 to 147.58 um
@@ -623,7 +623,7 @@ The west pins of the compact outline lie closer together, since the band is
 8.1 um shorter; the protection pipeline's wires to them must fan in over a
 shorter edge. The compact outline's SPEF views are sign-off's extractions in
 ``build/signoff/chatham_itc_compact/parasitics``. The figures of both are in
-the README and the release note (runs 45 and 46).
+the README and the release note (run 49).
 
 Hand-off views
 --------------

@@ -730,6 +730,44 @@ estimates.
      - n/a
      - 211 left, one open net
      - the trial does not pass on this base
+   * - 48a base seeds 2 and 3, compact; clean make layout of 5af268b
+     - release 1.8's RTL (``core_idle`` reset to 1), 9,013.0 um2 of cells
+     - final layout (base seed 3); detailed routing (the others)
+     - -8.0 routed (base seed 3, flow)
+     - n/a
+     - n/a
+     - 0
+     - base seed 2: 630 left after the slew repair's third reroute;
+       compact: 53 left after its first, 73 extraction faults
+     - 41 scan enables over the slew limit on the compact outline
+   * - 48b the same, scan enable tree grouped by place (72a3344)
+     - the same
+     - final layout, all three
+     - +22.1 (base seed 3), -20.2 (base seed 2), -10.0 (compact) routed
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 1 and 2 port inputs left over the slew limit (compact, base seed 2)
+   * - 48c compact and base seed 2, port nets open to the slew repair (e9c99ea)
+     - the same
+     - final layout
+     - -10.3 (compact), -18.0 (base seed 2) routed
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - no pin over; the base's seed and margins from 48b and 48c
+   * - 49 clean make layout of fa45bec (base) and ee72129 (compact), signed off with --record
+     - the same, 49,815 logic cells
+     - final layouts; whole sign-off at both grades, own checks, views
+     - base +97.6 (1.0 GHz), +45.4 (1.1 GHz); compact +85.0, +24.3 extracted
+     - 0
+     - +11.7 (base), +8.4 (compact) extracted
+     - 0
+     - 0
+     - base 11,903.8 um2 of cells, 1,018,745 um of wire; compact 12,091.4
+       um2, 1,057,662 um
 
 Records: Run 01 first synthesis and the walk table depth, Run 02 trial
 placement on the designed floorplan, Run 03 first route to GDS and the first
@@ -747,8 +785,9 @@ release 1.3.1, Runs 27a to 27e SRAM bank clocks, spare flops and scan, Run
 Runs 31a to 31e the flow faults of release 1.4 and release run 32, ECO trial (run 33),
 Runs 34 to 37 outline trials of the compact derivative, Runs 38 to 43 the
 release runs of the compact derivative, Runs 44 to 46 walks served in turn,
-both outlines laid out again, Runs 47 and 48 the compact derivative's last
-routing violations.
+both outlines laid out again, Runs 47a to 47g the compact derivative's last
+routing violations, Runs 48a to 49 MC_IDLE through an mc_clk reset and both
+outlines laid out again.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run that was
 recorded; the sign-off tool writes it.

@@ -11,18 +11,16 @@ about 49,000 cells and 24 SRAM macros, with an AHB-Lite register slave on a
 1.0 GHz product and a 1.1 GHz grade, and carries spare cells so that a
 function change can be made in the metal layers alone. The block is laid
 out on two outlines from the same RTL: the base (56% starting utilization,
-the default) and a compact derivative at 60%, whose die in release 1.6 is
-6.6% smaller.
-Release 1.7 serves the walk table's picks in turn, so that no read waits
-without bound, and lays out and signs off the base anew on that RTL. The
-compact derivative does not yet close detailed routing on it, so its last
-signed-off layout is release 1.6's, on the RTL before the change.
+the default) and a compact derivative at 60%, whose die is 6.3% smaller.
+Release 1.8 keeps STATUS.MC_IDLE set through every `mc_clk` reset while
+nothing is open, so that geometry writes there end with OKAY, and lays out
+and signs off both outlines anew on that RTL at both grades.
 
 <img src="doc/images/chatham_itc.png" width="240" alt="Placement of chatham_itc on the base outline: the 24 SRAM macros in a north and a south bank, and the standard cells coloured by unit"> <img src="doc/images/chatham_itc_compact.png" width="232" alt="Placement of chatham_itc on the compact outline, at the same scale">
 
-Left, the base outline: run 45's layout (release 1.7). Right, the compact
-outline at the same scale: run 41's layout (release 1.6). Both are drawn
-without routing by `make readme-picture` (`OUTLINE=compact` for the
+Left, the base outline, and right, the compact outline at the same scale:
+run 49's layouts (release 1.8). Both are drawn without routing by `make
+readme-picture` (`OUTLINE=compact` for the
 second). Grey
 boxes are the data SRAMs and hatched boxes the tag SRAMs, with bank 0 in the
 south and bank 1 in the north. Cells take the colour of their unit, and logic
@@ -40,6 +38,7 @@ tree, the global route's congestion and the spare cell groups are pictured in
 
 | release | commit | run | signed off |
 |---|---|---|---|
+| 1.8 | the commit titled "Release 1.8 of Chatham-ITC" | run 49, clean `make layout` runs on fresh clones with empty build folders: the base at commit fa45bec and the compact derivative (`OUTLINE=compact`) at commit ee72129, the last commits that change an input of each layout | both outlines at 1.0 GHz and 1.1 GHz, each configuration by one whole `signoff run --record` on run 49's builds, one at a time (`SIGNOFF PASS`, 29 passed each) |
 | 1.7 | the commit titled "Release 1.7 of Chatham-ITC" | run 45, a clean `make layout` of commit 75cd220 on a fresh clone with an empty build folder; a clean `make layout` of 29a84aa, the last commit that changes an input of the layout, gave its DEF and final netlist byte for byte | the base at 1.0 GHz and 1.1 GHz, each by one whole `signoff run --record` on run 45's build, one at a time (`SIGNOFF PASS`, 29 passed each), and then by one whole `signoff run --release` each on the same build (1.0 GHz: `SIGNOFF PASS`, 30 passed, record 28 of 28; 1.1 GHz: `SIGNOFF PASS, 30 passed, record 28 of 28`); the compact derivative was not laid out on this RTL (run 46 left one routing violation) |
 | 1.6 | the commit titled "Release 1.6 of Chatham-ITC, second release run" (ae2e1b0) | run 41, a clean `make signoff OUTLINE=compact SIGNOFF_FLAGS=--release` of that commit | the compact derivative at 1.0 GHz in run 41 itself with the release bars (`SIGNOFF PASS`, 30 passed, record 28 of 28), and at 1.1 GHz on the same layout by one whole sign-off with the release bars run again alone on run 41's build, after the one inside the run stopped when the disk filled (`SIGNOFF PASS`, 30 passed, record 28 of 28); the base stays release 1.5's layout, rebuilt byte for byte from this commit (run 42). The first release commit, "Release 1.6 of Chatham-ITC" (b18b926), failed sign-off's slew checks in run 38 |
 | 1.5 | the commit titled "Release 1.5 of Chatham-ITC" (26771f4) | run 32, a clean `make signoff SIGNOFF_FLAGS=--release` of that commit | 1.0 GHz and 1.1 GHz, both in run 32 itself with the release bars (`SIGNOFF PASS`, 30 passed each, record 28 of 28) |
@@ -50,6 +49,45 @@ tree, the global route's congestion and the spare cell groups are pictured in
 | 1.2 | the commit titled "Release 1.2 of Chatham-ITC" | run 21, a clean `make signoff` of commit d7ba65d | 1.0 GHz and 1.1 GHz on one layout |
 | 1.1 | the commit titled "Release 1.1 of Chatham-ITC" (e8701e6) | run 17, a clean `make signoff` of commit b1981a5 | 1.0 GHz |
 | 1.0 | the commit titled "Release 1.0 of Chatham-ITC" (7e042d7) | run 13, a clean `make signoff` of commit be0d5b7 | 1.0 GHz |
+
+Release 1.8 changes one reset value. STATUS.MC_IDLE loads the core's idle
+term in every `mc_clk` cycle, and that term was reset to 0, so MC_IDLE read
+0 for one cycle after every release of `mc_rst_n`. The status synchronizer
+caught that cycle about once in four resets, and a geometry write that the
+`fab_clk` side judged on it ended with ERROR although nothing was open. The
+term is now reset to 1, the value that its logic computes with nothing
+open (interface, section Registers). The reset test in `tests/resets`
+(`make bench-resets`, in CI) resets `mc_clk` alone 24 times and both
+domains together 8 times under back-to-back STATUS reads and DEPTH writes:
+on the RTL before the change it failed with both seeds (7 and 6 reads
+without MC_IDLE, 4 and 3 writes with ERROR), and it passes on this RTL
+(record "Runs 48a to 49"). Laying the new netlist out found two faults of
+the flow, each fixed at its cause. The scan enable tree was grouped in
+chain order on the first placement, so after the slices were spread a
+leaf's enables lay up to 217 um apart, and after detailed routing 41 scan
+enables read up to 440 ps against the 320 ps slew limit on the compact
+outline; the slew repair's reroutes then left 53 routing violations there,
+and 630 on the base with seed 2 (run 48a). The global route stage now
+groups each level of the tree again by place. An input port whose buffer
+global placement left far from its pin (172 um) read 434 ps, and the
+routed slew repair could not buffer its port net; it now can. With both,
+detailed routing closes in its first call on both outlines, and the slew
+repair leaves no pin over. The base now draws global placement seed 3
+(+22.1 ps routed at 1.1 GHz against seed 2's -18.0 ps), and its stage
+margins, 60, 85 and 85 ps, come from those two seeds. Synthesis gives
+9,013.0 um2 of cells, so the compact die grows by one site column to
+151.254 x 241.920 um (36,591.4 um2) and its die-area goal to 36,592 um2.
+Run 49 laid out both outlines from clean checkouts, and each configuration
+passed one whole sign-off with `--record`: the base at 1.0 GHz (`SIGNOFF
+PASS`, 29 passed; setup +97.6 ps, hold +11.7 ps) and at 1.1 GHz
+(`SIGNOFF PASS`, 29 passed; setup +45.4 ps), the compact derivative at 1.0 GHz (`SIGNOFF PASS`, 29
+passed; setup +85.0 ps, hold +8.4 ps) and at 1.1 GHz (`SIGNOFF PASS`, 29
+passed; setup +24.3 ps). All eight own checks passed on
+the base and all nine on the derivative (`runs/own_checks.txt`,
+`runs/own_checks_compact.txt`), and `make views check-views` read 21 views
+back with no fault on each. The ECO trial routed on run 49's base with no
+violation, changed seven masks (M1 to M4, V1 to V3) and passed sign-off's
+frozen, equiv and rtl checks (`--only`, own `--out`).
 
 Release 1.7 changes the RTL of the walk table. Each of its four picks
 among walks (misses, re-probes, walk answers and poison reports) took the
@@ -267,170 +305,152 @@ ECOs).
 
 ## Targets and results
 
-Figures come from run 45, the whole sign-off of release 1.7 (the base
-outline) at both grades with `--record` and then with the release bars, and
-from run 41, that of release
-1.6 (the compact outline, on the RTL before the round-robin picks) with the
-release bars (records "Runs 44 to 46" and "Runs 38 to 43" in `runs/`, main
-figures in `runs/signoff.csv`, own checks in `runs/own_checks.txt` and
-`runs/own_checks_compact.txt`). Figures
-on paths through the SRAMs, the macro power and the IR drop rest on the
-SRAMs' typical-only views and are estimates. Release 1.4's figures are in
-its record ("Run 30: release 1.4") and its release commit.
+Figures come from run 49, the whole sign-off of release 1.8 at both grades
+for both outlines (record "Runs 48a to 49" in `runs/`, main figures in
+`runs/signoff.csv`, own checks in `runs/own_checks.txt` and
+`runs/own_checks_compact.txt`). Figures on paths through the SRAMs, the
+macro power and the IR drop rest on the SRAMs' typical-only views and are
+estimates. Earlier releases' figures are in their records and release
+commits.
 
-| target | specification | base at 1.0 GHz (run 45) | base at 1.1 GHz (run 45) | compact at 1.0 GHz (run 41, release 1.6) | compact at 1.1 GHz (run 41, release 1.6) | status |
+| target | specification | base at 1.0 GHz | base at 1.1 GHz | compact at 1.0 GHz | compact at 1.1 GHz | status |
 | --- | --- | --- | --- | --- | --- | --- |
-| mc_clk at SS, 0.63 V, 100 C | 1.0 GHz; the 1.1 GHz grade at 909 ps; setup uncertainty 30 ps, 5% OCV, SRAMs at 1.4 times typical | setup +94.1 ps | setup +39.1 ps | setup +79.6 ps | setup +24.6 ps | met |
+| mc_clk at SS, 0.63 V, 100 C | 1.0 GHz; the 1.1 GHz grade at 909 ps; setup uncertainty 30 ps, 5% OCV, SRAMs at 1.4 times typical | setup +97.6 ps | setup +45.4 ps | setup +85.0 ps | setup +24.3 ps | met |
 | fab_clk | 400 MHz, setup uncertainty 75 ps | met | met | met | met | met |
-| hold, every corner and mode | uncertainty 10 ps | +7.8 ps (FF) | +7.8 ps (FF) | +9.7 ps (FF) | +9.7 ps (FF) | met |
-| scan shift | 100 MHz | setup +542.0 ps | the same mode | setup +547.5 ps | the same mode | met |
-| port budgets | 1.0 GHz: request 400 ps in, response 450 ps out, miss and fill 550 ps; 1.1 GHz: 364, 409 and 500 ps; AHB 1.25 ns | port skew 10.2 ps against 50 ps | port skew 10.2 ps against 45.5 ps | port skew 19.9 ps against 50 ps | port skew 19.9 ps against 45.5 ps | met |
-| slew, capacitance | Liberty and SDC limits | no pin over (run 45a: 19 pins over, before the slew repair after routing) | no pin over | no pin over (run 38: 42 pins over, before the slew repair after routing) | no pin over | met |
-| clock tree | bounds of the specification, section Clocking | mc_clk 28.6 ps skew, 316.9 ps latest, clock slew 53.9 ps at TT (sign-off); mc_clk 42.7 ps skew, 371.1 ps latest; fab_clk 5.2 ps, 178.0 ps (SS, own check) | the same tree | mc_clk 41.6 ps skew, 330.8 ps latest, clock slew 55.5 ps at TT (sign-off); mc_clk 46.9 ps skew, 385.8 ps latest; fab_clk 5.3 ps, 164.2 ps (SS, own check) | the same tree | met |
+| hold, every corner and mode | uncertainty 10 ps | +11.7 ps (FF) | +11.7 ps (FF) | +8.4 ps (FF) | +8.4 ps (FF) | met |
+| scan shift | 100 MHz | setup +537.3 ps | the same mode | setup +552.3 ps | the same mode | met |
+| port budgets | 1.0 GHz: request 400 ps in, response 450 ps out, miss and fill 550 ps; 1.1 GHz: 364, 409 and 500 ps; AHB 1.25 ns | port skew 12.8 ps against 50 ps | port skew 12.8 ps against 45.5 ps | port skew 14.7 ps against 50 ps | port skew 14.7 ps against 45.5 ps | met |
+| slew, capacitance | Liberty and SDC limits | no pin over | no pin over | no pin over (run 48b: 1 port input over, before the port nets were open to the slew repair) | no pin over | met |
+| clock tree | bounds of the specification, section Clocking | mc_clk 34.3 ps skew, 318.6 ps latest, clock slew 52.8 ps at TT (sign-off); mc_clk 46.9 ps skew, 376.2 ps latest; fab_clk 4.6 ps, 169.1 ps (SS, own check) | the same tree | mc_clk 25.9 ps skew, 310.8 ps latest, clock slew 47.6 ps at TT (sign-off); mc_clk 37.7 ps skew, 363.0 ps latest; fab_clk 4.8 ps, 188.0 ps (SS, own check) | the same tree | met |
 | hit throughput | 1,000 request handshakes per 1,000 cycles | 1,000 (bench, test=workload) | the same in cycles | 1,000 (bench, test=workload) | the same in cycles | met |
 | hit latency | at most 6 cycles | 4 (bench, test=workload) | 4 | 4 (bench, test=workload) | 4 | met |
-| size | about 49,000 cells; WALKS 12 to 24 | 49,784 logic cells at WALKS 20, 64,478 placed with 874 spare and tie cells and 1,024 read bus buffers | the same layout | the same netlist, 65,218 placed with 796 spare and tie cells and 1,024 read bus buffers | the same layout | met |
-| spare cells | about 1% of the logic cells, a spare gate and flop within 25 um of every register and SRAM input logic cell | 690 spare cells and 184 ties (1.4%); every register within 18.8 um of a free spare flop of its own clock domain, 19.3 um after release 1.3.1's change; 18.8 um to a spare gate, 17.8 um from SRAM input logic (spare map) | the same layout | 629 spare cells and 167 ties (1.3%); every register within 23.6 um of a free spare flop of its own clock domain, as placed and after release 1.3.1's change; 24.6 um to a spare gate, 17.8 um from SRAM input logic (spare map) | the same layout | met |
-| outline | rectangle, height 1.6 times width; 56% starting utilization (base), the derivative's own (60%) | 156.222 x 250.020 um, 56.1% at the floorplan, 64.5% at the end | the same | 151.038 x 241.650 um (36,498.3 um2 against the goal of 36,499), 60.25% at the floorplan, 69.1% at the end | the same | met |
+| size | about 49,000 cells; WALKS 12 to 24 | 49,815 logic cells at WALKS 20, 63,774 placed with 844 spare and tie cells and 1,024 read bus buffers | the same layout | the same netlist, 66,892 placed with 804 spare and tie cells and 1,024 read bus buffers | the same layout | met |
+| spare cells | about 1% of the logic cells, a spare gate and flop within 25 um of every register and SRAM input logic cell | 664 spare cells and 180 ties (1.3%); every register within 18.6 um of a free spare flop of its own clock domain and 19.3 um of a spare gate, SRAM input logic within 21.9 um (spare map) | the same layout | 633 spare cells and 171 ties (1.3%); every register within 18.3 um of a free spare flop of its own clock domain and 24.8 um of a spare gate, SRAM input logic within 18.6 um (spare map) | the same layout | met |
+| outline | rectangle, height 1.6 times width; 56% starting utilization (base), the derivative's own (60%) | 156.222 x 250.020 um, 56.1% at the floorplan, 64.4% at the end | the same | 151.254 x 241.920 um (36,591.4 um2 against the goal of 36,592), 60.0% at the floorplan, 69.3% at the end | the same | met |
 | pins, layers | pins by edge; signals on M1 to M7, M8 and M9 power only | own floorplan check, routing check | the same layout | own floorplan check, routing check | the same layout | met |
-| SLVT share | at most 25% of cells | 5.0% (own cell census) | the same | 5.2% (own cell census) | the same | met |
+| SLVT share | at most 25% of cells | 5.3% (own cell census) | the same | 4.5% (own cell census) | the same | met |
 | clock nets | no SLVT or x1 cell | own clock-net check | the same | own clock-net check | the same | met |
-| scan | full scan, 16 chains | 20,304 scan flops and 92 spare flops in 16 chains of 1,068 to 1,295 flops; shift simulation passes | the same | 20,224 scan flops and 83 spare flops in 16 chains of 1,064 to 1,288 flops; shift simulation passes | the same | met |
-| static IR drop | 3% per rail; 4.0 and 1.5 mW per macro, 4.4 and 1.65 mW at 1.1 GHz | 1.76% (12.3 mV) | 1.93% (13.5 mV) | 1.76% (12.3 mV) | 1.93% (13.5 mV) | met |
+| scan | full scan, 16 chains | 20,304 scan flops and 92 spare flops in 16 chains of 1,067 to 1,292 flops; shift simulation passes | the same | 20,304 scan flops and 87 spare flops in 16 chains of 1,066 to 1,294 flops; shift simulation passes | the same | met |
+| static IR drop | 3% per rail; 4.0 and 1.5 mW per macro, 4.4 and 1.65 mW at 1.1 GHz | 1.76% (12.3 mV) | 1.93% (13.5 mV) | 1.77% (12.4 mV) | 1.94% (13.6 mV) | met |
 | DRC, LVS, routing | no violation | 0 router violations, drc and lvs pass | 0 router violations, drc and lvs pass | 0 router violations, drc and lvs pass | 0 router violations, drc and lvs pass | met |
-| coverage | 90% of lines and branches | 100% lines, 98.7% branches | the same | 100% lines, 98.9% branches | the same | met |
+| coverage | 90% of lines and branches | 100% lines, 98.7% branches | the same | 100% lines, 98.7% branches | the same | met |
 | mutants | 26 of 30, 14 of 20 in control | 100%, 95% | the same | 100%, 95% | the same | met |
-| power | reported | 161.7 mW on the workload (143.9 mW in the macros) | 177.5 mW | 161.2 mW on the workload (143.9 mW in the macros) | 176.9 mW | recorded |
-| layer RC fit | global-route slack within 30 ps of extracted at p90 | checked at the grade that the flow closes | p90 16.6 ps, median 8.8, worst 71.8 over the 1,000 worst mc_clk endpoints | checked at the grade that the flow closes | p90 15.5 ps, median 5.9, worst 41.4 over the 1,000 worst mc_clk endpoints | met |
-| stage margins | a setup margin per stage from measured drift, holding on the final run | checked at the grade that the flow closes | 55, 30 and 35 ps for placement, tree and global route (from seeds 2 and 3, runs 45 and 47e); routed +22.2 ps against floors of -52.0, -10.4 and -8.0 ps | checked at the grade that the flow closes | 45, 55 and 55 ps; routed +9.6 ps against floors of -248.5, -32.5 and -32.0 ps (the margins come from run 37's seeds, routed before the slew repair after routing) | met |
-| spare tie nets (RF-23) | an ECO that takes a spare stays on M1 to M3 | 14 of 92 tie nets reach M4 and V3 (`make check-tie-layers` fails; listed) | the same | 83 of 83 tie nets on M1 to M3 (`make check-tie-layers`) | the same | met on the derivative |
+| power | reported | 161.3 mW on the workload (143.9 mW in the macros) | 177.1 mW | 161.5 mW on the workload (143.9 mW in the macros) | 177.3 mW | recorded |
+| layer RC fit | global-route slack within 30 ps of extracted at p90 | checked at the grade that the flow closes | p90 15.8 ps, median 6.6, worst 38.5 over the 1,000 worst mc_clk endpoints | checked at the grade that the flow closes | p90 17.8 ps, median 8.7, worst 76.2 over the 1,000 worst mc_clk endpoints | met |
+| stage margins | a setup margin per stage from measured drift, holding on the final run | checked at the grade that the flow closes | 60, 85 and 85 ps for placement, tree and global route (from seeds 2 and 3, runs 48b and 48c); routed +22.1 ps against floors of -38.9, -58.1 and -52.0 ps | checked at the grade that the flow closes | 45, 55 and 55 ps (from run 37's seeds); routed -10.3 ps against floors of -58.2, -33.0 and -26.8 ps | met |
+| spare tie nets (RF-23) | an ECO that takes a spare stays on M1 to M3 | 12 of 92 tie nets reach M4 and V3 (`make check-tie-layers` fails; listed) | the same | 87 of 87 tie nets on M1 to M3 (`make check-tie-layers`) | the same | met on the derivative |
 
 SRAM and port path classes, worst setup slack at SS in sign-off's view
-(`make sram-margin` and `make path-classes` on sign-off's extraction; SRAM
-figures are estimates). The base's classes were timed on run 45's layout
-and the derivative's on run 41's, each with sign-off's extraction of it.
+(`make sram-margin` and `make path-classes` on sign-off's extraction of
+run 49; SRAM figures are estimates).
 
-| class | base at 1.0 GHz (run 45) | base at 1.1 GHz (run 45) | compact at 1.0 GHz (run 41) | compact at 1.1 GHz (run 41) |
+| class | base at 1.0 GHz | base at 1.1 GHz | compact at 1.0 GHz | compact at 1.1 GHz |
 | --- | --- | --- | --- | --- |
-| tag to data address and enable | +130.9 ps | +39.9 ps | +155.1 ps | +64.1 ps |
-| data to response, any end | +151.0 ps | +60.0 ps | +131.9 ps | +41.0 ps |
-| data to response register | +181.7 ps | +90.7 ps | +195.2 ps | +104.2 ps |
-| tag write, not from tags | +157.8 ps | +66.8 ps | +140.8 ps | +49.8 ps |
-| data write | +216.1 ps | +125.0 ps | +212.1 ps | +121.0 ps |
-| tag to tag (install path) | +146.4 ps | +55.4 ps | +139.8 ps | +48.8 ps |
-| request inputs to registers | +127.2 ps | +72.2 ps | +109.6 ps | +54.6 ps |
-| `rsp_ready` to registers | +94.1 ps | +39.1 ps | +79.6 ps | +24.6 ps |
-| `req_ready` out | +225.6 ps | +175.6 ps | +231.4 ps | +181.4 ps |
-| response outputs | +137.1 ps | +87.1 ps | +141.9 ps | +91.9 ps |
-| miss outputs | +150.7 ps | +109.7 ps | +146.1 ps | +105.1 ps |
-| `miss_ready` to registers | +99.2 ps | +58.2 ps | +104.7 ps | +63.7 ps |
-| fill inputs to registers | +103.2 ps | +62.2 ps | +99.0 ps | +58.0 ps |
-| `fill_ready` out | +206.1 ps | +165.1 ps | +213.2 ps | +172.2 ps |
-| AHB inputs, outputs (fab_clk) | +454.0, +912.2 ps | the same clock | +460.2, +937.4 ps | the same clock |
-| hold into tag and data macros, FF, checks at 1.4 | +32.2, +7.8 ps | the same | +26.2, +15.1 ps | the same |
+| tag to data address and enable | +147.7 ps | +56.7 ps | +137.4 ps | +46.4 ps |
+| data to response, any end | +138.1 ps | +47.1 ps | +134.0 ps | +43.0 ps |
+| data to response register | +179.3 ps | +88.3 ps | +163.0 ps | +72.0 ps |
+| tag write, not from tags | +166.8 ps | +75.8 ps | +152.5 ps | +61.5 ps |
+| data write | +269.8 ps | +178.8 ps | +244.5 ps | +153.5 ps |
+| tag to tag (install path) | +146.6 ps | +55.6 ps | +147.5 ps | +56.5 ps |
+| request inputs to registers | +104.9 ps | +49.9 ps | +118.6 ps | +63.6 ps |
+| `rsp_ready` to registers | +100.4 ps | +45.4 ps | +98.2 ps | +43.2 ps |
+| `req_ready` out | +242.9 ps | +192.9 ps | +228.7 ps | +178.7 ps |
+| response outputs | +123.8 ps | +73.8 ps | +138.0 ps | +88.0 ps |
+| miss outputs | +138.9 ps | +97.9 ps | +141.5 ps | +100.5 ps |
+| `miss_ready` to registers | +103.1 ps | +62.1 ps | +99.9 ps | +58.9 ps |
+| fill inputs to registers | +97.6 ps | +56.6 ps | +85.0 ps | +44.0 ps |
+| `fill_ready` out | +199.3 ps | +158.3 ps | +180.7 ps | +139.7 ps |
+| AHB inputs, outputs (fab_clk) | +427.4, +946.1 ps | the same clock | +436.4, +954.4 ps | the same clock |
+| hold into tag and data macros, FF, checks at 1.4 | +24.8, +19.2 ps | the same | +27.7, +28.1 ps | the same |
 
-The base (release 1.7, run 45) and the compact derivative (release 1.6,
-run 41) side by side at both grades: sign-off's figures of runs 45 and 41;
-cells, SLVT
-share, hold cells and spare cells from the own cell census; hold into each
-SRAM bank and bank arrivals from `make bank-arrivals`, an estimate; stage
-slacks from the flow's stage slack file at 1.1 GHz, the grade that the
-flow closes, with each stage's floor, its slack less its margin; layer RC
-p90 from `make check-layer-rc`; row fill is the cell area over the core
-less the macro block (89.56 x 184.32 um):
+The two outlines side by side at both grades: sign-off's figures of run
+49; cells, SLVT share, hold cells and spare cells from the own cell
+census; hold into each SRAM bank and bank arrivals from `make
+bank-arrivals`, an estimate; stage slacks from the flow's stage slack file
+at 1.1 GHz, the grade that the flow closes, with each stage's floor, its
+slack less its margin; layer RC p90 from `make check-layer-rc`; row fill is
+the cell area over the core less the macro block (89.56 x 184.32 um):
 
-| figure | base at 1.0 GHz (run 45) | base at 1.1 GHz (run 45) | compact at 1.0 GHz (run 41) | compact at 1.1 GHz (run 41) |
+| figure | base at 1.0 GHz | base at 1.1 GHz | compact at 1.0 GHz | compact at 1.1 GHz |
 |---|---|---|---|---|
-| die; core | 156.222 x 250.020 um (39,058.6 um2); 151.902 x 245.700 um | the same | 151.038 x 241.650 um (36,498.3 um2); 146.718 x 237.330 um | the same |
-| die area over twelve blocks | 468,703 um2 | the same | 437,980 um2 (-30,724 um2, -6.6%) | the same |
-| starting, final utilization | 56.1%, 64.5% | the same | 60.0%, 69.1% | the same |
-| row fill, final | 57.4% | the same | 65.2% | the same |
-| middle band height | 61.38 um | the same | 53.01 um | the same |
-| setup (SS) | +94.1 ps | +39.1 ps | +79.6 ps | +24.6 ps |
-| hold (FF) | +7.8 ps | +7.8 ps | +9.7 ps | +9.7 ps |
-| hold into data banks 0 and 1, tag banks 0 and 1 (FF) | +26.1, +7.8, +32.3, +32.3 ps | the same | +15.1, +26.4, +26.2, +37.0 ps | the same |
-| bank clock arrival against plan (SS) | +0.7, +0.2, -0.6, -0.9 ps | the same | -1.3, +1.1, -1.4, +0.1 ps | the same |
-| placement slack, floor | checked at 1.1 GHz | +3.0 ps, floor -52.0 ps (margin 55) | checked at 1.1 GHz | -203.5 ps, floor -248.5 ps (margin 45) |
-| tree slack, floor | checked at 1.1 GHz | +19.6 ps, floor -10.4 ps (margin 30) | checked at 1.1 GHz | +22.5 ps, floor -32.5 ps (margin 55) |
-| global route slack, floor | checked at 1.1 GHz | +27.0 ps, floor -8.0 ps (margin 35) | checked at 1.1 GHz | +23.0 ps, floor -32.0 ps (margin 55) |
-| routed slack (flow's extraction) | checked at 1.1 GHz | +22.2 ps | checked at 1.1 GHz | +9.6 ps |
-| layer RC p90 (1,000 worst mc_clk ends) | checked at 1.1 GHz | 16.6 ps | checked at 1.1 GHz | 15.5 ps |
-| logic cells, placed cells | 49,784, 64,478 | the same | 49,634, 65,218 | the same |
-| hold delay cells; plain hold buffers | 3,433; none | the same | 3,931; 189 kept from setup repair | the same |
-| spare cells (with ties) | 690 (874) | the same | 629 (796) | the same |
-| cell area | 11,941.5 um2 | the same | 11,943.3 um2 | the same |
-| wire length | 1,092,106 um | the same | 1,090,339 um | the same |
-| power on the workload | 161.7 mW | 177.5 mW | 161.2 mW | 176.9 mW |
-| SLVT share | 5.0% | the same | 5.2% | the same |
-| static IR drop, VSS | 1.76% (12.3 mV) | 1.93% (13.5 mV) | 1.76% (12.3 mV) | 1.93% (13.5 mV) |
+| die; core | 156.222 x 250.020 um (39,058.6 um2); 151.902 x 245.700 um | the same | 151.254 x 241.920 um (36,591.4 um2); 146.934 x 237.600 um | the same |
+| die area over twelve blocks | 468,703 um2 | the same | 439,096 um2 (-29,607 um2, -6.3%) | the same |
+| starting, final utilization | 56.1%, 64.4% | the same | 60.0%, 69.3% | the same |
+| row fill, final | 57.2% | the same | 65.7% | the same |
+| middle band height | 61.38 um | the same | 53.28 um | the same |
+| setup (SS) | +97.6 ps | +45.4 ps | +85.0 ps | +24.3 ps |
+| hold (FF) | +11.7 ps | +11.7 ps | +8.4 ps | +8.4 ps |
+| hold into data banks 0 and 1, tag banks 0 and 1 (FF) | +27.5, +19.2, +24.7, +45.7 ps | the same | +35.0, +28.1, +27.7, +37.5 ps | the same |
+| bank clock arrival against plan (SS) | +0.8, +3.5, +0.0, -0.4 ps | the same | +1.1, +1.6, -0.1, -0.4 ps | the same |
+| placement slack, floor | checked at 1.1 GHz | +21.1 ps, floor -38.9 ps (margin 60) | checked at 1.1 GHz | -13.2 ps, floor -58.2 ps (margin 45) |
+| tree slack, floor | checked at 1.1 GHz | +26.9 ps, floor -58.1 ps (margin 85) | checked at 1.1 GHz | +22.0 ps, floor -33.0 ps (margin 55) |
+| global route slack, floor | checked at 1.1 GHz | +33.0 ps, floor -52.0 ps (margin 85) | checked at 1.1 GHz | +28.2 ps, floor -26.8 ps (margin 55) |
+| routed slack (flow's extraction) | checked at 1.1 GHz | +22.1 ps | checked at 1.1 GHz | -10.3 ps |
+| layer RC p90 (1,000 worst mc_clk ends) | checked at 1.1 GHz | 15.8 ps | checked at 1.1 GHz | 17.8 ps |
+| logic cells, placed cells | 49,815, 63,774 | the same | 49,815, 66,892 | the same |
+| hold delay cells; plain hold buffers | 3,432; none | the same | 5,005; 216 kept from setup repair | the same |
+| spare cells (with ties) | 664 (844) | the same | 633 (804) | the same |
+| cell area | 11,903.8 um2 | the same | 12,091.4 um2 | the same |
+| wire length | 1,018,745 um | the same | 1,057,662 um | the same |
+| power on the workload | 161.3 mW | 177.1 mW | 161.5 mW | 177.3 mW |
+| SLVT share | 5.3% | the same | 4.5% | the same |
+| static IR drop, VSS | 1.76% (12.3 mV) | 1.93% (13.5 mV) | 1.77% (12.4 mV) | 1.94% (13.6 mV) |
 
 chatham_itc is one flat level, so its timing is already flat. The RTL is
 frozen at commit 6d6ede7; releases 1.1 to 1.3.2 did not change it, release
-1.4 changed it for `CTRL.FLUSH_ON_FAIL`, and release 1.7 for the walk
-table's picks (see the specification, section RTL freeze).
+1.4 changed it for `CTRL.FLUSH_ON_FAIL`, release 1.7 for the walk
+table's picks, and release 1.8 for the reset value of the idle term behind
+STATUS.MC_IDLE (see the specification, section RTL freeze).
 
 Known weaknesses:
 
-- The compact derivative has no layout of release 1.7's RTL. On its
-  netlist the derivative's detailed routing left 79 violations after the
-  first call, and the route stage's further calls and padding rounds took
-  them to 1, in one packed cluster of response register cells in the
-  band beside the M5 supply straps at x = 57.7 um; global placement seed
-  2 was worse at global route (run 46). More padding rounds, wider
-  padding and routing the markers' nets again in the stage's own session
-  did not close it (runs 47a and 47c). From the saved database in a
-  session of its own, rounds on the markers' nets alone closed the route,
-  but the slew repair's reroutes then left violations at the same straps
-  that four rounds did not clear (run 47b). The route stage now runs those
-  rounds after every call of that session, eight at most; the derivative
-  has not been laid out with that yet, and a trial that widened stalled
-  rounds to the nets of the cells around the markers diverged (run 47b). So
-  the delivered derivative is release 1.6's layout, whose walk picks are
-  fixed priority and can hold a read open without bound under sustained
-  load.
-  Its rows of `runs/signoff.csv` hold the figures written from run 37's
-  layout, not run 41's, and `runs/own_checks_compact.txt` keeps its old
-  title line.
-- The base routes with global placement seeds 2 and 3 and not with seed 1
-  on release 1.7's netlist (runs 44, 45 and 47e): detailed routing in the
-  middle band is sensitive to where global placement leaves the response
-  slices. Seed 3 ended at -5.1 ps routed at 1.1 GHz in the flow against
-  seed 2's +22.2 ps, and lost 24.4 ps from placement, beyond the old
-  placement margin of 10 ps, so the base's margins are now 55, 30 and 35
-  ps, from these two seeds.
-- The base's hold into data bank 1 is +7.8 ps at the fast corner on
-  sign-off's extraction (`we_in` from `u_lookup.s2_active[1]`), the same
-  figure as sign-off's worst hold.
-- The compact derivative's flow is fragile. Its first release run (run 38)
-  failed sign-off on slew, and the slew repair after routing that fixed it
-  (run 41) was added after the two seed runs that set the stage margins:
-  run 41's routed slack of +9.6 ps holds those margins, but seed 2 on the
-  final flow (run 43) stopped in detailed routing, when the reroute of the
-  slew repair's first round left 200 violations and the extraction 21
-  faults. The middle band at 53.0 um is at its limit: the derivative's
-  detailed routing took 24 optimization rounds to its first clean pass in
-  run 41, where the base took 7 in run 32.
+- On release 1.8's netlist the base routes with global placement seeds 2
+  and 3 (seed 1 was not tried; it did not route on release 1.7's), and
+  seed 2 ends 40.1 ps below seed 3 at 1.1 GHz in the flow (-18.0 against
+  +22.1 ps routed, runs 48b and 48c). The base's margins, 60, 85 and 85
+  ps, come from those two seeds, so they are wide, and a check that passes
+  says little about a third seed. The derivative was laid out with seed 1
+  alone on this netlist.
+- The base's data bank 1 lands 3.5 ps after its plan on sign-off's
+  extraction, over the flow's tolerance of 1.5 ps, which the bank trim
+  after routing could not bring nearer (`make bank-arrivals`); hold into
+  it is +19.2 ps at the fast corner with the SRAM checks at 1.4.
+- The scan enable tree is grouped again by place at global route, but its
+  widest leaf group still spans 90 to 115 um (x plus y) where flops are
+  sparse, and about 280 input port loads lie more than 30 um from their
+  pins, where global placement pulled the port buffers to their sinks.
+  Both are repaired for slew only after detailed routing.
+- The reset test takes each trial's counts as differences of running
+  totals, because Verilator 5.046 dropped the increments of a variable that
+  a function sets before a loop whose body calls a function. The locked
+  testbench was not checked for that pattern.
+- The fairness test offers reads only: it has no writes, and it does not
+  load the poison report pick, the fourth pick that now serves in turn.
+- The compact derivative's middle band, 53.3 um high, is at its limit.
+  Release 1.6's first release run failed sign-off on slew (run 38), and on
+  release 1.7's netlist its detailed routing did not close (runs 46 and
+  47). On release 1.8's it closes in the first call (run 49), but the
+  flow's routed slack at 1.1 GHz is -10.3 ps (sign-off reads +24.3 ps),
+  32.3 ps below the tree stage's, and its stage margins still come from
+  run 37's two seeds on release 1.6's netlist, routed before the slew
+  repair after routing was added.
 - Sign-off reads the scan enables about three times higher than the flow,
   since it holds `scan_en` constant and the flow's timer then gives their
   drivers no slew; the slew repair after routing frees `scan_en` to see
   them. Both outlines now repair slew after routing with `scan_en` free;
   the base's first sign-off on release 1.7's netlist found 19 pins over
   without it (run 45a).
-- With the release commit's ECO stage, the trial on the derivative's base
-  stopped on one short at the new branch of a spare flop's scan net. The
-  stage now starts branches on the via's upper layer (commit e5ffba0),
-  and the trial then passed frozen, equiv and rtl, but it changes nine
-  masks, M4 and M5 among them, because a base net that loses a pin loses
-  its wire on those layers (run 40). The release commit's stage is not the
-  one that passed. On release 1.7's base the trial's ECO route left 211
-  violations on M1 around the trial's spares and one open net (run 47g),
-  so the ECO stage has not been shown to route a change on the delivered
-  base; this was not investigated further.
+- The ECO trial routed on run 49's base with no violation or wiring
+  fault, took 23 spares for 110 pin changes on 45 nets, and passed
+  sign-off's frozen, equiv and rtl checks (`--only`, own `--out`), but it
+  changes seven masks, M4 and V3 among them, through the base's tie nets
+  (RF-23, below). Its timing, power and layout checks were not run. On
+  release 1.7's base its ECO route had left 211 violations (run 47g),
+  which was not investigated.
 - RF-23 stands against the base: its outline file names no
   `SPARE_TIE_LAYERS`, so its spare tie nets route on any layer and an ECO
-  that takes one of their spares can change M4 and above: 14 of run 45's
-  92 tie nets reach M4 and V3 (seven masks in the trial on run 31d's
-  base). Only the derivative routes its tie nets on
+  that takes one of their spares can change M4 and above: 12 of run 49's
+  92 tie nets reach M4 and V3. Only the derivative routes its tie nets on
   M2 and M3.
 - The compact derivative is 60%, not the planned 62%. At 62% the middle
   band (49.2 um) passed global route with no gcell over capacity, but
@@ -443,26 +463,21 @@ Known weaknesses:
   lost 33.4 ps from the tree stage. Its placement slack swings from -203.5
   to +13.5 ps with the seed.
 - In the derivative, hold repair keeps the plain buffers that setup repair
-  put in for hold (189 in run 41's layout). Hold repair bars every buffer,
+  put in for hold (216 in run 49's layout). Hold repair bars every buffer,
   so they are setup repair's, but the cell census cannot tell them from
   hold repair's by name.
-- The derivative's hold into data bank 0 is +15.1 ps at the fast corner
-  (the base's +25.8 ps), with the SRAM checks at 1.4 times typical, and its
-  bank trim after routing left tag bank 0 at -1.8 ps from its plan on the
-  flow's extraction, over the 1.5 ps tolerance (sign-off's extraction: -1.4
-  ps).
 - The SRAM timing rests on typical-only views scaled by the kit's ratio of
   1.4. The constraints leave the SRAM output transition typical; `make
   sram-margin`, which scales it too, reads each SRAM path class up to 2.2 ps
   below sign-off (run 21). The hold checks at 1.4 are pessimistic at the fast
   corner.
 - Each SRAM bank has a planned clock arrival, and the bank clock buffers
-  are trimmed once more after routing on the flow's own extraction.
-  In run 45 every bank landed within 0.9 ps of its plan on sign-off's
-  extraction, with hold into every bank of 7.8 ps or more (`make
-  bank-arrivals`).
+  are trimmed once more after routing on the flow's own extraction. In run
+  49 every bank but the base's data bank 1 landed within 1.6 ps of its
+  plan on sign-off's extraction, with hold into every bank of 19.2 ps or
+  more (`make bank-arrivals`).
 - The response slices are held in the middle band by moving their members
-  after global placement (5,235 cells, 44.9 um on average in run 45) and
+  after global placement (5,174 cells, 60.8 um on average in run 49's base) and
   placing the others again around them. The band carries more wire than
   before: placement's congestion estimate read 2,895 tracks over against
   34 in run 30, and the flow takes the global route to no overflow. The members are free for repair after detailed
@@ -474,14 +489,10 @@ Known weaknesses:
   which cut the hold cells at port registers from 1,342 to 727 (run 24); the
   tree stage still pads some that meet it.
 - Holding the response register in the slices' columns spreads it over the
-  middle band, so `rsp_ready`, which enables every bit, sets the 1.1 GHz
-  slack: +39.1 ps into `rsp_node[247]` in run 45 (+40.9 ps in run 30,
-  before the slices were held). The tag to data class is +39.9 ps at 1.1
-  GHz in run 45, an estimate.
-- The base's stage margins rest on two seeds of the release 1.7 flow (runs
-  45 and 47e). Routed slack moved by 27.3 ps with the seed, so a margin
-  of 55 ps at placement is wide, and a check that passes says little about
-  a third seed.
+  middle band, so `rsp_ready`, which enables every bit, sets the base's
+  1.1 GHz slack: +45.4 ps into `rsp_node[316]` in run 49 (+40.9 ps in run
+  30, before the slices were held). The tag to data class is +56.7 ps at
+  1.1 GHz on the base and +46.4 ps on the derivative in run 49, estimates.
 - The layer RC set was fitted on run 10 and its clock values on run 27a.
   Its check reads global route against extraction per endpoint, and the
   offset moves with the kind of path among the 1,000 worst (record "Runs 31a
