@@ -118,8 +118,8 @@ no fault. The compact derivative did not close: the route stage's further
 detailed route calls and two rounds of padding under the last markers took
 its violations from 79 to 1 in one cluster of the band, and the extraction
 then stopped (run 46). Its die-area goal and the specification's
-derivation are those of the die that this netlist gives (151.200 x 241.920
-um); its figures in the tables below are release 1.6's.
+derivation were those of the die that this netlist gives (151.200 x 241.920
+um).
 
 Release 1.6 adds the compact derivative: the same RTL, testbench, level
 name, macro block, pin sides and targets on `flow/outline_compact.mk`, at
@@ -577,7 +577,9 @@ trial", and those on run 41's base in the record "Runs 38 to 43" (run 40).
 The trial passes at commit e5ffba0, on release 1.6's derivative. On
 release 1.7's base (run 45's layout, at commit b65045e) its ECO route did
 not close: 211 violations, nearly all on M1 near the trial's spares at x =
-120 to 150 um, y = 0 to 25 um, and one open net (run 47g).
+120 to 150 um, y = 0 to 25 um, and one open net (run 47g). On release
+1.8's base (run 49) it routed with no violation and passed the frozen,
+equiv and rtl checks, on seven masks (M1 to M4, V1 to V3).
 
 Required tools: the installed `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with the ASAP7 platform, Verilator, Python 3 and the
