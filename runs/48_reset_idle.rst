@@ -180,5 +180,59 @@ compact outline at commit ee72129, whose DEF and final netlist equal run
 netlist equal run 48b's seed 3 byte for byte. Both first detailed route
 calls closed, and neither layout took the route stage's rounds.
 
+Each configuration then passed one whole ``signoff run --record`` on run
+49's builds, one at a time:
+
+.. code-block:: text
+
+   SIGNOFF PASS chatham_itc_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS chatham_itc_compact_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS chatham_itc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS chatham_itc_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+.. list-table:: Run 49 against the last signed-off layouts (sign-off's figures)
+   :header-rows: 1
+
+   * - figure
+     - base, run 45
+     - base, run 49
+     - compact, run 41
+     - compact, run 49
+   * - setup at 1.0 / 1.1 GHz
+     - +94.1 / +39.1 ps
+     - +97.6 / +45.4 ps
+     - +79.6 / +24.6 ps
+     - +85.0 / +24.3 ps
+   * - hold (FF)
+     - +7.8 ps
+     - +11.7 ps
+     - +9.7 ps
+     - +8.4 ps
+   * - cell area, wire
+     - 11,941.5 um2, 1,092,106 um
+     - 11,903.8 um2, 1,018,745 um
+     - 11,943.3 um2, 1,090,339 um
+     - 12,091.4 um2, 1,057,662 um
+   * - die
+     - 39,058.6 um2
+     - 39,058.6 um2
+     - 36,498.3 um2
+     - 36,591.4 um2
+
+Own checks: 8 of 8 on the base and 9 of 9 on the derivative; ``make
+check-tie-layers`` fails on the base (12 of 92 tie nets reach M4, RF-23).
+``make views check-views``: 21 views, no fault, on each. The base's path
+classes and SRAM margin at 1.1 GHz ran on a copy of that grade's
+extraction, since the release run that followed had emptied the 1.0 GHz
+folder that they read by default.
+
+The ECO trial (``make eco eco-masks ECO_CHANGE=tests/cases/eco_trial``)
+on run 49's base took 23 spares for 110 pin changes on 45 nets, and its
+ECO route ended with 0 wiring faults and 0 routing violations, on seven
+masks (M1 to M4, V1 to V3). ``signoff run
+signoff/chatham_itc_eco_trial.toml --only frozen,equiv,rtl`` passed 5, 6
+and 6 items. On run 45's base the same trial had left 211 violations (run
+47g). Its timing, power and layout checks were not run.
+
 Not run: the base with seed 1 and the compact outline with seed 2 on this
-netlist, and the ECO trial on the new base.
+netlist.
