@@ -14,7 +14,9 @@ layout by a clean ``make layout`` on a fresh clone with an empty build
 folder, the base at commit fa45bec and the derivative at commit ee72129,
 the last commits that change an input of each layout. Each of the four
 sign-off configurations then passed one whole ``signoff run --record`` on
-run 49's builds, one at a time: ``SIGNOFF PASS`` for each, 29 passed. All eight own checks passed on
+run 49's builds, one at a time: ``SIGNOFF PASS`` for each, 29 passed, and
+then one whole ``signoff run --release`` each on the same builds:
+``SIGNOFF PASS`` for each, 30 passed, record 28 of 28. All eight own checks passed on
 the base and all nine on the derivative, and ``make views check-views``
 read 21 views back without a fault on each (Chatham-ITC integration notes,
 section Hand-off views).

@@ -219,6 +219,18 @@ Each configuration then passed one whole ``signoff run --record`` on run
      - 36,498.3 um2
      - 36,591.4 um2
 
+Then one whole ``signoff run --release`` of each on the same builds, one
+at a time, base first:
+
+.. code-block:: text
+
+   SIGNOFF PASS chatham_itc: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS chatham_itc_1100: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS chatham_itc_compact: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS chatham_itc_compact_1100: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+with the record check 28 of 28 in each.
+
 Own checks: 8 of 8 on the base and 9 of 9 on the derivative; ``make
 check-tie-layers`` fails on the base (12 of 92 tie nets reach M4, RF-23).
 ``make views check-views``: 21 views, no fault, on each. The base's path

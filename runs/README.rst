@@ -758,7 +758,7 @@ estimates.
      - 0
      - 0
      - no pin over; the base's seed and margins from 48b and 48c
-   * - 49 clean make layout of fa45bec (base) and ee72129 (compact), signed off with --record
+   * - 49 clean make layout of fa45bec (base) and ee72129 (compact), signed off with --record, then --release
      - the same, 49,815 logic cells
      - final layouts; whole sign-off at both grades, own checks, views
      - base +97.6 (1.0 GHz), +45.4 (1.1 GHz); compact +85.0, +24.3 extracted

@@ -38,7 +38,7 @@ tree, the global route's congestion and the spare cell groups are pictured in
 
 | release | commit | run | signed off |
 |---|---|---|---|
-| 1.8 | the commit titled "Release 1.8 of Chatham-ITC" | run 49, clean `make layout` runs on fresh clones with empty build folders: the base at commit fa45bec and the compact derivative (`OUTLINE=compact`) at commit ee72129, the last commits that change an input of each layout | both outlines at 1.0 GHz and 1.1 GHz, each configuration by one whole `signoff run --record` on run 49's builds, one at a time (`SIGNOFF PASS`, 29 passed each) |
+| 1.8 | the commit titled "Release 1.8 of Chatham-ITC" | run 49, clean `make layout` runs on fresh clones with empty build folders: the base at commit fa45bec and the compact derivative (`OUTLINE=compact`) at commit ee72129, the last commits that change an input of each layout | both outlines at 1.0 GHz and 1.1 GHz, each configuration by one whole `signoff run --record` on run 49's builds, one at a time (`SIGNOFF PASS`, 29 passed each), and then by one whole `signoff run --release` each on the same builds, one at a time (`SIGNOFF PASS`, 30 passed, record 28 of 28, each) |
 | 1.7 | the commit titled "Release 1.7 of Chatham-ITC" | run 45, a clean `make layout` of commit 75cd220 on a fresh clone with an empty build folder; a clean `make layout` of 29a84aa, the last commit that changes an input of the layout, gave its DEF and final netlist byte for byte | the base at 1.0 GHz and 1.1 GHz, each by one whole `signoff run --record` on run 45's build, one at a time (`SIGNOFF PASS`, 29 passed each), and then by one whole `signoff run --release` each on the same build (1.0 GHz: `SIGNOFF PASS`, 30 passed, record 28 of 28; 1.1 GHz: `SIGNOFF PASS, 30 passed, record 28 of 28`); the compact derivative was not laid out on this RTL (run 46 left one routing violation) |
 | 1.6 | the commit titled "Release 1.6 of Chatham-ITC, second release run" (ae2e1b0) | run 41, a clean `make signoff OUTLINE=compact SIGNOFF_FLAGS=--release` of that commit | the compact derivative at 1.0 GHz in run 41 itself with the release bars (`SIGNOFF PASS`, 30 passed, record 28 of 28), and at 1.1 GHz on the same layout by one whole sign-off with the release bars run again alone on run 41's build, after the one inside the run stopped when the disk filled (`SIGNOFF PASS`, 30 passed, record 28 of 28); the base stays release 1.5's layout, rebuilt byte for byte from this commit (run 42). The first release commit, "Release 1.6 of Chatham-ITC" (b18b926), failed sign-off's slew checks in run 38 |
 | 1.5 | the commit titled "Release 1.5 of Chatham-ITC" (26771f4) | run 32, a clean `make signoff SIGNOFF_FLAGS=--release` of that commit | 1.0 GHz and 1.1 GHz, both in run 32 itself with the release bars (`SIGNOFF PASS`, 30 passed each, record 28 of 28) |
@@ -82,7 +82,9 @@ passed one whole sign-off with `--record`: the base at 1.0 GHz (`SIGNOFF
 PASS`, 29 passed; setup +97.6 ps, hold +11.7 ps) and at 1.1 GHz
 (`SIGNOFF PASS`, 29 passed; setup +45.4 ps), the compact derivative at 1.0 GHz (`SIGNOFF PASS`, 29
 passed; setup +85.0 ps, hold +8.4 ps) and at 1.1 GHz (`SIGNOFF PASS`, 29
-passed; setup +24.3 ps). All eight own checks passed on
+passed; setup +24.3 ps). Each configuration then passed one whole run
+with the release bars on the same build, one at a time (`SIGNOFF PASS`, 30
+passed, record 28 of 28). All eight own checks passed on
 the base and all nine on the derivative (`runs/own_checks.txt`,
 `runs/own_checks_compact.txt`), and `make views check-views` read 21 views
 back with no fault on each. The ECO trial routed on run 49's base with no
@@ -306,7 +308,7 @@ ECOs).
 ## Targets and results
 
 Figures come from run 49, the whole sign-off of release 1.8 at both grades
-for both outlines (record "Runs 48a to 49" in `runs/`, main figures in
+for both outlines with `--record` and then with the release bars (record "Runs 48a to 49" in `runs/`, main figures in
 `runs/signoff.csv`, own checks in `runs/own_checks.txt` and
 `runs/own_checks_compact.txt`). Figures on paths through the SRAMs, the
 macro power and the IR drop rest on the SRAMs' typical-only views and are
