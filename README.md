@@ -605,4 +605,4 @@ else needs to be installed for CI; `make model` needs rumur.
 | `doc/` | specification, interface, integration notes, design review, flow notes for the next block and the release note |
 | `runs/` | the table of runs, a record of each run that decided something, and pictures of the routed clock tree and the congestion |
 | `tools/` | everything that names the team's tools |
-| `tests/` | test inputs, the four-state reset bench, planted faults, the ECO trial and the refused ECO changes |
+| `tests/` | test inputs, the four-state reset bench, the fairness and reset tests, the scan shift bench, planted faults, the ECO trial and the refused ECO changes |
