@@ -430,7 +430,7 @@ used.
    * - 0x010
      - STATUS
      - RO
-     - 0x2
+     - 0x6
      - [0] MC_READY, [1] MC_IDLE, [2] CONFIG_PENDING
    * - 0x040 + 16n
      - PIN_BASE(n), n = 0 to 7
@@ -473,8 +473,9 @@ STATUS
   and has taken the configuration. MC_IDLE is set when no walk is open and the
   miss queue and fill register are empty. While ``mc_clk`` is in reset and
   until it has taken the configuration, MC_READY reads 0 and MC_IDLE reads 1.
-  CONFIG_PENDING reads 1 from the data phase of a register write until
-  ``mc_clk`` has taken it. MC_READY and MC_IDLE are synchronized into
+  CONFIG_PENDING reads 1 from the data phase of a register write, and from
+  the release of ``fab_rst_n``, until ``mc_clk`` has taken the values.
+  MC_READY and MC_IDLE are synchronized into
   ``fab_clk`` and lag by a few cycles.
 
 Rules

@@ -32,7 +32,7 @@ TREE_BASE_LO, TREE_BASE_HI or DEPTH judged on it ended with ERROR although
 nothing was open. The term is now reset to 1, the value that its logic
 computes with nothing open, whichever way ``mc_clk`` logic leaves reset
 (Chatham-ITC interface, section Registers). The register table now gives
-STATUS its reset value, 0x2.
+STATUS its reset value, 0x6 (MC_IDLE and CONFIG_PENDING set).
 
 The reset test (``tests/resets``, ``make bench-resets``, part of CI)
 resets ``mc_clk`` alone 24 times and both domains together 8 times, under

@@ -606,15 +606,16 @@ data held stable by a four-phase handshake.
 Configuration transfer
   The mc side raises its ask for the configuration after its sweep and keeps
   it high. The fab side sets a dirty flag on every register write and when it
-  sees the mc reset. When the flag is set, the handshake is idle and the ask
+  sees the mc reset; ``fab_rst_n`` sets it too. When the flag is set, the handshake is idle and the ask
   is high, the fab side loads
   the transfer register with every configuration register and raises the
   request. The mc side captures the whole register when it sees the request,
   applies it and raises the acknowledge. The fab side drops the request when
   it sees the acknowledge, and the mc side drops the acknowledge when it sees
   the request fall. A pending ``TREE_BASE`` or ``DEPTH`` change delays the
-  acknowledge until it is loaded. ``CONFIG_PENDING`` reads 1 from a write
-  until the acknowledge of a transfer that carries it.
+  acknowledge until it is loaded. ``CONFIG_PENDING`` reads 1 from a write,
+  and from the release of ``fab_rst_n``, until the acknowledge of a
+  transfer that carries it.
 
 Flush bit in the transfer (release 1.3.1)
   ``CTRL.FLUSH_ON_FAIL`` is a ``fab_clk`` register cleared by ``fab_rst_n``
