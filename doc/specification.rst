@@ -550,7 +550,9 @@ from a register. Every other register write has none.
      - ``fab_clk``, sent by transfer
      - at once, for later installs
    * - ``STATUS``
-     - ``mc_clk`` levels synchronized into ``fab_clk``
+     - ``MC_READY`` and ``MC_IDLE``: ``mc_clk`` levels synchronized into
+       ``fab_clk``; ``CONFIG_PENDING``: ``fab_clk``, from the transfer's
+       dirty flag, request and write data phase
      - read only
    * - ``EVENT(k)``
      - ``mc_clk``, cleared by ``mc_rst_n``
